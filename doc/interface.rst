@@ -1,0 +1,374 @@
+Interface specification
+=======================
+
+Metalwork-BCP receives frames from 32 Fibre Channel ports, stores them in eight
+shared cell pools of 256 cells, returns buffer-to-buffer credit to each far end
+as R_RDY requests, and hands stored frames to the switch core on request. This
+page specifies every port and register of ``bcp_top`` and of the partition
+``bcp_group``, fully enough for you to build a checker from it. Sizes come from
+``bcp_pkg`` (``DESC_DEPTH`` = 16).
+
+Every signal is synchronous to ``clk`` except the register port, which is
+synchronous to ``reg_clk``. All handshakes are valid/ready: a transfer happens
+in a cycle in which both are high, and valid with its payload stays stable until
+then.
+
+Ports of ``bcp_top``
+--------------------
+
+Per-port vectors run over ports 0 to 31 and per-group vectors over groups 0 to
+7. Port p belongs to group p / 4 as its local port p % 4. A field of width w of
+port p sits at bits ``w*p+w-1`` to ``w*p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk``
+   * - ``reg_clk``
+     - in
+     - 1
+     - register clock, 10 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register reset, active low, synchronous to ``reg_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 37, 37
+     - scan shift enable and chains; chain 4g+k is chain k of group g, chains
+       32 to 36 are the top's own
+   * - ``mac_rx_valid``, ``mac_rx_ready``
+     - in, out
+     - 32, 32
+     - receive word handshake
+   * - ``mac_rx_data``
+     - in
+     - 32 x 64
+     - receive word, first byte on the wire in bits 7 to 0
+   * - ``mac_rx_sof``, ``mac_rx_eof``
+     - in
+     - 32, 32
+     - first and last word of a frame (both high for a one-word frame)
+   * - ``mac_rx_bytes``
+     - in
+     - 32 x 3
+     - valid bytes of the last word, 0 means 8; read only with ``eof``
+   * - ``mac_rx_err``
+     - in
+     - 32
+     - the frame is bad (CRC or code error); read only with ``eof``
+   * - ``mac_link_req``, ``mac_link_ready``
+     - in, out
+     - 32, 32
+     - link bring-up handshake, see `Link bring-up`_
+   * - ``mac_rrdy``
+     - out
+     - 32
+     - one-cycle pulse: send one R_RDY to the far end
+   * - ``mac_echo_tx``, ``mac_echo_rx``
+     - in
+     - 32, 32
+     - one-cycle pulses: echo frame sent, echo reply received
+   * - ``sw_cred_valid``, ``sw_cred_port``, ``sw_cred_bytes``
+     - out
+     - 8, 8 x 2, 8 x 12
+     - one-cycle pulse per stored good frame, with its local port and byte count
+   * - ``sw_req_valid``, ``sw_req_ready``, ``sw_req_port``
+     - in, out, in
+     - 8, 8, 8 x 2
+     - read request for the oldest unrequested frame of a local port
+   * - ``sw_row_valid``, ``sw_row_ready``
+     - out, in
+     - 8, 8
+     - row handshake
+   * - ``sw_row_data``
+     - out
+     - 8 x 256
+     - row, MAC word j of the row in bits 64j+63 to 64j
+   * - ``sw_row_sof``, ``sw_row_eof``, ``sw_row_port``
+     - out
+     - 8, 8, 8 x 2
+     - first and last row of a frame, and its local port
+   * - ``sw_row_bytes``
+     - out
+     - 8 x 5
+     - valid bytes of the row, 0 means 32; below 32 only on the last row
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - register access handshake, four-phase
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 12, 32
+     - access type, word address and write data, stable while ``reg_req`` is high
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+
+The partition ``bcp_group`` has the same ``mac_`` and ``sw_`` ports for its
+four ports and one group (without ``mac_echo_``), four scan chains, and the
+``cfg_``, ``lend_`` and ``stat_`` ports of `Partition ports`_.
+
+Receive stream
+--------------
+
+A frame is a run of words on one port from a word with ``mac_rx_sof`` to the
+next word with ``mac_rx_eof``. Its byte count is 8 per word, less the unused
+bytes of the last word. The MAC sends frames only while ``mac_link_ready`` is
+high and only against credit it holds (login credit plus R_RDYs received, less
+frames sent). The block never stalls a stream at full load, but it may hold
+``mac_rx_ready`` low, so the MAC must honour it.
+
+Every frame uses cells of 128 bytes, four rows of 32 bytes each. A frame is
+stored and offered to the switch core only when it ends good. It is discarded
+(no frame credit, no rows) when any of the following holds:
+
+- ``mac_rx_err`` is high with its last word,
+- it grows past ``cells_per_credit`` cells, in which case it is cut there and
+  its remaining words are accepted and dropped,
+- it starts while the port's credit count is zero.
+
+The first two count as received frames and return their credit like a good
+frame. A frame started with no credit returns no R_RDY. Every discarded frame
+adds one to the port's discard count.
+
+Credit rules
+------------
+
+Each port keeps these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Meaning
+   * - credit count
+     - credits the far end holds: set to the login credits at link bring-up,
+       less one at each frame start, plus one at each R_RDY
+   * - held cells
+     - cells of stored frames, of the frame in progress, and
+       ``cells_per_credit`` for each outstanding credit
+   * - borrowed cells
+     - held cells above the base share, else zero
+   * - queued frames
+     - frames stored and not yet fully read or released
+
+``cells_per_credit`` is ceil((receive data field size + 28) / 128), the cells
+of the largest legal frame (17 for 2,112 bytes). A frame start turns one credit's
+reservation into the frame's own, and at its end the frame keeps the cells it
+used and the rest of the reservation is returned. A cell read out or released
+leaves the held count in the cycle in which its release is committed to the
+free list.
+
+An R_RDY is sent for a port in a cycle only if all of the following hold:
+
+- ``mac_link_ready`` is high for the port,
+- credit count is below the login credits,
+- held cells + ``cells_per_credit`` <= base share + grant,
+- queued frames + credit count < ``DESC_DEPTH``,
+- the group's free cells less the cells reserved by every port's outstanding
+  credits and frames in progress are at least ``cells_per_credit``.
+
+At most one R_RDY is sent per group in a cycle, round-robin over the ports that
+qualify. The count of credits never exceeds the login credits, so R_RDYs only
+answer frames received. A grant that grows lets a port reserve more cells for
+the credits it already has, and a larger link is used only after a new login
+with more login credits (see `Link bring-up`_). A grant that shrinks stops
+R_RDYs until the port drains below its new limit, and cells in use are never
+taken back.
+
+Link bring-up
+-------------
+
+``mac_link_ready`` is low after reset. The MAC raises ``mac_link_req`` when it
+starts a link initialization. The block raises ``mac_link_ready`` once the port
+has no stored frame and no frame in progress, the pending configuration of the
+port has been applied, and the login credits times ``cells_per_credit`` fit both
+the base share plus grant and the free cells of the pool. The credit count is
+then set to the login credits, with their reservation, and the MAC completes the
+login advertising that many credits.
+
+When the link goes down, the MAC ends any frame in progress (with
+``mac_rx_err``) and then drops ``mac_link_req``. The block drops
+``mac_link_ready`` in the next cycle, clears the credit count and returns its
+reservation. Frames already stored stay and are read out normally.
+``mac_rx_ready`` and ``mac_rrdy`` are low while ``mac_link_ready`` is low.
+
+Switch core
+-----------
+
+``sw_cred_valid`` pulses once per good stored frame, in the order in which the
+frames of a port ended, at most once per group per cycle. The switch core
+spends one frame credit per request. A request names a local port and reads the
+oldest frame of that port that has not been requested yet. A request for a port
+with no such frame is accepted, dropped and counted in the port's dropped-request
+count. ``sw_req_ready`` is low while the request queue (two entries) is full and
+during reset.
+
+The rows of a requested frame leave in order, with ``sw_row_sof`` on the first
+and ``sw_row_eof`` and its valid bytes on the last. Frames leave in the order of
+their requests. With the reader idle, row 0 is valid exactly four cycles after
+the cycle in which the request was accepted, so a request accepted in cycle 0
+gives ``sw_row_valid`` in cycle 4. The bound is five cycles. Each following row
+is valid one cycle after the previous one was taken, and a queued request
+follows the previous frame without a gap. The cells of a discarded frame are
+released by the reader in cycles in which it sends no row, ahead of later frames
+of the same port.
+
+Grants
+------
+
+The top measures each port's round-trip time in core cycles: ``mac_echo_tx``
+starts (or restarts) the port's timer, ``mac_echo_rx`` stops it and keeps the
+count, and a reply with no echo in flight is ignored. The timer saturates at
+2^24-1. For each port with automatic grants on and a valid measurement, the
+multiply-divide unit computes
+
+- credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)),
+- request = max(0, credits x ``cells_per_credit`` - base share),
+
+one port at a time. Per group, the ledger lends at most 256 less the base shares.
+Each port counts as the larger of its grant and its borrowed cells, and a port
+whose grant was cut counts as its old grant until the partition acknowledges the
+cut. A request that does not fit is clipped to the whole credits that the
+remaining cells allow, that is to max(0, floor((base share + available) /
+``cells_per_credit``) x ``cells_per_credit`` - base share). Ports with automatic
+grants off get a grant of zero.
+
+Registers
+---------
+
+Addresses are word addresses. Port p has its block at 0x100 + 8p. Fields not
+listed read as zero and ignore writes, and an unmapped address reads as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``BLOCK_ID``
+     - RO
+     - 0x42435031
+   * - 0x001
+     - ``STATUS``
+     - RW1C
+     - bit 0 ``CORE_RESET``: the core domain was reset (1)
+   * - 0x002
+     - ``SCRATCH``
+     - RW
+     - 31:0 (0)
+   * - 0x010 + g
+     - ``GROUP_LENDABLE``
+     - RO
+     - 8:0 cells group g can still lend
+   * - 0x100 + 8p + 0
+     - ``PORT_CFG``
+     - RW
+     - 11:0 receive data field size in bytes (2112), 20:16 login credits (3)
+   * - 0x100 + 8p + 1
+     - ``BASE_SHARE``
+     - RW
+     - 8:0 base share in cells (64)
+   * - 0x100 + 8p + 2
+     - ``GRANT_CFG``
+     - RW
+     - 11:0 average frame bytes (2112), bit 16 automatic grant (0)
+   * - 0x100 + 8p + 3
+     - ``RTT``
+     - RO
+     - 23:0 last round-trip time in cycles, bit 31 measurement valid
+   * - 0x100 + 8p + 4
+     - ``GRANT``
+     - RO
+     - 8:0 grant in effect, 24:16 requested cells
+   * - 0x100 + 8p + 5
+     - ``CELLS``
+     - RO
+     - 8:0 held cells, 24:16 borrowed cells
+   * - 0x100 + 8p + 6
+     - ``CREDITS``
+     - RO
+     - 4:0 credit count, 12:8 queued frames, bit 16 link ready, bit 17
+       configuration pending
+   * - 0x100 + 8p + 7
+     - ``COUNTS``
+     - RO
+     - 15:0 dropped requests, 31:16 discarded frames, both wrapping
+
+``PORT_CFG`` and ``BASE_SHARE`` take effect at the port's next link bring-up, so
+reservations are always returned at the size at which they were taken. Until
+then they read back the written value and ``CONFIG_PENDING`` is set.
+``GRANT_CFG`` takes effect at the next evaluation of the port.
+
+Register access
+---------------
+
+You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+stable. The block performs the access in the core domain and raises ``reg_ack``,
+with ``reg_rdata`` valid for a read. You then drop ``reg_req`` and the block
+drops ``reg_ack``. A new access starts only after ``reg_ack`` is low.
+
+Resets
+------
+
+A core reset clears every queue, counter and configuration register of the core
+domain, in the top and in all partitions, and sets ``CORE_RESET``. The MACs and
+the switch core share the core reset, so they reinitialize their links and drop
+their frame credits. While the core domain or the reset pipeline in front of a
+port is in reset, ``mac_rx_ready``, ``mac_link_ready``, ``mac_rrdy``,
+``sw_req_ready``, ``sw_row_valid`` and ``sw_cred_valid`` are low. The reset is
+registered once at the top and once at the partition input, so the partition
+leaves reset two cycles after ``rst_n`` rises.
+
+A register access in flight across a core reset completes after the reset ends.
+A register reset alone returns the register side of the handshake to idle, and
+the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
+low while ``reg_rst_n`` is low. An access started in the first ``reg_clk`` cycle
+after either reset ends completes normally.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 5, 32
+     - register access, ``cfg_addr`` = {local port, register offset}
+   * - ``stat_rvalid``, ``stat_rdata``
+     - out
+     - 1, 32
+     - read response, one for each read, in order
+   * - ``lend_valid``, ``lend_port``, ``lend_cells``
+     - in
+     - 1, 2, 9
+     - new grant of a local port
+   * - ``stat_lend_ack``
+     - out
+     - 1
+     - the last grant write is in effect, and ``stat_held`` of the same cycle
+       counts every reservation made under the previous grant
+   * - ``stat_held``, ``stat_base``, ``stat_cells_per_credit``
+     - out
+     - 4 x 9, 4 x 9, 4 x 5
+     - held cells, active base share and active ``cells_per_credit`` per port
