@@ -1,0 +1,406 @@
+// Port packer with two staged rows
+
+module bcp_packer
+  import bcp_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       port_rst_n,
+  input  logic                       scan_en,
+
+  // MAC receive stream
+  input  logic                       mac_valid,
+  output logic                       mac_ready,
+  input  logic [WORD_BITS-1:0]       mac_data,
+  input  logic                       mac_sof,
+  input  logic                       mac_eof,
+  input  logic [2:0]                 mac_bytes,
+  input  logic                       mac_err,
+
+  // credit state of the port
+  input  logic                       link_up_next,
+  input  logic                       credit_available,
+  input  logic [FRAME_CELL_BITS-1:0] cells_per_credit,
+  output logic                       frame_start,
+  output logic                       frame_discarded,
+
+  // write arbitration
+  input  logic [1:0]                 reader_bank,
+  input  logic                       reader_busy,
+  input  logic                       alloc_ready,
+  input  logic [CELL_BITS-1:0]       alloc_cell,
+  input  logic [1:0]                 alloc_start,
+  input  logic                       end_blocked,
+  output logic                       row_want,
+  output logic                       row_full,
+  input  logic                       row_grant,
+
+  // candidate row
+  output logic [ROW_BITS-1:0]        row_data,
+  output logic                       row_new_cell,
+  output logic                       row_first,
+  output logic                       row_last,
+  output logic [1:0]                 row_bank,
+  output logic [CELL_BITS-1:0]       row_cell,
+  output logic [CELL_BITS-1:0]       row_head_cell,
+  output logic [1:0]                 row_head_start,
+  output logic [FRAME_BYTE_BITS-1:0] row_bytes,
+  output logic [FRAME_CELL_BITS-1:0] row_cells,
+  output logic                       row_discard,
+  output logic [CELL_BITS-1:0]       last_cell,
+
+  // end of a cut frame
+  output logic                       end_request,
+  input  logic                       end_grant,
+  output logic [CELL_BITS-1:0]       end_head_cell,
+  output logic [1:0]                 end_head_start
+);
+
+  localparam int PACK_WORDS = 3;
+  localparam int ROW_INDEX_BITS = FRAME_CELL_BITS + 2;
+
+  // frame state
+  logic                              in_frame;
+  logic                              dropping;
+  logic                              cut;
+  logic                              pending_end;
+  logic [1:0]                        word_index;
+  logic [ROW_INDEX_BITS-1:0]         row_index;
+  logic [FRAME_BYTE_BITS-1:0]        frame_bytes;
+  logic [PACK_WORDS-1:0][WORD_BITS-1:0] pack_word;
+  logic [PACK_WORDS-1:0]             pack_clock;
+
+  // cells of the frame being written
+  logic [CELL_BITS-1:0]              head_cell;
+  logic [1:0]                        head_start;
+  logic [CELL_BITS-1:0]              current_cell;
+  logic [1:0]                        current_start;
+  logic [CELL_BITS-1:0]              head_cell_next;
+  logic [1:0]                        head_start_next;
+  logic [CELL_BITS-1:0]              current_cell_next;
+  logic [1:0]                        current_start_next;
+
+  // staged rows, fields fixed at staging
+  logic [1:0]                        slot_valid;
+  logic [1:0][ROW_BITS-1:0]          slot_data;
+  logic [1:0]                        slot_new_cell;
+  logic [1:0][1:0]                   slot_row;
+  logic [1:0]                        slot_first;
+  logic [1:0]                        slot_last;
+  logic [1:0]                        slot_discard;
+  logic [1:0][FRAME_BYTE_BITS-1:0]   slot_bytes;
+  logic [1:0][FRAME_CELL_BITS-1:0]   slot_cells;
+  logic [1:0]                        slot_clock;
+
+  // staged rows, fields filled by an allocation
+  logic [1:0]                        slot_known;
+  logic [1:0][CELL_BITS-1:0]         slot_cell;
+  logic [1:0][1:0]                   slot_start;
+  logic [1:0]                        slot_head_known;
+  logic [1:0][CELL_BITS-1:0]         slot_head_cell;
+  logic [1:0][1:0]                   slot_head_start;
+  logic                              older;
+
+  // word decisions
+  logic                              accept;
+  logic                              start_good;
+  logic                              start_drop;
+  logic                              cut_now;
+  logic                              data_word;
+  logic                              complete;
+  logic [3:0]                        word_bytes;
+  logic [FRAME_BYTE_BITS-1:0]        bytes_next;
+  logic                              stage_slot;
+  logic [1:0]                        staged;
+  logic [ROW_BITS-1:0]               stage_data;
+
+  // arbitration
+  logic [1:0]                        eligible;
+  logic                              oldest;
+  logic                              candidate;
+  logic [1:0]                        written;
+  logic [1:0]                        valid_next;
+  logic                              pending_end_next;
+
+  // classify the word
+  always_comb begin
+    accept = mac_valid && mac_ready;
+    start_good = accept && !in_frame && mac_sof && credit_available;
+    start_drop = accept && !in_frame && mac_sof && !credit_available;
+    cut_now = accept && in_frame && !dropping && (word_index == 2'd0) && (row_index == {cells_per_credit, 2'b00});
+    data_word = start_good || (accept && in_frame && !dropping && !cut_now);
+    complete = data_word && (mac_eof || (word_index == 2'd3));
+    if (mac_eof && (mac_bytes != 3'd0)) begin
+      word_bytes = {1'b0, mac_bytes};
+    end else begin
+      word_bytes = 4'd8;
+    end
+    if (start_good) begin
+      bytes_next = FRAME_BYTE_BITS'(word_bytes);
+    end else begin
+      bytes_next = frame_bytes + FRAME_BYTE_BITS'(word_bytes);
+    end
+    frame_start = start_good;
+    frame_discarded = start_drop || cut_now || (data_word && mac_eof && mac_err);
+  end
+
+  // assemble the finished row, the last word straight from the stream
+  always_comb begin
+    for (int word = 0; word < PACK_WORDS; word++) begin
+      if (word_index == 2'(word)) begin
+        stage_data[word*WORD_BITS +: WORD_BITS] = mac_data;
+      end else begin
+        stage_data[word*WORD_BITS +: WORD_BITS] = pack_word[word];
+      end
+    end
+    stage_data[PACK_WORDS*WORD_BITS +: WORD_BITS] = mac_data;
+    stage_slot = slot_valid[0];
+    staged = '0;
+    staged[stage_slot] = complete;
+  end
+
+  // packing row, one gated register per word
+  for (genvar word = 0; word < PACK_WORDS; word++) begin : g_pack
+    logic [WORD_BITS-1:0] word_register;
+
+    bcp_clock_gate u_pack_gate (
+      .clk         (clk),
+      .enable      (data_word && !complete && (word_index == 2'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (pack_clock[word])
+    );
+
+    always_ff @(posedge pack_clock[word]) begin
+      word_register <= mac_data;
+    end
+
+    assign pack_word[word] = word_register;
+  end
+
+  // pick the oldest writable row
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic       younger;
+      logic [1:0] bank;
+      logic       bank_ok;
+      logic       cell_ok;
+      logic       order_ok;
+      younger = slot_valid[1-slot] && (older == 1'(1 - slot));
+      bank = slot_start[slot] + slot_row[slot];
+      bank_ok = slot_new_cell[slot] || !reader_busy || (bank != reader_bank);
+      cell_ok = slot_new_cell[slot] ? alloc_ready : slot_known[slot];
+      order_ok = !younger || (!slot_last[slot] && !(slot_new_cell[slot] && slot_new_cell[1-slot]));
+      eligible[slot] = slot_valid[slot] && bank_ok && cell_ok && order_ok
+                       && !(slot_last[slot] && end_blocked)
+                       && (!slot_last[slot] || slot_first[slot] || slot_head_known[slot]);
+    end
+    if (slot_valid == 2'b11) begin
+      oldest = older;
+    end else begin
+      oldest = !slot_valid[0];
+    end
+    candidate = eligible[oldest] ? oldest : !oldest;
+    row_want = eligible != '0;
+    row_full = slot_valid == 2'b11;
+  end
+
+  always_comb begin
+    written = '0;
+    written[candidate] = row_grant;
+  end
+
+  // present the candidate
+  always_comb begin
+    row_data = slot_data[candidate];
+    row_new_cell = slot_new_cell[candidate];
+    row_first = slot_first[candidate];
+    row_last = slot_last[candidate];
+    row_bank = slot_start[candidate] + slot_row[candidate];
+    row_cell = slot_cell[candidate];
+    row_head_cell = slot_head_cell[candidate];
+    row_head_start = slot_head_start[candidate];
+    row_bytes = slot_bytes[candidate];
+    row_cells = slot_cells[candidate];
+    row_discard = slot_discard[candidate];
+    last_cell = current_cell;
+  end
+
+  // follow the cells of the frame being written
+  always_comb begin
+    head_cell_next = head_cell;
+    head_start_next = head_start;
+    current_cell_next = current_cell;
+    current_start_next = current_start;
+    if (row_grant && row_new_cell) begin
+      current_cell_next = alloc_cell;
+      current_start_next = alloc_start;
+      if (row_first) begin
+        head_cell_next = alloc_cell;
+        head_start_next = alloc_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_cell <= head_cell_next;
+    head_start <= head_start_next;
+    current_cell <= current_cell_next;
+    current_start <= current_start_next;
+  end
+
+  // staged row data and fixed fields, one gated group per slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic [ROW_BITS-1:0]        data_register;
+    logic                       new_cell_register;
+    logic [1:0]                 row_register;
+    logic                       first_register;
+    logic                       last_register;
+    logic                       discard_register;
+    logic [FRAME_BYTE_BITS-1:0] bytes_register;
+    logic [FRAME_CELL_BITS-1:0] cells_register;
+
+    bcp_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (staged[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      data_register <= stage_data;
+      new_cell_register <= row_index[1:0] == 2'd0;
+      row_register <= row_index[1:0];
+      first_register <= row_index == '0;
+      last_register <= mac_eof;
+      discard_register <= mac_eof && mac_err;
+      bytes_register <= bytes_next;
+      cells_register <= row_index[ROW_INDEX_BITS-1:2] + 1'b1;
+    end
+
+    assign slot_data[slot] = data_register;
+    assign slot_new_cell[slot] = new_cell_register;
+    assign slot_row[slot] = row_register;
+    assign slot_first[slot] = first_register;
+    assign slot_last[slot] = last_register;
+    assign slot_discard[slot] = discard_register;
+    assign slot_bytes[slot] = bytes_register;
+    assign slot_cells[slot] = cells_register;
+  end
+
+  // staged row state and the fields an allocation fills in
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      valid_next[slot] = (slot_valid[slot] && !written[slot]) || staged[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      older <= 1'b0;
+    end else begin
+      slot_valid <= valid_next;
+      if (complete) begin
+        older <= !stage_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic other_waits;
+      if (staged[slot]) begin
+        other_waits = slot_valid[1-slot] && !written[1-slot];
+        slot_cell[slot] <= current_cell_next;
+        slot_start[slot] <= current_start_next;
+        slot_known[slot] <= !(other_waits && slot_new_cell[1-slot]);
+        slot_head_cell[slot] <= head_cell_next;
+        slot_head_start[slot] <= head_start_next;
+        slot_head_known[slot] <= !(other_waits && slot_first[1-slot]);
+      end else if (written[1-slot] && row_new_cell) begin
+        if (!slot_known[slot]) begin
+          slot_cell[slot] <= alloc_cell;
+          slot_start[slot] <= alloc_start;
+          slot_known[slot] <= 1'b1;
+        end
+        if (!slot_head_known[slot] && row_first) begin
+          slot_head_cell[slot] <= alloc_cell;
+          slot_head_start[slot] <= alloc_start;
+          slot_head_known[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // frame progress
+  always_comb begin
+    pending_end_next = pending_end;
+    if (end_grant) begin
+      pending_end_next = 1'b0;
+    end
+    if ((cut_now || (accept && dropping && cut)) && mac_eof) begin
+      pending_end_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      dropping <= 1'b0;
+      cut <= 1'b0;
+      pending_end <= 1'b0;
+      word_index <= '0;
+      row_index <= '0;
+      frame_bytes <= '0;
+    end else begin
+      pending_end <= pending_end_next;
+
+      // frame boundaries
+      if (start_good || start_drop) begin
+        in_frame <= !mac_eof;
+        dropping <= start_drop && !mac_eof;
+        cut <= 1'b0;
+      end else if (cut_now) begin
+        in_frame <= !mac_eof;
+        dropping <= !mac_eof;
+        cut <= !mac_eof;
+      end else if (accept && in_frame && mac_eof) begin
+        in_frame <= 1'b0;
+        dropping <= 1'b0;
+        cut <= 1'b0;
+      end
+
+      // word and row position
+      if (data_word) begin
+        frame_bytes <= bytes_next;
+        if (mac_eof) begin
+          word_index <= '0;
+          row_index <= '0;
+        end else if (complete) begin
+          word_index <= '0;
+          row_index <= row_index + 1'b1;
+        end else begin
+          word_index <= word_index + 1'b1;
+        end
+      end else if (cut_now) begin
+        word_index <= '0;
+        row_index <= '0;
+      end
+    end
+  end
+
+  // ready for the next word only with a free slot
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      mac_ready <= 1'b0;
+    end else begin
+      mac_ready <= link_up_next && !pending_end_next && (valid_next != 2'b11);
+    end
+  end
+
+  // end of a cut frame once its rows are written
+  assign end_request = pending_end && (slot_valid == 2'b00);
+  assign end_head_cell = head_cell;
+  assign end_head_start = head_start;
+
+endmodule
