@@ -6,27 +6,68 @@
     "rtl/bcp_link_ram.sv",
     "rtl/bcp_clock_gate.sv",
     "rtl/bcp_sync.sv",
+    "rtl/bcp_packer.sv",
+    "rtl/bcp_ingress.sv",
+    "rtl/bcp_desc.sv",
+    "rtl/bcp_store.sv",
+    "rtl/bcp_linker.sv",
+    "rtl/bcp_credit.sv",
+    "rtl/bcp_egress.sv",
+    "rtl/bcp_gcfg.sv",
     "rtl/bcp_group.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bcp_top_tb",
-    "files": ["rtl/bcp_top.sv", "model/bcp_ref_pkg.sv", "tb/bcp_top_tb.sv"],
+    "files": [
+      "rtl/bcp_rtt.sv",
+      "rtl/bcp_bus_stage.sv",
+      "rtl/bcp_muldiv.sv",
+      "rtl/bcp_ledger.sv",
+      "rtl/bcp_regs.sv",
+      "rtl/bcp_top.sv",
+      "model/bcp_ref_pkg.sv",
+      "tb/bcp_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_group0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/bcp_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bcp_group/config.mk", "sdc": ["constraints/bcp_group.sdc"]},
-  "goal": {"figure": "bench_min_write_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bcp_group/config.mk",
+    "sdc": [
+      "constraints/bcp_group.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_write_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
