@@ -177,7 +177,8 @@ An R_RDY is sent for a port in a cycle only if all of the following hold:
 - ``mac_link_ready`` is high for the port,
 - credit count is below the login credits,
 - held cells + ``cells_per_credit`` <= base share + grant,
-- queued frames + credit count < ``DESC_DEPTH``,
+- queued frames, plus one while a frame is in progress, + credit count <
+  ``DESC_DEPTH``,
 - the group's free cells less the cells reserved by every port's outstanding
   credits and frames in progress are at least ``cells_per_credit``.
 
@@ -199,6 +200,12 @@ port has been applied, and the login credits times ``cells_per_credit`` fit both
 the base share plus grant and the free cells of the pool. The credit count is
 then set to the login credits, with their reservation, and the MAC completes the
 login advertising that many credits.
+
+Three more conditions hold ``mac_link_ready`` low. It never rises in the first
+130 cycles after the core reset, while the free lists are written. It stays low
+while the login credits exceed ``DESC_DEPTH``. A pending base share is applied
+only when, with the new value, the sum over the group's four ports of the larger
+of base share plus grant and held cells is at most 256.
 
 When the link goes down, the MAC ends any frame in progress (with
 ``mac_rx_err``) and then drops ``mac_link_req``. The block drops
@@ -239,7 +246,8 @@ multiply-divide unit computes
 - credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)),
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
-one port at a time. Per group, the ledger lends at most 256 less the base shares.
+one port at a time. Per group, the ledger lends at most 256 less the base shares, taking for each
+port the larger of its active and its written base share.
 Each port counts as the larger of its grant and its borrowed cells, and a port
 whose grant was cut counts as its old grant until the partition acknowledges the
 cut. A request that does not fit is clipped to the whole credits that the
@@ -312,7 +320,10 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
 
 ``PORT_CFG`` and ``BASE_SHARE`` take effect at the port's next link bring-up, so
 reservations are always returned at the size at which they were taken. Until
-then they read back the written value and ``CONFIG_PENDING`` is set.
+then they read back the written value and ``CONFIG_PENDING`` is set. The top
+passes such a write to the partition only while no grant write of the group
+awaits its acknowledge, so ``CONFIG_PENDING`` can rise a few cycles after
+``reg_ack``.
 ``GRANT_CFG`` takes effect at the next evaluation of the port.
 
 Register access
@@ -340,6 +351,70 @@ A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
 low while ``reg_rst_n`` is low. An access started in the first ``reg_clk`` cycle
 after either reset ends completes normally.
+
+Requests that meet
+------------------
+
+Where two requests meet on one cell, bank, RAM or count in one cycle, the
+outcome is as follows. You can check each from the ports, except the link RAM,
+which is seen only through the cells that frames use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one cycle
+     - Outcome
+   * - a cell allocation and a cell release
+     - the released cell goes to the allocation, whatever its parity; the pool
+       gains a free cell for the R_RDY rule in that cycle
+   * - a release and an R_RDY decision
+     - the released cell counts as free in the cycle of its release
+   * - an allocation with no cell on the list whose turn it is
+     - the other parity's list gives the cell; with one list empty, the other
+       gives at most one cell per two cycles once its three registers are spent
+   * - a frame start and an R_RDY of the same port
+     - the frame start sees the credit count before the R_RDY, so a frame that
+       starts at count zero is discarded
+   * - reader and writer on one bank
+     - the reader reads, and the writer writes a row of another bank; a row 0
+       takes a start bank the reader does not use
+   * - a link write and a release on one link RAM
+     - the release goes to the allocation that made the link write, so at most
+       one link-RAM write is made per cycle
+   * - a prefetch of a link entry whose write is queued
+     - the prefetch takes the queued data
+   * - ``lend_valid`` in cycle t and an R_RDY decision
+     - the R_RDY rule uses the old grant in cycle t and the new one from cycle
+       t+1; ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
+       cycle counts every R_RDY of cycle t
+   * - a grant cut below a port's held cells
+     - cells in use stay; R_RDYs stop until held cells plus
+       ``cells_per_credit`` fit the new limit
+   * - ``mac_link_req`` falls and an R_RDY is due
+     - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it; from the
+       next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
+   * - ``sw_cred_valid`` for a port and a request for that port
+     - a frame can be requested from the cycle of its ``sw_cred_valid`` pulse
+       on; a request accepted in that cycle gets it
+   * - a request for a port with no unrequested frame
+     - the request is accepted and dropped at once, and the dropped-request
+       count rises, so a frame stored later is never taken by it
+   * - a register write in flight and a core reset
+     - the write is performed after the reset ends, on the reset state, and
+       ``CORE_RESET`` is set
+   * - a register read in flight and a core reset
+     - the read completes after the reset ends with the value after reset
+   * - a register access in flight and a register reset
+     - a write that reached the core domain before the reset is performed,
+       otherwise it is lost; software must read back after a register reset
+   * - an access in the first cycle after either reset
+     - completes normally
+   * - a ``PORT_CFG`` or ``BASE_SHARE`` write in mid-traffic
+     - reads back at once, ``CONFIG_PENDING`` is set, and the new values take
+       effect at the next link bring-up
+   * - a ``GRANT_CFG`` write in mid-traffic
+     - used at the port's next evaluation; the grant in effect changes only
+       through a grant write
 
 Partition ports
 ---------------

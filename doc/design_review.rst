@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements, by
+working concrete cases through it. R1 to R12 are the faults found, R13 to R18
+the decisions that amended the plan afterwards, and R19 to R22 the faults that
+the protocol models found. Each fix is in the specification or the interface
+specification. The last column names the testbench runs (``test=``) and the
+models that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 30 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Credits reserved by the average frame size (4 cells for 512 bytes) let
+       the far end spend 16 credits on 17-cell frames, 272 cells of a 256-cell
+       pool, so a frame finds no cell.
+     - high
+     - Each credit reserves the cells of the largest legal frame, the unused
+       ones return at EOF, and a longer frame is cut and discarded.
+     - ``test=max_frames``, ``model/messages.m``
+   * - R2
+     - A grant cut to zero with 96 cells borrowed: the port waits for borrowed
+       cells to fall below zero and hangs, and the ledger lends the cells again.
+     - high
+     - R_RDY while held cells plus one credit fit base share plus grant; the
+       ledger counts the larger of grant and borrowed cells.
+     - ``test=grants``, ``model/messages.m``
+   * - R3
+     - Free list head, one prefetch, tail: allocating the head prefetches the
+       tail's stale link into a live frame, and two frames share a cell.
+     - high
+     - Valid bits and a free count, no prefetch from the tail, a release into
+       the register window fills the first empty register.
+     - ``test=drain``, ``model/linker.m``
+   * - R4
+     - One-row frames write a link entry and append a release every cycle, both
+       on one link RAM, which halves the write rate.
+     - high
+     - Per-frame fields in the descriptor, releases appended per parity, a
+       write queue per RAM.
+     - ``test=one_row``, ``model/linker.m``
+   * - R5
+     - One prefetched free list refills one cell per two cycles, so one-row
+       frames on four ports run at half rate.
+     - high
+     - Two lists, one per parity, allocated in turn.
+     - ``test=one_row``
+   * - R6
+     - Each credit holds a descriptor, so a port's reach on small frames
+       depends on ``DESC_DEPTH``.
+     - medium
+     - None: a credit is a buffer. The group's row rate does not depend on the
+       depth, and the specification tabulates the reach.
+     - ``test=workload``
+   * - R7
+     - Two staged rows counting the packing row: four aligned ports lose a
+       write slot in cycle 9 and port 3 stalls in cycle 12.
+     - medium
+     - A packing row plus two staged rows per port.
+     - ``test=workload``
+   * - R8
+     - A core reset alone leaves the far end and the switch core with credits
+       the block has forgotten, and a request for an empty port walks a stale
+       head.
+     - high
+     - MACs and switch core share the core reset; a request for an empty port
+       is dropped and counted; an access in flight completes after the reset;
+       a sticky status bit.
+     - ``test=core_reset``, ``test=reg_reset``, ``test=errors``
+   * - R9
+     - A frame with ``mac_rx_err`` at EOF is credited to the switch core and
+       read out as good.
+     - high
+     - Errored and cut frames are discarded, their cells released by the
+       reader and their credit returned.
+     - ``test=errors``, ``test=max_frames``
+   * - R10
+     - The frame-store band draws about 3.7 W/mm2, and the top alone reads
+       about 2.7% of IR drop against a 2.0% share.
+     - high
+     - Split 2.5% top and 0.5% partition, top grid sized for the band.
+     - sign-off IR at both levels
+   * - R11
+     - The top's registers sit at the trunk taps, 150 to 200 ps ahead of the
+       partition's, so a ``mac_rrdy`` path meets the partition budget and
+       misses the top's.
+     - medium
+     - Strip registers clocked at the partitions' mean latency, every MAC and
+       switch-core output registered at the partition pin.
+     - sign-off timing at the top, flat timing run
+   * - R12
+     - A cell ceiling of twice the estimate lets three times the planned
+       count pass.
+     - low
+     - None: the ceiling only stops a runaway netlist. The utilization check
+       holds the outline.
+     - utilization check
+   * - R13
+     - A grant that grows lets R_RDYs raise the credit count above the login
+       credits. An R_RDY that answers no frame is a protocol error at the far
+       end.
+     - high
+     - The credit count never exceeds the login credits, and a larger grant
+       is used through a new login.
+     - ``test=grants``, ``model/messages.m``
+   * - R14
+     - A port reconfigured or logged in again while frames are stored or in
+       flight returns reservations at a size other than the one taken.
+     - high
+     - Link bring-up handshake: drain, apply settings, load and reserve the
+       login credits; link down clears the count and returns the reservation.
+     - ``test=link``, ``model/messages.m``
+   * - R15
+     - The ledger forgets a cut grant before the partition applies it, and
+       lends cells the port still reserves under the old grant.
+     - high
+     - The old grant stays in the sum until ``stat_lend_ack``, then the
+       borrowed count taken after the cut is used.
+     - ``test=grants``, ``model/messages.m``
+   * - R16
+     - The list whose turn it is has no cell while the other has some, and the
+       allocation waits.
+     - medium
+     - The other parity's list gives the cell.
+     - ``test=drain``, ``model/linker.m``
+   * - R17
+     - An allocation and a release meet in one cycle and the release is
+       appended, not handed over, so a link write and an append fall in one
+       cycle and runs of such cycles fill a write queue.
+     - medium
+     - The released cell goes straight to the allocation, whatever its parity.
+     - ``test=one_row``, ``model/linker.m``
+   * - R18
+     - A request of credits x ``cells_per_credit`` asks again for the base
+       share, and a grant clipped to part of a credit lends cells that no
+       credit can use.
+     - low
+     - Request max(0, credits x ``cells_per_credit`` - base share), clipped to
+       whole credits.
+     - ``test=grants``, ``model/messages.m``
+   * - R19
+     - A release meets the prefetch that returns the tail, so it is appended
+       through the write queue; the next prefetch reads that entry before the
+       write lands and takes a stale cell.
+     - high
+     - The prefetch takes matching data from the write queue.
+     - ``test=drain``, ``model/linker.m``
+   * - R20
+     - An R_RDY sent while a frame is in progress lets the far end run the
+       descriptor queue one past ``DESC_DEPTH``.
+     - high
+     - The R_RDY rule counts the frame in progress as a queued frame.
+     - ``test=errors``, ``model/messages.m``
+   * - R21
+     - A grant sized for the old base share arrives after a larger base share
+       is applied, and the group's commitments exceed the pool.
+     - high
+     - Settings writes wait while a grant awaits its acknowledge, and a larger
+       base share is applied only when the commitments fit.
+     - ``test=grants``, ``model/messages.m``
+   * - R22
+     - With one parity empty, the other list gives one cell per two cycles
+       after its three registers, so one-row frames run at half rate.
+     - medium
+     - None yet: only frames of one row are slowed, and only while one port
+       keeps frames of one parity stored. A chained prefetch from the RAM
+       output would remove it.
+     - ``test=drain``

@@ -1,0 +1,580 @@
+Specification
+=============
+
+Metalwork-BCP is the extended-distance buffer-credit pool for 32 ports of a
+64GFC Fibre Channel switch ASIC, on the ASAP7 kit at 850 MHz. Each group of
+four ports shares a pool of 256 cells of 128 bytes. A port holds credits
+against that pool, returns R_RDY to the far end as cells come free, and hands
+stored frames to the switch core on request. Ports set for extended distance
+borrow cells beyond their base share through grants that the top sizes from the
+measured round-trip time. The frame store uses the 256x64 SRAM of the current
+memory release, four macros side by side per bank.
+
+What is seen at the ports and registers is specified in the interface
+specification. This page gives the structure, the budgets and the rules inside
+the block that you need to build, place and verify it.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - top level
+     - ``bcp_top``
+     - eight partitions ``u_group0`` to ``u_group7``, group g serves ports 4g
+       to 4g+3
+   * - partition
+     - ``bcp_group``
+     - hardened once and placed eight times
+   * - core clock
+     - ``clk``
+     - 1.176 ns in mode ``func``, 10 ns in mode ``shift``
+   * - register clock
+     - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``, top only
+   * - core reset
+     - ``rst_n``
+     - active low, synchronous to ``clk``, already synchronized by the chip's
+       reset controller
+   * - register reset
+     - ``reg_rst_n``
+     - active low, synchronous to ``reg_clk``
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` at 1 and runs every clock at 10 ns
+   * - descriptor depth
+     - ``DESC_DEPTH``
+     - 16, accepted range 8 to 24
+
+Every register resets synchronously from the reset of its own domain. The core
+reset is registered once at the top and once at the partition input before it
+fans out, so no port sees a high-fanout reset net. The outcome of each reset
+alone is given in the interface specification.
+
+After the core reset the linker writes the free-list chains into the link RAMs,
+one entry per macro per cycle, for 128 cycles. ``mac_link_ready`` stays low
+until that pass is done, so a link cannot come up earlier than 130 cycles after
+``rst_n`` rises.
+
+Partition ``bcp_group``
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+     - Estimate
+   * - ingress writer
+     - ``u_ingress``
+     - four port packers (a packing row and two staged rows each), write
+       arbiter
+     - 6,500
+   * - descriptor queues
+     - ``u_desc``
+     - one FIFO of ``DESC_DEPTH`` frames per port, about 36 bits per entry
+     - 8,000
+   * - frame store
+     - ``u_store``
+     - 16 macros ``bcp_store_ram``, address and write-data registers per slice,
+       4:1 bank read mux
+     - 2,500
+   * - cell linker
+     - ``u_linker``
+     - two link RAMs ``bcp_link_ram``, two free lists, write queues, bypasses
+     - 2,500
+   * - credit accounting
+     - ``u_credit``
+     - credit counts, held and borrowed cells, R_RDY arbiter, link bring-up
+     - 2,000
+   * - egress reader
+     - ``u_egress``
+     - request queue of two, chain walk, releases, row output register
+     - 3,000
+   * - group configuration
+     - ``u_gcfg``
+     - configuration and grant registers, status outputs
+     - 2,000
+
+The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is set within 8
+to 24 after the first synthesis to come nearest to that count. The row
+throughput does not depend on it, but the reach does (see `Reach`_).
+
+Frame store
+~~~~~~~~~~~
+
+A row is 32 bytes and a cell is four rows. The store has four banks of 256 rows,
+and cell c uses address c in every bank. Bank b is built from four macros, and
+macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has a
+start bank, chosen when the cell is allocated, and row r of the cell lives in
+bank (start + r) mod 4. Frames are stored whole before they are offered to the
+switch core, so the reader never reads a cell that is still being written.
+
+Each bank takes one read or one write per cycle, and the reader has priority.
+In the cycle in which the reader picks its bank, the write arbiter picks one
+staged row for another bank, preferring the port with most rows staged and
+round-robin among equals. The start bank of a new cell is chosen then from the
+three banks the reader does not use, so a row 0 is never blocked and a port with
+two staged rows always has a writable row. At 100% offered load the backlog
+settles at about five rows and no MAC stream is stalled.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``sw_req_valid`` and ``sw_req_ready`` high at the pins, the request
+       register loads
+   * - 1
+     - the descriptor head gives head cell and start bank, the bank address
+       registers (one copy per slice) load
+   * - 2
+     - the four macros of the bank capture the address
+   * - 3
+     - macro data, 4:1 bank mux, the row register at the north edge loads
+   * - 4
+     - ``sw_row_valid`` high with row 0
+
+That is four cycles against the specification's bound of five. The spare cycle
+is kept for one extra register on the address fanout or the mux if placed
+timing needs it. The link entry of the next cell is read while the current cell
+is read.
+
+Linker and free lists
+~~~~~~~~~~~~~~~~~~~~~
+
+The two link RAMs hold one 64-bit entry per cell, even cells in
+``u_link_ram0`` and odd cells in ``u_link_ram1``. An entry holds the next cell
+of its chain and that cell's start bank. Per-frame fields live in the
+descriptor, so a frame writes a link entry only when it links a successor cell.
+
+Free cells form two lists, one per parity, each chained through its own RAM.
+Each list keeps in registers a head and two prefetched cells with valid bits,
+its tail and its free count. The rules are these:
+
+- Allocations alternate between the lists. When the list whose turn it is has
+  no cell, the other list gives the cell.
+- A cell released in the cycle of an allocation goes straight to that
+  allocation, whatever its parity. A release therefore writes the RAM only in a
+  cycle without an allocation, and link-RAM writes stay at most one per cycle
+  over both RAMs.
+- Any other release is appended to the list of its own parity. If the tail is
+  in the register window and a register is empty, the cell goes into the first
+  empty register. Otherwise the entry of the tail is written through the
+  RAM's write queue.
+- A prefetch reads the entry of the last valid register, never of the tail,
+  one read in flight per list. The read is registered, so a list refills one
+  cell every two cycles.
+- A prefetch whose address matches a write still in the queue takes the queued
+  data instead of the RAM output. The macro returns the old word when a read
+  and a write meet on one address, and a queued write reaches the macro one
+  cycle after it was queued.
+- The prefetch has priority over the reader's chain read on the read port.
+  The reader needs one read per cell and has three cycles of slack, and a list
+  uses the port at most every other cycle.
+- A cell counts as free, for allocation and for credit, from the cycle in which
+  its release is committed.
+
+Each RAM has a two-entry write queue. Because writes are at most one per cycle
+over both RAMs, the queue never holds more than one write, which the linker
+model confirms. The second entry is spare.
+
+With one parity empty, the other list alone gives one cell every two cycles
+once its three registers are spent. That halves the allocation rate for frames
+of one row (up to 32 bytes), where each row needs a new cell. Longer frames need
+at most one cell every two cycles and are not slowed. The case needs one port to
+keep frames of one parity stored while the others drain, and it costs
+throughput only, never data.
+
+Credit accounting
+~~~~~~~~~~~~~~~~~
+
+Each port keeps its credit count, held cells, borrowed cells and queued frames,
+as defined in the interface specification. Every outstanding credit reserves
+``cells_per_credit`` cells and one descriptor, because the far end may spend any
+credit on a frame of the largest legal size. At EOF a frame keeps the cells it
+used and returns the rest. A frame that grows past ``cells_per_credit`` cells is
+cut and discarded.
+
+The credit count never exceeds the login credits, so an R_RDY only answers a
+frame received. A larger grant is used through a new login that advertises
+more login credits. All four ports' counters update in one cycle from frame
+starts, EOFs, releases, R_RDYs and grant changes. The R_RDY rule counts the
+frame in progress as a queued frame, because it needs a descriptor at its EOF.
+Without that, an R_RDY sent during a frame lets the far end run the descriptor
+queue past ``DESC_DEPTH``.
+
+A change of the receive data field size or of the base share waits for the
+port's next link bring-up, so a reservation is returned at the size it was
+taken. A base share that grows is applied only when the group's commitments
+still fit the pool, that is when the sum over the four ports of the larger of
+base share plus grant and held cells, with the new base share, is at most 256.
+The top forwards a ``PORT_CFG`` or ``BASE_SHARE`` write to the partition only
+while no grant write of that group awaits its acknowledge, so no grant sized for
+the old base share can arrive after the new one is applied.
+
+Top ``bcp_top``
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
+     - Estimate
+   * - RTT timers
+     - ``u_rtt`` (one per group)
+     - four 24-bit timers, started by ``mac_echo_tx`` and stopped by
+       ``mac_echo_rx``
+     - 4,500
+   * - multiply-divide unit
+     - ``u_muldiv``
+     - wanted credits and grant request, one port at a time, iterative divider
+     - 3,000
+   * - lending ledger
+     - ``u_ledger``
+     - per group, lendable cells and the sum of what each port may hold
+     - 2,500
+   * - register port
+     - ``u_regs``
+     - four-phase handshake on ``reg_clk``, synchronized into ``clk``
+     - 4,000
+   * - bus stages
+     - ``u_bus0`` to ``u_bus7``
+     - one register stage per group for configuration, grant and status
+     - 2,000
+
+The estimates add up to about 16,000 instances. The configuration and grant
+buses run east from the register port along the strip, and each stage forwards
+only its own group's writes. Status returns west the same way.
+
+The grant request is max(0, credits x ``cells_per_credit`` - base share). The
+ledger lends against the larger of the active and the written base share, and
+counts each port as the larger of its grant and its borrowed cells. A cut grant
+keeps its old value in the sum until ``stat_lend_ack``, and the borrowed count
+is then taken after the cut. The ledger writes one grant per group at a time
+and waits for its acknowledge. A request that does not fit is clipped to the
+whole credits that the remaining cells allow.
+
+Reach
+-----
+
+A port keeps its link at full rate while its credits cover the round trip. It
+can have at most ``DESC_DEPTH`` frames queued or in flight, and at most
+(base share + grant) / ``cells_per_credit`` credits. The table uses these
+figures:
+
+- data rate 6.4 GB/s (64GFC),
+- 5 us per km of fibre, so 10 us of round trip per km,
+- each frame takes its payload plus 60 bytes of link time (header, CRC,
+  delimiters and six fill words),
+- the receive data field size equals the payload size, which sets
+  ``cells_per_credit``,
+- the port may hold up to 205 cells, the pool less one maximum-size frame
+  (17 cells) for each of the other three ports,
+- full rate needs n credits for a round trip of (n - 1) frame times, and the
+  block's own R_RDY latency (a few cycles) is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload (bytes)
+     - Cells per credit
+     - Frame time (ns)
+     - Credits from 205 cells
+     - Reach at depth 8
+     - Reach at depth 16
+     - Reach at depth 24
+   * - 256
+     - 3
+     - 49.4
+     - 68
+     - 35 m
+     - 74 m
+     - 114 m
+   * - 512
+     - 5
+     - 89.4
+     - 41
+     - 63 m
+     - 134 m
+     - 206 m
+   * - 1024
+     - 9
+     - 169.4
+     - 22
+     - 119 m
+     - 254 m
+     - 356 m (22 credits)
+   * - 2112
+     - 17
+     - 339.4
+     - 12
+     - 238 m
+     - 373 m (12 credits)
+     - 373 m (12 credits)
+
+Each kilometre at 64GFC needs about 30 credits of full-size frames, so the
+descriptor depth, not the pool, sets the reach of all but the largest frames.
+The 24-bit RTT timer counts up to 19.7 ms, far beyond any of these links.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 162 um wide and 186 um high (30,100 um2), sized at 56%
+utilization counting standard cells and the 11,800 um2 of macros. It has three
+bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - north
+     - about 54 um
+     - egress reader, descriptor queues, linker with its two link RAMs, row
+       output registers along the north edge
+   * - middle
+     - 84 um (two macros)
+     - frame store as four slice units, banks 0 and 1 in the north row, banks 2
+       and 3 in the south row
+   * - south
+     - about 48 um
+     - the four port packers in port order under their MAC pins, write arbiter,
+       credit unit
+
+A slice unit holds the four banks of one 64-bit slice: in each row a macro in
+MY (pins east), a pin channel of about 6 um, and a macro in R0 (pins west).
+All four banks of a slice face one channel. Write data, the slice's bank mux
+and hold buffers stay in that channel, and only bank addresses cross the units,
+from registers replicated per slice. The four units span about 157.8 um of the
+162 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - south
+     - ``mac_`` streams, ``mac_rrdy`` and ``mac_link_`` in port order, ``cfg_``,
+       ``lend_``, ``stat_`` and ``scan_``, ``clk`` at the middle
+   * - north
+     - ``sw_row_``, ``sw_req_``, ``sw_cred_``
+
+The partition routes on M1 to M6.
+
+Top
+~~~
+
+The top places the eight partitions in one row along the north edge, group 0 in
+the west, with 10 um channels between them. A strip about 35 um high runs along
+the south edge. Under each partition it holds that group's RTT timers and bus
+stage, and at the west end the register port and the multiply-divide unit. The
+die is about 1,390 by 231 um (6.0:1).
+
+MAC pins sit on the south edge under their partition in port order, switch-core
+pins on the north edge above theirs, and the register port on the west edge.
+``clk`` enters at the middle of the south edge. The top routes on M1 to M7, so
+its wires may cross the partitions on M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
+the macros to reach their M4 supply pins, and the partition's supply pins are
+its M6 straps. The top adds M7 straps that land on those pins and an M8 and M9
+mesh. Power enters through bumps modelled as one VDD and one VSS site every
+50 um on each axis, each a 16 um pad on the M9 straps.
+
+The frame-store band draws about 3.7 W/mm2 against about 2 W/mm2 for the
+partition as a whole, so the top's M7 straps and mesh are sized for that band.
+The top's IR run places each partition's current where its cells and macros
+draw it. For IR analysis each 256x64 takes 3 mW and each 128x64 2 mW at full
+rate (estimates).
+
+Clocking
+--------
+
+The core clock runs as a balanced binary trunk along the strip from the pin to
+one tap at each partition's clock pin (three levels for eight taps). The strip's
+own registers are clocked at the partitions' mean register latency, taken from
+the partition's timing views, so the top's port budgets and the partition's
+count from the same arrival. Inside the partition the macros' clock pins join
+the register tree. Clock gates (``bcp_clock_gate``, test enable on ``scan_en``)
+cover the staged rows, descriptor entries, configuration registers and RTT
+timers. ``reg_clk`` serves the register port alone, and every crossing uses
+``bcp_sync``.
+
+Scan
+----
+
+Scan is full. Flops are swapped for scan flops after the floorplan, and chains
+are stitched by location after a first placement. Each partition has four
+chains, about one quarter of its flops each, and the top has 37: chain 4g+k is
+chain k of group g, and chains 32 to 36 are the top's own. No chain ends on the
+first stage of a synchronizer, so a chain's last flop never captures an
+asynchronous input.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - core period
+     - 1,176 ps at SS, 0.63 V, 100 C
+     - requirement
+   * - uncertainty
+     - 35 ps setup, 10 ps hold
+     - requirement
+   * - derates
+     - 5% on cells and nets, 10% on macros
+     - the macros have a typical view only
+   * - frame-store read cycle
+     - about 450 of 1,176 ps
+     - macro 218 ps + 10% = 240, mux and 80 um of wire about 150, setup 25,
+       uncertainty 35 (estimate, typical SRAM view)
+   * - read latency
+     - 4 of 5 cycles
+     - `Read pipeline`_
+   * - MAC and R_RDY ports, top
+     - 470 ps outside, 671 ps inside
+     - 1,176 - 470 - 35
+   * - MAC and R_RDY ports, partition
+     - 500 ps outside, 641 ps inside
+     - the top's 470 plus about 30 ps of strip wire and buffers, every MAC
+       output registered at the partition pin
+   * - switch-core ports, top
+     - 590 ps outside, 551 ps inside
+     - 1,176 - 590 - 35
+   * - switch-core ports, partition
+     - 600 ps outside, 541 ps inside
+     - the top's 590 plus about 10 ps of pin wire to the die edge, every output
+       registered at the pin
+   * - register port
+     - 4.5 ns of 10 ns
+     - requirement
+   * - clock-domain crossings
+     - 1.176 ns maximum delay
+     - one core period on every ``reg_clk`` to ``clk`` path and back
+   * - static IR drop
+     - 2.5% top, 0.5% partition
+     - 3% together; the band-sized top grid reads about 2.7% at the band
+       before sizing, the partition about 0.2%
+   * - partition area
+     - 30,100 um2 at 56%
+     - 11,800 um2 of macros plus about 5,100 um2 of cells
+   * - top outline
+     - 1,390 x 231 um
+     - 8 x 162 + 7 x 10 um of channels plus edges, 186 + 35 um plus edges
+   * - SLVT
+     - at most 32% of cells per level
+     - requirement, LVT first
+   * - cell ceilings
+     - 52,000 partition, 32,000 top
+     - twice each estimate, against a runaway netlist; the utilization check
+       holds the outline
+
+Verification
+------------
+
+The testbench ``bcp_top_tb`` is written from the interface specification by
+someone other than the RTL's author. It drives all 32 ports and tests the
+partition where it stands (``dut.u_group0``). The saturating runs print the
+lowest group's write and read rate over the steady state, and every run prints
+the worst read latency of a request issued while the reader was idle.
+
+The credit protocol and the linker pipeline are model-checked in Murphi with
+``make model`` (outside CI), each at the smallest size at which requests
+collide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (4 threads)
+     - Result
+   * - ``model/linker.m``
+     - 8 cells (4 per list), three registers per list, two-entry write queues
+     - 423,850
+     - 16 s
+     - no error
+   * - ``model/messages.m``
+     - 2 ports, 7 cells, ``DESC_DEPTH`` 2, 2 login credits, 1 and 2 cells per
+       credit, one request queue entry
+     - 1,902,916
+     - 87 s
+     - no error, liveness proved
+
+The linker model steps the linker one cycle at a time with every register,
+both RAMs with their read-during-write behaviour, and both write queues. Each
+cycle may allocate, release any cell in use and link any cell in use. It checks
+that every free cell is on exactly its own list and reachable from the
+registers, that no register holds a cell in use, that no write queue overflows
+and that an allocation never waits while a cell is free. It leaves out the
+reader's chain reads, which lose the read port to the prefetch.
+
+The message model covers the far end, the MAC's login and link down, frames on
+the fibre with cells taken one at a time and cut at ``cells_per_credit``,
+errored frames, R_RDYs, the switch core's frame credits and requests, the
+reader's releases, grant requests, the ledger with its acknowledge, and a base
+share written in mid-traffic. A message that a state does not expect is an
+error. It checks that every reservation is backed by a free cell, that the far
+end's credits plus frames and R_RDYs on the fibre equal the credit count, that
+no frame finds no cell, that the descriptor queue never overflows, that the
+ledger never counts less than a port can hold, and that base shares and grants
+fit the pool. Its liveness checks show that from every state a port can get all
+its credit back without a link down, a login completes and the store drains. It
+leaves out the delay of the status bus to the ledger, requests for a port with
+no frame, frames sent on no credit and a change of ``cells_per_credit``.
+
+The models found these faults in the plan, now fixed above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Failing case
+     - Fix
+   * - linker
+     - A release arrives in the cycle in which a prefetch returns the list's
+       tail, so it is appended through the write queue. In the next cycle the
+       prefetch reads that entry before the write lands and would take a stale
+       cell.
+     - prefetch takes matching data from the write queue
+   * - linker, 5 cells per list
+     - With one parity empty, five allocations in a row from the other list
+       wait on the registered refill while cells are free.
+     - none, the rate limit above
+   * - messages
+     - With one frame stored and one in progress, an R_RDY is sent. The far
+       end spends it on a third frame, which finds both descriptors taken.
+     - the frame in progress counts as a queued frame
+   * - messages
+     - A grant sized for base share 2 is in flight when base share 4 is written
+       and applied at the next login. Base shares and grants then exceed the
+       pool by one cell.
+     - hold the settings write while a grant awaits its acknowledge, and apply
+       a larger base share only when the commitments fit
+
+Each constant near the top of a model switches its fix off, so that you can see
+the counterexample again.
