@@ -1,0 +1,57 @@
+# Port-group partition, function mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+if {![info exists core_period]} {
+    set core_period 1176
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# Port groups
+set mac_inputs [get_ports {mac_rx_valid* mac_rx_data* mac_rx_sof* mac_rx_eof* mac_rx_bytes* mac_rx_err* mac_link_req*}]
+set mac_outputs [get_ports {mac_rx_ready* mac_link_ready* mac_rrdy*}]
+set switch_inputs [get_ports {sw_req_valid sw_req_port* sw_row_ready}]
+set switch_outputs [get_ports {sw_cred_* sw_req_ready sw_row_valid sw_row_data* sw_row_sof sw_row_eof sw_row_bytes* sw_row_port*}]
+set top_inputs [get_ports {rst_n cfg_* lend_* scan_en scan_in*}]
+set top_outputs [get_ports {stat_* scan_out*}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 $mac_outputs
+set_load 10 $switch_outputs
+set_load 4 $top_outputs
+
+# MAC streams and R_RDY
+# The top's 470 ps budget plus about 30 ps of strip wire and buffers.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 500 $mac_inputs
+set_input_delay {*}$outside -min 0 $mac_inputs
+set_output_delay {*}$outside -max 500 $mac_outputs
+set_output_delay {*}$outside -min 0 $mac_outputs
+
+# Switch-core rows, requests and credits
+# The top's 590 ps budget plus the wire from the die edge to the pins.
+set_input_delay {*}$outside -max 600 $switch_inputs
+set_input_delay {*}$outside -min 0 $switch_inputs
+set_output_delay {*}$outside -max 600 $switch_outputs
+set_output_delay {*}$outside -min 0 $switch_outputs
+
+# Configuration, grants, status, reset and scan from the top
+# The top registers each of these in the strip under the partition.
+set_input_delay {*}$outside -max 470 $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max 470 $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
