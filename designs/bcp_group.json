@@ -46,7 +46,15 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_row",
+      "+test=max_frames",
+      "+test=grants",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=link"
     ]
   },
   "spec": "doc/interface.rst",

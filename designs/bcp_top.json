@@ -57,7 +57,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=one_row",
+      "+test=max_frames",
+      "+test=grants",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=errors",
+      "+test=link"
     ]
   },
   "spec": "doc/interface.rst",

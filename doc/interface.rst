@@ -6,7 +6,7 @@ shared cell pools of 256 cells, returns buffer-to-buffer credit to each far end
 as R_RDY requests, and hands stored frames to the switch core on request. This
 page specifies every port and register of ``bcp_top`` and of the partition
 ``bcp_group``, fully enough for you to build a checker from it. Sizes come from
-``bcp_pkg`` (``DESC_DEPTH`` = 16).
+``bcp_pkg`` (``DESC_DEPTH`` = 24).
 
 Every signal is synchronous to ``clk`` except the register port, which is
 synchronous to ``reg_clk``. All handshakes are valid/ready: a transfer happens

@@ -1,0 +1,1585 @@
+// Buffer-credit pool top-level testbench
+
+module bcp_top_tb;
+
+  import bcp_pkg::*;
+  import bcp_ref_pkg::*;
+
+  localparam int MAX_ERRORS = 20;
+  localparam int REG_TIMEOUT = 400;
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam real CORE_GHZ = 0.85;
+
+  // run settings
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  int unsigned random_state;
+  longint watchdog_cycles;
+  int trace_port;
+
+  // clocks, resets and scan
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  logic scan_en;
+  logic [CHAINS-1:0] scan_in;
+  wire [CHAINS-1:0] scan_out;
+
+  // MAC side
+  logic [PORTS-1:0] mac_rx_valid;
+  wire [PORTS-1:0] mac_rx_ready;
+  logic [PORTS*64-1:0] mac_rx_data;
+  logic [PORTS-1:0] mac_rx_sof;
+  logic [PORTS-1:0] mac_rx_eof;
+  logic [PORTS*3-1:0] mac_rx_bytes;
+  logic [PORTS-1:0] mac_rx_err;
+  logic [PORTS-1:0] mac_link_req;
+  wire [PORTS-1:0] mac_link_ready;
+  wire [PORTS-1:0] mac_rrdy;
+  logic [PORTS-1:0] mac_echo_tx;
+  logic [PORTS-1:0] mac_echo_rx;
+
+  // switch-core side
+  wire [GROUPS-1:0] sw_cred_valid;
+  wire [GROUPS*2-1:0] sw_cred_port;
+  wire [GROUPS*FRAME_BYTE_BITS-1:0] sw_cred_bytes;
+  logic [GROUPS-1:0] sw_req_valid;
+  wire [GROUPS-1:0] sw_req_ready;
+  logic [GROUPS*2-1:0] sw_req_port;
+  wire [GROUPS-1:0] sw_row_valid;
+  logic [GROUPS-1:0] sw_row_ready;
+  wire [GROUPS*ROW_BITS-1:0] sw_row_data;
+  wire [GROUPS-1:0] sw_row_sof;
+  wire [GROUPS-1:0] sw_row_eof;
+  wire [GROUPS*5-1:0] sw_row_bytes;
+  wire [GROUPS*2-1:0] sw_row_port;
+
+  // register port
+  logic reg_req;
+  wire reg_ack;
+  logic reg_write;
+  logic [REG_ADDR_BITS-1:0] reg_addr;
+  logic [REG_DATA_BITS-1:0] reg_wdata;
+  wire [REG_DATA_BITS-1:0] reg_rdata;
+
+  bcp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mac_rx_valid   (mac_rx_valid),
+    .mac_rx_ready   (mac_rx_ready),
+    .mac_rx_data    (mac_rx_data),
+    .mac_rx_sof     (mac_rx_sof),
+    .mac_rx_eof     (mac_rx_eof),
+    .mac_rx_bytes   (mac_rx_bytes),
+    .mac_rx_err     (mac_rx_err),
+    .mac_link_req   (mac_link_req),
+    .mac_link_ready (mac_link_ready),
+    .mac_rrdy       (mac_rrdy),
+    .mac_echo_tx    (mac_echo_tx),
+    .mac_echo_rx    (mac_echo_rx),
+    .sw_cred_valid  (sw_cred_valid),
+    .sw_cred_port   (sw_cred_port),
+    .sw_cred_bytes  (sw_cred_bytes),
+    .sw_req_valid   (sw_req_valid),
+    .sw_req_ready   (sw_req_ready),
+    .sw_req_port    (sw_req_port),
+    .sw_row_valid   (sw_row_valid),
+    .sw_row_ready   (sw_row_ready),
+    .sw_row_data    (sw_row_data),
+    .sw_row_sof     (sw_row_sof),
+    .sw_row_eof     (sw_row_eof),
+    .sw_row_bytes   (sw_row_bytes),
+    .sw_row_port    (sw_row_port),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata)
+  );
+
+  bcp_ref_model model;
+
+  // progress and results
+  longint cycle;
+  int errors;
+  bit finished;
+  int frames_sent;
+  int frames_good;
+  int frames_discarded;
+  int rows_checked;
+  int rrdy_seen;
+  int worst_latency;
+  int latency_samples;
+
+  // far-end settings per port
+  bit mac_enable[PORTS];
+  bit mac_whole_rows[PORTS];
+  int mac_min_bytes[PORTS];
+  int mac_max_bytes[PORTS];
+  int mac_error_permille[PORTS];
+  int mac_oversize_permille[PORTS];
+  int mac_gap_percent[PORTS];
+  bit mac_no_credit_once[PORTS];
+  bit mac_cut_short[PORTS];
+
+  // far-end frame in progress
+  bcp_frame mac_frame[PORTS];
+  int mac_word[PORTS];
+  int mac_seq[PORTS];
+
+  // switch-core settings and state per group
+  bit sw_hold[PORTS];
+  int sw_prime_rows[GROUPS];
+  int sw_ready_percent[GROUPS];
+  int sw_pending[GROUPS][$];
+  int sw_extra[GROUPS][$];
+  bcp_frame sw_outstanding[GROUPS][$];
+  int sw_row_index[GROUPS];
+  bit sw_last_ready[GROUPS];
+  bit sw_last_valid[GROUPS];
+  logic [ROW_BITS+9:0] sw_last_row[GROUPS];
+  longint sw_latency_start[GROUPS];
+  int discard_seq[PORTS][$];
+  bit sw_release_due[GROUPS];
+  int sw_empty_run[GROUPS];
+
+  // throughput window
+  bit window_open;
+  longint window_start;
+  longint window_cycles;
+  longint rows_written[GROUPS];
+  longint rows_read[GROUPS];
+  longint stall_cycles;
+  longint starved_cycles;
+
+  // reset bookkeeping
+  int rst_low_run;
+  longint last_deep_reset;
+  longint last_rst_low;
+  bit reset_acted;
+  bit link_req_seen[PORTS];
+
+  // register-side bookkeeping
+  bit reg_reset_acted;
+  bit reg_rst_seen;
+  bit reg_ack_seen;
+  bit reg_req_seen;
+
+  // checks and messages
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors == MAX_ERRORS)
+      $display("ERROR %s: too many errors, stopping", test_name);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s %0d] %s", test_name, cycle, message);
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance_permille(int permille);
+    return (random_next() % 1000) < permille;
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start reg_clk at an odd offset so that its edges wander across the core clock.
+  initial begin
+    reg_clk = 0;
+    #3.7;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!finished && cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not finish in %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (!finished && errors >= MAX_ERRORS)
+      finish_run();
+  end
+
+  // Far-end frame source
+
+  function automatic int next_frame_bytes(int port);
+    int bytes;
+    int rows;
+    if (mac_whole_rows[port]) begin
+      rows = random_range(mac_min_bytes[port] / ROW_BYTES, mac_max_bytes[port] / ROW_BYTES);
+      bytes = rows * ROW_BYTES - random_range(0, 7);
+    end else begin
+      bytes = random_range(mac_min_bytes[port], mac_max_bytes[port]);
+    end
+    if (chance_permille(mac_oversize_permille[port]))
+      bytes = model.ports[port].cpc() * CELL_BYTES + random_range(1, 300);
+    return bytes;
+  endfunction
+
+  function automatic void drive_word(int port);
+    bcp_frame frame;
+    int index;
+    frame = mac_frame[port];
+    index = mac_word[port];
+    mac_rx_valid[port] <= 1'b1;
+    mac_rx_data[64*port +: 64] <= frame.word(index);
+    mac_rx_sof[port] <= (index == 0);
+    mac_rx_eof[port] <= (index == frame.words() - 1);
+    mac_rx_bytes[3*port +: 3] <= 3'(frame.word_bytes(index));
+    mac_rx_err[port] <= (index == frame.words() - 1) && frame.err;
+  endfunction
+
+  function automatic void idle_port(int port);
+    mac_rx_valid[port] <= 1'b0;
+    mac_rx_sof[port] <= 1'b0;
+    mac_rx_eof[port] <= 1'b0;
+    mac_rx_err[port] <= 1'b0;
+  endfunction
+
+  // Take one accepted word, then offer the next one.
+  function automatic void mac_cycle(int port, bit accepted);
+    bcp_frame frame;
+    int group;
+    int bytes;
+    bit start;
+    group = port / GROUP_PORTS;
+    frame = mac_frame[port];
+
+    if (accepted && frame != null) begin
+      if (mac_word[port] == 0) begin
+        model.ports[port].start_frame(frame);
+        frames_sent++;
+        if (port == trace_port)
+          note($sformatf("%s started, far end has %0d credits left", frame.describe(), model.ports[port].far_credit));
+      end
+      if (window_open && ((mac_word[port] % 4) == 3 || mac_word[port] == frame.words() - 1))
+        rows_written[group]++;
+      mac_word[port]++;
+      if (mac_word[port] == frame.words()) begin
+        model.ports[port].end_frame(frame);
+        if (frame.good()) begin
+          frames_good++;
+        end else begin
+          frames_discarded++;
+          discard_seq[port].push_back(frame.seq);
+        end
+        if (port == trace_port)
+          note($sformatf("%s ended, %s", frame.describe(),
+                         frame.good() ? "good" : frame.no_credit ? "no credit" : frame.cut ? "cut" : "errored"));
+        mac_frame[port] = null;
+        frame = null;
+      end
+    end else if (window_open && mac_rx_valid[port] && !accepted) begin
+      stall_cycles++;
+    end
+
+    // Cut a frame short with an error when the link is about to go down.
+    if (frame != null && mac_cut_short[port] && !(mac_rx_valid[port] && !accepted)) begin
+      if (mac_word[port] > 0) begin
+        frame.bytes = 8 * mac_word[port] + 8;
+        frame.err = 1;
+      end else begin
+        mac_frame[port] = null;
+        frame = null;
+      end
+    end
+
+    if (frame == null && window_open && mac_enable[port] && model.ports[port].far_credit == 0)
+      starved_cycles++;
+
+    if (frame == null) begin
+      start = mac_enable[port] && !mac_cut_short[port] && mac_link_req[port] && model.ports[port].link_ready
+              && mac_link_ready[port]
+              && (model.ports[port].far_credit > 0 || mac_no_credit_once[port])
+              && !chance_permille(10 * mac_gap_percent[port]);
+      if (start) begin
+        if (model.ports[port].far_credit == 0)
+          mac_no_credit_once[port] = 0;
+        bytes = next_frame_bytes(port);
+        frame = new(port, mac_seq[port], bytes, 0);
+        frame.err = chance_permille(mac_error_permille[port]);
+        mac_seq[port]++;
+        mac_frame[port] = frame;
+        mac_word[port] = 0;
+        drive_word(port);
+      end else begin
+        idle_port(port);
+      end
+    end else if (mac_rx_valid[port] && !accepted) begin
+      // hold the offered word until it is taken
+    end else if (mac_word[port] > 0 && chance_permille(10 * mac_gap_percent[port])) begin
+      idle_port(port);
+    end else begin
+      drive_word(port);
+    end
+  endfunction
+
+  // Switch-core model
+
+  function automatic void check_row(int group);
+    bcp_frame frame;
+    int row;
+    int bytes;
+    int port;
+    bit [63:0] got;
+    bit [63:0] want;
+    if (sw_outstanding[group].size() == 0) begin
+      fail($sformatf("group %0d: row with no frame requested", group));
+      return;
+    end
+    frame = sw_outstanding[group][0];
+    row = sw_row_index[group];
+    bytes = frame.row_bytes(row);
+    port = sw_row_port[2*group +: 2];
+    if (port != frame.port % GROUP_PORTS)
+      fail($sformatf("group %0d: row %0d of %s carries local port %0d", group, row, frame.describe(), port));
+    if (sw_row_sof[group] !== (row == 0))
+      fail($sformatf("group %0d: row %0d of %s has sof %b", group, row, frame.describe(), sw_row_sof[group]));
+    if (sw_row_eof[group] !== (row == frame.rows() - 1))
+      fail($sformatf("group %0d: row %0d of %s has eof %b", group, row, frame.describe(), sw_row_eof[group]));
+    if (sw_row_bytes[5*group +: 5] !== 5'(bytes))
+      fail($sformatf("group %0d: row %0d of %s has %0d bytes, expected %0d", group, row, frame.describe(),
+                     sw_row_bytes[5*group +: 5], bytes % 32));
+    for (int word = 0; word < 4; word++) begin
+      if (8 * word < bytes) begin
+        got = sw_row_data[ROW_BITS*group + 64*word +: 64];
+        want = frame.word(4 * row + word);
+        if (bytes - 8 * word < 8) begin
+          got &= (64'd1 << (8 * (bytes - 8 * word))) - 1;
+          want &= (64'd1 << (8 * (bytes - 8 * word))) - 1;
+        end
+        if ($isunknown(sw_row_data[ROW_BITS*group + 64*word +: 64]) || got !== want) begin
+          fail($sformatf("group %0d: row %0d word %0d of %s is %h, expected %h", group, row, word,
+                         frame.describe(), sw_row_data[ROW_BITS*group + 64*word +: 64], want));
+          break;
+        end
+      end
+    end
+    rows_checked++;
+    if (window_open)
+      rows_read[group]++;
+    if (row == frame.rows() - 1) begin
+      void'(sw_outstanding[group].pop_front());
+      sw_row_index[group] = 0;
+    end else begin
+      sw_row_index[group] = row + 1;
+    end
+  endfunction
+
+  function automatic int waiting_rows(int group);
+    int rows;
+    rows = 0;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      rows += model.ports[GROUP_PORTS * group + local_port].waiting_rows();
+    return rows;
+  endfunction
+
+  // A discarded frame is released by the reader once the frames ahead of it on its port have been read.
+  function automatic void track_releases(int group);
+    int port;
+    int ahead;
+    bcp_port_model port_model;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      port = GROUP_PORTS * group + local_port;
+      port_model = model.ports[port];
+      while (discard_seq[port].size() > 0) begin
+        ahead = 0;
+        foreach (port_model.stored[i])
+          ahead += (port_model.stored[i].seq < discard_seq[port][0]);
+        foreach (port_model.credited[i])
+          ahead += (port_model.credited[i].seq < discard_seq[port][0]);
+        for (int i = 0; i < sw_outstanding[group].size(); i++)
+          ahead += (sw_outstanding[group][i].port == port && sw_outstanding[group][i].seq < discard_seq[port][0]);
+        if (ahead > 0)
+          break;
+        void'(discard_seq[port].pop_front());
+        sw_release_due[group] = 1;
+        sw_empty_run[group] = 0;
+      end
+    end
+    if (sw_outstanding[group].size() == 0) begin
+      sw_empty_run[group]++;
+      if (sw_empty_run[group] >= 300)
+        sw_release_due[group] = 0;
+    end else begin
+      sw_empty_run[group] = 0;
+    end
+  endfunction
+
+  function automatic void switch_cycle(int group);
+    int port;
+    int local_port;
+    bcp_frame frame;
+    logic [ROW_BITS+9:0] row_now;
+    bit idle;
+
+    // frame credit
+    if (sw_cred_valid[group] === 1'b1) begin
+      local_port = sw_cred_port[2*group +: 2];
+      port = GROUP_PORTS * group + local_port;
+      begin
+        string problem;
+        problem = model.ports[port].take_credit(sw_cred_bytes[FRAME_BYTE_BITS*group +: FRAME_BYTE_BITS]);
+        if (problem != "")
+          fail($sformatf("port %0d: %s", port, problem));
+      end
+      sw_pending[group].push_back(local_port);
+      if (port == trace_port)
+        note($sformatf("frame credit, %0d bytes", sw_cred_bytes[FRAME_BYTE_BITS*group +: FRAME_BYTE_BITS]));
+    end
+
+    // row leaving, and payload held while stalled
+    track_releases(group);
+    idle = (sw_outstanding[group].size() == 0) && !sw_release_due[group];
+    row_now = {sw_row_sof[group], sw_row_eof[group], sw_row_bytes[5*group +: 5], sw_row_port[2*group +: 2],
+               sw_row_data[ROW_BITS*group +: ROW_BITS]};
+    if (sw_last_valid[group] && !sw_last_ready[group]
+        && (sw_row_valid[group] !== 1'b1 || row_now !== sw_last_row[group]))
+      fail($sformatf("group %0d: row withdrawn or changed while not taken", group));
+    if (sw_row_valid[group] === 1'b1 && sw_latency_start[group] >= 0) begin
+      int latency;
+      latency = int'(cycle - sw_latency_start[group]);
+      latency_samples++;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency != 4)
+        fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4", group, latency));
+      sw_latency_start[group] = -1;
+    end
+    if (sw_row_valid[group] === 1'b1 && sw_row_ready[group])
+      check_row(group);
+    sw_last_valid[group] = (sw_row_valid[group] === 1'b1);
+    sw_last_ready[group] = sw_row_ready[group];
+    sw_last_row[group] = row_now;
+
+    // request taken
+    if (sw_req_valid[group] && sw_req_ready[group] === 1'b1) begin
+      local_port = sw_req_port[2*group +: 2];
+      port = GROUP_PORTS * group + local_port;
+      frame = model.ports[port].take_request();
+      if (port == trace_port)
+        note(frame != null ? $sformatf("request for %s", frame.describe()) : "request dropped, no frame");
+      if (frame != null) begin
+        sw_outstanding[group].push_back(frame);
+        if (idle)
+          sw_latency_start[group] = cycle;
+      end
+    end
+
+    // next request: explicit ones first, then credited frames of ports not held
+    if (!(sw_req_valid[group] && sw_req_ready[group] !== 1'b1)) begin
+      sw_req_valid[group] <= 1'b0;
+      if (sw_extra[group].size() > 0) begin
+        sw_req_valid[group] <= 1'b1;
+        sw_req_port[2*group +: 2] <= 2'(sw_extra[group].pop_front());
+      end else if (sw_prime_rows[group] == 0 || waiting_rows(group) >= sw_prime_rows[group]) begin
+        sw_prime_rows[group] = 0;
+        for (int i = 0; i < sw_pending[group].size(); i++) begin
+          if (!sw_hold[GROUP_PORTS * group + sw_pending[group][i]]) begin
+            sw_req_valid[group] <= 1'b1;
+            sw_req_port[2*group +: 2] <= 2'(sw_pending[group][i]);
+            sw_pending[group].delete(i);
+            break;
+          end
+        end
+      end
+    end
+
+    sw_row_ready[group] <= (sw_ready_percent[group] >= 100) || (random_range(0, 99) < sw_ready_percent[group]);
+  endfunction
+
+  // Cycle checks
+
+  function automatic void check_known();
+    if ($isunknown({mac_rx_ready, mac_link_ready, mac_rrdy, sw_cred_valid, sw_req_ready, sw_row_valid}))
+      fail($sformatf("unknown control output after reset: rx_ready %h link_ready %h rrdy %h cred %h req_ready %h row %h",
+                     mac_rx_ready, mac_link_ready, mac_rrdy, sw_cred_valid, sw_req_ready, sw_row_valid));
+    for (int group = 0; group < GROUPS; group++) begin
+      if (sw_cred_valid[group] === 1'b1
+          && $isunknown({sw_cred_port[2*group +: 2], sw_cred_bytes[FRAME_BYTE_BITS*group +: FRAME_BYTE_BITS]}))
+        fail($sformatf("group %0d: unknown frame credit fields", group));
+      if (sw_row_valid[group] === 1'b1
+          && $isunknown({sw_row_sof[group], sw_row_eof[group], sw_row_bytes[5*group +: 5], sw_row_port[2*group +: 2]}))
+        fail($sformatf("group %0d: unknown row fields", group));
+    end
+  endfunction
+
+  function automatic void check_quiet_outputs();
+    if (mac_rx_ready !== '0 || mac_link_ready !== '0 || mac_rrdy !== '0 || sw_cred_valid !== '0
+        || sw_req_ready !== '0 || sw_row_valid !== '0)
+      fail("ready, valid or R_RDY output high during the core reset or its pipeline");
+  endfunction
+
+  function automatic void link_cycle(int port);
+    bcp_port_model port_model;
+    port_model = model.ports[port];
+    if (mac_link_ready[port] === 1'b1 && !link_req_seen[port])
+      fail($sformatf("port %0d: link ready high in the cycle after link request was low", port));
+    if (mac_link_ready[port] === 1'b1 && !port_model.link_ready) begin
+      if (port_model.stored.size() + port_model.credited.size() > 0 || mac_frame[port] != null)
+        fail($sformatf("port %0d: link ready raised with frames stored", port));
+      port_model.link_up();
+      model.evaluate_group(port);
+      if (port == trace_port)
+        note($sformatf("link up, %0d credits", port_model.far_credit));
+      note($sformatf("port %0d link ready, %0d login credits", port, port_model.far_credit));
+    end else if (mac_link_ready[port] !== 1'b1 && port_model.link_ready) begin
+      if (port == trace_port)
+        note("link down");
+      port_model.link_down();
+      model.evaluate_group(port);
+    end
+    if (mac_link_ready[port] !== 1'b1 && mac_rx_ready[port] === 1'b1)
+      fail($sformatf("port %0d: receive ready while the link is down", port));
+    link_req_seen[port] = mac_link_req[port];
+  endfunction
+
+  function automatic void rrdy_cycle(int group);
+    int count;
+    int port;
+    string problem;
+    count = 0;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      port = GROUP_PORTS * group + local_port;
+      if (mac_rrdy[port] === 1'b1) begin
+        count++;
+        rrdy_seen++;
+        problem = model.ports[port].take_rrdy(model.group_held_floor(group));
+        if (port == trace_port)
+          note($sformatf("R_RDY, far end has %0d credits, %0d frames queued", model.ports[port].far_credit,
+                         model.ports[port].queued_floor()));
+        if (problem != "")
+          fail($sformatf("port %0d: %s", port, problem));
+      end
+    end
+    if (count > 1)
+      fail($sformatf("group %0d: %0d R_RDYs in one cycle", group, count));
+  endfunction
+
+  function automatic void clear_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      mac_frame[port] = null;
+      idle_port(port);
+      link_req_seen[port] = 0;
+      discard_seq[port].delete();
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      sw_pending[group].delete();
+      sw_extra[group].delete();
+      sw_outstanding[group].delete();
+      sw_row_index[group] = 0;
+      sw_latency_start[group] = -1;
+      sw_release_due[group] = 0;
+      sw_req_valid[group] <= 1'b0;
+      sw_last_valid[group] = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit in_reset;
+    bit must_be_low;
+
+    // track the core reset and its pipeline
+    must_be_low = reset_acted && (cycle - last_deep_reset) >= 1 && (cycle - last_deep_reset) <= 3;
+    if (rst_n !== 1'b1) begin
+      if (rst_low_run == 0) begin
+        model.core_reset();
+        clear_traffic();
+      end
+      rst_low_run++;
+      last_rst_low = cycle;
+    end else begin
+      rst_low_run = 0;
+    end
+    if (rst_low_run >= 3) begin
+      last_deep_reset = cycle;
+      reset_acted = 1;
+    end
+    in_reset = (rst_low_run > 0) || (cycle - last_rst_low) <= 3;
+
+    if (!finished && reset_acted) begin
+      if (must_be_low || rst_low_run >= 4)
+        check_quiet_outputs();
+      check_known();
+    end
+
+    if (!finished && !in_reset) begin
+      for (int port = 0; port < PORTS; port++)
+        link_cycle(port);
+      for (int group = 0; group < GROUPS; group++)
+        rrdy_cycle(group);
+      for (int port = 0; port < PORTS; port++) begin
+        if (mac_rrdy[port] === 1'b1 && mac_link_ready[port] !== 1'b1)
+          fail($sformatf("port %0d: R_RDY while the link is down", port));
+        mac_cycle(port, mac_rx_valid[port] && mac_rx_ready[port] === 1'b1);
+      end
+      for (int group = 0; group < GROUPS; group++)
+        switch_cycle(group);
+    end else if (in_reset) begin
+      for (int port = 0; port < PORTS; port++)
+        idle_port(port);
+      sw_req_valid <= '0;
+    end
+  end
+
+  // Register port: acknowledge only answers a request, and stays low in its reset.
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      if (reg_rst_seen && reg_ack !== 1'b0)
+        fail("register acknowledge not low during the register reset");
+      reg_rst_seen = 1;
+      reg_reset_acted = 1;
+    end else begin
+      reg_rst_seen = 0;
+      if (reg_reset_acted) begin
+        if ($isunknown(reg_ack))
+          fail("unknown register acknowledge after reset");
+        if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen)
+          fail("register acknowledge raised with no request");
+        if (reg_ack === 1'b1 && !reg_write && $isunknown(reg_rdata))
+          fail("unknown register read data");
+      end
+    end
+    reg_ack_seen = (reg_ack === 1'b1);
+    reg_req_seen = reg_req;
+  end
+
+  // Register access
+
+  // Test steps drive and sample on falling edges, so that the block and the checks see the same inputs.
+  task automatic reg_access(input bit write, input int address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit done, input bit now = 0);
+    int waited;
+    done = 0;
+    read_data = 0;
+    if (!now)
+      @(negedge reg_clk);
+    reg_write <= write;
+    reg_addr <= REG_ADDR_BITS'(address);
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && reg_rst_n === 1'b1 && waited < REG_TIMEOUT);
+    if (reg_rst_n !== 1'b1) begin
+      reg_req <= 1'b0;
+      return;
+    end
+    if (waited >= REG_TIMEOUT) begin
+      fail($sformatf("register %s of 0x%03h not acknowledged", write ? "write" : "read", address));
+      reg_req <= 1'b0;
+      return;
+    end
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && waited < REG_TIMEOUT);
+    if (waited >= REG_TIMEOUT)
+      fail($sformatf("register acknowledge of 0x%03h not dropped", address));
+    done = 1;
+  endtask
+
+  task automatic reg_write_word(int address, bit [31:0] data);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1, address, data, unused, done);
+    if (done)
+      model.write(address, data);
+  endtask
+
+  task automatic reg_check(int address, bit quiet = 0);
+    bit [31:0] got;
+    bit [31:0] want;
+    bit [31:0] mask;
+    bit done;
+    reg_access(0, address, 0, got, done);
+    if (!done)
+      return;
+    model.expect_read(address, quiet, want, mask);
+    if ((got & mask) !== (want & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, got, want, mask));
+  endtask
+
+  // The RTT count may be taken one cycle either side of the echo pulses.
+  task automatic rtt_check(int port);
+    bit [31:0] got;
+    bit [31:0] want;
+    bit [31:0] mask;
+    bit done;
+    int difference;
+    reg_access(0, port_register(port, REG_RTT), 0, got, done);
+    if (!done)
+      return;
+    model.expect_read(port_register(port, REG_RTT), 1, want, mask);
+    difference = int'(got[23:0]) - int'(want[23:0]);
+    if ((got & mask) !== (want & mask) || difference < -1 || difference > 1)
+      fail($sformatf("port %0d: RTT reads 0x%08h, expected 0x%08h", port, got, want));
+  endtask
+
+  task automatic check_port_quiet(int port);
+    for (int offset = 0; offset < PORT_BLOCK_WORDS; offset++) begin
+      if (offset == REG_RTT)
+        rtt_check(port);
+      else
+        reg_check(port_register(port, offset), 1);
+    end
+  endtask
+
+  // Test steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_links(int first, int last, bit up, int timeout = 3000);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1;
+      for (int port = first; port <= last; port++)
+        all &= (model.ports[port].link_ready == up);
+    end while (!all && waited < timeout && !finished);
+    if (!all)
+      fail($sformatf("ports %0d to %0d: link ready not %0d after %0d cycles", first, last, up, timeout));
+  endtask
+
+  task automatic power_up();
+    bit [31:0] unused;
+    note($sformatf("power-up, clk %.3f ns", period_ns));
+    rst_n = 0;
+    reg_rst_n = 0;
+    cycles(20);
+    @(negedge reg_clk);
+    reg_rst_n <= 1;
+    @(negedge clk);
+    rst_n <= 1;
+    cycles(10);
+    reg_check(ADDR_BLOCK_ID);
+    reg_check(ADDR_STATUS);
+    reg_write_word(ADDR_STATUS, 1);
+    reg_check(ADDR_STATUS);
+    reg_write_word(ADDR_SCRATCH, 32'h5a3c_0f96 ^ seed);
+    reg_check(ADDR_SCRATCH);
+    reg_write_word(ADDR_BLOCK_ID, 32'hffff_ffff);
+    reg_check(ADDR_BLOCK_ID);
+    reg_check('h003);
+    reg_check(ADDR_GROUP_LENDABLE + GROUPS);
+    reg_check(port_register(PORTS, 0));
+  endtask
+
+  // Write a port's configuration where it differs from what the block holds.
+  task automatic configure_port(int port, int data_field_bytes, int login_credits, int base_share);
+    bcp_port_model port_model;
+    port_model = model.ports[port];
+    if (port_model.data_field_bytes != data_field_bytes || port_model.login_credits != login_credits)
+      reg_write_word(port_register(port, REG_PORT_CFG), (login_credits << 16) | data_field_bytes);
+    if (port_model.base_share != base_share)
+      reg_write_word(port_register(port, REG_BASE_SHARE), base_share);
+  endtask
+
+  task automatic link_request(int first, int last, bit up);
+    @(negedge clk);
+    for (int port = first; port <= last; port++) begin
+      mac_link_req[port] <= up;
+      if (up && model.ports[port].stored.size() + model.ports[port].credited.size() == 0)
+        model.ports[port].apply_pending();
+    end
+  endtask
+
+  task automatic set_traffic(int first, int last, int min_bytes, int max_bytes, bit whole_rows,
+                             int error_permille = 0, int oversize_permille = 0, int gap_percent = 0);
+    for (int port = first; port <= last; port++) begin
+      mac_min_bytes[port] = min_bytes;
+      mac_max_bytes[port] = max_bytes;
+      mac_whole_rows[port] = whole_rows;
+      mac_error_permille[port] = error_permille;
+      mac_oversize_permille[port] = oversize_permille;
+      mac_gap_percent[port] = gap_percent;
+    end
+  endtask
+
+  task automatic enable_traffic(int first, int last, bit on);
+    for (int port = first; port <= last; port++)
+      mac_enable[port] = on;
+  endtask
+
+  function automatic bit all_drained();
+    for (int port = 0; port < PORTS; port++) begin
+      if (mac_frame[port] != null)
+        return 0;
+      if (model.ports[port].credited.size() > 0 && !sw_hold[port])
+        return 0;
+      if (model.ports[port].stored.size() > 0)
+        return 0;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (sw_outstanding[group].size() > 0 || sw_extra[group].size() > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Stop the far ends, let the switch core take everything, and give the block time to return credit.
+  task automatic drain(int timeout = 20000);
+    int waited;
+    note("draining");
+    for (int port = 0; port < PORTS; port++) begin
+      mac_enable[port] = 0;
+      sw_hold[port] = 0;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      sw_prime_rows[group] = 0;
+      sw_ready_percent[group] = 100;
+    end
+    waited = 0;
+    while (!all_drained() && waited < timeout && !finished) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!all_drained()) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (model.ports[port].stored.size() > 0)
+          fail($sformatf("port %0d: %0d good frames never credited to the switch core, first %s", port,
+                         model.ports[port].stored.size(), model.ports[port].stored[0].describe()));
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        if (sw_outstanding[group].size() > 0)
+          fail($sformatf("group %0d: %0d requested frames never read out, first %s", group,
+                         sw_outstanding[group].size(), sw_outstanding[group][0].describe()));
+      end
+      fail("traffic did not drain");
+    end
+    cycles(400);
+  endtask
+
+  // Every port must hold the credits that the R_RDY rules owe it once nothing moves.
+  task automatic check_credits_owed();
+    int credits[GROUP_PORTS];
+    int port;
+    for (int group = 0; group < GROUPS; group++) begin
+      model.expected_quiet_credits(group, credits);
+      for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+        port = GROUP_PORTS * group + local_port;
+        if (credits[local_port] != model.ports[port].far_credit)
+          fail($sformatf("port %0d: far end holds %0d credits when quiet, the rules owe %0d", port,
+                         model.ports[port].far_credit, credits[local_port]));
+      end
+    end
+  endtask
+
+  task automatic check_group_quiet(int group);
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      check_port_quiet(GROUP_PORTS * group + local_port);
+    reg_check(ADDR_GROUP_LENDABLE + group, 1);
+  endtask
+
+  task automatic echo(int port, int rtt);
+    @(negedge clk);
+    mac_echo_tx[port] <= 1'b1;
+    @(negedge clk);
+    mac_echo_tx[port] <= 1'b0;
+    repeat (rtt - 1) @(negedge clk);
+    mac_echo_rx[port] <= 1'b1;
+    @(negedge clk);
+    mac_echo_rx[port] <= 1'b0;
+    model.measure_rtt(port, rtt);
+  endtask
+
+  // Poll a port's grant until it matches the model, as the divider takes its turn over the ports.
+  task automatic wait_grant(int port, int timeout = 6000);
+    bit [31:0] got;
+    bit [31:0] want;
+    bit [31:0] mask;
+    bit done;
+    longint start;
+    start = cycle;
+    do begin
+      reg_access(0, port_register(port, REG_GRANT), 0, got, done);
+      model.expect_read(port_register(port, REG_GRANT), 1, want, mask);
+    end while ((got & mask) !== (want & mask) && cycle - start < timeout && !finished);
+    if ((got & mask) !== (want & mask))
+      fail($sformatf("port %0d: GRANT reads 0x%08h, expected 0x%08h", port, got, want));
+    else
+      note($sformatf("port %0d grant %0d cells, request %0d", port, got[8:0], got[24:16]));
+  endtask
+
+  // Read the growing port before the shrinking one, so that the sum of two readings never overstates what was lent.
+  task automatic check_lent_sum(int group);
+    bit [31:0] grant[GROUP_PORTS];
+    bit done;
+    int total;
+    total = 0;
+    for (int local_port = GROUP_PORTS - 1; local_port >= 0; local_port--) begin
+      reg_access(0, port_register(GROUP_PORTS * group + local_port, REG_GRANT), 0, grant[local_port], done);
+      total += grant[local_port][8:0];
+    end
+    if (total > model.lendable(group))
+      fail($sformatf("group %0d: grants of %0d, %0d, %0d and %0d cells add up past the %0d lendable", group,
+                     grant[0][8:0], grant[1][8:0], grant[2][8:0], grant[3][8:0], model.lendable(group)));
+  endtask
+
+  task automatic open_window(int cycles_long);
+    for (int group = 0; group < GROUPS; group++) begin
+      rows_written[group] = 0;
+      rows_read[group] = 0;
+    end
+    stall_cycles = 0;
+    starved_cycles = 0;
+    window_start = cycle;
+    window_open = 1;
+    cycles(cycles_long);
+    window_open = 0;
+    window_cycles = cycle - window_start;
+  endtask
+
+  function automatic void report_throughput();
+    real lowest_write;
+    real lowest_read;
+    real rate;
+    lowest_write = 1.0e9;
+    lowest_read = 1.0e9;
+    for (int group = 0; group < GROUPS; group++) begin
+      rate = real'(rows_written[group]) / real'(window_cycles);
+      if (rate < lowest_write)
+        lowest_write = rate;
+      rate = real'(rows_read[group]) / real'(window_cycles);
+      if (rate < lowest_read)
+        lowest_read = rate;
+    end
+    note($sformatf("window of %0d cycles, %0d port-cycles stalled by the block, %0d waiting for credit",
+                   window_cycles, stall_cycles, starved_cycles));
+    $display("FIGURE write_gbps %.2f", lowest_write * ROW_BYTES * CORE_GHZ);
+    $display("FIGURE read_gbps %.2f", lowest_read * ROW_BYTES * CORE_GHZ);
+  endfunction
+
+  // Issue one request with the reader idle, for a port that holds a stored frame.
+  task automatic idle_request(int port);
+    int group;
+    int waited;
+    group = port / GROUP_PORTS;
+    sw_hold[port] = 1;
+    mac_enable[port] = 1;
+    waited = 0;
+    while (model.ports[port].credited.size() == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    mac_enable[port] = 0;
+    while (mac_frame[port] != null)
+      @(posedge clk);
+    cycles(320);
+    sw_hold[port] = 0;
+    cycles(200);
+  endtask
+
+  // Runs
+
+  task automatic bring_up_all();
+    link_request(0, PORTS - 1, 1);
+    wait_until_links(0, PORTS - 1, 1);
+  endtask
+
+  task automatic drain_and_check();
+    drain();
+    check_credits_owed();
+    check_group_quiet(0);
+  endtask
+
+  // Frame sizes are whole rows of MAC words, so that four ports offer exactly one row per cycle.
+  // The switch core waits for a backlog of rows before its first request, which keeps the reader busy.
+  task automatic saturate(int data_field_bytes, int login_credits, int min_bytes, int max_bytes, bit whole_rows,
+                          int backlog_rows, int warm_cycles, int window_cycles);
+    for (int port = 0; port < PORTS; port++)
+      configure_port(port, data_field_bytes, login_credits, RESET_BASE_SHARE);
+    bring_up_all();
+    set_traffic(0, PORTS - 1, min_bytes, max_bytes, whole_rows);
+    for (int group = 0; group < GROUPS; group++)
+      sw_prime_rows[group] = backlog_rows;
+    @(posedge clk);
+    enable_traffic(0, PORTS - 1, 1);
+    cycles(warm_cycles);
+    note("steady state, measuring");
+    open_window(window_cycles);
+    report_throughput();
+  endtask
+
+  task automatic run_workload();
+    note("workload: mixed whole-row frames on all 32 ports, every MAC valid every cycle");
+    saturate(484, 5, 2 * ROW_BYTES, 16 * ROW_BYTES, 1, 160, 1500, 12000);
+    drain_and_check();
+    for (int group = 1; group < GROUPS; group++)
+      reg_check(ADDR_GROUP_LENDABLE + group, 1);
+  endtask
+
+  task automatic run_one_row();
+    note("one_row: one-row frames on all 32 ports, every MAC valid every cycle");
+    saturate(64, 8, 25, ROW_BYTES, 0, 24, 1000, 6000);
+    note("one-word to four-word frames");
+    set_traffic(0, PORTS - 1, 1, ROW_BYTES, 0);
+    cycles(1500);
+    drain_and_check();
+  endtask
+
+  function automatic bit credits_spent(int group);
+    for (int port = GROUP_PORTS * group; port < GROUP_PORTS * (group + 1); port++) begin
+      if (model.ports[port].far_credit > 0 || model.ports[port].in_progress > 0)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic run_max_frames();
+    note("max_frames: maximum-size frames on every credit, pool full, oversize and errored frames");
+    for (int group = 0; group < GROUPS; group += GROUPS - 1) begin
+      for (int local_port = 0; local_port < 3; local_port++)
+        configure_port(GROUP_PORTS * group + local_port, MAX_DATA_FIELD_BYTES, 4, 68);
+      configure_port(GROUP_PORTS * group + 3, MAX_DATA_FIELD_BYTES, 3, 52);
+    end
+    bring_up_all();
+    set_traffic(0, PORTS - 1, MAX_DATA_FIELD_BYTES + FRAME_OVERHEAD_BYTES, MAX_DATA_FIELD_BYTES + FRAME_OVERHEAD_BYTES,
+                0, 60, 60);
+    for (int port = 0; port < PORTS; port++)
+      sw_hold[port] = 1;
+    @(posedge clk);
+    enable_traffic(0, PORTS - 1, 1);
+    begin
+      int waited;
+      waited = 0;
+      while (!(credits_spent(0) && credits_spent(GROUPS - 1)) && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+      note($sformatf("pool held by stored frames: group 0 %0d cells, group 7 %0d cells", model.group_held_floor(0),
+                     model.group_held_floor(GROUPS - 1)));
+      if (waited >= 8000)
+        fail("groups 0 and 7 never spent every credit on stored frames");
+    end
+    cycles(300);
+    reg_check(ADDR_GROUP_LENDABLE, 0);
+    for (int port = 0; port < PORTS; port++)
+      sw_hold[port] = 0;
+    cycles(5000);
+    drain_and_check();
+    check_group_quiet(GROUPS - 1);
+  endtask
+
+  task automatic run_grants();
+    note("grants: RTT-driven grants shrunk, zeroed and regrown in mid-traffic");
+    for (int port = 0; port < 4; port++)
+      reg_write_word(port_register(port, REG_BASE_SHARE), 32);
+    for (int port = 0; port < 3; port++)
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 2112);
+    configure_port(3, MAX_DATA_FIELD_BYTES, 1, 32);
+    reg_check(port_register(3, REG_PORT_CFG));
+    reg_check(port_register(0, REG_CREDITS));
+    link_request(0, PORTS - 1, 1);
+    wait_until_links(3, 3, 1);
+    wait_until_links(GROUP_PORTS, PORTS - 1, 1);
+    cycles(50);
+    if (model.ports[0].link_ready || model.ports[1].link_ready || model.ports[2].link_ready)
+      fail("ports 0 to 2 came up without a grant for their login credits");
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+
+    // grow, then clip to whole credits twice
+    echo(0, 264 * 4 - 100);
+    wait_grant(0);
+    wait_until_links(0, 0, 1);
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+    echo(1, 264 * 8 - 100);
+    wait_grant(1);
+    wait_until_links(1, 1, 1);
+    echo(2, 264 * 3 - 100);
+    wait_grant(2);
+    rtt_check(2);
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+    if (model.ports[2].link_ready)
+      fail("port 2 came up with a grant too small for its login credits");
+
+    // a reply with no echo in flight
+    @(negedge clk);
+    mac_echo_rx[0] <= 1'b1;
+    @(negedge clk);
+    mac_echo_rx[0] <= 1'b0;
+    cycles(20);
+    rtt_check(0);
+
+    // traffic
+    set_traffic(0, 3, MAX_DATA_FIELD_BYTES + FRAME_OVERHEAD_BYTES - 300, MAX_DATA_FIELD_BYTES + FRAME_OVERHEAD_BYTES,
+                0, 20, 0);
+    set_traffic(GROUP_PORTS, PORTS - 1, 36, 2140, 0, 10, 0, 30);
+    enable_traffic(0, PORTS - 1, 1);
+    for (int group = 0; group < GROUPS; group++)
+      sw_ready_percent[group] = 70;
+    cycles(2500);
+
+    // Restart port 1's echo and cut its grant to zero while its cells are borrowed.
+    // Port 2 regrows as those cells drain.
+    note("cutting port 1");
+    @(negedge clk);
+    mac_echo_tx[1] <= 1'b1;
+    @(negedge clk);
+    mac_echo_tx[1] <= 1'b0;
+    cycles(500);
+    echo(1, 200);
+    for (int round = 0; round < 6; round++)
+      check_lent_sum(0);
+    wait_grant(1);
+    wait_until_links(2, 2, 1, 8000);
+    wait_grant(2);
+
+    // configuration writes in mid-traffic
+    note("configuration writes in mid-traffic");
+    reg_write_word(port_register(3, REG_PORT_CFG), (2 << 16) | MAX_DATA_FIELD_BYTES);
+    reg_check(port_register(3, REG_PORT_CFG));
+    reg_write_word(port_register(2, REG_BASE_SHARE), 40);
+    reg_check(port_register(2, REG_BASE_SHARE));
+    reg_write_word(port_register(0, REG_GRANT_CFG), (1 << 16) | 1056);
+    wait_grant(0);
+    cycles(1500);
+
+    // zero and regrow port 0 through its configuration
+    note("zeroing and regrowing port 0");
+    reg_write_word(port_register(0, REG_GRANT_CFG), 1056);
+    wait_grant(0);
+    cycles(1500);
+    reg_write_word(port_register(0, REG_GRANT_CFG), (1 << 16) | 1056);
+    wait_grant(0);
+    cycles(1500);
+
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      model.evaluate_group(port);
+      model.ports[port].settle_grant();
+    end
+    check_credits_owed();
+    check_group_quiet(0);
+  endtask
+
+  task automatic run_drain();
+    note("drain: pool drained to zero and refilled, one side congested");
+    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+      configure_port(port, 484, 8, RESET_BASE_SHARE);
+    bring_up_all();
+    set_traffic(0, 2 * GROUP_PORTS - 1, 4 * CELL_BYTES, 4 * CELL_BYTES, 0);
+    set_traffic(2 * GROUP_PORTS, PORTS - 1, 36, 2140, 0, 0, 0, 20);
+    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+      sw_hold[port] = 1;
+    @(posedge clk);
+    enable_traffic(0, PORTS - 1, 1);
+    begin
+      int waited;
+      waited = 0;
+      while ((model.group_held_floor(0) < CELLS || model.group_held_floor(1) < CELLS) && waited < 6000) begin
+        @(posedge clk);
+        waited++;
+      end
+      note($sformatf("pool held: group 0 %0d cells, group 1 %0d cells", model.group_held_floor(0),
+                     model.group_held_floor(1)));
+      if (waited >= 6000)
+        fail("pool of groups 0 and 1 never filled");
+    end
+    cycles(200);
+    reg_check(ADDR_GROUP_LENDABLE, 0);
+    reg_check(port_register(1, REG_CELLS), 0);
+
+    // ports 0 and 2 drain and refill while 1 and 3 stay congested, port 0 mostly errored
+    note("ports 0 and 2 drain while 1 and 3 hold their cells");
+    for (int group = 0; group < 2; group++) begin
+      sw_hold[GROUP_PORTS * group] = 0;
+      sw_hold[GROUP_PORTS * group + 2] = 0;
+      mac_error_permille[GROUP_PORTS * group] = 600;
+    end
+    cycles(3000);
+
+    note("ports 1 and 3 drain");
+    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+      sw_hold[port] = 0;
+    set_traffic(0, 2 * GROUP_PORTS - 1, CELL_BYTES, 4 * CELL_BYTES, 0, 100, 0);
+    cycles(3000);
+    drain_and_check();
+    check_group_quiet(1);
+  endtask
+
+  task automatic mixed_traffic();
+    bring_up_all();
+    set_traffic(0, PORTS - 1, 36, 2140, 0, 30, 20, 10);
+    for (int group = 0; group < GROUPS; group++)
+      sw_ready_percent[group] = 80;
+    enable_traffic(0, PORTS - 1, 1);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    mac_link_req <= '0;
+    mac_echo_tx <= '0;
+    mac_echo_rx <= '0;
+    enable_traffic(0, PORTS - 1, 0);
+    cycles(length);
+    @(negedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] data;
+    bit done;
+    note("core_reset: core reset alone in mid-traffic");
+    mixed_traffic();
+    cycles(2500);
+
+    // a read in flight across the reset
+    note("core reset with a register read in flight");
+    fork
+      begin
+        reg_access(0, ADDR_BLOCK_ID, 0, data, done);
+        if (!done)
+          fail("register read in flight across the core reset did not complete");
+        else if (data !== BLOCK_ID)
+          fail($sformatf("register read in flight across the core reset returned 0x%08h", data));
+      end
+      begin
+        @(posedge reg_clk);
+        #2.5;
+        core_reset_pulse(16);
+      end
+    join
+    reg_check(ADDR_STATUS);
+    reg_write_word(ADDR_STATUS, 1);
+    reg_check(port_register(5, REG_PORT_CFG));
+    reg_check(port_register(5, REG_CREDITS), 1);
+    mixed_traffic();
+    cycles(2500);
+
+    // an access in the first reg_clk cycle after the reset
+    note("core reset, then an access in the first register cycle after it");
+    core_reset_pulse(16);
+    @(negedge reg_clk);
+    reg_access(0, ADDR_STATUS, 0, data, done, 1);
+    if (!done || data !== 32'd1)
+      fail($sformatf("STATUS read in the first register cycle after the core reset returned 0x%08h", data));
+    reg_check(ADDR_SCRATCH);
+    mixed_traffic();
+    cycles(2500);
+    drain_and_check();
+  endtask
+
+  task automatic run_reg_reset();
+    bit [31:0] data;
+    bit done;
+    bit [31:0] previous;
+    bit [31:0] written;
+    note("reg_reset: register reset alone in mid-traffic");
+    mixed_traffic();
+    cycles(1500);
+    previous = model.scratch;
+    written = 32'hc0de_0000 | (seed & 'hffff);
+
+    // a write cut by the register reset
+    note("register reset with a write in flight");
+    fork
+      reg_access(1, ADDR_SCRATCH, written, data, done);
+      begin
+        @(negedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n <= 1'b0;
+        reg_req <= 1'b0;
+        repeat (3) @(negedge reg_clk);
+      end
+    join
+    reg_rst_n <= 1'b1;
+    reg_access(0, ADDR_SCRATCH, 0, data, done, 1);
+    if (!done)
+      fail("read in the first register cycle after the register reset did not complete");
+    else if (data !== previous && data !== written)
+      fail($sformatf("SCRATCH reads 0x%08h after a write cut by the register reset", data));
+    model.scratch = data;
+    reg_check(ADDR_BLOCK_ID);
+    cycles(1500);
+
+    // an idle register reset, then a write in the first cycle after it
+    note("register reset while idle, then a write in the first cycle after it");
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b0;
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n <= 1'b1;
+    reg_access(1, ADDR_SCRATCH, ~written, data, done, 1);
+    if (done)
+      model.write(ADDR_SCRATCH, ~written);
+    else
+      fail("write in the first register cycle after the register reset did not complete");
+    reg_check(ADDR_SCRATCH);
+    reg_check(ADDR_STATUS);
+    cycles(1500);
+    drain_and_check();
+  endtask
+
+  task automatic run_errors();
+    note("errors: errored, oversize and uncredited frames, requests for empty ports");
+    configure_port(3, MAX_DATA_FIELD_BYTES, 2, 34);
+    bring_up_all();
+
+    // errored and oversize frames among good ones
+    set_traffic(0, PORTS - 1, 36, 2140, 0, 150, 100, 20);
+    set_traffic(3, 3, 2140, 2140, 0);
+    sw_hold[3] = 1;
+    enable_traffic(0, PORTS - 1, 1);
+    cycles(3000);
+
+    // port 3 has spent its two credits on stored frames, so it cannot get an R_RDY
+    note("frame started with no credit");
+    begin
+      int waited;
+      waited = 0;
+      while ((model.ports[3].far_credit > 0 || mac_frame[3] != null) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    cycles(100);
+    if (model.ports[3].far_credit != 0)
+      fail("port 3 still holds credit with its frames stored");
+    mac_no_credit_once[3] = 1;
+    while (mac_no_credit_once[3] || mac_frame[3] != null)
+      @(posedge clk);
+    mac_enable[3] = 0;
+    cycles(200);
+    reg_check(port_register(3, REG_COUNTS), 1);
+    sw_hold[3] = 0;
+    drain();
+
+    // requests for ports with no stored frame
+    note("requests for ports with no stored frame");
+    sw_extra[0].push_back(2);
+    sw_extra[0].push_back(1);
+    cycles(50);
+    idle_request(1);
+    sw_extra[0].push_back(1);
+    cycles(50);
+    idle_request(2);
+    sw_extra[GROUPS - 1].push_back(3);
+    cycles(50);
+    idle_request(PORTS - 1);
+    drain_and_check();
+    check_port_quiet(PORTS - 1);
+  endtask
+
+  // End the frame in progress with an error, then drop the link request.
+  task automatic link_loss(int port);
+    mac_cut_short[port] = 1;
+    while (mac_frame[port] != null)
+      @(posedge clk);
+    link_request(port, port, 0);
+    wait_until_links(port, port, 0, 100);
+    mac_cut_short[port] = 0;
+  endtask
+
+  task automatic run_link();
+    note("link: link down and up with frames stored and new login credits");
+    configure_port(4, 64, 16, RESET_BASE_SHARE);
+    bring_up_all();
+    set_traffic(0, PORTS - 1, 36, 2140, 0, 20, 0, 10);
+    set_traffic(4, 4, 1, 32, 0);
+    sw_hold[1] = 1;
+    sw_hold[4] = 1;
+    enable_traffic(0, PORTS - 1, 1);
+    cycles(2500);
+
+    // port 1 goes down with frames stored
+    note("port 1 link down with frames stored");
+    link_loss(1);
+    mac_enable[1] = 0;
+    cycles(20);
+    if (model.ports[1].stored.size() + model.ports[1].credited.size() == 0)
+      fail("port 1 has no stored frame for the link test");
+    reg_check(port_register(1, REG_CREDITS), 1);
+    reg_write_word(port_register(1, REG_PORT_CFG), (2 << 16) | MAX_DATA_FIELD_BYTES);
+    reg_check(port_register(1, REG_CREDITS), 1);
+
+    // bring-up waits for the stored frames to leave
+    note("port 1 link request with frames stored");
+    @(negedge clk);
+    mac_link_req[1] <= 1'b1;
+    cycles(300);
+    if (model.ports[1].link_ready)
+      fail("port 1 came up with frames stored");
+    sw_hold[1] = 0;
+    sw_hold[4] = 0;
+    wait_until_links(1, 1, 1, 8000);
+    if (model.ports[1].far_credit != 2)
+      fail($sformatf("port 1 came up with %0d credits, its new login is 2", model.ports[1].far_credit));
+    mac_enable[1] = 1;
+    cycles(2000);
+
+    // bring it down and up again at the old login
+    note("port 1 reinitializes with 3 login credits while the others run");
+    link_loss(1);
+    cycles(5);
+    reg_write_word(port_register(1, REG_PORT_CFG), (3 << 16) | MAX_DATA_FIELD_BYTES);
+    cycles(400);
+    link_request(1, 1, 1);
+    wait_until_links(1, 1, 1, 8000);
+    cycles(2000);
+    drain_and_check();
+    check_port_quiet(4);
+  endtask
+
+  // Main
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (latency_samples == 0)
+      fail("no request was issued with the reader idle");
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
+                   frames_good, frames_discarded, rows_checked, rrdy_seen));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    frames_sent = 0;
+    frames_good = 0;
+    frames_discarded = 0;
+    rows_checked = 0;
+    rrdy_seen = 0;
+    worst_latency = 0;
+    latency_samples = 0;
+    window_open = 0;
+    window_start = 0;
+    window_cycles = 1;
+    stall_cycles = 0;
+    starved_cycles = 0;
+    rst_low_run = 0;
+    last_deep_reset = -100;
+    last_rst_low = -100;
+    reset_acted = 0;
+    reg_reset_acted = 0;
+    reg_rst_seen = 0;
+    reg_ack_seen = 0;
+    reg_req_seen = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    mac_rx_valid = '0;
+    mac_rx_data = '0;
+    mac_rx_sof = '0;
+    mac_rx_eof = '0;
+    mac_rx_bytes = '0;
+    mac_rx_err = '0;
+    mac_link_req = '0;
+    mac_echo_tx = '0;
+    mac_echo_rx = '0;
+    sw_req_valid = '0;
+    sw_req_port = '0;
+    sw_row_ready = '1;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      mac_enable[port] = 0;
+      mac_whole_rows[port] = 0;
+      mac_min_bytes[port] = 36;
+      mac_max_bytes[port] = 2140;
+      mac_error_permille[port] = 0;
+      mac_oversize_permille[port] = 0;
+      mac_gap_percent[port] = 0;
+      mac_no_credit_once[port] = 0;
+      mac_cut_short[port] = 0;
+      mac_frame[port] = null;
+      mac_word[port] = 0;
+      mac_seq[port] = 0;
+      sw_hold[port] = 0;
+      link_req_seen[port] = 0;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      sw_prime_rows[group] = 0;
+      sw_ready_percent[group] = 100;
+      sw_row_index[group] = 0;
+      sw_last_ready[group] = 1;
+      sw_last_valid[group] = 0;
+      sw_last_row[group] = '0;
+      sw_latency_start[group] = -1;
+      sw_release_due[group] = 0;
+      sw_empty_run[group] = 0;
+      rows_written[group] = 0;
+      rows_read[group] = 0;
+    end
+    model = new();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_port=%d", trace_port))
+      trace_port = -1;
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0)
+      random_state = 1;
+    watchdog_cycles = 60000;
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "one_row": run_one_row();
+      "max_frames": run_max_frames();
+      "grants": run_grants();
+      "drain": run_drain();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "errors": run_errors();
+      "link": run_link();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
