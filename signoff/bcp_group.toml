@@ -1,6 +1,18 @@
 include = "signoff/bcp_group.limits.toml"
 design = "designs/bcp_group.json"
 
+[files]
+synth = "build/bcp_group/synth/bcp_group.v"
+def = "build/bcp_group/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcp_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcp_group_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
@@ -14,3 +26,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# MAC side: the top's 470 ps plus the strip's wire and buffers
+[[timing.port]]
+name = "mac_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# switch-core side: the top's 590 ps plus the pin wire
+[[timing.port]]
+name = "sw_*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# bus stages, reset and scan from the strip
+[[timing.port]]
+name = ["clk", "rst_n", "scan_*", "cfg_*", "lend_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

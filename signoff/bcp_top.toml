@@ -1,6 +1,18 @@
 include = "signoff/bcp_top.limits.toml"
 design = "designs/bcp_top.json"
 
+[files]
+synth = "build/bcp_top/synth/bcp_top.v"
+def = "build/bcp_top/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcp_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcp_top_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
@@ -9,8 +21,31 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+[[macro]]
+name = "bcp_group"
+lef = "build/bcp_group/views/bcp_group.lef"
+lib = { slow = "build/bcp_group/views/bcp_group_slow.lib", typical = "build/bcp_group/views/bcp_group_typical.lib", fast = "build/bcp_group/views/bcp_group_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clocks, resets and scan
+[[timing.port]]
+name = ["clk", "rst_n", "scan_*", "reg_clk", "reg_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
