@@ -72,7 +72,8 @@
   "model": "model/bcp_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "bcp_group"
   ],
   "platform": "asap7",
   "flow": {
