@@ -48,7 +48,7 @@ Levels, clocks and modes
      - ``shift`` holds ``scan_en`` at 1 and runs every clock at 10 ns
    * - descriptor depth
      - ``DESC_DEPTH``
-     - 16, accepted range 8 to 24
+     - 24, accepted range 8 to 24
 
 Every register resets synchronously from the reset of its own domain. The core
 reset is registered once at the top and once at the partition input before it
@@ -102,8 +102,10 @@ Partition ``bcp_group``
      - 2,000
 
 The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is set within 8
-to 24 after the first synthesis to come nearest to that count. The row
-throughput does not depend on it, but the reach does (see `Reach`_).
+to 24 after the first synthesis to come nearest to that count. The first
+synthesis gave 18,304 cells at 16 and 19,972 at 24, so the depth is 24, which is
+also the depth of longest reach. The row throughput does not depend on it, but
+the reach does (see `Reach`_).
 
 Frame store
 ~~~~~~~~~~~
