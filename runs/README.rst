@@ -37,4 +37,4 @@ stage was not reached.
      - +32.6
      - -
      - -
-     - 317,756
+     - 317,760
