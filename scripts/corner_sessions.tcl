@@ -1,0 +1,57 @@
+# Corner sessions of a timing check
+
+# Run the calling script once per level and corner, each in a timer session of its own, echo what
+# each prints, and add up the items that the sessions pass and fail. A session that ends early fails.
+proc run_sessions {name script levels corners} {
+    set passed 0
+    set failed 0
+    foreach level $levels {
+        foreach corner $corners {
+            set ::env(CHECK_LEVEL) $level
+            set ::env(CHECK_CORNER) $corner
+            set label [string trim "$level $corner"]
+            set finished 0
+            set session [open "|$::env(TIMER) $script 2>@1"]
+            while {[gets $session line] >= 0} {
+                puts $line
+                flush stdout
+                if {[regexp "^$name: (PASS|FAIL) " $line -> verdict]} {
+                    incr [expr {$verdict eq "PASS" ? "passed" : "failed"}]
+                }
+                if {$line eq "$name: $label session done"} {
+                    set finished 1
+                }
+            }
+            if {[catch {close $session}] || !$finished} {
+                puts "$name: FAIL $label session ended early"
+                incr failed
+            }
+        }
+    }
+    puts "$name: $passed passed, $failed failed"
+    exit [expr {$failed || !$passed}]
+}
+
+# Inside a session, its level, corner and label
+if {[info commands report_checks] ne ""} {
+    set level $::env(CHECK_LEVEL)
+    set corner $::env(CHECK_CORNER)
+    set session [string trim "$level $corner"]
+}
+
+proc item {ok text} {
+    puts "$::check_name: [expr {$ok ? {PASS} : {FAIL}}] $::session $text"
+    flush stdout
+    return $ok
+}
+
+proc finish {} {
+    puts "$::check_name: $::session session done"
+    exit
+}
+
+# Pass an item when every file of a list is present
+proc inputs_present {paths} {
+    set missing [lmap path $paths { if {[file isfile $path]} continue; set path }]
+    item [expr {![llength $missing]}] "inputs present[expr {[llength $missing] ? ": missing [join $missing {, }]" : {}}]"
+}

@@ -1,0 +1,100 @@
+# Flat timing across the hierarchy
+
+source [file join [file dirname [info script]] corner_sessions.tcl]
+set check_name flat_timing
+
+# Outside the timer, run one session per corner
+if {[info commands report_checks] eq ""} {
+    run_sessions $check_name [info script] {""} {SS FF}
+}
+
+set partitions {u_group0 u_group1 u_group2 u_group3 u_group4 u_group5 u_group6 u_group7}
+
+# Check the inputs
+set libraries $::env(LIBS_$corner)
+set inputs [concat $::env(TOP_NETLIST) $::env(GROUP_NETLIST) $::env(TOP_SPEF) $::env(GROUP_SPEF) $::env(SDC_FILE) $libraries]
+if {![inputs_present $inputs]} {
+    finish
+}
+
+# Read the cells and memories of this corner
+foreach library $libraries {
+    read_liberty $library
+}
+
+# Link the top with the partition's netlist in each instance
+read_verilog $::env(GROUP_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {![item [expr {![catch {link_design bcp_top} message]}] "top linked with the partition's netlist"]} {
+    puts $message
+    finish
+}
+set found [lmap instance $partitions { if {![llength [get_cells -quiet $instance]]} continue; set instance }]
+if {![item [expr {[llength $found] == 8}] "[llength $found] partition instances"]} {
+    finish
+}
+
+# Read the top's parasitics, then the partition's once per instance
+set spef_failed [catch {read_spef $::env(TOP_SPEF)} message]
+foreach instance $partitions {
+    if {!$spef_failed} {
+        set spef_failed [catch {read_spef -path $instance $::env(GROUP_SPEF)} message]
+    }
+}
+if {![item [expr {!$spef_failed}] "parasitics read for the top and the eight partitions"]} {
+    puts $message
+    finish
+}
+
+# Constrain with the top's SDC, on the built clock tree when there is one
+set clock_tree_built $::env(CLOCK_TREE)
+read_sdc $::env(SDC_FILE)
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Derate the memories twice as much as the cells, since they have a typical view only
+set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Count the loaded drivers without parasitics
+# Tie cells are left out, since their nets hold a constant and the estimates skip them.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $pin] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                           || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]])} {
+        continue
+    }
+    lappend unannotated $name
+}
+item [expr {![llength $unannotated]}] "every loaded net has parasitics\
+    ([llength $unannotated] without[expr {[llength $unannotated] ? ", first [lindex $unannotated 0]" : {}}])"
+
+# Time setup at the slow corner and hold at the fast one
+set check [expr {$corner eq "SS" ? "max" : "min"}]
+set name [expr {$corner eq "SS" ? "setup" : "hold"}]
+set boundary [get_pins -quiet [lmap instance $partitions { string cat $instance /* }]]
+
+puts "flat_timing: $corner worst $name paths that cross a partition boundary"
+report_checks -path_delay $check -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+set crossing [find_timing_paths -path_delay $check -through $boundary -group_path_count 1 -sort_by_slack]
+set crossing_slack [expr {[llength $crossing] ? [get_property [lindex $crossing 0] slack] : "none"}]
+item [expr {$crossing_slack ne "none" && $crossing_slack >= 0}] \
+    "$name slack of paths that cross a partition boundary [expr {$crossing_slack eq "none" ? "not found" : [format "%.1f ps" $crossing_slack]}]"
+
+puts "flat_timing: $corner worst $name paths of the whole design"
+report_checks -path_delay $check -group_path_count 3 -digits 1
+set worst [worst_slack -$check]
+item [expr {$worst >= 0}] "$name slack of every path [format %.1f $worst] ps"
+report_tns -$check -digits 1
+
+finish
