@@ -13,6 +13,7 @@ module bcp_credit
   input  logic [GROUP_PORTS-1:0][COUNT_BITS:0]        share_limit,
   input  logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin,
   output logic [GROUP_PORTS-1:0]                      apply_config,
+  input  logic [GROUP_PORTS-1:0]                      base_fits,
   input  logic                                        init_done,
 
   // link handshake and R_RDY
@@ -127,7 +128,8 @@ module bcp_credit
       link_state_next[port] = link_state[port];
       case (link_state[port])
         LINK_DOWN: begin
-          if (mac_link_req[port] && init_done && (queued_frames[port] == '0) && !return_pending[port]) begin
+          if (mac_link_req[port] && init_done && (queued_frames[port] == '0) && !return_pending[port]
+              && base_fits[port]) begin
             link_state_next[port] = LINK_APPLY;
           end
         end

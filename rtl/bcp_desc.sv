@@ -46,9 +46,9 @@ module bcp_desc
     logic [POINTER_BITS:0]                 count;
     logic                                  push_here;
     logic                                  head_load;
+    logic [ENTRY_BITS-1:0]                 second_entry;
     logic [ENTRY_BITS-1:0]                 head_entry;
     logic [ENTRY_BITS-1:0]                 head_next;
-    logic                                  head_clock;
 
     assign push_here = push_valid && (push_port == 2'(port));
 
@@ -70,10 +70,20 @@ module bcp_desc
       assign entry[slot] = entry_register;
     end
 
+    // select the entry behind the head; the depth need not be a power of two
+    always_comb begin
+      second_entry = '0;
+      for (int slot = 0; slot < DESC_DEPTH; slot++) begin
+        if (second_pointer == POINTER_BITS'(slot)) begin
+          second_entry = entry[slot];
+        end
+      end
+    end
+
     // refill the head register on a pop, or on a push into an empty queue
     always_comb begin
       head_load = 1'b0;
-      head_next = entry[second_pointer];
+      head_next = second_entry;
       if (pop[port]) begin
         head_load = 1'b1;
         if (count == (POINTER_BITS+1)'(1)) begin
@@ -85,15 +95,13 @@ module bcp_desc
       end
     end
 
-    bcp_clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (head_load),
-      .test_enable (scan_en),
-      .gated_clk   (head_clock)
-    );
-
-    always_ff @(posedge head_clock) begin
-      head_entry <= head_next;
+    // head register, reset because it addresses the store and the link RAMs
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_entry <= '0;
+      end else if (head_load) begin
+        head_entry <= head_next;
+      end
     end
 
     // advance pointers and count

@@ -175,13 +175,17 @@ module bcp_egress
   end
 
   always_ff @(posedge clk) begin
-    if (dequeue) begin
-      queue_port[0] <= (queue_count == 2'd2) ? queue_port[1] : sw_req_port;
-    end else if (enqueue && (queue_count == 2'd0)) begin
-      queue_port[0] <= sw_req_port;
-    end
-    if (enqueue && ((queue_count == 2'd1) ^ dequeue)) begin
-      queue_port[1] <= sw_req_port;
+    if (!rst_n) begin
+      queue_port <= '0;
+    end else begin
+      if (dequeue) begin
+        queue_port[0] <= (queue_count == 2'd2) ? queue_port[1] : sw_req_port;
+      end else if (enqueue && (queue_count == 2'd0)) begin
+        queue_port[0] <= sw_req_port;
+      end
+      if (enqueue && ((queue_count == 2'd1) ^ dequeue)) begin
+        queue_port[1] <= sw_req_port;
+      end
     end
   end
 
@@ -303,45 +307,59 @@ module bcp_egress
     end
   end
 
+  // the idle reader's bank steers the start bank of new cells, so these reset too
   always_ff @(posedge clk) begin
-    if (chain_valid && !consume) begin
-      next_cell <= chain_next;
-      next_start <= chain_start;
-    end
-
-    if (start_discard) begin
-      frame_port <= discard_port;
-      current_cell <= head_cell[discard_port];
-      cells_left <= FRAME_CELL_BITS'((head_bytes[discard_port] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
-    end else if (mode == READER_DISCARD) begin
-      if (consume) begin
-        current_cell <= next_cell_now;
-        cells_left <= cells_left - 1'b1;
+    if (!rst_n) begin
+      next_cell <= '0;
+      next_start <= '0;
+      frame_port <= '0;
+      current_cell <= '0;
+      cell_start <= '0;
+      row <= '0;
+      rows_left <= '0;
+      cells_left <= '0;
+      last_bytes <= '0;
+      first <= 1'b0;
+    end else begin
+      if (chain_valid && !consume) begin
+        next_cell <= chain_next;
+        next_start <= chain_start;
       end
-    end else if (reading) begin
-      frame_port <= now_port;
-      last_bytes <= now_last_bytes;
-      if (issue) begin
-        rows_left <= now_rows_left - 1'b1;
-        first <= 1'b0;
-        if (now_row == 2'd3) begin
+
+      if (start_discard) begin
+        frame_port <= discard_port;
+        current_cell <= head_cell[discard_port];
+        cells_left <= FRAME_CELL_BITS'((head_bytes[discard_port] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
+      end else if (mode == READER_DISCARD) begin
+        if (consume) begin
           current_cell <= next_cell_now;
-          cell_start <= next_start_now;
-          row <= '0;
-          cells_left <= now_cells_left - 1'b1;
+          cells_left <= cells_left - 1'b1;
+        end
+      end else if (reading) begin
+        frame_port <= now_port;
+        last_bytes <= now_last_bytes;
+        if (issue) begin
+          rows_left <= now_rows_left - 1'b1;
+          first <= 1'b0;
+          if (now_row == 2'd3) begin
+            current_cell <= next_cell_now;
+            cell_start <= next_start_now;
+            row <= '0;
+            cells_left <= now_cells_left - 1'b1;
+          end else begin
+            current_cell <= now_cell;
+            cell_start <= now_start;
+            row <= now_row + 1'b1;
+            cells_left <= now_cells_left;
+          end
         end else begin
+          rows_left <= now_rows_left;
+          first <= now_first;
           current_cell <= now_cell;
           cell_start <= now_start;
-          row <= now_row + 1'b1;
+          row <= now_row;
           cells_left <= now_cells_left;
         end
-      end else begin
-        rows_left <= now_rows_left;
-        first <= now_first;
-        current_cell <= now_cell;
-        cell_start <= now_start;
-        row <= now_row;
-        cells_left <= now_cells_left;
       end
     end
   end
@@ -363,13 +381,19 @@ module bcp_egress
   end
 
   always_ff @(posedge clk) begin
-    if (mode == READER_DISCARD) begin
-      release_cell <= current_cell;
+    if (!rst_n) begin
+      release_cell <= '0;
+      release_port <= '0;
+      frame_done_port <= '0;
     end else begin
-      release_cell <= now_cell;
+      if (mode == READER_DISCARD) begin
+        release_cell <= current_cell;
+      end else begin
+        release_cell <= now_cell;
+      end
+      release_port <= now_port;
+      frame_done_port <= now_port;
     end
-    release_port <= now_port;
-    frame_done_port <= now_port;
   end
 
   // row sideband through the macro stages
@@ -384,14 +408,25 @@ module bcp_egress
   end
 
   always_ff @(posedge clk) begin
-    stage2_sof <= now_first;
-    stage2_eof <= last_row;
-    stage2_bytes <= last_row ? now_last_bytes : 5'd0;
-    stage2_port <= now_port;
-    stage3_sof <= stage2_sof;
-    stage3_eof <= stage2_eof;
-    stage3_bytes <= stage2_bytes;
-    stage3_port <= stage2_port;
+    if (!rst_n) begin
+      stage2_sof <= 1'b0;
+      stage2_eof <= 1'b0;
+      stage2_bytes <= '0;
+      stage2_port <= '0;
+      stage3_sof <= 1'b0;
+      stage3_eof <= 1'b0;
+      stage3_bytes <= '0;
+      stage3_port <= '0;
+    end else begin
+      stage2_sof <= now_first;
+      stage2_eof <= last_row;
+      stage2_bytes <= last_row ? now_last_bytes : 5'd0;
+      stage2_port <= now_port;
+      stage3_sof <= stage2_sof;
+      stage3_eof <= stage2_eof;
+      stage3_bytes <= stage2_bytes;
+      stage3_port <= stage2_port;
+    end
   end
 
   // count rows issued and not yet taken, at most three

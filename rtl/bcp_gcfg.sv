@@ -6,13 +6,14 @@ module bcp_gcfg
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        port_rst_n,
-  input  logic                                        scan_en,
 
   // register access from the top
   input  logic                                        cfg_valid,
   input  logic                                        cfg_write,
   input  logic [CFG_ADDR_BITS-1:0]                    cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                                 cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                        stat_rvalid,
   output logic [31:0]                                 stat_rdata,
 
@@ -29,6 +30,7 @@ module bcp_gcfg
   output logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]      base_share,
   output logic [GROUP_PORTS-1:0][COUNT_BITS:0]        share_limit,
   output logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin,
+  output logic [GROUP_PORTS-1:0]                      base_fits,
 
   // status sources
   input  logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     credit_count,
@@ -66,10 +68,8 @@ module bcp_gcfg
   logic [GROUP_PORTS-1:0]                       lend_here;
   logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0]  pending_cells_per_credit;
 
-  logic [GROUP_PORTS-1:0]                       port_cfg_clock;
-  logic [GROUP_PORTS-1:0]                       base_clock;
-  logic [GROUP_PORTS-1:0]                       active_clock;
-  logic [GROUP_PORTS-1:0]                       grant_clock;
+  // group commitments for a larger base share
+  logic [GROUP_PORTS-1:0][COUNT_BITS:0]         commitment;
 
   assign access_port = cfg_addr[CFG_ADDR_BITS-1:3];
   assign access_offset = cfg_addr[2:0];
@@ -92,37 +92,8 @@ module bcp_gcfg
     end
   end
 
-  // configuration register groups, each behind its own clock gate
+  // configuration registers of each port
   for (genvar port = 0; port < GROUP_PORTS; port++) begin : g_port
-
-    bcp_clock_gate u_port_cfg_gate (
-      .clk         (clk),
-      .enable      (write_port_cfg[port] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (port_cfg_clock[port])
-    );
-
-    bcp_clock_gate u_base_gate (
-      .clk         (clk),
-      .enable      (write_base[port] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (base_clock[port])
-    );
-
-    bcp_clock_gate u_active_gate (
-      .clk         (clk),
-      .enable      (apply_config[port] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (active_clock[port])
-    );
-
-    bcp_clock_gate u_grant_gate (
-      .clk         (clk),
-      .enable      (lend_here[port] || apply_config[port] || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (grant_clock[port])
-    );
-
     logic [LENGTH_BITS-1:0]     field_size_register;
     logic [CREDIT_BITS-1:0]     login_register;
     logic [COUNT_BITS-1:0]      base_register;
@@ -136,33 +107,30 @@ module bcp_gcfg
     logic [COUNT_BITS-1:0]      next_base;
     logic [FRAME_CELL_BITS-1:0] next_cells;
 
-    // pending PORT_CFG
-    always_ff @(posedge port_cfg_clock[port]) begin
+    // pending PORT_CFG and BASE_SHARE
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         field_size_register <= RESET_DATA_FIELD_BYTES;
         login_register <= RESET_LOGIN_CREDITS;
-      end else begin
-        field_size_register <= cfg_wdata[LENGTH_BITS-1:0];
-        login_register <= cfg_wdata[16 +: CREDIT_BITS];
-      end
-    end
-
-    // pending BASE_SHARE
-    always_ff @(posedge base_clock[port]) begin
-      if (!rst_n) begin
         base_register <= RESET_BASE_SHARE;
       end else begin
-        base_register <= cfg_wdata[COUNT_BITS-1:0];
+        if (write_port_cfg[port]) begin
+          field_size_register <= cfg_wdata[LENGTH_BITS-1:0];
+          login_register <= cfg_wdata[16 +: CREDIT_BITS];
+        end
+        if (write_base[port]) begin
+          base_register <= cfg_wdata[COUNT_BITS-1:0];
+        end
       end
     end
 
     // active copies, loaded at link bring-up
-    always_ff @(posedge active_clock[port]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         active_cells_register <= FRAME_CELL_BITS'(RESET_CELLS_PER_CREDIT);
         active_login_register <= RESET_LOGIN_CREDITS;
         active_base_register <= RESET_BASE_SHARE;
-      end else begin
+      end else if (apply_config[port]) begin
         active_cells_register <= pending_cells_per_credit[port];
         active_login_register <= login_register;
         active_base_register <= base_register;
@@ -185,12 +153,12 @@ module bcp_gcfg
       end
     end
 
-    always_ff @(posedge grant_clock[port]) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         grant_register <= '0;
         limit_register <= (COUNT_BITS+1)'(RESET_BASE_SHARE);
         margin_register <= (COUNT_BITS+2)'(RESET_BASE_SHARE) - (COUNT_BITS+2)'(RESET_CELLS_PER_CREDIT);
-      end else begin
+      end else if (lend_here[port] || apply_config[port]) begin
         grant_register <= next_grant;
         limit_register <= (COUNT_BITS+1)'(next_base) + (COUNT_BITS+1)'(next_grant);
         margin_register <= (COUNT_BITS+2)'(next_base) + (COUNT_BITS+2)'(next_grant) - (COUNT_BITS+2)'(next_cells);
@@ -207,6 +175,40 @@ module bcp_gcfg
     assign share_limit[port] = limit_register;
     assign share_margin[port] = margin_register;
 
+  end
+
+  // add up what each port may hold, the larger of base share plus grant and held cells;
+  // the sum is a cycle late, which the slow link bring-up can afford
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commitment <= '0;
+      base_fits <= '1;
+    end else begin
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if ((COUNT_BITS+1)'(held_cells[port]) > share_limit[port]) begin
+          commitment[port] <= (COUNT_BITS+1)'(held_cells[port]);
+        end else begin
+          commitment[port] <= share_limit[port];
+        end
+      end
+
+      // a larger base share is applied only when the group still fits the pool with it
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        logic [COUNT_BITS+1:0] wanted;
+        logic [COUNT_BITS+3:0] total;
+        wanted = (COUNT_BITS+2)'(pending_base[port]) + (COUNT_BITS+2)'(grant_cells[port]);
+        if ((COUNT_BITS+2)'(held_cells[port]) > wanted) begin
+          wanted = (COUNT_BITS+2)'(held_cells[port]);
+        end
+        total = (COUNT_BITS+4)'(wanted);
+        for (int other = 0; other < GROUP_PORTS; other++) begin
+          if (other != port) begin
+            total = total + (COUNT_BITS+4)'(commitment[other]);
+          end
+        end
+        base_fits[port] <= (pending_base[port] <= base_share[port]) || (total <= (COUNT_BITS+4)'(CELLS));
+      end
+    end
   end
 
   // pending flags and event counters, events counted one cycle late

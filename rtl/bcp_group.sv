@@ -8,7 +8,9 @@ module bcp_group
 
   // test
   input  logic                         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [GROUP_CHAINS-1:0]      scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [GROUP_CHAINS-1:0]      scan_out,
 
   // MAC receive streams
@@ -72,6 +74,7 @@ module bcp_group
   logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0] cells_per_credit;
   logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     login_credits;
   logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]      base_share;
+  logic [GROUP_PORTS-1:0]                      base_fits;
   logic [GROUP_PORTS-1:0][COUNT_BITS:0]        share_limit;
   logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin;
   logic [GROUP_PORTS-1:0]                      apply_config;
@@ -147,7 +150,6 @@ module bcp_group
     .clk              (clk),
     .rst_n            (reset_stage),
     .port_rst_n       (port_rst_n),
-    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
@@ -164,6 +166,7 @@ module bcp_group
     .base_share       (base_share),
     .share_limit      (share_limit),
     .share_margin     (share_margin),
+    .base_fits        (base_fits),
     .credit_count     (credit_count),
     .queued_frames    (queued_frames),
     .held_cells       (held_cells),
@@ -181,6 +184,7 @@ module bcp_group
     .share_limit      (share_limit),
     .share_margin     (share_margin),
     .apply_config     (apply_config),
+    .base_fits        (base_fits),
     .init_done        (init_done),
     .mac_link_req     (mac_link_req),
     .mac_link_ready   (mac_link_ready),

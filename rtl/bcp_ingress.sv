@@ -57,6 +57,7 @@ module bcp_ingress
   // packer outputs
   logic [GROUP_PORTS-1:0]                        row_want;
   logic [GROUP_PORTS-1:0]                        row_full;
+  logic [GROUP_PORTS-1:0]                        row_urgent;
   logic [GROUP_PORTS-1:0]                        row_grant;
   logic [GROUP_PORTS-1:0][ROW_BITS-1:0]          row_data;
   logic [GROUP_PORTS-1:0]                        row_new_cell;
@@ -121,6 +122,7 @@ module bcp_ingress
       .end_blocked      (end_blocked),
       .row_want         (row_want[port]),
       .row_full         (row_full[port]),
+      .row_urgent       (row_urgent[port]),
       .row_grant        (row_grant[port]),
       .row_data         (row_data[port]),
       .row_new_cell     (row_new_cell[port]),
@@ -154,9 +156,12 @@ module bcp_ingress
     end_grant[end_port] = end_blocked;
   end
 
-  // pick a row, ports with two staged rows first, round-robin among equals
+  // Pick a row, ports with two staged rows first, round-robin among equals. A full
+  // port whose next word ends a row goes before the others, since it stalls otherwise.
   always_comb begin
-    if ((row_want & row_full) != '0) begin
+    if ((row_want & row_urgent) != '0) begin
+      contenders = row_want & row_urgent;
+    end else if ((row_want & row_full) != '0) begin
       contenders = row_want & row_full;
     end else begin
       contenders = row_want;
@@ -233,12 +238,21 @@ module bcp_ingress
   end
 
   always_ff @(posedge clk) begin
-    push_port <= end_port_selected;
-    push_cell <= end_cell;
-    push_start <= end_start;
-    push_bytes <= end_bytes;
-    push_discard <= end_discard;
-    frame_end_cells <= end_cells;
+    if (!rst_n) begin
+      push_port <= '0;
+      push_cell <= '0;
+      push_start <= '0;
+      push_bytes <= '0;
+      push_discard <= 1'b0;
+      frame_end_cells <= '0;
+    end else begin
+      push_port <= end_port_selected;
+      push_cell <= end_cell;
+      push_start <= end_start;
+      push_bytes <= end_bytes;
+      push_discard <= end_discard;
+      frame_end_cells <= end_cells;
+    end
   end
 
   assign frame_end = push_valid;

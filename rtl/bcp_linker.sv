@@ -55,6 +55,7 @@ module bcp_linker
 
   // read bookkeeping
   logic [1:0]                  prefetch_read;
+  logic [1:0]                  prefetch_chained;
   logic                        chain_grant;
   logic [1:0]                  chain_read;
   logic [1:0]                  prefetch_landing;
@@ -127,10 +128,15 @@ module bcp_linker
     end
   end
 
-  // prefetch the next free cell, never from the tail
+  // Prefetch the next free cell, never from the tail. A read landing in this cycle
+  // addresses the next read straight from the RAM output, so one list alone keeps
+  // up with an allocation every cycle; that chained read yields to the reader.
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      prefetch_read[list] = init_done && !prefetch_landing[list] && (ram_count[list] != '0) && !window_valid[list][WINDOW-1];
+      prefetch_chained[list] = prefetch_landing[list] && !window_valid[list][WINDOW-2]
+                               && !(chain_request && (chain_cell[0] == 1'(list)));
+      prefetch_read[list] = init_done && (ram_count[list] != '0)
+                            && (prefetch_chained[list] || (!prefetch_landing[list] && !window_valid[list][WINDOW-1]));
     end
   end
 
@@ -140,7 +146,9 @@ module bcp_linker
     for (int ram = 0; ram < 2; ram++) begin
       chain_read[ram] = chain_grant && (chain_cell[0] == 1'(ram));
       read_enable[ram] = prefetch_read[ram] || chain_read[ram];
-      if (prefetch_read[ram]) begin
+      if (prefetch_read[ram] && prefetch_landing[ram]) begin
+        read_address[ram] = read_result[ram][CELL_BITS-1:1];
+      end else if (prefetch_read[ram]) begin
         read_address[ram] = fetch_index[ram];
       end else begin
         read_address[ram] = chain_cell[CELL_BITS-1:1];
@@ -166,7 +174,11 @@ module bcp_linker
   end
 
   always_ff @(posedge clk) begin
-    forward_data <= stage_data;
+    if (!rst_n) begin
+      forward_data <= '0;
+    end else begin
+      forward_data <= stage_data;
+    end
   end
 
   always_comb begin
@@ -194,7 +206,11 @@ module bcp_linker
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_take && link_write) begin
+    if (!rst_n) begin
+      stage_ram <= 1'b0;
+      stage_address <= '0;
+      stage_data <= '0;
+    end else if (alloc_take && link_write) begin
       stage_ram <= link_cell[0];
       stage_address <= link_cell[CELL_BITS-1:1];
       stage_data <= {link_start, alloc_cell};

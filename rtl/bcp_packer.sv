@@ -33,6 +33,7 @@ module bcp_packer
   input  logic                       end_blocked,
   output logic                       row_want,
   output logic                       row_full,
+  output logic                       row_urgent,
   input  logic                       row_grant,
 
   // candidate row
@@ -56,8 +57,19 @@ module bcp_packer
   output logic [1:0]                 end_head_start
 );
 
-  localparam int PACK_WORDS = 3;
+  localparam int ROW_WORDS = 4;
   localparam int ROW_INDEX_BITS = FRAME_CELL_BITS + 2;
+
+  // fields a finished row carries to the arbiter
+  typedef struct packed {
+    logic                       new_cell;
+    logic [1:0]                 row;
+    logic                       first;
+    logic                       last;
+    logic                       discard;
+    logic [FRAME_BYTE_BITS-1:0] bytes;
+    logic [FRAME_CELL_BITS-1:0] cells;
+  } row_fields_t;
 
   // frame state
   logic                              in_frame;
@@ -67,8 +79,8 @@ module bcp_packer
   logic [1:0]                        word_index;
   logic [ROW_INDEX_BITS-1:0]         row_index;
   logic [FRAME_BYTE_BITS-1:0]        frame_bytes;
-  logic [PACK_WORDS-1:0][WORD_BITS-1:0] pack_word;
-  logic [PACK_WORDS-1:0]             pack_clock;
+  logic [ROW_WORDS-1:0][WORD_BITS-1:0] pack_word;
+  logic [ROW_WORDS-1:0]              pack_clock;
 
   // cells of the frame being written
   logic [CELL_BITS-1:0]              head_cell;
@@ -83,13 +95,7 @@ module bcp_packer
   // staged rows, fields fixed at staging
   logic [1:0]                        slot_valid;
   logic [1:0][ROW_BITS-1:0]          slot_data;
-  logic [1:0]                        slot_new_cell;
-  logic [1:0][1:0]                   slot_row;
-  logic [1:0]                        slot_first;
-  logic [1:0]                        slot_last;
-  logic [1:0]                        slot_discard;
-  logic [1:0][FRAME_BYTE_BITS-1:0]   slot_bytes;
-  logic [1:0][FRAME_CELL_BITS-1:0]   slot_cells;
+  row_fields_t [1:0]                 slot_fields;
   logic [1:0]                        slot_clock;
 
   // staged rows, fields filled by an allocation
@@ -110,9 +116,21 @@ module bcp_packer
   logic                              complete;
   logic [3:0]                        word_bytes;
   logic [FRAME_BYTE_BITS-1:0]        bytes_next;
+  logic [1:0]                        word_index_next;
   logic                              stage_slot;
   logic [1:0]                        staged;
   logic [ROW_BITS-1:0]               stage_data;
+
+  // finished row held in the packing row while both slots are taken
+  logic                              hold_valid;
+  row_fields_t                       hold_fields;
+  logic                              hold_load;
+  logic                              hold_stage;
+  logic                              hold_next;
+
+  // fields of the row finished by this word, and of the row entering a slot
+  row_fields_t                       live_fields;
+  row_fields_t                       stage_fields;
 
   // arbitration
   logic [1:0]                        eligible;
@@ -142,30 +160,71 @@ module bcp_packer
     end
     frame_start = start_good;
     frame_discarded = start_drop || cut_now || (data_word && mac_eof && mac_err);
+    word_index_next = word_index;
+    if (data_word) begin
+      word_index_next = complete ? 2'd0 : word_index + 1'b1;
+    end else if (cut_now) begin
+      word_index_next = '0;
+    end
   end
 
   // assemble the finished row, the last word straight from the stream
   always_comb begin
-    for (int word = 0; word < PACK_WORDS; word++) begin
-      if (word_index == 2'(word)) begin
+    for (int word = 0; word < ROW_WORDS; word++) begin
+      if (!hold_valid && ((word_index == 2'(word)) || (word == ROW_WORDS - 1))) begin
         stage_data[word*WORD_BITS +: WORD_BITS] = mac_data;
       end else begin
         stage_data[word*WORD_BITS +: WORD_BITS] = pack_word[word];
       end
     end
-    stage_data[PACK_WORDS*WORD_BITS +: WORD_BITS] = mac_data;
-    stage_slot = slot_valid[0];
-    staged = '0;
-    staged[stage_slot] = complete;
   end
 
-  // packing row, one gated register per word
-  for (genvar word = 0; word < PACK_WORDS; word++) begin : g_pack
+  // Stage a finished row into a free slot, else hold it in the packing row. The
+  // held row leaves first, and a one-word frame may take the hold as it leaves.
+  always_comb begin
+    hold_load = complete && ((slot_valid == 2'b11) || hold_valid);
+    hold_stage = hold_valid && (slot_valid != 2'b11);
+    hold_next = hold_load || (hold_valid && !hold_stage);
+    stage_slot = slot_valid[0];
+    staged = '0;
+    staged[stage_slot] = hold_stage || (complete && !hold_load);
+
+    live_fields.new_cell = row_index[1:0] == 2'd0;
+    live_fields.row = row_index[1:0];
+    live_fields.first = row_index == '0;
+    live_fields.last = mac_eof;
+    live_fields.discard = mac_eof && mac_err;
+    live_fields.bytes = bytes_next;
+    live_fields.cells = row_index[ROW_INDEX_BITS-1:2] + 1'b1;
+    stage_fields = hold_valid ? hold_fields : live_fields;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      hold_fields <= '0;
+    end else begin
+      hold_valid <= hold_next;
+      if (hold_load) begin
+        hold_fields <= live_fields;
+      end
+    end
+  end
+
+  // packing row, one gated register per word; the fourth word is kept only for a hold
+  for (genvar word = 0; word < ROW_WORDS; word++) begin : g_pack
     logic [WORD_BITS-1:0] word_register;
+    logic                 load;
+
+    if (word == ROW_WORDS - 1) begin : g_last
+      assign load = data_word && (word_index == 2'(word)) && (slot_valid == 2'b11);
+    end else begin : g_first
+      assign load = data_word && (word_index == 2'(word));
+    end
 
     bcp_clock_gate u_pack_gate (
       .clk         (clk),
-      .enable      (data_word && !complete && (word_index == 2'(word))),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (pack_clock[word])
     );
@@ -186,13 +245,13 @@ module bcp_packer
       logic       cell_ok;
       logic       order_ok;
       younger = slot_valid[1-slot] && (older == 1'(1 - slot));
-      bank = slot_start[slot] + slot_row[slot];
-      bank_ok = slot_new_cell[slot] || !reader_busy || (bank != reader_bank);
-      cell_ok = slot_new_cell[slot] ? alloc_ready : slot_known[slot];
-      order_ok = !younger || (!slot_last[slot] && !(slot_new_cell[slot] && slot_new_cell[1-slot]));
+      bank = slot_start[slot] + slot_fields[slot].row;
+      bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
+      cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
+      order_ok = !younger || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
       eligible[slot] = slot_valid[slot] && bank_ok && cell_ok && order_ok
-                       && !(slot_last[slot] && end_blocked)
-                       && (!slot_last[slot] || slot_first[slot] || slot_head_known[slot]);
+                       && !(slot_fields[slot].last && end_blocked)
+                       && (!slot_fields[slot].last || slot_fields[slot].first || slot_head_known[slot]);
     end
     if (slot_valid == 2'b11) begin
       oldest = older;
@@ -202,6 +261,7 @@ module bcp_packer
     candidate = eligible[oldest] ? oldest : !oldest;
     row_want = eligible != '0;
     row_full = slot_valid == 2'b11;
+    row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
   end
 
   always_comb begin
@@ -212,16 +272,16 @@ module bcp_packer
   // present the candidate
   always_comb begin
     row_data = slot_data[candidate];
-    row_new_cell = slot_new_cell[candidate];
-    row_first = slot_first[candidate];
-    row_last = slot_last[candidate];
-    row_bank = slot_start[candidate] + slot_row[candidate];
+    row_new_cell = slot_fields[candidate].new_cell;
+    row_first = slot_fields[candidate].first;
+    row_last = slot_fields[candidate].last;
+    row_bank = slot_start[candidate] + slot_fields[candidate].row;
     row_cell = slot_cell[candidate];
     row_head_cell = slot_head_cell[candidate];
     row_head_start = slot_head_start[candidate];
-    row_bytes = slot_bytes[candidate];
-    row_cells = slot_cells[candidate];
-    row_discard = slot_discard[candidate];
+    row_bytes = slot_fields[candidate].bytes;
+    row_cells = slot_fields[candidate].cells;
+    row_discard = slot_fields[candidate].discard;
     last_cell = current_cell;
   end
 
@@ -242,22 +302,22 @@ module bcp_packer
   end
 
   always_ff @(posedge clk) begin
-    head_cell <= head_cell_next;
-    head_start <= head_start_next;
-    current_cell <= current_cell_next;
-    current_start <= current_start_next;
+    if (!rst_n) begin
+      head_cell <= '0;
+      head_start <= '0;
+      current_cell <= '0;
+      current_start <= '0;
+    end else begin
+      head_cell <= head_cell_next;
+      head_start <= head_start_next;
+      current_cell <= current_cell_next;
+      current_start <= current_start_next;
+    end
   end
 
-  // staged row data and fixed fields, one gated group per slot
+  // staged row data, one gated register per slot
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [ROW_BITS-1:0]        data_register;
-    logic                       new_cell_register;
-    logic [1:0]                 row_register;
-    logic                       first_register;
-    logic                       last_register;
-    logic                       discard_register;
-    logic [FRAME_BYTE_BITS-1:0] bytes_register;
-    logic [FRAME_CELL_BITS-1:0] cells_register;
+    logic [ROW_BITS-1:0] data_register;
 
     bcp_clock_gate u_slot_gate (
       .clk         (clk),
@@ -268,23 +328,22 @@ module bcp_packer
 
     always_ff @(posedge slot_clock[slot]) begin
       data_register <= stage_data;
-      new_cell_register <= row_index[1:0] == 2'd0;
-      row_register <= row_index[1:0];
-      first_register <= row_index == '0;
-      last_register <= mac_eof;
-      discard_register <= mac_eof && mac_err;
-      bytes_register <= bytes_next;
-      cells_register <= row_index[ROW_INDEX_BITS-1:2] + 1'b1;
     end
 
     assign slot_data[slot] = data_register;
-    assign slot_new_cell[slot] = new_cell_register;
-    assign slot_row[slot] = row_register;
-    assign slot_first[slot] = first_register;
-    assign slot_last[slot] = last_register;
-    assign slot_discard[slot] = discard_register;
-    assign slot_bytes[slot] = bytes_register;
-    assign slot_cells[slot] = cells_register;
+  end
+
+  // staged row fields, reset because they steer the arbiter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_fields <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (staged[slot]) begin
+          slot_fields[slot] <= stage_fields;
+        end
+      end
+    end
   end
 
   // staged row state and the fields an allocation fills in
@@ -300,33 +359,42 @@ module bcp_packer
       older <= 1'b0;
     end else begin
       slot_valid <= valid_next;
-      if (complete) begin
+      if (staged != '0) begin
         older <= !stage_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      logic other_waits;
-      if (staged[slot]) begin
-        other_waits = slot_valid[1-slot] && !written[1-slot];
-        slot_cell[slot] <= current_cell_next;
-        slot_start[slot] <= current_start_next;
-        slot_known[slot] <= !(other_waits && slot_new_cell[1-slot]);
-        slot_head_cell[slot] <= head_cell_next;
-        slot_head_start[slot] <= head_start_next;
-        slot_head_known[slot] <= !(other_waits && slot_first[1-slot]);
-      end else if (written[1-slot] && row_new_cell) begin
-        if (!slot_known[slot]) begin
-          slot_cell[slot] <= alloc_cell;
-          slot_start[slot] <= alloc_start;
-          slot_known[slot] <= 1'b1;
-        end
-        if (!slot_head_known[slot] && row_first) begin
-          slot_head_cell[slot] <= alloc_cell;
-          slot_head_start[slot] <= alloc_start;
-          slot_head_known[slot] <= 1'b1;
+    if (!rst_n) begin
+      slot_cell <= '0;
+      slot_start <= '0;
+      slot_known <= '0;
+      slot_head_cell <= '0;
+      slot_head_start <= '0;
+      slot_head_known <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic other_waits;
+        if (staged[slot]) begin
+          other_waits = slot_valid[1-slot] && !written[1-slot];
+          slot_cell[slot] <= current_cell_next;
+          slot_start[slot] <= current_start_next;
+          slot_known[slot] <= !(other_waits && slot_fields[1-slot].new_cell);
+          slot_head_cell[slot] <= head_cell_next;
+          slot_head_start[slot] <= head_start_next;
+          slot_head_known[slot] <= !(other_waits && slot_fields[1-slot].first);
+        end else if (written[1-slot] && row_new_cell) begin
+          if (!slot_known[slot]) begin
+            slot_cell[slot] <= alloc_cell;
+            slot_start[slot] <= alloc_start;
+            slot_known[slot] <= 1'b1;
+          end
+          if (!slot_head_known[slot] && row_first) begin
+            slot_head_cell[slot] <= alloc_cell;
+            slot_head_start[slot] <= alloc_start;
+            slot_head_known[slot] <= 1'b1;
+          end
         end
       end
     end
@@ -371,35 +439,31 @@ module bcp_packer
       end
 
       // word and row position
+      word_index <= word_index_next;
       if (data_word) begin
         frame_bytes <= bytes_next;
         if (mac_eof) begin
-          word_index <= '0;
           row_index <= '0;
         end else if (complete) begin
-          word_index <= '0;
           row_index <= row_index + 1'b1;
-        end else begin
-          word_index <= word_index + 1'b1;
         end
       end else if (cut_now) begin
-        word_index <= '0;
         row_index <= '0;
       end
     end
   end
 
-  // ready for the next word only with a free slot
+  // take words while both slots are full; stop only when a held row cannot leave
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       mac_ready <= 1'b0;
     end else begin
-      mac_ready <= link_up_next && !pending_end_next && (valid_next != 2'b11);
+      mac_ready <= link_up_next && !pending_end_next && !(hold_next && (valid_next == 2'b11));
     end
   end
 
   // end of a cut frame once its rows are written
-  assign end_request = pending_end && (slot_valid == 2'b00);
+  assign end_request = pending_end && (slot_valid == 2'b00) && !hold_valid;
   assign end_head_cell = head_cell;
   assign end_head_start = head_start;
 

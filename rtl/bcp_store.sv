@@ -24,10 +24,9 @@ module bcp_store
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
 
     // address, enable and data registers, one copy per slice for fan-out
-    logic [CELL_BITS-1:0]  write_address;
+    logic [BANKS-1:0][CELL_BITS-1:0] bank_address;
     logic [BANKS-1:0]      write_select;
     logic [WORD_BITS-1:0]  write_word;
-    logic [CELL_BITS-1:0]  read_address;
     logic [BANKS-1:0]      read_select;
     logic [BANKS-1:0]      output_select;
     logic [BANKS-1:0][WORD_BITS-1:0] bank_word;
@@ -45,10 +44,23 @@ module bcp_store
       end
     end
 
+    // choose each bank's address ahead of its register, so the macro pins see flops
     always_ff @(posedge clk) begin
-      write_address <= write_cell;
+      if (!rst_n) begin
+        bank_address <= '0;
+      end else begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (write_valid && (write_bank == 2'(bank))) begin
+            bank_address[bank] <= write_cell;
+          end else begin
+            bank_address[bank] <= read_cell;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
       write_word <= write_row[slice*WORD_BITS +: WORD_BITS];
-      read_address <= read_cell;
     end
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -56,7 +68,7 @@ module bcp_store
         .clk        (clk),
         .enable     (read_select[bank] || write_select[bank]),
         .write      (write_select[bank]),
-        .address    (write_select[bank] ? write_address : read_address),
+        .address    (bank_address[bank]),
         .write_data (write_word),
         .read_data  (bank_word[bank])
       );
