@@ -138,8 +138,10 @@ module bcp_desc
       sw_cred_bytes <= '0;
     end else begin
       sw_cred_valid <= push_valid && !push_discard;
-      sw_cred_port <= push_port;
-      sw_cred_bytes <= push_bytes;
+      if (push_valid && !push_discard) begin
+        sw_cred_port <= push_port;
+        sw_cred_bytes <= push_bytes;
+      end
     end
   end
 
