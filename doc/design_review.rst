@@ -169,7 +169,6 @@ models that cover each finding.
      - With one parity empty, the other list gives one cell per two cycles
        after its three registers, so one-row frames run at half rate.
      - medium
-     - None yet: only frames of one row are slowed, and only while one port
-       keeps frames of one parity stored. A chained prefetch from the RAM
-       output would remove it.
+     - A prefetch that lands addresses the next read from the RAM output, so
+       one list alone gives one cell per cycle.
      - ``test=drain``

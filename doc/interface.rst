@@ -370,8 +370,8 @@ which is seen only through the cells that frames use.
    * - a release and an R_RDY decision
      - the released cell counts as free in the cycle of its release
    * - an allocation with no cell on the list whose turn it is
-     - the other parity's list gives the cell; with one list empty, the other
-       gives at most one cell per two cycles once its three registers are spent
+     - the other parity's list gives the cell, one per cycle even with the
+       first list empty
    * - a frame start and an R_RDY of the same port
      - the frame start sees the credit count before the R_RDY, so a frame that
        starts at count zero is discarded

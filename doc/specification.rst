@@ -174,28 +174,29 @@ its tail and its free count. The rules are these:
   empty register. Otherwise the entry of the tail is written through the
   RAM's write queue.
 - A prefetch reads the entry of the last valid register, never of the tail,
-  one read in flight per list. The read is registered, so a list refills one
-  cell every two cycles.
-- A prefetch whose address matches a write still in the queue takes the queued
-  data instead of the RAM output. The macro returns the old word when a read
-  and a write meet on one address, and a queued write reaches the macro one
-  cycle after it was queued.
-- The prefetch has priority over the reader's chain read on the read port.
-  The reader needs one read per cell and has three cycles of slack, and a list
-  uses the port at most every other cycle.
+  one read in flight per list. When a prefetch lands while the register window
+  still has room, its next-cell field addresses the next read straight from
+  the RAM output (a chained prefetch), so one list alone refills one cell per
+  cycle.
+- A prefetch whose address matches a write still in the write stage takes
+  that data instead of the RAM output. The macro returns the old word when a
+  read and a write meet on one address, and a staged write reaches the macro
+  one cycle after it was staged.
+- A plain prefetch has priority over the reader's chain read on the read port,
+  and a chained prefetch gives way to it. The reader needs one read per cell
+  and has three cycles of slack.
 - A cell counts as free, for allocation and for credit, from the cycle in which
   its release is committed.
 
-Each RAM has a two-entry write queue. Because writes are at most one per cycle
-over both RAMs, the queue never holds more than one write, which the linker
-model confirms. The second entry is spare.
+Link-RAM writes pass through one registered write stage shared by both RAMs.
+The plan gave each RAM a two-entry write queue, but writes are at most one per
+cycle over both RAMs, so a queue never holds more than one write, which the
+linker model confirms, and one stage serves.
 
-With one parity empty, the other list alone gives one cell every two cycles
-once its three registers are spent. That halves the allocation rate for frames
-of one row (up to 32 bytes), where each row needs a new cell. Longer frames need
-at most one cell every two cycles and are not slowed. The case needs one port to
-keep frames of one parity stored while the others drain, and it costs
-throughput only, never data.
+The linker model, which has no chained prefetch, found that with one parity
+empty the other list gave one cell every two cycles once its three registers
+were spent, which halves the rate of frames of one row. The chained prefetch
+removes that case.
 
 Credit accounting
 ~~~~~~~~~~~~~~~~~
