@@ -123,7 +123,16 @@ staged row for another bank, preferring the port with most rows staged and
 round-robin among equals. The start bank of a new cell is chosen then from the
 three banks the reader does not use, so a row 0 is never blocked and a port with
 two staged rows always has a writable row. At 100% offered load the backlog
-settles at about five rows and no MAC stream is stalled.
+settles at about five rows.
+
+A port keeps taking words while both of its staged rows are full. A row that
+completes with no free staged row stays in the packing row, which then holds
+one more word register, and ``mac_rx_ready`` falls only when such a row cannot
+leave. The arbiter serves first a full port whose next word ends a row. The
+rows of a frame are written in order, so a frame's last row can still wait
+behind an older row of its port while the reader stays on that row's bank. In
+the saturating workload this held the MAC streams for about 30 of 96,000
+port-cycles, which the measured rate rounds away (27.20 GB/s).
 
 Read pipeline
 ~~~~~~~~~~~~~
