@@ -17,10 +17,15 @@ module bcp_ledger
   input  logic [FRAME_CELL_BITS-1:0]   request_cells_per_credit,
   input  logic [COUNT_BITS-1:0]        request_base,
 
-  // partition status
-  input  logic [PORTS*COUNT_BITS-1:0]  held,
-  input  logic [PORTS*COUNT_BITS-1:0]  base_share,
+  // port scanned, and the answer of the bus stages with each group's acknowledges
+  output logic [$clog2(PORTS)-1:0]     scan_port,
+  input  logic [$clog2(PORTS)-1:0]     answer_port,
+  input  logic [COUNT_BITS-1:0]        answer_held,
+  input  logic [COUNT_BITS-1:0]        answer_base,
   input  logic [GROUPS-1:0]            lend_ack,
+
+  // groups with a grant write awaiting its acknowledge
+  output logic [GROUPS-1:0]            lend_busy,
 
   // grant bus
   output logic                         bus_lend_valid,
@@ -42,7 +47,8 @@ module bcp_ledger
   localparam int WIDE_BITS = (REQUEST_BITS > COUNT_BITS ? REQUEST_BITS : COUNT_BITS) + 1;
   localparam logic [SUM_BITS:0] POOL_CELLS = (SUM_BITS+1)'(CELLS);
   localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(DESC_DEPTH - 1);
-  localparam logic [2:0] SUM_DONE = 3'd7;
+  localparam int RING_CYCLES = 2 * GROUPS;
+  localparam logic [4:0] SUM_DONE = 5'(8 + RING_CYCLES);
   localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
 
   typedef enum logic [2:0] {
@@ -51,6 +57,7 @@ module bcp_ledger
     SUM,
     LIMIT,
     CLIP,
+    DECIDE,
     COMMIT
   } state_t;
 
@@ -61,15 +68,21 @@ module bcp_ledger
   logic [GROUPS*COUNT_BITS-1:0] cut_grant;
 
   // scan over the ports
-  logic [PORT_BITS-1:0]       scan_port;
+  logic [PORT_BITS-1:0]       arrived_port;
+  logic [COUNT_BITS-1:0]      arrived_held;
+  logic [COUNT_BITS-1:0]      arrived_base;
+  logic [GROUPS-1:0]          arrived_ack;
+  logic [GROUPS*COUNT_BITS-1:0] arrived_lanes;
   logic [PORT_BITS-1:0]       fetch_port;
-  logic [COUNT_BITS-1:0]      fetch_held;
+  logic [COUNT_BITS-1:0]      fetch_borrowed;
   logic [COUNT_BITS-1:0]      fetch_base;
   logic [COUNT_BITS-1:0]      fetch_grant;
-  logic [PORT_BITS-1:0]       count_port;
+  logic [GROUP_BITS-1:0]      count_group;
+  logic                       count_first;
+  logic                       count_last;
   logic [COUNT_BITS-1:0]      count_cells;
+  logic [COUNT_BITS-1:0]      count_others;
   logic [COUNT_BITS-1:0]      count_base;
-  logic [COUNT_BITS-1:0]      borrowed;
   logic [GROUP_BITS-1:0]      total_group;
   logic                       total_done;
   logic [SUM_BITS-1:0]        total_used;
@@ -85,61 +98,104 @@ module bcp_ledger
   logic [REQUEST_BITS-1:0]    amount;
   logic [FRAME_CELL_BITS-1:0] cells_per_credit;
   logic [COUNT_BITS-1:0]      base;
-  logic [2:0]                 sum_step;
+  logic [4:0]                 sum_step;
   logic [STEP_BITS-1:0]       step;
-  logic [SUM_BITS-1:0]        others;
-  logic [SUM_BITS-1:0]        group_base;
-  logic [LIMIT_BITS-1:0]      limit;
   logic [SUM_BITS:0]          available;
+  logic [LIMIT_BITS-1:0]      limit;
+  logic [PORTS-1:0]           port_select;
+  logic [GROUPS*COUNT_BITS-1:0] old_lanes;
   logic [COUNT_BITS-1:0]      new_grant;
   logic [COUNT_BITS-1:0]      old_grant;
+  logic [COUNT_BITS-1:0]      new_requested;
 
   assign group = port[PORT_BITS-1:2];
   assign request_ready = state == IDLE;
 
-  // grant a port counts at: the old one while its cut is unacknowledged
-  function automatic logic [COUNT_BITS-1:0] counted_grant(input logic [PORT_BITS-1:0] index);
+  // Mark the group busy from the cycle before a commit until the acknowledge,
+  // so that the register port may take a cycle to see it.
+  always_comb begin
+    lend_busy = outstanding;
+    if (state == DECIDE || state == COMMIT) begin
+      lend_busy[group] = 1'b1;
+    end
+  end
+
+  // Grant a port counts at: the old one while its cut is unacknowledged. The
+  // grant comes from lanes selected a cycle before, which is exact during a
+  // sum because no grant changes then.
+  function automatic logic [COUNT_BITS-1:0] counted_grant(input logic [PORT_BITS-1:0] index,
+                                                          input logic [GROUPS*COUNT_BITS-1:0] lanes);
     logic [GROUP_BITS-1:0] index_group;
     index_group = index[PORT_BITS-1:2];
     if (cut_pending[index_group] && cut_port[index_group*2 +: 2] == index[1:0]) begin
       counted_grant = cut_grant[index_group*COUNT_BITS +: COUNT_BITS];
     end else begin
-      counted_grant = grant[index*COUNT_BITS +: COUNT_BITS];
+      counted_grant = lanes[index_group*COUNT_BITS +: COUNT_BITS];
     end
   endfunction
 
-  // fetch one port a cycle
+  // The bus stages answer a scanned port RING_CYCLES later, with the held cells
+  // and any grant acknowledge of its group taken in one cycle. Both are
+  // registered here as they arrive, so a cut counts at its old value for every
+  // held count taken before its acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_port <= '0;
-      fetch_port <= '0;
-      fetch_held <= '0;
-      fetch_base <= '0;
-      fetch_grant <= '0;
+      arrived_port <= '0;
+      arrived_held <= '0;
+      arrived_base <= '0;
+      arrived_ack <= '0;
+      arrived_lanes <= '0;
     end else begin
       if (state == SUM && sum_step == '0) begin
         scan_port <= {group, 2'b00};
       end else begin
         scan_port <= scan_port + 1'b1;
       end
-      fetch_port <= scan_port;
-      fetch_held <= held[scan_port*COUNT_BITS +: COUNT_BITS];
-      fetch_base <= base_share[scan_port*COUNT_BITS +: COUNT_BITS];
-      fetch_grant <= counted_grant(scan_port);
+      arrived_port <= answer_port;
+      arrived_held <= answer_held;
+      arrived_base <= answer_base;
+      arrived_ack <= lend_ack;
+      for (int index = 0; index < GROUPS; index++) begin
+        arrived_lanes[index*COUNT_BITS +: COUNT_BITS] <= grant[(GROUP_PORTS*index+int'(answer_port[1:0]))*COUNT_BITS +: COUNT_BITS];
+      end
     end
   end
 
-  assign borrowed = fetch_held > fetch_base ? fetch_held - fetch_base : '0;
+  // fetch the port's borrowed cells and counted grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_port <= '0;
+      fetch_borrowed <= '0;
+      fetch_base <= '0;
+      fetch_grant <= '0;
+    end else begin
+      fetch_port <= arrived_port;
+      fetch_borrowed <= arrived_held > arrived_base ? arrived_held - arrived_base : '0;
+      fetch_base <= arrived_base;
+      fetch_grant <= counted_grant(arrived_port, arrived_lanes);
+    end
+  end
 
   // count the port at the larger of its grant and its borrowed cells
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_port <= '0;
+      count_group <= '0;
+      count_first <= 1'b0;
+      count_last <= 1'b0;
       count_cells <= '0;
+      count_others <= '0;
       count_base <= '0;
     end else begin
-      count_port <= fetch_port;
-      count_cells <= fetch_grant > borrowed ? fetch_grant : borrowed;
+      count_group <= fetch_port[PORT_BITS-1:2];
+      count_first <= fetch_port[1:0] == 2'd0;
+      count_last <= fetch_port[1:0] == 2'd3;
+      count_cells <= fetch_grant > fetch_borrowed ? fetch_grant : fetch_borrowed;
+      if (fetch_port == port) begin
+        count_others <= '0;
+      end else begin
+        count_others <= fetch_grant > fetch_borrowed ? fetch_grant : fetch_borrowed;
+      end
       count_base <= fetch_base;
     end
   end
@@ -153,18 +209,16 @@ module bcp_ledger
       total_base <= '0;
       total_others <= '0;
     end else begin
-      total_group <= count_port[PORT_BITS-1:2];
-      total_done <= count_port[1:0] == 2'd3;
-      if (count_port[1:0] == 2'd0) begin
+      total_group <= count_group;
+      total_done <= count_last;
+      if (count_first) begin
         total_used <= SUM_BITS'(count_cells);
         total_base <= SUM_BITS'(count_base);
-        total_others <= count_port == port ? '0 : SUM_BITS'(count_cells);
+        total_others <= SUM_BITS'(count_others);
       end else begin
         total_used <= total_used + SUM_BITS'(count_cells);
         total_base <= total_base + SUM_BITS'(count_base);
-        if (count_port != port) begin
-          total_others <= total_others + SUM_BITS'(count_cells);
-        end
+        total_others <= total_others + SUM_BITS'(count_others);
       end
     end
   end
@@ -184,9 +238,6 @@ module bcp_ledger
     end
   end
 
-  assign available = POOL_CELLS - {1'b0, group_base} - {1'b0, others};
-  assign new_grant = WIDE_BITS'(cells) > WIDE_BITS'(base) ? COUNT_BITS'(WIDE_BITS'(cells) - WIDE_BITS'(base)) : '0;
-  assign old_grant = grant[port*COUNT_BITS +: COUNT_BITS];
 
   // evaluate one request at a time
   always_ff @(posedge clk) begin
@@ -198,9 +249,13 @@ module bcp_ledger
       cells_per_credit <= '0;
       base <= '0;
       sum_step <= '0;
-      others <= '0;
-      group_base <= '0;
+      available <= '0;
       limit <= '0;
+      port_select <= '0;
+      old_lanes <= '0;
+      new_grant <= '0;
+      old_grant <= '0;
+      new_requested <= '0;
       step <= '0;
       outstanding <= '0;
       cut_pending <= '0;
@@ -217,7 +272,7 @@ module bcp_ledger
 
       // close the group's last write
       for (int index = 0; index < GROUPS; index++) begin
-        if (lend_ack[index]) begin
+        if (arrived_ack[index]) begin
           outstanding[index] <= 1'b0;
           cut_pending[index] <= 1'b0;
         end
@@ -229,6 +284,7 @@ module bcp_ledger
         IDLE: begin
           if (request_valid) begin
             port <= request_port;
+            port_select <= PORTS'(1) << request_port;
             cells <= request_cells;
             amount <= request_amount;
             cells_per_credit <= request_cells_per_credit;
@@ -245,19 +301,21 @@ module bcp_ledger
           end
         end
 
-        // Restart the scan at the group and take its totals seven cycles later,
-        // when the fourth port has passed the two fetch stages and the adder.
+        // Restart the scan at the group and take its totals when the fourth port
+        // has passed the bus stages, the fetch stages and the adder.
         SUM: begin
           sum_step <= sum_step + 1'b1;
           if (sum_step == SUM_DONE) begin
-            others <= total_others;
-            group_base <= total_base;
+            available <= POOL_CELLS - {1'b0, total_base} - {1'b0, total_others};
             state <= LIMIT;
           end
         end
 
-        // cells this port may reach
+        // cells this port may reach, and the grants in effect on its lane
         LIMIT: begin
+          for (int index = 0; index < GROUPS; index++) begin
+            old_lanes[index*COUNT_BITS +: COUNT_BITS] <= grant[(GROUP_PORTS*index+int'(port[1:0]))*COUNT_BITS +: COUNT_BITS];
+          end
           if (available[SUM_BITS]) begin
             limit <= LIMIT_BITS'(base);
           end else begin
@@ -278,19 +336,37 @@ module bcp_ledger
           end
           step <= step + 1'b1;
           if (step == LAST_STEP) begin
-            state <= COMMIT;
+            state <= DECIDE;
           end
+        end
+
+        // take the grant to send and the one in effect
+        DECIDE: begin
+          if (WIDE_BITS'(cells) > WIDE_BITS'(base)) begin
+            new_grant <= COUNT_BITS'(WIDE_BITS'(cells) - WIDE_BITS'(base));
+          end else begin
+            new_grant <= '0;
+          end
+          old_grant <= old_lanes[group*COUNT_BITS +: COUNT_BITS];
+          if ((WIDE_BITS'(amount) >> COUNT_BITS) != '0) begin
+            new_requested <= COUNT_MAX;
+          end else begin
+            new_requested <= COUNT_BITS'(amount);
+          end
+          state <= COMMIT;
         end
 
         // send a changed grant, keeping a cut one counted until its acknowledge
         COMMIT: begin
-          if ((WIDE_BITS'(amount) >> COUNT_BITS) != '0) begin
-            requested[port*COUNT_BITS +: COUNT_BITS] <= COUNT_MAX;
-          end else begin
-            requested[port*COUNT_BITS +: COUNT_BITS] <= COUNT_BITS'(amount);
+          for (int index = 0; index < PORTS; index++) begin
+            if (port_select[index]) begin
+              requested[index*COUNT_BITS +: COUNT_BITS] <= new_requested;
+              if (new_grant != old_grant) begin
+                grant[index*COUNT_BITS +: COUNT_BITS] <= new_grant;
+              end
+            end
           end
           if (new_grant != old_grant) begin
-            grant[port*COUNT_BITS +: COUNT_BITS] <= new_grant;
             outstanding[group] <= 1'b1;
             cut_pending[group] <= new_grant < old_grant;
             cut_port[group*2 +: 2] <= port[1:0];

@@ -16,18 +16,16 @@ module bcp_regs
   input  logic [REG_DATA_BITS-1:0]     reg_wdata,
   output logic [REG_DATA_BITS-1:0]     reg_rdata,
 
-  // partition register bus
+  // partition register bus and RTT reads, answered through the bus stages
   output logic                         bus_cfg_valid,
   output logic [$clog2(GROUPS)-1:0]    bus_cfg_group,
   output logic                         bus_cfg_write,
   output logic [CFG_ADDR_BITS-1:0]     bus_cfg_addr,
   output logic [31:0]                  bus_cfg_wdata,
-  input  logic [GROUPS-1:0]            group_rvalid,
-  input  logic [GROUPS*32-1:0]         group_rdata,
-
-  // RTT reads
-  output logic [1:0]                   rtt_read_port,
-  input  logic [GROUPS*REG_DATA_BITS-1:0] rtt_read_word,
+  output logic                         rtt_read,
+  output logic [$clog2(PORTS)-1:0]     rtt_port,
+  input  logic                         answer_valid,
+  input  logic [REG_DATA_BITS-1:0]     answer_data,
 
   // grant settings
   output logic [PORTS*FRAME_BYTE_BITS-1:0] average_frame_bytes,
@@ -36,7 +34,8 @@ module bcp_regs
   // ledger view
   input  logic [PORTS*COUNT_BITS-1:0]  grant,
   input  logic [PORTS*COUNT_BITS-1:0]  requested,
-  input  logic [GROUPS*COUNT_BITS-1:0] lendable
+  input  logic [GROUPS*COUNT_BITS-1:0] lendable,
+  input  logic [GROUPS-1:0]            lend_busy
 );
 
   localparam int GROUP_BITS = $clog2(GROUPS);
@@ -63,7 +62,9 @@ module bcp_regs
 
   typedef enum logic [2:0] {
     CORE_IDLE,
+    CORE_PREPARE,
     CORE_DECODE,
+    CORE_HOLD,
     CORE_READ,
     CORE_WAIT,
     CORE_ACK
@@ -91,7 +92,6 @@ module bcp_regs
   logic                      aborted;
   logic [SETTLE_BITS-1:0]    core_settle;
   logic [REG_DATA_BITS-1:0]  local_word;
-  logic                      rtt_access;
   logic                      core_reset_flag;
   logic [REG_DATA_BITS-1:0]  scratch;
 
@@ -100,9 +100,20 @@ module bcp_regs
   logic [GROUP_BITS-1:0]     group;
   logic [2:0]                offset;
   logic                      port_access;
+  logic                      rtt_access;
   logic                      partition_read;
   logic                      partition_write;
+  logic                      group_busy;
+  logic                      issue;
   logic                      finish;
+
+  // answer of the bus stages, and the top's settings of the port in each group
+  logic                      arrived_valid;
+  logic [REG_DATA_BITS-1:0]  arrived_data;
+  logic [GROUPS*COUNT_BITS-1:0] group_grant;
+  logic [GROUPS*COUNT_BITS-1:0] group_requested;
+  logic [GROUPS*FRAME_BYTE_BITS-1:0] group_frame_bytes;
+  logic [GROUPS-1:0]         group_automatic;
 
   // register clock side
 
@@ -183,20 +194,61 @@ module bcp_regs
   assign group = port[PORT_BITS-1:2];
   assign offset = access_addr[2:0];
   assign port_access = access_addr[REG_ADDR_BITS-1:8] == PORT_BLOCK;
-  assign partition_read = port_access && !access_write
-                       && offset != GRANT_CFG_OFFSET && offset != RTT_OFFSET && offset != GRANT_OFFSET;
-  assign partition_write = port_access && access_write
-                        && (offset == PORT_CFG_OFFSET || offset == BASE_SHARE_OFFSET);
-  assign rtt_read_port = port[1:0];
+
+  // Register the decode and the group's grant-write state. The ledger marks a
+  // group busy from the cycle before its commit, so the register here is never
+  // late for a grant write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rtt_access <= 1'b0;
+      partition_read <= 1'b0;
+      partition_write <= 1'b0;
+      group_busy <= 1'b0;
+    end else begin
+      rtt_access <= port_access && !access_write && offset == RTT_OFFSET;
+      partition_read <= port_access && !access_write
+                     && offset != GRANT_CFG_OFFSET && offset != RTT_OFFSET && offset != GRANT_OFFSET;
+      partition_write <= port_access && access_write
+                      && (offset == PORT_CFG_OFFSET || offset == BASE_SHARE_OFFSET);
+      group_busy <= lend_busy[group];
+    end
+  end
+
+  // A PORT_CFG or BASE_SHARE write waits while a grant write of its group
+  // awaits its acknowledge.
+  always_comb begin
+    issue = 1'b0;
+    if (core_state == CORE_DECODE && partition_read) begin
+      issue = 1'b1;
+    end
+    if ((core_state == CORE_DECODE || core_state == CORE_HOLD) && partition_write && !group_busy) begin
+      issue = 1'b1;
+    end
+  end
+
+  // select the port's settings within each group first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_grant <= '0;
+      group_requested <= '0;
+      group_frame_bytes <= '0;
+      group_automatic <= '0;
+    end else if (core_state == CORE_PREPARE) begin
+      for (int index = 0; index < GROUPS; index++) begin
+        group_grant[index*COUNT_BITS +: COUNT_BITS] <= grant[(GROUP_PORTS*index+int'(port[1:0]))*COUNT_BITS +: COUNT_BITS];
+        group_requested[index*COUNT_BITS +: COUNT_BITS] <= requested[(GROUP_PORTS*index+int'(port[1:0]))*COUNT_BITS +: COUNT_BITS];
+        group_frame_bytes[index*FRAME_BYTE_BITS +: FRAME_BYTE_BITS] <= average_frame_bytes[(GROUP_PORTS*index+int'(port[1:0]))*FRAME_BYTE_BITS +: FRAME_BYTE_BITS];
+        group_automatic[index] <= auto_grant[GROUP_PORTS*index+int'(port[1:0])];
+      end
+    end
+  end
 
   // read the top's own registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_word <= '0;
-      rtt_access <= 1'b0;
     end else if (core_state == CORE_DECODE) begin
       local_word <= '0;
-      rtt_access <= port_access && offset == RTT_OFFSET;
       if (access_addr == BLOCK_ID_ADDR) begin
         local_word <= BLOCK_ID;
       end
@@ -210,12 +262,12 @@ module bcp_regs
         local_word[COUNT_BITS-1:0] <= lendable[access_addr[GROUP_BITS-1:0]*COUNT_BITS +: COUNT_BITS];
       end
       if (port_access && offset == GRANT_CFG_OFFSET) begin
-        local_word[FRAME_BYTE_BITS-1:0] <= average_frame_bytes[port*FRAME_BYTE_BITS +: FRAME_BYTE_BITS];
-        local_word[16] <= auto_grant[port];
+        local_word[FRAME_BYTE_BITS-1:0] <= group_frame_bytes[group*FRAME_BYTE_BITS +: FRAME_BYTE_BITS];
+        local_word[16] <= group_automatic[group];
       end
       if (port_access && offset == GRANT_OFFSET) begin
-        local_word[COUNT_BITS-1:0] <= grant[port*COUNT_BITS +: COUNT_BITS];
-        local_word[16 +: COUNT_BITS] <= requested[port*COUNT_BITS +: COUNT_BITS];
+        local_word[COUNT_BITS-1:0] <= group_grant[group*COUNT_BITS +: COUNT_BITS];
+        local_word[16 +: COUNT_BITS] <= group_requested[group*COUNT_BITS +: COUNT_BITS];
       end
     end
   end
@@ -252,8 +304,8 @@ module bcp_regs
       bus_cfg_addr <= '0;
       bus_cfg_wdata <= '0;
     end else begin
-      bus_cfg_valid <= core_state == CORE_DECODE && (partition_read || partition_write);
-      if (core_state == CORE_DECODE) begin
+      bus_cfg_valid <= issue;
+      if (issue) begin
         bus_cfg_group <= group;
         bus_cfg_write <= access_write;
         bus_cfg_addr <= access_addr[CFG_ADDR_BITS-1:0];
@@ -262,17 +314,37 @@ module bcp_regs
     end
   end
 
+  // register the answer as it arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid <= 1'b0;
+      arrived_data <= '0;
+    end else begin
+      arrived_valid <= answer_valid;
+      arrived_data <= answer_data;
+    end
+  end
+
+  // ask the RTT timers for one reading
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rtt_read <= 1'b0;
+      rtt_port <= '0;
+    end else begin
+      rtt_read <= core_state == CORE_DECODE && rtt_access;
+      if (core_state == CORE_DECODE) begin
+        rtt_port <= port;
+      end
+    end
+  end
+
   // Keep the read data without a reset: the register side may be sampling it when a
   // core reset starts, so it changes only while no acknowledge is raised.
   always_ff @(posedge clk) begin
     if (core_state == CORE_READ) begin
-      if (rtt_access) begin
-        core_rdata <= rtt_read_word[group*REG_DATA_BITS +: REG_DATA_BITS];
-      end else begin
-        core_rdata <= local_word;
-      end
-    end else if (core_state == CORE_WAIT && group_rvalid[group]) begin
-      core_rdata <= group_rdata[group*32 +: 32];
+      core_rdata <= local_word;
+    end else if (core_state == CORE_WAIT && arrived_valid) begin
+      core_rdata <= arrived_data;
     end
   end
 
@@ -312,19 +384,34 @@ module bcp_regs
             access_addr <= held_addr;
             access_wdata <= held_wdata;
             aborted <= 1'b0;
-            core_state <= CORE_DECODE;
+            core_state <= CORE_PREPARE;
           end
+        end
+
+        // decode the access
+        CORE_PREPARE: begin
+          core_state <= CORE_DECODE;
         end
 
         // issue partition accesses, finish partition writes
         CORE_DECODE: begin
-          if (partition_read) begin
+          if (partition_read || rtt_access) begin
             core_state <= CORE_WAIT;
-          end else if (partition_write) begin
+          end else if (partition_write && issue) begin
             core_ack <= finish;
             core_state <= finish ? CORE_ACK : CORE_IDLE;
+          end else if (partition_write) begin
+            core_state <= CORE_HOLD;
           end else begin
             core_state <= CORE_READ;
+          end
+        end
+
+        // hold a configuration write until the group's grant write is acknowledged
+        CORE_HOLD: begin
+          if (issue) begin
+            core_ack <= finish;
+            core_state <= finish ? CORE_ACK : CORE_IDLE;
           end
         end
 
@@ -334,9 +421,9 @@ module bcp_regs
           core_state <= finish ? CORE_ACK : CORE_IDLE;
         end
 
-        // wait for the partition's response
+        // wait for the answer of the partition or the RTT timers
         CORE_WAIT: begin
-          if (group_rvalid[group]) begin
+          if (arrived_valid) begin
             core_ack <= finish;
             core_state <= finish ? CORE_ACK : CORE_IDLE;
           end

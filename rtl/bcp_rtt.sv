@@ -11,14 +11,9 @@ module bcp_rtt
   input  logic [GROUP_PORTS-1:0]       echo_tx,
   input  logic [GROUP_PORTS-1:0]       echo_rx,
 
-  // measurement for the grant evaluation
-  input  logic [1:0]                   eval_port,
-  output logic [RTT_BITS-1:0]          eval_rtt,
-  output logic                         eval_valid,
-
-  // measurement for a register read
-  input  logic [1:0]                   read_port,
-  output logic [REG_DATA_BITS-1:0]     read_word
+  // last measurement of each port, selected by the bus stage
+  output logic [GROUP_PORTS*RTT_BITS-1:0] results,
+  output logic [GROUP_PORTS-1:0]       measured
 );
 
   localparam logic [RTT_BITS-1:0] RTT_MAX = '1;
@@ -26,12 +21,10 @@ module bcp_rtt
   logic [GROUP_PORTS-1:0] tx_event;
   logic [GROUP_PORTS-1:0] rx_event;
   logic [GROUP_PORTS-1:0] running;
-  logic [GROUP_PORTS-1:0] measured;
   logic [GROUP_PORTS-1:0] timer_enable;
   logic [GROUP_PORTS-1:0] result_enable;
   logic [GROUP_PORTS-1:0] timer_clk;
   logic [GROUP_PORTS-1:0] result_clk;
-  logic [GROUP_PORTS*RTT_BITS-1:0] results;
 
   // register echo events at the pins
   always_ff @(posedge clk) begin
@@ -100,19 +93,6 @@ module bcp_rtt
 
     assign results[port*RTT_BITS +: RTT_BITS] = result;
 
-  end
-
-  // select one port for each reader
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eval_rtt <= '0;
-      eval_valid <= 1'b0;
-      read_word <= '0;
-    end else begin
-      eval_rtt <= results[eval_port*RTT_BITS +: RTT_BITS];
-      eval_valid <= measured[eval_port];
-      read_word <= {measured[read_port], (REG_DATA_BITS-RTT_BITS-1)'(0), results[read_port*RTT_BITS +: RTT_BITS]};
-    end
   end
 
 endmodule
