@@ -29,7 +29,7 @@ The MACs and the switch core must take the core reset together with the block.
 A core reset clears every queue, count and setting in the block, so the MACs
 must initialize their links again, which restores the login credits at both
 ends, and the switch core must drop its frame credits. The block's outputs
-stay quiet during the reset and for the two cycles of its reset pipeline.
+stay quiet during the reset and for the three cycles of its reset pipeline.
 
 A register-domain reset alone leaves the core domain running. After a core
 reset, ``STATUS.CORE_RESET`` is set until software clears it, so your software

@@ -246,8 +246,9 @@ multiply-divide unit computes
 - credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)),
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
-one port at a time. Per group, the ledger lends at most 256 less the base shares, taking for each
-port the larger of its active and its written base share.
+one port at a time. Per group, the ledger lends at most 256 less the active base
+shares. A larger base share that is written while cells are lent waits at the
+port's next link bring-up until it fits (see `Link bring-up`_).
 Each port counts as the larger of its grant and its borrowed cells, and a port
 whose grant was cut counts as its old grant until the partition acknowledges the
 cut. A request that does not fit is clipped to the whole credits that the
@@ -343,8 +344,9 @@ the switch core share the core reset, so they reinitialize their links and drop
 their frame credits. While the core domain or the reset pipeline in front of a
 port is in reset, ``mac_rx_ready``, ``mac_link_ready``, ``mac_rrdy``,
 ``sw_req_ready``, ``sw_row_valid`` and ``sw_cred_valid`` are low. The reset is
-registered once at the top and once at the partition input, so the partition
-leaves reset two cycles after ``rst_n`` rises.
+registered once at the top, once in each group's bus stage under its partition
+and once at the partition input, so the partition leaves reset three cycles
+after ``rst_n`` rises.
 
 A register access in flight across a core reset completes after the reset ends.
 A register reset alone returns the register side of the handshake to idle, and

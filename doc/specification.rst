@@ -51,8 +51,12 @@ Levels, clocks and modes
      - 24, accepted range 8 to 24
 
 Every register resets synchronously from the reset of its own domain. The core
-reset is registered once at the top and once at the partition input before it
-fans out, so no port sees a high-fanout reset net. The outcome of each reset
+reset is registered once at the top, once in each group's bus stage under its
+partition and once at the partition input before it fans out, so no port sees a
+high-fanout reset net and no reset path crosses the die in the partition's
+input budget. The plan had no stage in the strip, and in the placement of run
+r01 the reset reached the eastmost partition's pin 899 ps after the clock,
+against its 470 ps budget. The outcome of each reset
 alone is given in the interface specification.
 
 After the core reset the linker writes the free-list chains into the link RAMs,

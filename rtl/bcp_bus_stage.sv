@@ -7,6 +7,7 @@ module bcp_bus_stage
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  output logic                         partition_rst_n,
 
   // configuration bus from the west, and on to the next stage
   input  logic                         bus_cfg_valid,
@@ -131,6 +132,12 @@ module bcp_bus_stage
   assign scan_local = probe_scan_port[1:0];
   assign eval_local = probe_eval_port[1:0];
   assign rtt_local = probe_rtt_port[1:0];
+
+  // Register the core reset again under the partition. A single register at the
+  // top cannot reach all eight partition inputs within their budget.
+  always_ff @(posedge clk) begin
+    partition_rst_n <= rst_n;
+  end
 
   // forward this group's accesses
   always_ff @(posedge clk) begin

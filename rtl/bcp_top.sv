@@ -153,6 +153,7 @@ module bcp_top
   logic [PORTS*COUNT_BITS-1:0]  requested;
   logic [GROUPS*COUNT_BITS-1:0] lendable;
   logic [GROUPS-1:0]            lend_busy;
+  logic [GROUPS-1:0]            partition_rst_n;
 
   // register the core reset
   always_ff @(posedge clk) begin
@@ -165,7 +166,7 @@ module bcp_top
   // group 0, ports 0 to 3
   bcp_group u_group0 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[0]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[3:0]),
     .scan_out              (scan_out[3:0]),
@@ -222,6 +223,7 @@ module bcp_top
   ) u_bus0 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[0]),
     .bus_cfg_valid                (bus_cfg_valid),
     .bus_cfg_group                (bus_cfg_group),
     .bus_cfg_write                (bus_cfg_write),
@@ -308,7 +310,7 @@ module bcp_top
   // group 1, ports 4 to 7
   bcp_group u_group1 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[1]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[7:4]),
     .scan_out              (scan_out[7:4]),
@@ -365,6 +367,7 @@ module bcp_top
   ) u_bus1 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[1]),
     .bus_cfg_valid                (east_cfg_valid[0]),
     .bus_cfg_group                (east_cfg_group[2:0]),
     .bus_cfg_write                (east_cfg_write[0]),
@@ -451,7 +454,7 @@ module bcp_top
   // group 2, ports 8 to 11
   bcp_group u_group2 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[2]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[11:8]),
     .scan_out              (scan_out[11:8]),
@@ -508,6 +511,7 @@ module bcp_top
   ) u_bus2 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[2]),
     .bus_cfg_valid                (east_cfg_valid[1]),
     .bus_cfg_group                (east_cfg_group[5:3]),
     .bus_cfg_write                (east_cfg_write[1]),
@@ -594,7 +598,7 @@ module bcp_top
   // group 3, ports 12 to 15
   bcp_group u_group3 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[3]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[15:12]),
     .scan_out              (scan_out[15:12]),
@@ -651,6 +655,7 @@ module bcp_top
   ) u_bus3 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[3]),
     .bus_cfg_valid                (east_cfg_valid[2]),
     .bus_cfg_group                (east_cfg_group[8:6]),
     .bus_cfg_write                (east_cfg_write[2]),
@@ -737,7 +742,7 @@ module bcp_top
   // group 4, ports 16 to 19
   bcp_group u_group4 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[4]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[19:16]),
     .scan_out              (scan_out[19:16]),
@@ -794,6 +799,7 @@ module bcp_top
   ) u_bus4 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[4]),
     .bus_cfg_valid                (east_cfg_valid[3]),
     .bus_cfg_group                (east_cfg_group[11:9]),
     .bus_cfg_write                (east_cfg_write[3]),
@@ -880,7 +886,7 @@ module bcp_top
   // group 5, ports 20 to 23
   bcp_group u_group5 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[5]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[23:20]),
     .scan_out              (scan_out[23:20]),
@@ -937,6 +943,7 @@ module bcp_top
   ) u_bus5 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[5]),
     .bus_cfg_valid                (east_cfg_valid[4]),
     .bus_cfg_group                (east_cfg_group[14:12]),
     .bus_cfg_write                (east_cfg_write[4]),
@@ -1023,7 +1030,7 @@ module bcp_top
   // group 6, ports 24 to 27
   bcp_group u_group6 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[6]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[27:24]),
     .scan_out              (scan_out[27:24]),
@@ -1080,6 +1087,7 @@ module bcp_top
   ) u_bus6 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[6]),
     .bus_cfg_valid                (east_cfg_valid[5]),
     .bus_cfg_group                (east_cfg_group[17:15]),
     .bus_cfg_write                (east_cfg_write[5]),
@@ -1166,7 +1174,7 @@ module bcp_top
   // group 7, ports 28 to 31
   bcp_group u_group7 (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (partition_rst_n[7]),
     .scan_en               (scan_en),
     .scan_in               (scan_in[31:28]),
     .scan_out              (scan_out[31:28]),
@@ -1224,6 +1232,7 @@ module bcp_top
   ) u_bus7 (
     .clk                          (clk),
     .rst_n                        (core_rst_n),
+    .partition_rst_n              (partition_rst_n[7]),
     .bus_cfg_valid                (east_cfg_valid[6]),
     .bus_cfg_group                (east_cfg_group[20:18]),
     .bus_cfg_write                (east_cfg_write[6]),
