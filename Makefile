@@ -1,5 +1,7 @@
 # Metalwork-BCP build
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 PROJECT_DIR := $(CURDIR)
 BUILD ?= build
 BUILD_DIR := $(abspath $(BUILD))
@@ -83,11 +85,16 @@ define export_stage
 	$(call check_stage,$(1),$(2),$(3))
 endef
 
+# Netlist of one stage without taps and other cells that have no logic: $(1) level, $(2) stage database stem
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_*
+export_netlist = ODB_FILE=$(call results,$(1))/$(2).odb VERILOG_FILE=$(BUILD_DIR)/$(1)/$(2).v PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
+	$(LAYOUT_COMMAND) flow/write_netlist.tcl > $(BUILD_DIR)/$(1)/$(2).v.log 2>&1
+
 # Floorplan, global placement and detailed placement of one level: $(1) level.
 # Each stage keeps the hash of its database, which the next stage's digest reads.
 define layout_stages
 $(BUILD_DIR)/digest/$(1)-floorplan: $(BUILD_DIR)/$(1)/synth/$(1).v $(FLOORPLAN_INPUTS_$(1)) flow/common.mk flow/$(1)/config.mk \
-	constraints/$(1).sdc flow/dont_use.tcl flow/pin_rows.tcl flow/scan_swap.tcl
+	constraints/$(1).sdc flow/dont_use.tcl flow/pin_rows.tcl flow/scan_swap.tcl flow/check_place.tcl
 $(BUILD_DIR)/digest/$(1)-floorplan: private SETTINGS = $(DONT_USE_CELLS)
 $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/digest/$(1)-floorplan
 	mkdir -p $(call results,$(1))
@@ -97,18 +104,26 @@ $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/digest/$(1)-floorplan
 	$(call check_stage,$(1),2_floorplan,grid)
 	sha256sum $(call results,$(1))/2_floorplan.odb > $$@
 
-$(BUILD_DIR)/digest/$(1)-global: $(BUILD_DIR)/$(1)/floorplan.done flow/common.mk flow/$(1)/config.mk flow/scan_stitch.tcl
+# The checks of global placement read the constraints again, so a change to them reruns the stage.
+$(BUILD_DIR)/digest/$(1)-global: $(BUILD_DIR)/$(1)/floorplan.done flow/common.mk flow/$(1)/config.mk flow/scan_stitch.tcl \
+	constraints/$(1).sdc flow/check_place.tcl
 $(BUILD_DIR)/$(1)/global.done: $(BUILD_DIR)/digest/$(1)-global
 	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call export_stage,$(1),3_3_place_gp,constraints)
 	sha256sum $(call results,$(1))/3_3_place_gp.odb > $$@
 
-$(BUILD_DIR)/digest/$(1)-detail: $(BUILD_DIR)/$(1)/global.done flow/common.mk flow/$(1)/config.mk flow/repair_place.tcl
+$(BUILD_DIR)/$(1)/3_3_place_gp.v: $(BUILD_DIR)/$(1)/global.done flow/write_netlist.tcl
+	$(call export_netlist,$(1),3_3_place_gp)
+
+$(BUILD_DIR)/digest/$(1)-detail: $(BUILD_DIR)/$(1)/global.done flow/common.mk flow/$(1)/config.mk flow/repair_place.tcl flow/check_place.tcl
 $(BUILD_DIR)/$(1)/place.done: $(BUILD_DIR)/digest/$(1)-detail
 	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call export_stage,$(1),3_place,constraints grid)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_3_place STAGE_DB=3_place
 	sha256sum $(call results,$(1))/3_place.odb > $$@
+
+$(BUILD_DIR)/$(1)/3_place.v: $(BUILD_DIR)/$(1)/place.done flow/write_netlist.tcl
+	$(call export_netlist,$(1),3_place)
 endef
 
 # ---------------------------------------------------------------------------
@@ -142,6 +157,9 @@ group-global: $(GROUP)/global.done
 group-place: $(GROUP)/place.done
 group-views: $(GROUP)/views.done
 
+# Equivalence check of the placed partition
+include tools/equiv.mk
+
 # ---------------------------------------------------------------------------
 # Top bcp_top
 
@@ -168,8 +186,93 @@ top-place: $(TOP)/place.done
 # Both levels, and the partition through global placement for CI
 
 place: group-place top-place
-ci-place: group-global
-ci: ci-place
+ci-place: group-place
+
+# ---------------------------------------------------------------------------
+# CI
+
+CI_DIR = $(BUILD_DIR)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_JOBS ?= $(NUM_CORES)
+
+# Sign-off run that passes on PASS or PARTIAL: $(1) level, $(2) options, $(3) output folder
+define signoff_run
+	@mkdir -p $(BUILD_DIR)/signoff
+	signoff run signoff/$(1).toml $(2) --out $(BUILD)/signoff/$(3) -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/$(3).txt
+	@tail -n 1 $(BUILD_DIR)/signoff/$(3).txt | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+endef
+
+# Function checks of both levels
+.PHONY: ci-function-group ci-function-top
+ci-function-group:
+	$(call signoff_run,bcp_group,--only $(CI_FUNCTION_CHECKS),ci_group_bench)
+ci-function-top:
+	$(call signoff_run,bcp_top,--only $(CI_FUNCTION_CHECKS),ci_top_bench)
+
+# Constraints and taps before routing
+.PHONY: ci-early-group ci-early-top
+ci-early-group: $(GROUP)/place.done
+	$(call signoff_run,bcp_group,--early $(BUILD)/bcp_group/3_place.def,ci_group_early)
+ci-early-top: $(TOP)/synth/bcp_top.v
+	$(call signoff_run,bcp_top,--early $(BUILD)/bcp_top/synth/bcp_top.v,ci_top_early)
+
+# Floorplan, scan and netlist targets
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --level group $(addprefix --lef ,$(SYNTH_LEFS)) --config flow/bcp_group/config.mk
+.PHONY: ci-netlist ci-floorplan
+ci-netlist: $(GROUP)/synth/bcp_group.v $(TOP)/synth/bcp_top.v
+	python3 scripts/check_netlist.py $^
+ci-floorplan: $(GROUP)/place.done
+	$(FLOORPLAN_CHECK) --def $(GROUP)/3_place.def
+
+# The target checks must catch a planted fault: the withdrawn memory in a netlist, and bank 0 of
+# one slice unmirrored. Each must fail on the planted item itself, not on another one.
+.PHONY: ci-netlist-fault ci-floorplan-fault
+ci-netlist-fault:
+	@mkdir -p $(CI_DIR)
+	if python3 scripts/check_netlist.py tests/cases/withdrawn_macro.v | tee $(CI_DIR)/netlist_fault.txt; then \
+		echo "ci: the netlist check passed a netlist with a withdrawn memory"; exit 1; fi
+	grep -q '^FAIL .*fakeram_256x128' $(CI_DIR)/netlist_fault.txt
+
+ci-floorplan-fault: $(GROUP)/place.done
+	@mkdir -p $(CI_DIR)
+	awk '!done && /fakeram_256x64 \+/ && / FN ;$$/ { sub(/ FN ;$$/, " N ;"); done = 1 } { print }' \
+		$(GROUP)/3_place.def > $(CI_DIR)/unmirrored_bank.def
+	if $(FLOORPLAN_CHECK) --def $(CI_DIR)/unmirrored_bank.def | tee $(CI_DIR)/floorplan_fault.txt; then \
+		echo "ci: the floorplan check passed an unmirrored bank"; exit 1; fi
+	grep -q '^FAIL  banks 0 and 2 mirrored' $(CI_DIR)/floorplan_fault.txt
+
+# Each step runs in a make of its own and logs to CI_DIR, so a failed step stops only itself.
+# A step whose build step failed is not run, to avoid judging what an earlier run left behind.
+define ci_step
+	@echo "ci: $(1) started"; start=$$(date +%s); failed_needs=""; \
+	for need in $(2); do grep -q "^$$need failed" $(CI_DIR)/steps && failed_needs="$$failed_needs $$need"; done; \
+	if [ -n "$$failed_needs" ]; then echo "ci: $(1) not run, since$$failed_needs failed"; result=failed; \
+	elif $(MAKE) --no-print-directory $(1) 2>&1 | tee $(CI_DIR)/$(1).log; then result=passed; else result=failed; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "ci: $(1) $$result in $$seconds s"; \
+	echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps
+endef
+
+# Make the folder behind a build link that points nowhere yet
+ci:
+	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
+	$(call ci_step,ci-function-group)
+	$(call ci_step,ci-function-top)
+	$(call ci_step,ci-place)
+	$(call ci_step,top-synth)
+	$(call ci_step,group-equiv,ci-place)
+	$(call ci_step,ci-early-group,ci-place)
+	$(call ci_step,ci-early-top,top-synth)
+	$(call ci_step,ci-netlist,ci-place top-synth)
+	$(call ci_step,ci-floorplan,ci-place)
+	$(call ci_step,ci-netlist-fault)
+	$(call ci_step,ci-floorplan-fault,ci-place)
+	@awk '{ printf "  %-20s %-7s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps
+	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps); failed=$$(grep -c ' failed ' $(CI_DIR)/steps); \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The project's own checks beside sign-off
+include tools/checks.mk
 
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)

@@ -12,6 +12,8 @@ PIN_CHANNEL_UM = (5.0, 7.0)
 PARTITION_CHANNEL_MAX_UM = 12.0
 TOP_LAYER = {"group": "M6", "top": "M7"}
 CHAINS = {"group": 4, "top": 37}
+REPEATERS = ("BUF", "HB", "INV")
+REPEATER_DEPTH = 8
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -270,6 +272,27 @@ def check_chains(design, macros, level, result):
     plain_flops = [name for name, (master, *_) in design["components"].items() if master.startswith("DFF")]
     result.check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain)")
 
+    # Take a scan input on the net itself first, and go through buffers and inverters only where
+    # there is none, because placement repairs put repeaters, and inverter pairs, on flop outputs.
+    def next_stop(net, end):
+        level = [net]
+        visited = {net}
+        for _ in range(REPEATER_DEPTH):
+            stops = [(i, p) for n in level for i, p in readers[n] if p == "SI" or p.startswith("scan_in")]
+            if stops:
+                return stops[0] if len(stops) == 1 else None
+            if end in level:
+                return (None, None)
+            following = []
+            for n in level:
+                for i, p in readers[n]:
+                    output = drivers.get((i, "Y"))
+                    if design["components"][i][0].startswith(REPEATERS) and output and output not in visited:
+                        visited.add(output)
+                        following.append(output)
+            level = following
+        return None
+
     seen = set()
     broken = []
     last_flops = []
@@ -281,24 +304,23 @@ def check_chains(design, macros, level, result):
         steps = 0
         while net is not None and net != end and steps < 200000:
             steps += 1
-            following = [(i, p) for i, p in readers[net]
-                         if p == "SI" or p.startswith("scan_in") or design["components"][i][0].startswith(("BUF", "HB"))]
-            if len(following) != 1:
+            stop = next_stop(net, end)
+            if stop is None:
                 break
-            instance, pin = following[0]
-            if pin == "SI":
+            instance, pin = stop
+            if instance is None:
+                net = end
+            elif pin == "SI":
                 if instance in seen:
                     break
                 seen.add(instance)
                 length += 1
                 last = instance
                 net = drivers.get((instance, "QN"))
-            elif pin.startswith("scan_in"):
+            else:
                 length += 1
                 last = None
                 net = drivers.get((instance, pin.replace("scan_in", "scan_out")))
-            else:
-                net = drivers.get((instance, "Y"))
         if net != end or length == 0:
             broken.append(chain)
         if last:
