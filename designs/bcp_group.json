@@ -54,7 +54,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=errors",
-      "+test=link"
+      "+test=link",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

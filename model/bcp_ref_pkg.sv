@@ -31,8 +31,11 @@ package bcp_ref_pkg;
     return (numerator + denominator - 1) / denominator;
   endfunction
 
+  // A field size above the standard's largest counts as the largest.
   function automatic int cells_per_credit(int data_field_bytes);
-    return ceil_div(data_field_bytes + FRAME_OVERHEAD_BYTES, CELL_BYTES);
+    int bytes;
+    bytes = (data_field_bytes > MAX_DATA_FIELD_BYTES) ? MAX_DATA_FIELD_BYTES : data_field_bytes;
+    return ceil_div(bytes + FRAME_OVERHEAD_BYTES, CELL_BYTES);
   endfunction
 
   function automatic int frame_words(int bytes);

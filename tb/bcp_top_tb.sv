@@ -987,6 +987,12 @@ module bcp_top_tb;
                    window_cycles, stall_cycles, starved_cycles));
     $display("FIGURE write_gbps %.2f", lowest_write * ROW_BYTES * CORE_GHZ);
     $display("FIGURE read_gbps %.2f", lowest_read * ROW_BYTES * CORE_GHZ);
+
+    // Hold every group to one row written and one read per cycle, as the figures round it.
+    if ($rtoi(lowest_write * ROW_BYTES * CORE_GHZ * 100.0 + 0.5) < 2720)
+      fail($sformatf("write rate %.2f GB/s is below 27.20", lowest_write * ROW_BYTES * CORE_GHZ));
+    if ($rtoi(lowest_read * ROW_BYTES * CORE_GHZ * 100.0 + 0.5) < 2720)
+      fail($sformatf("read rate %.2f GB/s is below 27.20", lowest_read * ROW_BYTES * CORE_GHZ));
   endfunction
 
   // Issue one request with the reader idle, for a port that holds a stored frame.
@@ -1068,8 +1074,9 @@ module bcp_top_tb;
   task automatic run_max_frames();
     note("max_frames: maximum-size frames on every credit, pool full, oversize and errored frames");
     for (int group = 0; group < GROUPS; group += GROUPS - 1) begin
-      for (int local_port = 0; local_port < 3; local_port++)
-        configure_port(GROUP_PORTS * group + local_port, MAX_DATA_FIELD_BYTES, 4, 68);
+      configure_port(GROUP_PORTS * group, MAX_DATA_FIELD_BYTES, 4, 68);
+      configure_port(GROUP_PORTS * group + 1, 'hfff, 4, 68);
+      configure_port(GROUP_PORTS * group + 2, MAX_DATA_FIELD_BYTES, 4, 68);
       configure_port(GROUP_PORTS * group + 3, MAX_DATA_FIELD_BYTES, 3, 52);
     end
     bring_up_all();
@@ -1400,6 +1407,76 @@ module bcp_top_tb;
     check_port_quiet(PORTS - 1);
   endtask
 
+  // Raise a port's link request for a few cycles, too short for bring-up to finish.
+  task automatic link_pulse(int port, int length);
+    @(negedge clk);
+    mac_link_req[port] <= 1'b1;
+    repeat (length) @(negedge clk);
+    mac_link_req[port] <= 1'b0;
+    model.ports[port].apply_pending();
+    cycles(20);
+    if (model.ports[port].link_ready)
+      fail($sformatf("port %0d: link came up on a request of %0d cycles", port, length));
+    reg_check(port_register(port, REG_CREDITS), 1);
+  endtask
+
+  // Group 0 gets grants of 63 cells (bits 5 to 0) on a base share of zero, so that
+  // each port's R_RDY limit is exactly its grant and seven frames of nine cells.
+  task automatic run_limits();
+    note("limits: group 0 ports held at the R_RDY limit that their grants set");
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      configure_port(port, 1024, 7, 0);
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 1052);
+    end
+    cycles(150);
+
+    // link requests dropped in each bring-up step
+    note("link requests dropped before bring-up ends");
+    link_pulse(0, 1);
+    link_pulse(1, 2);
+    link_pulse(2, 3);
+    link_pulse(3, 40);
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+
+    for (int port = 0; port < GROUP_PORTS; port++)
+      echo(port, 850);
+    for (int port = 0; port < GROUP_PORTS; port++)
+      wait_grant(port);
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+    bring_up_all();
+
+    // fill each port up to its grant and let it go quiet
+    note("frames of nine cells held until the grants stop R_RDYs");
+    set_traffic(0, GROUP_PORTS - 1, 1100, 9 * CELL_BYTES, 0);
+    set_traffic(GROUP_PORTS, PORTS - 1, 36, 2140, 0, 20, 20, 10);
+    for (int port = 0; port < GROUP_PORTS; port++)
+      sw_hold[port] = 1;
+    enable_traffic(0, PORTS - 1, 1);
+    begin
+      int waited;
+      waited = 0;
+      while (!credits_spent(0) && waited < 6000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 6000)
+        fail("group 0 never spent its credits on stored frames");
+    end
+    enable_traffic(0, PORTS - 1, 0);
+    begin
+      int waited;
+      waited = 0;
+      while (!all_drained() && waited < 6000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    cycles(300);
+    check_credits_owed();
+    check_group_quiet(0);
+    drain_and_check();
+  endtask
+
   // End the frame in progress with an error, then drop the link request.
   task automatic link_loss(int port);
     mac_cut_short[port] = 1;
@@ -1577,6 +1654,7 @@ module bcp_top_tb;
       "reg_reset": run_reg_reset();
       "errors": run_errors();
       "link": run_link();
+      "limits": run_limits();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
