@@ -225,19 +225,23 @@ module bcp_ledger
 
   assign total_left = POOL_CELLS - {1'b0, total_base} - {1'b0, total_used};
 
-  // cells each group can still lend
+  // Update each group's lendable cells under a decoded select. A field written
+  // at a variable offset simulates differently once Yosys has read it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lendable <= '0;
-    end else if (total_done) begin
-      if (total_left[SUM_BITS]) begin
-        lendable[total_group*COUNT_BITS +: COUNT_BITS] <= '0;
-      end else begin
-        lendable[total_group*COUNT_BITS +: COUNT_BITS] <= COUNT_BITS'(total_left);
+    end else begin
+      for (int index = 0; index < GROUPS; index++) begin
+        if (total_done && total_group == GROUP_BITS'(index)) begin
+          if (total_left[SUM_BITS]) begin
+            lendable[index*COUNT_BITS +: COUNT_BITS] <= '0;
+          end else begin
+            lendable[index*COUNT_BITS +: COUNT_BITS] <= COUNT_BITS'(total_left);
+          end
+        end
       end
     end
   end
-
 
   // evaluate one request at a time
   always_ff @(posedge clk) begin
@@ -367,10 +371,14 @@ module bcp_ledger
             end
           end
           if (new_grant != old_grant) begin
-            outstanding[group] <= 1'b1;
-            cut_pending[group] <= new_grant < old_grant;
-            cut_port[group*2 +: 2] <= port[1:0];
-            cut_grant[group*COUNT_BITS +: COUNT_BITS] <= old_grant;
+            for (int index = 0; index < GROUPS; index++) begin
+              if (group == GROUP_BITS'(index)) begin
+                outstanding[index] <= 1'b1;
+                cut_pending[index] <= new_grant < old_grant;
+                cut_port[index*2 +: 2] <= port[1:0];
+                cut_grant[index*COUNT_BITS +: COUNT_BITS] <= old_grant;
+              end
+            end
             bus_lend_valid <= 1'b1;
             bus_lend_group <= group;
             bus_lend_port <= port[1:0];

@@ -288,9 +288,11 @@ module bcp_regs
       if (access_addr == SCRATCH_ADDR) begin
         scratch <= access_wdata;
       end
-      if (port_access && offset == GRANT_CFG_OFFSET) begin
-        average_frame_bytes[port*FRAME_BYTE_BITS +: FRAME_BYTE_BITS] <= access_wdata[FRAME_BYTE_BITS-1:0];
-        auto_grant[port] <= access_wdata[16];
+      for (int index = 0; index < PORTS; index++) begin
+        if (port_access && offset == GRANT_CFG_OFFSET && port == PORT_BITS'(index)) begin
+          average_frame_bytes[index*FRAME_BYTE_BITS +: FRAME_BYTE_BITS] <= access_wdata[FRAME_BYTE_BITS-1:0];
+          auto_grant[index] <= access_wdata[16];
+        end
       end
     end
   end
