@@ -192,7 +192,7 @@ ci-place: group-place
 # CI
 
 CI_DIR = $(BUILD_DIR)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
 # Sign-off run that passes on PASS or PARTIAL: $(1) level, $(2) options, $(3) output folder
@@ -273,6 +273,9 @@ ci:
 
 # The project's own checks beside sign-off
 include tools/checks.mk
+
+# Protocol models, outside CI
+include model/model.mk
 
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)

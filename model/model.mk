@@ -17,6 +17,7 @@ $(MODEL_BUILD)/messages.c: MODEL_DEADLOCK := stuttering
 # generate and compile each checker
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
+	@command -v rumur > /dev/null || { echo "model: installing rumur"; apt-get update -qq && apt-get install -y -qq rumur; }
 	@echo "model: generating $@"
 	rumur --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) --output $@ $<
 
