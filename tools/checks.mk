@@ -72,7 +72,7 @@ SKEW_LIMIT = 58.8
 LATENCY_LIMIT = 30
 clock_tree = TIMER="$(LAYOUT_SESSION)" CLOCK_LEVELS="$(2)" ODB_bcp_group=$(GROUP_CLOCK_ODB) ODB_bcp_top=$(TOP_CLOCK_ODB) \
 	SPEF_bcp_group="$(GROUP_CLOCK_SPEF)" SPEF_bcp_top="$(TOP_CLOCK_SPEF)" SDC_bcp_group=$(1) SDC_bcp_top=constraints/bcp_top.sdc \
-	GROUP_VIEW_SS=$(GROUP)/views/bcp_group_slow.lib GROUP_VIEW_FF=$(GROUP)/views/bcp_group_fast.lib \
+	GROUP_VIEW_SS=$(GROUP)/handoff/bcp_group_slow.lib GROUP_VIEW_FF=$(GROUP)/handoff/bcp_group_fast.lib \
 	SKEW_LIMIT=$(SKEW_LIMIT) LATENCY_LIMIT=$(LATENCY_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(CLOCK_PARASITICS) \
 	tclsh scripts/clock_tree.tcl
 clock-tree:
