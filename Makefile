@@ -141,21 +141,11 @@ $(GROUP)/synth/bcp_group.v: $(BUILD_DIR)/digest/bcp_group-synth | $(PLATFORM_REA
 FLOORPLAN_INPUTS_bcp_group = flow/bcp_group/pins.tcl flow/bcp_group/macros.tcl flow/bcp_group/pdn.tcl
 $(eval $(call layout_stages,bcp_group))
 
-# Abstract for the top, one corner a session
-$(BUILD_DIR)/digest/bcp_group-views: $(GROUP)/place.done flow/views.tcl
-$(GROUP)/views.done: $(BUILD_DIR)/digest/bcp_group-views
-	@mkdir -p $(GROUP)/views
-	$(call orfs,bcp_group) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNER=WC VIEW_NAME=slow VIEW_DIR=$(GROUP)/views
-	$(call orfs,bcp_group) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical CORNER=TC VIEW_NAME=typical VIEW_DIR=$(GROUP)/views
-	$(call orfs,bcp_group) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNER=BC VIEW_NAME=fast VIEW_DIR=$(GROUP)/views
-	sha256sum $(GROUP)/views/* > $@
-
-.PHONY: group-synth group-floorplan group-global group-place group-views
+.PHONY: group-synth group-floorplan group-global group-place
 group-synth: $(GROUP)/synth/bcp_group.v
 group-floorplan: $(GROUP)/floorplan.done
 group-global: $(GROUP)/global.done
 group-place: $(GROUP)/place.done
-group-views: $(GROUP)/views.done
 
 # Equivalence check of the placed partition
 include tools/equiv.mk
@@ -164,7 +154,7 @@ include tools/equiv.mk
 # Top bcp_top
 
 TOP = $(BUILD_DIR)/bcp_top
-EXTRA_LEFS_bcp_top = $(GROUP)/views/bcp_group.lef
+EXTRA_LEFS_bcp_top = $(GROUP)/handoff/bcp_group.lef
 
 # Synthesis, with the partition as a black box
 $(BUILD_DIR)/digest/bcp_top-synth: $(TOP_RTL) constraints/bcp_top.sdc tools/synth.tcl $(BUILD_DIR)/digest/platform
@@ -172,8 +162,8 @@ $(BUILD_DIR)/digest/bcp_top-synth: private SETTINGS = $(DONT_USE_CELLS) $(SYNTH_
 $(TOP)/synth/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-synth | $(PLATFORM_READY)
 	$(call synthesize,bcp_top,$(TOP_RTL),bcp_group)
 
-# Floorplan on the partition's abstract, global placement with scan stitching, resizing and detailed placement
-FLOORPLAN_INPUTS_bcp_top = flow/bcp_top/plan.tcl flow/bcp_top/pins.tcl flow/bcp_top/macros.tcl flow/bcp_top/pdn.tcl $(GROUP)/views.done
+# Floorplan on the routed partition's abstract, global placement with scan stitching, resizing and detailed placement
+FLOORPLAN_INPUTS_bcp_top = flow/bcp_top/plan.tcl flow/bcp_top/pins.tcl flow/bcp_top/macros.tcl flow/bcp_top/pdn.tcl $(GROUP)/handoff.done
 $(eval $(call layout_stages,bcp_top))
 
 .PHONY: top-synth top-floorplan top-global top-place
@@ -270,6 +260,9 @@ ci:
 	@awk '{ printf "  %-20s %-7s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps
 	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps); failed=$$(grep -c ' failed ' $(CI_DIR)/steps); \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Clock tree, routing, final layout and hand-off views of both levels
+include flow/backend.mk
 
 # The project's own checks beside sign-off
 include tools/checks.mk

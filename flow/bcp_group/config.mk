@@ -15,3 +15,4 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = clk 0 1 2 3
+include $(PROJECT_DIR)/flow/bcp_group/backend.mk

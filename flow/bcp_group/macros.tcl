@@ -43,13 +43,17 @@ set row_height 0.27
 set south_band 48.0
 set band_bottom [expr {$core_bottom + ceil($south_band / $row_height) * $row_height}]
 
+# Start the north row one row clear of the south row, on a row boundary.
+# Abutted, the top pin of a south bank cannot be reached past the north bank's bottom supply pin.
+set row_pitch [expr {(ceil($ram_height / $row_height) + 1) * $row_height}]
+
 # Place four slice units west to east; banks 0 and 1 north, 2 and 3 south
 for {set slice 0} {$slice < 4} {incr slice} {
     set left [expr {$core_left + $gap + $slice * ($unit_width + $gap)}]
     foreach {bank column row} {0 0 1 1 1 1 2 0 0 3 1 0} {
         set inst [dict get $store $slice $bank]
         set x [expr {$left + $column * ($ram_width + $channel)}]
-        set y [expr {$band_bottom + $row * $ram_height}]
+        set y [expr {$band_bottom + $row * $row_pitch}]
         set orientation [expr {$column == 0 ? "MY" : "R0"}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
@@ -61,9 +65,13 @@ set sample [[dict get $links 0] getMaster]
 set link_width [expr {[$sample getWidth] / $units}]
 set middle [expr {($core_left + $core_right) / 2.0}]
 set link_gap 5.4
-set link_bottom [expr {$band_bottom + 2 * $ram_height + $link_gap}]
+set link_bottom [expr {$band_bottom + $row_pitch + $ram_height + $link_gap}]
 place_macro -macro_name [[dict get $links 0] getName] -location [list [expr {$middle - $channel / 2 - $link_width}] $link_bottom] -orientation MY
-place_macro -macro_name [[dict get $links 1] getName] -location [list [expr {$middle + $channel / 2}] $link_bottom] -orientation R0
+
+# Move the east link RAM by half an M5 pitch, so that its pins lie between M5 tracks
+# as the other memories' pins do. With a track over each pin the router leaves spacing faults there.
+set m5_pitch 0.048
+place_macro -macro_name [[dict get $links 1] getName] -location [list [expr {$middle + $channel / 2 + $m5_pitch / 2}] $link_bottom] -orientation R0
 foreach inst [dict values $links] {
     $inst setPlacementStatus FIRM
 }

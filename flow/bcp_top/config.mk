@@ -4,8 +4,8 @@ export DESIGN_NAME = bcp_top
 include $(PROJECT_DIR)/flow/common.mk
 
 # Synthesis, with the partition's placed abstract
-export ADDITIONAL_LEFS = $(BUILD_DIR)/bcp_group/views/bcp_group.lef
-export ADDITIONAL_LIBS = $(BUILD_DIR)/bcp_group/views/bcp_group_slow.lib
+export ADDITIONAL_LEFS = $(BUILD_DIR)/bcp_group/handoff/bcp_group.lef
+export ADDITIONAL_LIBS = $(BUILD_DIR)/bcp_group/handoff/bcp_group_slow.lib
 
 # Floorplan
 export DIE_AREA = 0 0 1390 231.12
@@ -15,3 +15,4 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 32 33 34 35 reg_clk 36
+include $(PROJECT_DIR)/flow/bcp_top/backend.mk

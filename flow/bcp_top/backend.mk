@@ -1,0 +1,31 @@
+# Top settings after placement
+
+# Partition views, routed, at the corner of the session
+partition_view_WC = slow
+partition_view_TC = typical
+partition_view_BC = fast
+export PARTITION_VIEWS = $(BUILD_DIR)/bcp_group/handoff
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/bcp_group.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/bcp_group_$(partition_view_$(CORNER)).lib
+
+# The stages after placement set BACK_END, so that the settings below never
+# reach the floorplan, the placement or the views.
+ifdef BACK_END
+include $(PROJECT_DIR)/flow/backend_common.mk
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/bcp_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/bcp_group_fast.lib
+
+# Clock tree, with each partition's registers clocked with the strip's
+export PARTITION_CLOCK_PINS = u_group*/clk
+export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /dev/null)
+
+# Repair after the tree and at global route
+export HOLD_SLACK_MARGIN = 10
+
+# Final report and stream, with the partition's layout as the cell of its instances
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/bcp_top/final_pre.tcl
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/bcp_group.gds
+endif

@@ -1,0 +1,84 @@
+# Routed timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Time the routed layout from extraction, each corner reading the same rules.
+# Extraction refuses a layout with shorts, which is then timed on its global routes.
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "eco: no extraction ($message), timing on the global routes"
+    estimate_parasitics -global_routing
+} else {
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    write_spef $spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
+# Count the misses that an ECO can mend
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
+if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
+    puts "eco: nothing to mend, the routed layout stands"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# Note each net's pins and their places, to find the nets that the edits touch
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[$iterm getInst] getLocation]
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+
+# Mend slew, load, setup and hold in the free room of the rows
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved, and route those nets again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Fill the rows again and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
