@@ -3,7 +3,8 @@ design = "designs/bcp_group.json"
 
 [files]
 synth = "build/bcp_group/synth/bcp_group.v"
-def = "build/bcp_group/3_place.def"
+def = "build/bcp_group/6_final.def"
+gds = "build/bcp_group/results/asap7/bcp_group/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/bcp_top.json"
 
 [files]
 synth = "build/bcp_top/synth/bcp_top.v"
-def = "build/bcp_top/3_place.def"
+def = "build/bcp_top/6_final.def"
+gds = "build/bcp_top/results/asap7/bcp_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +24,9 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "bcp_group"
-lef = "build/bcp_group/views/bcp_group.lef"
-lib = { slow = "build/bcp_group/views/bcp_group_slow.lib", typical = "build/bcp_group/views/bcp_group_typical.lib", fast = "build/bcp_group/views/bcp_group_fast.lib" }
+lef = "build/bcp_group/handoff/bcp_group.lef"
+gds = "build/bcp_group/handoff/bcp_group.gds"
+lib = { slow = "build/bcp_group/handoff/bcp_group_slow.lib", typical = "build/bcp_group/handoff/bcp_group_typical.lib", fast = "build/bcp_group/handoff/bcp_group_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
