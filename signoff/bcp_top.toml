@@ -1,4 +1,4 @@
-include = "signoff/bcp_top.limits.toml"
+include = ["signoff/bcp_top.limits.toml", "signoff/bcp_top.bumps.toml"]
 design = "designs/bcp_top.json"
 
 [files]
