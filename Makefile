@@ -182,7 +182,7 @@ ci-place: group-place
 # CI
 
 CI_DIR = $(BUILD_DIR)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
 # Sign-off run that passes on PASS or PARTIAL: $(1) level, $(2) options, $(3) output folder
