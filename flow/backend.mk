@@ -15,7 +15,7 @@ stage_report = $(call orfs_back,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_r
 define routed_picture
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(2) EXTRA_LEFS="$(3)" \
 	IMAGE=$(BUILD_DIR)/$(1)_6_final.png openroad -no_init -exit flow/picture.tcl > $(BUILD_DIR)/$(1)/6_final.png.log 2>&1
-	python3 scripts/layout_picture.py --def $(2) $(foreach lef,$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(3),--lef $(lef)) \
+	python3 scripts/layout_picture.py --def $(2) $(foreach lef,$(SYNTH_LEFS) $(3),--lef $(lef)) \
 	--width 1200 --out $(BUILD_DIR)/$(1)_6_final_cells.png
 endef
 
