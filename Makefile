@@ -11,7 +11,7 @@ export PROJECT_DIR BUILD_DIR NUM_CORES FLOW_HOME
 
 include tools/tools.mk
 
-.PHONY: all place ci ci-place clean FORCE
+.PHONY: all place ci ci-place signoff clean FORCE
 all: place
 
 # ---------------------------------------------------------------------------
@@ -234,16 +234,25 @@ ci-floorplan-fault: $(GROUP)/place.done
 # Each step runs in a make of its own and logs to CI_DIR, so a failed step stops only itself.
 # A step whose build step failed is not run, to avoid judging what an earlier run left behind.
 define ci_step
-	@echo "ci: $(1) started"; start=$$(date +%s); failed_needs=""; \
-	for need in $(2); do grep -q "^$$need failed" $(CI_DIR)/steps && failed_needs="$$failed_needs $$need"; done; \
-	if [ -n "$$failed_needs" ]; then echo "ci: $(1) not run, since$$failed_needs failed"; result=failed; \
-	elif $(MAKE) --no-print-directory $(1) 2>&1 | tee $(CI_DIR)/$(1).log; then result=passed; else result=failed; fi; \
+	@echo "$(STEP_NAME): $(1) started"; start=$$(date +%s); failed_needs=""; \
+	for need in $(2); do grep -q "^$$need failed" $(STEP_DIR)/steps && failed_needs="$$failed_needs $$need"; done; \
+	if [ -n "$$failed_needs" ]; then echo "$(STEP_NAME): $(1) not run, since$$failed_needs failed"; result=failed; \
+	elif $(MAKE) --no-print-directory $(1) 2>&1 | tee $(STEP_DIR)/$(1).log; then result=passed; else result=failed; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
-	echo "ci: $(1) $$result in $$seconds s"; \
-	echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps
+	echo "$(STEP_NAME): $(1) $$result in $$seconds s"; \
+	echo "$(1) $$result $$seconds" >> $(STEP_DIR)/steps
+endef
+
+# Summary of a run of steps, ending in a pass and fail count
+define step_summary
+	@awk '{ printf "  %-20s %-7s %5d s\n", $$1, $$2, $$3 }' $(STEP_DIR)/steps
+	@passed=$$(grep -c ' passed ' $(STEP_DIR)/steps); failed=$$(grep -c ' failed ' $(STEP_DIR)/steps); \
+	echo "$(STEP_NAME): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 # Make the folder behind a build link that points nowhere yet
+ci: STEP_DIR = $(CI_DIR)
+ci: STEP_NAME = ci
 ci:
 	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
 	$(call ci_step,ci-function-group)
@@ -257,9 +266,36 @@ ci:
 	$(call ci_step,ci-floorplan,ci-place)
 	$(call ci_step,ci-netlist-fault)
 	$(call ci_step,ci-floorplan-fault,ci-place)
-	@awk '{ printf "  %-20s %-7s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps
-	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps); failed=$$(grep -c ' failed ' $(CI_DIR)/steps); \
-	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+	$(step_summary)
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level from its RTL to GDS, the sign-off command on each, and the project's own checks
+
+SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
+FINAL_CHECKS = CHECK_STAGE=6_final GROUP_SPEF=$(GROUP)/handoff/bcp_group.spef TOP_SPEF=$(TOP)/handoff/bcp_top.spef \
+	CLOCK_TREE=1 CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted \
+	GROUP_CLOCK_SPEF=$(GROUP)/handoff/bcp_group.spef TOP_CLOCK_SPEF=$(TOP)/handoff/bcp_top.spef
+
+# A level passes only on SIGNOFF PASS; OPEN lists its misses in signoff/pending
+.PHONY: signoff-group signoff-top final-checks
+signoff-group: $(GROUP)/handoff.done
+	signoff run signoff/bcp_group.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_group.txt
+	@tail -n 1 $(BUILD_DIR)/signoff/bcp_group.txt | grep -q '^SIGNOFF PASS'
+signoff-top: $(TOP)/handoff.done
+	signoff run signoff/bcp_top.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_top.txt
+	@tail -n 1 $(BUILD_DIR)/signoff/bcp_top.txt | grep -q '^SIGNOFF PASS'
+final-checks: $(GROUP)/handoff.done $(TOP)/handoff.done
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks check-cases
+
+signoff: STEP_DIR = $(SIGNOFF_DIR)
+signoff: STEP_NAME = signoff
+signoff:
+	@rm -rf $(SIGNOFF_DIR); mkdir -p "$$(readlink -m $(SIGNOFF_DIR))" $(BUILD_DIR)/signoff; touch $(SIGNOFF_DIR)/steps
+	$(call ci_step,handoff)
+	$(call ci_step,signoff-group,handoff)
+	$(call ci_step,signoff-top,handoff)
+	$(call ci_step,final-checks,handoff)
+	$(step_summary)
 
 # Clock tree, routing, final layout and hand-off views of both levels
 include flow/backend.mk
