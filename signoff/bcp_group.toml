@@ -22,6 +22,11 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "reserved bits of the register word: PORT_CFG uses bits 11 to 0 and 20 to 16, BASE_SHARE bits 8 to 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -51,3 +51,21 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack"]
+reason = "the four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_addr"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_addr"]
+reason = "the register side holds the access while the request is high, and the core side loads it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+to = ["u_regs.reg_rdata"]
+reason = "the core side holds the read data while the acknowledge is high, and the register side loads it after the synchronized acknowledge"
