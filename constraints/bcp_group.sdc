@@ -25,7 +25,8 @@ set mac_inputs [get_ports {mac_rx_valid* mac_rx_data* mac_rx_sof* mac_rx_eof* ma
 set mac_outputs [get_ports {mac_rx_ready* mac_link_ready* mac_rrdy*}]
 set switch_inputs [get_ports {sw_req_valid sw_req_port* sw_row_ready}]
 set switch_outputs [get_ports {sw_cred_* sw_req_ready sw_row_valid sw_row_data* sw_row_sof sw_row_eof sw_row_bytes* sw_row_port*}]
-set top_inputs [get_ports {rst_n cfg_* lend_* scan_en scan_in*}]
+set top_inputs [get_ports {rst_n cfg_* lend_* scan_en}]
+set scan_inputs [get_ports scan_in*]
 set top_outputs [get_ports {stat_* scan_out*}]
 
 # Drivers and loads
@@ -57,3 +58,8 @@ set_input_delay {*}$outside -max 470 $top_inputs
 set_input_delay {*}$outside -min 0 $top_inputs
 set_output_delay {*}$outside -max 470 $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
+
+# Scan inputs come straight from the top's pins through one buffer, so they get
+# 30 ps of hold margin inside the partition, as the MAC and switch-core inputs do.
+set_input_delay {*}$outside -max 470 $scan_inputs
+set_input_delay {*}$outside -min -30 $scan_inputs

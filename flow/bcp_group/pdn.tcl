@@ -16,6 +16,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Drop the M5 straps that cross the memories onto their M4 supply pins
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo {1 1 1 1}
+# Drop the M5 straps that cross the frame-store memories onto their M4 supply pins
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Give the link RAMs M5 straps of their own at a quarter of the core pitch. An 8.4 um
+# wide link RAM lies under only one or two core straps of each net, which left a
+# drop of 0.59% on VDD and 0.67% on VSS at the east one, against 0.5%.
+define_pdn_grid -name link_rams -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1 1 1 1}
+add_pdn_stripe -grid link_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_connect -grid link_rams -layers {M4 M5}
+add_pdn_connect -grid link_rams -layers {M5 M6}
