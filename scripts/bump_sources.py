@@ -28,19 +28,22 @@ def straps(def_path, layer):
     return found
 
 
-def bump_points(strips, first_strap, first_y, height):
-    # Pads sit on every other strap, so each net has one every 50 um along x.
-    columns = sorted({s[0] for s in strips if s[0] == s[2]})[first_strap::2]
+def bump_points(strips, first, die):
+    # Feed every strap of the net that lies under a pad, at points along the pad.
     points = []
-    y = first_y
-    while y < height:
-        for x in columns:
-            strip = next(s for s in strips if s[0] == x and s[1] <= y <= s[3])
-            offset = -PAD_UM / 2
-            while offset <= PAD_UM / 2:
-                if strip[1] <= y + offset <= strip[3]:
-                    points.append((x, round(y + offset, 3)))
-                offset += POINT_STEP_UM
+    y = first
+    while y < die[1]:
+        x = first
+        while x < die[0]:
+            for strip in strips:
+                if strip[0] != strip[2] or abs(strip[0] - x) > PAD_UM / 2:
+                    continue
+                offset = -PAD_UM / 2
+                while offset <= PAD_UM / 2:
+                    if strip[1] <= y + offset <= strip[3]:
+                        points.append((strip[0], round(y + offset, 3)))
+                    offset += POINT_STEP_UM
+            x += BUMP_PITCH_UM
         y += BUMP_PITCH_UM
     return points
 
@@ -62,8 +65,8 @@ def main():
     lines = ["# Bump feed points of the top: one VDD and one VSS pad of 16 um every 50 um on each axis,",
              f"# as points on the {arguments.layer} straps under each pad. Written by scripts/bump_sources.py",
              "# from the routed top's DEF; do not edit.", "", "[power]"]
-    for net, first_strap, first_y in (("VDD", 0, BUMP_PITCH_UM / 2), ("VSS", 1, BUMP_PITCH_UM)):
-        points = bump_points(found.get(net, []), first_strap, first_y, die[1])
+    for net, first in (("VDD", BUMP_PITCH_UM / 2), ("VSS", BUMP_PITCH_UM)):
+        points = bump_points(found.get(net, []), first, die)
         if not points:
             print(f"bumps: no {net} strap under any pad", file=sys.stderr)
             sys.exit(1)
