@@ -1,0 +1,80 @@
+Run r02: both levels routed, first whole sign-off
+=================================================
+
+Commit ``a4758e8`` (RTL of ``7669011``), built with ``make NUM_CORES=8
+handoff`` in 5 min 5 s: clock tree, repair at SS and FF, global and detailed
+routing, ECO, fill, GDS and hand-off views of the partition, then the top on
+those views. The sign-off command ran whole on the partition (23 min 24 s on 8
+cores) and then on the top, and the project's own checks ran on both final
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bcp_group``
+     - ``bcp_top``
+   * - setup slack, SS (sign-off)
+     - +35.8 ps
+     - met (hold below)
+   * - hold slack, FF (sign-off)
+     - +1.0 ps
+     - -0.7 ps, one endpoint
+   * - router violations
+     - 0
+     - 0
+   * - placed cells, utilization
+     - 36,457, 59.8%
+     - 78% of the die with the partitions
+   * - clock latency, skew at SS
+     - 243 ps, 29.7 ps
+     - see the clock-tree check below
+   * - power (workload), IR drop
+     - 110.2 mW, 0.59% VDD and 0.67% VSS
+     - run after the fixes below
+
+Sign-off of the partition failed on three items::
+
+    FAIL  structure    fail unread_input: 15 unread inputs not listed under [[allow]] what = "unread_input": cfg_wdata[12] ...
+    FAIL  ir           fail drop/VDD: 0.58757 % (at most 0.5), 4.11 mV at u_linker.u_link_ram1.u_macro (88.204, 155.904)
+                       fail drop/VSS: 0.67443 % (at most 0.5), 4.72 mV at u_linker.u_link_ram1.u_macro (88.204, 155.52)
+    ERROR record       runs/signoff.csv has no row for bcp_group
+
+The unread inputs are the reserved bits of the configuration word, now listed
+with that reason. The drop sat on the link RAMs, which are 8.4 um wide and lie
+under one or two core M5 straps of each net. They now get M5 straps of their own
+at a quarter of the core pitch. A trial build with that grid read 0.32% on
+``--only power,ir``. The record needs a run with ``--record``.
+
+On the top, the crossings check found the register port's handshake unlisted
+(``u_regs.request``, ``u_regs.core_ack`` and the held address, data and read
+data). They are now listed as a synchronizer and two qualified crossings, and a
+``--only crossings`` run passes 5 of 5. Hold missed by 0.7 ps on a scan path
+from a top pin straight into a partition::
+
+    fail hold/func/FF: -0.000673 ns (at least 0), scan_in[15] to u_group3/scan_in[3]
+
+The partition's scan inputs now carry 30 ps of hold margin, as its MAC and
+switch-core inputs already do.
+
+The project's own checks on the final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, both levels, 41 chains
+     - 133 passed, 0 failed
+   * - four-state reset, RTL and netlists
+     - 63 passed, 0 failed
+   * - flat timing, SS setup and FF hold
+     - 12 passed, 2 failed: -2.7 ps at SS on paths that cross a partition
+       boundary
+   * - clock tree, insertion delay and skew
+     - 23 passed, 17 failed: the partition's view gives 290 ps of latency
+       against a measured mean of 245 ps, so the partitions' registers read
+       40 to 75 ps later than the top's mean
+
+The clock-tree misses come from the latency that the partition's view states,
+which the top's tree balances against. They and the flat setup miss stay open.
