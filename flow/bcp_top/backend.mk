@@ -22,8 +22,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/bcp_group_fast.l
 export PARTITION_CLOCK_PINS = u_group*/clk
 export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /dev/null)
 
-# Repair after the tree and at global route
-export HOLD_SLACK_MARGIN = 10
+# Repair after the tree and at global route. Sign-off's extraction read the
+# port paths into the partitions up to 2 ps worse than the flow's, so the top
+# repairs to 10 ps of setup and 20 ps of hold.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # Final report and stream, with the partition's layout as the cell of its instances
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/bcp_top/final_pre.tcl
