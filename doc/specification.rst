@@ -517,6 +517,45 @@ partition where it stands (``dut.u_group0``). The saturating runs print the
 lowest group's write and read rate over the steady state, and every run prints
 the worst read latency of a request issued while the reader was idle.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``test=workload``
+     - mixed frame sizes on all ports from aligned starts, every MAC valid
+       every cycle, switch core always ready; gives the activity for power
+   * - ``test=one_row``
+     - the same with frames of one row
+   * - ``test=max_frames``
+     - a maximum-size frame on every credit with the pool full, oversize and
+       errored frames, an oversize data field setting
+   * - ``test=grants``
+     - grants grown, cut, zeroed and regrown from echo events and
+       ``GRANT_CFG`` writes, settings written in mid-traffic
+   * - ``test=drain``
+     - the pool drained to zero and refilled, ports 1 and 3 congested while 0
+       and 2 drain
+   * - ``test=core_reset``
+     - a core reset alone in mid-traffic with a register access in flight, and
+       an access in the first cycle after it
+   * - ``test=reg_reset``
+     - a register reset alone in mid-traffic, and an access in the first cycle
+       after it
+   * - ``test=errors``
+     - requests for a port with no frame, errored frames, frames started with
+       no credit
+   * - ``test=link``
+     - links taken down and up with frames stored and new login credits
+   * - ``test=limits``
+     - bring-ups abandoned at each step, credit from a grant alone, owed
+       credits and every port register checked at rest
+
+The bench cannot see cell numbers, so one parity's list running empty and runs
+of releases of one parity are driven only through the traffic that causes them
+(``test=drain``, ``test=one_row``), and their outcome is checked through the
+frames and the rates.
+
 The credit protocol and the linker pipeline are model-checked in Murphi with
 ``make model`` (outside CI), each at the smallest size at which requests
 collide.
