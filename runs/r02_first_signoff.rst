@@ -31,7 +31,7 @@ layouts.
      - see the clock-tree check below
    * - power (workload), IR drop
      - 110.2 mW, 0.59% VDD and 0.67% VSS
-     - run after the fixes below
+     - 7.71% VDD and 7.30% VSS
 
 Sign-off of the partition failed on three items::
 
@@ -56,6 +56,17 @@ from a top pin straight into a partition::
 
 The partition's scan inputs now carry 30 ps of hold margin, as its MAC and
 switch-core inputs already do.
+
+The top's drop from the bump pads was far over its share::
+
+    fail drop/VDD: 7.7063 % (at most 2.5), 53.9 mV at u_group0 (93.096, 132.117)
+    fail drop/VSS: 7.297 % (at most 2.5), 51.1 mV at u_group1 (265.032, 134.433)
+
+Its M8 and M9 straps were 1.6 um wide every 25 um, so one strap of each net lay
+under a 16 um pad and the mesh carried each pad's current through a sixteenth of
+its area. They are now 2 um wide every 6 um, the widest the rules allow. The
+top's run was stopped during DRC, once these results were in (excerpts in
+``reports/r02_bcp_top_stopped.txt`` and ``reports/r02_bcp_group.txt``).
 
 The project's own checks on the final layouts:
 
