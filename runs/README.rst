@@ -59,3 +59,33 @@ not reached.
      - 0 at detailed route
      - 0
      - 317,760
+   * - `r03 <r03_group_signoff.rst>`_
+     - ``95b6336``
+     - ``bcp_group``
+     - sign-off, PASS
+     - +18.3
+     - 0
+     - +6.5
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r03 <r03_group_signoff.rst>`_
+     - ``6681004``
+     - ``bcp_top``
+     - sign-off, stopped after slack
+     - -1.7
+     - -3.2
+     - -1.5
+     - 0 at detailed route
+     - -
+     - 317,760
+   * - `r04 <r04_top_signoff.rst>`_
+     - ``f9bef8e``
+     - ``bcp_top``
+     - sign-off
+     - +1.8
+     - 0
+     - +2.7
+     - 0 at detailed route
+     - 26
+     - 317,760

@@ -14,3 +14,19 @@ bcp_group,setup_slack_ns,0.018309
 bcp_group,synth_cells,23267
 bcp_group,timed_endpoints,45279
 bcp_group,wire_length_um,267087
+bcp_top,bench_read_gbps,27.2
+bcp_top,bench_read_latency_cycles,4
+bcp_top,bench_write_gbps,27.2
+bcp_top,cell_area_um2,6121.25
+bcp_top,core_area_um2,317751
+bcp_top,die_area_um2,321257
+bcp_top,excepted_endpoints,486
+bcp_top,exceptions,5
+bcp_top,hold_slack_ns,0.002741
+bcp_top,max_delays_ns,1.176
+bcp_top,period_ns,1.176
+bcp_top,power_mw,895.388
+bcp_top,setup_slack_ns,0.001843
+bcp_top,synth_cells,24953
+bcp_top,timed_endpoints,48882
+bcp_top,wire_length_um,559203
