@@ -40,8 +40,8 @@ step is denser or wider M7 straps over the partitions, which also carry the top'
 signal routes, so it needs a routing check at global route first. It stays in
 signoff/pending.
 
-DRC, which is most of the top's run time (42 of its 71 minutes, on 640 of the
-XX
+DRC, which is most of the top's run time (42 of its 71 minutes, on a fifth of
+the die's windows), found one rule broken that stock blocks keep::
 
     FAIL  drc          3 of 4 items passed, 4245 s
             fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' at (975.76, 146.45) in bcp_top ... and 23 more
