@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at 56% utilization, standard cells and the 18 memories: 162 x 186.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 30200

@@ -71,3 +71,8 @@ min = 27.2
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 5
+
+# outline: eight partitions in one row with their channels, over the shared strip: 1390 x 231.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 321300
