@@ -54,11 +54,16 @@ reset-check: $(CELL_MODELS)
 		--run bcp_top/rtl bcp_top $(TOP_RTL) sim/*.v \
 		--run bcp_top/netlist bcp_top rtl/bcp_pkg.sv $(TOP)/synth/bcp_top.v $(GROUP)/synth/bcp_group.v $(CELL_MODELS)
 
-# Setup at the slow corner and hold at the fast one, flat over both levels
-flat_timing = TIMER="$(TIMER)" TOP_NETLIST=$(TOP_NETLIST) GROUP_NETLIST=$(GROUP_NETLIST) TOP_SPEF=$(TOP_SPEF) GROUP_SPEF=$(1) \
+# Setup at the slow corner and hold at the fast one, flat over both levels.
+# CORNER in a parasitics path stands for the corner of the session.
+FLAT_GROUP_NETLIST ?= $(GROUP_NETLIST)
+FLAT_TOP_NETLIST ?= $(TOP_NETLIST)
+FLAT_GROUP_SPEF ?= $(GROUP_SPEF)
+FLAT_TOP_SPEF ?= $(TOP_SPEF)
+flat_timing = TIMER="$(TIMER)" TOP_NETLIST=$(FLAT_TOP_NETLIST) GROUP_NETLIST=$(FLAT_GROUP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) GROUP_SPEF=$(1) \
 	SDC_FILE=constraints/bcp_top.sdc CLOCK_TREE=$(CLOCK_TREE) tclsh scripts/flat_timing.tcl
-flat-timing: $(GROUP_NETLIST) $(TOP_NETLIST)
-	$(call flat_timing,$(GROUP_SPEF))
+flat-timing: $(FLAT_GROUP_NETLIST) $(FLAT_TOP_NETLIST)
+	$(call flat_timing,$(FLAT_GROUP_SPEF))
 
 # Clock insertion delay and skew of each level with its clock tree, at the slow and fast corners
 CLOCK_STAGE ?= 4_cts
@@ -69,14 +74,18 @@ TOP_CLOCK_ODB ?= $(call results,bcp_top)/$(CLOCK_STAGE).odb
 GROUP_CLOCK_SPEF ?=
 TOP_CLOCK_SPEF ?=
 SKEW_LIMIT = 58.8
-LATENCY_LIMIT = 30
+LATENCY_LIMIT = 5
+BALANCE_LIMIT_SS = 10
+BALANCE_LIMIT_FF = 15
 clock_tree = TIMER="$(LAYOUT_SESSION)" CLOCK_LEVELS="$(2)" ODB_bcp_group=$(GROUP_CLOCK_ODB) ODB_bcp_top=$(TOP_CLOCK_ODB) \
 	SPEF_bcp_group="$(GROUP_CLOCK_SPEF)" SPEF_bcp_top="$(TOP_CLOCK_SPEF)" SDC_bcp_group=$(1) SDC_bcp_top=constraints/bcp_top.sdc \
 	GROUP_VIEW_SS=$(GROUP)/handoff/bcp_group_slow.lib GROUP_VIEW_FF=$(GROUP)/handoff/bcp_group_fast.lib \
-	SKEW_LIMIT=$(SKEW_LIMIT) LATENCY_LIMIT=$(LATENCY_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(CLOCK_PARASITICS) \
+	GROUP_LATENCY=$(GROUP)/handoff/bcp_group.latency \
+	SKEW_LIMIT=$(SKEW_LIMIT) LATENCY_LIMIT=$(LATENCY_LIMIT) BALANCE_LIMIT_SS=$(BALANCE_LIMIT_SS) BALANCE_LIMIT_FF=$(BALANCE_LIMIT_FF) PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(CLOCK_PARASITICS) \
 	tclsh scripts/clock_tree.tcl
+CLOCK_GROUP_SDC ?= constraints/bcp_group.sdc
 clock-tree:
-	$(call clock_tree,constraints/bcp_group.sdc,$(CLOCK_LEVELS))
+	$(call clock_tree,$(CLOCK_GROUP_SDC),$(CLOCK_LEVELS))
 
 # Each check on its bad input from tests/cases, where it must fail
 check-cases: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
