@@ -20,6 +20,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Keep each unit's cells apart for a count by unit, optimized across the units' borders
+if {[info exists ::env(UNIT_REPORT)]} {
+    set_keep_hierarchy -all -across
+}
+
 # Read the RTL
 set boxes {}
 if {[info exists ::env(BLACKBOXES)]} {
@@ -36,5 +41,8 @@ synthesize
 write_netlist $output
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
+if {[info exists ::env(UNIT_REPORT)]} {
+    report_cell_usage > $reports/unit_cells.txt
+}
 report_checks -path_count 10 > $reports/synth_paths.txt
 puts "synthesis of $design done: [file tail $output]"
