@@ -272,9 +272,14 @@ ci:
 # Sign-off: every level from its RTL to GDS, the sign-off command on each, and the project's own checks
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
+# Flat timing and the clock tree read the sign-off command's netlists and extraction,
+# so that they time what sign-off timed.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
 FINAL_CHECKS = CHECK_STAGE=6_final GROUP_SPEF=$(GROUP)/handoff/bcp_group.spef TOP_SPEF=$(TOP)/handoff/bcp_top.spef \
-	CLOCK_TREE=1 CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted \
-	GROUP_CLOCK_SPEF=$(GROUP)/handoff/bcp_group.spef TOP_CLOCK_SPEF=$(TOP)/handoff/bcp_top.spef
+	FLAT_GROUP_NETLIST=$(SIGNOFF_OUT)/bcp_group/layout/final.v FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/bcp_top/layout/final.v \
+	FLAT_GROUP_SPEF=$(SIGNOFF_OUT)/bcp_group/parasitics/CORNER.spef FLAT_TOP_SPEF=$(SIGNOFF_OUT)/bcp_top/parasitics/CORNER.spef \
+	CLOCK_TREE=1 CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted CLOCK_GROUP_SDC=$(call results,bcp_group)/view.sdc \
+	GROUP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_group/parasitics/CORNER.spef TOP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_top/parasitics/CORNER.spef
 
 # A level passes only on SIGNOFF PASS; OPEN lists its misses in signoff/pending
 .PHONY: signoff-group signoff-top final-checks

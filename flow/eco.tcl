@@ -19,23 +19,12 @@ if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     }
 }
 
-# Count the misses that an ECO can mend
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
-if {$setup >= 0 && $hold >= 0 && !$limit_misses} {
-    puts "eco: nothing to mend, the routed layout stands"
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-    exit
-}
-
-# Note each net's pins and their places, to find the nets that the edits touch
+# Note each net's pins, their cells and places, to find the nets that the edits touch
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[$iterm getInst] getLocation]
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]
     }
     return [lsort $pins]
 }
@@ -44,6 +33,28 @@ foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set before [$net getName] [net_pins $net]
     }
+}
+
+# Balance the partitions' registers against the strip's again on the routed clock tree
+set balanced {}
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    set balanced [balance_partitions $::env(BALANCE_TOLERANCE) 0]
+    puts "eco: [llength $balanced] partition clock buffers changed"
+    read_sdc $::env(TREE_SDC_FILE)
+    report_partition_balance
+}
+
+# Count the misses that an ECO can mend
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
+if {$setup >= 0 && $hold >= 0 && !$limit_misses && ![llength $balanced]} {
+    puts "eco: nothing to mend, the routed layout stands"
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    exit
 }
 
 # Mend slew, load, setup and hold in the free room of the rows

@@ -11,24 +11,44 @@ if {[info commands report_checks] eq ""} {
 set view $::env(GROUP_VIEW_$corner)
 set skew_limit $::env(SKEW_LIMIT)
 set latency_limit $::env(LATENCY_LIMIT)
+set balance_limit $::env(BALANCE_LIMIT_$corner)
 
-# Return the clock tree latency that a partition's timing view gives its clock pin
-proc view_latency {path} {
-    set source [open $path]
-    set text [string map {" " "" "\t" "" "\n" "" "\\" ""} [read $source]]
-    close $source
-    set pin [string first {pin("clk")} $text]
-    if {$pin >= 0 && [regexp -start $pin {max_clock_tree_path;cell_rise\([^)]*\)\{values\("([-0-9.eE]+)} $text -> value]} {
-        return $value
+# Return the mean register latency of the partition at a corner, as pairs of clock
+# slew and latency, from the table that its hand-off writes beside its timing views
+proc view_latency {path corner} {
+    if {[catch {open $path} source]} {
+        return {}
     }
-    return ""
+    set entries [read $source]
+    close $source
+    if {[catch {dict get $entries $corner} table]} {
+        return {}
+    }
+    return $table
+}
+
+# Return the table's latency at a clock slew, interpolated between its points
+proc latency_at {table slew} {
+    set points [lmap {s latency} $table { list $s $latency }]
+    lassign [lindex $points 0] low_slew low_latency
+    foreach point [lrange $points 1 end] {
+        lassign $point high_slew high_latency
+        if {$slew <= $high_slew} {
+            break
+        }
+        lassign $point low_slew low_latency
+    }
+    if {$slew <= $low_slew || $high_slew == $low_slew} {
+        return $low_latency
+    }
+    return [expr {$low_latency + (min($slew, $high_slew) - $low_slew) * ($high_latency - $low_latency) / ($high_slew - $low_slew)}]
 }
 
 # Check the inputs
 set libraries $::env(LIBS_$corner)
 set database $::env(ODB_$level)
 set constraints $::env(SDC_$level)
-set parasitics $::env(SPEF_$level)
+set parasitics [string map [list CORNER $corner] $::env(SPEF_$level)]
 set inputs [concat $database $constraints $libraries $view]
 if {$parasitics ne ""} {
     lappend inputs $parasitics
@@ -114,14 +134,18 @@ foreach group {registers memories partitions} {
 }
 
 # Compare the partition's latency with the one its timing view gives the top
-set assumed [view_latency $view]
-if {![item [string is double -strict $assumed] "clock tree latency read from [file tail $view]"]} {
+set table [view_latency $::env(GROUP_LATENCY) [dict get {SS slow FF fast} $corner]]
+if {![item [expr {[llength $table] >= 4}] "clock latency table read from [file tail $::env(GROUP_LATENCY)]"]} {
     finish
 }
 if {$level eq "bcp_group" && [dict exists $means registers]} {
-    set mean [dict get $means registers]
-    item [expr {abs($mean - $assumed) <= $latency_limit}] [format "mean register insertion delay %.1f ps\
-        within %.1f ps of the view's %.1f ps" $mean $latency_limit $assumed]
+    set port [get_ports clk]
+    set port_arrival [expr {([get_property $port arrival_min_rise] + [get_property $port arrival_max_rise]) / 2.0}]
+    set mean [expr {[dict get $means registers] - $port_arrival}]
+    set slew [get_property $port slew_max_rise]
+    set assumed [latency_at $table $slew]
+    item [expr {abs($mean - $assumed) <= $latency_limit}] [format "mean register latency from the clock port %.1f ps\
+        within %.1f ps of the hand-off's %.1f ps at %.1f ps of slew" $mean $latency_limit $assumed $slew]
 }
 
 # At the top, each partition's registers must sit at the mean arrival of the top's own
@@ -129,10 +153,12 @@ if {$level eq "bcp_top" && [dict exists $means registers] && [dict exists $arriv
     set mean [dict get $means registers]
     foreach entry [dict get $arrivals partitions] {
         lassign $entry name delay
+        set slew [get_property [get_pins $name] slew_max_rise]
+        set assumed [latency_at $table $slew]
         set total [expr {$delay + $assumed}]
-        item [expr {abs($total - $mean) <= $latency_limit}] [format "%s registers at %.1f ps (pin %.1f + view\
-            %.1f), within %.1f ps of the top's mean %.1f ps" [file dirname $name] $total $delay $assumed \
-            $latency_limit $mean]
+        item [expr {abs($total - $mean) <= $balance_limit}] [format "%s registers at %.1f ps (pin %.1f + partition\
+            %.1f at %.1f ps of slew), within %.1f ps of the top's mean %.1f ps" [file dirname $name] $total $delay \
+            $assumed $slew $balance_limit $mean]
     }
 }
 

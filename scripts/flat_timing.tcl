@@ -12,7 +12,9 @@ set partitions {u_group0 u_group1 u_group2 u_group3 u_group4 u_group5 u_group6 u
 
 # Check the inputs
 set libraries $::env(LIBS_$corner)
-set inputs [concat $::env(TOP_NETLIST) $::env(GROUP_NETLIST) $::env(TOP_SPEF) $::env(GROUP_SPEF) $::env(SDC_FILE) $libraries]
+set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
+set group_spef [string map [list CORNER $corner] $::env(GROUP_SPEF)]
+set inputs [concat $::env(TOP_NETLIST) $::env(GROUP_NETLIST) $top_spef $group_spef $::env(SDC_FILE) $libraries]
 if {![inputs_present $inputs]} {
     finish
 }
@@ -35,10 +37,10 @@ if {![item [expr {[llength $found] == 8}] "[llength $found] partition instances"
 }
 
 # Read the top's parasitics, then the partition's once per instance
-set spef_failed [catch {read_spef $::env(TOP_SPEF)} message]
+set spef_failed [catch {read_spef $top_spef} message]
 foreach instance $partitions {
     if {!$spef_failed} {
-        set spef_failed [catch {read_spef -path $instance $::env(GROUP_SPEF)} message]
+        set spef_failed [catch {read_spef -path $instance $group_spef} message]
     }
 }
 if {![item [expr {!$spef_failed}] "parasitics read for the top and the eight partitions"]} {

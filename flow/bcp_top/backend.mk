@@ -22,11 +22,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/bcp_group_fast.l
 export PARTITION_CLOCK_PINS = u_group*/clk
 export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /dev/null)
 
-# Repair after the tree and at global route. Sign-off's extraction read the
-# port paths into the partitions up to 2 ps worse than the flow's, so the top
-# repairs to 10 ps of setup and 20 ps of hold.
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# Partitions' registers within 3 ps of the strip's mean register at both corners, where
+# resizing the buffers ahead of their pins allows
+export BALANCE_TOLERANCE = 3
+
+# Repair after the tree and at global route. With the partitions balanced against
+# the strip, flat timing reads the paths into them within 3 ps of the top's own
+# timing, and sign-off's extraction reads up to 2 ps worse than the flow's.
+export SETUP_SLACK_MARGIN = 3
+export HOLD_SLACK_MARGIN = 5
 
 # Final report and stream, with the partition's layout as the cell of its instances
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/bcp_top/final_pre.tcl
