@@ -168,6 +168,14 @@ $(eval $(call layout_stages,bcp_top))
 
 .PHONY: top-synth top-floorplan top-global top-place
 top-synth: $(TOP)/synth/bcp_top.v
+
+# Cell count of the top by unit, from a synthesis that keeps each unit's cells apart
+$(TOP)/units/bcp_top.v: export UNIT_REPORT = 1
+$(TOP)/units/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-synth | $(PLATFORM_READY)
+	$(call synthesize,bcp_top,$(TOP_RTL),bcp_group)
+	@awk '/^=== /{unit=$$2} / cells$$/{printf "units: %-30s %7d cells\n", unit, $$1}' $(@D)/unit_cells.txt
+.PHONY: top-units
+top-units: $(TOP)/units/bcp_top.v
 top-floorplan: $(TOP)/floorplan.done
 top-global: $(TOP)/global.done
 top-place: $(TOP)/place.done
