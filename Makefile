@@ -190,6 +190,12 @@ ci-place: group-place
 # CI
 
 CI_DIR = $(BUILD_DIR)/ci
+
+# CI runs on 15 cores. The mutants of both levels run side by side, the top's with more
+# jobs since it has more to run, and the layout steps after them take every core.
+CI_CORES = 15
+CI_TOP_JOBS = 8
+CI_GROUP_JOBS = 7
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= $(NUM_CORES)
 
@@ -241,14 +247,21 @@ ci-floorplan-fault: $(GROUP)/place.done
 
 # Each step runs in a make of its own and logs to CI_DIR, so a failed step stops only itself.
 # A step whose build step failed is not run, to avoid judging what an earlier run left behind.
-define ci_step
-	@echo "$(STEP_NAME): $(1) started"; start=$$(date +%s); failed_needs=""; \
-	for need in $(2); do grep -q "^$$need failed" $(STEP_DIR)/steps && failed_needs="$$failed_needs $$need"; done; \
-	if [ -n "$$failed_needs" ]; then echo "$(STEP_NAME): $(1) not run, since$$failed_needs failed"; result=failed; \
-	elif $(MAKE) --no-print-directory $(1) 2>&1 | tee $(STEP_DIR)/$(1).log; then result=passed; else result=failed; fi; \
-	seconds=$$(( $$(date +%s) - start )); \
-	echo "$(STEP_NAME): $(1) $$result in $$seconds s"; \
-	echo "$(1) $$result $$seconds" >> $(STEP_DIR)/steps
+# $(1) step, $(2) steps it needs, $(3) settings of its make
+define ci_step_commands
+echo "$(STEP_NAME): $(1) started"; start=$$(date +%s); failed_needs=""; \
+for need in $(2); do grep -q "^$$need failed" $(STEP_DIR)/steps && failed_needs="$$failed_needs $$need"; done; \
+if [ -n "$$failed_needs" ]; then echo "$(STEP_NAME): $(1) not run, since$$failed_needs failed"; result=failed; \
+elif $(MAKE) --no-print-directory $(3) $(1) > $(STEP_DIR)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+tail -n 5 $(STEP_DIR)/$(1).log; seconds=$$(( $$(date +%s) - start )); \
+echo "$(STEP_NAME): $(1) $$result in $$seconds s"; \
+echo "$(1) $$result $$seconds" >> $(STEP_DIR)/steps
+endef
+ci_step = @$(ci_step_commands)
+
+# Two steps side by side, each with its own share of the cores: $(1) and $(2) steps, $(3) and $(4) their settings
+define ci_pair
+	@( $(call ci_step_commands,$(1),,$(3)) ) & ( $(call ci_step_commands,$(2),,$(4)) ) & wait
 endef
 
 # Summary of a run of steps, ending in a pass and fail count
@@ -261,10 +274,10 @@ endef
 # Make the folder behind a build link that points nowhere yet
 ci: STEP_DIR = $(CI_DIR)
 ci: STEP_NAME = ci
+ci: NUM_CORES = $(CI_CORES)
 ci:
 	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
-	$(call ci_step,ci-function-group)
-	$(call ci_step,ci-function-top)
+	$(call ci_pair,ci-function-top,ci-function-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
 	$(call ci_step,ci-place)
 	$(call ci_step,top-synth)
 	$(call ci_step,group-equiv,ci-place)
