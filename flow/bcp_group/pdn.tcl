@@ -16,9 +16,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Drop the M5 straps that cross the frame-store memories onto their M4 supply pins
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1 1 1 1}
+# Give the frame-store memories M5 straps of their own, three of each net centred on
+# each memory. A core strap that crossed a memory's pin edge dropped its vias onto the
+# ends of the M4 supply pins, 33 nm from the wires into the signal pins (M4.S.2 asks 40 nm).
+# The grid has no halo, so that the core straps in the 6 um pin channels stay.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0 0 0 0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.864
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 # Give the link RAMs M5 straps of their own at a quarter of the core pitch. An 8.4 um
 # wide link RAM lies under only one or two core straps of each net, which left a
