@@ -4,7 +4,8 @@ Run r07: M4 spacing at the frame-store pins
 Commit ``34b496b`` (the frame-store memories with M5 straps of their own), the
 partition built with ``make bcp_group-handoff`` on 3 cores and checked with
 ``signoff run signoff/bcp_group.toml --only drc`` and ``--only
-slack,grid,routing,ir``. Every other figure of the partition is from run r03.
+slack,grid,routing,ir``. The top was built on it with ``make bcp_top-final``
+for the DRC debugging run alone.
 
 Cause
 -----
@@ -41,7 +42,8 @@ memory, with vias up to the M6 straps. The core M5 straps are cut over the
 memories, and no M5 strap comes within 2.8 um of a pin edge. The grid has no
 halo, so the core straps in the 6 um pin channels stay. Run on the floorplan
 of r03, the power grid placed 110 M4 vias 33 nm from the ends of the memories'
-signal pins before the change, and none nearer than 64 nm after it.
+signal pins before the change, and none nearer than 64 nm after it. The same
+M4 rules over the rebuilt top's GDS find no M4.S.2 marker.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +53,9 @@ signal pins before the change, and none nearer than 64 nm after it.
      - r07
    * - M4.S.2, whole partition GDS (KLayout, kit's M4 rules)
      - 36
+     - 0
+   * - M4.S.2, whole top GDS (same rules)
+     - 288, in eight copies of the partition
      - 0
    * - M4.S.3, M4.S.4, M4.S.5, M5.S.5 (rules that stock blocks break), whole partition GDS
      - 132, 16, 1,826, 422
@@ -90,15 +95,18 @@ Open
 
 The rebuilt partition misses hold at FF by 10.5 ps on one port path, from
 ``sw_req_port[1]`` to ``u_egress.unrequested[14]``, and its worst setup path,
-from ``sw_req_port[0]`` to ``u_egress.unrequested[9]``, keeps 1.5 ps. The flow
-gives the same databases byte for byte up to the power grid, so the new grid
-moved the placement. In both runs the hold repair after the clock tree stops at
-its buffer limit (6,222 buffers in r03, 6,197 now). In r03 the routed ECO found
-nothing left to mend, and here it could not mend this endpoint without setup.
+from ``sw_req_port[0]`` to ``u_egress.unrequested[9]``, keeps 1.5 ps. The input
+delay of that port counts from a packer register 37 ps earlier on the tree than
+the capturing register. A build of the commit before the fix gives the
+databases of r03 byte for byte up to the clock tree, so the new grid alone moved
+the placement. In both runs the hold repair after the clock tree stops at its
+buffer limit (6,222 buffers in r03, 6,197 now). In r03 the routed ECO found
+nothing left to mend, and here it left this endpoint. The partition needs its
+timing closed again before it can be signed off.
 
 The drop rose from 0.32% to 0.46%. Its worst point is now a cell in the channel
 between the link RAMs (80.2, 169.8), away from the frame store, and the worst
 drop in the frame-store band rose from 2.20 to 2.50 mV.
 
-Not run: the partition's whole sign-off, its LVS and the top's DRC. The top is
-not built on this partition for sign-off.
+Not run: the partition's whole sign-off, its LVS, and every sign-off check of
+the rebuilt top, whose timing was not looked at.
