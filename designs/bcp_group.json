@@ -55,7 +55,8 @@
       "+test=reg_reset",
       "+test=errors",
       "+test=link",
-      "+test=limits"
+      "+test=limits",
+      "+test=base_share"
     ]
   },
   "spec": "doc/interface.rst",

@@ -447,6 +447,26 @@ package bcp_ref_pkg;
       end
     endfunction
 
+    // A larger base share is applied only when the group's commitments, each port at the
+    // larger of base share plus grant and held cells, fit the pool with it.
+    function bit base_fits(int port);
+      int total;
+      int group;
+      int committed;
+      bcp_port_model model;
+      group = port / GROUP_PORTS;
+      if (ports[port].base_share <= ports[port].active_base_share)
+        return 1;
+      total = 0;
+      for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+        model = ports[GROUP_PORTS * group + local_port];
+        committed = (GROUP_PORTS * group + local_port == port) ? model.base_share : model.active_base_share;
+        committed += model.grant;
+        total += (model.quiet_held() > committed) ? model.quiet_held() : committed;
+      end
+      return total <= CELLS;
+    endfunction
+
     function void measure_rtt(int port, int cycles);
       ports[port].rtt = (cycles > RTT_MAX) ? RTT_MAX : cycles;
       ports[port].rtt_valid = 1;
