@@ -75,6 +75,7 @@ module bcp_regs
   logic                      request;
   logic                      ack_flag;
   logic                      ack_sync;
+  logic                      ready_sync;
   logic [1:0]                settle;
   logic                      start;
   logic                      held_write;
@@ -91,6 +92,7 @@ module bcp_regs
   logic [REG_DATA_BITS-1:0]  access_wdata;
   logic                      aborted;
   logic [SETTLE_BITS-1:0]    core_settle;
+  logic                      core_ready;
   logic [REG_DATA_BITS-1:0]  local_word;
   logic                      core_reset_flag;
   logic [REG_DATA_BITS-1:0]  scratch;
@@ -117,7 +119,7 @@ module bcp_regs
 
   // register clock side
 
-  assign start = port_state == PORT_IDLE && reg_req && settle == 2'd2 && !ack_sync;
+  assign start = port_state == PORT_IDLE && reg_req && settle == 2'd2 && !ack_sync && ready_sync;
 
   // Wait two reg_clk cycles after a register reset before the next request, so that
   // the acknowledge synchronizer holds samples taken after the core side saw the request low.
@@ -144,6 +146,13 @@ module bcp_regs
             request <= 1'b0;
             ack_flag <= 1'b1;
             reg_rdata <= core_rdata;
+            port_state <= PORT_RELEASE;
+          end else if (!ready_sync) begin
+            // A core reset cut the access: acknowledge it as lost, reading zero,
+            // and withdraw the request before the core side can take it again.
+            request <= 1'b0;
+            ack_flag <= 1'b1;
+            reg_rdata <= '0;
             port_state <= PORT_RELEASE;
           end
         end
@@ -186,6 +195,13 @@ module bcp_regs
     .rst_n    (reg_rst_n),
     .async_in (core_ack),
     .sync_out (ack_sync)
+  );
+
+  bcp_sync u_ready_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .async_in (core_ready),
+    .sync_out (ready_sync)
   );
 
   // core clock side
@@ -350,14 +366,18 @@ module bcp_regs
     end
   end
 
-  // Take no request for 63 core cycles (74 ns) after a core reset. An acknowledge cut
-  // short by the reset has then either reached the register side, which has dropped its
-  // request, or been lost, in which case the access is run again.
+  // Hold core_ready low for 63 core cycles (74 ns) after a core reset. The register
+  // side sees it low within four reg_clk cycles and withdraws a request that the reset
+  // cut, so the core side never runs that access a second time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_settle <= '0;
-    end else if (core_settle != '1) begin
-      core_settle <= core_settle + 1'b1;
+      core_ready <= 1'b0;
+    end else begin
+      if (core_settle != '1) begin
+        core_settle <= core_settle + 1'b1;
+      end
+      core_ready <= core_settle == '1;
     end
   end
 
@@ -381,7 +401,7 @@ module bcp_regs
 
         // take the held fields once the request is seen
         CORE_IDLE: begin
-          if (request_sync && core_settle == '1) begin
+          if (request_sync && core_ready) begin
             access_write <= held_write;
             access_addr <= held_addr;
             access_wdata <= held_wdata;

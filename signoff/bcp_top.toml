@@ -55,8 +55,8 @@ load_ff = 4.0
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.core_ack"]
-reason = "the four-phase request and acknowledge of the register port, each through a two-stage synchronizer"
+from = ["u_regs.request", "u_regs.core_ack", "u_regs.core_ready"]
+reason = "the four-phase request and acknowledge of the register port, and the core side's ready flag that ends an access cut by a core reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
