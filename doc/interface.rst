@@ -247,14 +247,34 @@ multiply-divide unit computes
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
 one port at a time. Per group, the ledger lends at most 256 less the active base
-shares. A larger base share that is written while cells are lent waits at the
-port's next link bring-up until it fits (see `Link bring-up`_).
-Each port counts as the larger of its grant and its borrowed cells, and a port
+shares. Each port counts as the larger of its grant and its borrowed cells, and a port
 whose grant was cut counts as its old grant until the partition acknowledges the
 cut. A request that does not fit is clipped to the whole credits that the
 remaining cells allow, that is to max(0, floor((base share + available) /
 ``cells_per_credit``) x ``cells_per_credit`` - base share). Ports with automatic
 grants off get a grant of zero.
+
+The ledger keeps no room for a larger base share that waits for the port's next
+link bring-up, and it goes on lending the group's free cells to other ports. A
+larger base share therefore fits (see `Link bring-up`_) only when the group's
+grants and borrowed cells leave room for the increase, that is when the increase
+is at most ``GROUP_LENDABLE`` while the port holds no more than its base share
+plus grant. The port's own grant, sized for the old base share, still counts
+until the new one is applied. If the pool is lent out, you must make the room
+yourself before the port can come up:
+
+1. Turn off the automatic grant of ports of the group in ``GRANT_CFG``. Their
+   grants fall to zero at their next evaluation.
+2. Wait until ``GROUP_LENDABLE`` covers the increase, which also waits for cells
+   borrowed under the old grants to be read out.
+3. Bring the link up, and turn the automatic grants on again once
+   ``CONFIG_PENDING`` has cleared.
+
+Until the new value fits, the port's ``mac_link_ready`` stays low with
+``CONFIG_PENDING`` set, and the other ports of the group run on. A base share
+with which the group's four base shares add up to more than 256 never fits. A
+base share written no larger than the active one is applied at the next bring-up
+whatever the pool holds, so writing the old value back ends the wait.
 
 Registers
 ---------
@@ -335,6 +355,10 @@ stable. The block performs the access in the core domain and raises ``reg_ack``,
 with ``reg_rdata`` valid for a read. You then drop ``reg_req`` and the block
 drops ``reg_ack``. A new access starts only after ``reg_ack`` is low.
 
+Every access is acknowledged once and performed at most once. An access that a
+core reset cuts is reported as lost, as `Resets`_ describes, and is never run
+again after the reset.
+
 Resets
 ------
 
@@ -348,7 +372,16 @@ registered once at the top, once in each group's bus stage under its partition
 and once at the partition input, so the partition leaves reset three cycles
 after ``rst_n`` rises.
 
-A register access in flight across a core reset completes after the reset ends.
+A core reset ends a register access in flight. The register side acknowledges
+it within five ``reg_clk`` cycles of the start of the reset, and the core side
+does not perform it after the reset. A write may have been performed before the
+reset, which then clears what it wrote, and a read that the reset cut returns
+zero. ``CORE_RESET`` reads 1 after the reset whatever the cut access was, even a
+write of 1 to ``STATUS``. When you find ``CORE_RESET`` set, take every setting and
+the access that was in flight as lost, and write them again. The core side takes
+no request for 64 core cycles after its reset ends, so an access started during
+that time waits and is then performed once.
+
 A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
 low while ``reg_rst_n`` is low. An access started in the first ``reg_clk`` cycle
@@ -402,15 +435,18 @@ which is seen only through the cells that frames use.
      - the request is accepted and dropped at once, and the dropped-request
        count rises, so a frame stored later is never taken by it
    * - a register write in flight and a core reset
-     - the write is performed after the reset ends, on the reset state, and
-       ``CORE_RESET`` is set
+     - the write is acknowledged within five ``reg_clk`` cycles of the start of
+       the reset, performed before the reset or not at all, never after it, and
+       ``CORE_RESET`` reads 1 after the reset
    * - a register read in flight and a core reset
-     - the read completes after the reset ends with the value after reset
+     - the read is acknowledged within five ``reg_clk`` cycles of the start of
+       the reset, with its value from before the reset or with zero
    * - a register access in flight and a register reset
      - a write that reached the core domain before the reset is performed,
        otherwise it is lost; software must read back after a register reset
    * - an access in the first cycle after either reset
-     - completes normally
+     - completes normally, after a core reset once the 64 core cycles in which
+       the core side takes no request have passed
    * - a ``PORT_CFG`` or ``BASE_SHARE`` write in mid-traffic
      - reads back at once, ``CONFIG_PENDING`` is set, and the new values take
        effect at the next link bring-up
