@@ -630,10 +630,12 @@ module bcp_top_tb;
     end else begin
       rst_low_run = 0;
     end
-    if (rst_low_run >= 3) begin
+    if (rst_low_run >= 3)
       last_deep_reset = cycle;
+
+    // Outputs are known once the reset has passed its three stages and the partition's own registers.
+    if (rst_low_run >= 4)
       reset_acted = 1;
-    end
     in_reset = (rst_low_run > 0) || (cycle - last_rst_low) <= 3;
 
     if (!finished && reset_acted) begin
@@ -951,19 +953,34 @@ module bcp_top_tb;
       note($sformatf("port %0d grant %0d cells, request %0d", port, got[8:0], got[24:16]));
   endtask
 
-  // Read the growing port before the shrinking one, so that the sum of two readings never overstates what was lent.
-  task automatic check_lent_sum(int group);
-    bit [31:0] grant[GROUP_PORTS];
+  // Read the four grants down and then up again, and judge the sum only for a set that both
+  // passes agree on, which held at the instant between the passes. A grant that changes and
+  // changes back between its two readings is not seen.
+  task automatic check_lent_sum(int group, output bit checked);
+    bit [31:0] first[GROUP_PORTS];
+    bit [31:0] second[GROUP_PORTS];
     bit done;
+    bit same;
     int total;
-    total = 0;
-    for (int local_port = GROUP_PORTS - 1; local_port >= 0; local_port--) begin
-      reg_access(0, port_register(GROUP_PORTS * group + local_port, REG_GRANT), 0, grant[local_port], done);
-      total += grant[local_port][8:0];
+    checked = 0;
+    for (int attempt = 0; attempt < 4 && !checked; attempt++) begin
+      for (int local_port = GROUP_PORTS - 1; local_port >= 0; local_port--)
+        reg_access(0, port_register(GROUP_PORTS * group + local_port, REG_GRANT), 0, first[local_port], done);
+      for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+        reg_access(0, port_register(GROUP_PORTS * group + local_port, REG_GRANT), 0, second[local_port], done);
+      same = 1;
+      total = 0;
+      for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+        same &= (first[local_port][8:0] == second[local_port][8:0]);
+        total += first[local_port][8:0];
+      end
+      if (same) begin
+        checked = 1;
+        if (total > model.lendable(group))
+          fail($sformatf("group %0d: grants of %0d, %0d, %0d and %0d cells add up past the %0d lendable", group,
+                         first[0][8:0], first[1][8:0], first[2][8:0], first[3][8:0], model.lendable(group)));
+      end
     end
-    if (total > model.lendable(group))
-      fail($sformatf("group %0d: grants of %0d, %0d, %0d and %0d cells add up past the %0d lendable", group,
-                     grant[0][8:0], grant[1][8:0], grant[2][8:0], grant[3][8:0], model.lendable(group)));
   endtask
 
   task automatic open_window(int cycles_long);
@@ -1189,8 +1206,18 @@ module bcp_top_tb;
     mac_echo_tx[1] <= 1'b0;
     cycles(500);
     echo(1, 200);
-    for (int round = 0; round < 6; round++)
-      check_lent_sum(0);
+    begin
+      bit checked;
+      int sets;
+      sets = 0;
+      for (int round = 0; round < 6; round++) begin
+        check_lent_sum(0, checked);
+        sets += checked;
+      end
+      note($sformatf("grant sums checked on %0d of 6 agreeing sets", sets));
+      if (sets == 0)
+        fail("no two passes over group 0's grants agreed while port 1 was cut");
+    end
     wait_grant(1);
     wait_until_links(2, 2, 1, 8000);
     wait_grant(2);
