@@ -159,6 +159,7 @@ module bcp_top_tb;
   longint words_written[GROUPS];
   longint rows_read[GROUPS];
   longint stall_cycles;
+  int port_stalls[PORTS];
   longint starved_cycles;
 
   // reset bookkeeping
@@ -310,6 +311,7 @@ module bcp_top_tb;
       end
     end else if (window_open && mac_rx_valid[port] && !accepted) begin
       stall_cycles++;
+      port_stalls[port]++;
     end
 
     // Cut a frame short with an error when the link is about to go down.
@@ -990,6 +992,8 @@ module bcp_top_tb;
     end
     stall_cycles = 0;
     starved_cycles = 0;
+    foreach (port_stalls[port])
+      port_stalls[port] = 0;
     window_start = cycle;
     window_open = 1;
     cycles(cycles_long);
@@ -999,7 +1003,7 @@ module bcp_top_tb;
 
   // The write rate counts eight bytes for every word that the block takes, since the
   // far end offers one word per port in every cycle, so a stalled cycle is lost link time.
-  function automatic void report_throughput();
+  function automatic void report_throughput(bit stall_free);
     longint lowest_words;
     longint lowest_rows;
     int write_group;
@@ -1026,6 +1030,12 @@ module bcp_top_tb;
                    window_cycles, stall_cycles, starved_cycles));
     note($sformatf("lowest group takes %0d of %0d words (group %0d) and reads %0d of %0d rows (group %0d)",
                    lowest_words, GROUP_PORTS * window_cycles, write_group, lowest_rows, window_cycles, read_group));
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_stalls[port] > 0 && stall_free)
+        fail($sformatf("port %0d stalled for %0d cycles", port, port_stalls[port]));
+      else if (port_stalls[port] > 0)
+        note($sformatf("port %0d stalled for %0d cycles", port, port_stalls[port]));
+    end
     $display("FIGURE write_gbps %.4f", write_gbps);
     $display("FIGURE read_gbps %.4f", read_gbps);
 
@@ -1072,7 +1082,7 @@ module bcp_top_tb;
   // Frame sizes are whole rows of MAC words, so that four ports offer exactly one row per cycle.
   // The switch core waits for a backlog of rows before its first request, which keeps the reader busy.
   task automatic saturate(int data_field_bytes, int login_credits, int min_bytes, int max_bytes, bit whole_rows,
-                          int backlog_rows, int warm_cycles, int window_cycles);
+                          int backlog_rows, int warm_cycles, int window_cycles, bit stall_free);
     for (int port = 0; port < PORTS; port++)
       configure_port(port, data_field_bytes, login_credits, RESET_BASE_SHARE);
     bring_up_all();
@@ -1084,12 +1094,12 @@ module bcp_top_tb;
     cycles(warm_cycles);
     note("steady state, measuring");
     open_window(window_cycles);
-    report_throughput();
+    report_throughput(stall_free);
   endtask
 
   task automatic run_workload();
     note("workload: mixed whole-row frames on all 32 ports, every MAC valid every cycle");
-    saturate(484, 5, 2 * ROW_BYTES, 16 * ROW_BYTES, 1, 160, 1500, 12000);
+    saturate(484, 5, 2 * ROW_BYTES, 16 * ROW_BYTES, 1, 160, 1500, 12000, 0);
     drain_and_check();
     for (int group = 1; group < GROUPS; group++)
       reg_check(ADDR_GROUP_LENDABLE + group, 1);
@@ -1097,7 +1107,7 @@ module bcp_top_tb;
 
   task automatic run_one_row();
     note("one_row: one-row frames on all 32 ports, every MAC valid every cycle");
-    saturate(64, 8, 25, ROW_BYTES, 0, 24, 1000, 6000);
+    saturate(64, 8, 25, ROW_BYTES, 0, 24, 1000, 6000, 1);
     note("one-word to four-word frames");
     set_traffic(0, PORTS - 1, 1, ROW_BYTES, 0);
     cycles(1500);
@@ -1251,48 +1261,52 @@ module bcp_top_tb;
   endtask
 
   task automatic run_drain();
-    note("drain: pool drained to zero and refilled, one side congested");
-    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+    note("drain: every pool drained to zero and refilled, one side of each group congested");
+    for (int port = 0; port < PORTS; port++)
       configure_port(port, 484, 8, RESET_BASE_SHARE);
     bring_up_all();
-    set_traffic(0, 2 * GROUP_PORTS - 1, 4 * CELL_BYTES, 4 * CELL_BYTES, 0);
-    set_traffic(2 * GROUP_PORTS, PORTS - 1, 36, 2140, 0, 0, 0, 20);
-    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+    set_traffic(0, PORTS - 1, 4 * CELL_BYTES, 4 * CELL_BYTES, 0);
+    for (int port = 0; port < PORTS; port++)
       sw_hold[port] = 1;
     @(posedge clk);
     enable_traffic(0, PORTS - 1, 1);
     begin
       int waited;
+      int lowest;
       waited = 0;
-      while ((model.group_held_floor(0) < CELLS || model.group_held_floor(1) < CELLS) && waited < 6000) begin
+      do begin
         @(posedge clk);
         waited++;
-      end
-      note($sformatf("pool held: group 0 %0d cells, group 1 %0d cells", model.group_held_floor(0),
-                     model.group_held_floor(1)));
+        lowest = CELLS;
+        for (int group = 0; group < GROUPS; group++)
+          if (model.group_held_floor(group) < lowest)
+            lowest = model.group_held_floor(group);
+      end while (lowest < CELLS && waited < 6000);
+      note($sformatf("pools held, the emptiest at %0d cells", lowest));
       if (waited >= 6000)
-        fail("pool of groups 0 and 1 never filled");
+        fail("the pools never filled");
     end
     cycles(200);
     reg_check(ADDR_GROUP_LENDABLE, 0);
     reg_check(port_register(1, REG_CELLS), 0);
 
-    // ports 0 and 2 drain and refill while 1 and 3 stay congested, port 0 mostly errored
-    note("ports 0 and 2 drain while 1 and 3 hold their cells");
-    for (int group = 0; group < 2; group++) begin
+    // ports 0 and 2 of each group drain and refill while 1 and 3 stay congested, port 0 mostly errored
+    note("local ports 0 and 2 drain while 1 and 3 hold their cells");
+    for (int group = 0; group < GROUPS; group++) begin
       sw_hold[GROUP_PORTS * group] = 0;
       sw_hold[GROUP_PORTS * group + 2] = 0;
       mac_error_permille[GROUP_PORTS * group] = 600;
     end
     cycles(3000);
 
-    note("ports 1 and 3 drain");
-    for (int port = 0; port < 2 * GROUP_PORTS; port++)
+    note("local ports 1 and 3 drain");
+    for (int port = 0; port < PORTS; port++)
       sw_hold[port] = 0;
-    set_traffic(0, 2 * GROUP_PORTS - 1, CELL_BYTES, 4 * CELL_BYTES, 0, 100, 0);
+    set_traffic(0, PORTS - 1, CELL_BYTES, 4 * CELL_BYTES, 0, 100, 0);
     cycles(3000);
     drain_and_check();
     check_group_quiet(1);
+    check_group_quiet(GROUPS - 1);
   endtask
 
   task automatic mixed_traffic();
@@ -1506,6 +1520,50 @@ module bcp_top_tb;
     sw_hold[3] = 0;
     drain();
 
+    // Every port spends its three login credits on maximum-size frames held in the store,
+    // which leaves no room for an R_RDY, and then sends one frame with no credit.
+    note("a frame with no credit on every port");
+    set_traffic(0, PORTS - 1, 2140, 2140, 0);
+    for (int port = 0; port < PORTS; port++)
+      sw_hold[port] = 1;
+    enable_traffic(0, PORTS - 1, 1);
+    begin
+      int waited;
+      bit spent;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        spent = 1;
+        for (int port = 0; port < PORTS; port++)
+          spent &= model.ports[port].far_credit == 0 && mac_frame[port] == null;
+      end while (!spent && waited < 4000);
+      if (!spent)
+        fail("the ports never spent their credits on held frames");
+    end
+    cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      mac_no_credit_once[port] = 1;
+    begin
+      int waited;
+      bit sent;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        sent = 1;
+        for (int port = 0; port < PORTS; port++)
+          sent &= !mac_no_credit_once[port] && mac_frame[port] == null;
+      end while (!sent && waited < 2000);
+      if (!sent)
+        fail("the frames with no credit were not all sent");
+    end
+    enable_traffic(0, PORTS - 1, 0);
+    cycles(100);
+    for (int port = 0; port < PORTS; port++)
+      reg_check(port_register(port, REG_COUNTS), 1);
+    drain();
+
     // requests for ports with no stored frame
     note("requests for ports with no stored frame");
     sw_extra[0].push_back(2);
@@ -1535,6 +1593,40 @@ module bcp_top_tb;
     reg_check(port_register(port, REG_CREDITS), 1);
   endtask
 
+  // Write every port's settings with values of its own, try to write each read-only register,
+  // and read back every register of every port. One port in each of groups 4 to 7 has a grant.
+  task automatic sweep_registers();
+    note("grants on one port of each of groups 4 to 7");
+    for (int group = 4; group < GROUPS; group++)
+      reg_write_word(port_register(GROUP_PORTS * group + group - 4, REG_GRANT_CFG), (1 << 16) | 2112);
+    fork
+      echo(4 * GROUP_PORTS, 1000);
+      echo(5 * GROUP_PORTS + 1, 1300);
+      echo(6 * GROUP_PORTS + 2, 1600);
+      echo(7 * GROUP_PORTS + 3, 1900);
+    join
+    for (int group = 4; group < GROUPS; group++)
+      wait_grant(GROUP_PORTS * group + group - 4);
+
+    note("every port's registers written and read back");
+    for (int port = 0; port < PORTS; port++) begin
+      reg_write_word(port_register(port, REG_PORT_CFG), ((port % 24 + 1) << 16) | (64 + 37 * port));
+      reg_write_word(port_register(port, REG_BASE_SHARE), 3 * port + 1);
+      if (!(model.ports[port].auto_grant && model.ports[port].rtt_valid))
+        reg_write_word(port_register(port, REG_GRANT_CFG), ((port % 2) << 16) | (100 + 29 * port));
+      reg_write_word(port_register(port, REG_RTT + port % 5), 32'hffff_ffff);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      for (int offset = REG_PORT_CFG; offset <= REG_GRANT_CFG; offset++)
+        reg_check(port_register(port, offset), 1);
+      reg_check(port_register(port, REG_GRANT), 1);
+      if (port % 5 != 0)
+        reg_check(port_register(port, REG_RTT + port % 5), 1);
+    end
+    for (int group = 0; group < GROUPS; group++)
+      reg_check(ADDR_GROUP_LENDABLE + group, 1);
+  endtask
+
   // Group 0 gets grants of 63 cells (bits 5 to 0) on a base share of zero, so that
   // each port's R_RDY limit is exactly its grant and seven frames of nine cells.
   task automatic run_limits();
@@ -1543,6 +1635,8 @@ module bcp_top_tb;
       configure_port(port, 1024, 7, 0);
       reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 1052);
     end
+    for (int port = 4 * GROUP_PORTS; port < PORTS; port++)
+      configure_port(port, MAX_DATA_FIELD_BYTES, 2, 40);
     cycles(150);
 
     // link requests dropped in each bring-up step
@@ -1590,6 +1684,7 @@ module bcp_top_tb;
     check_credits_owed();
     check_group_quiet(0);
     drain_and_check();
+    sweep_registers();
   endtask
 
   // End the frame in progress with an error, then drop the link request.
@@ -1650,6 +1745,21 @@ module bcp_top_tb;
     cycles(2000);
     drain_and_check();
     check_port_quiet(4);
+
+    // Every local port 3 goes down at rest and must return its whole reservation.
+    note("link down on local port 3 of every group");
+    for (int group = 0; group < GROUPS; group++)
+      link_request(GROUP_PORTS * group + 3, GROUP_PORTS * group + 3, 0);
+    cycles(50);
+    for (int group = 0; group < GROUPS; group++) begin
+      reg_check(port_register(GROUP_PORTS * group + 3, REG_CELLS), 1);
+      reg_check(port_register(GROUP_PORTS * group + 3, REG_CREDITS), 1);
+    end
+    for (int group = 0; group < GROUPS; group++)
+      link_request(GROUP_PORTS * group + 3, GROUP_PORTS * group + 3, 1);
+    wait_until_links(0, PORTS - 1, 1);
+    cycles(100);
+    check_credits_owed();
   endtask
 
   // Raise a port's link request without applying its pending settings in the model, which
@@ -1704,22 +1814,28 @@ module bcp_top_tb;
     reg_check(ADDR_GROUP_LENDABLE, 1);
 
     // A base share with which the group's base shares exceed the pool never fits,
-    // even with every grant turned off, until a smaller one is written.
-    note("port 3 base share 300, which never fits");
-    reg_write_word(port_register(3, REG_BASE_SHARE), 300);
-    request_link_again(3);
-    expect_link_held(3, 800, "past the pool");
+    // even with every grant turned off, until the old value is written back.
+    note("ports 1 to 3 base share 300, which never fits");
+    for (int port = 1; port < GROUP_PORTS; port++) begin
+      reg_write_word(port_register(port, REG_BASE_SHARE), 300);
+      request_link_again(port);
+    end
+    for (int port = 1; port < GROUP_PORTS; port++)
+      expect_link_held(port, port == 1 ? 800 : 0, "past the pool");
     reg_write_word(port_register(1, REG_GRANT_CFG), 484);
     wait_grant(1);
-    expect_link_held(3, 800, "past the pool with no grant");
-    if (!model.ports[0].link_ready || !model.ports[1].link_ready || !model.ports[2].link_ready)
-      fail("ports 0 to 2 lost their links while port 3 waited");
-    note("port 3 base share back to 32");
-    reg_write_word(port_register(3, REG_BASE_SHARE), 32);
-    wait_until_links(3, 3, 1, 2000);
+    for (int port = 1; port < GROUP_PORTS; port++)
+      expect_link_held(port, port == 1 ? 800 : 0, "past the pool with no grant");
+    if (!model.ports[0].link_ready)
+      fail("port 0 lost its link while ports 1 to 3 waited");
+    note("ports 1 to 3 base share back to 32");
+    for (int port = 1; port < GROUP_PORTS; port++)
+      reg_write_word(port_register(port, REG_BASE_SHARE), 32);
+    wait_until_links(1, 3, 1, 2000);
 
-    // Apply the write again in the model, since the link can come up before its acknowledge.
-    model.ports[3].apply_pending();
+    // Apply the writes again in the model, since a link can come up before the acknowledge.
+    for (int port = 1; port < GROUP_PORTS; port++)
+      model.ports[port].apply_pending();
 
     // frames through every port with the new shares
     set_traffic(0, GROUP_PORTS - 1, 36, 480, 0, 20, 0, 10);
@@ -1808,6 +1924,8 @@ module bcp_top_tb;
       sw_hold[port] = 0;
       link_req_seen[port] = 0;
     end
+    foreach (port_stalls[port])
+      port_stalls[port] = 0;
     for (int group = 0; group < GROUPS; group++) begin
       sw_prime_rows[group] = 0;
       sw_ready_percent[group] = 100;
