@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work against the requirements, by
 working concrete cases through it. R1 to R12 are the faults found, R13 to R18
-the decisions that amended the plan afterwards, and R19 to R22 the faults that
-the protocol models found. Each fix is in the specification or the interface
+the decisions that amended the plan afterwards, R19 to R22 the faults that
+the protocol models found, and R23 to R26 the faults found in the bench's
+runs and mutants after the RTL was frozen. Each fix is in the specification or the interface
 specification. The last column names the testbench runs (``test=``) and the
 models that cover each finding.
 
@@ -172,3 +173,53 @@ models that cover each finding.
      - A prefetch that lands addresses the next read from the RAM output, so
        one list alone gives one cell per cycle.
      - ``test=drain``
+   * - R23
+     - A write of 1 to ``STATUS`` is cut by a core reset after the core side
+       has performed it and before its acknowledge reaches the register side.
+       The core side runs it again after the reset and clears the
+       ``CORE_RESET`` bit that the reset has just set, so software never sees
+       the reset. A cut ``SCRATCH`` write lands on the reset state.
+     - high
+     - The core side holds a ready flag low until 64 cycles after its reset,
+       and the register side acknowledges a request still waiting when the
+       flag falls as lost, with zero read data, and withdraws it. The access
+       is never run after the reset.
+     - ``test=core_reset``, which fails on the frozen RTL for cuts 0 to 7 core
+       cycles after the request
+   * - R24
+     - Port 0's base share is raised from 32 to 64 while ports 1 and 2 borrow
+       the rest of the pool. The ledger goes on lending against the active
+       base shares, so the new value never fits, and the link stays down with
+       no rule that ends the wait.
+     - medium
+     - None in the RTL. The interface specification gives the rule: you make
+       room by turning off automatic grants of the group, and writing the old
+       value back ends the wait. A base share with which the group's four pass
+       256 never fits.
+     - ``test=base_share``
+   * - R25
+     - The top's mutants met their bars with no margin in run r04, and missed
+       them at 25 of 30 and 13 of 20 in a mutants-only sign-off run on commit
+       ``ab6de59``. Among the survivors were a ``GRANT_CFG`` write decoded wrongly for one
+       port, reads of one group's partition registers, the base-share check of
+       one port, the discard of a frame with no credit on one port, and the
+       reservation returned at link loss on local port 3 of one group.
+     - medium
+     - Runs aimed at each: every port's settings written and read back, grants
+       in groups 4 to 7, a frame with no credit on every port, local port 3 of
+       every group taken down, base shares that never fit on three ports, and
+       every pool drained. The grant sum is judged on a set that two passes
+       agree on.
+     - ``test=limits``, ``test=errors``, ``test=link``, ``test=base_share``,
+       ``test=drain``, ``test=grants``, the sign-off mutants at both levels
+   * - R26
+     - In ``test=workload`` the block stalls the MAC streams on 23 port-cycles,
+       and group 1 takes 47,994 of 48,000 words (27.1966 GB/s). The rows that
+       the bench counted came to one per cycle at the window's edges, and the
+       printed rate rounded to 27.20.
+     - medium
+     - None yet. A frame's last row waits behind an older row of its port
+       while the reader holds that row's bank. A fix changes the partition's
+       packer or write arbiter and needs the partition hardened again. The
+       bench counts words and reports the miss.
+     - ``test=workload`` (a ``MISS`` line), ``make bench-rate``, which fails

@@ -526,7 +526,7 @@ the worst read latency of a request issued while the reader was idle.
      - mixed frame sizes on all ports from aligned starts, every MAC valid
        every cycle, switch core always ready; gives the activity for power
    * - ``test=one_row``
-     - the same with frames of one row
+     - the same with frames of one row, with no stalled port-cycle allowed
    * - ``test=max_frames``
      - a maximum-size frame on every credit with the pool full, oversize and
        errored frames, an oversize data field setting
@@ -534,27 +534,106 @@ the worst read latency of a request issued while the reader was idle.
      - grants grown, cut, zeroed and regrown from echo events and
        ``GRANT_CFG`` writes, settings written in mid-traffic
    * - ``test=drain``
-     - the pool drained to zero and refilled, ports 1 and 3 congested while 0
-       and 2 drain
+     - every group's pool drained to zero and refilled, local ports 1 and 3
+       congested while 0 and 2 drain
    * - ``test=core_reset``
-     - a core reset alone in mid-traffic with a register access in flight, and
-       an access in the first cycle after it
+     - a core reset alone in mid-traffic with a register read in flight, a
+       clear of ``STATUS`` cut by a core reset 0 to 16 core cycles after its
+       request and a cut ``SCRATCH`` write, each followed by an access in the
+       first ``reg_clk`` cycle after the reset
    * - ``test=reg_reset``
      - a register reset alone in mid-traffic, and an access in the first cycle
        after it
    * - ``test=errors``
-     - requests for a port with no frame, errored frames, frames started with
-       no credit
+     - requests for a port with no frame, errored frames, a frame started with
+       no credit on every port
    * - ``test=link``
-     - links taken down and up with frames stored and new login credits
+     - links taken down and up with frames stored and new login credits, and
+       local port 3 of every group taken down at rest
    * - ``test=limits``
      - bring-ups abandoned at each step, credit from a grant alone, owed
-       credits and every port register checked at rest
+       credits, grants in groups 4 to 7, and every port's settings written and
+       read back with a write to a read-only register of each
+   * - ``test=base_share``
+     - a larger base share held until a grant is turned off, and base shares
+       that never fit until the old value is written back
 
 The bench cannot see cell numbers, so one parity's list running empty and runs
 of releases of one parity are driven only through the traffic that causes them
 (``test=drain``, ``test=one_row``), and their outcome is checked through the
 frames and the rates.
+
+The write rate counts 8 bytes for every word that the block takes, because the
+far end offers a word on each port in every cycle, and the read rate counts 32
+bytes for every row that leaves. Both are compared in whole words and rows with
+one row per cycle, which is 27.2 GB/s at 850 MHz, and printed to four places.
+A count of rows written hid a few stalled words at the edges of the window.
+
+The grant sum in ``test=grants`` is judged only on a set of a group's four
+``GRANT`` registers that two passes agree on, read down and then up again. Such
+a set held at the instant between the passes. The check cannot see a grant that
+changes and changes back between its two readings, nor a sum that passes the
+pool for less time than a pass takes (eight register accesses, about 600 core
+cycles).
+
+Every run passes in Verilator, which the sign-off command uses, and four-state
+in the simulator, both at commit ``87474bf``. The times below are those of the sign-off bench check
+(``signoff run signoff/bcp_top.toml --only lock,design,bench,coverage,mutants``
+with two jobs, at commit ``87474bf``) on the shared 15-core machine, where
+Verilator 5.046 builds the bench in about four minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Wall time
+   * - ``test=workload``
+     - 24 us
+     - 3.2 s
+   * - ``test=one_row``
+     - 17 us
+     - 2.4 s
+   * - ``test=max_frames``
+     - 17 us
+     - 2.3 s
+   * - ``test=grants``
+     - 31 us
+     - 4.4 s
+   * - ``test=drain``
+     - 22 us
+     - 2.7 s
+   * - ``test=core_reset``
+     - 20 us
+     - 2.2 s
+   * - ``test=reg_reset``
+     - 11 us
+     - 1.3 s
+   * - ``test=errors``
+     - 21 us
+     - 2.4 s
+   * - ``test=link``
+     - 17 us
+     - 1.9 s
+   * - ``test=limits``
+     - 49 us
+     - 4.4 s
+   * - ``test=base_share``
+     - 20 us
+     - 2.2 s
+   * - all eleven
+     -
+     - 29.5 s
+
+The workload misses its write rate, which is an open item. The block
+holds ``mac_rx_ready`` low on 23 of the 384,000 port-cycles of the window, 6 of
+them in group 1, which takes 47,994 of 48,000 words (27.1966 GB/s). In each
+stall a port has both staged rows full, the older row waits for the bank that
+the reader holds, and the younger row is the frame's last, which is never
+written before an older row of its port (see `Frame store`_). The next word
+then completes a row that has nowhere to go. The run prints the miss on a line
+that begins ``MISS`` and passes, so that coverage and mutants can still be
+measured. ``make bench-rate`` runs it with ``+rate_miss=fail`` and fails.
 
 The credit protocol and the linker pipeline are model-checked in Murphi with
 ``make model`` (outside CI), each at the smallest size at which requests
