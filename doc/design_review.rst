@@ -211,7 +211,9 @@ models that cover each finding.
        every pool drained. The grant sum is judged on a set that two passes
        agree on.
      - ``test=limits``, ``test=errors``, ``test=link``, ``test=base_share``,
-       ``test=drain``, ``test=grants``, the sign-off mutants at both levels
+       ``test=drain``, ``test=grants``; the top's mutants at 29 of 30 and 16
+       of 20, the partition's at 26 of 30 and 18 of 20 (CI function checks of
+       both levels on commit ``87474bf``)
    * - R26
      - In ``test=workload`` the block stalls the MAC streams on 23 port-cycles,
        and group 1 takes 47,994 of 48,000 words (27.1966 GB/s). The rows that
