@@ -412,15 +412,147 @@ Power grid
 
 The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
 the macros to reach their M4 supply pins, and the partition's supply pins are
-its M6 straps. The top adds M7 straps that land on those pins and an M8 and M9
-mesh. Power enters through bumps modelled as one VDD and one VSS site every
-50 um on each axis, each a 16 um pad on the M9 straps.
+its M6 straps: 34 of each net, 0.288 um wide, across the whole width every
+5.4 um. The top adds M7 straps that land on those pins and an M8 and M9 mesh of
+2 um straps every 6 um for each net, which is as wide and dense as the rules
+allow. Power enters through bumps modelled as one VDD and one VSS site every
+50 um on each axis, each a 16 um pad on the M9 straps. Of the 3% drop from the
+bumps to the cells, the top may take 2.5%, or 17.5 mV on each net at 0.7 V,
+and each partition 0.5%.
 
-The frame-store band draws about 3.7 W/mm2 against about 2 W/mm2 for the
-partition as a whole, so the top's M7 straps and mesh are sized for that band.
-The top's IR run places each partition's current where its cells and macros
-draw it. For IR analysis each 256x64 takes 3 mW and each 128x64 2 mW at full
-rate (estimates).
+Current
+~~~~~~~
+
+The drop is analysed at the typical corner, at 0.7 V. There a partition draws
+110.2 mW (run r03), or 157 mA on each net. The memories take 100.2 mW of that,
+since the IR analysis adds an estimate for full rate to each one (3 mW to a
+256x64, 2 mW to a 128x64). The frame-store band, 84.4 um by 159 um, draws
+88.5 mW, or 6.6 W/mm2 against 3.7 W/mm2 for the partition as a whole. Each M6
+pin over the band thus feeds 8.1 mA, against 4.6 mA on average.
+
+M7 straps and vias
+~~~~~~~~~~~~~~~~~~
+
+The drop analysis takes the kit's resistances, whatever set_layer_rc states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Kit value
+     - On the top
+     - Resistance
+   * - M6 pin
+     - 0.38 ohm a square
+     - 0.288 um wide
+     - 1.32 ohm/um
+   * - M7 strap
+     - 0.401 ohm a square
+     - 0.544 um wide
+     - 0.74 ohm/um
+   * - V6 array, M6 pin to M7
+     - 8.2 ohm a cut
+     - 28 cuts, 4 by 7 at 0.078 um
+     - 0.29 ohm
+   * - V7 array, M7 to M8
+     - 8.2 ohm a cut
+     - 182 cuts, 26 by 7 at 0.078 um
+     - 0.045 ohm
+   * - M8 or M9 mesh
+     - 0.401 ohm a square
+     - 2 um every 6 um
+     - 1.2 ohm a square for each net
+
+M7 allows no strap wider than 0.544 um (the widest entry of its width table),
+so the pitch and the via arrays are what is left to choose. pdngen's default
+V6 arrays put cuts 34 nm apart where the deck wants 45, and the arrays of run
+r04 (cut pitch 0.34 by 0.08 um) kept 6 cuts of the 28 that fit, so every M6 to
+M7 and M8 to M9 connection is given a -cut_pitch.
+
+Over the band the current runs along each pin at 0.051 mA/um. With one net's
+straps every P um, a pin drops 0.051 mA/um x 1.32 ohm/um x P²/8 between
+two straps, each V6 array carries 0.051 P mA, and each M7 strap carries that
+current at most 2 um to the nearest M8 strap of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps of a net, V6 array
+     - M6
+     - V6
+     - M7
+     - Sum
+   * - every 10.8 um, 6 cuts (r04)
+     - 1.0 mV
+     - 0.75 mV
+     - 0.8 mV
+     - 2.6 mV
+   * - every 5.4 um, 28 cuts
+     - 0.25 mV
+     - 0.08 mV
+     - 0.4 mV
+     - 0.7 mV
+
+The top lays a VSS and VDD pair every 5.4 um over each partition, which leaves
+the band's own part at 0.7 mV and the rest of the budget to the mesh. The
+straps cover a fifth of M7 there. The top's signal routes use M7 only in the
+strip, and at global route of run r06 they took 0.49% of its tracks, with no
+overflow on any layer.
+
+How sign-off draws a partition's current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command takes each partition's power from the partition's own run
+and draws it through one terminal for each net at the centre of that net's pins
+(81 um from the partition's west edge). The terminal joins each M6 pin at one
+point, the pin's midpoint on the partition's vertical axis, and the pins share
+the current about evenly: 4.3 to 5.2 mA each on VDD in run r04. Nothing inside
+the partition is modelled at the top, since the partition's own run covers it,
+fed at all of its M6 pins.
+
+That leaves out where the partition draws its current, which is along the whole
+of each pin and more over the frame-store band (8.1 mA a pin) than elsewhere.
+The command cannot represent the band's density, because a partition's power is
+set only as a whole and its pins share it evenly. Its figure is still the higher
+one, because all of the current enters at the axis. In run r04 3.1 mA of each
+VDD pin ran 2.8 um along M6 to the nearest strap (11.3 mV, half the drop
+reported), and 2.5 mA crossed a 6-cut array there (3.4 mV).
+
+One VSS and VDD pair is therefore centred on each partition's axis, with the
+strap centres 0.32 um either side of it. The rest of the drop lies in the mesh,
+between the pads and the axis, which can be up to 25 um from the nearest pad
+column of its net. The straps are core straps that run the die's height, since
+straps of a macro grid cut the core's and left stubs above the partitions that
+pdngen fed with M8 slivers 0.12 um apart.
+
+OpenROAD's drop analysis (analyze_power_grid) at the bump feed points, with
+the kit's resistances and each partition at 110.2 mW, gave the VDD figures below
+for trial grids on the placement of run r04, with the straps over the
+partitions in a macro grid. It read 3.36% on the grid of r04, where sign-off
+read 3.37%. The layout tool's own analysis spreads a partition's current evenly
+over its pins and read 0.42%, so it cannot stand in for sign-off here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 over the partitions (0.544 um)
+     - VDD drop
+   * - every 10.8 um, 6 cuts (r04)
+     - 3.36%
+   * - every 5.4 um, axis midway between a net's straps, 28 cuts
+     - 2.42%
+   * - every 10.8 um, a pair on the axis, 28 cuts
+     - 1.56%
+   * - every 5.4 um, a pair on the axis, 28 cuts
+     - 1.52%
+   * - every 2.7 um, a pair on the axis, 28 cuts
+     - 1.41%
+
+On the routed top of run r06, with these straps as core straps, the same
+analysis read 1.51% on VDD and 1.40% on VSS, and sign-off read 1.51% on VDD
+(10.6 mV at ``u_group7``) and 1.42% on VSS (9.9 mV at ``u_group4``). The pitch
+matters little to sign-off once a pair sits on the axis. It is set by the
+band's own part above.
 
 Clocking
 --------
