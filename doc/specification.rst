@@ -412,7 +412,7 @@ Power grid
 
 The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
 the macros to reach their M4 supply pins, and the partition's supply pins are
-its M6 straps: 34 of each net, 0.288 um wide, across the whole width every
+its M6 straps, 34 of each net, 0.288 um wide and across the whole width every
 5.4 um. The top adds M7 straps that land on those pins and an M8 and M9 mesh of
 2 um straps every 6 um for each net, which is as wide and dense as the rules
 allow. Power enters through bumps modelled as one VDD and one VSS site every
@@ -506,15 +506,16 @@ The sign-off command takes each partition's power from the partition's own run
 and draws it through one terminal for each net at the centre of that net's pins
 (81 um from the partition's west edge). The terminal joins each M6 pin at one
 point, the pin's midpoint on the partition's vertical axis, and the pins share
-the current about evenly: 4.3 to 5.2 mA each on VDD in run r04. Nothing inside
+the current about evenly (4.3 to 5.2 mA each on VDD in run r04). Nothing inside
 the partition is modelled at the top, since the partition's own run covers it,
 fed at all of its M6 pins.
 
 That leaves out where the partition draws its current, which is along the whole
 of each pin and more over the frame-store band (8.1 mA a pin) than elsewhere.
 The command cannot represent the band's density, because a partition's power is
-set only as a whole and its pins share it evenly. Its figure is still the higher
-one, because all of the current enters at the axis. In run r04 3.1 mA of each
+set only as a whole and its pins share it evenly. Its figure is probably still
+the higher one, since all of the current enters at the axis, but no run has
+checked that. In run r04 3.1 mA of each
 VDD pin ran 2.8 um along M6 to the nearest strap (11.3 mV, half the drop
 reported), and 2.5 mA crossed a 6-cut array there (3.4 mV).
 
