@@ -95,14 +95,14 @@ proc partition_cost {pin strips} {
 }
 
 # Bring each partition's registers to the strip's mean register at every corner.
-# The tree builder places a partition's clock pin against its latest register, so before
-# routing a partition clocked early at the slow corner gets whole buffers ahead of its
-# pin. Then the buffers that drive the pin alone are resized, one at a time, while that
-# lowers the larger of the slow and the fast offset. Wire delay does not scale between
+# The tree builder places a partition's clock pin against its latest register, so a
+# partition clocked early at the slow corner gets buffers ahead of its pin, and one late
+# loses them. Then the buffers that drive the pin alone are resized, one at a time,
+# while that lowers the larger of the slow and the fast offset. Wire delay does not scale between
 # the corners as cell delay does, so a partition with a longer wire to its pin is later
 # at the fast corner than at the slow one, and ends between the two. Return the
 # instances that changed.
-proc balance_partitions {tolerance add_buffers} {
+proc balance_partitions {tolerance estimate} {
     set strips {}
     foreach corner [sta::corners] {
         dict set strips [$corner name] [mean_clock_arrival clk [$corner name]]
@@ -112,11 +112,13 @@ proc balance_partitions {tolerance add_buffers} {
     foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
         set name [get_full_name $pin]
 
-        # Add whole buffers while the partition is early by more than half a buffer
+        # Add buffers while the partition is early by more than half of the smallest one
         set added 0
-        while {$add_buffers && $added < 8 && [partition_offset $pin $first [dict get $strips $first]] < -15} {
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -buffer_name partition_clock -net_name partition_clock
-            estimate_parasitics -placement
+        while {$added < 8 && [partition_offset $pin $first [dict get $strips $first]] < -8} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name partition_clock -net_name partition_clock
+            if {$estimate} {
+                estimate_parasitics -placement
+            }
             incr added
         }
 
@@ -125,7 +127,7 @@ proc balance_partitions {tolerance add_buffers} {
         # remaining buffers then closes from the other side
         set removed 0
         while {$removed < 2 && [partition_offset $pin $first [dict get $strips $first]] > 8 && [remove_partition_buffer $pin]} {
-            if {$add_buffers} {
+            if {$estimate} {
                 estimate_parasitics -placement
             }
             incr removed

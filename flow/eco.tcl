@@ -41,7 +41,15 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
     source [file join [file dirname [info script]] clock_balance.tcl]
     set balanced [balance_partitions $::env(BALANCE_TOLERANCE) 0]
     puts "eco: [llength $balanced] partition clock buffers changed"
+
+    # Count the port budgets from the balanced tree, then read the parasitics again,
+    # since a load set after them is timed wrongly
     read_sdc $::env(TREE_SDC_FILE)
+    if {[info exists spef]} {
+        foreach corner [sta::corners] {
+            read_spef -corner [$corner name] $spef
+        }
+    }
     report_partition_balance
 }
 
