@@ -423,14 +423,40 @@ Clocking
 --------
 
 The core clock runs as a balanced binary trunk along the strip from the pin to
-one tap at each partition's clock pin (three levels for eight taps). The strip's
-own registers are clocked at the partitions' mean register latency, taken from
-the partition's timing views, so the top's port budgets and the partition's
-count from the same arrival. Inside the partition the macros' clock pins join
-the register tree. Clock gates (``bcp_clock_gate``, test enable on ``scan_en``)
-cover the staged rows, descriptor entries, configuration registers and RTT
-timers. ``reg_clk`` serves the register port alone, and every crossing uses
-``bcp_sync``.
+one tap at each partition's clock pin (three levels for eight taps). Inside the
+partition the macros' clock pins join the register tree. Clock gates
+(``bcp_clock_gate``, test enable on ``scan_en``) cover the staged rows,
+descriptor entries, configuration registers and RTT timers. ``reg_clk`` serves
+the register port alone, and every crossing uses ``bcp_sync``.
+
+The top's port budgets count from the mean clock arrival at the top's own
+registers, and the partition's from the mean at its registers. Read flat, the
+mean is taken over both, and nine registers in ten are inside the partitions,
+so the two levels agree only when each partition's mean register is clocked
+with the strip's. The partition's timing view gives the top its earliest and
+latest register (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
+top's tree builder places each clock pin against the latest one, about 50 ps
+after the mean. The hand-off therefore also writes ``bcp_group.latency``, the
+mean register latency at each corner for each clock slew of the view's table,
+measured on the routed partition in the session of that corner's view. The top
+then balances each partition in two steps, after the tree and again on the
+routed and extracted tree:
+
+#. A partition early at the slow corner by more than 8 ps, about half of the
+   smallest buffer, gets a buffer ahead of its pin, and one late by more than
+   8 ps loses a buffer that the balance added.
+#. The buffers that drive the pin alone are resized within the tree's threshold
+   voltage, and each step is kept when it lowers the larger of the slow and fast
+   offsets.
+
+Wire delay does not scale between the corners as cell delay does, so a
+partition with a long wire to its pin ends later at the fast corner than at the
+slow one. The balance limits follow from the sign-off rule that registers on
+port paths lie within 30 ps of the mean. The partition's port registers spread
+over about 40 ps at SS and 26 ps at FF around its own mean, so a partition's
+mean may lie at most 10 ps from the strip's at SS and 15 ps at FF. The flow aims
+at 3 ps, the own clock-tree check holds the limits, and flat timing over both
+netlists with every copy's parasitics must pass on its own.
 
 Scan
 ----
