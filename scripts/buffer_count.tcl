@@ -168,6 +168,7 @@ set area [dict create]
 set cells 0
 set cell_area 0.0
 set buffers 0
+set inverters [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -180,6 +181,9 @@ foreach inst [$block getInsts] {
     }
     incr cells
     if {![is_buffer $inst]} {
+        if {[string match INV* [$master getName]] && [origin $inst] ne "synthesis"} {
+            dict incr inverters [origin $inst]
+        }
         continue
     }
     set step [origin $inst]
@@ -204,4 +208,5 @@ foreach class $classes {
 }
 set inserted [expr {$buffers - [tcl::mathop::+ {*}[lmap class $classes { value $count "$class/synthesis" }]]}]
 puts [format "buffers: %d inserted, %d from synthesis" $inserted [expr {$buffers - $inserted}]]
+puts "buffers: inverters inserted besides, by step: [join [lmap step [lsearch -all -inline -not $steps synthesis] { format "%s %d" $step [value $inverters $step] }] {, }]"
 puts [format "buffers: cells %.0f um2 with the macros, core %.0f um2, utilization %.1f%%" $cell_area $core_area [expr {100.0 * $cell_area / $core_area}]]
