@@ -127,10 +127,19 @@ while {$index < [llength $plan]} {
                 lappend back [list [expr {-$step}] [expr {$step % 2 ? $across : -$across}] $inst]
             }
         }
-        set order {}
+        set walk {}
         foreach half [list $outward $back] {
-            lappend order {*}[lmap member [lsort -integer -index 0 [lsort -integer -index 1 $half]] { lindex $member 2 }]
+            lappend walk {*}[lmap member [lsort -integer -index 0 [lsort -integer -index 1 $half]] { lindex $member 2 }]
         }
+
+        # Keep the flops behind one clock gate together, in the order of the walk, and take the
+        # gates in the order the walk first meets them. Neighbours behind different gates are
+        # clocked through different branches of the tree, and each such shift path needed hold buffers.
+        set gates [dict create]
+        foreach inst $walk {
+            dict lappend gates [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $gates]]
 
         # Start at the end nearer the scan input pin
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -163,6 +172,6 @@ while {$index < [llength $plan]} {
         if {$tied ne "NULL"} {
             remove_dead_drivers $tied
         }
-        puts "scan: chain $chain on $clock holds [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+        puts "scan: chain $chain on $clock holds [llength $order] flops behind [dict size $gates] clock nets, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
 }
