@@ -4,25 +4,6 @@
 # the platform's clock estimate, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5
 
-# Take the memories off the clock, to hang them on the register tree once it is built.
-# The tree builder would otherwise put them on a tree of their own, clocked well before the flops.
-set ::memory_clock_pins {}
-if {[info exists ::env(TREE_MEMORIES)]} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::env(TREE_MEMORIES)} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-                lappend ::memory_clock_pins $iterm
-                $iterm disconnect
-            }
-        }
-    }
-}
-puts "cts: [llength $::memory_clock_pins] memory clock pins held off the tree"
-
 # Buffer the outputs that scan stitching tied straight to a flop, which got no port buffer
 set buffered 0
 foreach bterm [[ord::get_db_block] getBTerms] {

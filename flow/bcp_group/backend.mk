@@ -10,11 +10,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Clock tree, with the memories on the register tree
-export TREE_MEMORIES = fakeram_256x64 fakeregfile_128x64
-
-# Repair after the tree and at global route
-# The memories ask for 50 ps of hold at every corner, and the partition reads
-# a few ps worse inside the top than alone, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Repair after the tree and at global route. Hold inside the partition reads a
+# few ps worse in the top's flat timing than alone, so hold is repaired to 5 ps.
+# The port paths take their wider margin from the partition's input delays.
+export HOLD_SLACK_MARGIN = 5
 endif
