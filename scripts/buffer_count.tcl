@@ -31,6 +31,11 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+# Paths are followed through buffers and inverters alike
+proc passes {inst} {
+    return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
 # Return the step that made a buffer, from its name
 proc origin {inst} {
     set name [$inst getName]
@@ -49,7 +54,7 @@ proc origin {inst} {
     return other
 }
 
-# Return the pins that a buffer's output reaches past any further buffers
+# Return the pins that a buffer's output reaches past any further buffers and inverters
 proc sinks {inst} {
     set found {}
     set net [[$inst findITerm Y] getNet]
@@ -64,7 +69,7 @@ proc sinks {inst} {
             continue
         }
         set load [$iterm getInst]
-        if {[is_buffer $load]} {
+        if {[passes $load]} {
             lappend found {*}[sinks $load]
         } else {
             lappend found [list $load [[$iterm getMTerm] getName]]
@@ -73,7 +78,7 @@ proc sinks {inst} {
     return $found
 }
 
-# Return what drives a buffer's input ahead of any further buffers: a port or a cell and its pin
+# Return what drives a buffer's input ahead of any further buffers and inverters: a port or a cell and its pin
 proc root {inst} {
     while 1 {
         set net [[$inst findITerm A] getNet]
@@ -93,10 +98,32 @@ proc root {inst} {
             return {none {}}
         }
         set inst [$driver getInst]
-        if {![is_buffer $inst]} {
+        if {![passes $inst]} {
             return [list $inst [[$driver getMTerm] getName]]
         }
     }
+}
+
+# Return whether a net is driven from an input port through buffers alone
+proc reaches_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![passes $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk reg_clk rst_n scan_en}} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Sort a pin into the kind of endpoint it is
@@ -156,6 +183,15 @@ proc path_class {inst step} {
     }
     if {"partition" in $kinds} {
         return "partition inputs"
+    }
+
+    # A hold buffer behind one gate still serves the input port that the gate reads, if any
+    if {$step eq "hold" && $driver ni {port none}} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_port [$iterm getNet]]} {
+                return "port inputs"
+            }
+        }
     }
     return other
 }
