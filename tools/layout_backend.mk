@@ -1,5 +1,6 @@
 # Layout tool options after placement
 
-# Bound the tree's skew to 30 ps, since the layout tool's tree builder
-# otherwise trades skew against data-path slack.
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew 30 -apply_ndr root_only
+# Bound the tree's skew, to 30 ps unless the level sets CTS_MAX_SKEW, since the
+# layout tool's tree builder otherwise trades skew against data-path slack.
+CTS_MAX_SKEW ?= 30
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_skew $(CTS_MAX_SKEW) -apply_ndr root_only
