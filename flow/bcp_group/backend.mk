@@ -10,6 +10,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Clock tree, with room for skew on purpose. Bound to 30 ps, the tree clocked the
+# memories with the registers, and their 50 ps of hold then took buffers.
+CTS_MAX_SKEW = 45
+
 # Repair after the tree and at global route. Hold inside the partition reads a
 # few ps worse in the top's flat timing than alone, so hold is repaired to 5 ps.
 # The port paths take their wider margin from the partition's input delays.
