@@ -3,6 +3,29 @@
 # Hold waits for the clock tree, so only setup is repaired here.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+
+# Delay the inputs named in PORT_DELAY_PORTS once behind their port buffers, by
+# PORT_DELAY_STAGES buffers. Each MAC data input reaches about twelve registers
+# and may arrive 30 ps before the clock, and hold repair otherwise buffers every
+# register on its own.
+if {[info exists ::env(PORT_DELAY_PORTS)]} {
+    set block [ord::get_db_block]
+    set delayed 0
+    foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
+        set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+        set port_buffers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
+            error "place: [get_full_name $port] has no port buffer of its own"
+        }
+        set loads [get_nets [[[[lindex $port_buffers 0] findITerm Y] getNet] getName]]
+        for {set stage 0} {$stage < $::env(PORT_DELAY_STAGES)} {incr stage} {
+            insert_buffer -net $loads -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_delay -net_name port_delay
+        }
+        incr delayed
+    }
+    puts "place: $delayed inputs delayed by $::env(PORT_DELAY_STAGES) buffers each"
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

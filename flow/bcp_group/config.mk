@@ -15,4 +15,6 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = clk 0 1 2 3
+export PORT_DELAY_PORTS = mac_rx_data*
+export PORT_DELAY_STAGES = 2
 include $(PROJECT_DIR)/flow/bcp_group/backend.mk
