@@ -20,6 +20,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
+# Their 50 ps hold comes from the same typical view, so their clock pins get a tenth
+# of it, 5 ps, as hold uncertainty beyond the clock's.
+set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells -filter {ref_name =~ fake*} *] -filter {name =~ *clk}]
+
 # Port groups
 set mac_inputs [get_ports {mac_rx_valid* mac_rx_data* mac_rx_sof* mac_rx_eof* mac_rx_bytes* mac_rx_err* mac_link_req*}]
 set mac_outputs [get_ports {mac_rx_ready* mac_link_ready* mac_rrdy*}]
