@@ -40,7 +40,7 @@ proc passes {inst} {
 proc origin {inst} {
     set name [$inst getName]
     foreach {pattern step} {
-        {^hold}                                    hold
+        {^(hold|port_delay)}                       hold
         {^(rebuffer|split|gate_sizing)}            setup
         {^(load_slew|wire|max_cap|max_slew|max_length|fanout)} wire
         {^(input|output)\d}                        port
