@@ -18,4 +18,9 @@ CTS_MAX_SKEW = 45
 # few ps worse in the top's flat timing than alone, so hold is repaired to 5 ps.
 # The port paths take their wider margin from the partition's input delays.
 export HOLD_SLACK_MARGIN = 5
+
+# Keep the repair's padding of narrow hold ends at global route. Without it the
+# memory inputs routed up to 2.7 ps short, and the routed ECO padded 1,137
+# buffers back in, against 561 at global route.
+GLOBAL_ROUTE_HOLD_PADDING = 1
 endif
