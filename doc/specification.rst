@@ -430,7 +430,12 @@ one tap at each partition's clock pin (three levels for eight taps). The strip's
 own registers are clocked at the partitions' mean register latency, taken from
 the partition's timing views, so the top's port budgets and the partition's
 count from the same arrival. Inside the partition the macros' clock pins join
-the register tree. Clock gates (``bcp_clock_gate``, test enable on ``scan_en``)
+the register tree as it is built, with 45 ps of skew allowed against the top's
+30. The tree builder spends that room on clocking the memories ahead of the
+registers, so that their 50 ps of hold is met by the launching register's own
+clock-to-output delay rather than by buffers. The memories' 218 ps
+clock-to-output leaves their own outputs ample hold, and the read cycle gains
+what the memories lead by. Clock gates (``bcp_clock_gate``, test enable on ``scan_en``)
 cover the staged rows, descriptor entries, configuration registers and RTT
 timers. ``reg_clk`` serves the register port alone, and every crossing uses
 ``bcp_sync``.
@@ -444,6 +449,16 @@ chains, about one quarter of its flops each, and the top has 37: chain 4g+k is
 chain k of group g, and chains 32 to 36 are the top's own. No chain ends on the
 first stage of a synchronizer, so a chain's last flop never captures an
 asynchronous input.
+
+Within a chain, the flops behind one clock gate are stitched one after another
+in placement order, and the gates follow in the order in which the placement
+walk meets them. Neighbours in a chain then hang on the same branch of the
+tree, usually on the same leaf buffer. A shift path from ``QN`` to the next
+``SI`` has no logic, and at FF it keeps about 13 ps of hold on a shared leaf
+(30 ps clock-to-output, 7 ps hold, 10 ps uncertainty), which the 5 ps repair
+margin leaves alone. Stitched by location alone, the chains of run r03 stepped
+from one gate's branch to another's at most flops, and 7,010 hold buffers sat
+on shift paths.
 
 Budgets
 -------
@@ -463,6 +478,18 @@ Budgets
    * - derates
      - 5% on cells and nets, 10% on macros
      - the macros have a typical view only
+   * - hold uncertainty at the memories' clock pins
+     - 15 ps
+     - 10 ps of the clock, plus a tenth of the 50 ps hold of the typical-only
+       view
+   * - hold repair margin
+     - 5 ps partition, 20 ps top
+     - the partition reads a few ps worse flat inside the top than alone, and
+       its ports take their margin from their input delays
+   * - MAC data input delay in the partition
+     - two buffers behind each ``mac_rx_data`` port buffer
+     - each input reaches about twelve registers and may arrive 30 ps before
+       the clock, so it is delayed once ahead of its fan-out
    * - frame-store read cycle
      - about 450 of 1,176 ps
      - macro 218 ps + 10% = 240, mux and 80 um of wire about 150, setup 25,
