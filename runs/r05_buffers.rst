@@ -150,7 +150,12 @@ Without the memories' extra uncertainty (commit ``9bc161d``) the same check read
 routing took about 2 ps from what global route promised, and the five worst
 ends at FF are all memory ``wd_in`` pins. The scan shift check
 (``scripts/scan_shift.py`` with ``tests/scan_shift_tb.sv``) passed all four
-partition chains on the routed netlist, 15 of 15 items.
+partition chains on the routed netlist, 15 of 15 items. ``--only
+placement,routing`` passed both checks, with a standard-cell area of 5,016 um2
+against 5,697 um2 in r03::
+
+    PASS  placement    4 of 4 items passed, 17 s
+    PASS  routing      6 of 6 items passed, 313 s
 
 Top
 ---
@@ -210,8 +215,20 @@ build folder was rebuilt, so both columns use that version.
 
 The top's shift paths keep their buffers, because its 20 ps hold margin lies
 above the 13 ps that a shift path on a shared leaf keeps. A margin on the port
-paths alone, as in the partition, would release most of the 5,975. The scan
-shift check passed through all 41 chains of both levels, 133 of 133 items.
+paths alone, as in the partition, would release most of the 5,975.
+
+The project's own checks ran on the final layouts of both levels, with the
+hand-off parasitics as ``make signoff`` passes them. Scan shift passed through
+all 41 chains, 133 of 133 items. Flat timing passed, 14 of 14, where r03 missed
+by 14.2 ps::
+
+    flat_timing: PASS SS setup slack of paths that cross a partition boundary 14.3 ps
+    flat_timing: PASS FF hold slack of paths that cross a partition boundary 14.0 ps
+    flat_timing: PASS FF hold slack of every path 6.0 ps
+
+The clock-tree check passed the partition and missed 9 of 40 items at the top,
+against 17 in r03. The partitions' registers sit 25 to 40 ps after the top's
+own at SS and 17 to 31 ps at FF, against 30 ps.
 
 Not done
 --------
@@ -235,7 +252,6 @@ Not done
   skew bound.
 - The global-route digest does not list ``tools/hold_repair.tcl``, so an edit
   to that hook alone does not rerun global route.
-- Not run on these layouts: the whole sign-off of either level, the flat timing
-  and clock-tree checks, DRC, LVS, IR drop and the equivalence check. The
-  status table of the README still gives the r03 and r04 cell counts and
-  utilization.
+- Not run on these layouts: the whole sign-off of either level, the reset
+  check, DRC, LVS, IR drop and the equivalence check. The status table of the
+  README and the open items still give the figures of r03 and r04.
