@@ -4,10 +4,8 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 
-# Delay the inputs named in PORT_DELAY_PORTS once behind their port buffers, by
-# PORT_DELAY_STAGES buffers. Each MAC data input reaches about twelve registers
-# and may arrive 30 ps before the clock, and hold repair otherwise buffers every
-# register on its own.
+# Delay the inputs named in PORT_DELAY_PORTS for their hold, once behind their port
+# buffers. One delay there serves every register that such an input reaches.
 if {[info exists ::env(PORT_DELAY_PORTS)]} {
     set block [ord::get_db_block]
     set delayed 0

@@ -15,6 +15,9 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.65
 export SCAN_CHAINS = clk 0 1 2 3
+
+# Each MAC data input reaches about twelve registers and may arrive 30 ps before
+# the clock, and hold repair otherwise buffers each register on its own.
 export PORT_DELAY_PORTS = mac_rx_data*
 export PORT_DELAY_STAGES = 2
 include $(PROJECT_DIR)/flow/bcp_group/backend.mk
