@@ -164,8 +164,9 @@ The top was built on the partition's hand-off of ``3a9e4b6`` with its own
 settings unchanged (30 ps skew bound, 20 ps hold margin). It takes the shared
 changes: chains stitched clock gate by clock gate, and hold repaired at global
 route only at the ends that miss. At its global route that repair took 803
-buffers where it had taken 7,386 with the padding, on the same tree, and the
-padding alone had put 5,751 hold buffers on the ``sw_row_data`` outputs. The
+buffers where it had taken 7,386 with the padding, on the same tree. With the
+padding, 5,751 hold buffers sat on the top's output paths, 4,884 of them on
+``sw_row_data``. The
 routed top ended at +28.1 ps of setup and +9.7 ps of hold in the flow's own
 final report, with no routing violation.
 
@@ -216,6 +217,16 @@ build folder was rebuilt, so both columns use that version.
 The top's shift paths keep their buffers, because its 20 ps hold margin lies
 above the 13 ps that a shift path on a shared leaf keeps. A margin on the port
 paths alone, as in the partition, would release most of the 5,975.
+
+``signoff run signoff/bcp_top.toml --only timing`` on this top passed all
+eight checks in 31 minutes on 4 cores, at +26.3 ps of setup at SS and +6.8 ps of
+hold at FF, against +1.8 ps and +2.7 ps in r04. The partitions are timed there
+by their views::
+
+    PASS  slack        36 of 36 items passed, 274 s
+            note: timed by the project's Liberty views as given, not flat: bcp_group
+    PASS  sdc          21 of 21 items passed, 1863 s
+    figures: period_ns=1.176 setup_slack_ns=0.026335 hold_slack_ns=0.00683
 
 The project's own checks ran on the final layouts of both levels, with the
 hand-off parasitics as ``make signoff`` passes them. Scan shift passed through
