@@ -435,10 +435,10 @@ the register tree as it is built, with 45 ps of skew allowed against the top's
 registers, so that their 50 ps of hold is met by the launching register's own
 clock-to-output delay rather than by buffers. The memories' 218 ps
 clock-to-output leaves their own outputs ample hold, and the read cycle gains
-what the memories lead by. Clock gates (``bcp_clock_gate``, test enable on ``scan_en``)
-cover the staged rows, descriptor entries, configuration registers and RTT
-timers. ``reg_clk`` serves the register port alone, and every crossing uses
-``bcp_sync``.
+what the memories lead by. Clock gates (``bcp_clock_gate``, test enable on
+``scan_en``) cover the staged rows, descriptor entries, configuration registers
+and RTT timers. ``reg_clk`` serves the register port alone, and every crossing
+uses ``bcp_sync``.
 
 Scan
 ----
