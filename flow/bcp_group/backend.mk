@@ -10,11 +10,17 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Clock tree, with the memories on the register tree
-export TREE_MEMORIES = fakeram_256x64 fakeregfile_128x64
+# Clock tree, with room for skew on purpose. Bound to 30 ps, the tree clocked the
+# memories with the registers, and their 50 ps of hold then took buffers.
+CTS_MAX_SKEW = 45
 
-# Repair after the tree and at global route
-# The memories ask for 50 ps of hold at every corner, and the partition reads
-# a few ps worse inside the top than alone, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# Repair after the tree and at global route. Hold inside the partition reads a
+# few ps worse in the top's flat timing than alone, so hold is repaired to 5 ps.
+# The port paths take their wider margin from the partition's input delays.
+export HOLD_SLACK_MARGIN = 5
+
+# Keep the repair's padding of narrow hold ends at global route. Without it the
+# memory inputs routed up to 2.7 ps short, and the routed ECO padded 1,137
+# buffers back in, against 561 at global route.
+GLOBAL_ROUTE_HOLD_PADDING = 1
 endif
