@@ -2,7 +2,7 @@
 
 # The layout flow after placement, with the level's own settings: $(1) level
 orfs_back = $(call orfs,$(1)) BACK_END=1
-BACKEND_SETTINGS = flow/backend_common.mk tools/layout_backend.mk flow/corner_report.tcl flow/clock_balance.tcl
+BACKEND_SETTINGS = flow/backend_common.mk tools/layout_backend.mk tools/hold_repair.tcl flow/corner_report.tcl flow/clock_balance.tcl
 
 # Run one stage and note its wall time: $(1) level, $(2) stage, $(3) command
 timed = /usr/bin/time -a -o $(BUILD_DIR)/$(1)/stage_times.txt -f "$(2) %e s" $(3)
