@@ -59,7 +59,11 @@ set hold [sta::worst_slack_cmd min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
-if {$setup >= 0 && $hold >= 0 && !$limit_misses && ![llength $balanced]} {
+# Mend to the repair margins, since sign-off's extraction reads a few ps worse than the flow's
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && !$limit_misses
+    && ![llength $balanced]} {
     puts "eco: nothing to mend, the routed layout stands"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     exit
