@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work against the requirements, by
 working concrete cases through it. R1 to R12 are the faults found, R13 to R18
 the decisions that amended the plan afterwards, R19 to R22 the faults that
-the protocol models found, and R23 to R26 the faults found in the bench's
-runs and mutants after the RTL was frozen. Each fix is in the specification or the interface
+the protocol models found, R23 to R26 the faults found in the bench's runs
+and mutants after the RTL was frozen, and R27 to R31 the faults found in the
+layouts and the netlists at the first whole sign-off. Each fix is in the specification or the interface
 specification. The last column names the testbench runs (``test=``) and the
 models that cover each finding.
 
@@ -225,3 +226,53 @@ models that cover each finding.
        packer or write arbiter and needs the partition hardened again. The
        bench counts words and reports the miss.
      - ``test=workload`` (a ``MISS`` line), ``make bench-rate``, which fails
+   * - R27
+     - Flat timing missed by 12.7 ps at SS on MAC inputs into the partitions
+       while the top's sign-off passed: the partitions' registers sat 16.9 ps
+       after the strip's, so flat timing started the port budgets later than
+       the top did. The clock-tree check compared the mean register latency
+       with the view's latest register.
+     - high
+     - The hand-off measures the mean latency by corner and clock slew, the
+       top balances each partition against the strip at both corners after
+       the tree and on the routed tree, and the stages count the port budgets
+       from the balanced tree. The top's repair margins fall to 3 and 5 ps.
+     - run r08, flat timing and the clock-tree check in ``make signoff``
+   * - R28
+     - The top's static drop read 3.37% against 2.5%: each partition's current
+       reached its M6 supply pins through M7 straps of 0.544 um every 10.8 um,
+       none of them over the partition's axis, where the sign-off command
+       draws the current.
+     - high
+     - M7 straps as a pair every 5.4 um over each partition, one pair on its
+       axis, with 28-cut via arrays, derived in the specification's power-grid
+       section. The command cannot represent the frame-store band's density,
+       which is listed as pending.
+     - run r06, the ``ir`` check of the top
+   * - R29
+     - 26 M4.S.2 markers over one partition were in every copy: a core M5
+       strap crossed a memory's pin edge, and its M4 vias sat 33 nm from the
+       router's wires into the signal pins. The partition's own DRC drew none
+       of its sampled windows there.
+     - high
+     - The frame-store memories get M5 straps of their own, centred on each
+       memory, so that no strap crosses a pin edge.
+     - run r07, the ``drc`` check of both levels
+   * - R30
+     - A quarter of the routed partition's cells were delay buffers, most of
+       them on scan shift paths that stepped between clock-gate branches and
+       under a 15 ps hold margin applied to every path.
+     - medium
+     - Chains stitched gate by gate in placement order, a 5 ps hold margin,
+       the memories on the register tree as it is built, one shared delay per
+       MAC data input, and hold repair at the top's global route only where it
+       misses. Partition buffers 12,079 to 3,917.
+     - run r05, ``scripts/buffer_count.tcl``
+   * - R31
+     - The top's own logic synthesized to 24,961 cells against about 16,000
+       planned.
+     - low
+     - None in the RTL: the bus stages carry the status probe both ways and
+       the partitions' inputs and status, and the RTT timers keep the last
+       measurement. The planned size is corrected to 25,000 cells.
+     - ``make top-units``

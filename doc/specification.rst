@@ -457,11 +457,12 @@ routed and extracted tree:
 Wire delay does not scale between the corners as cell delay does, so a
 partition with a long wire to its pin ends later at the fast corner than at the
 slow one. The balance limits follow from the sign-off rule that registers on
-port paths lie within 30 ps of the mean. The partition's port registers spread
-over about 40 ps at SS and 26 ps at FF around its own mean, so a partition's
-mean may lie at most 10 ps from the strip's at SS and 15 ps at FF. The flow aims
-at 3 ps, the own clock-tree check holds the limits, and flat timing over both
-netlists with every copy's parasitics must pass on its own.
+port paths lie within 30 ps of the mean. The partition's registers spread over
+21.5 ps at SS and 16.8 ps at FF (run r08), so a partition's mean may lie up to
+19 ps from the strip's at SS and 21 ps at FF before one of its port registers
+leaves that window. The own clock-tree check holds 10 ps at SS and 15 ps at FF,
+inside those bounds, and the flow aims at 3 ps. Flat timing over both netlists
+with every copy's parasitics must pass on its own.
 
 Scan
 ----
