@@ -81,6 +81,7 @@ module bcp_ingress
   logic                                          end_blocked;
   logic [1:0]                                    end_port;
   logic [GROUP_PORTS-1:0]                        contenders;
+  logic [GROUP_PORTS-1:0]                        soon;
   logic [1:0]                                    pick_pointer;
   logic                                          picked;
   logic [1:0]                                    picked_port;
@@ -158,6 +159,8 @@ module bcp_ingress
 
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
   // port whose next word ends a row goes before the others, since it stalls otherwise.
+  // Among equals a row on the bank after the reader's goes first: the reader steps one
+  // bank a cycle, and round-robin in step with it would leave that row blocked.
   always_comb begin
     if ((row_want & row_urgent) != '0) begin
       contenders = row_want & row_urgent;
@@ -165,6 +168,12 @@ module bcp_ingress
       contenders = row_want & row_full;
     end else begin
       contenders = row_want;
+    end
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      soon[port] = contenders[port] && !row_new_cell[port] && (row_bank[port] == reader_bank + 2'd1);
+    end
+    if (soon != '0) begin
+      contenders = soon;
     end
     picked = contenders != '0;
     picked_port = pick_pointer;

@@ -133,6 +133,7 @@ module bcp_packer
   row_fields_t                       stage_fields;
 
   // arbitration
+  logic [1:0]                        passing;
   logic [1:0]                        eligible;
   logic                              oldest;
   logic                              candidate;
@@ -236,7 +237,9 @@ module bcp_packer
     assign pack_word[word] = word_register;
   end
 
-  // pick the oldest writable row
+  // Pick the oldest writable row. A frame's last row may pass the older row of its
+  // frame, which then carries the frame's end, so the descriptor still follows every
+  // row of the frame and a port with two staged rows always has a writable row.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic       younger;
@@ -244,14 +247,17 @@ module bcp_packer
       logic       bank_ok;
       logic       cell_ok;
       logic       order_ok;
+      logic       ends;
       younger = slot_valid[1-slot] && (older == 1'(1 - slot));
+      passing[slot] = younger && slot_fields[slot].last && !slot_fields[1-slot].last;
+      ends = slot_fields[slot].last && !passing[slot];
       bank = slot_start[slot] + slot_fields[slot].row;
       bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
       cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
-      order_ok = !younger || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
+      order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
       eligible[slot] = slot_valid[slot] && bank_ok && cell_ok && order_ok
-                       && !(slot_fields[slot].last && end_blocked)
-                       && (!slot_fields[slot].last || slot_fields[slot].first || slot_head_known[slot]);
+                       && !(ends && end_blocked)
+                       && (!ends || slot_fields[slot].first || slot_head_known[slot]);
     end
     if (slot_valid == 2'b11) begin
       oldest = older;
@@ -274,7 +280,7 @@ module bcp_packer
     row_data = slot_data[candidate];
     row_new_cell = slot_fields[candidate].new_cell;
     row_first = slot_fields[candidate].first;
-    row_last = slot_fields[candidate].last;
+    row_last = slot_fields[candidate].last && !passing[candidate];
     row_bank = slot_start[candidate] + slot_fields[candidate].row;
     row_cell = slot_cell[candidate];
     row_head_cell = slot_head_cell[candidate];
@@ -341,6 +347,11 @@ module bcp_packer
       for (int slot = 0; slot < 2; slot++) begin
         if (staged[slot]) begin
           slot_fields[slot] <= stage_fields;
+        end else if (written[1-slot] && passing[1-slot]) begin
+          slot_fields[slot].last <= 1'b1;
+          slot_fields[slot].discard <= slot_fields[1-slot].discard;
+          slot_fields[slot].bytes <= slot_fields[1-slot].bytes;
+          slot_fields[slot].cells <= slot_fields[1-slot].cells;
         end
       end
     end
