@@ -58,6 +58,7 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        row_want;
   logic [GROUP_PORTS-1:0]                        row_full;
   logic [GROUP_PORTS-1:0]                        row_urgent;
+  logic [GROUP_PORTS-1:0]                        row_cornered;
   logic [GROUP_PORTS-1:0]                        row_grant;
   logic [GROUP_PORTS-1:0][ROW_BITS-1:0]          row_data;
   logic [GROUP_PORTS-1:0]                        row_new_cell;
@@ -124,6 +125,7 @@ module bcp_ingress
       .row_want         (row_want[port]),
       .row_full         (row_full[port]),
       .row_urgent       (row_urgent[port]),
+      .row_cornered     (row_cornered[port]),
       .row_grant        (row_grant[port]),
       .row_data         (row_data[port]),
       .row_new_cell     (row_new_cell[port]),
@@ -158,12 +160,15 @@ module bcp_ingress
   end
 
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
-  // port whose next word ends a row goes before the others, since it stalls otherwise.
+  // port whose next word ends a row goes before the others, since it stalls otherwise,
+  // and then a full port that has no row to write if the reader steps to the next bank.
   // Among equals a row on the bank after the reader's goes first: the reader steps one
   // bank a cycle, and round-robin in step with it would leave that row blocked.
   always_comb begin
     if ((row_want & row_urgent) != '0) begin
       contenders = row_want & row_urgent;
+    end else if ((row_want & row_cornered) != '0) begin
+      contenders = row_want & row_cornered;
     end else if ((row_want & row_full) != '0) begin
       contenders = row_want & row_full;
     end else begin

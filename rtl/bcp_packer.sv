@@ -34,6 +34,7 @@ module bcp_packer
   output logic                       row_want,
   output logic                       row_full,
   output logic                       row_urgent,
+  output logic                       row_cornered,
   input  logic                       row_grant,
 
   // candidate row
@@ -135,6 +136,7 @@ module bcp_packer
   // arbitration
   logic [1:0]                        passing;
   logic [1:0]                        eligible;
+  logic [1:0]                        writable_next;
   logic                              oldest;
   logic                              candidate;
   logic [1:0]                        written;
@@ -245,6 +247,8 @@ module bcp_packer
       logic       younger;
       logic [1:0] bank;
       logic       bank_ok;
+      logic       bank_ok_next;
+      logic       ready;
       logic       cell_ok;
       logic       order_ok;
       logic       ends;
@@ -253,11 +257,13 @@ module bcp_packer
       ends = slot_fields[slot].last && !passing[slot];
       bank = slot_start[slot] + slot_fields[slot].row;
       bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
+      bank_ok_next = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank + 2'd1);
       cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
       order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
-      eligible[slot] = slot_valid[slot] && bank_ok && cell_ok && order_ok
-                       && !(ends && end_blocked)
-                       && (!ends || slot_fields[slot].first || slot_head_known[slot]);
+      ready = slot_valid[slot] && cell_ok && order_ok && !(ends && end_blocked)
+              && (!ends || slot_fields[slot].first || slot_head_known[slot]);
+      eligible[slot] = ready && bank_ok;
+      writable_next[slot] = ready && bank_ok_next;
     end
     if (slot_valid == 2'b11) begin
       oldest = older;
@@ -268,6 +274,7 @@ module bcp_packer
     row_want = eligible != '0;
     row_full = slot_valid == 2'b11;
     row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
+    row_cornered = row_full && (writable_next == '0);
   end
 
   always_comb begin
