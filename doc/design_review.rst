@@ -220,8 +220,12 @@ models that cover each finding.
        the bench counted came to one per cycle at the window's edges, and the
        printed rate rounded to 27.20.
      - medium
-     - None yet. A frame's last row waits behind an older row of its port
-       while the reader holds that row's bank. A fix changes the partition's
-       packer or write arbiter and needs the partition hardened again. The
-       bench counts words and reports the miss.
-     - ``test=workload`` (a ``MISS`` line), ``make bench-rate``, which fails
+     - A frame's last row may pass the older row of its frame, which then
+       carries the frame's end, so a port whose older row waits for the
+       reader's bank can still write. The arbiter serves a full port that would
+       have no writable row on the reader's next bank before the other full
+       ports, and prefers a row on the bank after the reader's. The bench
+       counts words. The partition must be hardened again.
+     - ``test=workload``, ``make bench-rate``, which passes with no stalled
+       port-cycle and 48,000 of 48,000 words in every group at commit
+       ``ad127ac``

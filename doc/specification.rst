@@ -146,6 +146,54 @@ is then taken after the cut. The ledger writes one grant per group at a time
 and waits for its acknowledge. A request that does not fit is clipped to the
 whole credits that the remaining cells allow.
 
+Frame store
+~~~~~~~~~~~
+
+A row is 32 bytes and a cell is four rows. The store has four banks of 256 rows,
+and cell c uses address c in every bank. Bank b is built from four macros, and
+macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has a
+start bank, chosen when the cell is allocated, and row r of the cell lives in
+bank (start + r) mod 4. Frames are stored whole before they are offered to the
+switch core, so the reader never reads a cell that is still being written.
+
+Each bank takes one read or one write per cycle, and the reader has priority.
+In the cycle in which the reader picks its bank, the write arbiter picks one
+staged row for another bank. A new cell starts two banks after the reader's, so
+a row 0 is never blocked. Four ports at full rate offer exactly one row per
+cycle, which is also the arbiter's rate. A cycle in which no staged row can be
+written is therefore lost for good, and the backlog grows by one row.
+
+The arbiter serves the ports in this order, and round-robin among equals:
+
+#. a full port whose next word ends a row, or whose packing row holds a row,
+#. a full port that would have no writable row if the reader stepped to the
+   next bank,
+#. any other full port,
+#. any port with a writable row.
+
+Within each class a row on the bank after the reader's goes first. Inside a cell
+the reader steps one bank per cycle, so plain round-robin over four ports can
+give a port its turn on the reader's bank in every pass, and its older row then
+waits while younger rows pass it.
+
+A port's rows may be written out of order, with two limits. No row passes an
+older row that allocates a cell, because cells are linked in the order in which
+they are allocated, and a frame's end is written last. A frame's last row may
+pass the older row of its own frame, which then takes over the frame's end. The
+descriptor is pushed when that older row is written, so the frame is offered
+only once all its rows are stored. The last row of a frame never passes the last
+row of an earlier frame, because a port's descriptors are pushed in frame order.
+
+A port keeps taking words while both of its staged rows are full. A row that
+completes with no free staged row stays in the packing row, which then holds
+one more word register, and ``mac_rx_ready`` falls only when such a row cannot
+leave. In the saturating workload (``make bench-rate`` at commit ``ad127ac``) no
+port-cycle is stalled, and the lowest group takes 48,000 of 48,000 words and
+reads 12,000 of 12,000 rows (27.2000 GB/s each). At commit ``156c1dc``, where a
+last row waited behind every older row of its port and the second class and the
+bank preference did not exist, the same run stalled 23 of 384,000 port-cycles,
+and group 1 took 47,994 of 48,000 words (27.1966 GB/s).
+
 Reach
 -----
 
