@@ -34,6 +34,7 @@ module bcp_packer
   output logic                       row_want,
   output logic                       row_full,
   output logic                       row_urgent,
+  output logic                       row_cornered,
   input  logic                       row_grant,
 
   // candidate row
@@ -133,7 +134,9 @@ module bcp_packer
   row_fields_t                       stage_fields;
 
   // arbitration
+  logic [1:0]                        passing;
   logic [1:0]                        eligible;
+  logic [1:0]                        writable_next;
   logic                              oldest;
   logic                              candidate;
   logic [1:0]                        written;
@@ -236,22 +239,31 @@ module bcp_packer
     assign pack_word[word] = word_register;
   end
 
-  // pick the oldest writable row
+  // Pick the oldest writable row. A frame's last row may pass the older row of its
+  // frame, which then carries the frame's end, so the descriptor still follows every
+  // row of the frame and a port with two staged rows always has a writable row.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic       younger;
       logic [1:0] bank;
       logic       bank_ok;
+      logic       bank_ok_next;
+      logic       ready;
       logic       cell_ok;
       logic       order_ok;
+      logic       ends;
       younger = slot_valid[1-slot] && (older == 1'(1 - slot));
+      passing[slot] = younger && slot_fields[slot].last && !slot_fields[1-slot].last;
+      ends = slot_fields[slot].last && !passing[slot];
       bank = slot_start[slot] + slot_fields[slot].row;
       bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
+      bank_ok_next = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank + 2'd1);
       cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
-      order_ok = !younger || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
-      eligible[slot] = slot_valid[slot] && bank_ok && cell_ok && order_ok
-                       && !(slot_fields[slot].last && end_blocked)
-                       && (!slot_fields[slot].last || slot_fields[slot].first || slot_head_known[slot]);
+      order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
+      ready = slot_valid[slot] && cell_ok && order_ok && !(ends && end_blocked)
+              && (!ends || slot_fields[slot].first || slot_head_known[slot]);
+      eligible[slot] = ready && bank_ok;
+      writable_next[slot] = ready && bank_ok_next;
     end
     if (slot_valid == 2'b11) begin
       oldest = older;
@@ -262,6 +274,7 @@ module bcp_packer
     row_want = eligible != '0;
     row_full = slot_valid == 2'b11;
     row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
+    row_cornered = row_full && (writable_next == '0);
   end
 
   always_comb begin
@@ -274,7 +287,7 @@ module bcp_packer
     row_data = slot_data[candidate];
     row_new_cell = slot_fields[candidate].new_cell;
     row_first = slot_fields[candidate].first;
-    row_last = slot_fields[candidate].last;
+    row_last = slot_fields[candidate].last && !passing[candidate];
     row_bank = slot_start[candidate] + slot_fields[candidate].row;
     row_cell = slot_cell[candidate];
     row_head_cell = slot_head_cell[candidate];
@@ -341,6 +354,11 @@ module bcp_packer
       for (int slot = 0; slot < 2; slot++) begin
         if (staged[slot]) begin
           slot_fields[slot] <= stage_fields;
+        end else if (written[1-slot] && passing[1-slot]) begin
+          slot_fields[slot].last <= 1'b1;
+          slot_fields[slot].discard <= slot_fields[1-slot].discard;
+          slot_fields[slot].bytes <= slot_fields[1-slot].bytes;
+          slot_fields[slot].cells <= slot_fields[1-slot].cells;
         end
       end
     end
