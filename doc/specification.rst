@@ -73,6 +73,201 @@ Partition ``bcp_group``
    * - Unit
      - Instance
      - Contents
+     - Estimate
+   * - ingress writer
+     - ``u_ingress``
+     - four port packers (a packing row and two staged rows each), write
+       arbiter
+     - 6,500
+   * - descriptor queues
+     - ``u_desc``
+     - one FIFO of ``DESC_DEPTH`` frames per port, about 36 bits per entry
+     - 8,000
+   * - frame store
+     - ``u_store``
+     - 16 macros ``bcp_store_ram``, address and write-data registers per slice,
+       4:1 bank read mux
+     - 2,500
+   * - cell linker
+     - ``u_linker``
+     - two link RAMs ``bcp_link_ram``, two free lists, write queues, bypasses
+     - 2,500
+   * - credit accounting
+     - ``u_credit``
+     - credit counts, held and borrowed cells, R_RDY arbiter, link bring-up
+     - 2,000
+   * - egress reader
+     - ``u_egress``
+     - request queue of two, chain walk, releases, row output register
+     - 3,000
+   * - group configuration
+     - ``u_gcfg``
+     - configuration and grant registers, status outputs
+     - 2,000
+
+The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is set within 8
+to 24 after the first synthesis to come nearest to that count. The first
+synthesis gave 18,304 cells at 16 and 19,972 at 24, so the depth is 24, which is
+also the depth of longest reach. The row throughput does not depend on it, but
+the reach does (see `Reach`_).
+
+Frame store
+~~~~~~~~~~~
+
+A row is 32 bytes and a cell is four rows. The store has four banks of 256 rows,
+and cell c uses address c in every bank. Bank b is built from four macros, and
+macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has a
+start bank, chosen when the cell is allocated, and row r of the cell lives in
+bank (start + r) mod 4. Frames are stored whole before they are offered to the
+switch core, so the reader never reads a cell that is still being written.
+
+Each bank takes one read or one write per cycle, and the reader has priority.
+In the cycle in which the reader picks its bank, the write arbiter picks one
+staged row for another bank. A new cell starts two banks after the reader's, so
+a row 0 is never blocked. Four ports at full rate offer exactly one row per
+cycle, which is also the arbiter's rate. A cycle in which no staged row can be
+written is therefore lost for good, and the backlog grows by one row.
+
+The arbiter serves the ports in this order, and round-robin among equals:
+
+#. a full port whose next word ends a row, or whose packing row holds a row,
+#. a full port that would have no writable row if the reader stepped to the
+   next bank,
+#. any other full port,
+#. any port with a writable row.
+
+Within each class a row on the bank after the reader's goes first. Inside a cell
+the reader steps one bank per cycle, so plain round-robin over four ports can
+give a port its turn on the reader's bank in every pass, and its older row then
+waits while younger rows pass it.
+
+A port's rows may be written out of order, with two limits. No row passes an
+older row that allocates a cell, because cells are linked in the order in which
+they are allocated, and a frame's end is written last. A frame's last row may
+pass the older row of its own frame, which then takes over the frame's end. The
+descriptor is pushed when that older row is written, so the frame is offered
+only once all its rows are stored. The last row of a frame never passes the last
+row of an earlier frame, because a port's descriptors are pushed in frame order.
+
+A port keeps taking words while both of its staged rows are full. A row that
+completes with no free staged row stays in the packing row, which then holds
+one more word register, and ``mac_rx_ready`` falls only when such a row cannot
+leave. In the saturating workload (``make bench-rate`` at commit ``ad127ac``) no
+port-cycle is stalled, and the lowest group takes 48,000 of 48,000 words and
+reads 12,000 of 12,000 rows (27.2000 GB/s each). At commit ``156c1dc``, where a
+last row waited behind every older row of its port and the second class and the
+bank preference did not exist, the same run stalled 23 of 384,000 port-cycles,
+and group 1 took 47,994 of 48,000 words (27.1966 GB/s).
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - ``sw_req_valid`` and ``sw_req_ready`` high at the pins, the request
+       register loads
+   * - 1
+     - the descriptor head gives head cell and start bank, the bank address
+       registers (one copy per slice) load
+   * - 2
+     - the four macros of the bank capture the address
+   * - 3
+     - macro data, 4:1 bank mux, the row register at the north edge loads
+   * - 4
+     - ``sw_row_valid`` high with row 0
+
+That is four cycles against the specification's bound of five. The spare cycle
+is kept for one extra register on the address fanout or the mux if placed
+timing needs it. The link entry of the next cell is read while the current cell
+is read.
+
+Linker and free lists
+~~~~~~~~~~~~~~~~~~~~~
+
+The two link RAMs hold one 64-bit entry per cell, even cells in
+``u_link_ram0`` and odd cells in ``u_link_ram1``. An entry holds the next cell
+of its chain and that cell's start bank. Per-frame fields live in the
+descriptor, so a frame writes a link entry only when it links a successor cell.
+
+Free cells form two lists, one per parity, each chained through its own RAM.
+Each list keeps in registers a head and two prefetched cells with valid bits,
+its tail and its free count. The rules are these:
+
+- Allocations alternate between the lists. When the list whose turn it is has
+  no cell, the other list gives the cell.
+- A cell released in the cycle of an allocation goes straight to that
+  allocation, whatever its parity. A release therefore writes the RAM only in a
+  cycle without an allocation, and link-RAM writes stay at most one per cycle
+  over both RAMs.
+- Any other release is appended to the list of its own parity. If the tail is
+  in the register window and a register is empty, the cell goes into the first
+  empty register. Otherwise the entry of the tail is written through the
+  RAM's write queue.
+- A prefetch reads the entry of the last valid register, never of the tail,
+  one read in flight per list. When a prefetch lands while the register window
+  still has room, its next-cell field addresses the next read straight from
+  the RAM output (a chained prefetch), so one list alone refills one cell per
+  cycle.
+- A prefetch whose address matches a write still in the write stage takes
+  that data instead of the RAM output. The macro returns the old word when a
+  read and a write meet on one address, and a staged write reaches the macro
+  one cycle after it was staged.
+- A plain prefetch has priority over the reader's chain read on the read port,
+  and a chained prefetch gives way to it. The reader needs one read per cell
+  and has three cycles of slack.
+- A cell counts as free, for allocation and for credit, from the cycle in which
+  its release is committed.
+
+Link-RAM writes pass through one registered write stage shared by both RAMs.
+The plan gave each RAM a two-entry write queue, but writes are at most one per
+cycle over both RAMs, so a queue never holds more than one write, which the
+linker model confirms, and one stage serves.
+
+The linker model, which has no chained prefetch, found that with one parity
+empty the other list gave one cell every two cycles once its three registers
+were spent, which halves the rate of frames of one row. The chained prefetch
+removes that case.
+
+Credit accounting
+~~~~~~~~~~~~~~~~~
+
+Each port keeps its credit count, held cells, borrowed cells and queued frames,
+as defined in the interface specification. Every outstanding credit reserves
+``cells_per_credit`` cells and one descriptor, because the far end may spend any
+credit on a frame of the largest legal size. At EOF a frame keeps the cells it
+used and returns the rest. A frame that grows past ``cells_per_credit`` cells is
+cut and discarded.
+
+The credit count never exceeds the login credits, so an R_RDY only answers a
+frame received. A larger grant is used through a new login that advertises
+more login credits. All four ports' counters update in one cycle from frame
+starts, EOFs, releases, R_RDYs and grant changes. The R_RDY rule counts the
+frame in progress as a queued frame, because it needs a descriptor at its EOF.
+Without that, an R_RDY sent during a frame lets the far end run the descriptor
+queue past ``DESC_DEPTH``.
+
+A change of the receive data field size or of the base share waits for the
+port's next link bring-up, so a reservation is returned at the size it was
+taken. A base share that grows is applied only when the group's commitments
+still fit the pool, that is when the sum over the four ports of the larger of
+base share plus grant and held cells, with the new base share, is at most 256.
+The top forwards a ``PORT_CFG`` or ``BASE_SHARE`` write to the partition only
+while no grant write of that group awaits its acknowledge, so no grant sized for
+the old base share can arrive after the new one is applied.
+
+Top ``bcp_top``
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Contents
      - Planned
      - Synthesized
      - Registers
@@ -139,60 +334,11 @@ buses run east from the register port along the strip, and each stage forwards
 only its own group's writes. Status returns west the same way.
 
 The grant request is max(0, credits x ``cells_per_credit`` - base share). The
-ledger lends against the larger of the active and the written base share, and
-counts each port as the larger of its grant and its borrowed cells. A cut grant
+ledger lends against the active base shares only, and counts each port as the larger of its grant and its borrowed cells. A cut grant
 keeps its old value in the sum until ``stat_lend_ack``, and the borrowed count
 is then taken after the cut. The ledger writes one grant per group at a time
 and waits for its acknowledge. A request that does not fit is clipped to the
 whole credits that the remaining cells allow.
-
-Frame store
-~~~~~~~~~~~
-
-A row is 32 bytes and a cell is four rows. The store has four banks of 256 rows,
-and cell c uses address c in every bank. Bank b is built from four macros, and
-macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has a
-start bank, chosen when the cell is allocated, and row r of the cell lives in
-bank (start + r) mod 4. Frames are stored whole before they are offered to the
-switch core, so the reader never reads a cell that is still being written.
-
-Each bank takes one read or one write per cycle, and the reader has priority.
-In the cycle in which the reader picks its bank, the write arbiter picks one
-staged row for another bank. A new cell starts two banks after the reader's, so
-a row 0 is never blocked. Four ports at full rate offer exactly one row per
-cycle, which is also the arbiter's rate. A cycle in which no staged row can be
-written is therefore lost for good, and the backlog grows by one row.
-
-The arbiter serves the ports in this order, and round-robin among equals:
-
-#. a full port whose next word ends a row, or whose packing row holds a row,
-#. a full port that would have no writable row if the reader stepped to the
-   next bank,
-#. any other full port,
-#. any port with a writable row.
-
-Within each class a row on the bank after the reader's goes first. Inside a cell
-the reader steps one bank per cycle, so plain round-robin over four ports can
-give a port its turn on the reader's bank in every pass, and its older row then
-waits while younger rows pass it.
-
-A port's rows may be written out of order, with two limits. No row passes an
-older row that allocates a cell, because cells are linked in the order in which
-they are allocated, and a frame's end is written last. A frame's last row may
-pass the older row of its own frame, which then takes over the frame's end. The
-descriptor is pushed when that older row is written, so the frame is offered
-only once all its rows are stored. The last row of a frame never passes the last
-row of an earlier frame, because a port's descriptors are pushed in frame order.
-
-A port keeps taking words while both of its staged rows are full. A row that
-completes with no free staged row stays in the packing row, which then holds
-one more word register, and ``mac_rx_ready`` falls only when such a row cannot
-leave. In the saturating workload (``make bench-rate`` at commit ``ad127ac``) no
-port-cycle is stalled, and the lowest group takes 48,000 of 48,000 words and
-reads 12,000 of 12,000 rows (27.2000 GB/s each). At commit ``156c1dc``, where a
-last row waited behind every older row of its port and the second class and the
-bank preference did not exist, the same run stalled 23 of 384,000 port-cycles,
-and group 1 took 47,994 of 48,000 words (27.1966 GB/s).
 
 Reach
 -----
