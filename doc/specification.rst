@@ -870,15 +870,11 @@ Verilator 5.046 builds the bench in about four minutes.
      -
      - 29.5 s
 
-The workload misses its write rate, which is an open item. The block
-holds ``mac_rx_ready`` low on 23 of the 384,000 port-cycles of the window, 6 of
-them in group 1, which takes 47,994 of 48,000 words (27.1966 GB/s). In each
-stall a port has both staged rows full, the older row waits for the bank that
-the reader holds, and the younger row is the frame's last, which is never
-written before an older row of its port (see `Frame store`_). The next word
-then completes a row that has nowhere to go. The run prints the miss on a line
-that begins ``MISS`` and passes, so that coverage and mutants can still be
-measured. ``make bench-rate`` runs it with ``+rate_miss=fail`` and fails.
+The workload counts the words written and the rows read in each group over
+its window, and fails if any group writes or reads below 27.2 GB/s. At commit
+``ad127ac`` no port-cycle stalls and every group takes 48,000 of 48,000 words
+(27.2000 GB/s, see `Frame store`_). ``make bench-rate`` runs the workload alone
+in Verilator.
 
 The credit protocol and the linker pipeline are model-checked in Murphi with
 ``make model`` (outside CI), each at the smallest size at which requests

@@ -17,7 +17,6 @@ module bcp_top_tb;
   int unsigned random_state;
   longint watchdog_cycles;
   int trace_port;
-  bit rate_miss_fails;
 
   // clocks, resets and scan
   logic clk;
@@ -189,13 +188,6 @@ module bcp_top_tb;
     $display("[%s %0d] %s", test_name, cycle, message);
   endfunction
 
-  // A rate below 27.2 GB/s is a known miss: it fails the run only with +rate_miss=fail.
-  function automatic void rate_miss(string message);
-    if (rate_miss_fails)
-      fail(message);
-    else
-      $display("MISS %s cycle %0d: %s", test_name, cycle, message);
-  endfunction
 
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
@@ -1041,9 +1033,9 @@ module bcp_top_tb;
 
     // compare whole words and rows with one row per cycle, which is 27.2 GB/s
     if (lowest_words < GROUP_PORTS * window_cycles)
-      rate_miss($sformatf("group %0d writes %.4f GB/s, below 27.2", write_group, write_gbps));
+      fail($sformatf("group %0d writes %.4f GB/s, below 27.2", write_group, write_gbps));
     if (lowest_rows < window_cycles)
-      rate_miss($sformatf("group %0d reads %.4f GB/s, below 27.2", read_group, read_gbps));
+      fail($sformatf("group %0d reads %.4f GB/s, below 27.2", read_group, read_gbps));
   endfunction
 
   // Issue one request with the reader idle, for a port that holds a stored frame.
@@ -1947,10 +1939,6 @@ module bcp_top_tb;
       seed = 1;
     if (!$value$plusargs("trace_port=%d", trace_port))
       trace_port = -1;
-    begin
-      string rate_setting;
-      rate_miss_fails = $value$plusargs("rate_miss=%s", rate_setting) && rate_setting == "fail";
-    end
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
