@@ -59,11 +59,28 @@ set hold [sta::worst_slack_cmd min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
+# Note the nets that the router left with violations, to route them again
+proc violation_nets {report} {
+    set nets {}
+    if {[file exists $report]} {
+        set source [open $report]
+        foreach name [regexp -all -inline {net:(\S+)} [read $source]] {
+            if {![string match net:* $name] && $name ni {VDD VSS}} {
+                lappend nets $name
+            }
+        }
+        close $source
+    }
+    return [lsort -unique $nets]
+}
+set violated [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: [llength $violated] nets with router violations"
+
 # Mend to the repair margins, since sign-off's extraction reads a few ps worse than the flow's
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && !$limit_misses
-    && ![llength $balanced]} {
+    && ![llength $balanced] && ![llength $violated]} {
     puts "eco: nothing to mend, the routed layout stands"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -85,7 +102,7 @@ foreach net [$block getNets] {
         continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $violated} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -96,6 +113,24 @@ foreach net [$block getNets] {
 puts "eco: $touched nets touched"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Route the nets that still have violations again, with their wires destroyed
+for {set round 1} {$round <= 3} {incr round} {
+    set violated [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+    if {![llength $violated]} {
+        break
+    }
+    puts "eco: round $round, [llength $violated] nets with router violations"
+    global_route -start_incremental
+    foreach name $violated {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 
 # Fill the rows again and save
 filler_placement $::env(FILL_CELLS)
