@@ -89,3 +89,53 @@ not reached.
      - 0 at detailed route
      - 26
      - 317,760
+   * - `r05 <r05_buffers.rst>`_
+     - ``bcf4a28``
+     - ``bcp_group``
+     - sign-off timing only
+     - +38.9
+     - 0
+     - +1.0
+     - 0 at detailed route
+     - -
+     - 29,433
+   * - `r05 <r05_buffers.rst>`_
+     - ``bcf4a28``
+     - ``bcp_top``
+     - sign-off timing only
+     - +26.3
+     - 0
+     - +6.8
+     - 0 at detailed route
+     - -
+     - 317,760
+   * - `r06 <r06_top_grid.rst>`_
+     - ``65366ce``
+     - ``bcp_top``
+     - sign-off IR drop only
+     - -
+     - -
+     - -
+     - 0 at global route
+     - -
+     - 317,760
+   * - `r07 <r07_drc.rst>`_
+     - ``34b496b``
+     - ``bcp_group``
+     - sign-off DRC, slack, grid, routing and IR drop
+     - +1.5
+     - 0
+     - -10.5
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r08 <r08_clock_balance.rst>`_
+     - ``82a4852``
+     - ``bcp_top``
+     - sign-off timing only
+     - +12.6
+     - 0
+     - +7.2
+     - 0 at detailed route
+     - -
+     - 317,760

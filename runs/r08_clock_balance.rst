@@ -70,8 +70,9 @@ fall from 10 ps of setup and 20 ps of hold to 3 and 5.
      - 10 and 20 ps
      - 3 and 5 ps
 
-Flat timing on the sign-off command's own extraction of these layouts comes from
-the closing sign-off run, whose record gives it. The fast corner is balanced
+The sign-off command's timing of this top (``--only timing``) passes with
++12.6 ps of setup and +7.2 ps of hold. Flat timing on the sign-off command's
+own extraction comes from the closing sign-off run, whose record gives it. The fast corner is balanced
 less well than the slow one, because the wire to a partition's pin does not
 speed up between the corners as the cells do. ``u_group4``, farthest from its
 trunk tap, ends 11.3 ps late at FF.
