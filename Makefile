@@ -324,7 +324,7 @@ signoff-top: $(TOP)/handoff.done
 	signoff run signoff/bcp_top.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_top.txt
 	@tail -n 1 $(BUILD_DIR)/signoff/bcp_top.txt | grep -q '^SIGNOFF PASS'
 final-checks: $(GROUP)/handoff.done $(TOP)/handoff.done
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks check-cases
+	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) checks check-cases
 
 signoff: STEP_DIR = $(SIGNOFF_DIR)
 signoff: STEP_NAME = signoff
