@@ -139,3 +139,23 @@ not reached.
      - 0 at detailed route
      - -
      - 317,760
+   * - `r09 <r09_closing_signoff.rst>`_
+     - ``026c117``
+     - ``bcp_group``
+     - sign-off, PASS
+     - +56.9
+     - 0
+     - +9.4
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r09 <r09_closing_signoff.rst>`_
+     - ``026c117``
+     - ``bcp_top``
+     - sign-off, PASS
+     - +28.3
+     - 0
+     - +9.3
+     - 0 at detailed route
+     - 0
+     - 317,751
