@@ -226,7 +226,8 @@ models that cover each finding.
        reader's bank can still write. The arbiter serves a full port that would
        have no writable row on the reader's next bank before the other full
        ports, and prefers a row on the bank after the reader's. The bench
-       counts words. The partition must be hardened again.
+       counts words and fails below 27.2 GB/s. The partition was hardened
+       again in run r09.
      - ``test=workload``, ``make bench-rate``, which passes with no stalled
        port-cycle and 48,000 of 48,000 words in every group at commit
        ``ad127ac``
