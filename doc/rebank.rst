@@ -3,7 +3,9 @@ Rebank record
 
 The memory release withdrew the 256x128 SRAM shape, so the frame store moved
 from eight 256x128 macros per partition to sixteen 256x64 macros. Bank count,
-depth and read latency are as planned.
+depth and read latency are as planned. No design with the withdrawn shape was
+built here, so there is no layout to compare before and after. The figures in
+the "before" column come from the shapes' abstracts alone.
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +28,27 @@ depth and read latency are as planned.
    * - SRAMs in the block
      - 80
      - 144
+   * - frame-store macro area per partition
+     - 11,236 um2 (16.72 x 84.0 um each)
+     - 11,236 um2 (16.72 x 42.0 um each)
+   * - frame-store macro pins per partition
+     - 2,152 (269 each)
+     - 2,256 (141 each)
 
-Each bank's address and control now reach four macros, so each 64-bit slice
-has its own copy of the bank address registers, and the four macros of a slice
-face one pin channel (the specification, section Floorplan). The 4:1 bank
-mux and the row register at the north edge still fit the cycle of the read.
+Row r of a cell lives in bank (start + r) mod 4, at the cell's address, and
+macro (b, s) holds bits 64s+63 to 64s of bank b's rows. The four macros of one
+slice, one per bank, face one pin channel, and each slice has its own copy of
+the bank address registers, so that an address fans out to four macros of one
+channel instead of crossing the store. The area is unchanged, and the 104 extra
+pins are the eight more macros' clock, enable and address pins. The wire that
+the new shape costs was not measured against a layout with the old one.
+
+The read path is a registered request, the macros' read (218 ps
+clock-to-output in their typical-only view, derated by 10%), the 4:1 bank mux
+and the row register at the north edge. The memories' timing and power views
+are typical only, so every figure that rests on them is an estimate: the read
+path's slack, the memories' share of the partition's power (100.2 of 110.4 mW
+in run r09) and the frame-store band's power density.
 
 Read latency
 ------------
@@ -49,12 +67,13 @@ the reader is idle, in every run.
    * - read latency, worst idle request
      - 5 cycles
      - 4 cycles
-     - bench, ten runs, sign-off run r02
+     - bench, eleven runs, sign-off run r09
    * - write and read rate, lowest group
      - 27.2 GB/s each
-     - 27.20 GB/s each
-     - bench, workload and one-row runs, sign-off run r02
+     - 27.2000 GB/s each, no stalled port-cycle
+     - bench, workload run, sign-off run r09
 
-No netlist of either level holds a 256x128 instance. The run-time copy of the
-platform has the shape removed from its lists, and the netlist check of CI
-fails on any such instance.
+No netlist of either level holds a 256x128 instance: the run-time copy of the
+platform has the shape removed from its lists, CI's netlist check fails on any
+such instance (and is seen to fail on a planted one), and the sign-off runs of
+r09 read netlists without it.
