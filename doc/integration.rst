@@ -25,6 +25,15 @@ Clocks and resets
    * - ``reg_rst_n``
      - active low, synchronized to ``reg_clk``
 
+The block's registers are clocked at a mean latency of 581 ps at SS and 372 ps
+at FF after ``clk`` at its pin (run r09), and its port budgets count from that
+mean, so your clock tree must balance the block's ``clk`` pin against the MACs'
+and the switch core's registers with these figures. Each partition's registers
+are clocked with the strip's, within 10 ps at SS and 15 ps at FF, and the
+partition's hand-off gives its own mean latency by corner and clock slew
+(``bcp_group.latency``: 236 ps at SS, 179 ps at TT and 147 ps at FF for a 10 ps
+slew).
+
 The MACs and the switch core must take the core reset together with the block.
 A core reset clears every queue, count and setting in the block, so the MACs
 must initialize their links again, which restores the login credits at both
@@ -33,7 +42,9 @@ stay quiet during the reset and for the three cycles of its reset pipeline.
 
 A register-domain reset alone leaves the core domain running. After a core
 reset, ``STATUS.CORE_RESET`` is set until software clears it, so your software
-must check it and write the settings again.
+must check it and write the settings again. A register access that a core
+reset cuts is acknowledged as lost, with read data zero, and is never carried
+out after the reset, so your software must repeat it.
 
 Link bring-up
 -------------
@@ -48,7 +59,7 @@ while the linker writes its free lists, and it stays low for a port while any
 of these holds:
 
 - the port still has stored frames or a frame in progress,
-- the login credits exceed ``DESC_DEPTH`` (16),
+- the login credits exceed ``DESC_DEPTH`` (24),
 - login credits times ``cells_per_credit`` exceed the base share plus the
   grant, or the free cells of the pool that no other port has reserved,
 - a larger base share would make the group's commitments exceed the pool.
@@ -107,9 +118,27 @@ switch core beyond the north edge, as the outside delays assume.
 Power
 -----
 
-The block takes VDD and VSS on M9 only, from bumps on a 50 um grid in both axes.
-Its static IR drop, bumps to cells, is at most 3%, of which 0.5% is inside each
-partition. M8 and M9 over the block carry power only.
+The block takes VDD and VSS on M9 only, from bumps on a 50 um grid in both axes,
+each a 16 um pad on the M9 straps, and it draws about 0.9 W in the workload
+(896.6 mW in run r09, typical corner). Its static IR drop, bumps to cells, is
+at most 3%, of which 2.5% is the top's share (1.52% on VDD and 1.42% on VSS in
+run r09) and 0.5% the partition's (0.48%). Your grid must hold the bumps at the
+supply. M8 and M9 over the block carry power only.
+
+The sign-off drop analysis draws each partition's current on the partition's
+axis, so it does not represent the frame-store band, whose supply pins carry
+about 8.1 mA each against 4.6 mA on average (run r06). Check the band's drop in
+the chip's own analysis.
+
+Open items
+----------
+
+- ``u_group7``'s registers are clocked 12.1 ps after the strip's mean at SS on
+  the sign-off extraction, against the 10 ps limit of the project's clock-tree
+  check (run r09). Flat timing over both levels passes (+28.0 ps setup at SS,
+  +8.6 ps hold at FF).
+- The frame-store band's drop inside a partition is not represented by the
+  sign-off analysis, as above.
 
 Scan
 ----
