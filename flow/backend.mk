@@ -99,8 +99,29 @@ $(eval $(call backend_stages,bcp_top))
 # Hand-off views of both levels
 
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . || echo ' with local changes')
+
+# Constraints of one mode on a level's final layout: $(1) level, $(2) mode, $(3) SDC
+handoff_mode = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_modes.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
+	MODE_NAME=$(2) MODE_SDC=$(PROJECT_DIR)/$(3) MODE_OUT=$(HANDOFF_DIR)/$(1)_$(2).sdc > /dev/null
+
+# Manifest of one level's views: $(1) level
+define handoff_manifest
+	{ echo "$(1) hand-off views, commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN)"; \
+	  echo "One extraction serves every corner, since the kit has one set of RC rules."; \
+	  cd $(HANDOFF_DIR) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
+	    $(1).spef $(1)_func.sdc $(1)_shift.sdc $(if $(filter bcp_group,$(1)),$(1).latency); } > $(HANDOFF_DIR)/$(1).manifest
+endef
+
 .PHONY: handoff
 handoff: $(GROUP)/handoff.done $(TOP)/handoff.done
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(GROUP_HANDOFF)/* $(TOP)/handoff/* $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	cd $(GROUP_HANDOFF) && cp bcp_group.gds bcp_group.lef bcp_group_*.lib bcp_group.v bcp_group.spef bcp_group.latency $(HANDOFF_DIR)/
+	cd $(TOP)/handoff && cp bcp_top.gds bcp_top.lef bcp_top_*.lib bcp_top.v bcp_top.spef $(HANDOFF_DIR)/
+	$(foreach level,bcp_group bcp_top,$(call handoff_mode,$(level),func,constraints/$(level).sdc); \
+		$(call handoff_mode,$(level),shift,constraints/$(level)_shift.sdc);)
+	$(call handoff_manifest,bcp_group)
+	$(call handoff_manifest,bcp_top)
+	@cat $(HANDOFF_DIR)/bcp_group.manifest $(HANDOFF_DIR)/bcp_top.manifest
