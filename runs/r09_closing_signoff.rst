@@ -111,3 +111,43 @@ signoff/pending. Each own check failed on its bad input.
 The partition's IR drop rose from 0.32% to 0.48% with the memories' own M5
 straps (run r07), and now leaves 0.02 points below its limit. Not run: the
 sign-off command's ``--release`` bars.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=r09`` at commit ``6a777de`` wrote the views of both
+levels from these databases into build/handoff, with a manifest a level that
+names each view with its hash, the commit and the run. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``bcp_group``
+     - ``bcp_top``
+   * - layout
+     - ``bcp_group.gds``
+     - ``bcp_top.gds``
+   * - abstract
+     - ``bcp_group.lef``, obstructing M1 to M6, every layer the partition
+       routes on
+     - ``bcp_top.lef``
+   * - timing by corner
+     - ``bcp_group_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``bcp_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - mean register latency by corner and clock slew
+     - ``bcp_group.latency``: 235.6, 179.2 and 147.3 ps at 10 ps of slew
+     - none, the top's registers are the block's
+   * - netlist
+     - ``bcp_group.v``
+     - ``bcp_top.v``
+   * - parasitics, one extraction for every corner
+     - ``bcp_group.spef``
+     - ``bcp_top.spef``
+   * - constraints of each mode, resolved on the final layout
+     - ``bcp_group_func.sdc``, ``bcp_group_shift.sdc``
+     - ``bcp_top_func.sdc``, ``bcp_top_shift.sdc``
+
+The kit has one set of RC rules, so one SPEF serves every corner, as the
+manifests say.
