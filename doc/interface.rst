@@ -394,65 +394,170 @@ Where two requests meet on one cell, bank, RAM or count in one cycle, the
 outcome is as follows. You can check each from the ports, except the link RAM,
 which is seen only through the cells that frames use.
 
+The last column names the testbench run (``test=NAME``) that compares the
+outcome, or the testbench check that runs in every cycle of every run
+(``link_cycle``, ``rrdy_cycle``, ``check_quiet_outputs`` and the check of the
+register port). The testbench has no SystemVerilog assertions. A case that
+traffic only passes through is not counted as checked.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests in one cycle
      - Outcome
+     - Checked by
    * - a cell allocation and a cell release
      - the released cell goes to the allocation, whatever its parity; the pool
        gains a free cell for the R_RDY rule in that cycle
+     - not checked
    * - a release and an R_RDY decision
      - the released cell counts as free in the cycle of its release
+     - not checked
    * - an allocation with no cell on the list whose turn it is
      - the other parity's list gives the cell, one per cycle even with the
        first list empty
+     - not checked
    * - a frame start and an R_RDY of the same port
      - the frame start sees the credit count before the R_RDY, so a frame that
        starts at count zero is discarded
+     - not checked (``test=errors`` checks the discard only with no R_RDY due)
    * - reader and writer on one bank
      - the reader reads, and the writer writes a row of another bank; a row 0
        takes a start bank the reader does not use
+     - not checked
    * - a link write and a release on one link RAM
      - the release goes to the allocation that made the link write, so at most
        one link-RAM write is made per cycle
+     - not checked
    * - a prefetch of a link entry whose write is queued
      - the prefetch takes the queued data
+     - not checked
    * - ``lend_valid`` in cycle t and an R_RDY decision
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
        t+1; ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
        cycle counts every R_RDY of cycle t
+     - not checked
    * - a grant cut below a port's held cells
      - cells in use stay; R_RDYs stop until held cells plus
        ``cells_per_credit`` fit the new limit
+     - ``test=grants``, for the frames held across the cut and the credits
+       owed once quiet, not for the stop of R_RDYs
    * - ``mac_link_req`` falls and an R_RDY is due
      - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it; from the
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
+     - ``link_cycle`` and the R_RDY check of every cycle, in ``test=link``,
+       ``test=limits`` and ``test=base_share``
    * - ``sw_cred_valid`` for a port and a request for that port
      - a frame can be requested from the cycle of its ``sw_cred_valid`` pulse
        on; a request accepted in that cycle gets it
+     - not checked
    * - a request for a port with no unrequested frame
      - the request is accepted and dropped at once, and the dropped-request
        count rises, so a frame stored later is never taken by it
+     - ``test=errors``
    * - a register write in flight and a core reset
      - the write is acknowledged within five ``reg_clk`` cycles of the start of
        the reset, performed before the reset or not at all, never after it, and
        ``CORE_RESET`` reads 1 after the reset
+     - ``test=core_reset``
    * - a register read in flight and a core reset
      - the read is acknowledged within five ``reg_clk`` cycles of the start of
        the reset, with its value from before the reset or with zero
+     - ``test=core_reset``, for the value, not the time of the acknowledge
    * - a register access in flight and a register reset
      - a write that reached the core domain before the reset is performed,
        otherwise it is lost; software must read back after a register reset
+     - ``test=reg_reset``
    * - an access in the first cycle after either reset
      - completes normally, after a core reset once the 64 core cycles in which
        the core side takes no request have passed
+     - ``test=core_reset``, ``test=reg_reset``
    * - a ``PORT_CFG`` or ``BASE_SHARE`` write in mid-traffic
      - reads back at once, ``CONFIG_PENDING`` is set, and the new values take
        effect at the next link bring-up
+     - ``test=grants``, ``test=link``
    * - a ``GRANT_CFG`` write in mid-traffic
      - used at the port's next evaluation; the grant in effect changes only
        through a grant write
+     - ``test=grants``, for the grant that results, not the evaluation at
+       which it changes
+
+The rules of other sections in which requests meet or a reset acts are checked
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Checked by
+   * - Every ready, valid and R_RDY output is low while the core reset holds a
+       port, up to three cycles after ``rst_n`` rises (`Resets`_).
+     - ``check_quiet_outputs``, at power-up in every run and at each reset of
+       ``test=core_reset``
+   * - A core reset alone in mid-traffic clears every queue, counter and
+       setting and sets ``CORE_RESET`` (`Resets`_).
+     - ``test=core_reset``, through ``STATUS``, port 5's ``CREDITS``, group
+       0's ``COUNTS`` and the frames that follow, compared with a reference
+       model reset at the same time. The run leaves the port settings at
+       their reset values, so their clear is not checked.
+   * - ``reg_ack`` is low while ``reg_rst_n`` is low (`Resets`_).
+     - the register port check, from the second ``reg_clk`` cycle of each
+       register reset, at power-up and in ``test=reg_reset``
+   * - A register reset alone in mid-traffic returns the handshake to idle
+       and leaves the core domain running (`Resets`_).
+     - ``test=reg_reset``, with the frames compared across both register
+       resets and ``STATUS`` read as 0 afterwards
+   * - At most one R_RDY is sent per group in a cycle, round-robin over the
+       ports that qualify (`Credit rules`_).
+     - ``rrdy_cycle`` for the count, in every run, not for the order
+   * - ``mac_link_ready`` never rises in the first 130 cycles after the core
+       reset (`Link bring-up`_).
+     - not checked
+   * - A link request waits while the port has a frame stored or in progress
+       (`Link bring-up`_).
+     - ``link_cycle``, and ``test=link``, which holds port 1's request for
+       300 cycles with frames stored
+   * - Link down clears the credit count and returns its reservation, and
+       stored frames are read out normally (`Link bring-up`_).
+     - ``test=link``, through ``CELLS`` and ``CREDITS`` of local port 3 of
+       every group and the stored frames of port 1
+   * - A larger base share waits for room in a lent pool, and writing the old
+       value back ends the wait (`Grants`_).
+     - ``test=base_share``
+   * - A cut grant counts as the old grant until the partition acknowledges
+       the cut (`Grants`_).
+     - not checked
+   * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
+       echo in flight is ignored (`Grants`_).
+     - ``test=grants``, through ``RTT`` and ``GRANT``
+   * - A settings write waits while a grant write of the group awaits its
+       acknowledge (`Registers`_).
+     - not checked, only the ``CONFIG_PENDING`` value read later
+   * - The reader releases a discarded frame's cells in cycles in which it
+       sends no row, ahead of later frames of the same port (`Switch core`_).
+     - not checked
+
+No run or assertion checks the rows on cells, lists, banks and the link RAM,
+because the testbench cannot see cell numbers, banks or the link RAM. A fault
+there shows only as a row that differs from the frame sent, or as a rate below
+27.2 GB/s in ``test=workload`` and ``test=one_row``. The testbench reads no
+partition port, and its R_RDY check compares each R_RDY with a lower bound of
+the held cells and with the largest grant or request seen so far, so it cannot
+tell in which cycle a freed cell or a new grant is counted. This leaves the
+``lend_valid`` row, the stop of R_RDYs after a grant cut and the old grant held
+until ``stat_lend_ack`` unchecked. No run places an R_RDY in the cycle of a
+frame start at credit count zero, and the testbench counts such an R_RDY before
+the frame start, the reverse of the rule. No run requests a frame in the cycle
+of its ``sw_cred_valid`` pulse, because the switch-core model requests from the
+next cycle and makes its requests for empty ports with no traffic. The
+testbench does not time bring-up against the core reset, and it does not see
+the hold of a settings write behind a grant write, the round-robin order of
+R_RDYs or the cycles in which the reader releases discarded cells. Note also
+that no run arranges an R_RDY to be due in the cycle in which
+``mac_link_req`` falls, although the checks hold whenever it falls, and that
+``test=reg_reset`` accepts either the old or the written ``SCRATCH`` value after
+a write cut by a register reset, because it cannot see whether the write reached
+the core domain.
 
 Partition ports
 ---------------
