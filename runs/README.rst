@@ -159,3 +159,13 @@ not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r10 <r10_release.rst>`_
+     - ``026c117``
+     - ``bcp_group``
+     - sign-off with the release bars, PASS
+     - +56.9
+     - 0
+     - +9.4
+     - 0 at detailed route
+     - 0
+     - 29,433
