@@ -176,12 +176,13 @@ $(TOP)/units/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-synth | $(PLATFORM_READY)
 	@awk '/^=== /{unit=$$2} / cells$$/{printf "units: %-30s %7d cells\n", unit, $$1}' $(@D)/unit_cells.txt
 .PHONY: top-units
 top-units: $(TOP)/units/bcp_top.v
+
 top-floorplan: $(TOP)/floorplan.done
 top-global: $(TOP)/global.done
 top-place: $(TOP)/place.done
 
 # ---------------------------------------------------------------------------
-# Both levels, and the partition through global placement for CI
+# Both levels placed, and the partition alone for CI
 
 place: group-place top-place
 ci-place: group-place
@@ -284,7 +285,8 @@ define step_summary
 	echo "$(STEP_NAME): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
-# Make the folder behind a build link that points nowhere yet
+# Run every CI step. The folder is made through readlink, since the build link
+# may point nowhere yet.
 ci: STEP_DIR = $(CI_DIR)
 ci: STEP_NAME = ci
 ci: NUM_CORES = $(CI_CORES)
@@ -306,6 +308,7 @@ ci:
 # Sign-off: every level from its RTL to GDS, the sign-off command on each, and the project's own checks
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
+
 # Flat timing and the clock tree read the sign-off command's netlists and extraction,
 # so that they time what sign-off timed.
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
@@ -315,7 +318,7 @@ FINAL_CHECKS = CHECK_STAGE=6_final GROUP_SPEF=$(GROUP)/handoff/bcp_group.spef TO
 	CLOCK_TREE=1 CLOCK_STAGE=6_final CLOCK_PARASITICS=extracted CLOCK_GROUP_SDC=$(call results,bcp_group)/view.sdc \
 	GROUP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_group/parasitics/CORNER.spef TOP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_top/parasitics/CORNER.spef
 
-# A level passes only on SIGNOFF PASS; OPEN lists its misses in signoff/pending
+# A level passes only on SIGNOFF PASS. An OPEN verdict lists its misses in signoff/pending.
 .PHONY: signoff-group signoff-top final-checks
 signoff-group: $(GROUP)/handoff.done
 	signoff run signoff/bcp_group.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_group.txt

@@ -5,18 +5,7 @@ if {[info exists ::env(ODB_FILE)]} {
     puts "buffers: reading $::env(ODB_FILE)"
     read_db $::env(ODB_FILE)
 } else {
-    set kit $::env(PLATFORM_DIR)/lef
-    read_lef $kit/asap7_tech_1x_201209.lef
-    foreach flavour {L R SL} {
-        read_lef $kit/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-    }
-    read_lef $kit/fakeram_256x64.lef
-    read_lef $kit/fakeregfile_128x64.lef
-    if {[info exists ::env(EXTRA_LEFS)]} {
-        foreach lef $::env(EXTRA_LEFS) {
-            read_lef $lef
-        }
-    }
+    source [file join [file dirname [info script]] .. flow kit_views.tcl]
     puts "buffers: reading $::env(DEF_FILE)"
     read_def $::env(DEF_FILE)
 }
@@ -31,7 +20,7 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-# Paths are followed through buffers and inverters alike
+# Return whether a path passes through a cell, buffers and inverters alike
 proc passes {inst} {
     return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }

@@ -32,9 +32,9 @@ def main():
     passed = 0
     for path in arguments.netlists:
         masters, modules = instances(path)
-        cells = {m: n for m, n in masters.items() if m.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL", "_ASAP7_75t_SRAM"))}
+        cells = {cell: count for cell, count in masters.items() if cell.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL", "_ASAP7_75t_SRAM"))}
         total = sum(cells.values())
-        slvt = sum(n for m, n in cells.items() if m.endswith("_SL"))
+        slvt = sum(count for cell, count in cells.items() if cell.endswith("_SL"))
         share = 100.0 * slvt / total if total else 0.0
         print(f"{path}: {total} standard cells, {slvt} SLVT ({share:.1f}%)", flush=True)
         if total == 0:

@@ -148,7 +148,7 @@ if {$level eq "bcp_group" && [dict exists $means registers]} {
         within %.1f ps of the hand-off's %.1f ps at %.1f ps of slew" $mean $latency_limit $assumed $slew]
 }
 
-# At the top, each partition's registers must sit at the mean arrival of the top's own
+# Check each partition's registers against the mean arrival of the top's own
 if {$level eq "bcp_top" && [dict exists $means registers] && [dict exists $arrivals partitions]} {
     set mean [dict get $means registers]
     foreach entry [dict get $arrivals partitions] {

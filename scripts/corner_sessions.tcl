@@ -32,7 +32,7 @@ proc run_sessions {name script levels corners} {
     exit [expr {$failed || !$passed}]
 }
 
-# Inside a session, its level, corner and label
+# Session level, corner and label
 if {[info commands report_checks] ne ""} {
     set level $::env(CHECK_LEVEL)
     set corner $::env(CHECK_CORNER)

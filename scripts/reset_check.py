@@ -40,6 +40,7 @@ def run(tally, label, level, files, arguments):
                 results[match.group(1)] = match.group(2)
             else:
                 unparsed.append(text)
+        # Echo the simulator's errors and fatals, capitalized or not
         elif "rror" in text or "atal" in text:
             print(f"reset_check: {label} simulator: {text}", flush=True)
 

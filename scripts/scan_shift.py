@@ -173,6 +173,7 @@ def shift(tally, label, arguments, netlists, top_level, chains, found):
             samples[cycle] = (match.group(2)[::-1], match.group(3)[::-1])
             if cycle % 500 == 0:
                 print(f"scan_shift: {label} cycle {cycle}", flush=True)
+        # Echo the simulator's errors and fatals, capitalized or not
         elif "rror" in line or "atal" in line:
             print(f"scan_shift: {label} simulator: {line}", flush=True)
 

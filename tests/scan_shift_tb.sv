@@ -35,7 +35,7 @@ module scan_shift_tb;
   );
 `endif
 
-  // Drive a new bit on each chain before every rising edge, and print each chain's output after that many edges
+  // Drive a new bit into each chain before every rising edge, and print both ends of the chains each cycle
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $fatal(1, "scan_shift_tb: give +cycles=N");

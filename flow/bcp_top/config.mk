@@ -3,7 +3,7 @@
 export DESIGN_NAME = bcp_top
 include $(PROJECT_DIR)/flow/common.mk
 
-# Synthesis, with the partition's placed abstract
+# Synthesis, with the partition's routed abstract
 export ADDITIONAL_LEFS = $(BUILD_DIR)/bcp_group/handoff/bcp_group.lef
 export ADDITIONAL_LIBS = $(BUILD_DIR)/bcp_group/handoff/bcp_group_slow.lib
 

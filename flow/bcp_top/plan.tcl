@@ -1,4 +1,4 @@
-# Top plan: eight partitions in one row along the north edge
+# Top partition row
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
