@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before any design work against the requirements, by
-working concrete cases through it. R1 to R12 are the faults found, R13 to R18
-the decisions that amended the plan afterwards, R19 to R22 the faults that
-the protocol models found, R23 to R26 the faults found in the bench's runs
-and mutants after the RTL was frozen, and R27 to R31 the faults found in the
-layouts and the netlists at the first whole sign-off. Each fix is in the specification or the interface
-specification. The last column names the testbench runs (``test=``) and the
-models that cover each finding.
+The plan of the buffer-credit pool was checked against the requirements
+before any design work, by working concrete cases through it. That check found
+R1 to R12, and R13 to R18 are the decisions that amended the plan afterwards.
+The protocol models found R19 to R22. The testbench runs and mutants found R23
+to R26 after the RTL was frozen, and the layouts and netlists at the first
+whole sign-off gave R27 to R31. Each fix is given in the Design specification
+or the Interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +21,23 @@ models that cover each finding.
    * - R1
      - Credits reserved by the average frame size (4 cells for 512 bytes) let
        the far end spend 16 credits on 17-cell frames, 272 cells of a 256-cell
-       pool, so a frame finds no cell.
+       pool, and a frame finds no cell.
      - high
      - Each credit reserves the cells of the largest legal frame, the unused
        ones return at EOF, and a longer frame is cut and discarded.
      - ``test=max_frames``, ``model/messages.m``
    * - R2
-     - A grant cut to zero with 96 cells borrowed: the port waits for borrowed
-       cells to fall below zero and hangs, and the ledger lends the cells again.
+     - A grant is cut to zero with 96 cells borrowed. The port waits for its
+       borrowed cells to fall below zero and hangs, and the ledger lends the
+       cells again.
      - high
-     - R_RDY while held cells plus one credit fit base share plus grant; the
-       ledger counts the larger of grant and borrowed cells.
+     - R_RDY is sent while held cells plus one credit fit base share plus
+       grant. The ledger counts the larger of grant and borrowed cells.
      - ``test=grants``, ``model/messages.m``
    * - R3
-     - Free list head, one prefetch, tail: allocating the head prefetches the
-       tail's stale link into a live frame, and two frames share a cell.
+     - With a free list of head, one prefetch and tail, allocating the head
+       prefetches the stale link of the tail into a live frame, and two frames
+       share a cell.
      - high
      - Valid bits and a free count, no prefetch from the tail, a release into
        the register window fills the first empty register.
@@ -49,7 +50,7 @@ models that cover each finding.
        write queue per RAM.
      - ``test=one_row``, ``model/linker.m``
    * - R5
-     - One prefetched free list refills one cell per two cycles, so one-row
+     - One prefetched free list refills one cell per two cycles, and one-row
        frames on four ports run at half rate.
      - high
      - Two lists, one per parity, allocated in turn.
@@ -58,12 +59,12 @@ models that cover each finding.
      - Each credit holds a descriptor, so a port's reach on small frames
        depends on ``DESC_DEPTH``.
      - medium
-     - None: a credit is a buffer. The group's row rate does not depend on the
-       depth, and the specification tabulates the reach.
+     - None, because a credit is a buffer. The row rate of the group does not
+       depend on the depth, and the Design specification tabulates the reach.
      - ``test=workload``
    * - R7
-     - Two staged rows counting the packing row: four aligned ports lose a
-       write slot in cycle 9 and port 3 stalls in cycle 12.
+     - With two staged rows including the packing row, four aligned ports
+       lose a write slot in cycle 9 and port 3 stalls in cycle 12.
      - medium
      - A packing row plus two staged rows per port.
      - ``test=workload``
@@ -72,9 +73,9 @@ models that cover each finding.
        the block has forgotten, and a request for an empty port walks a stale
        head.
      - high
-     - MACs and switch core share the core reset; a request for an empty port
-       is dropped and counted; an access in flight completes after the reset;
-       a sticky status bit.
+     - The MACs and the switch core share the core reset. A request for an
+       empty port is dropped and counted, an access in flight completes after
+       the reset, and a sticky status bit is added.
      - ``test=core_reset``, ``test=reg_reset``, ``test=errors``
    * - R9
      - A frame with ``mac_rx_err`` at EOF is credited to the switch core and
@@ -94,30 +95,31 @@ models that cover each finding.
        partition's, so a ``mac_rrdy`` path meets the partition budget and
        misses the top's.
      - medium
-     - Strip registers clocked at the partitions' mean latency, every MAC and
-       switch-core output registered at the partition pin.
+     - Strip registers clocked at the mean latency of the partitions, and all
+       MAC and switch-core outputs registered at the partition pin.
      - sign-off timing at the top, flat timing run
    * - R12
      - A cell ceiling of twice the estimate lets three times the planned
        count pass.
      - low
-     - None: the ceiling only stops a runaway netlist. The utilization check
-       holds the outline.
+     - None, because the ceiling only stops a runaway netlist. The
+       utilization check holds the outline.
      - utilization check
    * - R13
      - A grant that grows lets R_RDYs raise the credit count above the login
        credits. An R_RDY that answers no frame is a protocol error at the far
        end.
      - high
-     - The credit count never exceeds the login credits, and a larger grant
+     - The credit count does not exceed the login credits, and a larger grant
        is used through a new login.
      - ``test=grants``, ``model/messages.m``
    * - R14
      - A port reconfigured or logged in again while frames are stored or in
        flight returns reservations at a size other than the one taken.
      - high
-     - Link bring-up handshake: drain, apply settings, load and reserve the
-       login credits; link down clears the count and returns the reservation.
+     - A link bring-up handshake drains the port, applies the settings, and
+       loads and reserves the login credits. Link down clears the count and
+       returns the reservation.
      - ``test=link``, ``model/messages.m``
    * - R15
      - The ledger forgets a cut grant before the partition applies it, and
@@ -130,7 +132,7 @@ models that cover each finding.
      - The list whose turn it is has no cell while the other has some, and the
        allocation waits.
      - medium
-     - The other parity's list gives the cell.
+     - The list of the other parity gives the cell.
      - ``test=drain``, ``model/linker.m``
    * - R17
      - An allocation and a release meet in one cycle and the release is
@@ -148,8 +150,8 @@ models that cover each finding.
        whole credits.
      - ``test=grants``, ``model/messages.m``
    * - R19
-     - A release meets the prefetch that returns the tail, so it is appended
-       through the write queue; the next prefetch reads that entry before the
+     - A release meets the prefetch that returns the tail and is appended
+       through the write queue. The next prefetch reads that entry before the
        write lands and takes a stale cell.
      - high
      - The prefetch takes matching data from the write queue.
@@ -169,7 +171,7 @@ models that cover each finding.
      - ``test=grants``, ``model/messages.m``
    * - R22
      - With one parity empty, the other list gives one cell per two cycles
-       after its three registers, so one-row frames run at half rate.
+       after its three registers, and one-row frames run at half rate.
      - medium
      - A prefetch that lands addresses the next read from the RAM output, so
        one list alone gives one cell per cycle.
@@ -178,13 +180,13 @@ models that cover each finding.
      - A write of 1 to ``STATUS`` is cut by a core reset after the core side
        has performed it and before its acknowledge reaches the register side.
        The core side runs it again after the reset and clears the
-       ``CORE_RESET`` bit that the reset has just set, so software never sees
-       the reset. A cut ``SCRATCH`` write lands on the reset state.
+       ``CORE_RESET`` bit that the reset has just set, and software does not
+       see the reset. A cut ``SCRATCH`` write lands on the reset state.
      - high
      - The core side holds a ready flag low until 64 cycles after its reset,
        and the register side acknowledges a request still waiting when the
        flag falls as lost, with zero read data, and withdraws it. The access
-       is never run after the reset.
+       is not run after the reset.
      - ``test=core_reset``, which fails on the frozen RTL for cuts 0 to 7 core
        cycles after the request
    * - R24
@@ -193,39 +195,40 @@ models that cover each finding.
        base shares, so the new value never fits, and the link stays down with
        no rule that ends the wait.
      - medium
-     - None in the RTL. The interface specification gives the rule: you make
-       room by turning off automatic grants of the group, and writing the old
-       value back ends the wait. A base share with which the group's four pass
-       256 never fits.
+     - None in the RTL. The Interface specification gives the rule. Room is
+       made by turning off the automatic grants of the group, and writing the
+       old value back ends the wait. A base share with which the four base
+       shares of the group exceed 256 never fits.
      - ``test=base_share``
    * - R25
      - The top's mutants met their bars with no margin in run r04, and missed
        them at 25 of 30 and 13 of 20 in a mutants-only sign-off run on commit
-       ``ab6de59``. Among the survivors were a ``GRANT_CFG`` write decoded wrongly for one
-       port, reads of one group's partition registers, the base-share check of
-       one port, the discard of a frame with no credit on one port, and the
-       reservation returned at link loss on local port 3 of one group.
+       ``ab6de59``. Among the survivors were a ``GRANT_CFG`` write decoded
+       wrongly for one port, reads of the partition registers of one group,
+       the base-share check of one port, the discard of a frame with no credit
+       on one port, and the reservation returned at link loss on local port 3
+       of one group.
      - medium
-     - Runs aimed at each: every port's settings written and read back, grants
-       in groups 4 to 7, a frame with no credit on every port, local port 3 of
-       every group taken down, base shares that never fit on three ports, and
-       every pool drained. The grant sum is judged on a set that two passes
-       agree on.
+     - Runs aimed at each survivor. The settings of each port are written and
+       read back, grants are made in groups 4 to 7, a frame is sent with no
+       credit on each port, local port 3 of each group is taken down, base
+       shares that never fit are written on three ports, and all pools are
+       drained. The grant sum is judged on a set that two passes agree on.
      - ``test=limits``, ``test=errors``, ``test=link``, ``test=base_share``,
-       ``test=drain``, ``test=grants``; the top's mutants at 29 of 30 and 16
-       of 20, the partition's at 26 of 30 and 18 of 20 (CI function checks of
-       both levels on commit ``87474bf``)
+       ``test=drain`` and ``test=grants``. The top's mutants reach 29 of 30
+       and 16 of 20, and the partition's 26 of 30 and 18 of 20 (CI function
+       checks of both levels on commit ``87474bf``).
    * - R26
      - In ``test=workload`` the block stalls the MAC streams on 23 port-cycles,
        and group 1 takes 47,994 of 48,000 words (27.1966 GB/s). The rows that
-       the bench counted came to one per cycle at the window's edges, and the
-       printed rate rounded to 27.20.
+       the testbench counted came to one per cycle at the window's edges, and
+       the printed rate rounded to 27.20.
      - medium
      - A frame's last row may pass the older row of its frame, which then
-       carries the frame's end, so a port whose older row waits for the
-       reader's bank can still write. The arbiter serves a full port that would
+       carries the frame's end. A port whose older row waits for the reader's
+       bank can therefore still write. The arbiter serves a full port that would
        have no writable row on the reader's next bank before the other full
-       ports, and prefers a row on the bank after the reader's. The bench
+       ports, and prefers a row on the bank after the reader's. The testbench
        counts words and fails below 27.2 GB/s. The partition was hardened
        again in run r09.
      - ``test=workload``, ``make bench-rate``, which passes with no stalled
@@ -233,10 +236,10 @@ models that cover each finding.
        ``ad127ac``
    * - R27
      - Flat timing missed by 12.7 ps at SS on MAC inputs into the partitions
-       while the top's sign-off passed: the partitions' registers sat 16.9 ps
-       after the strip's, so flat timing started the port budgets later than
-       the top did. The clock-tree check compared the mean register latency
-       with the view's latest register.
+       while the top's sign-off passed. The registers of the partitions were
+       16.9 ps after those of the strip, and flat timing therefore started the
+       port budgets later than the top did. The clock-tree check compared the
+       mean register latency with the view's latest register.
      - high
      - The hand-off measures the mean latency by corner and clock slew, the
        top balances each partition against the strip at both corners after
@@ -244,21 +247,22 @@ models that cover each finding.
        from the balanced tree. The top's repair margins fall to 3 and 5 ps.
      - run r08, flat timing and the clock-tree check in ``make signoff``
    * - R28
-     - The top's static drop read 3.37% against 2.5%: each partition's current
-       reached its M6 supply pins through M7 straps of 0.544 um every 10.8 um,
-       none of them over the partition's axis, where the sign-off command
-       draws the current.
+     - The top's static drop read 3.37% against 2.5%. The current of each
+       partition reached its M6 supply pins through M7 straps of 0.544 um
+       every 10.8 um, none of them over the partition's axis, where the
+       sign-off command draws the current.
      - high
      - M7 straps as a pair every 5.4 um over each partition, one pair on its
-       axis, with 28-cut via arrays, derived in the specification's power-grid
-       section. The command cannot represent the frame-store band's density,
+       axis, with 28-cut via arrays, derived in the Design specification
+       (Power grid).
+       The command cannot represent the frame-store band's density,
        which is listed as pending.
      - run r06, the ``ir`` check of the top
    * - R29
-     - 26 M4.S.2 markers over one partition were in every copy: a core M5
-       strap crossed a memory's pin edge, and its M4 vias sat 33 nm from the
-       router's wires into the signal pins. The partition's own DRC drew none
-       of its sampled windows there.
+     - 26 M4.S.2 markers over one partition appeared in all eight copies. A
+       core M5 strap crossed a memory's pin edge, and its M4 vias were 33 nm
+       from the router's wires into the signal pins. The partition-level DRC
+       sampled no window there.
      - high
      - The frame-store memories get M5 straps of their own, centred on each
        memory, so that no strap crosses a pin edge.
@@ -266,7 +270,7 @@ models that cover each finding.
    * - R30
      - A quarter of the routed partition's cells were delay buffers, most of
        them on scan shift paths that stepped between clock-gate branches and
-       under a 15 ps hold margin applied to every path.
+       under a 15 ps hold margin applied to all paths.
      - medium
      - Chains stitched gate by gate in placement order, a 5 ps hold margin,
        the memories on the register tree as it is built, one shared delay per
@@ -274,7 +278,7 @@ models that cover each finding.
        misses. Partition buffers 12,079 to 3,917.
      - run r05, ``scripts/buffer_count.tcl``
    * - R31
-     - The top's own logic synthesized to 24,961 cells against about 16,000
+     - The top-level logic synthesized to 24,961 cells against about 16,000
        planned.
      - low
      - None in the RTL: the bus stages carry the status probe both ways and

@@ -1,18 +1,15 @@
-Specification
-=============
+Design specification
+====================
 
 Metalwork-BCP is the extended-distance buffer-credit pool for 32 ports of a
-64GFC Fibre Channel switch ASIC, on the ASAP7 kit at 850 MHz. Each group of
+64GFC Fibre Channel switch ASIC, on the ASAP7 PDK at 850 MHz. Each group of
 four ports shares a pool of 256 cells of 128 bytes. A port holds credits
 against that pool, returns R_RDY to the far end as cells come free, and hands
 stored frames to the switch core on request. Ports set for extended distance
 borrow cells beyond their base share through grants that the top sizes from the
 measured round-trip time. The frame store uses the 256x64 SRAM of the current
-memory release, four macros side by side per bank.
-
-What is seen at the ports and registers is specified in the interface
-specification. This page gives the structure, the budgets and the rules inside
-the block that you need to build, place and verify it.
+memory release, with four macros side by side in each bank. The ports and
+registers are specified in the Interface specification.
 
 Levels, clocks and modes
 ------------------------
@@ -45,24 +42,25 @@ Levels, clocks and modes
      - active low, synchronous to ``reg_clk``
    * - modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` at 1 and runs every clock at 10 ns
+     - ``shift`` holds ``scan_en`` at 1 and runs all clocks at 10 ns
    * - descriptor depth
      - ``DESC_DEPTH``
      - 24, accepted range 8 to 24
 
-Every register resets synchronously from the reset of its own domain. The core
-reset is registered once at the top, once in each group's bus stage under its
-partition and once at the partition input before it fans out, so no port sees a
-high-fanout reset net and no reset path crosses the die in the partition's
-input budget. The plan had no stage in the strip, and in the placement of run
-r01 the reset reached the eastmost partition's pin 899 ps after the clock,
-against its 470 ps budget. The outcome of each reset
-alone is given in the interface specification.
+All registers reset synchronously, each from the reset of its clock domain. On
+its way to a port the core reset is registered three times: at the top, in the
+bus stage of the group under its partition, and at the partition input before
+it fans out. As a result, no port sees a high-fanout reset net and no reset
+path has to cross the die within the input budget of the partition. The plan
+had no stage in the strip, and in the placement of run r01 the reset reached
+the pin of the easternmost partition 899 ps after the clock, against its 470 ps
+budget. What each reset does when it is asserted alone is given in the
+Interface specification.
 
-After the core reset the linker writes the free-list chains into the link RAMs,
-one entry per macro per cycle, for 128 cycles. ``mac_link_ready`` stays low
-until that pass is done, so a link cannot come up earlier than 130 cycles after
-``rst_n`` rises.
+After the core reset, the linker writes the free-list chains into the link RAMs
+at one entry per macro per cycle, which takes 128 cycles. ``mac_link_ready``
+stays low until this pass is complete, and you cannot bring a link up earlier
+than 130 cycles after ``rst_n`` rises.
 
 Partition ``bcp_group``
 -----------------------
@@ -105,30 +103,34 @@ Partition ``bcp_group``
      - configuration and grant registers, status outputs
      - 2,000
 
-The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is set within 8
-to 24 after the first synthesis to come nearest to that count. The first
-synthesis gave 18,304 cells at 16 and 19,972 at 24, so the depth is 24, which is
-also the depth of longest reach. The row throughput does not depend on it, but
-the reach does (see `Reach`_).
+The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is chosen within
+its accepted range after the first synthesis, as the depth that comes nearest
+to that count. The first synthesis gave 18,304 cells at a depth of 16 and
+19,972 at 24. The depth is 24, which also gives the longest reach.
+The row throughput does not depend on the depth, but the reach does (see
+`Reach`_).
 
 Frame store
 ~~~~~~~~~~~
 
 A row is 32 bytes and a cell is four rows. The store has four banks of 256 rows,
-and cell c uses address c in every bank. Bank b is built from four macros, and
-macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has a
-start bank, chosen when the cell is allocated, and row r of the cell lives in
-bank (start + r) mod 4. Frames are stored whole before they are offered to the
-switch core, so the reader never reads a cell that is still being written.
+and cell c uses address c in all four banks. Bank b is built from four macros,
+and macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. Each cell has
+a start bank, chosen when the cell is allocated, and row r of the cell is
+stored in bank (start + r) mod 4. Because a frame is stored whole before it is
+offered to the switch core, the reader does not read a cell that is still being
+written.
 
 Each bank takes one read or one write per cycle, and the reader has priority.
-In the cycle in which the reader picks its bank, the write arbiter picks one
-staged row for another bank. A new cell starts two banks after the reader's, so
-a row 0 is never blocked. Four ports at full rate offer exactly one row per
-cycle, which is also the arbiter's rate. A cycle in which no staged row can be
-written is therefore lost for good, and the backlog grows by one row.
+In the cycle in which the reader selects its bank, the write arbiter selects
+one staged row for another bank. A new cell starts two banks after the bank of
+the reader, which keeps row 0 of a cell from being blocked. Four ports at full
+rate offer one row per cycle, the same as the rate of the arbiter. A cycle in
+which no staged row can be written cannot be made up, and the backlog grows by
+one row.
 
-The arbiter serves the ports in this order, and round-robin among equals:
+The arbiter serves the ports in the following order, round-robin within each
+class:
 
 #. a full port whose next word ends a row, or whose packing row holds a row,
 #. a full port that would have no writable row if the reader stepped to the
@@ -136,28 +138,42 @@ The arbiter serves the ports in this order, and round-robin among equals:
 #. any other full port,
 #. any port with a writable row.
 
-Within each class a row on the bank after the reader's goes first. Inside a cell
-the reader steps one bank per cycle, so plain round-robin over four ports can
-give a port its turn on the reader's bank in every pass, and its older row then
-waits while younger rows pass it.
+Within each class, a row for the bank after the reader's bank goes first. The
+reader steps one bank per cycle inside a cell, and plain round-robin over four
+ports can give a port its turn on the reader's bank in each pass. The older row
+of that port would then wait while younger rows pass it.
 
-A port's rows may be written out of order, with two limits. No row passes an
-older row that allocates a cell, because cells are linked in the order in which
-they are allocated, and a frame's end is written last. A frame's last row may
-pass the older row of its own frame, which then takes over the frame's end. The
-descriptor is pushed when that older row is written, so the frame is offered
-only once all its rows are stored. The last row of a frame never passes the last
-row of an earlier frame, because a port's descriptors are pushed in frame order.
+The rows of a port may be written out of order, within two limits. No row
+passes an older row that allocates a cell, because cells are linked in the
+order in which they are allocated, and the end of a frame is written last. The
+last row of a frame may pass an older row of the same frame, and that older row
+then carries the end of the frame. The descriptor is pushed when that older row
+is written, and the frame is therefore offered only once all of its rows are
+stored. The last row of a frame does not pass the last row of an earlier frame,
+because the descriptors of a port are pushed in frame order.
 
-A port keeps taking words while both of its staged rows are full. A row that
-completes with no free staged row stays in the packing row, which then holds
-one more word register, and ``mac_rx_ready`` falls only when such a row cannot
-leave. In the saturating workload (``make bench-rate`` at commit ``ad127ac``) no
-port-cycle is stalled, and the lowest group takes 48,000 of 48,000 words and
-reads 12,000 of 12,000 rows (27.2000 GB/s each). At commit ``156c1dc``, where a
-last row waited behind every older row of its port and the second class and the
-bank preference did not exist, the same run stalled 23 of 384,000 port-cycles,
-and group 1 took 47,994 of 48,000 words (27.1966 GB/s).
+A port goes on accepting words while both of its staged rows are full. A row
+that completes with no free staged row stays in the packing row, which then
+holds one more word register, and ``mac_rx_ready`` falls only when such a row
+cannot leave. The saturating workload (``make bench-rate``) gave the results
+below. At commit ``156c1dc`` a last row waited behind all older rows of its
+port, and neither the second class nor the bank preference existed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Commit ``156c1dc``
+     - Commit ``ad127ac``
+   * - stalled port-cycles
+     - 23 of 384,000
+     - none
+   * - words taken by the lowest group
+     - 47,994 of 48,000 (group 1, 27.1966 GB/s)
+     - 48,000 of 48,000 (27.2000 GB/s)
+   * - rows read by the lowest group
+     -
+     - 12,000 of 12,000 (27.2000 GB/s)
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -180,84 +196,87 @@ Read pipeline
    * - 4
      - ``sw_row_valid`` high with row 0
 
-That is four cycles against the specification's bound of five. The spare cycle
-is kept for one extra register on the address fanout or the mux if placed
-timing needs it. The link entry of the next cell is read while the current cell
-is read.
+The latency is four cycles, against the specification's bound of five. The
+spare cycle is kept for one extra register on the address fan-out or the mux,
+should placed timing need it. The link entry of the next cell is read while the
+current cell is read out.
 
 Linker and free lists
 ~~~~~~~~~~~~~~~~~~~~~
 
-The two link RAMs hold one 64-bit entry per cell, even cells in
-``u_link_ram0`` and odd cells in ``u_link_ram1``. An entry holds the next cell
-of its chain and that cell's start bank. Per-frame fields live in the
-descriptor, so a frame writes a link entry only when it links a successor cell.
+The two link RAMs hold one 64-bit entry per cell, with even cells in
+``u_link_ram0`` and odd cells in ``u_link_ram1``. An entry contains the next
+cell of its chain and the start bank of that cell. A frame writes a link entry
+only when it links a successor cell, because per-frame fields are kept in the
+descriptor.
 
-Free cells form two lists, one per parity, each chained through its own RAM.
-Each list keeps in registers a head and two prefetched cells with valid bits,
-its tail and its free count. The rules are these:
+Free cells form two lists, one per parity, and each list is chained through the
+link RAM of its parity. Each list keeps its head, two prefetched cells with
+valid bits, its tail and its free count in registers. The lists follow these
+rules:
 
 - Allocations alternate between the lists. When the list whose turn it is has
   no cell, the other list gives the cell.
 - A cell released in the cycle of an allocation goes straight to that
   allocation, whatever its parity. A release therefore writes the RAM only in a
-  cycle without an allocation, and link-RAM writes stay at most one per cycle
-  over both RAMs.
-- Any other release is appended to the list of its own parity. If the tail is
-  in the register window and a register is empty, the cell goes into the first
+  cycle without an allocation, and there is at most one link-RAM write per
+  cycle over both RAMs.
+- Any other release is appended to the list of its parity. If the tail is in
+  the register window and a register is empty, the cell goes into the first
   empty register. Otherwise the entry of the tail is written through the
   RAM's write queue.
-- A prefetch reads the entry of the last valid register, never of the tail,
-  one read in flight per list. When a prefetch lands while the register window
-  still has room, its next-cell field addresses the next read straight from
-  the RAM output (a chained prefetch), so one list alone refills one cell per
-  cycle.
-- A prefetch whose address matches a write still in the write stage takes
-  that data instead of the RAM output. The macro returns the old word when a
-  read and a write meet on one address, and a staged write reaches the macro
-  one cycle after it was staged.
-- A plain prefetch has priority over the reader's chain read on the read port,
-  and a chained prefetch gives way to it. The reader needs one read per cell
-  and has three cycles of slack.
+- A prefetch reads the entry of the last valid register and not that of the
+  tail, with one read in flight per list. When a prefetch lands while the
+  register window still has room, its next-cell field addresses the next read
+  straight from the RAM output (a chained prefetch). One list alone can thus
+  refill one cell per cycle.
+- A prefetch whose address matches a write still in the write stage takes that
+  data instead of the RAM output. The macro returns the old word when a read
+  and a write hit the same address in one cycle, and a staged write reaches the
+  macro one cycle after it was staged.
+- A plain prefetch has priority over the chain read of the reader on the read
+  port, and a chained prefetch gives way to it. The reader needs one read per
+  cell and has three cycles of slack.
 - A cell counts as free, for allocation and for credit, from the cycle in which
   its release is committed.
 
 Link-RAM writes pass through one registered write stage shared by both RAMs.
-The plan gave each RAM a two-entry write queue, but writes are at most one per
-cycle over both RAMs, so a queue never holds more than one write, which the
-linker model confirms, and one stage serves.
+The plan gave each RAM a two-entry write queue. With writes limited as above, a
+queue holds no more than one write, as the linker model confirms, and one stage
+is enough.
 
 The linker model, which has no chained prefetch, found that with one parity
 empty the other list gave one cell every two cycles once its three registers
-were spent, which halves the rate of frames of one row. The chained prefetch
+were spent. This halves the rate of one-row frames. The chained prefetch
 removes that case.
 
 Credit accounting
 ~~~~~~~~~~~~~~~~~
 
-Each port keeps its credit count, held cells, borrowed cells and queued frames,
-as defined in the interface specification. Every outstanding credit reserves
-``cells_per_credit`` cells and one descriptor, because the far end may spend any
-credit on a frame of the largest legal size. At EOF a frame keeps the cells it
-used and returns the rest. A frame that grows past ``cells_per_credit`` cells is
-cut and discarded.
+Each port keeps a credit count and counts of held cells, borrowed cells and
+queued frames, which are defined in the Interface specification. Each
+outstanding credit reserves ``cells_per_credit`` cells and one descriptor,
+because the far end may spend any credit on a frame of the largest legal size.
+At EOF a frame keeps the cells it used and returns the rest. A frame that grows
+past ``cells_per_credit`` cells is cut and discarded.
 
-The credit count never exceeds the login credits, so an R_RDY only answers a
-frame received. A larger grant is used through a new login that advertises
-more login credits. All four ports' counters update in one cycle from frame
-starts, EOFs, releases, R_RDYs and grant changes. The R_RDY rule counts the
-frame in progress as a queued frame, because it needs a descriptor at its EOF.
-Without that, an R_RDY sent during a frame lets the far end run the descriptor
-queue past ``DESC_DEPTH``.
+The credit count does not exceed the login credits, which ensures that an R_RDY
+answers only a frame received. A larger grant is used through a new login that
+advertises more login credits. The counters of all four ports are updated in
+one cycle from frame starts, EOFs, releases, R_RDYs and grant changes. The
+R_RDY rule counts the frame in progress as a queued frame, because that frame
+needs a descriptor at its EOF. Otherwise an R_RDY sent during a frame would let
+the far end run the descriptor queue past ``DESC_DEPTH``.
 
-A change of the receive data field size or of the base share waits for the
-port's next link bring-up, so a reservation is returned at the size it was
-taken. A base share that grows is applied only when the group's commitments
-still fit the pool, that is when the sum over the four ports of the larger of
-base share plus grant and held cells, with the new base share, is at most 256.
-The top forwards a ``PORT_CFG`` or ``BASE_SHARE`` write to the partition only
-while no grant write of that group awaits its acknowledge, so no grant sized for
-the old base share can arrive after the new one is applied.
+A receive data field size or base share that you write takes effect at the next
+link bring-up of the port. A reservation is then returned at the size at which
+it was taken. A base share that grows is applied only when the commitments of
+the group still fit the pool. For this check, each of the four ports counts as
+the larger of its base share plus grant and its held cells, with the new base
+share, and the sum must not exceed the pool. A ``PORT_CFG`` or ``BASE_SHARE``
+write that you issue is forwarded to the partition only while no grant write of
+that group awaits its acknowledge. A grant sized for the old base share cannot
+then arrive after the new base share is applied.
 
 Top ``bcp_top``
 ---------------
@@ -317,28 +336,32 @@ Top ``bcp_top``
      - 24,961
      - 7,702
 
-The synthesized counts come from a synthesis that keeps each unit's cells apart
-while it optimizes across their borders (``make top-units``, RTL at ``7669011``).
-It gives the same total as the flat synthesis of the layout flow.
+The synthesized counts come from a synthesis that keeps the cells of each unit
+apart while it optimizes across unit borders (``make top-units``, RTL at
+``7669011``). Its total is the same as that of the flat synthesis in the layout
+flow.
 
-The plan counted each bus stage as one register stage for the configuration
-bus. A stage also registers the grant bus, the partition's configuration, grant
-and status inputs, and the status probe twice, once on its way east and once on
-its way back. These fields add up to about 450 registers a stage, so the count
-follows from what a stage carries and not from duplication. The RTT timers keep
-the last measurement of each port beside the running count, which the plan left
-out of its estimate. The multiply-divide unit is smaller than planned because
-its divider is iterative. The planned size of the top is therefore corrected to
-about 25,000 cells. The configuration and grant
-buses run east from the register port along the strip, and each stage forwards
-only its own group's writes. Status returns west the same way.
+The configuration and grant buses run east from the register port along the
+strip, and each stage forwards only the writes of its group. Status returns
+west the same way.
+
+The plan counted each bus stage as one register stage on the configuration bus.
+A stage also registers the grant bus, the configuration, grant and status
+inputs of the partition, and the status probe twice (once on its way east and
+once on its way back). These fields add up to about 450 registers a stage,
+which accounts for the count without any duplication. The RTT timers keep the
+last measurement of each port beside the running count, which the plan left out
+of its estimate. The multiply-divide unit is smaller than planned because its
+divider is iterative. These differences account for the corrected total in the
+table.
 
 The grant request is max(0, credits x ``cells_per_credit`` - base share). The
-ledger lends against the active base shares only, and counts each port as the larger of its grant and its borrowed cells. A cut grant
-keeps its old value in the sum until ``stat_lend_ack``, and the borrowed count
-is then taken after the cut. The ledger writes one grant per group at a time
-and waits for its acknowledge. A request that does not fit is clipped to the
-whole credits that the remaining cells allow.
+ledger lends against the active base shares only, and counts each port as the
+larger of its grant and its borrowed cells. A cut grant keeps its old value in
+the sum until ``stat_lend_ack``, and the borrowed count taken after the cut is
+then used. The ledger writes one grant per group at a time and waits for its
+acknowledge. A request that does not fit is clipped to the whole credits that
+the remaining cells allow.
 
 Reach
 -----
@@ -349,7 +372,7 @@ can have at most ``DESC_DEPTH`` frames queued or in flight, and at most
 figures:
 
 - data rate 6.4 GB/s (64GFC),
-- 5 us per km of fibre, so 10 us of round trip per km,
+- 10 us of round trip per km of fibre,
 - each frame takes its payload plus 60 bytes of link time (header, CRC,
   delimiters and six fill words),
 - the receive data field size equals the payload size, which sets
@@ -357,7 +380,7 @@ figures:
 - the port may hold up to 205 cells, the pool less one maximum-size frame
   (17 cells) for each of the other three ports,
 - full rate needs n credits for a round trip of (n - 1) frame times, and the
-  block's own R_RDY latency (a few cycles) is left out.
+  R_RDY latency of the block (a few cycles) is left out.
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +421,10 @@ figures:
      - 373 m (12 credits)
      - 373 m (12 credits)
 
-Each kilometre at 64GFC needs about 30 credits of full-size frames, so the
-descriptor depth, not the pool, sets the reach of all but the largest frames.
-The 24-bit RTT timer counts up to 19.7 ms, far beyond any of these links.
+Each kilometre at 64GFC needs about 30 credits of full-size frames. The
+descriptor depth, not the pool, therefore sets the reach of all but the largest
+frames. The 24-bit RTT timer counts up to 19.7 ms, far beyond any of these
+links.
 
 Floorplan
 ---------
@@ -408,9 +432,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is about 162 um wide and 186 um high (30,100 um2), sized at 56%
-utilization counting standard cells and the 11,800 um2 of macros. It has three
-bands.
+The partition is about 162 um wide and 186 um high, with the area and
+utilization given under `Budgets`_. It is divided into three bands.
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +454,12 @@ bands.
      - the four port packers in port order under their MAC pins, write arbiter,
        credit unit
 
-A slice unit holds the four banks of one 64-bit slice: in each row a macro in
-MY (pins east), a pin channel of about 6 um, and a macro in R0 (pins west).
-All four banks of a slice face one channel. Write data, the slice's bank mux
-and hold buffers stay in that channel, and only bank addresses cross the units,
-from registers replicated per slice. The four units span about 157.8 um of the
-162 um.
+A slice unit contains the four banks of one 64-bit slice. Each of its rows
+holds a macro in MY (pins east), a pin channel of about 6 um and a macro in R0
+(pins west), and all four banks of the slice face one channel. Write data, the
+bank mux of the slice and hold buffers stay in that channel. Only bank
+addresses cross the units, from registers replicated per slice. The four units
+span about 157.8 um of the partition width.
 
 .. list-table::
    :header-rows: 1
@@ -449,87 +472,89 @@ from registers replicated per slice. The four units span about 157.8 um of the
    * - north
      - ``sw_row_``, ``sw_req_``, ``sw_cred_``
 
-The partition routes on M1 to M6.
+Partition signals are routed on M1 to M6.
 
 Top
 ~~~
 
-The top places the eight partitions in one row along the north edge, group 0 in
-the west, with 10 um channels between them. A strip about 35 um high runs along
-the south edge. Under each partition it holds that group's RTT timers and bus
-stage, and at the west end the register port and the multiply-divide unit. The
-die is about 1,390 by 231 um (6.0:1).
+The eight partitions are placed in one row along the north edge of the top,
+with group 0 in the west and 10 um channels between them. A strip about 35 um
+high runs along the south edge. It contains the RTT timers and the bus stage of
+each group under its partition, and the register port and the multiply-divide
+unit at its west end. The outline is derived under `Budgets`_, and its aspect
+ratio is 6.0:1.
 
-MAC pins sit on the south edge under their partition in port order, switch-core
-pins on the north edge above theirs, and the register port on the west edge.
-``clk`` enters at the middle of the south edge. The top routes on M1 to M7, so
-its wires may cross the partitions on M7. M8 and M9 carry power only.
+MAC pins are placed on the south edge under their partition in port order,
+switch-core pins on the north edge above their partition, and the register
+port on the west edge. ``clk`` enters at the middle of the south edge. Top
+signals are routed on M1 to M7 and may cross the partitions on M7. M8 and M9
+carry power only.
 
 Power grid
 ----------
 
-The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
-the macros to reach their M4 supply pins, and the partition's supply pins are
-its M6 straps, 34 of each net, 0.288 um wide and across the whole width every
-5.4 um. The top adds M7 straps that land on those pins and an M8 and M9 mesh of
-2 um straps every 6 um for each net, which is as wide and dense as the rules
-allow. Power enters through bumps modelled as one VDD and one VSS site every
-50 um on each axis, each a 16 um pad on the M9 straps. Of the 3% drop from the
-bumps to the cells, the top may take 2.5%, or 17.5 mV on each net at 0.7 V,
-and each partition 0.5%.
+The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
+cross the macros to reach their M4 supply pins. The supply pins of the
+partition are its M6 straps, 34 for each net, 0.288 um wide and running across
+the whole width every 5.4 um. The top adds M7 straps that land on those pins,
+and an M8 and M9 mesh of 2 um straps every 6 um for each net, which is as wide
+and dense as the rules allow. Power enters through bumps modelled as one VDD
+and one VSS site every 50 um on each axis, each a 16 um pad on the M9 straps.
+The drop from the bumps to the cells is split between the levels as given under
+`Budgets`_, which leaves the top 17.5 mV on each net at 0.7 V.
 
 Current
 ~~~~~~~
 
-The drop is analysed at the typical corner, at 0.7 V. There a partition draws
+The drop is analysed at the typical corner (0.7 V), where a partition draws
 110.2 mW (run r03), or 157 mA on each net. The memories take 100.2 mW of that,
-since the IR analysis adds an estimate for full rate to each one (3 mW to a
-256x64, 2 mW to a 128x64). The frame-store band, 84.4 um by 159 um, draws
+because the IR analysis adds an estimate for full rate to each of them (3 mW to
+a 256x64, 2 mW to a 128x64). The frame-store band, 84.4 um by 159 um, draws
 88.5 mW, or 6.6 W/mm2 against 3.7 W/mm2 for the partition as a whole. Each M6
 pin over the band thus feeds 8.1 mA, against 4.6 mA on average.
 
 M7 straps and vias
 ~~~~~~~~~~~~~~~~~~
 
-The drop analysis takes the kit's resistances, whatever set_layer_rc states.
+The drop analysis uses the resistances of the PDK, whatever set_layer_rc states.
 
 .. list-table::
    :header-rows: 1
 
    * - Element
-     - Kit value
+     - PDK value
      - On the top
      - Resistance
    * - M6 pin
-     - 0.38 ohm a square
+     - 0.38 ohm/sq
      - 0.288 um wide
      - 1.32 ohm/um
    * - M7 strap
-     - 0.401 ohm a square
+     - 0.401 ohm/sq
      - 0.544 um wide
      - 0.74 ohm/um
    * - V6 array, M6 pin to M7
-     - 8.2 ohm a cut
+     - 8.2 ohm per cut
      - 28 cuts, 4 by 7 at 0.078 um
      - 0.29 ohm
    * - V7 array, M7 to M8
-     - 8.2 ohm a cut
+     - 8.2 ohm per cut
      - 182 cuts, 26 by 7 at 0.078 um
      - 0.045 ohm
    * - M8 or M9 mesh
-     - 0.401 ohm a square
+     - 0.401 ohm/sq
      - 2 um every 6 um
-     - 1.2 ohm a square for each net
+     - 1.2 ohm/sq for each net
 
 M7 allows no strap wider than 0.544 um (the widest entry of its width table),
-so the pitch and the via arrays are what is left to choose. pdngen's default
-V6 arrays put cuts 34 nm apart where the deck wants 45, and the arrays of run
-r04 (cut pitch 0.34 by 0.08 um) kept 6 cuts of the 28 that fit, so every M6 to
-M7 and M8 to M9 connection is given a -cut_pitch.
+and only the pitch and the via arrays are left to choose. The default V6 arrays
+of pdngen place cuts 34 nm apart where the DRC deck requires 45, and the arrays
+of run r04 (cut pitch 0.34 by 0.08 um) kept 6 of the 28 cuts that fit. All M6
+to M7 and M8 to M9 connections are therefore given a -cut_pitch.
 
-Over the band the current runs along each pin at 0.051 mA/um. With one net's
-straps every P um, a pin drops 0.051 mA/um x 1.32 ohm/um x P²/8 between
-two straps, each V6 array carries 0.051 P mA, and each M7 strap carries that
+Over the band the current runs along each pin at 0.051 mA/um. With the straps
+of one net every P um, a pin drops 0.051 mA/um x 1.32 ohm/um x P²/8 between two
+straps. Each V6 array then carries 0.051 P mA, and each M7 strap carries that
 current at most 2 um to the nearest M8 strap of its net.
 
 .. list-table::
@@ -551,11 +576,11 @@ current at most 2 um to the nearest M8 strap of its net.
      - 0.4 mV
      - 0.7 mV
 
-The top lays a VSS and VDD pair every 5.4 um over each partition, which leaves
-the band's own part at 0.7 mV and the rest of the budget to the mesh. The
-straps cover a fifth of M7 there. The top's signal routes use M7 only in the
-strip, and at global route of run r06 they took 0.49% of its tracks, with no
-overflow on any layer.
+The top lays a VSS and VDD pair every 5.4 um over each partition. This keeps
+the part of the drop within the band at 0.7 mV and leaves the rest of the
+budget to the mesh. The straps cover a fifth of M7 over the partitions. Top
+signal routes use M7 only in the strip, and at the global route of run r06 they
+took 0.49% of its tracks, with no overflow on any layer.
 
 How sign-off draws a partition's current
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,19 +602,20 @@ checked that. In run r04 3.1 mA of each
 VDD pin ran 2.8 um along M6 to the nearest strap (11.3 mV, half the drop
 reported), and 2.5 mA crossed a 6-cut array there (3.4 mV).
 
-One VSS and VDD pair is therefore centred on each partition's axis, with the
-strap centres 0.32 um either side of it. The rest of the drop lies in the mesh,
-between the pads and the axis, which can be up to 25 um from the nearest pad
-column of its net. The straps are core straps that run the die's height, since
-straps of a macro grid cut the core's and left stubs above the partitions that
-pdngen fed with M8 slivers 0.12 um apart.
+One VSS and VDD pair is therefore centred on the axis of each partition, with
+the strap centres 0.32 um either side of it. The rest of the drop lies in the
+mesh between the pads and the axis, which can be up to 25 um from the nearest
+pad column of its net. The straps are core straps that run the height of the
+die. Straps of a macro grid cut the core straps and left stubs above the
+partitions, which pdngen fed with M8 slivers 0.12 um apart.
 
 OpenROAD's drop analysis (analyze_power_grid) at the bump feed points, with
-the kit's resistances and each partition at 110.2 mW, gave the VDD figures below
-for trial grids on the placement of run r04, with the straps over the
-partitions in a macro grid. It read 3.36% on the grid of r04, where sign-off
-read 3.37%. The layout tool's own analysis spreads a partition's current evenly
-over its pins and read 0.42%, so it cannot stand in for sign-off here.
+each partition at the power given under `Current`_, gave the VDD figures below
+for trial grids on the placement of run r04. In these trials the straps over
+the partitions were in a macro grid. The analysis read 3.36% on the grid of
+r04, where sign-off read 3.37%. The drop analysis of the layout tool spreads
+the current of a partition evenly over its pins and read 0.42%, and it cannot
+stand in for sign-off here.
 
 .. list-table::
    :header-rows: 1
@@ -607,76 +633,93 @@ over its pins and read 0.42%, so it cannot stand in for sign-off here.
    * - every 2.7 um, a pair on the axis, 28 cuts
      - 1.41%
 
-On the routed top of run r06, with these straps as core straps, the same
-analysis read 1.51% on VDD and 1.40% on VSS, and sign-off read 1.51% on VDD
-(10.6 mV at ``u_group7``) and 1.42% on VSS (9.9 mV at ``u_group4``). The pitch
-matters little to sign-off once a pair sits on the axis. It is set by the
-band's own part above.
+On the routed top of run r06, with these straps as core straps, the drop read
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - VDD
+     - VSS
+   * - OpenROAD (analyze_power_grid)
+     - 1.51%
+     - 1.40%
+   * - sign-off
+     - 1.51% (10.6 mV at ``u_group7``)
+     - 1.42% (9.9 mV at ``u_group4``)
+
+Once a pair sits on the axis, the pitch matters little to sign-off. The pitch
+is set by the part of the drop within the band, derived above.
 
 Clocking
 --------
 
-The core clock runs as a balanced binary trunk along the strip from the pin to
-one tap at each partition's clock pin (three levels for eight taps). Inside the
-partition the macros' clock pins join the register tree as it is built, with
-45 ps of skew allowed against the top's 30. The tree builder spends that room
-on clocking the memories ahead of the registers, so that their 50 ps of hold
-is met by the launching register's own clock-to-output delay rather than by
-buffers. The memories' 218 ps clock-to-output leaves their own outputs ample
-hold, and the read cycle gains what the memories lead by. Clock gates
-(``bcp_clock_gate``, test enable on ``scan_en``) cover the staged rows,
-descriptor entries, configuration registers and RTT timers. ``reg_clk`` serves
-the register port alone, and every crossing uses ``bcp_sync``.
+The core clock runs as a balanced binary trunk along the strip, from the pin to
+one tap at the clock pin of each partition (three levels for eight taps).
+Inside the partition, the clock pins of the macros join the register tree as it
+is built, and 45 ps of skew is allowed there against 30 ps at the top. The tree
+builder uses that room to clock the memories ahead of the registers. The hold
+time of the memories is then met by the clock-to-output delay of the launching
+register rather than by buffers. The long clock-to-output delay of the memories
+leaves ample hold on their outputs, and the read cycle gains the time by which
+the memories lead. Clock gates (``bcp_clock_gate``, test enable on
+``scan_en``) cover the staged rows, descriptor entries, configuration registers
+and RTT timers. ``reg_clk`` serves the register port alone, and all crossings
+use ``bcp_sync``.
 
-The top's port budgets count from the mean clock arrival at the top's own
-registers, and the partition's from the mean at its registers. Read flat, the
-mean is taken over both, and nine registers in ten are inside the partitions,
-so the two levels agree only when each partition's mean register is clocked
-with the strip's. The partition's timing view gives the top its earliest and
-latest register (``min_clock_tree_path`` and ``max_clock_tree_path``), and the
-top's tree builder places each clock pin against the latest one, about 50 ps
-after the mean. The hand-off therefore also writes ``bcp_group.latency``, the
-mean register latency at each corner for each clock slew of the view's table,
-measured on the routed partition in the session of that corner's view. The top
-then balances each partition in two steps, after the tree and again on the
-routed and extracted tree:
+The port budgets of the top count from the mean clock arrival at the registers
+of the top, and those of the partition from the mean at its registers. In flat
+timing the mean is taken over both, and nine registers in ten are inside the
+partitions. The two levels therefore agree only when the mean register of each
+partition is clocked together with that of the strip. The timing view of the
+partition gives the top its earliest and latest register
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the tree builder of
+the top places each clock pin against the latest one, about 50 ps after the
+mean. The hand-off also contains ``bcp_group.latency``, the mean
+register latency at each corner for each clock slew in the view's table.
+It is measured on the routed partition, in the same session as the view of that
+corner. The top then balances each partition in two steps, after the tree is
+built and again on the routed and extracted tree:
 
-#. A partition early at the slow corner by more than 8 ps, about half of the
-   smallest buffer, gets a buffer ahead of its pin, and one late by more than
-   8 ps loses a buffer that the balance added.
-#. The buffers that drive the pin alone are resized within the tree's threshold
-   voltage, and each step is kept when it lowers the larger of the slow and fast
-   offsets.
+#. A partition that is early at the slow corner by more than 8 ps (about half
+   of the smallest buffer) gets a buffer ahead of its pin, and one that is late
+   by more than 8 ps loses a buffer that the balance added.
+#. The buffers that drive only the pin are resized within the threshold voltage
+   of the tree, and each step is kept if it lowers the larger of the slow and
+   fast offsets.
 
-Wire delay does not scale between the corners as cell delay does, so a
-partition with a long wire to its pin ends later at the fast corner than at the
-slow one. The balance limits follow from the sign-off rule that registers on
-port paths lie within 30 ps of the mean. The partition's registers spread over
-21.5 ps at SS and 16.8 ps at FF (run r08), so a partition's mean may lie up to
-19 ps from the strip's at SS and 21 ps at FF before one of its port registers
-leaves that window. The own clock-tree check holds 10 ps at SS and 15 ps at FF,
-inside those bounds, and the flow aims at 3 ps. Flat timing over both netlists
-with every copy's parasitics must pass on its own.
+A partition with a long wire to its pin ends later at the fast corner than at
+the slow one, because wire delay does not scale between the corners as cell
+delay does. The balance limits follow from the sign-off rule that registers on
+port paths lie within 30 ps of the mean. The registers of the partition spread
+over 21.5 ps at SS and 16.8 ps at FF (run r08). The mean of a partition may
+therefore lie up to 19 ps from that of the strip at SS, and up to 21 ps at FF,
+before one of its port registers leaves that window. The project's clock-tree
+check holds 10 ps at SS and 15 ps at FF, inside those bounds, and the flow aims
+at 3 ps. Flat timing over both netlists, with the parasitics of each copy, must
+also pass by itself.
 
 Scan
 ----
 
-Scan is full. Flops are swapped for scan flops after the floorplan, and chains
-are stitched by location after a first placement. Each partition has four
-chains, about one quarter of its flops each, and the top has 37: chain 4g+k is
-chain k of group g, and chains 32 to 36 are the top's own. No chain ends on the
-first stage of a synchronizer, so a chain's last flop never captures an
-asynchronous input.
+The design uses full scan. Flops are swapped for scan flops after the
+floorplan, and chains are stitched by location after a first placement. Each
+partition has four chains of about a quarter of its flops each. The top has 37
+chains, in which chain 4g+k is chain k of group g and chains 32 to 36 belong to
+the top logic. No chain ends on the first stage of a synchronizer, which keeps
+the last flop of a chain from capturing an asynchronous input.
 
 Within a chain, the flops behind one clock gate are stitched one after another
 in placement order, and the gates follow in the order in which the placement
-walk meets them. Neighbours in a chain then hang on the same branch of the
+walk reaches them. Neighbours in a chain are then on the same branch of the
 tree, usually on the same leaf buffer. A shift path from ``QN`` to the next
-``SI`` has no logic, and at FF it keeps about 13 ps of hold on a shared leaf
-(30 ps clock-to-output, 7 ps hold, 10 ps uncertainty), which the 5 ps repair
-margin leaves alone. Stitched by location alone, the chains of run r03 stepped
-from one gate's branch to another's at most flops, and 7,010 hold buffers sat
-on shift paths.
+``SI`` has no logic, and at FF it keeps about 13 ps of hold slack on a shared
+leaf (30 ps clock-to-output, 7 ps hold, 10 ps uncertainty). Hold repair at the
+partition's margin (see `Budgets`_) leaves such a path alone. When the chains
+of run r03 were stitched by location alone, they stepped from the branch of one
+gate to that of another at most of their flops, and 7,010 hold buffers were on
+shift paths.
 
 Budgets
 -------
@@ -707,7 +750,7 @@ Budgets
    * - MAC data input delay in the partition
      - two buffers behind each ``mac_rx_data`` port buffer
      - each input reaches about twelve registers and may arrive 30 ps before
-       the clock, so it is delayed once ahead of its fan-out
+       the clock, and is delayed once ahead of its fan-out
    * - frame-store read cycle
      - about 450 of 1,176 ps
      - macro 218 ps + 10% = 240, mux and 80 um of wire about 150, setup 25,
@@ -720,25 +763,25 @@ Budgets
      - 1,176 - 470 - 35
    * - MAC and R_RDY ports, partition
      - 500 ps outside, 641 ps inside
-     - the top's 470 plus about 30 ps of strip wire and buffers, every MAC
-       output registered at the partition pin
+     - the top's 470 plus about 30 ps of strip wire and buffers, with all MAC
+       outputs registered at the partition pin
    * - switch-core ports, top
      - 590 ps outside, 551 ps inside
      - 1,176 - 590 - 35
    * - switch-core ports, partition
      - 600 ps outside, 541 ps inside
-     - the top's 590 plus about 10 ps of pin wire to the die edge, every output
-       registered at the pin
+     - the top's 590 plus about 10 ps of pin wire to the die edge, with all
+       outputs registered at the pin
    * - register port
      - 4.5 ns of 10 ns
      - requirement
    * - clock-domain crossings
      - 1.176 ns maximum delay
-     - one core period on every ``reg_clk`` to ``clk`` path and back
+     - one core period on all paths from ``reg_clk`` to ``clk`` and back
    * - static IR drop
      - 2.5% top, 0.5% partition
-     - 3% together; the band-sized top grid reads about 2.7% at the band
-       before sizing, the partition about 0.2%
+     - 3% in total. Before the top grid was sized for the band, it read about
+       2.7% at the band, and the partition about 0.2%.
    * - partition area
      - 30,100 um2 at 56%
      - 11,800 um2 of macros plus about 5,100 um2 of cells
@@ -750,17 +793,17 @@ Budgets
      - requirement, LVT first
    * - cell ceilings
      - 52,000 partition, 32,000 top
-     - twice each estimate, against a runaway netlist; the utilization check
-       holds the outline
+     - twice each estimate, to stop a runaway netlist. The utilization check
+       holds the outline.
 
 Verification
 ------------
 
-The testbench ``bcp_top_tb`` is written from the interface specification by
-someone other than the RTL's author. It drives all 32 ports and tests the
+The testbench ``bcp_top_tb`` is written from the Interface specification,
+independently of the RTL. It drives all 32 ports and tests the
 partition where it stands (``dut.u_group0``). The saturating runs print the
-lowest group's write and read rate over the steady state, and every run prints
-the worst read latency of a request issued while the reader was idle.
+write and read rates of the lowest group over the steady state, and each run
+prints the worst read latency of a request issued while the reader was idle.
 
 .. list-table::
    :header-rows: 1
@@ -768,19 +811,20 @@ the worst read latency of a request issued while the reader was idle.
    * - Run
      - What it drives
    * - ``test=workload``
-     - mixed frame sizes on all ports from aligned starts, every MAC valid
-       every cycle, switch core always ready; gives the activity for power
+     - mixed frame sizes on all ports from aligned starts, all MAC valids high
+       in each cycle, switch core always ready, giving the activity for the
+       power analysis
    * - ``test=one_row``
      - the same with frames of one row, with no stalled port-cycle allowed
    * - ``test=max_frames``
-     - a maximum-size frame on every credit with the pool full, oversize and
+     - a maximum-size frame on each credit with the pool full, oversize and
        errored frames, an oversize data field setting
    * - ``test=grants``
      - grants grown, cut, zeroed and regrown from echo events and
        ``GRANT_CFG`` writes, settings written in mid-traffic
    * - ``test=drain``
-     - every group's pool drained to zero and refilled, local ports 1 and 3
-       congested while 0 and 2 drain
+     - the pool of each group drained to zero and refilled, local ports 1 and
+       3 congested while 0 and 2 drain
    * - ``test=core_reset``
      - a core reset alone in mid-traffic with a register read in flight, a
        clear of ``STATUS`` cut by a core reset 0 to 16 core cycles after its
@@ -791,41 +835,47 @@ the worst read latency of a request issued while the reader was idle.
        after it
    * - ``test=errors``
      - requests for a port with no frame, errored frames, a frame started with
-       no credit on every port
+       no credit on each port
    * - ``test=link``
      - links taken down and up with frames stored and new login credits, and
-       local port 3 of every group taken down at rest
+       local port 3 of each group taken down at rest
    * - ``test=limits``
      - bring-ups abandoned at each step, credit from a grant alone, owed
-       credits, grants in groups 4 to 7, and every port's settings written and
-       read back with a write to a read-only register of each
+       credits, grants in groups 4 to 7, and the settings of each port written
+       and read back with a write to a read-only register of each
    * - ``test=base_share``
      - a larger base share held until a grant is turned off, and base shares
        that never fit until the old value is written back
 
-The bench cannot see cell numbers, so one parity's list running empty and runs
-of releases of one parity are driven only through the traffic that causes them
-(``test=drain``, ``test=one_row``), and their outcome is checked through the
-frames and the rates.
+The testbench cannot see cell numbers. An empty list of one parity and runs of
+releases of one parity are therefore driven only through the traffic that
+causes them (``test=drain``, ``test=one_row``), and their outcome is checked
+through the frames and the rates.
 
-The write rate counts 8 bytes for every word that the block takes, because the
-far end offers a word on each port in every cycle, and the read rate counts 32
-bytes for every row that leaves. Both are compared in whole words and rows with
-one row per cycle, which is 27.2 GB/s at 850 MHz, and printed to four places.
-A count of rows written hid a few stalled words at the edges of the window.
+The workload counts the words written and the rows read in each group over its
+window. The write rate counts 8 bytes for each word that the block takes,
+because the far end offers a word on each port in each cycle, and the read rate
+counts 32 bytes for each row that leaves. Both are compared in whole words and
+rows with one row per cycle, which is 27.2 GB/s at 850 MHz, and printed to four
+decimal places. The run fails if any group writes or reads below that rate.
+Counting rows written instead hid a few stalled words at the edges of the
+window. You can run
+the workload alone in Verilator with ``make bench-rate``, and its results are
+given under `Frame store`_.
 
-The grant sum in ``test=grants`` is judged only on a set of a group's four
-``GRANT`` registers that two passes agree on, read down and then up again. Such
-a set held at the instant between the passes. The check cannot see a grant that
-changes and changes back between its two readings, nor a sum that passes the
-pool for less time than a pass takes (eight register accesses, about 600 core
-cycles).
+In ``test=grants`` the grant sum is judged only on a set of the four ``GRANT``
+registers of a group on which two passes agree, one reading them downwards and
+the next upwards. Such a set held at the instant between the passes. The check
+cannot see a grant that changes and changes back between its two readings, nor
+a sum that exceeds the pool for less time than a pass takes (eight register
+accesses, about 600 core cycles).
 
-Every run passes in Verilator, which the sign-off command uses, and four-state
-in the simulator, both at commit ``87474bf``. The times below are those of the sign-off bench check
+All runs pass in Verilator, which the sign-off command uses, and four-state in
+the simulator, both at commit ``87474bf``. The times below are those of the
+sign-off bench check at the same commit
 (``signoff run signoff/bcp_top.toml --only lock,design,bench,coverage,mutants``
-with two jobs, at commit ``87474bf``) on the shared 15-core machine, where
-Verilator 5.046 builds the bench in about four minutes.
+with two jobs) on a shared 15-core machine. Verilator 5.046 builds the
+testbench there in about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -870,15 +920,9 @@ Verilator 5.046 builds the bench in about four minutes.
      -
      - 29.5 s
 
-The workload counts the words written and the rows read in each group over
-its window, and fails if any group writes or reads below 27.2 GB/s. At commit
-``ad127ac`` no port-cycle stalls and every group takes 48,000 of 48,000 words
-(27.2000 GB/s, see `Frame store`_). ``make bench-rate`` runs the workload alone
-in Verilator.
-
-The credit protocol and the linker pipeline are model-checked in Murphi with
-``make model`` (outside CI), each at the smallest size at which requests
-collide.
+The credit protocol and the linker pipeline are model-checked in Murphi, each
+at the smallest size at which requests collide. You can run both models with
+``make model``, which is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -900,29 +944,40 @@ collide.
      - 87 s
      - no error, liveness proved
 
-The linker model steps the linker one cycle at a time with every register,
-both RAMs with their read-during-write behaviour, and both write queues. Each
-cycle may allocate, release any cell in use and link any cell in use. It checks
-that every free cell is on exactly its own list and reachable from the
-registers, that no register holds a cell in use, that no write queue overflows
-and that an allocation never waits while a cell is free. It leaves out the
-reader's chain reads, which lose the read port to the prefetch.
+The linker model steps the linker one cycle at a time, with all of its
+registers, both RAMs with their read-during-write behaviour, and both write
+queues. In each cycle it may allocate, release any cell in use and link any
+cell in use. It checks that each free cell is on the list of its parity and on
+no other, and is reachable from the registers. It also checks that no register
+holds a cell in use, that no write queue overflows and that no allocation waits
+while a cell is free. It leaves out the chain reads of the reader, which lose
+the read port to the prefetch.
 
-The message model covers the far end, the MAC's login and link down, frames on
-the fibre with cells taken one at a time and cut at ``cells_per_credit``,
-errored frames, R_RDYs, the switch core's frame credits and requests, the
-reader's releases, grant requests, the ledger with its acknowledge, and a base
-share written in mid-traffic. A message that a state does not expect is an
-error. It checks that every reservation is backed by a free cell, that the far
-end's credits plus frames and R_RDYs on the fibre equal the credit count, that
-no frame finds no cell, that the descriptor queue never overflows, that the
-ledger never counts less than a port can hold, and that base shares and grants
-fit the pool. Its liveness checks show that from every state a port can get all
-its credit back without a link down, a login completes and the store drains. It
-leaves out the delay of the status bus to the ledger, requests for a port with
-no frame, frames sent on no credit and a change of ``cells_per_credit``.
+The message model covers these parts of the system:
 
-The models found these faults in the plan, now fixed above:
+- the far end,
+- the login and link down at the MAC,
+- frames on the fibre, with cells taken one at a time and cut at
+  ``cells_per_credit``, and errored frames,
+- R_RDYs,
+- the frame credits and requests of the switch core, and the releases of the
+  reader,
+- grant requests and the ledger with its acknowledge,
+- a base share written in mid-traffic.
+
+A message that a state does not expect is an error. The model checks that each
+reservation is backed by a free cell and that the credits of the far end, plus
+the frames and R_RDYs on the fibre, equal the credit count. It also checks that
+each frame finds a cell, that the descriptor queue does not overflow, that the
+ledger does not count less than a port can hold, and that base shares and
+grants fit the pool. Its liveness checks show that, from any state, a port can
+get all of its credit back without a link down, a login completes and the store
+drains. It leaves out the delay of the status bus to the ledger, requests for a
+port with no frame, frames sent on no credit and a change of
+``cells_per_credit``.
+
+The models found these faults in the plan, which are now fixed by the rules
+above:
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +987,7 @@ The models found these faults in the plan, now fixed above:
      - Fix
    * - linker
      - A release arrives in the cycle in which a prefetch returns the list's
-       tail, so it is appended through the write queue. In the next cycle the
+       tail, and it is appended through the write queue. In the next cycle the
        prefetch reads that entry before the write lands and would take a stale
        cell.
      - prefetch takes matching data from the write queue
@@ -951,5 +1006,5 @@ The models found these faults in the plan, now fixed above:
      - hold the settings write while a grant awaits its acknowledge, and apply
        a larger base share only when the commitments fit
 
-Each constant near the top of a model switches its fix off, so that you can see
-the counterexample again.
+Each fix can be switched off by a constant near the top of its model, so that
+you can see the counterexample again.
