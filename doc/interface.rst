@@ -3,15 +3,12 @@ Interface specification
 
 Metalwork-BCP receives frames from 32 Fibre Channel ports, stores them in eight
 shared cell pools of 256 cells, returns buffer-to-buffer credit to each far end
-as R_RDY requests, and hands stored frames to the switch core on request. This
-page specifies every port and register of ``bcp_top`` and of the partition
-``bcp_group``, fully enough for you to build a checker from it. Sizes come from
-``bcp_pkg`` (``DESC_DEPTH`` = 24).
+as R_RDY requests, and hands stored frames to the switch core on request. Sizes
+come from ``bcp_pkg`` (``DESC_DEPTH`` = 24).
 
-Every signal is synchronous to ``clk`` except the register port, which is
-synchronous to ``reg_clk``. All handshakes are valid/ready: a transfer happens
-in a cycle in which both are high, and valid with its payload stays stable until
-then.
+The register port is synchronous to ``reg_clk``, and all other signals are
+synchronous to ``clk``. The handshakes are valid/ready handshakes, in which
+valid and its payload stay stable until the transfer.
 
 Ports of ``bcp_top``
 --------------------
@@ -46,8 +43,8 @@ port p sits at bits ``w*p+w-1`` to ``w*p``.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 37, 37
-     - scan shift enable and chains; chain 4g+k is chain k of group g, chains
-       32 to 36 are the top's own
+     - scan shift enable and chains (chain 4g+k is chain k of group g, and
+       chains 32 to 36 belong to the top)
    * - ``mac_rx_valid``, ``mac_rx_ready``
      - in, out
      - 32, 32
@@ -63,23 +60,23 @@ port p sits at bits ``w*p+w-1`` to ``w*p``.
    * - ``mac_rx_bytes``
      - in
      - 32 x 3
-     - valid bytes of the last word, 0 means 8; read only with ``eof``
+     - valid bytes of the last word (0 means 8), read only with ``eof``
    * - ``mac_rx_err``
      - in
      - 32
-     - the frame is bad (CRC or code error); read only with ``eof``
+     - the frame is bad (CRC or code error), read only with ``eof``
    * - ``mac_link_req``, ``mac_link_ready``
      - in, out
      - 32, 32
-     - link bring-up handshake, see `Link bring-up`_
+     - link bring-up handshake (`Link bring-up`_)
    * - ``mac_rrdy``
      - out
      - 32
-     - one-cycle pulse: send one R_RDY to the far end
+     - one-cycle pulse that sends one R_RDY to the far end
    * - ``mac_echo_tx``, ``mac_echo_rx``
      - in
      - 32, 32
-     - one-cycle pulses: echo frame sent, echo reply received
+     - one-cycle pulses for an echo frame sent and an echo reply received
    * - ``sw_cred_valid``, ``sw_cred_port``, ``sw_cred_bytes``
      - out
      - 8, 8 x 2, 8 x 12
@@ -95,7 +92,7 @@ port p sits at bits ``w*p+w-1`` to ``w*p``.
    * - ``sw_row_data``
      - out
      - 8 x 256
-     - row, MAC word j of the row in bits 64j+63 to 64j
+     - row, with MAC word j in bits 64j+63 to 64j
    * - ``sw_row_sof``, ``sw_row_eof``, ``sw_row_port``
      - out
      - 8, 8, 8 x 2
@@ -103,11 +100,11 @@ port p sits at bits ``w*p+w-1`` to ``w*p``.
    * - ``sw_row_bytes``
      - out
      - 8 x 5
-     - valid bytes of the row, 0 means 32; below 32 only on the last row
+     - valid bytes of the row (0 means 32), below 32 only on the last row
    * - ``reg_req``, ``reg_ack``
      - in, out
      - 1, 1
-     - register access handshake, four-phase
+     - four-phase register access handshake
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 12, 32
@@ -127,12 +124,12 @@ Receive stream
 A frame is a run of words on one port from a word with ``mac_rx_sof`` to the
 next word with ``mac_rx_eof``. Its byte count is 8 per word, less the unused
 bytes of the last word. The MAC sends frames only while ``mac_link_ready`` is
-high and only against credit it holds (login credit plus R_RDYs received, less
-frames sent). The block never stalls a stream at full load, but it may hold
-``mac_rx_ready`` low, so the MAC must honour it.
+high and only against credit it holds. At full load the block does not stall a
+stream. It may still hold ``mac_rx_ready`` low, and the MAC must wait while it
+is low.
 
-Every frame uses cells of 128 bytes, four rows of 32 bytes each. A frame is
-stored and offered to the switch core only when it ends good. It is discarded
+Frames are kept in cells of 128 bytes, each of four rows of 32 bytes. A frame
+is stored and offered to the switch core only when it ends good. It is discarded
 (no frame credit, no rows) when any of the following holds:
 
 - ``mac_rx_err`` is high with its last word,
@@ -141,8 +138,8 @@ stored and offered to the switch core only when it ends good. It is discarded
 - it starts while the port's credit count is zero.
 
 The first two count as received frames and return their credit like a good
-frame. A frame started with no credit returns no R_RDY. Every discarded frame
-adds one to the port's discard count.
+frame. A frame started with no credit returns no R_RDY. Each discarded frame
+adds one to the discard count of the port.
 
 Credit rules
 ------------
@@ -155,8 +152,8 @@ Each port keeps these counts.
    * - Count
      - Meaning
    * - credit count
-     - credits the far end holds: set to the login credits at link bring-up,
-       less one at each frame start, plus one at each R_RDY
+     - credits held by the far end, set to the login credits at link bring-up,
+       less one at each frame start and plus one at each R_RDY
    * - held cells
      - cells of stored frames, of the frame in progress, and
        ``cells_per_credit`` for each outstanding credit
@@ -166,11 +163,11 @@ Each port keeps these counts.
      - frames stored and not yet fully read or released
 
 ``cells_per_credit`` is ceil((receive data field size + 28) / 128), the cells
-of the largest legal frame (17 for 2,112 bytes). A frame start turns one credit's
-reservation into the frame's own, and at its end the frame keeps the cells it
-used and the rest of the reservation is returned. A cell read out or released
-leaves the held count in the cycle in which its release is committed to the
-free list.
+of the largest legal frame (17 for 2,112 bytes). A frame start turns the
+reservation of one credit into a reservation for the frame. When the frame ends
+it keeps the cells it used, and the rest of the reservation is returned. A cell
+read out or released leaves the held count in the cycle in which its release is
+committed to the free list.
 
 An R_RDY is sent for a port in a cycle only if all of the following hold:
 
@@ -179,15 +176,16 @@ An R_RDY is sent for a port in a cycle only if all of the following hold:
 - held cells + ``cells_per_credit`` <= base share + grant,
 - queued frames, plus one while a frame is in progress, + credit count <
   ``DESC_DEPTH``,
-- the group's free cells less the cells reserved by every port's outstanding
-  credits and frames in progress are at least ``cells_per_credit``.
+- the free cells of the group, less the cells reserved for the outstanding
+  credits and frames in progress of all its ports, number at least
+  ``cells_per_credit``.
 
 At most one R_RDY is sent per group in a cycle, round-robin over the ports that
-qualify. The count of credits never exceeds the login credits, so R_RDYs only
+qualify. Because the credit count cannot exceed the login credits, R_RDYs only
 answer frames received. A grant that grows lets a port reserve more cells for
 the credits it already has, and a larger link is used only after a new login
 with more login credits (see `Link bring-up`_). A grant that shrinks stops
-R_RDYs until the port drains below its new limit, and cells in use are never
+R_RDYs until the port drains below its new limit, and cells in use are not
 taken back.
 
 Link bring-up
@@ -201,7 +199,7 @@ the base share plus grant and the free cells of the pool. The credit count is
 then set to the login credits, with their reservation, and the MAC completes the
 login advertising that many credits.
 
-Three more conditions hold ``mac_link_ready`` low. It never rises in the first
+Three more conditions hold ``mac_link_ready`` low. It does not rise in the first
 130 cycles after the core reset, while the free lists are written. It stays low
 while the login credits exceed ``DESC_DEPTH``. A pending base share is applied
 only when, with the new value, the sum over the group's four ports of the larger
@@ -226,10 +224,10 @@ during reset.
 
 The rows of a requested frame leave in order, with ``sw_row_sof`` on the first
 and ``sw_row_eof`` and its valid bytes on the last. Frames leave in the order of
-their requests. With the reader idle, row 0 is valid exactly four cycles after
-the cycle in which the request was accepted, so a request accepted in cycle 0
-gives ``sw_row_valid`` in cycle 4. The bound is five cycles. Each following row
-is valid one cycle after the previous one was taken, and a queued request
+their requests. With the reader idle, row 0 is valid four cycles after the
+cycle in which the request was accepted (a request accepted in cycle 0 gives
+``sw_row_valid`` in cycle 4). The bound is five cycles. Each following row is
+valid one cycle after the previous one was taken, and a queued request
 follows the previous frame without a gap. The cells of a discarded frame are
 released by the reader in cycles in which it sends no row, ahead of later frames
 of the same port.
@@ -237,31 +235,31 @@ of the same port.
 Grants
 ------
 
-The top measures each port's round-trip time in core cycles: ``mac_echo_tx``
-starts (or restarts) the port's timer, ``mac_echo_rx`` stops it and keeps the
-count, and a reply with no echo in flight is ignored. The timer saturates at
-2^24-1. For each port with automatic grants on and a valid measurement, the
-multiply-divide unit computes
+The top measures the round-trip time of each port in core cycles.
+``mac_echo_tx`` starts (or restarts) the timer of the port, and ``mac_echo_rx``
+stops it and keeps the count. A reply with no echo in flight is ignored. The
+timer saturates at 2^24-1. For each port with automatic grants on and a valid
+measurement, the multiply-divide unit computes
 
 - credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)),
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
 one port at a time. Per group, the ledger lends at most 256 less the active base
-shares. Each port counts as the larger of its grant and its borrowed cells, and a port
-whose grant was cut counts as its old grant until the partition acknowledges the
-cut. A request that does not fit is clipped to the whole credits that the
-remaining cells allow, that is to max(0, floor((base share + available) /
-``cells_per_credit``) x ``cells_per_credit`` - base share). Ports with automatic
-grants off get a grant of zero.
+shares. Each port counts as the larger of its grant and its borrowed cells, and
+a port whose grant was cut counts as its old grant until the partition
+acknowledges the cut. A request that does not fit is clipped to the whole
+credits that the remaining cells allow, that is to max(0, floor((base share +
+available) / ``cells_per_credit``) x ``cells_per_credit`` - base share). Ports
+with automatic grants off get a grant of zero.
 
 The ledger keeps no room for a larger base share that waits for the port's next
 link bring-up, and it goes on lending the group's free cells to other ports. A
 larger base share therefore fits (see `Link bring-up`_) only when the group's
 grants and borrowed cells leave room for the increase, that is when the increase
 is at most ``GROUP_LENDABLE`` while the port holds no more than its base share
-plus grant. The port's own grant, sized for the old base share, still counts
-until the new one is applied. If the pool is lent out, you must make the room
-yourself before the port can come up:
+plus grant. The grant of the port, sized for the old base share, still counts
+until the new base share is applied. If the pool is lent out, you must make the
+room yourself before the port can come up:
 
 1. Turn off the automatic grant of ports of the group in ``GRANT_CFG``. Their
    grants fall to zero at their next evaluation.
@@ -272,7 +270,8 @@ yourself before the port can come up:
 
 Until the new value fits, the port's ``mac_link_ready`` stays low with
 ``CONFIG_PENDING`` set, and the other ports of the group run on. A base share
-with which the group's four base shares add up to more than 256 never fits. A
+that makes the four base shares of the group add up to more than 256 cannot
+fit. A
 base share written no larger than the active one is applied at the next bring-up
 whatever the pool holds, so writing the old value back ends the wait.
 
@@ -296,7 +295,7 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
    * - 0x001
      - ``STATUS``
      - RW1C
-     - bit 0 ``CORE_RESET``: the core domain was reset (1)
+     - bit 0 ``CORE_RESET``, set when the core domain was reset (1)
    * - 0x002
      - ``SCRATCH``
      - RW
@@ -339,13 +338,13 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
      - RO
      - 15:0 dropped requests, 31:16 discarded frames, both wrapping
 
-``PORT_CFG`` and ``BASE_SHARE`` take effect at the port's next link bring-up, so
-reservations are always returned at the size at which they were taken. Until
-then they read back the written value and ``CONFIG_PENDING`` is set. The top
-passes such a write to the partition only while no grant write of the group
-awaits its acknowledge, so ``CONFIG_PENDING`` can rise a few cycles after
-``reg_ack``.
-``GRANT_CFG`` takes effect at the next evaluation of the port.
+``PORT_CFG`` and ``BASE_SHARE`` take effect at the next link bring-up of the
+port, which keeps each reservation returned at the size at which it was taken.
+Until then they read back the written value, and ``CONFIG_PENDING`` is set.
+Because the top passes such a write to the partition only while no grant write
+of the group awaits its acknowledge, ``CONFIG_PENDING`` can rise a few cycles
+after ``reg_ack``. ``GRANT_CFG`` takes effect at the next evaluation of the
+port.
 
 Register access
 ---------------
@@ -353,34 +352,33 @@ Register access
 You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable. The block performs the access in the core domain and raises ``reg_ack``,
 with ``reg_rdata`` valid for a read. You then drop ``reg_req`` and the block
-drops ``reg_ack``. A new access starts only after ``reg_ack`` is low.
+drops ``reg_ack``. You must start a new access only after ``reg_ack`` is low.
 
-Every access is acknowledged once and performed at most once. An access that a
-core reset cuts is reported as lost, as `Resets`_ describes, and is never run
-again after the reset.
+Each access is acknowledged once and performed at most once. `Resets`_ gives
+the outcome of an access that a reset cuts.
 
 Resets
 ------
 
-A core reset clears every queue, counter and configuration register of the core
+A core reset clears all queues, counters and configuration registers of the core
 domain, in the top and in all partitions, and sets ``CORE_RESET``. The MACs and
-the switch core share the core reset, so they reinitialize their links and drop
-their frame credits. While the core domain or the reset pipeline in front of a
-port is in reset, ``mac_rx_ready``, ``mac_link_ready``, ``mac_rrdy``,
-``sw_req_ready``, ``sw_row_valid`` and ``sw_cred_valid`` are low. The reset is
-registered once at the top, once in each group's bus stage under its partition
-and once at the partition input, so the partition leaves reset three cycles
-after ``rst_n`` rises.
+the switch core share the core reset, and with it they reinitialize their links
+and drop their frame credits. While the core domain or the reset pipeline in
+front of a port is in reset, ``mac_rx_ready``, ``mac_link_ready``, ``mac_rrdy``,
+``sw_req_ready``, ``sw_row_valid`` and ``sw_cred_valid`` are low. Because the
+reset is registered once at the top, once in the bus stage of each group under
+its partition and once at the partition input, the partition leaves reset three
+cycles after ``rst_n`` rises.
 
 A core reset ends a register access in flight. The register side acknowledges
 it within five ``reg_clk`` cycles of the start of the reset, and the core side
 does not perform it after the reset. A write may have been performed before the
 reset, which then clears what it wrote, and a read that the reset cut returns
 zero. ``CORE_RESET`` reads 1 after the reset whatever the cut access was, even a
-write of 1 to ``STATUS``. When you find ``CORE_RESET`` set, take every setting and
-the access that was in flight as lost, and write them again. The core side takes
-no request for 64 core cycles after its reset ends, so an access started during
-that time waits and is then performed once.
+write of 1 to ``STATUS``. When you find ``CORE_RESET`` set, you must take all
+settings and the access that was in flight as lost, and write them again. The
+core side takes no request for 64 core cycles after its reset ends. An access
+started during that time waits and is then performed once.
 
 A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
@@ -390,9 +388,9 @@ after either reset ends completes normally.
 Requests that meet
 ------------------
 
-Where two requests meet on one cell, bank, RAM or count in one cycle, the
-outcome is as follows. You can check each from the ports, except the link RAM,
-which is seen only through the cells that frames use.
+The table below gives the outcome where two requests meet on one cell, bank,
+RAM or count in one cycle. You can check each from the ports, except the link
+RAM, which is seen only through the cells that frames use.
 
 The last column names the testbench run (``test=NAME``) that compares the
 outcome, or the testbench check that runs in every cycle of every run
@@ -407,8 +405,8 @@ traffic only passes through is not counted as checked.
      - Outcome
      - Checked by
    * - a cell allocation and a cell release
-     - the released cell goes to the allocation, whatever its parity; the pool
-       gains a free cell for the R_RDY rule in that cycle
+     - the released cell goes to the allocation, whatever its parity, and the
+       pool gains a free cell for the R_RDY rule in that cycle
      - not checked
    * - a release and an R_RDY decision
      - the released cell counts as free in the cycle of its release
@@ -418,46 +416,46 @@ traffic only passes through is not counted as checked.
        first list empty
      - not checked
    * - a frame start and an R_RDY of the same port
-     - the frame start sees the credit count before the R_RDY, so a frame that
-       starts at count zero is discarded
+     - the frame start sees the credit count before the R_RDY, and a frame that
+       starts at count zero is therefore discarded
      - not checked (``test=errors`` checks the discard only with no R_RDY due)
    * - reader and writer on one bank
      - the reader reads, and the writer writes a row of another bank; a row 0
        takes a start bank the reader does not use
      - not checked
    * - a link write and a release on one link RAM
-     - the release goes to the allocation that made the link write, so at most
-       one link-RAM write is made per cycle
+     - the release goes to the allocation that made the link write, which keeps
+       the link-RAM writes to one per cycle
      - not checked
    * - a prefetch of a link entry whose write is queued
      - the prefetch takes the queued data
      - not checked
    * - ``lend_valid`` in cycle t and an R_RDY decision
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
-       t+1; ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
-       cycle counts every R_RDY of cycle t
+       t+1. ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
+       cycle counts all R_RDYs of cycle t
      - not checked
    * - a grant cut below a port's held cells
-     - cells in use stay; R_RDYs stop until held cells plus
+     - cells in use stay, and R_RDYs stop until held cells plus
        ``cells_per_credit`` fit the new limit
      - ``test=grants``, for the frames held across the cut and the credits
        owed once quiet, not for the stop of R_RDYs
    * - ``mac_link_req`` falls and an R_RDY is due
-     - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it; from the
+     - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it. From the
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
      - ``link_cycle`` and the R_RDY check of every cycle, in ``test=link``,
        ``test=limits`` and ``test=base_share``
    * - ``sw_cred_valid`` for a port and a request for that port
      - a frame can be requested from the cycle of its ``sw_cred_valid`` pulse
-       on; a request accepted in that cycle gets it
+       on, and a request accepted in that cycle gets it
      - not checked
    * - a request for a port with no unrequested frame
      - the request is accepted and dropped at once, and the dropped-request
-       count rises, so a frame stored later is never taken by it
+       count rises. A frame stored later is not taken by it
      - ``test=errors``
    * - a register write in flight and a core reset
      - the write is acknowledged within five ``reg_clk`` cycles of the start of
-       the reset, performed before the reset or not at all, never after it, and
+       the reset and performed before the reset or not at all, not after it.
        ``CORE_RESET`` reads 1 after the reset
      - ``test=core_reset``
    * - a register read in flight and a core reset
@@ -465,8 +463,8 @@ traffic only passes through is not counted as checked.
        the reset, with its value from before the reset or with zero
      - ``test=core_reset``, for the value, not the time of the acknowledge
    * - a register access in flight and a register reset
-     - a write that reached the core domain before the reset is performed,
-       otherwise it is lost; software must read back after a register reset
+     - a write that reached the core domain before the reset is performed, and
+       otherwise it is lost. You must read back after a register reset
      - ``test=reg_reset``
    * - an access in the first cycle after either reset
      - completes normally, after a core reset once the 64 core cycles in which
@@ -477,8 +475,8 @@ traffic only passes through is not counted as checked.
        effect at the next link bring-up
      - ``test=grants``, ``test=link``
    * - a ``GRANT_CFG`` write in mid-traffic
-     - used at the port's next evaluation; the grant in effect changes only
-       through a grant write
+     - used at the next evaluation of the port. The grant in effect changes
+       only through a grant write
      - ``test=grants``, for the grant that results, not the evaluation at
        which it changes
 
@@ -585,7 +583,7 @@ Partition ports
      - out
      - 1
      - the last grant write is in effect, and ``stat_held`` of the same cycle
-       counts every reservation made under the previous grant
+       counts all reservations made under the previous grant
    * - ``stat_held``, ``stat_base``, ``stat_cells_per_credit``
      - out
      - 4 x 9, 4 x 9, 4 x 5

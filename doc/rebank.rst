@@ -1,11 +1,11 @@
 Rebank record
 =============
 
-The memory release withdrew the 256x128 SRAM shape, so the frame store moved
-from eight 256x128 macros per partition to sixteen 256x64 macros. Bank count,
-depth and read latency are as planned. No design with the withdrawn shape was
-built here, so there is no layout to compare before and after. The figures in
-the "before" column come from the shapes' abstracts alone.
+The frame store of each partition moved from eight 256x128 macros to sixteen
+256x64 macros when the memory release withdrew the 256x128 SRAM shape. Bank
+count, depth and read latency are as planned. No design with the withdrawn
+shape was built, and there is no layout to compare before and after. The
+figures before the release come from the abstracts of the two shapes alone.
 
 .. list-table::
    :header-rows: 1
@@ -35,27 +35,29 @@ the "before" column come from the shapes' abstracts alone.
      - 2,152 (269 each)
      - 2,256 (141 each)
 
-Row r of a cell lives in bank (start + r) mod 4, at the cell's address, and
-macro (b, s) holds bits 64s+63 to 64s of bank b's rows. The four macros of one
-slice, one per bank, face one pin channel, and each slice has its own copy of
-the bank address registers, so that an address fans out to four macros of one
-channel instead of crossing the store. The area is unchanged, and the 104 extra
-pins are the eight more macros' clock, enable and address pins. The wire that
-the new shape costs was not measured against a layout with the old one.
+Row r of a cell is stored in bank (start + r) mod 4 at the address of the
+cell, and macro (b, s) holds bits 64s+63 to 64s of the rows of bank b. The four
+macros of a slice, one per bank, face one pin channel. Each slice has a copy of
+the bank address registers, so that an address fans out to the four macros of
+one channel instead of crossing the store. The area is unchanged, and the 104
+extra pins are the clock, enable and address pins of the eight added macros.
+The wire that the new shape costs was not measured against a layout with the
+old one.
 
-The read path is a registered request, the macros' read (218 ps
-clock-to-output in their typical-only view, derated by 10%), the 4:1 bank mux
-and the row register at the north edge. The memories' timing and power views
-are typical only, so every figure that rests on them is an estimate: the read
-path's slack, the memories' share of the partition's power (100.2 of 110.4 mW
-in run r09) and the frame-store band's power density.
+The read path runs from a registered request through the read of the macros
+(218 ps clock-to-output in their typical-only view, derated by 10%) and the 4:1
+bank mux to the row register at the north edge. The timing and power views of
+the memories are typical only, and the figures that rest on them are estimates.
+These are the slack of the read path, the share of the memories in the power of
+the partition (100.2 of 110.4 mW in run r09) and the power density of the
+frame-store band.
 
 Read latency
 ------------
 
-The testbench measures the frame-store read from a request accepted at the
-partition pins to row 0 at the partition output, for every request issued while
-the reader is idle, in every run.
+In all runs, the testbench measures the frame-store read of each request
+issued while the reader is idle, from the request accepted at the partition
+pins to row 0 at the partition output.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +75,7 @@ the reader is idle, in every run.
      - 27.2000 GB/s each, no stalled port-cycle
      - bench, workload run, sign-off run r09
 
-No netlist of either level holds a 256x128 instance: the run-time copy of the
-platform has the shape removed from its lists, CI's netlist check fails on any
-such instance (and is seen to fail on a planted one), and the sign-off runs of
-r09 read netlists without it.
+No netlist of either level contains a 256x128 instance. The shape is removed
+from the lists of the run-time copy of the platform, and the netlist check of CI
+fails on any such instance (it was seen to fail on a planted one). The sign-off
+runs of r09 read netlists without it.

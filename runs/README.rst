@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Setup slack is at the slow corner and hold
-slack at the fast one, at the stage named: with ideal clocks before the clock
-tree, and from the sign-off command from r02 on. A dash means that the stage was
-not reached.
+Each row is one run of the flow on one level. Setup slack is given at the slow
+corner and hold slack at the fast one, at the stage reached. Before the clock
+tree the clocks are ideal, and from r02 on the slack is that of the sign-off
+command. A dash means that the stage was not reached.
 
 .. list-table::
    :header-rows: 1

@@ -33,27 +33,27 @@ legalized. Timing is at the slow corner with ideal clocks, 5% derates and
      - +32.6 ps
 
 The partition meets its period. Its worst path is the credit update with the
-same-cycle release bypass, as the known risks expected::
+same-cycle release bypass, as expected among the known risks::
 
     Startpoint: u_egress.release_valid$_SDFF_PP0_
     Endpoint: u_credit.held_cells[8]$_SDFF_PP0_
     ...
     worst slack max 82.3
 
-The top misses by 792 ps on three paths that each select one port's status out
-of 32 across the whole strip in one cycle, from the ledger
-(``u_ledger.scan_port`` to ``fetch_held``), the register port's read select and
-the multiply-divide unit's operand select. Placement repair reached only
--1,179 ps in its first rounds, so the cause is in the RTL, not in the layout.
-The fix that followed selects each group's word under its own partition and
-brings eight registered words west, so that every segment that crosses the die
-runs from register to register.
+The top misses by 792 ps on three paths, each of which selects the status of
+one port out of 32 across the whole strip in one cycle. They lie in the ledger
+(``u_ledger.scan_port`` to ``fetch_held``), in the read select of the register
+port and in the operand select of the multiply-divide unit. Placement repair
+reached only -1,179 ps in its first rounds, which places the cause in the RTL
+rather than in the layout. The fix that followed selects the word of each group
+under its partition and brings eight registered words west, so that each
+segment that crosses the die runs from register to register.
 
 The placement picture of the partition shows the frame store in its middle
 band with the four slice units and their pin channels, the link RAMs in the
 north band, and the standard cells packed towards the middle of each band
-(``r01_group_placed.png``). Hold was not repaired, because no clock tree is
+(``r01_group_placed.png``). Hold was not repaired, because no clock tree was
 built yet.
 
-Not run: clock tree, routing, extraction and every sign-off check after
+Not run: the clock tree, routing, extraction and the sign-off checks after
 placement.

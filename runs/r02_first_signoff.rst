@@ -1,12 +1,12 @@
 Run r02: both levels routed, first whole sign-off
 =================================================
 
-Commit ``a4758e8`` (RTL of ``7669011``), built with ``make NUM_CORES=8
-handoff`` in 5 min 5 s: clock tree, repair at SS and FF, global and detailed
-routing, ECO, fill, GDS and hand-off views of the partition, then the top on
-those views. The sign-off command ran whole on the partition (23 min 24 s on 8
-cores) and then on the top, and the project's own checks ran on both final
-layouts.
+Commit ``a4758e8`` (RTL of ``7669011``) was built with ``make NUM_CORES=8
+handoff`` in 5 min 5 s. The build ran the clock tree, repair at SS and FF,
+global and detailed routing, ECO, fill, GDS and hand-off views of the
+partition, and then the top on those views. The sign-off command ran whole on
+the partition (23 min 24 s on 8 cores) and then on the top, and the project's
+checks ran on both final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Sign-off of the partition failed on three items::
 
 The unread inputs are the reserved bits of the configuration word, now listed
 with that reason. The drop sat on the link RAMs, which are 8.4 um wide and lie
-under one or two core M5 straps of each net. They now get M5 straps of their own
+under one or two core M5 straps of each net. They now get dedicated M5 straps
 at a quarter of the core pitch. A trial build with that grid read 0.32% on
 ``--only power,ir``. The record needs a run with ``--record``.
 
@@ -62,13 +62,14 @@ The top's drop from the bump pads was far over its share::
     fail drop/VDD: 7.7063 % (at most 2.5), 53.9 mV at u_group0 (93.096, 132.117)
     fail drop/VSS: 7.297 % (at most 2.5), 51.1 mV at u_group1 (265.032, 134.433)
 
-Its M8 and M9 straps were 1.6 um wide every 25 um, so one strap of each net lay
-under a 16 um pad and the mesh carried each pad's current through a sixteenth of
-its area. They are now 2 um wide every 6 um, the widest the rules allow. The
-top's run was stopped during DRC, once these results were in (excerpts in
+Its M8 and M9 straps were 1.6 um wide every 25 um. One strap of each net lay
+under a 16 um pad, and the mesh carried the current of each pad through a
+sixteenth of its area. They are now 2 um wide every 6 um, the widest the rules
+allow. The top's run was stopped during DRC, once these results were in
+(excerpts in
 ``reports/r02_bcp_top_stopped.txt`` and ``reports/r02_bcp_group.txt``).
 
-The project's own checks on the final layouts:
+The project's checks gave these results on the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +81,12 @@ The project's own checks on the final layouts:
    * - four-state reset, RTL and netlists
      - 63 passed, 0 failed
    * - flat timing, SS setup and FF hold
-     - 12 passed, 2 failed: -2.7 ps at SS on paths that cross a partition
-       boundary
+     - 12 passed, 2 failed (-2.7 ps at SS on paths that cross a partition
+       boundary)
    * - clock tree, insertion delay and skew
-     - 23 passed, 17 failed: the partition's view gives 290 ps of latency
-       against a measured mean of 245 ps, so the partitions' registers read
-       40 to 75 ps later than the top's mean
+     - 23 passed, 17 failed. The partition's view gives 290 ps of latency
+       against a measured mean of 245 ps, and the registers of the partitions
+       read 40 to 75 ps later than the top's mean.
 
 The clock-tree misses come from the latency that the partition's view states,
 which the top's tree balances against. They and the flat setup miss stay open.

@@ -1,10 +1,10 @@
 Run r03: partition signed off, top stopped on slack
 ===================================================
 
-Commit ``95b6336`` for the partition (link RAMs with their own M5 straps, the
+Commit ``95b6336`` for the partition (link RAMs with dedicated M5 straps, the
 reserved configuration bits listed, scan inputs with 30 ps of hold margin) and
 ``6681004`` for the top (M8 and M9 straps of 2 um every 6 um, bump points on
-every strap under each pad), built with ``make handoff`` on 6 cores.
+each strap under each pad), built with ``make handoff`` on 6 cores.
 
 The partition gives SIGNOFF PASS in a whole run with ``--record`` (22 min 51 s
 on 8 cores, excerpt in ``reports/r03_bcp_group.txt``)::
@@ -49,14 +49,14 @@ than 2 ps on port paths into the partitions (excerpt in
     fail setup/func/SS: -0.001686 ns (at least 0), mac_rx_bytes[42] to u_group3/mac_rx_bytes[6]; 2 of 25906 endpoints miss
     fail hold/func/FF: -0.001511 ns (at least 0), sw_req_port[0] to u_group0/sw_req_port[0]; 4 of 25821 endpoints miss
 
-The flow's own timing had these paths met, so the top now repairs to 10 ps of
-setup and 20 ps of hold margin. The crossings check passed with the register
+The flow's timing had these paths met. The top now repairs to 10 ps of setup
+and 20 ps of hold margin. The crossings check passed with the register
 port's crossings listed (5 of 5).
 
-The project's own checks on these layouts gave scan shift 133 passed, reset 63
-passed, flat timing -14.2 ps at SS on paths that cross a partition boundary
-(worst from ``mac_rx_bytes[42]`` into ``u_group3``), and the clock-tree check 17
-misses: the partition's view states 296.5 ps of latency against a measured mean
-of 261.8 ps at SS, and the partitions' registers sit 50 to 77 ps (SS) and 31 to
-47 ps (FF) after the mean of the top's own registers, against 30 ps. Each check
-also failed on its bad input, as it must.
+On these layouts, the project's scan shift check passed 133 items and its
+reset check 63. Flat timing missed by 14.2 ps at SS on paths that cross a
+partition boundary, the worst from ``mac_rx_bytes[42]`` into ``u_group3``. The
+clock-tree check had 17 misses. The partition's view states 296.5 ps of latency
+against a measured mean of 261.8 ps at SS, and the registers of the partitions
+sit 50 to 77 ps (SS) and 31 to 47 ps (FF) after the mean of the top's own
+registers, against 30 ps. Each check also failed on its bad input.

@@ -1,11 +1,10 @@
 Run r04: top repaired with margin, whole sign-off
 =================================================
 
-Commit ``f9bef8e`` (the partition of r03 unchanged, the top repaired
-after the clock tree to 10 ps of setup and 20 ps of hold margin), built with
-``make bcp_top-handoff`` on 8 cores. The sign-off command ran whole on the top
-with ``--record`` (71 min on 10 cores); excerpt in
-``reports/r04_bcp_top.txt``.
+Commit ``f9bef8e`` (the partition of r03 unchanged, the top repaired after the
+clock tree to 10 ps of setup and 20 ps of hold margin) was built with ``make
+bcp_top-handoff`` on 8 cores. The sign-off command ran whole on the top with
+``--record`` (71 min on 10 cores, excerpt in ``reports/r04_bcp_top.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -35,21 +34,21 @@ the bump pads still misses::
 
 Widening the M8 and M9 straps took the drop from 7.7% (r02) to 3.4%. The worst
 points now lie over the partitions, where the current passes from the M8 mesh
-through M7 straps of 0.544 um every 10.8 um to the partitions' M6 pins. The next
-step is denser or wider M7 straps over the partitions, which also carry the top's
-signal routes, so it needs a routing check at global route first. It stays in
-signoff/pending.
+through M7 straps of 0.544 um every 10.8 um to the M6 pins of the partitions.
+The next step is denser or wider M7 straps over the partitions. Because M7 also
+carries the top's signal routes there, that step needs a routing check at
+global route first. The drop stays in signoff/pending.
 
-DRC, which is most of the top's run time (42 of its 71 minutes, on a fifth of
-the die's windows), found one rule broken that stock blocks keep::
+DRC took most of the top's run time (42 of its 71 minutes, on a fifth of the
+windows of the die) and found one rule broken that stock blocks keep::
 
     FAIL  drc          3 of 4 items passed, 4245 s
             fail rule/M4.S.2: 26 of 'Min. horizontal spacing between M4 : 40nm' at (975.76, 146.45) in bcp_top ... and 23 more
 
-The markers lie over ``u_group5``, on M4, where only the partition's own layout
-and the memories' pins are drawn. The partition's own DRC samples 65 of its 323
-windows and passed, so the markers may stand in the partition's layout in a
-window that its run did not draw. They are not traced yet and stay in
-signoff/pending. The levels and goals checks pass (the partition's run r03 on
-this GDS, and the three throughput and latency goals), and the verdict is
+The markers lie over ``u_group5`` on M4, where only the layout of the partition
+and the pins of the memories are drawn. The DRC of the partition samples 65 of
+its 323 windows and passed. The markers may therefore lie in the layout of the
+partition, in a window that its run did not draw. They are not traced yet and
+stay in signoff/pending. The levels and goals checks pass (the partition's run
+r03 on this GDS, and the three throughput and latency goals), and the verdict is
 SIGNOFF FAIL on ir and drc.

@@ -7,7 +7,7 @@ hand-off, against the routed layouts of r03 and r04 (commit ``ab6de59``, from
 which the partition was rebuilt with the same counts). The buffers were counted
 on the final layouts with ``scripts/buffer_count.tcl``, run in the layout tool
 with ``ODB_FILE`` set, or in OpenROAD on a DEF with ``DEF_FILE`` and
-``PLATFORM_DIR``. It sorts every inserted buffer by the endpoints and driver of
+``PLATFORM_DIR``. It sorts each inserted buffer by the endpoints and driver of
 the path it sits on, and by the step that made it (hold and setup repair, port
 buffers, long wires, clock tree)::
 
@@ -23,23 +23,24 @@ Causes
 
 Four causes made the partition's 10,230 hold buffers.
 
-- Every path was repaired to 15 ps of hold. A scan shift path from ``QN`` to
+- All paths were repaired to 15 ps of hold. A scan shift path from ``QN`` to
   the next ``SI`` keeps about 13 ps at FF when both flops hang on one leaf
-  buffer, so nearly every one of the 8,318 shift paths took a buffer. The
-  margin is now 5 ps, which covers reading the partition flat inside the top.
+  buffer, and nearly all of the 8,318 shift paths took a buffer. The margin is
+  now 5 ps, which covers reading the partition flat inside the top.
 - The chains were stitched by location alone and stepped from one clock gate's
   branch to another's at most flops. Each chain now takes the flops behind one
-  gate one after another. Restitched so on the r03 placement, the shift paths
-  under 5 ps of hold at FF after the tree fell from 2,882 to 87.
-- Each memory hung on a buffer of its own beside the nearest leaf, which
-  clocked the memories 19 ps after the registers' mean at FF (33 ps at SS), so
-  their 50 ps hold was met in buffers. The memories now join the register tree
-  as it is built, with 45 ps of skew allowed, and the tree builder clocks them
-  4 ps ahead of the registers' mean at FF (13 ps at SS), from placement
+  gate one after another. With the chains restitched this way on the r03
+  placement, the shift paths under 5 ps of hold at FF after the tree fell from
+  2,882 to 87.
+- Each memory hung on a separate buffer beside the nearest leaf, which clocked
+  the memories 19 ps after the registers' mean at FF (33 ps at SS), and their
+  50 ps hold was therefore met in buffers. The memories now join the register
+  tree as it is built, with 45 ps of skew allowed, and the tree builder clocks
+  them 4 ps ahead of the registers' mean at FF (13 ps at SS), from placement
   parasitics after the tree.
 - Each ``mac_rx_data`` input reaches about twelve registers and may arrive 30 ps
   before the clock by the partition's input delay. Hold repair buffered each
-  register on its own. Two buffers behind each port buffer now serve all twelve.
+  register separately. Two buffers behind each port buffer now serve all twelve.
 
 The memories' clock pins also get 5 ps more hold uncertainty than the clock, a
 tenth of their typical-only 50 ps hold, since the 5 ps margin no longer covers
@@ -150,7 +151,7 @@ Without the memories' extra uncertainty (commit ``9bc161d``) the same check read
 routing took about 2 ps from what global route promised, and the five worst
 ends at FF are all memory ``wd_in`` pins. The scan shift check
 (``scripts/scan_shift.py`` with ``tests/scan_shift_tb.sv``) passed all four
-partition chains on the routed netlist, 15 of 15 items. ``--only
+partition chains on the routed netlist, 15 of 15 items. A run with ``--only
 placement,routing`` passed both checks, with a standard-cell area of 5,016 um2
 against 5,697 um2 in r03::
 
@@ -160,19 +161,18 @@ against 5,697 um2 in r03::
 Top
 ---
 
-The top was built on the partition's hand-off of ``3a9e4b6`` with its own
+The top was built on the partition's hand-off of ``3a9e4b6`` with its
 settings unchanged (30 ps skew bound, 20 ps hold margin). It takes the shared
-changes: chains stitched clock gate by clock gate, and hold repaired at global
-route only at the ends that miss. At its global route that repair took 803
-buffers where it had taken 7,386 with the padding, on the same tree. With the
-padding, 5,751 hold buffers sat on the top's output paths, 4,884 of them on
-``sw_row_data``. The
-routed top ended at +28.1 ps of setup and +9.7 ps of hold in the flow's own
-final report, with no routing violation.
+changes, which stitch the chains clock gate by clock gate and repair hold at
+global route only at the ends that miss. At its global route that repair took
+803 buffers where it had taken 7,386 with the padding, on the same tree. With
+the padding, 5,751 hold buffers sat on the top's output paths, 4,884 of them on
+``sw_row_data``. The routed top ended at +28.1 ps of setup and +9.7 ps of hold
+in the flow's final report, with no routing violation.
 
-The r04 layout was counted with the script's first version (commit
-``ac7b5b4``), which does not follow paths through inverters, before the shared
-build folder was rebuilt, so both columns use that version.
+The r04 layout was counted with the first version of the script (commit
+``ac7b5b4``), which does not follow paths through inverters, before the build
+folder was rebuilt. Both columns therefore use that version.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ by their views::
     PASS  sdc          21 of 21 items passed, 1863 s
     figures: period_ns=1.176 setup_slack_ns=0.026335 hold_slack_ns=0.00683
 
-The project's own checks ran on the final layouts of both levels, with the
+The project's checks ran on the final layouts of both levels, with the
 hand-off parasitics as ``make signoff`` passes them. Scan shift passed through
 all 41 chains, 133 of 133 items. Flat timing passed, 14 of 14, where r03 missed
 by 14.2 ps::

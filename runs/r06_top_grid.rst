@@ -8,13 +8,13 @@ in r04. The sign-off command then ran ``--only ir`` on the routed top (27 min,
 most of it in the workload and the two drop analyses).
 
 In r04 the drop from the bumps read 3.37% on VDD and 3.12% on VSS, both at a
-partition's vertical axis. Sign-off draws a partition's current through one
+partition's vertical axis. Sign-off draws the current of a partition through one
 terminal per net, which joins each M6 supply pin at its midpoint on that axis.
-On ``u_group7`` the nearest VDD strap lay 2.8 um east of the axis, so 3.1 mA of
-each pin ran 2.8 um along a 0.288 um pin (11.3 mV, half the drop) and then
-through a V6 array of 6 cuts (3.4 mV). The M7 straps were core straps every
-10.8 um, placed without regard to the partitions, and their V6 arrays used a
-cut pitch of 0.34 by 0.08 um where 28 cuts fit.
+On ``u_group7`` the nearest VDD strap lay 2.8 um east of the axis, and 3.1 mA of
+each pin therefore ran 2.8 um along a 0.288 um pin (11.3 mV, half the drop) and
+then through a V6 array of 6 cuts (3.4 mV). The M7 straps were core straps every
+10.8 um, placed without regard to the partitions, and their V6 arrays used a cut
+pitch of 0.34 by 0.08 um where 28 cuts fit.
 
 The top now lays a VSS and VDD pair of 0.544 um straps every 5.4 um over each
 partition, with one pair centred on the partition's axis, a pair in each
@@ -23,8 +23,8 @@ derivation is in the specification (Power grid). Trial grids were compared with
 OpenROAD's drop analysis at the bump feed points, which read 3.36% on r04 where
 sign-off read 3.37%. A first build had the straps in a macro grid. Its straps
 cut the core's, and pdngen fed the stubs left above the partitions with M8
-slivers 0.12 um apart, against 1 um for long M8 edges, so the straps are now
-core straps over the die's height.
+slivers 0.12 um apart, against 1 um for long M8 edges. The straps are
+therefore now core straps over the height of the die.
 
 At global route M7 lost 12% of its tracks and its signal demand fell to 0.49%,
 with no overflow on any layer::
@@ -71,22 +71,23 @@ pass, and the one failure left is the open row that this run closes::
      - +7.5 ps, -1.0 ps
      - +16.0 ps, +8.7 ps
 
-A top run with ``--only`` does not find the partition's power: a first run
-took each partition at 0 mW and read 0.22% on VDD before it was stopped. The
+A top run with ``--only`` does not find the power of the partition. A first
+run took each partition at 0 mW and read 0.22% on VDD before it was stopped. The
 partition's power was taken with ``signoff run signoff/bcp_group.toml --only
 power`` (110.25 mW, as in r03), and the run above used a configuration that
 includes ``signoff/bcp_top.toml`` and adds ``power.macro_mw`` of 110.25 for
-``bcp_group``, kept outside the repository. That is the figure that r04's whole
-run took from the partition's own run.
+``bcp_group``, kept outside the repository. That is the figure that the whole
+run of r04 took from the partition's run.
 
-Sign-off cannot represent the frame-store band's density. Its pins share a
-partition's current about evenly (4.6 mA each), while the pins over the band
-feed 8.1 mA. The derivation puts the band's own part at 0.7 mV with this grid,
+Sign-off cannot represent the density of the frame-store band. The pins of a
+partition share its current about evenly (4.6 mA each), while the pins over the
+band feed 8.1 mA. The derivation puts the part of the band itself at 0.7 mV with
+this grid,
 but no run has checked the drop with the current placed where the cells and
 memories draw it. Only ``ir`` (with ``power``) ran, and timing, DRC and LVS were
 not run on this layout. The flow's DRC deck ran on three clipped windows of the
 top's GDS (the south and north edges of ``u_group7`` on its axis, and the east
 end) and marked no width or spacing on M7 to M9 or their vias, beyond polygons
-cut at the window edges. It marks every via of a wide strap with its V6 and V7
-alignment rules (AUX.2), as it does on r04's layout, which passed sign-off's
-DRC.
+cut at the window edges. It marks each via of a wide strap with its V6 and V7
+alignment rules (AUX.2), as it does on the layout of r04, which passed
+sign-off's DRC.

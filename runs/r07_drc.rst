@@ -1,7 +1,7 @@
 Run r07: M4 spacing at the frame-store pins
 ===========================================
 
-Commit ``34b496b`` (the frame-store memories with M5 straps of their own), the
+Commit ``34b496b`` (the frame-store memories with dedicated M5 straps), the
 partition built with ``make bcp_group-handoff`` on 3 cores and checked with
 ``signoff run signoff/bcp_group.toml --only drc`` and ``--only
 slack,grid,routing,ir``. The top was built on it with ``make bcp_top-final``
@@ -10,24 +10,23 @@ for the DRC debugging run alone.
 Cause
 -----
 
-The 26 M4.S.2 markers of run r04 lie in the partition's own layout. All eight
-partitions are placed in R0 at y = 41.04 um, ``u_group5`` at x = 871.776 um, so
-the first marker, at (975.76, 146.45), falls at (103.985, 105.408) in the
-partition. That is the west pin edge of ``g_slice[2].g_bank[1]``, placed in R0
-at (103.928, 91.536).
+The 26 M4.S.2 markers of run r04 lie in the layout of the partition. All eight
+partitions are placed in R0 at y = 41.04 um, and ``u_group5`` at x = 871.776 um.
+The first marker, at (975.76, 146.45), therefore falls at (103.985, 105.408) in
+the partition. That is the west pin edge of ``g_slice[2].g_bank[1]``, placed in
+R0 at (103.928, 91.536).
 
-The memory has no layout of its own, so the GDS holds only the wires and vias
-on its pins. Its signal pins are 24 nm wide at the pin edge, and its M4 supply
-pins start 48 nm inside it. The core M5 strap of VSS at x = 103.92 to 104.04 um
-crosses that edge, and the power grid drops an M4 to M5 via onto the end of
-every VSS pin under it. The via's M4 pad starts at 103.985, 33 nm from the end
-of the router's wire into the signal pin on the same track (103.952), where the
-rule asks 40 nm. The router takes the pad as part of the supply pin and does
-not flag it. Only slice 2 is hit, because no other pin edge has a core strap
-over it.
+The memory has no layout in the GDS, which holds only the wires and vias on its
+pins. Its signal pins are 24 nm wide at the pin edge, and its M4 supply pins
+start 48 nm inside it. The core M5 strap of VSS at x = 103.92 to 104.04 um
+crosses that edge, and the power grid drops an M4 to M5 via onto the end of each
+VSS pin under it. The via's M4 pad starts at 103.985, 33 nm from the end of the
+router's wire into the signal pin on the same track (103.952), where the rule
+asks 40 nm. The router takes the pad as part of the supply pin and does not flag
+it. Only slice 2 is hit, because no other pin edge has a core strap over it.
 
 The M4 rules of the flow's KLayout deck for ASAP7, run in debugging over the
-whole partition GDS of r03, find 36 M4.S.2 markers, nine places on each of
+whole partition GDS of r03, find 36 M4.S.2 markers at nine places on each of
 banks 1 and 3 of slice 2, all on that edge. The same rules over the top's GDS of
 r04 find those 36 in the partition's cell, which is placed eight times, and none
 in the top's own cell. The sampled windows of r04 drew 26 of these 288 markers, in
@@ -36,9 +35,9 @@ in the top's own cell. The sampled windows of r04 drew 26 of these 288 markers, 
 Fix
 ---
 
-The frame-store memories now have M5 straps in their own macro grid, as the
-link RAMs do: three of each net at the core pitch of 5.4 um, centred on each
-memory, with vias up to the M6 straps. The core M5 straps are cut over the
+The frame-store memories now have M5 straps in a macro grid, as the link RAMs
+do, with three straps of each net at the core pitch of 5.4 um centred on each
+memory and vias up to the M6 straps. The core M5 straps are cut over the
 memories, and no M5 strap comes within 2.8 um of a pin edge. The grid has no
 halo, so the core straps in the 6 um pin channels stay. Run on the floorplan
 of r03, the power grid placed 110 M4 vias 33 nm from the ends of the memories'
@@ -97,10 +96,10 @@ The rebuilt partition misses hold at FF by 10.5 ps on one port path, from
 ``sw_req_port[1]`` to ``u_egress.unrequested[14]``, and its worst setup path,
 from ``sw_req_port[0]`` to ``u_egress.unrequested[9]``, keeps 1.5 ps. The input
 delay of that port counts from a packer register 37 ps earlier on the tree than
-the capturing register. A build of the commit before the fix gives the
-databases of r03 byte for byte up to the clock tree, so the new grid alone moved
-the placement. In both runs the hold repair after the clock tree stops at its
-buffer limit (6,222 buffers in r03, 6,197 now). In r03 the routed ECO found
+the capturing register. A build of the commit before the fix gives the databases
+of r03 byte for byte up to the clock tree, which shows that the new grid alone
+moved the placement. In both runs the hold repair after the clock tree stops at
+its buffer limit (6,222 buffers in r03, 6,197 now). In r03 the routed ECO found
 nothing left to mend, and here it left this endpoint. The partition needs its
 timing closed again before it can be signed off.
 
@@ -108,5 +107,5 @@ The drop rose from 0.32% to 0.46%. Its worst point is now a cell in the channel
 between the link RAMs (80.2, 169.8), away from the frame store, and the worst
 drop in the frame-store band rose from 2.20 to 2.50 mV.
 
-Not run: the partition's whole sign-off, its LVS, and every sign-off check of
-the rebuilt top, whose timing was not looked at.
+Not run: the whole sign-off of the partition, its LVS, and the sign-off checks
+of the rebuilt top, whose timing was not looked at.

@@ -12,14 +12,15 @@ Cause
 -----
 
 Flat timing missed on MAC inputs into the partitions, worst from
-``mac_rx_bytes[42]`` into ``u_group3``, while the top's own sign-off passed on
-the same path. The partition's view agrees with its layout on the path itself:
-its setup arc (318.2 ps) equals what flat timing reads through the partition's
-cells (318.4 ps). The two levels disagree on where the port budget starts. The
-top counts it from the register nearest the mean of its own registers, and flat
-timing from the register nearest the mean of all registers, nine in ten of them
-inside the partitions. In r04 the partitions' registers sat 16.9 ps after the
-strip's at SS, so flat timing started the budget 16.5 ps later::
+``mac_rx_bytes[42]`` into ``u_group3``, while the top's sign-off passed on the
+same path. The view of the partition agrees with its layout on the path itself,
+since its setup arc (318.2 ps) matches what flat timing reads through the cells
+of the partition (318.4 ps). The two levels disagree on where the port budget
+starts. The top counts it from the register nearest the mean of its own
+registers, and flat timing from the register nearest the mean of all registers,
+nine in ten of them inside the partitions. In r04 the registers of the
+partitions sat 16.9 ps after the strip's at SS, and flat timing therefore
+started the budget 16.5 ps later::
 
     top, sign-off r04:   0.6518 ^ u_bus6.back_eval_rtt[12]$_SDFF_PP0_/CLK        0.0018 slack (MET)
     flat, sign-off r04:  668.3 ^ u_group1/u_ingress....word_register[59]$_DFF_P_/CLK  -12.7 slack (VIOLATED)
@@ -36,11 +37,11 @@ Fix
 
 The hand-off now measures the partition's mean register latency at each corner
 for each clock slew of the view's table, in the session of that corner's view,
-and writes it beside the views. The top balances each partition's registers
-against the strip's mean register after the tree and again on the routed and
-extracted tree: small buffers are added or taken out ahead of the pin, and the
-buffers that drive the pin alone are resized, each step kept when it lowers the
-larger of the slow and fast offsets. The stages read the constraints again
+and writes it beside the views. The top balances the registers of each partition
+against the strip's mean register after the tree, and again on the routed and
+extracted tree. Small buffers are added or taken out ahead of the pin, and the
+buffers that drive the pin alone are resized. Each step is kept when it lowers
+the larger of the slow and fast offsets. The stages read the constraints again
 after the balance, so that the port budgets start from the register nearest the
 mean of that stage's tree. With the levels agreeing, the top's repair margins
 fall from 10 ps of setup and 20 ps of hold to 3 and 5.
@@ -63,7 +64,7 @@ fall from 10 ps of setup and 20 ps of hold to 3 and 5.
    * - flat hold, FF, across the boundary and overall
      - +12.1 and +9.9 ps
      - +15.5 and +5.4 ps
-   * - own clock-tree check
+   * - clock-tree check
      - 17 misses (r03)
      - 40 passed, none missed
    * - top repair margins, setup and hold
@@ -71,8 +72,9 @@ fall from 10 ps of setup and 20 ps of hold to 3 and 5.
      - 3 and 5 ps
 
 The sign-off command's timing of this top (``--only timing``) passes with
-+12.6 ps of setup and +7.2 ps of hold. Flat timing on the sign-off command's
-own extraction comes from the closing sign-off run, whose record gives it. The fast corner is balanced
-less well than the slow one, because the wire to a partition's pin does not
-speed up between the corners as the cells do. ``u_group4``, farthest from its
-trunk tap, ends 11.3 ps late at FF.
++12.6 ps of setup and +7.2 ps of hold. Flat timing on the extraction of the
+sign-off command is given by the record of the closing sign-off run.
+
+The fast corner is balanced less well than the slow one, because the wire to a
+partition's pin does not speed up between the corners as the cells do.
+``u_group4``, farthest from its trunk tap, ends 11.3 ps late at FF.

@@ -1,27 +1,27 @@
 Run r09: closing sign-off of both levels
 ========================================
 
-Commit ``026c117``, from a clean checkout: ``make handoff`` built both levels
-from the RTL to GDS and hand-off views on 12 cores (about 9 minutes from
-synthesis, and 3.3 minutes again from the ECO stage after the change below). The sign-off command then ran whole on
-the partition and on the top, each with ``--record`` and 12 jobs, and
-``make -k final-checks`` ran the project's own checks on the same layouts and
-on the sign-off command's netlists and extraction. Excerpts are in
-``reports/r09_bcp_group.txt``, ``reports/r09_bcp_top.txt`` and
+Commit ``026c117`` was built from a clean checkout. ``make handoff`` built both
+levels from the RTL to GDS and hand-off views on 12 cores (about 9 minutes from
+synthesis, and 3.3 minutes again from the ECO stage after the change below). The
+sign-off command then ran whole on the partition and on the top, each with
+``--record`` and 12 jobs, and ``make -k final-checks`` ran the project's checks
+on the same layouts and on the sign-off command's netlists and extraction.
+Excerpts are in ``reports/r09_bcp_group.txt``, ``reports/r09_bcp_top.txt`` and
 ``reports/r09_own_checks.txt``.
 
 A first ``make signoff`` of commit ``d0d2d4e`` stopped the partition at
-SIGNOFF FAIL on routing: detailed routing had left three M4 spacing markers at
-a pin of ``u_linker.u_link_ram1``, on one net, and the ECO stage saw nothing to
+SIGNOFF FAIL on routing. Detailed routing had left three M4 spacing markers on
+one net at a pin of ``u_linker.u_link_ram1``, and the ECO stage saw nothing to
 mend. The ECO stage now routes again the nets that the router left with
-violations (commit ``ce842c2``). Its second run, at ``026c117``, failed only on
-the record check, since the figures had moved from those of runs r03 and r04,
-so both levels were judged again with ``--record``.
+violations (commit ``ce842c2``). The second run, at ``026c117``, failed only on
+the record check, because the figures had moved from those of runs r03 and r04.
+Both levels were therefore judged again with ``--record``.
 
 Partition
 ---------
 
-``bcp_group`` gives SIGNOFF PASS: 28 checks pass, and frozen, antenna,
+``bcp_group`` gives SIGNOFF PASS. Its 28 checks pass, and frozen, antenna,
 rebuilt, levels, faults and record have nothing to judge::
 
     PASS  slack        36 of 36 items passed, 130 s
@@ -34,7 +34,7 @@ rebuilt, levels, faults and record have nothing to judge::
 Top
 ---
 
-``bcp_top`` gives SIGNOFF PASS: 29 checks pass, among them levels on the
+``bcp_top`` gives SIGNOFF PASS. Its 29 checks pass, among them levels on the
 partition's passing run, and frozen, antenna, rebuilt, faults and record have
 nothing to judge. The drop from the bump pads now passes at the worst points of
 r04, and DRC finds no marker::
@@ -51,22 +51,26 @@ r04, and DRC finds no marker::
     SIGNOFF PASS bcp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The whole run took 61 minutes on 12 jobs, and DRC finished last. The ir check
-draws each partition's current on the partition's axis, so the frame-store
-band inside a partition is not represented. That stays in signoff/pending as a
-tool limit, with the own check that would stand in not written.
+draws the current of each partition on its axis and does not represent the
+frame-store band inside a partition. The band stays in signoff/pending as a tool
+limit, and the project check that would stand in for it is not written.
 
-Own checks
-----------
+Project checks
+--------------
 
 Scan shift passes through all 41 chains (133 items) and the four-state reset
-check passes (63 items). Flat timing over both netlists, with every copy's
-parasitics from the sign-off command's extraction and 5% OCV, passes with
+check passes (63 items). Flat timing over both netlists, with the parasitics
+of each copy from the sign-off command's extraction and 5% OCV, passes with
 +28.0 ps of setup at SS and +8.6 ps of hold at FF. The clock-tree check misses
-one of its 40 items: ``u_group7``'s registers sit 12.1 ps after the mean of the
-top's own registers at SS, against 10 ps, while the flow's extraction read
-8.8 ps after the routed balance. Its pin is fed by a leaf buffer of its own,
-with no added buffer to take out and no faster size left. It stays in
-signoff/pending. Each own check failed on its bad input.
+one of its 40 items. The registers of ``u_group7`` sit 12.1 ps after the mean of
+the top's own registers at SS, against 10 ps, where the flow's extraction read
+8.8 ps after the routed balance::
+
+    clock_tree: FAIL bcp_top SS u_group7 registers at 593.4 ps (pin 357.2 + partition 236.2 at 12.2 ps of slew), within 10.0 ps of the top's mean 581.3 ps
+
+The clock pin of ``u_group7`` is fed by a dedicated leaf buffer, with no added
+buffer to take out and no faster size left. The miss stays in signoff/pending.
+Each of these checks failed on its bad input.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +96,7 @@ signoff/pending. Each own check failed on its bad input.
    * - flat timing, SS setup and FF hold
      - -14.2 ps, +8.5 ps (flow's extraction, r03)
      - +28.0 ps, +8.6 ps (sign-off's extraction)
-   * - own clock-tree check
+   * - clock-tree check
      - 17 misses
      - 1 miss
    * - partition cells, inserted buffers, utilization
@@ -108,16 +112,16 @@ signoff/pending. Each own check failed on its bad input.
      - 26/30 and 18/20; 26/30 and 14/20
      - 27/30 and 19/20; 28/30 and 18/20
 
-The partition's IR drop rose from 0.32% to 0.48% with the memories' own M5
-straps (run r07), and now leaves 0.02 points below its limit. Not run: the
-sign-off command's ``--release`` bars.
+The IR drop of the partition rose from 0.32% to 0.48% with the dedicated M5
+straps of the memories (run r07), and now lies 0.02 points below its limit.
+Not run: the release bars of the sign-off command (``--release``).
 
 Hand-off views
 --------------
 
 ``make handoff HANDOFF_RUN=r09`` at commit ``6a777de`` wrote the views of both
-levels from these databases into build/handoff, with a manifest a level that
-names each view with its hash, the commit and the run. None of them is
+levels from these databases into build/handoff, with a manifest for each level
+that names each view with its hash, the commit and the run. None of them is
 committed.
 
 .. list-table::
@@ -130,24 +134,24 @@ committed.
      - ``bcp_group.gds``
      - ``bcp_top.gds``
    * - abstract
-     - ``bcp_group.lef``, obstructing M1 to M6, every layer the partition
-       routes on
+     - ``bcp_group.lef``, obstructing M1 to M6 (all the layers the partition
+       routes on)
      - ``bcp_top.lef``
    * - timing by corner
      - ``bcp_group_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``bcp_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - mean register latency by corner and clock slew
      - ``bcp_group.latency``: 235.6, 179.2 and 147.3 ps at 10 ps of slew
-     - none, the top's registers are the block's
+     - none (the top's registers are the block's)
    * - netlist
      - ``bcp_group.v``
      - ``bcp_top.v``
-   * - parasitics, one extraction for every corner
+   * - parasitics, one extraction for all corners
      - ``bcp_group.spef``
      - ``bcp_top.spef``
    * - constraints of each mode, resolved on the final layout
      - ``bcp_group_func.sdc``, ``bcp_group_shift.sdc``
      - ``bcp_top_func.sdc``, ``bcp_top_shift.sdc``
 
-The kit has one set of RC rules, so one SPEF serves every corner, as the
-manifests say.
+Because the kit has one set of RC rules, one SPEF serves all corners, as the
+manifests state.
