@@ -39,7 +39,7 @@ $(CHECKS_DIR)/%.v $(CHECKS_DIR)/%.spef: FORCE
 	PARASITICS=$(PARASITICS) PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(LIBS_SS)" \
 	$(LAYOUT_SESSION) scripts/layout_export.tcl > $(CHECKS_DIR)/$*.export.log 2>&1 || { tail -5 $(CHECKS_DIR)/$*.export.log; exit 1; }
 
-.PHONY: checks check-cases scan-shift reset-check flat-timing clock-tree
+.PHONY: checks check-cases scan-shift reset-check flat-timing clock-tree ir-band
 
 # Scan shift through every chain of both levels
 scan-shift: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
@@ -87,6 +87,16 @@ CLOCK_GROUP_SDC ?= constraints/bcp_group.sdc
 clock-tree:
 	$(call clock_tree,$(CLOCK_GROUP_SDC),$(CLOCK_LEVELS))
 
+# Static drop of the top's grid from M6 to the bumps, each partition pin drawing the current of what it feeds
+IR_BAND = python3 scripts/ir_band.py --top-def $(TOP)/6_final.def --partition-lef $(GROUP)/handoff/bcp_group.lef \
+	--partition-def $(GROUP)/6_final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lefs $(PLATFORM_DIR)/lef/*.lef \
+	--rc $(PLATFORM_DIR)/setRC.tcl flow/bcp_top/pdn.tcl --bumps signoff/bcp_top.bumps.toml \
+	--partition-power $(BUILD_DIR)/signoff/bcp_group/power/instances.tsv --top-power $(BUILD_DIR)/signoff/bcp_top/power/instances.tsv \
+	--partition-ir $(BUILD_DIR)/signoff/bcp_group/ir --top-ir $(BUILD_DIR)/signoff/bcp_top/ir \
+	--partition-limits signoff/bcp_group.limits.toml --top-limits signoff/bcp_top.limits.toml
+ir-band:
+	$(IR_BAND)
+
 # Each check on its bad input from tests/cases, where it must fail
 check-cases: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
 	! python3 scripts/scan_shift.py --partition-netlist tests/cases/scan_gated_flop.v --models $(CELL_MODELS) \
@@ -95,6 +105,8 @@ check-cases: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
 		--run bcp_group/unknown_credit bcp_group $(GROUP_RTL) sim/*.v tests/cases/reset_unknown_credit.sv
 	! $(call flat_timing,tests/cases/flat_timing_foreign.spef)
 	! $(call clock_tree,tests/cases/clock_tree_loaded_leaf.sdc,bcp_group)
+	! $(IR_BAND) --scale-current 5
+	! $(IR_BAND) --without-partition-m7
 	@echo "check-cases: every check failed on its bad input"
 
-checks: scan-shift reset-check flat-timing clock-tree
+checks: scan-shift reset-check flat-timing clock-tree ir-band
