@@ -85,11 +85,12 @@ or the Interface specification.
        reader and their credit returned.
      - ``test=errors``, ``test=max_frames``
    * - R10
-     - The frame-store band draws about 3.7 W/mm2, and the top alone reads
-       about 2.7% of IR drop against a 2.0% share.
+     - By the plan's estimate, the frame-store band draws about 3.7 W/mm2,
+       and the top alone reads about 2.7% of IR drop against a 2.0% share.
      - high
      - Split 2.5% top and 0.5% partition, top grid sized for the band.
-     - sign-off IR at both levels
+     - sign-off IR at both levels, and the project's check of the top's drop
+       with the partition currents in place (``make ir-band``)
    * - R11
      - The top's registers sit at the trunk taps, 150 to 200 ps ahead of the
        partition's, so a ``mac_rrdy`` path meets the partition budget and

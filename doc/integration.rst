@@ -29,11 +29,14 @@ Clocks and resets
 The registers of the block are clocked at a mean latency of 581 ps at SS and
 372 ps at FF after ``clk`` at its pin (run r09), and the port budgets count from
 that mean. Your clock tree must balance the ``clk`` pin of the block against the
-registers of the MACs and the switch core with these figures. The registers of
-each partition are clocked within 10 ps of the strip's at SS and 15 ps at FF.
-The hand-off of the partition gives its mean latency by corner and clock slew
-in ``bcp_group.latency`` (236 ps at SS, 179 ps at TT and 147 ps at FF for a
-10 ps slew).
+registers of the MACs and the switch core with these figures.
+
+In run r09 the registers of seven partitions are clocked within -6.0 and +4.0
+ps of the strip's at SS, and those of ``u_group7`` 12.1 ps after the strip's,
+against the 10 ps of the clock-tree check. That miss is an open item. At FF all
+eight lie within 15 ps (at most +11.9 ps). The hand-off of the partition gives
+its mean latency by corner and clock slew in ``bcp_group.latency`` (236 ps at
+SS, 179 ps at TT and 147 ps at FF for a 10 ps slew).
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -58,7 +61,8 @@ Because the round-trip time is measured with echo frames over a link that is
 already up, the first login of an extended-distance port must fit its base
 share alone (for example 3 credits of 17 cells in the default base share of
 64). Once the grant is given, the MAC logs in again with more login credits.
-``CELLS.24:16`` and ``GRANT.8:0`` tell you when the grant is there.
+The requested cells and the grant in effect (``GRANT.24:16`` and
+``GRANT.8:0``) tell you when the grant is there.
 
 When the link goes down, the MAC must end a frame in progress with
 ``mac_rx_err`` before it drops ``mac_link_req``.

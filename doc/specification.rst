@@ -52,10 +52,11 @@ its way to a port the core reset is registered three times: at the top, in the
 bus stage of the group under its partition, and at the partition input before
 it fans out. As a result, no port sees a high-fanout reset net and no reset
 path has to cross the die within the input budget of the partition. The plan
-had no stage in the strip, and in the placement of run r01 the reset reached
-the pin of the easternmost partition 899 ps after the clock, against its 470 ps
-budget. What each reset does when it is asserted alone is given in the
-Interface specification.
+had no stage in the strip, and one register at the top would have driven the
+reset pins of all eight partitions across the die, within the 470 ps that the
+partition's constraints allow outside for its reset input. How late the reset
+arrived in that form is not recorded in a run. What each reset does when it is
+asserted alone is given in the Interface specification.
 
 After the core reset, the linker writes the free-list chains into the link RAMs
 at one entry per macro per cycle, which takes 128 cycles. ``mac_link_ready``
@@ -88,7 +89,8 @@ Partition ``bcp_group``
      - 2,500
    * - cell linker
      - ``u_linker``
-     - two link RAMs ``bcp_link_ram``, two free lists, write queues, bypasses
+     - two link RAMs ``bcp_link_ram``, two free lists, a shared write stage,
+       bypasses
      - 2,500
    * - credit accounting
      - ``u_credit``
@@ -103,10 +105,12 @@ Partition ``bcp_group``
      - configuration and grant registers, status outputs
      - 2,000
 
-The estimates add up to about 26,000 instances. ``DESC_DEPTH`` is chosen within
-its accepted range after the first synthesis, as the depth that comes nearest
-to that count. The first synthesis gave 18,304 cells at a depth of 16 and
-19,972 at 24. The depth is 24, which also gives the longest reach.
+The estimates add up to 26,500 instances (about 26,000 in the plan).
+``DESC_DEPTH`` is chosen within its accepted range after the first synthesis,
+as the depth that comes nearest to that count. The counts of the first
+synthesis at each depth are not recorded in a run. The depth is 24, which also
+gives the longest reach, and at that depth the partition synthesizes to 23,232
+cells (run r09).
 The row throughput does not depend on the depth, but the reach does (see
 `Reach`_).
 
@@ -224,7 +228,7 @@ rules:
 - Any other release is appended to the list of its parity. If the tail is in
   the register window and a register is empty, the cell goes into the first
   empty register. Otherwise the entry of the tail is written through the
-  RAM's write queue.
+  shared write stage.
 - A prefetch reads the entry of the last valid register and not that of the
   tail, with one read in flight per list. When a prefetch lands while the
   register window still has room, its next-cell field addresses the next read
@@ -339,7 +343,10 @@ Top ``bcp_top``
 The synthesized counts come from a synthesis that keeps the cells of each unit
 apart while it optimizes across unit borders (``make top-units``, RTL at
 ``7669011``). Its total is the same as that of the flat synthesis in the layout
-flow.
+flow. The unit rows add up to 24,880 cells, 81 fewer than the total, because
+synthesis reports the clock gates and synchronizers as modules of their own and
+the rows do not count them by instance. The 64 clock gates inside the RTT
+timers (96 cells) are in no row.
 
 The configuration and grant buses run east from the register port along the
 strip, and each stage forwards only the writes of its group. Status returns
@@ -446,7 +453,7 @@ utilization given under `Budgets`_. It is divided into three bands.
      - egress reader, descriptor queues, linker with its two link RAMs, row
        output registers along the north edge
    * - middle
-     - 84 um (two macros)
+     - 84.4 um (two macros)
      - frame store as four slice units, banks 0 and 1 in the north row, banks 2
        and 3 in the south row
    * - south
@@ -459,7 +466,8 @@ holds a macro in MY (pins east), a pin channel of about 6 um and a macro in R0
 (pins west), and all four banks of the slice face one channel. Write data, the
 bank mux of the slice and hold buffers stay in that channel. Only bank
 addresses cross the units, from registers replicated per slice. The four units
-span about 157.8 um of the partition width.
+are 39.4 um wide each and span 159.0 um of the partition width with the gaps
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +503,13 @@ Power grid
 
 The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
 cross the macros to reach their M4 supply pins. The supply pins of the
-partition are its M6 straps, 34 for each net, 0.288 um wide and running across
-the whole width every 5.4 um. The top adds M7 straps that land on those pins,
-and an M8 and M9 mesh of 2 um straps every 6 um for each net, which is as wide
-and dense as the rules allow. Power enters through bumps modelled as one VDD
+partition are its M6 straps, 34 for VDD and 35 for VSS, 0.288 um wide and
+running across the whole width every 5.4 um. The top adds M7 straps that land
+on those pins, and an M8 and M9 mesh of 2 um straps every 6 um for each net,
+1 um apart. That
+is the widest strap that the DRC deck allows on M8 and M9 (M8.W.5, M9.W.5) at
+its least spacing between wide straps (M8.S.8, M9.S.8), and sign-off DRC finds
+no marker on the mesh in run r09. Power enters through bumps modelled as one VDD
 and one VSS site every 50 um on each axis, each a 16 um pad on the M9 straps.
 The drop from the bumps to the cells is split between the levels as given under
 `Budgets`_, which leaves the top 17.5 mV on each net at 0.7 V.
@@ -509,9 +520,10 @@ Current
 The drop is analysed at the typical corner (0.7 V), where a partition draws
 110.2 mW (run r03), or 157 mA on each net. The memories take 100.2 mW of that,
 because the IR analysis adds an estimate for full rate to each of them (3 mW to
-a 256x64, 2 mW to a 128x64). The frame-store band, 84.4 um by 159 um, draws
-88.5 mW, or 6.6 W/mm2 against 3.7 W/mm2 for the partition as a whole. Each M6
-pin over the band thus feeds 8.1 mA, against 4.6 mA on average.
+a 256x64, 2 mW to a 128x64). The frame-store band, 84.4 um by 159.0 um (the
+outline of the 16 memories in the layout of run r09), draws 88.5 mW, or
+6.6 W/mm2 against 3.7 W/mm2 for the partition as a whole. Each M6 pin over the
+band thus feeds 8.1 mA, against 4.6 mA on average.
 
 M7 straps and vias
 ~~~~~~~~~~~~~~~~~~
@@ -596,9 +608,9 @@ fed at all of its M6 pins.
 That leaves out where the partition draws its current, which is along the whole
 of each pin and more over the frame-store band (8.1 mA a pin) than elsewhere.
 The command cannot represent the band's density, because a partition's power is
-set only as a whole and its pins share it evenly. Its figure is probably still
-the higher one, since all of the current enters at the axis, but no run has
-checked that. In run r04 3.1 mA of each
+set only as a whole and its pins share it evenly. The project's check of the
+top's drop with the partition currents in place stands in for it (see `Top
+drop with partition currents`_). In run r04 3.1 mA of each
 VDD pin ran 2.8 um along M6 to the nearest strap (11.3 mV, half the drop
 reported), and 2.5 mA crossed a 6-cut array there (3.4 mV).
 
@@ -652,6 +664,42 @@ as follows.
 Once a pair sits on the axis, the pitch matters little to sign-off. The pitch
 is set by the part of the drop within the band, derived above.
 
+Top drop with partition currents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's check ``make ir-band`` (``scripts/ir_band.py``) gives each M6 pin
+of a partition the current of the cells and memories that it feeds, from the
+partition's power report of the sign-off run, with each memory's full-rate
+estimate spread over its outline. It solves the top's grid from the partition
+pins and the strip's M6 straps through M7, M8 and M9 to the bump points, with
+the resistances that the layout flow sets (0.38 to 0.40 ohm/sq on M6 and M7,
+0.34 and 0.36 ohm/sq on M8 and M9, 6.3 to 8.2 ohm per cut). The top's own cells
+are lumped onto the nearest node of its M6 straps. The power totals must match
+those of the sign-off drop analysis within 1%, and the check fails on any input
+that it cannot read. It leaves out the drop below M6 in the strip and the
+drop inside the partitions, which the partition's own analysis counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Currents at the partition pins
+     - VDD
+     - VSS
+   * - as drawn inside the partition
+     - 0.69% (4.84 mV over ``u_group0``)
+     - 0.64% (4.47 mV over ``u_group0``)
+   * - shared evenly over the pins
+     - 0.30% (2.13 mV over ``u_group5``)
+     - 0.51% (3.55 mV over ``u_group0``)
+
+The figures are from the layouts of run r09. The pin currents of ``u_group0``
+run from 0.15 to 9.04 mA on VDD (mean 4.64 mA). The worst VDD node lies over
+``u_linker.u_link_ram1``, since each link RAM draws 6.7 mW in 8.4 by 33.6 um.
+In this model the partition currents in place add 0.39 points to the worst VDD
+drop and 0.13 points on VSS. The check
+fails with the currents scaled by five (3.46%) and with the M7 straps over the
+partitions taken out.
+
 Clocking
 --------
 
@@ -693,9 +741,11 @@ A partition with a long wire to its pin ends later at the fast corner than at
 the slow one, because wire delay does not scale between the corners as cell
 delay does. The balance limits follow from the sign-off rule that registers on
 port paths lie within 30 ps of the mean. The registers of the partition spread
-over 21.5 ps at SS and 16.8 ps at FF (run r08). The mean of a partition may
-therefore lie up to 19 ps from that of the strip at SS, and up to 21 ps at FF,
-before one of its port registers leaves that window. The project's clock-tree
+over 20.6 ps at SS and 18.2 ps at FF, and the latest lies 10.4 ps and 9.9 ps
+after their mean (clock-tree check of run r09, on the sign-off command's
+extraction). The mean of a partition may therefore lie up to 19 ps from that of
+the strip at SS, and up to 20 ps at FF, before one of its port registers leaves
+that window. The project's clock-tree
 check holds 10 ps at SS and 15 ps at FF, inside those bounds, and the flow aims
 at 3 ps. Flat timing over both netlists, with the parasitics of each copy, must
 also pass by itself.
@@ -743,10 +793,13 @@ Budgets
      - 15 ps
      - 10 ps of the clock, plus a tenth of the 50 ps hold of the typical-only
        view
-   * - hold repair margin
-     - 5 ps partition, 20 ps top
+   * - repair margins
+     - partition 5 ps hold, top 3 ps setup and 5 ps hold
      - the partition reads a few ps worse flat inside the top than alone, and
-       its ports take their margin from their input delays
+       its ports take their margin from their input delays. At the top, flat
+       timing reads the paths into the partitions within 3 ps of the top's
+       timing, and the sign-off extraction reads up to 2 ps worse than the
+       flow's (run r08).
    * - MAC data input delay in the partition
      - two buffers behind each ``mac_rx_data`` port buffer
      - each input reaches about twelve registers and may arrive 30 ps before
@@ -793,7 +846,8 @@ Budgets
      - requirement, LVT first
    * - cell ceilings
      - 52,000 partition, 32,000 top
-     - twice each estimate, to stop a runaway netlist. The utilization check
+     - twice each estimate of the plan (26,000 and 16,000), to stop a runaway
+       netlist. The utilization check
        holds the outline.
 
 Verification
@@ -870,9 +924,10 @@ cannot see a grant that changes and changes back between its two readings, nor
 a sum that exceeds the pool for less time than a pass takes (eight register
 accesses, about 600 core cycles).
 
-All runs pass in Verilator, which the sign-off command uses, and four-state in
-the simulator, both at commit ``87474bf``. The times below are those of the
-sign-off bench check at the same commit
+All runs pass in Verilator, which the sign-off command uses, at commit
+``87474bf`` and in the sign-off of run r09. At commit ``87474bf`` they also
+passed four-state in the simulator, which is not recorded in a run. The times
+below are those of the sign-off bench check at that commit
 (``signoff run signoff/bcp_top.toml --only lock,design,bench,coverage,mutants``
 with two jobs) on a shared 15-core machine. Verilator 5.046 builds the
 testbench there in about four minutes.
@@ -919,6 +974,9 @@ testbench there in about four minutes.
    * - all eleven
      -
      - 29.5 s
+
+The total is taken from the command's report (29.48 s) and not from the
+rounded rows, which add up to 29.4 s.
 
 The credit protocol and the linker pipeline are model-checked in Murphi, each
 at the smallest size at which requests collide. You can run both models with
@@ -994,7 +1052,7 @@ above:
    * - linker, 5 cells per list
      - With one parity empty, five allocations in a row from the other list
        wait on the registered refill while cells are free.
-     - none, the rate limit above
+     - the chained prefetch (review item R22)
    * - messages
      - With one frame stored and one in progress, an R_RDY is sent. The far
        end spends it on a third frame, which finds both descriptors taken.

@@ -38,7 +38,7 @@ command. A dash means that the stage was not reached.
      - +32.6
      - -
      - -
-     - 317,760
+     - 317,751
    * - `r02 <r02_first_signoff.rst>`_
      - ``a4758e8``
      - ``bcp_group``
@@ -58,7 +58,7 @@ command. A dash means that the stage was not reached.
      - -0.7
      - 0 at detailed route
      - 0
-     - 317,760
+     - 317,751
    * - `r03 <r03_group_signoff.rst>`_
      - ``95b6336``
      - ``bcp_group``
@@ -78,7 +78,7 @@ command. A dash means that the stage was not reached.
      - -1.5
      - 0 at detailed route
      - -
-     - 317,760
+     - 317,751
    * - `r04 <r04_top_signoff.rst>`_
      - ``f9bef8e``
      - ``bcp_top``
@@ -88,7 +88,7 @@ command. A dash means that the stage was not reached.
      - +2.7
      - 0 at detailed route
      - 26
-     - 317,760
+     - 317,751
    * - `r05 <r05_buffers.rst>`_
      - ``bcf4a28``
      - ``bcp_group``
@@ -108,7 +108,7 @@ command. A dash means that the stage was not reached.
      - +6.8
      - 0 at detailed route
      - -
-     - 317,760
+     - 317,751
    * - `r06 <r06_top_grid.rst>`_
      - ``65366ce``
      - ``bcp_top``
@@ -118,7 +118,7 @@ command. A dash means that the stage was not reached.
      - -
      - 0 at global route
      - -
-     - 317,760
+     - 317,751
    * - `r07 <r07_drc.rst>`_
      - ``34b496b``
      - ``bcp_group``
@@ -138,7 +138,7 @@ command. A dash means that the stage was not reached.
      - +7.2
      - 0 at detailed route
      - -
-     - 317,760
+     - 317,751
    * - `r09 <r09_closing_signoff.rst>`_
      - ``026c117``
      - ``bcp_group``

@@ -43,11 +43,12 @@ same-cycle release bypass, as expected among the known risks::
 The top misses by 792 ps on three paths, each of which selects the status of
 one port out of 32 across the whole strip in one cycle. They lie in the ledger
 (``u_ledger.scan_port`` to ``fetch_held``), in the read select of the register
-port and in the operand select of the multiply-divide unit. Placement repair
-reached only -1,179 ps in its first rounds, which places the cause in the RTL
-rather than in the layout. The fix that followed selects the word of each group
-under its partition and brings eight registered words west, so that each
-segment that crosses the die runs from register to register.
+port and in the operand select of the multiply-divide unit. The slack above is
+taken after placement repair, which left these paths 792 ps short. That places
+the cause in the RTL rather than in the layout. The fix that followed selects
+the word of each group under its partition and brings eight registered words
+west, so that each segment that crosses the die runs from register to
+register.
 
 The placement picture of the partition shows the frame store in its middle
 band with the four slice units and their pin channels, the link RAMs in the

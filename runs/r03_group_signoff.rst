@@ -54,9 +54,15 @@ and 20 ps of hold margin. The crossings check passed with the register
 port's crossings listed (5 of 5).
 
 On these layouts, the project's scan shift check passed 133 items and its
-reset check 63. Flat timing missed by 14.2 ps at SS on paths that cross a
-partition boundary, the worst from ``mac_rx_bytes[42]`` into ``u_group3``. The
-clock-tree check had 17 misses. The partition's view states 296.5 ps of latency
-against a measured mean of 261.8 ps at SS, and the registers of the partitions
-sit 50 to 77 ps (SS) and 31 to 47 ps (FF) after the mean of the top's own
-registers, against 30 ps. Each check also failed on its bad input.
+reset check 63. Flat timing, with the flow's extraction, missed by 14.2 ps at
+SS on paths that cross a partition boundary, the worst from
+``mac_rx_bytes[42]`` into ``u_group3``, and passed hold at FF with 8.5 ps::
+
+    flat_timing: FAIL SS setup slack of paths that cross a partition boundary -14.2 ps
+    flat_timing: PASS FF hold slack of paths that cross a partition boundary 11.3 ps
+    flat_timing: PASS FF hold slack of every path 8.5 ps
+
+The clock-tree check had 17 misses. The partition's view states 296.5 ps of
+latency against a measured mean of 261.8 ps at SS, and the registers of the
+partitions sit 50 to 77 ps (SS) and 31 to 47 ps (FF) after the mean of the
+top's own registers, against 30 ps. Each check also failed on its bad input.

@@ -261,8 +261,9 @@ Not done
   partition's port inputs besides the 512 shared delays.
 - The clock tree of the partition grew from 489 to 619 buffers with the wider
   skew bound.
-- The global-route digest does not list ``tools/hold_repair.tcl``, so an edit
-  to that hook alone does not rerun global route.
+- The global-route digest did not list ``tools/hold_repair.tcl``, so an edit
+  to that hook alone did not rerun global route. Commit ``82a4852`` added it.
 - Not run on these layouts: the whole sign-off of either level, the reset
   check, DRC, LVS, IR drop and the equivalence check. The status table of the
-  README and the open items still give the figures of r03 and r04.
+  README and the open items were brought to the figures of run r09 later
+  (commits ``7ce4341`` and ``83d8d9a``).

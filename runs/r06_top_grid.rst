@@ -89,5 +89,6 @@ not run on this layout. The flow's DRC deck ran on three clipped windows of the
 top's GDS (the south and north edges of ``u_group7`` on its axis, and the east
 end) and marked no width or spacing on M7 to M9 or their vias, beyond polygons
 cut at the window edges. It marks each via of a wide strap with its V6 and V7
-alignment rules (AUX.2), as it does on the layout of r04, which passed
-sign-off's DRC.
+alignment rules (AUX.2), as it does on the layout of r04. Sign-off's DRC of
+r04 lists AUX.2 markers as well, and it failed only on rule M4.S.2, with 26
+markers.

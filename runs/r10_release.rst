@@ -8,16 +8,30 @@ The partition and the top ran side by side, with 6 and 9 jobs (excerpt in
 ``reports/r10_release_bcp_group.txt``).
 
 The partition gives SIGNOFF PASS under the release bars, and its record check
-finds all 17 figures within 2% of those recorded in r09::
+finds all 17 figures within 2% of those recorded in r09 (the slacks within 2%
+of the period)::
 
     PASS  mutants      2 of 2 items passed, 1927 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS bcp_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-After 31 minutes the top's release run had passed all checks up to the drop
-analysis. It was stopped before its DRC had finished and gives no verdict, and
-the release bars of the top are not judged yet. The release is not named while
-the top's release run and the remaining hand-off items are open.
+The figures match those of r09, since the layouts are the same. The items of
+the record check in the command's report.json read, for example::
+
+    setup_slack_ns: 0.056859, recorded as 0.056859 (within 0.0235)
+    power_mw: 110.43, recorded as 110.43 (within 2.21)
+
+The top's release run passed all 26 checks that it finished, the drop
+analysis after 31 minutes and the last, mutants, after 38 minutes (excerpt in
+``reports/r10_release_bcp_top_stopped.txt``)::
+
+    PASS  ir           2 of 2 items passed, 1835 s
+    PASS  sdc          21 of 21 items passed, 2016 s
+    PASS  mutants      2 of 2 items passed, 2282 s
+
+It was stopped while its DRC ran and gives no verdict, and the release bars of
+the top are not judged yet. The release is not named while the top's release
+run and the remaining hand-off items are open.
 
 .. list-table::
    :header-rows: 1
