@@ -733,6 +733,11 @@ built and again on the routed and extracted tree:
 #. A partition that is early at the slow corner by more than 8 ps (about half
    of the smallest buffer) gets a buffer ahead of its pin, and one that is late
    by more than 8 ps loses a buffer that the balance added.
+#. A partition that is still late by more than 8 ps, with no added buffer to
+   take out, bypasses the tree's buffer that drives its pin alone, if its
+   offsets less that buffer's delay cost less. The routed layout of run r11
+   needed this for ``u_group0``, which sat 14.2 ps late at SS and 21.6 ps at FF
+   without it, and -1.6 and +12.5 ps with it, on the flow's extraction.
 #. The buffers that drive only the pin are resized within the threshold voltage
    of the tree, and each step is kept if it lowers the larger of the slow and
    fast offsets.

@@ -68,10 +68,11 @@ proc partition_clock_chain {pin} {
     return $chain
 }
 
-# Take out the inserted buffer nearest a partition's clock pin. Return whether there was one.
-proc remove_partition_buffer {pin} {
+# Take out the buffer nearest a partition's clock pin, an inserted one, or with
+# bypass set, one of the tree's that drives the pin alone. Return whether there was one.
+proc remove_partition_buffer {pin {bypass 0}} {
     set buffer [lindex [partition_clock_chain $pin] 0]
-    if {$buffer eq "" || ![string match partition_clock* [$buffer getName]]} {
+    if {$buffer eq "" || (!$bypass && ![string match partition_clock* [$buffer getName]])} {
         return 0
     }
     set input [[$buffer findITerm A] getNet]
@@ -82,6 +83,20 @@ proc remove_partition_buffer {pin} {
     odb::dbNet_destroy $output
     $iterm connect $input
     return 1
+}
+
+# Return the delay of the tree's buffer nearest a partition's clock pin at each corner,
+# from its input to the pin
+proc partition_buffer_delays {pin strips} {
+    set buffer [lindex [partition_clock_chain $pin] 0]
+    set delays {}
+    if {$buffer ne ""} {
+        set input [get_pins [$buffer getName]/A]
+        dict for {corner strip} $strips {
+            dict set delays $corner [expr {[clock_pin_arrival $pin $corner] - [clock_pin_arrival $input $corner]}]
+        }
+    }
+    return $delays
 }
 
 # Return the larger of a partition's offsets at the corners, each against the strip's mean
@@ -131,6 +146,29 @@ proc balance_partitions {tolerance estimate} {
                 estimate_parasitics -placement
             }
             incr removed
+        }
+
+        # Bypass the tree's buffer that drives a late pin alone, where the offsets less
+        # that buffer's delay cost less. The delays are taken before the edit, since the
+        # routed parasitics know nothing of the new connection.
+        set bypassed 0
+        if {$removed == 0 && [partition_offset $pin $first [dict get $strips $first]] > 8} {
+            set delays [partition_buffer_delays $pin $strips]
+            if {[dict size $delays]} {
+                set cost [partition_cost $pin $strips]
+                set trial 0
+                dict for {corner strip} $strips {
+                    set trial [expr {max($trial, abs([partition_offset $pin $corner $strip] - [dict get $delays $corner]))}]
+                }
+                if {$trial < $cost - 2 && [remove_partition_buffer $pin 1]} {
+                    if {$estimate} {
+                        estimate_parasitics -placement
+                    }
+                    set bypassed 1
+                    lappend changed $name
+                    puts [format "balance: %s bypassed its leaf buffer, cost %.1f ps expected %.1f ps" $name $cost $trial]
+                }
+            }
         }
 
         # Resize the pin's own buffers while the cost falls
