@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=link",
       "+test=limits",
-      "+test=base_share"
+      "+test=base_share",
+      "+test=meets"
     ]
   },
   "spec": "doc/interface.rst",

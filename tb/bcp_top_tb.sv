@@ -168,6 +168,67 @@ module bcp_top_tb;
   bit reset_acted;
   bit link_req_seen[PORTS];
 
+  // partition ports of group 0, read where the partition stands
+  wire group0_lend_valid;
+  wire [1:0] group0_lend_port;
+  wire [COUNT_BITS-1:0] group0_lend_cells;
+  wire group0_lend_ack;
+  wire [GROUP_PORTS*COUNT_BITS-1:0] group0_held;
+  wire [GROUP_PORTS*COUNT_BITS-1:0] group0_base;
+  wire [GROUP_PORTS*FRAME_CELL_BITS-1:0] group0_cells_per_credit;
+
+  assign group0_lend_valid = dut.u_group0.lend_valid;
+  assign group0_lend_port = dut.u_group0.lend_port;
+  assign group0_lend_cells = dut.u_group0.lend_cells;
+  assign group0_lend_ack = dut.u_group0.stat_lend_ack;
+  assign group0_held = dut.u_group0.stat_held;
+  assign group0_base = dut.u_group0.stat_base;
+  assign group0_cells_per_credit = dut.u_group0.stat_cells_per_credit;
+
+  // R_RDY rules of group 0 as the partition ports show them
+  localparam int NO = 0;
+  localparam int YES = 1;
+  localparam int UNSURE = 2;
+  localparam int LINK_UP_CYCLES = 130;
+
+  typedef struct {
+    bit link;
+    int credit;
+    int login;
+    int held;
+    int base;
+    int grant;
+    int cpc;
+    int queued_low;
+    int queued_high;
+    int free_cells;
+  } rrdy_view_t;
+
+  int shadow_grant[GROUP_PORTS];
+  int rrdy_pointer;
+  bit pointer_known;
+  bit qualify_valid;
+  int qualify[GROUP_PORTS];
+  rrdy_view_t qualify_view[GROUP_PORTS];
+  bit link_before[GROUP_PORTS];
+  bit bring_up_unsure;
+  bit lend_before;
+  longint base_changed;
+  int base_before[GROUP_PORTS];
+  longint req_fall[GROUP_PORTS];
+  int discards_maybe[GROUP_PORTS];
+  bit rrdy_next[PORTS];
+  int rrdy_decisions;
+  int rrdy_unsure;
+  int lend_checks;
+
+  // directed cases
+  bit mac_collide[PORTS];
+  int collisions;
+  int sw_flood[GROUPS];
+  int request_meets;
+  longint first_link_up;
+
   // register-side bookkeeping
   bit reg_reset_acted;
   bit reg_rst_seen;
@@ -268,17 +329,20 @@ module bcp_top_tb;
     mac_rx_err[port] <= 1'b0;
   endfunction
 
-  // Take one accepted word, then offer the next one.
-  function automatic void mac_cycle(int port, bit accepted);
+  // Take one accepted word. A frame start sees the far end's credit before any R_RDY of its
+  // cycle, so the words of a cycle are taken before its R_RDYs are counted.
+  function automatic void mac_take(int port, bit accepted);
     bcp_frame frame;
     int group;
-    int bytes;
-    bit start;
     group = port / GROUP_PORTS;
     frame = mac_frame[port];
 
     if (accepted && frame != null) begin
       if (mac_word[port] == 0) begin
+        if (model.ports[port].far_credit == 0 && mac_rrdy[port] === 1'b1) begin
+          collisions++;
+          note($sformatf("port %0d: %s starts at credit count zero in the cycle of an R_RDY", port, frame.describe()));
+        end
         model.ports[port].start_frame(frame);
         frames_sent++;
         if (port == trace_port)
@@ -294,6 +358,8 @@ module bcp_top_tb;
         end else begin
           frames_discarded++;
           discard_seq[port].push_back(frame.seq);
+          if (port < GROUP_PORTS && !frame.no_credit)
+            discards_maybe[port]++;
         end
         if (port == trace_port)
           note($sformatf("%s ended, %s", frame.describe(),
@@ -305,6 +371,15 @@ module bcp_top_tb;
       stall_cycles++;
       port_stalls[port]++;
     end
+  endfunction
+
+  // Offer the next word, once the R_RDYs of the cycle have been counted.
+  function automatic void mac_offer(int port, bit accepted);
+    bcp_frame frame;
+    int bytes;
+    bit start;
+    bit collide;
+    frame = mac_frame[port];
 
     // Cut a frame short with an error when the link is about to go down.
     if (frame != null && mac_cut_short[port] && !(mac_rx_valid[port] && !accepted)) begin
@@ -321,12 +396,16 @@ module bcp_top_tb;
       starved_cycles++;
 
     if (frame == null) begin
+      collide = mac_collide[port] && rrdy_next[port] && model.ports[port].far_credit == 0 && !mac_cut_short[port]
+                && mac_link_req[port] && model.ports[port].link_ready && mac_link_ready[port];
       start = mac_enable[port] && !mac_cut_short[port] && mac_link_req[port] && model.ports[port].link_ready
               && mac_link_ready[port]
               && (model.ports[port].far_credit > 0 || mac_no_credit_once[port])
               && !chance_permille(10 * mac_gap_percent[port]);
-      if (start) begin
-        if (model.ports[port].far_credit == 0)
+      if (collide || start) begin
+        if (collide)
+          mac_collide[port] = 0;
+        else if (model.ports[port].far_credit == 0)
           mac_no_credit_once[port] = 0;
         bytes = next_frame_bytes(port);
         frame = new(port, mac_seq[port], bytes, 0);
@@ -442,11 +521,13 @@ module bcp_top_tb;
   function automatic void switch_cycle(int group);
     int port;
     int local_port;
+    int credit_port;
     bcp_frame frame;
     logic [ROW_BITS+9:0] row_now;
     bit idle;
 
     // frame credit
+    credit_port = -1;
     if (sw_cred_valid[group] === 1'b1) begin
       local_port = sw_cred_port[2*group +: 2];
       port = GROUP_PORTS * group + local_port;
@@ -456,7 +537,9 @@ module bcp_top_tb;
         if (problem != "")
           fail($sformatf("port %0d: %s", port, problem));
       end
-      sw_pending[group].push_back(local_port);
+      credit_port = local_port;
+      if (sw_flood[group] != local_port)
+        sw_pending[group].push_back(local_port);
       if (port == trace_port)
         note($sformatf("frame credit, %0d bytes", sw_cred_bytes[FRAME_BYTE_BITS*group +: FRAME_BYTE_BITS]));
     end
@@ -496,6 +579,8 @@ module bcp_top_tb;
         sw_outstanding[group].push_back(frame);
         if (idle)
           sw_latency_start[group] = cycle;
+        if (local_port == credit_port)
+          request_meets++;
       end
     end
 
@@ -505,6 +590,9 @@ module bcp_top_tb;
       if (sw_extra[group].size() > 0) begin
         sw_req_valid[group] <= 1'b1;
         sw_req_port[2*group +: 2] <= 2'(sw_extra[group].pop_front());
+      end else if (sw_flood[group] >= 0) begin
+        sw_req_valid[group] <= 1'b1;
+        sw_req_port[2*group +: 2] <= 2'(sw_flood[group]);
       end else if (sw_prime_rows[group] == 0 || waiting_rows(group) >= sw_prime_rows[group]) begin
         sw_prime_rows[group] = 0;
         for (int i = 0; i < sw_pending[group].size(); i++) begin
@@ -589,9 +677,275 @@ module bcp_top_tb;
       fail($sformatf("group %0d: %0d R_RDYs in one cycle", group, count));
   endfunction
 
+  // Partition checks of group 0
+
+  function automatic int field(logic [GROUP_PORTS*COUNT_BITS-1:0] bus, int port);
+    return int'(bus[COUNT_BITS*port +: COUNT_BITS]);
+  endfunction
+
+  function automatic int group0_cpc(int port);
+    return int'(group0_cells_per_credit[FRAME_CELL_BITS*port +: FRAME_CELL_BITS]);
+  endfunction
+
+  function automatic void clear_partition();
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      shadow_grant[port] = 0;
+      qualify[port] = NO;
+      link_before[port] = 0;
+      discards_maybe[port] = 0;
+      base_before[port] = -1;
+      req_fall[port] = -100;
+    end
+    for (int port = 0; port < PORTS; port++)
+      rrdy_next[port] = 0;
+    rrdy_pointer = 0;
+    pointer_known = 1;
+    qualify_valid = 0;
+    bring_up_unsure = 0;
+    lend_before = 0;
+    base_changed = cycle;
+    first_link_up = -1;
+  endfunction
+
+  function automatic string describe_view(rrdy_view_t view);
+    return $sformatf("link %0d, credits %0d of %0d, held %0d, base share %0d plus grant %0d, %0d cells per credit, %0d to %0d queued, %0d free",
+                     view.link, view.credit, view.login, view.held, view.base, view.grant, view.cpc, view.queued_low,
+                     view.queued_high, view.free_cells);
+  endfunction
+
+  // Judge the R_RDY rules for one port from the counts of this cycle: NO, YES, or UNSURE where
+  // the ports cannot tell (a release in this cycle, frames the reader may have finished).
+  function automatic int judge_port(int port, output rrdy_view_t view);
+    bcp_port_model port_model;
+    int verdict;
+    port_model = model.ports[port];
+    view.link = (mac_link_ready[port] === 1'b1);
+    view.held = field(group0_held, port);
+    view.base = field(group0_base, port);
+    view.grant = shadow_grant[port];
+    view.cpc = group0_cpc(port);
+    view.free_cells = CELLS;
+    for (int other = 0; other < GROUP_PORTS; other++)
+      view.free_cells -= field(group0_held, other);
+
+    // credit count of the cycle, with the R_RDY that this cycle's pulse reports
+    if (port_model.link_ready) begin
+      view.credit = port_model.far_credit + (mac_rrdy[port] === 1'b1);
+      view.login = port_model.active_login_credits;
+    end else begin
+      view.credit = view.link ? port_model.login_credits : 0;
+      view.login = port_model.login_credits;
+    end
+
+    // Count requested and discarded frames as possibly queued, since their last release is not seen.
+    view.queued_low = port_model.queued_floor() + port_model.in_progress;
+    view.queued_high = view.queued_low + discards_maybe[port];
+    foreach (sw_outstanding[0][i])
+      view.queued_high += (sw_outstanding[0][i].port == port);
+
+    if ($isunknown({group0_held, group0_base, group0_cells_per_credit, mac_link_ready[port]}))
+      return UNSURE;
+    if (!view.link || view.credit >= view.login || view.held + view.cpc > view.base + view.grant
+        || view.queued_low + view.credit >= DESC_DEPTH || view.free_cells + 1 < view.cpc)
+      return NO;
+    verdict = YES;
+    if (view.queued_high + view.credit >= DESC_DEPTH || view.free_cells < view.cpc)
+      verdict = UNSURE;
+    return verdict;
+  endfunction
+
+  // Compare the R_RDYs of this cycle with the decision that the rules made in the cycle before,
+  // round-robin from the port after the last one served.
+  function automatic void check_rrdy_decision();
+    bit rose;
+    bit stop;
+    int port;
+    rose = 0;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      rose |= (mac_link_ready[local_port] === 1'b1) && !link_before[local_port];
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      if (rose)
+        qualify[local_port] = NO;
+      else if (bring_up_unsure && qualify[local_port] == YES)
+        qualify[local_port] = UNSURE;
+    end
+
+    // no R_RDY against the rules
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      if (mac_rrdy[local_port] === 1'b1 && qualify[local_port] == NO && rose)
+        fail($sformatf("port %0d: R_RDY in the cycle after a link came up", local_port));
+      else if (mac_rrdy[local_port] === 1'b1 && qualify[local_port] == NO)
+        fail($sformatf("port %0d: R_RDY that the rules forbid in the cycle before (%s)", local_port,
+                       describe_view(qualify_view[local_port])));
+    end
+
+    // the first port in turn that qualifies gets it
+    stop = 0;
+    for (int offset = 0; offset < GROUP_PORTS && !stop; offset++) begin
+      port = (rrdy_pointer + offset) % GROUP_PORTS;
+      if (!pointer_known) begin
+        stop = 1;
+      end else if (qualify[port] == NO) begin
+        continue;
+      end else if (mac_rrdy[port] === 1'b1) begin
+        stop = 1;
+      end else if (mac_link_ready[port] === 1'b1 && qualify[port] == YES) begin
+        fail($sformatf("port %0d: no R_RDY although it was next in turn and qualified (%s)", port,
+                       describe_view(qualify_view[port])));
+        stop = 1;
+      end else if (mac_link_ready[port] !== 1'b1) begin
+        // An R_RDY granted as the link drops is never sent, so the turn cannot be followed.
+        if (qualify[port] == YES)
+          rrdy_pointer = (port + 1) % GROUP_PORTS;
+        else
+          pointer_known = 0;
+        stop = 1;
+      end
+    end
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      if (mac_rrdy[local_port] === 1'b1) begin
+        rrdy_pointer = (local_port + 1) % GROUP_PORTS;
+        pointer_known = 1;
+      end
+    end
+
+    rrdy_decisions++;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      if (qualify[local_port] == UNSURE) begin
+        rrdy_unsure++;
+        break;
+      end
+  endfunction
+
+  // The ledger lends no more than the pool less the base shares and every other port at the larger
+  // of its grant and borrowed cells. Borrowed cells grow only up to the grant, so reading them in
+  // the cycle of the write never counts more than the ledger saw.
+  function automatic void check_lend();
+    int port;
+    int cells;
+    int lendable;
+    int others;
+    int borrowed;
+    port = group0_lend_port;
+    cells = group0_lend_cells;
+    if ($isunknown({group0_lend_port, group0_lend_cells})) begin
+      fail("unknown grant write to group 0");
+      return;
+    end
+    lendable = CELLS;
+    others = 0;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      lendable -= field(group0_base, local_port);
+      if (local_port != port) begin
+        borrowed = field(group0_held, local_port) - field(group0_base, local_port);
+        others += (borrowed > shadow_grant[local_port]) ? borrowed : shadow_grant[local_port];
+      end
+    end
+
+    // Skip a write within 200 cycles of a base share change, since the ledger summed the pool before it.
+    if (cells > 0 && cycle - base_changed > 200) begin
+      lend_checks++;
+      if (others + cells > lendable)
+        fail($sformatf("port %0d: grant of %0d cells with %0d counted on the other ports of group 0, over the %0d lendable",
+                       port, cells, others, lendable));
+    end
+    note($sformatf("group 0 port %0d grant %0d cells, %0d before", port, cells, shadow_grant[port]));
+  endfunction
+
+  // Runs first in each cycle, before the model counts the cycle's frame starts and R_RDYs.
+  function automatic void partition_cycle();
+    int first;
+    bit changed;
+
+    // the partition acknowledges each grant write in the next cycle
+    if (group0_lend_ack !== lend_before)
+      fail($sformatf("group 0: stat_lend_ack %b with lend_valid %b in the cycle before", group0_lend_ack,
+                     lend_before));
+
+    if (qualify_valid)
+      check_rrdy_decision();
+
+    // judge this cycle's decision, under the grant in effect before this cycle's write
+    bring_up_unsure = 0;
+    changed = 0;
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      qualify[port] = judge_port(port, qualify_view[port]);
+      link_before[port] = (mac_link_ready[port] === 1'b1);
+      if (mac_link_req[port] !== 1'b1 && link_req_seen[port])
+        req_fall[port] = cycle;
+      if (!link_before[port] && cycle - req_fall[port] <= 4)
+        bring_up_unsure = 1;
+      changed |= base_before[port] != field(group0_base, port);
+      base_before[port] = field(group0_base, port);
+    end
+    if (changed)
+      base_changed = cycle;
+    qualify_valid = 1;
+
+    // the R_RDY due next cycle, when it is certain
+    first = -1;
+    for (int offset = 0; offset < GROUP_PORTS && first < 0 && pointer_known; offset++) begin
+      int port;
+      port = (rrdy_pointer + offset) % GROUP_PORTS;
+      if (qualify[port] == YES)
+        first = port;
+      else if (qualify[port] == UNSURE)
+        break;
+    end
+    for (int port = 0; port < GROUP_PORTS; port++)
+      if (mac_link_ready[port] !== 1'b1 && mac_link_req[port] === 1'b1)
+        first = -1;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      rrdy_next[port] = (port == first) && !bring_up_unsure && mac_link_req[port] === 1'b1;
+
+    // grant write, in effect from the next cycle
+    lend_before = (group0_lend_valid === 1'b1);
+    if (group0_lend_valid === 1'b1) begin
+      check_lend();
+      if (!$isunknown({group0_lend_port, group0_lend_cells}))
+        shadow_grant[group0_lend_port] = group0_lend_cells;
+    end
+  endfunction
+
+  // After the model has counted the cycle: the partition holds at least the cells that the
+  // ports show, and a port whose cells are all accounted for has no discarded frame queued.
+  function automatic void check_partition_held();
+    bcp_port_model port_model;
+    int held;
+    int outstanding;
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      port_model = model.ports[port];
+      held = field(group0_held, port);
+      if (held < port_model.held_floor())
+        fail($sformatf("port %0d: stat_held %0d below the %0d cells of its credits and stored frames", port, held,
+                       port_model.held_floor()));
+      outstanding = 0;
+      foreach (sw_outstanding[0][i])
+        outstanding += (sw_outstanding[0][i].port == port);
+      if (held == port_model.held_floor() && port_model.in_progress == 0 && mac_frame[port] == null && outstanding == 0)
+        discards_maybe[port] = 0;
+    end
+  endfunction
+
+  // The free lists take the first 130 cycles after the core reset, and no link comes up before.
+  function automatic void check_link_after_reset();
+    longint since;
+    since = cycle - last_rst_low - 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (mac_link_ready[port] === 1'b1 && first_link_up < 0) begin
+        first_link_up = since;
+        note($sformatf("first link ready %0d cycles after the core reset, on port %0d", since, port));
+      end
+      if (mac_link_ready[port] === 1'b1 && since < LINK_UP_CYCLES)
+        fail($sformatf("port %0d: link ready %0d cycles after the core reset, before %0d", port, since,
+                       LINK_UP_CYCLES));
+    end
+  endfunction
+
   function automatic void clear_traffic();
     for (int port = 0; port < PORTS; port++) begin
       mac_frame[port] = null;
+      mac_collide[port] = 0;
       idle_port(port);
       link_req_seen[port] = 0;
       discard_seq[port].delete();
@@ -599,6 +953,7 @@ module bcp_top_tb;
     for (int group = 0; group < GROUPS; group++) begin
       sw_pending[group].delete();
       sw_extra[group].delete();
+      sw_flood[group] = -1;
       sw_outstanding[group].delete();
       sw_row_index[group] = 0;
       sw_latency_start[group] = -1;
@@ -639,18 +994,24 @@ module bcp_top_tb;
     end
 
     if (!finished && !in_reset) begin
+      partition_cycle();
+      check_link_after_reset();
       for (int port = 0; port < PORTS; port++)
         link_cycle(port);
-      for (int group = 0; group < GROUPS; group++)
-        rrdy_cycle(group);
       for (int port = 0; port < PORTS; port++) begin
         if (mac_rrdy[port] === 1'b1 && mac_link_ready[port] !== 1'b1)
           fail($sformatf("port %0d: R_RDY while the link is down", port));
-        mac_cycle(port, mac_rx_valid[port] && mac_rx_ready[port] === 1'b1);
+        mac_take(port, mac_rx_valid[port] && mac_rx_ready[port] === 1'b1);
       end
       for (int group = 0; group < GROUPS; group++)
+        rrdy_cycle(group);
+      for (int port = 0; port < PORTS; port++)
+        mac_offer(port, mac_rx_valid[port] && mac_rx_ready[port] === 1'b1);
+      for (int group = 0; group < GROUPS; group++)
         switch_cycle(group);
+      check_partition_held();
     end else if (in_reset) begin
+      clear_partition();
       for (int port = 0; port < PORTS; port++)
         idle_port(port);
       sw_req_valid <= '0;
@@ -1836,6 +2197,121 @@ module bcp_top_tb;
     drain_and_check();
   endtask
 
+  // Frame credits met by requests, an early bring-up and an R_RDY met by a frame start at credit count zero.
+  // The last case ends the run, since a block that takes the frame leaves the far end's credit out of step.
+  task automatic run_meets();
+    int waited;
+    note("meets: requests that meet in one cycle");
+
+    // every link request held high through a core reset
+    note("core reset with every link request high");
+    @(negedge clk);
+    rst_n <= 1'b0;
+    mac_link_req <= '1;
+    cycles(16);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    wait_until_links(0, PORTS - 1, 1, 1000);
+    if (first_link_up < 0)
+      fail("no link came up after the core reset");
+    reg_write_word(ADDR_STATUS, 1);
+
+    // a request for local port 1 of groups 0 and 1 in every cycle
+    note("requests for local port 1 of groups 0 and 1 in every cycle");
+    set_traffic(1, 1, 36, 700, 0, 0, 0, 60);
+    set_traffic(GROUP_PORTS + 1, GROUP_PORTS + 1, 36, 700, 0, 0, 0, 60);
+    sw_flood[0] = 1;
+    sw_flood[1] = 1;
+    enable_traffic(1, 1, 1);
+    enable_traffic(GROUP_PORTS + 1, GROUP_PORTS + 1, 1);
+    cycles(1500);
+    enable_traffic(1, 1, 0);
+    enable_traffic(GROUP_PORTS + 1, GROUP_PORTS + 1, 0);
+    cycles(300);
+    sw_flood[0] = -1;
+    sw_flood[1] = -1;
+    note($sformatf("%0d requests met the frame credit of their port", request_meets));
+    if (request_meets == 0)
+      fail("no request was accepted in the cycle of its port's frame credit");
+    drain_and_check();
+    check_port_quiet(GROUP_PORTS + 1);
+
+    // Port 1 borrows most of the pool on a grant, which is then cut to zero with the cells
+    // still held. Port 2 then asks for the same grant and may get only what port 1 leaves.
+    note("port 1 grant cut with its borrowed cells held, then a grant for port 2");
+    configure_port(0, MAX_DATA_FIELD_BYTES, 1, 32);
+    for (int port = 1; port < 3; port++) begin
+      reg_write_word(port_register(port, REG_BASE_SHARE), 32);
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 2112);
+    end
+    link_request(0, 2, 0);
+    wait_until_links(0, 2, 0, 100);
+    link_request(0, 2, 1);
+    wait_until_links(0, 0, 1);
+    echo(1, 264 * 6 - 100);
+    wait_grant(1);
+    wait_until_links(1, 1, 1);
+    set_traffic(1, 1, 2140, 2140, 0);
+    sw_hold[1] = 1;
+    enable_traffic(1, 1, 1);
+    waited = 0;
+    while (model.ports[1].held_floor() < 85 && waited < 6000) begin
+      @(posedge clk);
+      waited++;
+    end
+    enable_traffic(1, 1, 0);
+    while (mac_frame[1] != null)
+      @(posedge clk);
+    cycles(100);
+    note($sformatf("port 1 holds %0d cells", model.ports[1].held_floor()));
+    reg_write_word(port_register(1, REG_GRANT_CFG), 2112);
+    wait_grant(1);
+    echo(2, 264 * 6 - 100);
+    wait_grant(2);
+    wait_until_links(2, 2, 1);
+    reg_check(ADDR_GROUP_LENDABLE, 1);
+    cycles(300);
+    sw_hold[1] = 0;
+    drain();
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      model.evaluate_group(port);
+      model.ports[port].settle_grant();
+    end
+    check_credits_owed();
+    check_group_quiet(0);
+
+    // Port 3 spends its three credits on frames of 17 cells held in the store, which stops
+    // its R_RDYs at 51 held cells. Reading one frame out frees the cells for the next R_RDY.
+    note("port 3 starts a frame at credit count zero in the cycle of an R_RDY");
+    set_traffic(3, 3, 2140, 2140, 0);
+    sw_hold[3] = 1;
+    enable_traffic(3, 3, 1);
+    waited = 0;
+    while ((model.ports[3].far_credit > 0 || mac_frame[3] != null) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    enable_traffic(3, 3, 0);
+    cycles(100);
+    if (model.ports[3].far_credit != 0)
+      fail("port 3 still holds credit with its frames stored");
+    mac_collide[3] = 1;
+    sw_hold[3] = 0;
+    waited = 0;
+    while (mac_collide[3] && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (mac_frame[3] != null)
+      @(posedge clk);
+    if (collisions == 0)
+      fail("no frame started at credit count zero in the cycle of an R_RDY");
+    cycles(200);
+    reg_check(port_register(3, REG_COUNTS), 1);
+    reg_check(port_register(3, REG_CREDITS), 1);
+    drain_and_check();
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -1847,6 +2323,8 @@ module bcp_top_tb;
     $display("FIGURE read_latency_cycles %0d", worst_latency);
     note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
                    frames_good, frames_discarded, rows_checked, rrdy_seen));
+    note($sformatf("group 0: %0d R_RDY decisions checked, %0d of them in part, %0d grant writes checked against the pool",
+                   rrdy_decisions, rrdy_unsure, lend_checks));
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors in run %s", errors, test_name);
@@ -1865,6 +2343,12 @@ module bcp_top_tb;
     frames_discarded = 0;
     rows_checked = 0;
     rrdy_seen = 0;
+    rrdy_decisions = 0;
+    rrdy_unsure = 0;
+    lend_checks = 0;
+    collisions = 0;
+    request_meets = 0;
+    first_link_up = -1;
     worst_latency = 0;
     latency_samples = 0;
     window_open = 0;
@@ -1909,6 +2393,7 @@ module bcp_top_tb;
       mac_oversize_permille[port] = 0;
       mac_gap_percent[port] = 0;
       mac_no_credit_once[port] = 0;
+      mac_collide[port] = 0;
       mac_cut_short[port] = 0;
       mac_frame[port] = null;
       mac_word[port] = 0;
@@ -1921,6 +2406,7 @@ module bcp_top_tb;
     for (int group = 0; group < GROUPS; group++) begin
       sw_prime_rows[group] = 0;
       sw_ready_percent[group] = 100;
+      sw_flood[group] = -1;
       sw_row_index[group] = 0;
       sw_last_ready[group] = 1;
       sw_last_valid[group] = 0;
@@ -1957,6 +2443,7 @@ module bcp_top_tb;
       "link": run_link();
       "limits": run_limits();
       "base_share": run_base_share();
+      "meets": run_meets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
