@@ -86,7 +86,9 @@ module bcp_credit
       release_here[port] = release_valid && (release_port == 2'(port));
       done_here[port] = frame_done && (frame_done_port == 2'(port));
       link_staying[port] = link_state[port] == LINK_UP;
-      credit_available[port] = credit_count[port] != '0;
+      // The count already holds the R_RDY at the pin in this cycle, which a frame
+      // starting now cannot have been sent against
+      credit_available[port] = credit_count[port] > CREDIT_BITS'(mac_rrdy[port]);
     end
     end_return = cells_per_credit[frame_end_port] - frame_end_cells;
   end
