@@ -6,7 +6,8 @@ before any design work, by working concrete cases through it. That check found
 R1 to R12, and R13 to R18 are the decisions that amended the plan afterwards.
 The protocol models found R19 to R22. The testbench runs and mutants found R23
 to R26 after the RTL was frozen, and the layouts and netlists at the first
-whole sign-off gave R27 to R31. Each fix is given in the Design specification
+whole sign-off gave R27 to R31. The testbench's check of the partition ports
+and the rebuilt top before release gave R32 and R33. Each fix is given in the Design specification
 or the Interface specification.
 
 .. list-table::
@@ -257,7 +258,8 @@ or the Interface specification.
        axis, with 28-cut via arrays, derived in the Design specification
        (Power grid).
        The command cannot represent the frame-store band's density,
-       which is listed as pending.
+       which is listed as pending, with the project's check ``make ir-band``
+       standing in.
      - run r06, the ``ir`` check of the top
    * - R29
      - 26 M4.S.2 markers over one partition appeared in all eight copies. A
@@ -286,3 +288,20 @@ or the Interface specification.
        the partitions' inputs and status, and the RTT timers keep the last
        measurement. The planned size is corrected to 25,000 cells.
      - ``make top-units``
+   * - R32
+     - A frame that starts at credit count zero in the cycle in which the
+       port's R_RDY is at the pin was stored, against the rule that the frame
+       start sees the count before that R_RDY. The count already held the
+       R_RDY decided one cycle earlier.
+     - medium
+     - A frame start needs a count above the R_RDY at the pin in that cycle
+       (``bcp_credit``).
+     - ``test=meets``, which failed on the RTL before the fix
+   * - R33
+     - The rebuilt top clocked ``u_group0`` 14.2 ps after the strip at SS and
+       21.6 ps at FF on the flow's extraction. Its pin was driven by a tree
+       buffer of its own with no added buffer to take out.
+     - medium
+     - The clock balance bypasses such a buffer where the offsets less its
+       delay cost less.
+     - the clock-tree check of the release run

@@ -394,9 +394,21 @@ RAM, which is seen only through the cells that frames use.
 
 The last column names the testbench run (``test=NAME``) that compares the
 outcome, or the testbench check that runs in every cycle of every run
-(``link_cycle``, ``rrdy_cycle``, ``check_quiet_outputs`` and the check of the
+(``link_cycle``, ``rrdy_cycle``, ``partition_cycle``, ``check_partition_held``,
+``check_link_after_reset``, ``check_quiet_outputs`` and the check of the
 register port). The testbench has no SystemVerilog assertions. A case that
 traffic only passes through is not counted as checked.
+
+``partition_cycle`` reads the partition ports of ``dut.u_group0`` and judges
+every R_RDY rule of its four ports in each cycle. It expects the R_RDY of the
+first port in turn that qualifies in the next cycle, and none from a port that
+does not. A decision is left open only where the ports cannot tell, when the
+free cells are one short of ``cells_per_credit`` or when requested or discarded
+frames may still be queued. It also checks that ``stat_lend_ack`` follows each
+``lend_valid`` by one cycle, and that each grant write fits the pool with every
+other port at the larger of its grant and borrowed cells.
+``check_partition_held`` checks in each cycle that ``stat_held`` counts at least
+the cells of the credits, frames in progress and stored frames of each port.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +430,8 @@ traffic only passes through is not counted as checked.
    * - a frame start and an R_RDY of the same port
      - the frame start sees the credit count before the R_RDY, and a frame that
        starts at count zero is therefore discarded
-     - not checked (``test=errors`` checks the discard only with no R_RDY due)
+     - ``test=meets``, which starts a frame of port 3 at credit count zero in
+       the cycle of an R_RDY, and ``test=errors`` with no R_RDY due
    * - reader and writer on one bank
      - the reader reads, and the writer writes a row of another bank; a row 0
        takes a start bank the reader does not use
@@ -434,12 +447,14 @@ traffic only passes through is not counted as checked.
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
        t+1. ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
        cycle counts all R_RDYs of cycle t
-     - not checked
+     - ``partition_cycle`` and ``check_partition_held``, for group 0 in every
+       run
    * - a grant cut below a port's held cells
      - cells in use stay, and R_RDYs stop until held cells plus
        ``cells_per_credit`` fit the new limit
-     - ``test=grants``, for the frames held across the cut and the credits
-       owed once quiet, not for the stop of R_RDYs
+     - ``partition_cycle``, for group 0 in every run, with cuts in
+       ``test=grants`` and ``test=meets``. ``test=grants`` also checks the
+       frames held across the cut and the credits owed once quiet.
    * - ``mac_link_req`` falls and an R_RDY is due
      - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it. From the
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
@@ -448,7 +463,8 @@ traffic only passes through is not counted as checked.
    * - ``sw_cred_valid`` for a port and a request for that port
      - a frame can be requested from the cycle of its ``sw_cred_valid`` pulse
        on, and a request accepted in that cycle gets it
-     - not checked
+     - ``test=meets``, which requests local port 1 of groups 0 and 1 in every
+       cycle
    * - a request for a port with no unrequested frame
      - the request is accepted and dropped at once, and the dropped-request
        count rises. A frame stored later is not taken by it
@@ -507,10 +523,12 @@ as follows.
        resets and ``STATUS`` read as 0 afterwards
    * - At most one R_RDY is sent per group in a cycle, round-robin over the
        ports that qualify (`Credit rules`_).
-     - ``rrdy_cycle`` for the count, in every run, not for the order
+     - ``rrdy_cycle`` for the count in every run, and ``partition_cycle`` for
+       the order in group 0
    * - ``mac_link_ready`` never rises in the first 130 cycles after the core
        reset (`Link bring-up`_).
-     - not checked
+     - ``check_link_after_reset`` in every run. ``test=meets`` holds every
+       link request high through a core reset.
    * - A link request waits while the port has a frame stored or in progress
        (`Link bring-up`_).
      - ``link_cycle``, and ``test=link``, which holds port 1's request for
@@ -524,7 +542,11 @@ as follows.
      - ``test=base_share``
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
-     - not checked
+     - ``partition_cycle``, for group 0. Each grant write must fit the pool
+       with every other port at the larger of its grant and borrowed cells.
+       ``test=meets`` writes a grant for port 2 while port 1, its grant cut,
+       still borrows. The partition acknowledges in the cycle after the
+       write, so no write can reach it before the acknowledge.
    * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
        echo in flight is ignored (`Grants`_).
      - ``test=grants``, through ``RTT`` and ``GRANT``
@@ -538,24 +560,19 @@ as follows.
 No run or assertion checks the rows on cells, lists, banks and the link RAM,
 because the testbench cannot see cell numbers, banks or the link RAM. A fault
 there shows only as a row that differs from the frame sent, or as a rate below
-27.2 GB/s in ``test=workload`` and ``test=one_row``. The testbench reads no
-partition port, and its R_RDY check compares each R_RDY with a lower bound of
-the held cells and with the largest grant or request seen so far, so it cannot
-tell in which cycle a freed cell or a new grant is counted. This leaves the
-``lend_valid`` row, the stop of R_RDYs after a grant cut and the old grant held
-until ``stat_lend_ack`` unchecked. No run places an R_RDY in the cycle of a
-frame start at credit count zero, and the testbench counts such an R_RDY before
-the frame start, the reverse of the rule. No run requests a frame in the cycle
-of its ``sw_cred_valid`` pulse, because the switch-core model requests from the
-next cycle and makes its requests for empty ports with no traffic. The
-testbench does not time bring-up against the core reset, and it does not see
-the hold of a settings write behind a grant write, the round-robin order of
-R_RDYs or the cycles in which the reader releases discarded cells. Note also
-that no run arranges an R_RDY to be due in the cycle in which
-``mac_link_req`` falls, although the checks hold whenever it falls, and that
-``test=reg_reset`` accepts either the old or the written ``SCRATCH`` value after
-a write cut by a register reset, because it cannot see whether the write reached
-the core domain.
+27.2 GB/s in ``test=workload`` and ``test=one_row``. The R_RDY decisions are
+checked exactly only in group 0, whose partition ports the testbench reads.
+Groups 1 to 7 are compared with a lower bound of the held cells and with the
+largest grant or request seen so far. A release is not seen at the ports, so a
+decision with the free cells one short of ``cells_per_credit`` is left open, and
+the row of a release and an R_RDY decision stays unchecked. The testbench does
+not see the hold of a settings write behind a grant write, because the hold
+ends when the top receives the acknowledge. Nor does it see the cycles in which
+the reader releases discarded cells. Note also that no run arranges an R_RDY to
+be due in the cycle in which ``mac_link_req`` falls, although the checks hold
+whenever it falls. ``test=reg_reset`` accepts either the old or the written
+``SCRATCH`` value after a write cut by a register reset, because it cannot see
+whether the write reached the core domain.
 
 Partition ports
 ---------------
