@@ -12,6 +12,13 @@ if {[info exists ::env(PORT_DELAY_PORTS)]} {
     foreach port [get_ports $::env(PORT_DELAY_PORTS)] {
         set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
         set port_buffers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+
+        # Buffer the port again where an earlier repair turned its buffer into an inverter
+        if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
+            insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer
+            set port_buffers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+            puts "place: [get_full_name $port] buffered again"
+        }
         if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
             error "place: [get_full_name $port] has no port buffer of its own"
         }
