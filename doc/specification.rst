@@ -799,12 +799,15 @@ Budgets
      - 10 ps of the clock, plus a tenth of the 50 ps hold of the typical-only
        view
    * - repair margins
-     - partition 5 ps hold, top 3 ps setup and 5 ps hold
+     - partition 5 ps hold, top 20 ps setup and 5 ps hold
      - the partition reads a few ps worse flat inside the top than alone, and
-       its ports take their margin from their input delays. At the top, flat
-       timing reads the paths into the partitions within 3 ps of the top's
-       timing, and the sign-off extraction reads up to 2 ps worse than the
-       flow's (run r08).
+       its ports take their margin from their input delays. At the top, the
+       worst paths run from the MAC ports into the partitions. The setup that
+       the partition's view asks at those pins grew by up to 38 ps between
+       the layouts of runs r09 and r11, and a 3 ps margin left 0.7 ps at
+       sign-off in run r11. The clock-tree limit also lets the registers of a
+       partition sit 10 ps from the strip's at SS, which flat timing sees and
+       the top's own timing does not.
    * - MAC data input delay in the partition
      - two buffers behind each ``mac_rx_data`` port buffer
      - each input reaches about twelve registers and may arrive 30 ps before

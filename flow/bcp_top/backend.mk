@@ -26,10 +26,10 @@ export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /
 # resizing the buffers ahead of their pins allows
 export BALANCE_TOLERANCE = 3
 
-# Repair after the tree and at global route. With the partitions balanced against
-# the strip, flat timing reads the paths into them within 3 ps of the top's own
-# timing, and sign-off's extraction reads up to 2 ps worse than the flow's.
-export SETUP_SLACK_MARGIN = 3
+# Repair after the tree and at global route. The paths from the MAC ports into the
+# partitions are the top's worst, and the partition's setup at its pins moves by
+# tens of ps between builds, so setup keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
 # Final report and stream, with the partition's layout as the cell of its instances
