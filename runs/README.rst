@@ -169,3 +169,13 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 29,433
+   * - `r10 <r10_release.rst>`_
+     - ``026c117``
+     - ``bcp_top``
+     - sign-off with the release bars, PASS
+     - +28.3
+     - 0
+     - +9.3
+     - 0 at detailed route
+     - 0
+     - 317,751

@@ -29,9 +29,21 @@ analysis after 31 minutes and the last, mutants, after 38 minutes (excerpt in
     PASS  sdc          21 of 21 items passed, 2016 s
     PASS  mutants      2 of 2 items passed, 2282 s
 
-It was stopped while its DRC ran and gives no verdict, and the release bars of
-the top are not judged yet. The release is not named while the top's release
-run and the remaining hand-off items are open.
+It was stopped while its DRC ran and gave no verdict. The top's release run
+was then made again on the same layouts at commit ``f676255``, with 8 jobs
+beside the layout runs of r11, and gives SIGNOFF PASS: 30 checks pass, the
+record check finds all 18 figures within 2% of those of r09, and the DRC took
+85 minutes of the run (excerpt in ``reports/r10_release_bcp_top.txt``)::
+
+    PASS  drc          3 of 3 items passed, 5074 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This run also tried the pending item of the drop analysis again with version
+1.6d of the command. The current of each partition still enters at one node a
+pin on the partition's axis (about 4.5 mA a VDD pin of ``u_group0``), so the
+item stays pending, with the project's check ``make ir-band`` standing in.
 
 .. list-table::
    :header-rows: 1
@@ -47,4 +59,5 @@ run and the remaining hand-off items are open.
      - 17 of 17 items passed
    * - top verdict
      - SIGNOFF PASS, 29 checks
-     - none, stopped during DRC
+     - none when stopped during DRC, then SIGNOFF PASS with the release bars,
+       30 checks
