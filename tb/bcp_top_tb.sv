@@ -1,5 +1,68 @@
 // Buffer-credit pool top-level testbench
 
+// Partition ports of group 0
+package bcp_probe_pkg;
+
+  import bcp_pkg::*;
+
+  logic lend_valid;
+  logic [1:0] lend_port;
+  logic [COUNT_BITS-1:0] lend_cells;
+  logic lend_ack;
+  logic [GROUP_PORTS*COUNT_BITS-1:0] held;
+  logic [GROUP_PORTS*COUNT_BITS-1:0] base;
+  logic [GROUP_PORTS*FRAME_CELL_BITS-1:0] cells_per_credit;
+  bit found;
+
+endpackage
+
+// Probe bound into every partition. Sign-off renames the instances when it
+// flattens a netlist, so group 0 is found by the text of its path, and only its
+// probe drives the package.
+module bcp_group_probe
+  import bcp_pkg::*;
+(
+  input logic                                   lend_valid,
+  input logic [1:0]                             lend_port,
+  input logic [COUNT_BITS-1:0]                  lend_cells,
+  input logic                                   stat_lend_ack,
+  input logic [GROUP_PORTS*COUNT_BITS-1:0]      stat_held,
+  input logic [GROUP_PORTS*COUNT_BITS-1:0]      stat_base,
+  input logic [GROUP_PORTS*FRAME_CELL_BITS-1:0] stat_cells_per_credit
+);
+
+  bit group0;
+
+  // Find group 0 by its path
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    group0 = 0;
+    for (int index = 0; index + 6 <= path.len(); index++) begin
+      if (path.substr(index, index + 5) == "group0") begin
+        group0 = 1;
+        bcp_probe_pkg::found = 1;
+      end
+    end
+  end
+
+  // Copy its ports
+  always @* begin
+    if (group0) begin
+      bcp_probe_pkg::lend_valid = lend_valid;
+      bcp_probe_pkg::lend_port = lend_port;
+      bcp_probe_pkg::lend_cells = lend_cells;
+      bcp_probe_pkg::lend_ack = stat_lend_ack;
+      bcp_probe_pkg::held = stat_held;
+      bcp_probe_pkg::base = stat_base;
+      bcp_probe_pkg::cells_per_credit = stat_cells_per_credit;
+    end
+  end
+
+endmodule
+
+bind bcp_group bcp_group_probe partition_probe (.*);
+
 module bcp_top_tb;
 
   import bcp_pkg::*;
@@ -177,13 +240,21 @@ module bcp_top_tb;
   wire [GROUP_PORTS*COUNT_BITS-1:0] group0_base;
   wire [GROUP_PORTS*FRAME_CELL_BITS-1:0] group0_cells_per_credit;
 
-  assign group0_lend_valid = dut.u_group0.lend_valid;
-  assign group0_lend_port = dut.u_group0.lend_port;
-  assign group0_lend_cells = dut.u_group0.lend_cells;
-  assign group0_lend_ack = dut.u_group0.stat_lend_ack;
-  assign group0_held = dut.u_group0.stat_held;
-  assign group0_base = dut.u_group0.stat_base;
-  assign group0_cells_per_credit = dut.u_group0.stat_cells_per_credit;
+  assign group0_lend_valid = bcp_probe_pkg::lend_valid;
+  assign group0_lend_port = bcp_probe_pkg::lend_port;
+  assign group0_lend_cells = bcp_probe_pkg::lend_cells;
+  assign group0_lend_ack = bcp_probe_pkg::lend_ack;
+  assign group0_held = bcp_probe_pkg::held;
+  assign group0_base = bcp_probe_pkg::base;
+  assign group0_cells_per_credit = bcp_probe_pkg::cells_per_credit;
+
+  // Stop if no probe found group 0
+  initial begin
+    #1;
+    if (!bcp_probe_pkg::found) begin
+      $fatal(1, "bcp_top_tb: no partition probe found group 0");
+    end
+  end
 
   // R_RDY rules of group 0 as the partition ports show them
   localparam int NO = 0;
