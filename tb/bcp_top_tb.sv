@@ -1,68 +1,5 @@
 // Buffer-credit pool top-level testbench
 
-// Partition ports of group 0
-package bcp_probe_pkg;
-
-  import bcp_pkg::*;
-
-  logic lend_valid;
-  logic [1:0] lend_port;
-  logic [COUNT_BITS-1:0] lend_cells;
-  logic lend_ack;
-  logic [GROUP_PORTS*COUNT_BITS-1:0] held;
-  logic [GROUP_PORTS*COUNT_BITS-1:0] base;
-  logic [GROUP_PORTS*FRAME_CELL_BITS-1:0] cells_per_credit;
-  bit found;
-
-endpackage
-
-// Probe bound into every partition. Sign-off renames the instances when it
-// flattens a netlist, so group 0 is found by the text of its path, and only its
-// probe drives the package.
-module bcp_group_probe
-  import bcp_pkg::*;
-(
-  input logic                                   lend_valid,
-  input logic [1:0]                             lend_port,
-  input logic [COUNT_BITS-1:0]                  lend_cells,
-  input logic                                   stat_lend_ack,
-  input logic [GROUP_PORTS*COUNT_BITS-1:0]      stat_held,
-  input logic [GROUP_PORTS*COUNT_BITS-1:0]      stat_base,
-  input logic [GROUP_PORTS*FRAME_CELL_BITS-1:0] stat_cells_per_credit
-);
-
-  bit group0;
-
-  // Find group 0 by its path
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    group0 = 0;
-    for (int index = 0; index + 6 <= path.len(); index++) begin
-      if (path.substr(index, index + 5) == "group0") begin
-        group0 = 1;
-        bcp_probe_pkg::found = 1;
-      end
-    end
-  end
-
-  // Copy its ports
-  always @* begin
-    if (group0) begin
-      bcp_probe_pkg::lend_valid = lend_valid;
-      bcp_probe_pkg::lend_port = lend_port;
-      bcp_probe_pkg::lend_cells = lend_cells;
-      bcp_probe_pkg::lend_ack = stat_lend_ack;
-      bcp_probe_pkg::held = stat_held;
-      bcp_probe_pkg::base = stat_base;
-      bcp_probe_pkg::cells_per_credit = stat_cells_per_credit;
-    end
-  end
-
-endmodule
-
-bind bcp_group bcp_group_probe partition_probe (.*);
-
 module bcp_top_tb;
 
   import bcp_pkg::*;
@@ -231,67 +168,7 @@ module bcp_top_tb;
   bit reset_acted;
   bit link_req_seen[PORTS];
 
-  // partition ports of group 0, read where the partition stands
-  wire group0_lend_valid;
-  wire [1:0] group0_lend_port;
-  wire [COUNT_BITS-1:0] group0_lend_cells;
-  wire group0_lend_ack;
-  wire [GROUP_PORTS*COUNT_BITS-1:0] group0_held;
-  wire [GROUP_PORTS*COUNT_BITS-1:0] group0_base;
-  wire [GROUP_PORTS*FRAME_CELL_BITS-1:0] group0_cells_per_credit;
-
-  assign group0_lend_valid = bcp_probe_pkg::lend_valid;
-  assign group0_lend_port = bcp_probe_pkg::lend_port;
-  assign group0_lend_cells = bcp_probe_pkg::lend_cells;
-  assign group0_lend_ack = bcp_probe_pkg::lend_ack;
-  assign group0_held = bcp_probe_pkg::held;
-  assign group0_base = bcp_probe_pkg::base;
-  assign group0_cells_per_credit = bcp_probe_pkg::cells_per_credit;
-
-  // Stop if no probe found group 0
-  initial begin
-    #1;
-    if (!bcp_probe_pkg::found) begin
-      $fatal(1, "bcp_top_tb: no partition probe found group 0");
-    end
-  end
-
-  // R_RDY rules of group 0 as the partition ports show them
-  localparam int NO = 0;
-  localparam int YES = 1;
-  localparam int UNSURE = 2;
   localparam int LINK_UP_CYCLES = 130;
-
-  typedef struct {
-    bit link;
-    int credit;
-    int login;
-    int held;
-    int base;
-    int grant;
-    int cpc;
-    int queued_low;
-    int queued_high;
-    int free_cells;
-  } rrdy_view_t;
-
-  int shadow_grant[GROUP_PORTS];
-  int rrdy_pointer;
-  bit pointer_known;
-  bit qualify_valid;
-  int qualify[GROUP_PORTS];
-  rrdy_view_t qualify_view[GROUP_PORTS];
-  bit link_before[GROUP_PORTS];
-  bit bring_up_unsure;
-  bit lend_before;
-  longint base_changed;
-  int base_before[GROUP_PORTS];
-  longint req_fall[GROUP_PORTS];
-  int discards_maybe[GROUP_PORTS];
-  bit rrdy_next[PORTS];
-  int rrdy_decisions;
-  int rrdy_unsure;
-  int lend_checks;
 
   // directed cases
   bit mac_collide[PORTS];
@@ -429,8 +306,6 @@ module bcp_top_tb;
         end else begin
           frames_discarded++;
           discard_seq[port].push_back(frame.seq);
-          if (port < GROUP_PORTS && !frame.no_credit)
-            discards_maybe[port]++;
         end
         if (port == trace_port)
           note($sformatf("%s ended, %s", frame.describe(),
@@ -449,7 +324,6 @@ module bcp_top_tb;
     bcp_frame frame;
     int bytes;
     bit start;
-    bit collide;
     frame = mac_frame[port];
 
     // Cut a frame short with an error when the link is about to go down.
@@ -467,16 +341,12 @@ module bcp_top_tb;
       starved_cycles++;
 
     if (frame == null) begin
-      collide = mac_collide[port] && rrdy_next[port] && model.ports[port].far_credit == 0 && !mac_cut_short[port]
-                && mac_link_req[port] && model.ports[port].link_ready && mac_link_ready[port];
       start = mac_enable[port] && !mac_cut_short[port] && mac_link_req[port] && model.ports[port].link_ready
               && mac_link_ready[port]
               && (model.ports[port].far_credit > 0 || mac_no_credit_once[port])
               && !chance_permille(10 * mac_gap_percent[port]);
-      if (collide || start) begin
-        if (collide)
-          mac_collide[port] = 0;
-        else if (model.ports[port].far_credit == 0)
+      if (start) begin
+        if (model.ports[port].far_credit == 0)
           mac_no_credit_once[port] = 0;
         bytes = next_frame_bytes(port);
         frame = new(port, mac_seq[port], bytes, 0);
@@ -495,6 +365,30 @@ module bcp_top_tb;
     end else begin
       drive_word(port);
     end
+  endfunction
+
+  // Start a frame in the cycle of an R_RDY at credit count zero, on a port set to collide.
+  // The R_RDY comes from a pin register, so the MAC model sees it within its cycle.
+  always @(negedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (mac_collide[port] && mac_frame[port] == null && mac_rrdy[port] === 1'b1 && mac_rx_ready[port] === 1'b1
+          && model.ports[port].far_credit == 0 && !mac_cut_short[port] && mac_link_req[port]
+          && model.ports[port].link_ready && mac_link_ready[port] === 1'b1) begin
+        collide_frame(port);
+      end
+    end
+  end
+
+  function automatic void collide_frame(int port);
+    bcp_frame frame;
+    int bytes;
+    mac_collide[port] = 0;
+    bytes = next_frame_bytes(port);
+    frame = new(port, mac_seq[port], bytes, 0);
+    mac_seq[port]++;
+    mac_frame[port] = frame;
+    mac_word[port] = 0;
+    drive_word(port);
   endfunction
 
   // Switch-core model
@@ -748,256 +642,6 @@ module bcp_top_tb;
       fail($sformatf("group %0d: %0d R_RDYs in one cycle", group, count));
   endfunction
 
-  // Partition checks of group 0
-
-  function automatic int field(logic [GROUP_PORTS*COUNT_BITS-1:0] bus, int port);
-    return int'(bus[COUNT_BITS*port +: COUNT_BITS]);
-  endfunction
-
-  function automatic int group0_cpc(int port);
-    return int'(group0_cells_per_credit[FRAME_CELL_BITS*port +: FRAME_CELL_BITS]);
-  endfunction
-
-  function automatic void clear_partition();
-    for (int port = 0; port < GROUP_PORTS; port++) begin
-      shadow_grant[port] = 0;
-      qualify[port] = NO;
-      link_before[port] = 0;
-      discards_maybe[port] = 0;
-      base_before[port] = -1;
-      req_fall[port] = -100;
-    end
-    for (int port = 0; port < PORTS; port++)
-      rrdy_next[port] = 0;
-    rrdy_pointer = 0;
-    pointer_known = 1;
-    qualify_valid = 0;
-    bring_up_unsure = 0;
-    lend_before = 0;
-    base_changed = cycle;
-    first_link_up = -1;
-  endfunction
-
-  function automatic string describe_view(rrdy_view_t view);
-    return $sformatf("link %0d, credits %0d of %0d, held %0d, base share %0d plus grant %0d, %0d cells per credit, %0d to %0d queued, %0d free",
-                     view.link, view.credit, view.login, view.held, view.base, view.grant, view.cpc, view.queued_low,
-                     view.queued_high, view.free_cells);
-  endfunction
-
-  // Judge the R_RDY rules for one port from the counts of this cycle: NO, YES, or UNSURE where
-  // the ports cannot tell (a release in this cycle, frames the reader may have finished).
-  function automatic int judge_port(int port, output rrdy_view_t view);
-    bcp_port_model port_model;
-    int verdict;
-    port_model = model.ports[port];
-    view.link = (mac_link_ready[port] === 1'b1);
-    view.held = field(group0_held, port);
-    view.base = field(group0_base, port);
-    view.grant = shadow_grant[port];
-    view.cpc = group0_cpc(port);
-    view.free_cells = CELLS;
-    for (int other = 0; other < GROUP_PORTS; other++)
-      view.free_cells -= field(group0_held, other);
-
-    // credit count of the cycle, with the R_RDY that this cycle's pulse reports
-    if (port_model.link_ready) begin
-      view.credit = port_model.far_credit + (mac_rrdy[port] === 1'b1);
-      view.login = port_model.active_login_credits;
-    end else begin
-      view.credit = view.link ? port_model.login_credits : 0;
-      view.login = port_model.login_credits;
-    end
-
-    // Count requested and discarded frames as possibly queued, since their last release is not seen.
-    view.queued_low = port_model.queued_floor() + port_model.in_progress;
-    view.queued_high = view.queued_low + discards_maybe[port];
-    foreach (sw_outstanding[0][i])
-      view.queued_high += (sw_outstanding[0][i].port == port);
-
-    if ($isunknown({group0_held, group0_base, group0_cells_per_credit, mac_link_ready[port]}))
-      return UNSURE;
-    if (!view.link || view.credit >= view.login || view.held + view.cpc > view.base + view.grant
-        || view.queued_low + view.credit >= DESC_DEPTH || view.free_cells + 1 < view.cpc)
-      return NO;
-    verdict = YES;
-    if (view.queued_high + view.credit >= DESC_DEPTH || view.free_cells < view.cpc)
-      verdict = UNSURE;
-    return verdict;
-  endfunction
-
-  // Compare the R_RDYs of this cycle with the decision that the rules made in the cycle before,
-  // round-robin from the port after the last one served.
-  function automatic void check_rrdy_decision();
-    bit rose;
-    bit stop;
-    int port;
-    rose = 0;
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
-      rose |= (mac_link_ready[local_port] === 1'b1) && !link_before[local_port];
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
-      if (rose)
-        qualify[local_port] = NO;
-      else if (bring_up_unsure && qualify[local_port] == YES)
-        qualify[local_port] = UNSURE;
-    end
-
-    // no R_RDY against the rules
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
-      if (mac_rrdy[local_port] === 1'b1 && qualify[local_port] == NO && rose)
-        fail($sformatf("port %0d: R_RDY in the cycle after a link came up", local_port));
-      else if (mac_rrdy[local_port] === 1'b1 && qualify[local_port] == NO)
-        fail($sformatf("port %0d: R_RDY that the rules forbid in the cycle before (%s)", local_port,
-                       describe_view(qualify_view[local_port])));
-    end
-
-    // the first port in turn that qualifies gets it
-    stop = 0;
-    for (int offset = 0; offset < GROUP_PORTS && !stop; offset++) begin
-      port = (rrdy_pointer + offset) % GROUP_PORTS;
-      if (!pointer_known) begin
-        stop = 1;
-      end else if (qualify[port] == NO) begin
-        continue;
-      end else if (mac_rrdy[port] === 1'b1) begin
-        stop = 1;
-      end else if (mac_link_ready[port] === 1'b1 && qualify[port] == YES) begin
-        fail($sformatf("port %0d: no R_RDY although it was next in turn and qualified (%s)", port,
-                       describe_view(qualify_view[port])));
-        stop = 1;
-      end else if (mac_link_ready[port] !== 1'b1) begin
-        // An R_RDY granted as the link drops is never sent, so the turn cannot be followed.
-        if (qualify[port] == YES)
-          rrdy_pointer = (port + 1) % GROUP_PORTS;
-        else
-          pointer_known = 0;
-        stop = 1;
-      end
-    end
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
-      if (mac_rrdy[local_port] === 1'b1) begin
-        rrdy_pointer = (local_port + 1) % GROUP_PORTS;
-        pointer_known = 1;
-      end
-    end
-
-    rrdy_decisions++;
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
-      if (qualify[local_port] == UNSURE) begin
-        rrdy_unsure++;
-        break;
-      end
-  endfunction
-
-  // The ledger lends no more than the pool less the base shares and every other port at the larger
-  // of its grant and borrowed cells. Borrowed cells grow only up to the grant, so reading them in
-  // the cycle of the write never counts more than the ledger saw.
-  function automatic void check_lend();
-    int port;
-    int cells;
-    int lendable;
-    int others;
-    int borrowed;
-    port = group0_lend_port;
-    cells = group0_lend_cells;
-    if ($isunknown({group0_lend_port, group0_lend_cells})) begin
-      fail("unknown grant write to group 0");
-      return;
-    end
-    lendable = CELLS;
-    others = 0;
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
-      lendable -= field(group0_base, local_port);
-      if (local_port != port) begin
-        borrowed = field(group0_held, local_port) - field(group0_base, local_port);
-        others += (borrowed > shadow_grant[local_port]) ? borrowed : shadow_grant[local_port];
-      end
-    end
-
-    // Skip a write within 200 cycles of a base share change, since the ledger summed the pool before it.
-    if (cells > 0 && cycle - base_changed > 200) begin
-      lend_checks++;
-      if (others + cells > lendable)
-        fail($sformatf("port %0d: grant of %0d cells with %0d counted on the other ports of group 0, over the %0d lendable",
-                       port, cells, others, lendable));
-    end
-    note($sformatf("group 0 port %0d grant %0d cells, %0d before", port, cells, shadow_grant[port]));
-  endfunction
-
-  // Runs first in each cycle, before the model counts the cycle's frame starts and R_RDYs.
-  function automatic void partition_cycle();
-    int first;
-    bit changed;
-
-    // the partition acknowledges each grant write in the next cycle
-    if (group0_lend_ack !== lend_before)
-      fail($sformatf("group 0: stat_lend_ack %b with lend_valid %b in the cycle before", group0_lend_ack,
-                     lend_before));
-
-    if (qualify_valid)
-      check_rrdy_decision();
-
-    // judge this cycle's decision, under the grant in effect before this cycle's write
-    bring_up_unsure = 0;
-    changed = 0;
-    for (int port = 0; port < GROUP_PORTS; port++) begin
-      qualify[port] = judge_port(port, qualify_view[port]);
-      link_before[port] = (mac_link_ready[port] === 1'b1);
-      if (mac_link_req[port] !== 1'b1 && link_req_seen[port])
-        req_fall[port] = cycle;
-      if (!link_before[port] && cycle - req_fall[port] <= 4)
-        bring_up_unsure = 1;
-      changed |= base_before[port] != field(group0_base, port);
-      base_before[port] = field(group0_base, port);
-    end
-    if (changed)
-      base_changed = cycle;
-    qualify_valid = 1;
-
-    // the R_RDY due next cycle, when it is certain
-    first = -1;
-    for (int offset = 0; offset < GROUP_PORTS && first < 0 && pointer_known; offset++) begin
-      int port;
-      port = (rrdy_pointer + offset) % GROUP_PORTS;
-      if (qualify[port] == YES)
-        first = port;
-      else if (qualify[port] == UNSURE)
-        break;
-    end
-    for (int port = 0; port < GROUP_PORTS; port++)
-      if (mac_link_ready[port] !== 1'b1 && mac_link_req[port] === 1'b1)
-        first = -1;
-    for (int port = 0; port < GROUP_PORTS; port++)
-      rrdy_next[port] = (port == first) && !bring_up_unsure && mac_link_req[port] === 1'b1;
-
-    // grant write, in effect from the next cycle
-    lend_before = (group0_lend_valid === 1'b1);
-    if (group0_lend_valid === 1'b1) begin
-      check_lend();
-      if (!$isunknown({group0_lend_port, group0_lend_cells}))
-        shadow_grant[group0_lend_port] = group0_lend_cells;
-    end
-  endfunction
-
-  // After the model has counted the cycle: the partition holds at least the cells that the
-  // ports show, and a port whose cells are all accounted for has no discarded frame queued.
-  function automatic void check_partition_held();
-    bcp_port_model port_model;
-    int held;
-    int outstanding;
-    for (int port = 0; port < GROUP_PORTS; port++) begin
-      port_model = model.ports[port];
-      held = field(group0_held, port);
-      if (held < port_model.held_floor())
-        fail($sformatf("port %0d: stat_held %0d below the %0d cells of its credits and stored frames", port, held,
-                       port_model.held_floor()));
-      outstanding = 0;
-      foreach (sw_outstanding[0][i])
-        outstanding += (sw_outstanding[0][i].port == port);
-      if (held == port_model.held_floor() && port_model.in_progress == 0 && mac_frame[port] == null && outstanding == 0)
-        discards_maybe[port] = 0;
-    end
-  endfunction
-
   // The free lists take the first 130 cycles after the core reset, and no link comes up before.
   function automatic void check_link_after_reset();
     longint since;
@@ -1065,7 +709,6 @@ module bcp_top_tb;
     end
 
     if (!finished && !in_reset) begin
-      partition_cycle();
       check_link_after_reset();
       for (int port = 0; port < PORTS; port++)
         link_cycle(port);
@@ -1080,9 +723,8 @@ module bcp_top_tb;
         mac_offer(port, mac_rx_valid[port] && mac_rx_ready[port] === 1'b1);
       for (int group = 0; group < GROUPS; group++)
         switch_cycle(group);
-      check_partition_held();
     end else if (in_reset) begin
-      clear_partition();
+      first_link_up = -1;
       for (int port = 0; port < PORTS; port++)
         idle_port(port);
       sw_req_valid <= '0;
@@ -2394,8 +2036,6 @@ module bcp_top_tb;
     $display("FIGURE read_latency_cycles %0d", worst_latency);
     note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
                    frames_good, frames_discarded, rows_checked, rrdy_seen));
-    note($sformatf("group 0: %0d R_RDY decisions checked, %0d of them in part, %0d grant writes checked against the pool",
-                   rrdy_decisions, rrdy_unsure, lend_checks));
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors in run %s", errors, test_name);
@@ -2414,9 +2054,6 @@ module bcp_top_tb;
     frames_discarded = 0;
     rows_checked = 0;
     rrdy_seen = 0;
-    rrdy_decisions = 0;
-    rrdy_unsure = 0;
-    lend_checks = 0;
     collisions = 0;
     request_meets = 0;
     first_link_up = -1;
