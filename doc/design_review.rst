@@ -6,8 +6,8 @@ before any design work, by working concrete cases through it. That check found
 R1 to R12, and R13 to R18 are the decisions that amended the plan afterwards.
 The protocol models found R19 to R22. The testbench runs and mutants found R23
 to R26 after the RTL was frozen, and the layouts and netlists at the first
-whole sign-off gave R27 to R31. The testbench's check of the partition ports
-and the rebuilt top before release gave R32 and R33. Each fix is given in the Design specification
+whole sign-off gave R27 to R31. A new testbench run and the rebuilt
+top before release gave R32 and R33. Each fix is given in the Design specification
 or the Interface specification.
 
 .. list-table::

@@ -394,21 +394,11 @@ RAM, which is seen only through the cells that frames use.
 
 The last column names the testbench run (``test=NAME``) that compares the
 outcome, or the testbench check that runs in every cycle of every run
-(``link_cycle``, ``rrdy_cycle``, ``partition_cycle``, ``check_partition_held``,
-``check_link_after_reset``, ``check_quiet_outputs`` and the check of the
-register port). The testbench has no SystemVerilog assertions. A case that
-traffic only passes through is not counted as checked.
-
-``partition_cycle`` reads the partition ports of ``dut.u_group0`` and judges
-every R_RDY rule of its four ports in each cycle. It expects the R_RDY of the
-first port in turn that qualifies in the next cycle, and none from a port that
-does not. A decision is left open only where the ports cannot tell, when the
-free cells are one short of ``cells_per_credit`` or when requested or discarded
-frames may still be queued. It also checks that ``stat_lend_ack`` follows each
-``lend_valid`` by one cycle, and that each grant write fits the pool with every
-other port at the larger of its grant and borrowed cells.
-``check_partition_held`` checks in each cycle that ``stat_held`` counts at least
-the cells of the credits, frames in progress and stored frames of each port.
+(``link_cycle``, ``rrdy_cycle``, ``check_link_after_reset``,
+``check_quiet_outputs`` and the check of the register port). The testbench has
+no SystemVerilog assertions, and it reads only the ports of ``bcp_top``, as the
+sign-off command requires. A case that traffic only passes through is not
+counted as checked.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +421,8 @@ the cells of the credits, frames in progress and stored frames of each port.
      - the frame start sees the credit count before the R_RDY, and a frame that
        starts at count zero is therefore discarded
      - ``test=meets``, which starts a frame of port 3 at credit count zero in
-       the cycle of an R_RDY, and ``test=errors`` with no R_RDY due
+       the cycle in which its R_RDY is at the pin, and ``test=errors`` with no
+       R_RDY due
    * - reader and writer on one bank
      - the reader reads, and the writer writes a row of another bank; a row 0
        takes a start bank the reader does not use
@@ -447,14 +438,12 @@ the cells of the credits, frames in progress and stored frames of each port.
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
        t+1. ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
        cycle counts all R_RDYs of cycle t
-     - ``partition_cycle`` and ``check_partition_held``, for group 0 in every
-       run
+     - not checked
    * - a grant cut below a port's held cells
      - cells in use stay, and R_RDYs stop until held cells plus
        ``cells_per_credit`` fit the new limit
-     - ``partition_cycle``, for group 0 in every run, with cuts in
-       ``test=grants`` and ``test=meets``. ``test=grants`` also checks the
-       frames held across the cut and the credits owed once quiet.
+     - ``test=grants``, for the frames held across the cut and the credits
+       owed once quiet, not for the stop of R_RDYs
    * - ``mac_link_req`` falls and an R_RDY is due
      - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it. From the
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
@@ -523,8 +512,7 @@ as follows.
        resets and ``STATUS`` read as 0 afterwards
    * - At most one R_RDY is sent per group in a cycle, round-robin over the
        ports that qualify (`Credit rules`_).
-     - ``rrdy_cycle`` for the count in every run, and ``partition_cycle`` for
-       the order in group 0
+     - ``rrdy_cycle`` for the count in every run, not for the order
    * - ``mac_link_ready`` never rises in the first 130 cycles after the core
        reset (`Link bring-up`_).
      - ``check_link_after_reset`` in every run. ``test=meets`` holds every
@@ -542,11 +530,9 @@ as follows.
      - ``test=base_share``
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
-     - ``partition_cycle``, for group 0. Each grant write must fit the pool
-       with every other port at the larger of its grant and borrowed cells.
-       ``test=meets`` writes a grant for port 2 while port 1, its grant cut,
-       still borrows. The partition acknowledges in the cycle after the
-       write, so no write can reach it before the acknowledge.
+     - not checked. ``test=meets`` writes a grant for port 2 while port 1,
+       its grant cut, still borrows, and compares only ``GROUP_LENDABLE``
+       with the reference model.
    * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
        echo in flight is ignored (`Grants`_).
      - ``test=grants``, through ``RTT`` and ``GRANT``
@@ -560,19 +546,21 @@ as follows.
 No run or assertion checks the rows on cells, lists, banks and the link RAM,
 because the testbench cannot see cell numbers, banks or the link RAM. A fault
 there shows only as a row that differs from the frame sent, or as a rate below
-27.2 GB/s in ``test=workload`` and ``test=one_row``. The R_RDY decisions are
-checked exactly only in group 0, whose partition ports the testbench reads.
-Groups 1 to 7 are compared with a lower bound of the held cells and with the
-largest grant or request seen so far. A release is not seen at the ports, so a
-decision with the free cells one short of ``cells_per_credit`` is left open, and
-the row of a release and an R_RDY decision stays unchecked. The testbench does
-not see the hold of a settings write behind a grant write, because the hold
-ends when the top receives the acknowledge. Nor does it see the cycles in which
-the reader releases discarded cells. Note also that no run arranges an R_RDY to
-be due in the cycle in which ``mac_link_req`` falls, although the checks hold
-whenever it falls. ``test=reg_reset`` accepts either the old or the written
-``SCRATCH`` value after a write cut by a register reset, because it cannot see
-whether the write reached the core domain.
+27.2 GB/s in ``test=workload`` and ``test=one_row``. The testbench reads no
+partition port, and its R_RDY check compares each R_RDY with a lower bound of
+the held cells and with the largest grant or request seen so far. It therefore
+cannot tell in which cycle a freed cell or a new grant is counted, which leaves
+the ``lend_valid`` row, the stop of R_RDYs after a grant cut, the old grant held
+until ``stat_lend_ack`` and the round-robin order unchecked. A version of the
+testbench that read the partition ports of group 0 checked these rows in every
+run, but the sign-off command does not accept a testbench that reaches inside
+the design. The testbench does not see the hold of a settings write behind a
+grant write, nor the cycles in which the reader releases discarded cells. Note
+also that no run arranges an R_RDY to be due in the cycle in which
+``mac_link_req`` falls, although the checks hold whenever it falls.
+``test=reg_reset`` accepts either the old or the written ``SCRATCH`` value after
+a write cut by a register reset, because it cannot see whether the write reached
+the core domain.
 
 Partition ports
 ---------------

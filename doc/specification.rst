@@ -862,9 +862,10 @@ Verification
 ------------
 
 The testbench ``bcp_top_tb`` is written from the Interface specification,
-independently of the RTL. It drives all 32 ports and reads the partition ports
-of group 0 where the partition stands (``dut.u_group0``), so the same runs check
-that partition in the RTL and in either routed netlist. The saturating runs print the
+independently of the RTL. It drives all 32 ports and reads only the ports of
+``bcp_top``. The sign-off command runs the same runs with the partition's
+netlist in place of each ``bcp_group``, which is how the partition is
+verified. The saturating runs print the
 write and read rates of the lowest group over the steady state, and each run
 prints the worst read latency of a request issued while the reader was idle.
 
@@ -913,7 +914,7 @@ prints the worst read latency of a request issued while the reader was idle.
      - every link request held high through a core reset, a request in every
        cycle for one port of groups 0 and 1, a grant written while a port
        whose grant was cut still borrows, and a frame started at credit count
-       zero in the cycle of an R_RDY
+       zero in the cycle in which the port's R_RDY is at the pin
 
 The testbench cannot see cell numbers. An empty list of one parity and runs of
 releases of one parity are therefore driven only through the traffic that
