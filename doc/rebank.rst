@@ -49,7 +49,7 @@ The read path runs from a registered request through the read of the macros
 bank mux to the row register at the north edge. The timing and power views of
 the memories are typical only, and the figures that rest on them are estimates.
 These are the slack of the read path, the share of the memories in the power of
-the partition (100.2 of 110.4 mW in run r09) and the power density of the
+the partition (100.2 of 110.1 mW in run r11, and of 110.4 mW in run r09) and the power density of the
 frame-store band.
 
 Read latency
@@ -69,13 +69,13 @@ pins to row 0 at the partition output.
    * - read latency, worst idle request
      - 5 cycles
      - 4 cycles
-     - bench, eleven runs, sign-off run r09
+     - bench, twelve runs, sign-off run r11 (eleven runs in r09)
    * - write and read rate, lowest group
      - 27.2 GB/s each
      - 27.2000 GB/s each, no stalled port-cycle
-     - bench, workload run, sign-off run r09
+     - bench, workload run, sign-off runs r09 and r11
 
 No netlist of either level contains a 256x128 instance. The shape is removed
 from the lists of the run-time copy of the platform, and the netlist check of CI
 fails on any such instance (it was seen to fail on a planted one). The sign-off
-runs of r09 read netlists without it.
+runs of r09 and r11 read netlists without it.
