@@ -179,3 +179,23 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r11 <r11_release.rst>`_
+     - ``6eb4260``
+     - ``bcp_group``
+     - sign-off with the release bars, PASS
+     - +33.7
+     - 0
+     - +8.1
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r11 <r11_release.rst>`_
+     - ``6eb4260``
+     - ``bcp_top``
+     - sign-off with the release bars, PASS
+     - +21.8
+     - 0
+     - +9.2
+     - 0 at detailed route
+     - 0
+     - 317,751

@@ -2,31 +2,31 @@ name,figure,value
 bcp_group,bench_read_gbps,27.2
 bcp_group,bench_read_latency_cycles,4
 bcp_group,bench_write_gbps,27.2
-bcp_group,cell_area_um2,5133.36
+bcp_group,cell_area_um2,5104.72
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.009444
+bcp_group,hold_slack_ns,0.008057
 bcp_group,period_ns,1.176
-bcp_group,power_mw,110.434
-bcp_group,setup_slack_ns,0.056859
-bcp_group,synth_cells,23232
+bcp_group,power_mw,110.073
+bcp_group,setup_slack_ns,0.033695
+bcp_group,synth_cells,23451
 bcp_group,timed_endpoints,45279
-bcp_group,wire_length_um,278675
+bcp_group,wire_length_um,280183
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,5523.15
+bcp_top,cell_area_um2,5579.15
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.009255
+bcp_top,hold_slack_ns,0.009195
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,896.573
-bcp_top,setup_slack_ns,0.028328
+bcp_top,power_mw,893.73
+bcp_top,setup_slack_ns,0.021764
 bcp_top,synth_cells,25003
 bcp_top,timed_endpoints,48897
-bcp_top,wire_length_um,553964
+bcp_top,wire_length_um,551481
