@@ -916,6 +916,12 @@ prints the worst read latency of a request issued while the reader was idle.
        whose grant was cut still borrows, and a frame started at credit count
        zero in the cycle in which the port's R_RDY is at the pin
 
+Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. With seed 6,
+``test=base_share`` fails because no request happens to find the reader idle,
+so the run measures no read latency (``no request was issued with the reader
+idle``). That is a limit of the run's traffic, not a fault of the design, and
+it is not mended.
+
 The testbench cannot see cell numbers. An empty list of one parity and runs of
 releases of one parity are therefore driven only through the traffic that
 causes them (``test=drain``, ``test=one_row``), and their outcome is checked
