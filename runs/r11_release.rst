@@ -124,10 +124,14 @@ register at SS against 10 ps, and ``u_group7`` 17.9 ps after it at FF against
 59.6 ps of clock slew at SS, which the flow's own estimate did not show. Each
 check failed on its bad input. The misses stay in signoff/pending.
 
-Not done
---------
+Fresh clones
+------------
 
-The release was tried from a fresh clone with ``make ci`` only. ``make
-signoff`` was not run as one command: its steps ran one by one as above,
-because the release bars and the record cannot be written in one run of the
-sign-off command.
+The README's commands were tried in fresh clones. ``make ci`` passed all 11
+steps in 30 minutes at commit ``6aaeb16``, beside the top's release run. ``make
+bench-rate`` printed 27.2000 GB/s for write and read, ``make model`` found no
+error (linker 17 s, messages 94 s), and ``make place top-units`` ran at 4
+threads, where the partition synthesizes to 23,469 cells instead of 23,451.
+``make handoff`` and ``make final-checks`` are the steps of this run. ``make
+signoff`` was not run as one command, because the release bars and the record
+cannot be written in one run of the sign-off command.
