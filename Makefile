@@ -344,6 +344,7 @@ include flow/backend.mk
 
 # The project's own checks beside sign-off
 include tools/checks.mk
+include scripts/targets.mk
 
 # Protocol models, outside CI
 include model/model.mk
