@@ -47,8 +47,8 @@ class Table:
     def add(self, target, level, figure, limit, state):
         self.rows.append((target, level, figure, limit, state))
         print(f"targets: {target}, {level}: {state}", flush=True)
-        if state == "missed":
-            self.failures.append(f"FAIL  {target}, {level}: {figure} against {limit}")
+        if state in ("missed", "not shown"):
+            self.failures.append(f"FAIL  {target}, {level}: {state}, {figure} against {limit}")
 
     def judge(self, target, level, figure, limit, ok):
         self.add(target, level, figure, limit, "met" if ok else "missed")
@@ -760,8 +760,33 @@ def utilization_targets(table, level, stages, library):
                 table.add(title, level, figure, f"{UTILIZATION_PCT}% of the final layout", "no limit")
 
 
-def one_cycle_target(table, bench_log, constraints):
-    """Find the rate of the one-row run and the absence of multicycle paths."""
+def read_paths(path):
+    """Return the start, end, slack and cycles of each path of a setup report."""
+    paths = []
+    current = None
+    for number, line in enumerate(open_input(path), 1):
+        words = line.split()
+        if line.startswith("Startpoint:"):
+            if current:
+                raise unparsed(path, number, f"path ending at {current['end']} has no slack")
+            current = {"start": words[1], "end": None, "edges": []}
+        elif line.startswith("Endpoint:") and current:
+            current["end"] = re.sub(r"\$_\w+$", "", words[1])
+        elif current and words[-3:-1] == ["clock", "clk"] or current and words[-4:-2] == ["clock", "clk"]:
+            current["edges"].append(float(words[1]))
+        elif current and words[1:2] == ["slack"]:
+            if current["end"] is None or len(current["edges"]) != 2:
+                raise unparsed(path, number, line)
+            current["slack"] = float(words[0])
+            paths.append(current)
+            current = None
+    if current or not paths:
+        raise InputError(f"{path} has no complete path")
+    return paths
+
+
+def one_cycle_targets(table, bench_log, path_report, constraints, period):
+    """Name the run and the paths that show the credit counters and free-list heads updated in one cycle."""
     text = open_input(bench_log).read()
     window = re.search(r"window of (\d+) cycles, (\d+) port-cycles stalled by the block", text)
     taken = re.search(r"lowest group takes (\d+) of (\d+) words \(group \d+\) and reads (\d+) of (\d+) rows", text)
@@ -770,12 +795,37 @@ def one_cycle_target(table, bench_log, constraints):
         raise InputError(f"{bench_log} has no window, rate or verdict line")
     words, offered, rows, cycles = (int(v) for v in taken.groups())
     stalled = int(window.group(2))
+    full_rate = passed is not None and words == offered and rows == cycles and stalled == 0
+    rate = (f"{ONE_ROW_RUN} takes {words} of {offered} words and {rows} of {cycles} rows, "
+            f"{stalled} port-cycles stalled")
     multicycle = [entry for sdc in constraints for entry in sdc["multicycle"]]
-    figure = (f"{ONE_ROW_RUN}: {words} of {offered} words and {rows} of {cycles} rows in the lowest group, "
-              f"{stalled} port-cycles stalled; {len(multicycle)} multicycle paths in the constraints")
-    table.judge("credit counters and free-list heads in one cycle", "RTL", figure,
-                "every word and row taken, no stall, no multicycle path",
-                words == offered and rows == cycles and stalled == 0 and not multicycle and passed is not None)
+
+    paths = read_paths(path_report)
+    credit = [p for p in paths if re.match(r"u_credit\.credit_count", p["end"])]
+    heads = [p for p in paths if re.match(r"u_linker\.window_(index|valid)", p["end"])]
+    if credit:
+        worst = min(credit, key=lambda p: p["slack"])
+        cycles_taken = (worst["edges"][1] - worst["edges"][0]) / period
+        figure = (f"setup report at SS, {worst['start']} to {worst['end']} in {cycles_taken:g} cycle, "
+                  f"{1000 * worst['slack']:+.1f} ps; {rate}; {len(multicycle)} multicycle paths")
+        table.judge("credit counters updated in one cycle", "bcp_group", figure,
+                    "one period, no multicycle path",
+                    abs(cycles_taken - 1) < 1e-6 and worst["slack"] >= 0 and full_rate and not multicycle)
+    else:
+        table.add("credit counters updated in one cycle", "bcp_group",
+                  f"no path of the setup report ends at u_credit.credit_count; {rate}",
+                  "a path or run that shows it", "not shown")
+    if heads:
+        worst = min(heads, key=lambda p: p["slack"])
+        table.judge("free-list heads updated in one cycle", "bcp_group",
+                    f"setup report at SS, {worst['start']} to {worst['end']}, {1000 * worst['slack']:+.1f} ps",
+                    "one period, no multicycle path", worst["slack"] >= 0 and not multicycle)
+    else:
+        # The run passes through a pop and an insert on the lists in most cycles, but nothing compares them.
+        table.add("free-list heads updated in one cycle", "bcp_group",
+                  f"no path of the setup report ends at u_linker.window_index or window_valid; "
+                  f"{rate}, one cell a cycle from both lists together",
+                  "a path or run that shows it", "not shown")
 
 
 # ---------------------------------------------------------------------------
@@ -880,6 +930,7 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], help="LEVEL=constraints of one mode")
     parser.add_argument("--limits", action="append", default=[], help="LEVEL=limits file")
     parser.add_argument("--bench", required=True, help=f"log of the testbench run {ONE_ROW_RUN}")
+    parser.add_argument("--paths", required=True, help="setup report of the partition at the slow corner")
     arguments = parser.parse_args()
     inputs = {name: pairs(getattr(arguments, name)) for name in ("final", "place", "netlist", "synthesis", "sdc", "limits")}
 
@@ -894,9 +945,13 @@ def main():
     for level in LEVELS:
         check_level(table, level, inputs, library, constraints)
     try:
-        one_cycle_target(table, arguments.bench, constraints)
+        limits = read_limits(inputs["limits"]["bcp_group"][0])
+        period = next(c["period_ns"] for c in limits["timing"]["clock"] if c["name"] == "clk" and "func" in c["modes"])
+        one_cycle_targets(table, arguments.bench, arguments.paths, constraints, period)
     except InputError as error:
         table.error("credit counters and free-list heads", str(error))
+    except (KeyError, StopIteration) as error:
+        table.error("credit counters and free-list heads", f"missing or unreadable field ({error!r})")
 
     print_table(table)
     for failure in table.failures:
