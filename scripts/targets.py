@@ -671,8 +671,8 @@ def pin_targets(table, level, design, library):
                 box = boxes[bit // width // per_group]
                 if not box[0] <= x <= box[2]:
                     wrong.append(f"{bus}[{bit}]")
-        table.judge(f"{prefix}* pins {where} their partition", level, f"{len(wrong)} outside ({', '.join(wrong[:3])})",
-                    "none outside", not wrong)
+        figure = f"{len(wrong)} outside" + (f" ({', '.join(wrong[:3])})" if wrong else "")
+        table.judge(f"{prefix}* pins {where} their partition", level, figure, "none outside", not wrong)
 
 
 def layer_targets(table, level, design, library, limits):
