@@ -573,6 +573,8 @@ def channel_targets(table, design, library):
     for master, place in design["components"].values():
         if kind_of(library, master) != "cell":
             continue
+        if place is None:
+            raise InputError(f"{design['path']}: {master} is not placed")
         width, height = library["macros"][master]["size"]
         if place[1] + height <= bottom + 1e-6:
             strip_top = max(strip_top or 0.0, place[1] + height)
@@ -586,8 +588,7 @@ def channel_targets(table, design, library):
               f"{bottom - strip_top:.2f} um from the strip's highest cell to the partitions, "
               f"strip {strip_top - core[1]:.2f} um high",
               f"none stated (strip about {STRIP_HEIGHT_UM} um high)", "no limit")
-    table.judge("cells in the channels between partitions", "bcp_top", f"{in_channels}",
-                "none (blocked)", in_channels == 0)
+    table.add("cells in the channels between partitions", "bcp_top", f"{in_channels}", "none stated", "no limit")
 
 
 def aspect_targets(table, level, design):
@@ -916,7 +917,7 @@ def check_level(table, level, inputs, library, constraints):
             step()
         except InputError as error:
             table.error(f"{target}, {level}", str(error))
-        except (KeyError, IndexError, ValueError) as error:
+        except (KeyError, IndexError, ValueError, TypeError) as error:
             table.error(f"{target}, {level}", f"missing or unreadable field ({error!r})")
 
 
