@@ -107,6 +107,7 @@ check-cases: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
 	! $(call clock_tree,tests/cases/clock_tree_loaded_leaf.sdc,bcp_group)
 	! $(IR_BAND) --scale-current 5
 	! $(IR_BAND) --without-partition-m7
+	$(MAKE) --no-print-directory group-equiv-cases
 	@echo "check-cases: every check failed on its bad input"
 
-checks: scan-shift reset-check flat-timing clock-tree ir-band
+checks: scan-shift reset-check flat-timing clock-tree ir-band group-equiv-synth group-equiv-final
