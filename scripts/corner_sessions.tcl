@@ -55,3 +55,28 @@ proc inputs_present {paths} {
     set missing [lmap path $paths { if {[file isfile $path]} continue; set path }]
     item [expr {![llength $missing]}] "inputs present[expr {[llength $missing] ? ": missing [join $missing {, }]" : {}}]"
 }
+
+# Loaded driver pins without parasitics
+# Tie cells are left out, since their nets hold a constant and the estimates skip them.
+proc unannotated_loads {} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set unannotated {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set port [get_ports -quiet $name]
+        if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $pin] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                               || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]])} {
+            continue
+        }
+        lappend unannotated $name
+    }
+    return $unannotated
+}

@@ -61,22 +61,7 @@ set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
 # Count the loaded drivers without parasitics
-# Tie cells are left out, since their nets hold a constant and the estimates skip them.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $pin] && (![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                           || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]])} {
-        continue
-    }
-    lappend unannotated $name
-}
+set unannotated [unannotated_loads]
 item [expr {![llength $unannotated]}] "every loaded net has parasitics\
     ([llength $unannotated] without[expr {[llength $unannotated] ? ", first [lindex $unannotated 0]" : {}}])"
 
