@@ -345,6 +345,7 @@ include flow/backend.mk
 # The project's own checks beside sign-off
 include tools/checks.mk
 include scripts/targets.mk
+include scripts/port_spend.mk
 
 # Protocol models, outside CI
 include model/model.mk
