@@ -106,12 +106,16 @@ HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEA
 handoff_mode = $(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_modes.tcl RUN_LOG_NAME_STEM=handoff_$(2) \
 	MODE_NAME=$(2) MODE_SDC=$(PROJECT_DIR)/$(3) MODE_OUT=$(HANDOFF_DIR)/$(1)_$(2).sdc > /dev/null
 
-# Manifest of one level's views: $(1) level
+# Manifest of one level's views: $(1) level. The GDS holds the time it was written, so it
+# is also hashed with its dates zeroed, which a rebuild repeats.
+HANDOFF_CPU = $(shell sed -n 's/^model name[[:space:]]*: //p' /proc/cpuinfo | head -1)
 define handoff_manifest
 	{ echo "$(1) hand-off views, commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN)"; \
+	  echo "Built with NUM_CORES=$(NUM_CORES) on $(HANDOFF_CPU), $$(nproc) cores."; \
 	  echo "One extraction serves every corner, since the kit has one set of RC rules."; \
 	  cd $(HANDOFF_DIR) && sha256sum $(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
-	    $(1).spef $(1)_func.sdc $(1)_shift.sdc $(if $(filter bcp_group,$(1)),$(1).latency); } > $(HANDOFF_DIR)/$(1).manifest
+	    $(1).spef $(1)_func.sdc $(1)_shift.sdc $(if $(filter bcp_group,$(1)),$(1).latency) && \
+	  python3 $(PROJECT_DIR)/scripts/gds_hash.py $(1).gds; } > $(HANDOFF_DIR)/$(1).manifest
 endef
 
 .PHONY: handoff
