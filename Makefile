@@ -319,12 +319,13 @@ FINAL_CHECKS = CHECK_STAGE=6_final GROUP_SPEF=$(GROUP)/handoff/bcp_group.spef TO
 	GROUP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_group/parasitics/CORNER.spef TOP_CLOCK_SPEF=$(SIGNOFF_OUT)/bcp_top/parasitics/CORNER.spef
 
 # A level passes only on SIGNOFF PASS. An OPEN verdict lists its misses in signoff/pending.
+# SIGNOFF_FLAGS=--release applies the release bars.
 .PHONY: signoff-group signoff-top final-checks
 signoff-group: $(GROUP)/handoff.done
-	signoff run signoff/bcp_group.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_group.txt
+	signoff run signoff/bcp_group.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff/bcp_group.txt
 	@tail -n 1 $(BUILD_DIR)/signoff/bcp_group.txt | grep -q '^SIGNOFF PASS'
 signoff-top: $(TOP)/handoff.done
-	signoff run signoff/bcp_top.toml -j $(SIGNOFF_JOBS) | tee $(BUILD_DIR)/signoff/bcp_top.txt
+	signoff run signoff/bcp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(BUILD_DIR)/signoff/bcp_top.txt
 	@tail -n 1 $(BUILD_DIR)/signoff/bcp_top.txt | grep -q '^SIGNOFF PASS'
 final-checks: $(GROUP)/handoff.done $(TOP)/handoff.done
 	$(MAKE) -k --no-print-directory $(FINAL_CHECKS) checks check-cases
