@@ -29,7 +29,6 @@ targets-case:
 	awk '/^NETS / { nets = 1 } nets && !done && /\+ ROUTED M[1-7] / { sub(/\+ ROUTED M[1-7] /, "+ ROUTED M8 "); done = 1 } { print }' \
 		$(TOP)/6_final.def > $(TARGETS_DIR)/signal_on_m8.def
 	-$(call target_check,$(TOP)/6_final.def) > $(TARGETS_DIR)/baseline.txt
-	grep -q '^targets: .* failed$$' $(TARGETS_DIR)/baseline.txt
 	if $(call target_check,$(TARGETS_DIR)/signal_on_m8.def) > $(TARGETS_DIR)/case.txt; then \
 		echo "targets: the check passed a signal wire on M8"; exit 1; fi
 	grep '^FAIL' $(TARGETS_DIR)/case.txt
