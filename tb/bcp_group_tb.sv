@@ -371,15 +371,19 @@ module bcp_group_tb;
     int base;
     int cpc;
     int free_cells;
+    string release_text;
     held = held_of(prev_held, port);
     base = held_of(prev_base, port);
     cpc = cpc_of(prev_cpc, port);
     free_cells = CELLS;
     for (int other = 0; other < GROUP_PORTS; other++)
       free_cells -= held_of(prev_held, other);
+    release_text = "";
+    if (released)
+      release_text = " and one released";
     view = $sformatf("link %0d, credits %0d of %0d, held %0d, base share %0d plus grant %0d, %0d cells per credit, %0d queued, %0d free%s",
                      prev_link[port], credit[port], active_login[port], held, base, grant[port], cpc, queued[port],
-                     free_cells, released ? " and one released" : "");
+                     free_cells, release_text);
     return prev_link[port] && credit[port] < active_login[port] && held + cpc <= base + grant[port]
            && queued[port] + credit[port] < DESC_DEPTH && free_cells + int'(released) >= cpc;
   endfunction
@@ -483,6 +487,7 @@ module bcp_group_tb;
       for (int port = 0; port < GROUP_PORTS; port++)
         if (mac_rrdy[port] !== ((turn[index] == port) && mac_link_ready[port]))
           pins_fit[index] = 0;
+      // the held cells follow the R_RDYs at the pins, and the predicted one of a link that fell
       fits[index] = 1;
       released_count = 0;
       for (int port = 0; port < GROUP_PORTS; port++) begin
@@ -490,7 +495,7 @@ module bcp_group_tb;
         int cpc;
         cpc = cpc_of(prev_cpc, port);
         change = held_of(stat_held, port) - held_of(prev_held, port);
-        if (turn[index] == port)
+        if (mac_rrdy[port] === 1'b1 || (turn[index] == port && !mac_link_ready[port]))
           change -= cpc;
         if (bring_up[port])
           change -= active_login[port] * cpc;
@@ -514,22 +519,30 @@ module bcp_group_tb;
     decisions_checked++;
     if (chosen < 0) begin
       string views;
-      bit any_pins;
+      bit any_fit;
       views = "";
-      any_pins = 0;
+      any_fit = 0;
       for (int port = 0; port < GROUP_PORTS; port++) begin
         string view;
         void'(qualifies(port, 0, view));
         views = {views, $sformatf("; port %0d: %s, held now %0d", port, view, held_of(stat_held, port))};
       end
+      // With the held cells explained, the decision is at fault.
       for (int index = 0; index < cases; index++)
-        any_pins |= pins_fit[index];
-      if (!any_pins)
-        miss("rrdy", $sformatf("R_RDY %b, expected port %0d in turn from port %0d%s%s", mac_rrdy, turn[0], rrdy_pointer,
-                               (turn[0] != turn[1]) ? $sformatf(" (port %0d with a release)", turn[1]) : "", views));
+        if (fits[index] && !any_fit) begin
+          any_fit = 1;
+          chosen = index;
+        end
+      if (any_fit && chosen % 2 == 1)
+        miss("rrdy", $sformatf("R_RDY %b, expected port %0d in turn from port %0d with a cell released in the cycle%s",
+                               mac_rrdy, turn[chosen], rrdy_pointer, views));
+      else if (any_fit)
+        miss("rrdy", $sformatf("R_RDY %b, expected port %0d in turn from port %0d%s", mac_rrdy, turn[chosen], rrdy_pointer,
+                               views));
       else
         miss("held", $sformatf("held cells that no R_RDY, release, frame end or return explains%s", views));
-      chosen = pins_fit[1] ? 1 : 0;
+      if (chosen < 0)
+        chosen = 0;
     end else if (turn[chosen] != turn[chosen ^ 1] && chosen % 2 == 1) begin
       release_decisions++;
     end
