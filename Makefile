@@ -351,6 +351,9 @@ include scripts/port_spend.mk
 # Protocol models, outside CI
 include model/model.mk
 
+# Partition testbench and its planted faults
+include tb/group_bench.mk
+
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)
 
