@@ -30,34 +30,27 @@
     "sync": true
   },
   "bench": {
-    "top": "bcp_top_tb",
+    "top": "bcp_group_tb",
     "files": [
-      "rtl/bcp_rtt.sv",
-      "rtl/bcp_bus_stage.sv",
-      "rtl/bcp_muldiv.sv",
-      "rtl/bcp_ledger.sv",
-      "rtl/bcp_regs.sv",
-      "rtl/bcp_top.sv",
       "model/bcp_ref_pkg.sv",
-      "tb/bcp_top_tb.sv"
+      "tb/bcp_group_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
       "+test=one_row",
-      "+test=max_frames",
+      "+test=pool",
       "+test=grants",
-      "+test=drain",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=errors",
-      "+test=link",
-      "+test=limits",
+      "+test=discards",
+      "+test=settings",
       "+test=base_share",
-      "+test=meets"
+      "+test=link",
+      "+test=depth",
+      "+test=rows",
+      "+test=reset",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
