@@ -392,13 +392,13 @@ The table below gives the outcome where two requests meet on one cell, bank,
 RAM or count in one cycle. You can check each from the ports, except the link
 RAM, which is seen only through the cells that frames use.
 
-The last column names the testbench run (``test=NAME``) that compares the
-outcome, or the testbench check that runs in every cycle of every run
-(``link_cycle``, ``rrdy_cycle``, ``check_link_after_reset``,
-``check_quiet_outputs`` and the check of the register port). The testbench has
-no SystemVerilog assertions, and it reads only the ports of ``bcp_top``, as the
-sign-off command requires. A case that traffic only passes through is not
-counted as checked.
+The last column names the run (``test=NAME``) of the top testbench
+``bcp_top_tb`` that compares the outcome, or its check that runs in every cycle
+of every run (``link_cycle``, ``rrdy_cycle``, ``check_link_after_reset``,
+``check_quiet_outputs`` and the check of the register port). An entry that
+begins with ``bcp_group_tb`` names a check or run of the partition testbench.
+Neither testbench has SystemVerilog assertions. A case that traffic only passes
+through is not counted as checked.
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +438,15 @@ counted as checked.
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
        t+1. ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that
        cycle counts all R_RDYs of cycle t
-     - not checked
+     - ``bcp_group_tb`` checks ``rrdy``, ``held`` and ``lend`` in every cycle
+       of every run, with grant writes in mid-traffic in ``test=grants``,
+       ``test=settings`` and ``test=random``
    * - a grant cut below a port's held cells
      - cells in use stay, and R_RDYs stop until held cells plus
        ``cells_per_credit`` fit the new limit
      - ``test=grants``, for the frames held across the cut and the credits
-       owed once quiet, not for the stop of R_RDYs
+       owed once quiet. ``bcp_group_tb`` ``test=grants`` for the stop of
+       R_RDYs, through the ``rrdy`` check of every cycle
    * - ``mac_link_req`` falls and an R_RDY is due
      - ``mac_rrdy`` may pulse in that cycle, and the MAC drops it. From the
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
@@ -512,7 +515,8 @@ as follows.
        resets and ``STATUS`` read as 0 afterwards
    * - At most one R_RDY is sent per group in a cycle, round-robin over the
        ports that qualify (`Credit rules`_).
-     - ``rrdy_cycle`` for the count in every run, not for the order
+     - ``rrdy_cycle`` for the count in every run. ``bcp_group_tb`` ``rrdy``
+       for the count and the order, in every cycle of every run
    * - ``mac_link_ready`` never rises in the first 130 cycles after the core
        reset (`Link bring-up`_).
      - ``check_link_after_reset`` in every run. ``test=meets`` holds every
@@ -530,7 +534,10 @@ as follows.
      - ``test=base_share``
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
-     - not checked. ``test=meets`` writes a grant for port 2 while port 1,
+     - ``bcp_group_tb`` for the partition's part, that a cut takes effect in
+       the cycle after ``lend_valid`` and that ``stat_held`` at the
+       acknowledge counts every R_RDY under the old grant. The ledger's count
+       is not checked. ``test=meets`` writes a grant for port 2 while port 1,
        its grant cut, still borrows, and compares only ``GROUP_LENDABLE``
        with the reference model.
    * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
@@ -538,29 +545,90 @@ as follows.
      - ``test=grants``, through ``RTT`` and ``GRANT``
    * - A settings write waits while a grant write of the group awaits its
        acknowledge (`Registers`_).
-     - not checked, only the ``CONFIG_PENDING`` value read later
+     - ``bcp_group_tb`` ``hold`` checks the rule at the partition's
+       ``cfg_`` port in every cycle, where the testbench itself drives the
+       port as the top must. The hold that the top makes is not checked,
+       only the ``CONFIG_PENDING`` value read later.
    * - The reader releases a discarded frame's cells in cycles in which it
        sends no row, ahead of later frames of the same port (`Switch core`_).
-     - not checked
+     - ``bcp_group_tb`` ``release`` for the order in every run, with
+       discarded frames in ``test=discards``, ``test=rows``, ``test=depth``
+       and ``test=random``. That the releases cost no row is checked only
+       through the row times of the ``frames`` check.
 
-No run or assertion checks the rows on cells, lists, banks and the link RAM,
-because the testbench cannot see cell numbers, banks or the link RAM. A fault
-there shows only as a row that differs from the frame sent, or as a rate below
-27.2 GB/s in ``test=workload`` and ``test=one_row``. The testbench reads no
-partition port, and its R_RDY check compares each R_RDY with a lower bound of
-the held cells and with the largest grant or request seen so far. It therefore
-cannot tell in which cycle a freed cell or a new grant is counted, which leaves
-the ``lend_valid`` row, the stop of R_RDYs after a grant cut, the old grant held
-until ``stat_lend_ack`` and the round-robin order unchecked. A version of the
-testbench that read the partition ports of group 0 checked these rows in every
-run, but the sign-off command does not accept a testbench that reaches inside
-the design. The testbench does not see the hold of a settings write behind a
+The top testbench reads only the ports of ``bcp_top``, as the sign-off command
+requires of the top's bench. It cannot see cell numbers, banks or the link RAM,
+so a fault there shows only as a row that differs from the frame sent, or as a
+rate below 27.2 GB/s in ``test=workload`` and ``test=one_row``. Its R_RDY check
+compares each R_RDY with a lower bound of the held cells and with the largest
+grant or request seen so far, so it cannot tell in which cycle a freed cell or
+a new grant is counted. It does not see the hold of a settings write behind a
 grant write, nor the cycles in which the reader releases discarded cells. Note
 also that no run arranges an R_RDY to be due in the cycle in which
 ``mac_link_req`` falls, although the checks hold whenever it falls.
 ``test=reg_reset`` accepts either the old or the written ``SCRATCH`` value after
 a write cut by a register reset, because it cannot see whether the write reached
 the core domain.
+
+The partition testbench ``bcp_group_tb`` drives one ``bcp_group`` at its own
+ports and takes the part of the top on the ``cfg_`` and ``lend_`` ports. It
+reads ``stat_held``, ``stat_base`` and ``stat_cells_per_credit`` in every
+cycle, and it finds the cycle of each release and frame end from the fall of
+the held cells. Its checks run in every cycle of every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it compares
+   * - ``rrdy``
+     - the R_RDY decision of each port, from the credit count, held cells,
+       ``cells_per_credit``, queued frames, the grant in effect and the free
+       cells with a release of the same cycle counted, at most one R_RDY per
+       cycle, and round-robin order from the port after the last one granted
+   * - ``held``
+     - each change of ``stat_held``, which must be explained by the R_RDYs,
+       releases, frame ends, bring-ups and returned reservations of the cycle
+       before
+   * - ``lend``
+     - ``stat_lend_ack`` in the cycle after each ``lend_valid`` and in no
+       other
+   * - ``hold``
+     - no ``PORT_CFG`` or ``BASE_SHARE`` write at the ``cfg_`` port while a
+       grant write awaits its acknowledge
+   * - ``release``
+     - each release goes to the oldest frame of its port that holds cells,
+       which must be discarded or requested, and a frame's first row leaves
+       only after the discarded frames ahead of it are released
+   * - ``frames``
+     - frame credits, rows, their order per port and their times (row 0 four
+       cycles after a request with the reader idle, each following row in the
+       cycle after a take, a queued frame without a gap)
+   * - ``link``
+     - the conditions of each bring-up, the settings applied at it, and
+       ``mac_rx_ready`` and ``mac_rrdy`` low with the link down
+   * - ``registers``
+     - each read answer against the counts of the cycle of the read
+   * - ``rate``
+     - in the saturating parts of ``test=workload`` and ``test=one_row``,
+       frames of whole rows on all four ports, no cycle in which a port's
+       ``mac_rx_valid`` is high and its ``mac_rx_ready`` low
+   * - ``reset``
+     - every ready, valid and R_RDY output low from the cycle after ``rst_n``
+       falls to the second cycle with ``rst_n`` high, since the partition
+       registers its reset once
+
+The partition testbench leaves out everything above the partition: the
+register port, the bus stages, the ledger and the RTT timers. Because it acts
+as the top, its grant writes need not be the ones that the ledger would make,
+and ``test=pool`` lends more than the pool holds so that the free cells, and
+not the shares, limit the R_RDYs. It cannot see cell numbers, banks or the
+link RAM either. The partition also takes the login reservation of a port whose
+request falls in the cycle in which its bring-up is decided, and returns it in
+the next cycle with the link still down, and the port's credit count then
+stays at its login credits until the next bring-up. The testbench accepts that
+case and counts it. It also expects no R_RDY in a cycle in which a port of the
+group is brought up, which the credit rules above do not state.
 
 Partition ports
 ---------------
