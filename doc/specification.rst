@@ -863,9 +863,9 @@ Verification
 
 The testbench ``bcp_top_tb`` is written from the Interface specification,
 independently of the RTL. It drives all 32 ports and reads only the ports of
-``bcp_top``. The sign-off command runs the same runs with the partition's
-netlist in place of each ``bcp_group``, which is how the partition is
-verified. The saturating runs print the
+``bcp_top``. The top's sign-off runs the same runs with the partition's
+netlist in place of each ``bcp_group``. The partition's own sign-off runs the
+partition testbench described below. The saturating runs print the
 write and read rates of the lowest group over the steady state, and each run
 prints the worst read latency of a request issued while the reader was idle.
 
@@ -922,7 +922,56 @@ so the run measures no read latency (``no request was issued with the reader
 idle``). That is a limit of the run's traffic, not a fault of the design, and
 it is not mended.
 
-The testbench cannot see cell numbers. An empty list of one parity and runs of
+The partition testbench ``bcp_group_tb`` is also written from the Interface
+specification. It drives one ``bcp_group`` at its own ports, acts as the top on
+the ``cfg_`` and ``lend_`` ports, and judges the partition's rules in every
+cycle, as listed with its checks under Requests that meet in the Interface
+specification. ``make group-bench`` builds it in Verilator and runs all twelve
+runs, and ``GROUP_BENCH_SEED=N`` gives another seed. ``make group-bench-cases``
+applies each planted fault under ``tests/cases`` to a copy of the sources and
+passes only when the testbench fails with the check that the fault is aimed at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``test=workload``
+     - frames of whole rows on all four ports at full load with no stalled
+       port-cycle allowed, then mixed frame sizes
+   * - ``test=one_row``
+     - the same with frames of one row, then frames of one to four words
+   * - ``test=pool``
+     - grants beyond the pool and slow reads, so that the free cells limit the
+       R_RDYs and releases meet R_RDY decisions
+   * - ``test=grants``
+     - grant writes in mid-traffic that grow, cut and zero the grants
+   * - ``test=discards``
+     - errored, cut and uncredited frames, frames of exactly one credit, an
+       oversize frame that stops at the edge of its credit, and cut frames
+       ending among short frames of the other ports
+   * - ``test=settings``
+     - ``PORT_CFG`` and ``BASE_SHARE`` written behind grant writes and applied
+       at bring-up, login credits past ``DESC_DEPTH``, writes to read-only
+       registers
+   * - ``test=base_share``
+     - a larger base share one cell over the pool and then exactly fitting,
+       with a cut port counted at its held cells, and the old value written back
+   * - ``test=link``
+     - links taken down with frames stored, requests that wait and bring-ups
+       abandoned at each step
+   * - ``test=depth``
+     - 24 login credits of one-cell frames, none read, so that the descriptor
+       depth limits the R_RDYs
+   * - ``test=rows``
+     - rows held back by the switch core, a full request queue and requests
+       for ports with no frame
+   * - ``test=reset``
+     - core resets of 1, 2, 5 and 17 cycles in mid-traffic
+   * - ``test=random``
+     - all of the above at random, with gaps in the MAC streams
+
+The top testbench cannot see cell numbers. An empty list of one parity and runs of
 releases of one parity are therefore driven only through the traffic that
 causes them (``test=drain``, ``test=one_row``), and their outcome is checked
 through the frames and the rates.
