@@ -34,6 +34,7 @@ group-bench:
 GROUP_CASES_DIR = $(BUILD_DIR)/group_bench_cases
 GROUP_BENCH_CASES = \
 	group_reset_stage:workload:reset \
+	group_stall_full_slots:workload:rate \
 	group_release_not_free:pool:rrdy \
 	group_fixed_turn:pool:rrdy \
 	group_early_grant:grants:rrdy \
@@ -61,7 +62,7 @@ group-bench-cases:
 		if $(call group_bench_run,$$dir,$$test,1); then \
 			echo "group-bench-cases: $$name passed test=$$test"; failed=$$((failed + 1)); \
 		elif grep -q "^MISS cycle [0-9]*: $$check: " $$dir/$$test.log; then \
-			echo "group-bench-cases: $$name fails test=$$test on check $$check: $$(grep -m1 '^MISS' $$dir/$$test.log | cut -c1-160)"; \
+			echo "group-bench-cases: $$name fails test=$$test on check $$check: $$(grep -m1 "^MISS cycle [0-9]*: $$check: " $$dir/$$test.log | cut -c1-160)"; \
 		else \
 			echo "group-bench-cases: $$name fails test=$$test without a miss of check $$check"; \
 			grep -m3 '^MISS' $$dir/$$test.log; failed=$$((failed + 1)); \
