@@ -18,9 +18,10 @@ module bcp_group_tb;
   int unsigned random_state;
   longint watchdog_cycles;
 
-  // clock, reset and scan
-  logic clk;
-  logic rst_n;
+  // Clock and reset start at 0 in their declarations, since a change from X at
+  // time 0 would be a falling edge in four states.
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
   logic scan_en;
   logic [GROUP_CHAINS-1:0] scan_in;
   wire [GROUP_CHAINS-1:0] scan_out;
@@ -289,7 +290,6 @@ module bcp_group_tb;
   // Clock and watchdog
 
   initial begin
-    clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
     forever #(period_ns / 2.0) clk = ~clk;
