@@ -1502,6 +1502,7 @@ module bcp_group_tb;
     drain("settings");
 
     // login credits past the descriptor depth hold the link down
+    write_register(2, REG_BASE_SHARE, 30);
     write_register(2, REG_PORT_CFG, (25 << 16) | 100);
     link_down(2);
     link_want[2] = 1;
