@@ -916,11 +916,13 @@ prints the worst read latency of a request issued while the reader was idle.
        whose grant was cut still borrows, and a frame started at credit count
        zero in the cycle in which the port's R_RDY is at the pin
 
-Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. With seed 6,
-``test=base_share`` fails because no request happens to find the reader idle,
-so the run measures no read latency (``no request was issued with the reader
-idle``). That is a limit of the run's traffic, not a fault of the design, and
-it is not mended.
+Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. The testbench
+cannot see when the reader has released a discarded frame, so it counts the
+reader busy from such a release until 300 cycles pass with no frame
+outstanding. Traffic alone may then issue no request that finds the reader
+idle, as in ``test=base_share`` at seed 6. Each run therefore ends with one
+request made with the reader idle, for a frame of the first port that has a
+link and credit.
 
 The partition testbench ``bcp_group_tb`` is also written from the Interface
 specification. It drives one ``bcp_group`` at its own ports, acts as the top on

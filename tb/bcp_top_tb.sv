@@ -1132,6 +1132,24 @@ module bcp_top_tb;
     cycles(200);
   endtask
 
+  // Traffic alone need not issue a request that finds the reader idle. After a discarded
+  // frame the reader counts as busy until 300 cycles pass with no frame outstanding.
+  task automatic idle_latency();
+    int port;
+    port = -1;
+    for (int candidate = 0; candidate < PORTS && port < 0; candidate++) begin
+      if (model.ports[candidate].link_ready && model.ports[candidate].far_credit > 0)
+        port = candidate;
+    end
+    if (port < 0) begin
+      fail("no port has a link and credit for a request with the reader idle");
+      return;
+    end
+    note($sformatf("request with the reader idle on port %0d", port));
+    set_traffic(port, port, 36, CELL_BYTES, 0);
+    idle_request(port);
+  endtask
+
   // Runs
 
   task automatic bring_up_all();
@@ -2154,6 +2172,8 @@ module bcp_top_tb;
       "meets": run_meets();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    if (!finished)
+      idle_latency();
     finish_run();
   end
 
