@@ -354,6 +354,9 @@ include model/model.mk
 # Partition testbench and its planted faults
 include tb/group_bench.mk
 
+# Testbench runs at many seeds, outside CI
+include tb/seeds.mk
+
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)
 
