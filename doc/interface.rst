@@ -252,6 +252,12 @@ credits that the remaining cells allow, that is to max(0, floor((base share +
 available) / ``cells_per_credit``) x ``cells_per_credit`` - base share). Ports
 with automatic grants off get a grant of zero.
 
+The ports are evaluated in turn from 0 to 31, those with automatic grants off
+included. An evaluation that changes a grant holds the next one of the same
+group until the partition acknowledges the write. Two ports of one group whose
+grants change in turn therefore get them 74 cycles apart, and a link that waits
+for its grant comes up that much later than the link of the port before it.
+
 The ledger keeps no room for a larger base share that waits for the port's next
 link bring-up, and it goes on lending the group's free cells to other ports. A
 larger base share therefore fits (see `Link bring-up`_) only when the group's
@@ -452,6 +458,12 @@ through is not counted as checked.
        next cycle ``mac_link_ready`` and ``mac_rrdy`` are low
      - ``link_cycle`` and the R_RDY check of every cycle, in ``test=link``,
        ``test=limits`` and ``test=base_share``
+   * - the end of a cut frame and the last row of another port's frame
+     - the cut frame is discarded, and the other frame is stored and credited
+       as if it had ended alone
+     - ``test=one_row``, which ends frames cut at one cell on local ports 0, 2
+       and 3 while local port 1 sends one-word frames, so that the two meet
+       many times in each group
    * - ``sw_cred_valid`` for a port and a request for that port
      - a frame can be requested from the cycle of its ``sw_cred_valid`` pulse
        on, and a request accepted in that cycle gets it
@@ -540,6 +552,10 @@ as follows.
        is not checked. ``test=meets`` writes a grant for port 2 while port 1,
        its grant cut, still borrows, and compares only ``GROUP_LENDABLE``
        with the reference model.
+   * - Two ports of one group whose grants change in turn get them 74 cycles
+       apart (`Grants`_).
+     - ``test=limits``, from the cycles in which the links of group 0, each
+       waiting for its grant, come up after one echo on each port
    * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
        echo in flight is ignored (`Grants`_).
      - ``test=grants``, through ``RTT`` and ``GRANT``

@@ -879,10 +879,12 @@ prints the worst read latency of a request issued while the reader was idle.
        in each cycle, switch core always ready, giving the activity for the
        power analysis
    * - ``test=one_row``
-     - the same with frames of one row, with no stalled port-cycle allowed
+     - the same with frames of one row, with no stalled port-cycle allowed,
+       then one-word frames on local port 1 while the other ports end frames
+       cut at one cell
    * - ``test=max_frames``
-     - a maximum-size frame on each credit with the pool full, oversize and
-       errored frames, an oversize data field setting
+     - a maximum-size frame on each credit with the pool of every group
+       full, oversize and errored frames, an oversize data field setting
    * - ``test=grants``
      - grants grown, cut, zeroed and regrown from echo events and
        ``GRANT_CFG`` writes, settings written in mid-traffic
@@ -904,9 +906,11 @@ prints the worst read latency of a request issued while the reader was idle.
      - links taken down and up with frames stored and new login credits, and
        local port 3 of each group taken down at rest
    * - ``test=limits``
-     - bring-ups abandoned at each step, credit from a grant alone, owed
-       credits, grants in groups 4 to 7, and the settings of each port written
-       and read back with a write to a read-only register of each
+     - bring-ups abandoned at each step, links of group 0 that come up on
+       their grants at the spacing of the evaluations, credit from a grant
+       alone, owed credits, grants in groups 4 to 7, and the settings of each
+       port written and read back with a write to a read-only register of
+       each
    * - ``test=base_share``
      - a larger base share held until a grant is turned off, and base shares
        that never fit until the old value is written back

@@ -169,6 +169,7 @@ module bcp_top_tb;
   bit link_req_seen[PORTS];
 
   localparam int LINK_UP_CYCLES = 130;
+  localparam int EVALUATION_CYCLES = 74;
 
   // directed cases
   bit mac_collide[PORTS];
@@ -176,6 +177,7 @@ module bcp_top_tb;
   int sw_flood[GROUPS];
   int request_meets;
   longint first_link_up;
+  longint link_up_cycle[PORTS];
 
   // register-side bookkeeping
   bit reg_reset_acted;
@@ -605,6 +607,7 @@ module bcp_top_tb;
       if (port_model.stored.size() + port_model.credited.size() > 0 || mac_frame[port] != null)
         fail($sformatf("port %0d: link ready raised with frames stored", port));
       port_model.link_up();
+      link_up_cycle[port] = cycle;
       model.evaluate_group(port);
       if (port == trace_port)
         note($sformatf("link up, %0d credits", port_model.far_credit));
@@ -1195,6 +1198,15 @@ module bcp_top_tb;
     note("one-word to four-word frames");
     set_traffic(0, PORTS - 1, 1, ROW_BYTES, 0);
     cycles(1500);
+
+    // The end of a cut frame takes the descriptor push of its cycle, so a last row
+    // written then would lose its frame.
+    note("one-word frames on local port 1 while the other ports end frames cut at one cell");
+    for (int group = 0; group < GROUPS; group++) begin
+      set_traffic(GROUP_PORTS * group, GROUP_PORTS * group + 3, 25, ROW_BYTES, 0, 0, 1000);
+      set_traffic(GROUP_PORTS * group + 1, GROUP_PORTS * group + 1, 1, 8, 0);
+    end
+    cycles(1000);
     drain_and_check();
   endtask
 
@@ -1208,7 +1220,7 @@ module bcp_top_tb;
 
   task automatic run_max_frames();
     note("max_frames: maximum-size frames on every credit, pool full, oversize and errored frames");
-    for (int group = 0; group < GROUPS; group += GROUPS - 1) begin
+    for (int group = 0; group < GROUPS; group++) begin
       configure_port(GROUP_PORTS * group, MAX_DATA_FIELD_BYTES, 4, 68);
       configure_port(GROUP_PORTS * group + 1, 'hfff, 4, 68);
       configure_port(GROUP_PORTS * group + 2, MAX_DATA_FIELD_BYTES, 4, 68);
@@ -1223,15 +1235,23 @@ module bcp_top_tb;
     enable_traffic(0, PORTS - 1, 1);
     begin
       int waited;
+      int lowest;
+      bit spent;
       waited = 0;
-      while (!(credits_spent(0) && credits_spent(GROUPS - 1)) && waited < 8000) begin
+      do begin
         @(posedge clk);
         waited++;
-      end
-      note($sformatf("pool held by stored frames: group 0 %0d cells, group 7 %0d cells", model.group_held_floor(0),
-                     model.group_held_floor(GROUPS - 1)));
-      if (waited >= 8000)
-        fail("groups 0 and 7 never spent every credit on stored frames");
+        spent = 1;
+        for (int group = 0; group < GROUPS; group++)
+          spent &= credits_spent(group);
+      end while (!spent && waited < 8000);
+      lowest = CELLS;
+      for (int group = 0; group < GROUPS; group++)
+        if (model.group_held_floor(group) < lowest)
+          lowest = model.group_held_floor(group);
+      note($sformatf("pools held by stored frames, the emptiest at %0d cells", lowest));
+      if (!spent)
+        fail("the groups never spent every credit on stored frames");
     end
     cycles(300);
     reg_check(ADDR_GROUP_LENDABLE, 0);
@@ -1711,6 +1731,25 @@ module bcp_top_tb;
       reg_check(ADDR_GROUP_LENDABLE + group, 1);
   endtask
 
+  // Ports of one group evaluated in turn get their grants EVALUATION_CYCLES apart.
+  task automatic check_grant_spacing();
+    int pairs;
+    longint spacing;
+    pairs = 0;
+    for (int port = 0; port < GROUP_PORTS - 1; port++) begin
+      spacing = link_up_cycle[port + 1] - link_up_cycle[port];
+      note($sformatf("ports %0d and %0d came up %0d cycles apart", port, port + 1, spacing));
+      if (spacing > 0 && spacing < 2 * EVALUATION_CYCLES) begin
+        pairs++;
+        if (spacing != EVALUATION_CYCLES)
+          fail($sformatf("ports %0d and %0d came up %0d cycles apart, expected %0d for evaluations in turn", port,
+                         port + 1, spacing, EVALUATION_CYCLES));
+      end
+    end
+    if (pairs == 0)
+      fail("no two ports of group 0 came up in one round of evaluations");
+  endtask
+
   // Group 0 gets grants of 63 cells (bits 5 to 0) on a base share of zero, so that
   // each port's R_RDY limit is exactly its grant and seven frames of nine cells.
   task automatic run_limits();
@@ -1731,8 +1770,18 @@ module bcp_top_tb;
     link_pulse(3, 40);
     reg_check(ADDR_GROUP_LENDABLE, 1);
 
-    for (int port = 0; port < GROUP_PORTS; port++)
-      echo(port, 850);
+    // Each link of group 0 waits for its grant, so the links come up in the order and at
+    // the spacing of the evaluations that grant them.
+    note("links of group 0 waiting for the grants of one echo each");
+    link_request(0, GROUP_PORTS - 1, 1);
+    fork
+      echo(0, 850);
+      echo(1, 850);
+      echo(2, 850);
+      echo(3, 850);
+    join
+    wait_until_links(0, GROUP_PORTS - 1, 1, 6000);
+    check_grant_spacing();
     for (int port = 0; port < GROUP_PORTS; port++)
       wait_grant(port);
     reg_check(ADDR_GROUP_LENDABLE, 1);
