@@ -179,6 +179,11 @@ port, and neither the second class nor the bank preference existed.
      -
      - 12,000 of 12,000 (27.2000 GB/s)
 
+These results are those of seed 1. At seeds 9, 12, 13, 14 and 20 of 1 to 24,
+one port of one group stalls for one cycle in the window, so that group takes
+47,999 of 48,000 words (27.1994 GB/s) and the workload fails (run r12). The
+cause has not been traced.
+
 Read pipeline
 ~~~~~~~~~~~~~
 
@@ -920,13 +925,14 @@ prints the worst read latency of a request issued while the reader was idle.
        whose grant was cut still borrows, and a frame started at credit count
        zero in the cycle in which the port's R_RDY is at the pin
 
-Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. The testbench
-cannot see when the reader has released a discarded frame, so it counts the
-reader busy from such a release until 300 cycles pass with no frame
-outstanding. Traffic alone may then issue no request that finds the reader
-idle, as in ``test=base_share`` at seed 6. Each run therefore ends with one
-request made with the reader idle, for a frame of the first port that has a
-link and credit.
+Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. You can run
+every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
+run r12 gives the seeds that fail. The testbench cannot see when the reader has
+released a discarded frame, so it counts the reader busy from such a release
+until 300 cycles pass with no frame outstanding. Traffic alone may then issue
+no request that finds the reader idle, as in ``test=base_share`` at seed 6.
+Each run therefore ends with one request made with the reader idle, for a
+frame of the first port that has a link and credit.
 
 The partition testbench ``bcp_group_tb`` is also written from the Interface
 specification. It drives one ``bcp_group`` at its own ports, acts as the top on
@@ -1000,13 +1006,14 @@ cannot see a grant that changes and changes back between its two readings, nor
 a sum that exceeds the pool for less time than a pass takes (eight register
 accesses, about 600 core cycles).
 
-All runs pass in Verilator, which the sign-off command uses, at commit
-``87474bf`` and in the sign-off of run r09. At commit ``87474bf`` they also
+All twelve runs pass in Verilator, which the sign-off command uses, at commit
+``310575c`` (run r12). At commit ``87474bf`` the eleven runs of that time also
 passed four-state in the simulator, which is not recorded in a run. The times
-below are those of the sign-off bench check at that commit
-(``signoff run signoff/bcp_top.toml --only lock,design,bench,coverage,mutants``
-with two jobs) on a shared 15-core machine. Verilator 5.046 builds the
-testbench there in about four minutes.
+below are those of the sign-off bench check at commit ``310575c``, run as
+``signoff run signoff/bcp_top.toml --only bench,mutants --out build/so_top -j 2``
+on a shared 15-core machine. Each row gives the simulated time and the wall
+time that Verilator reports at the end of the run's log. The bench check took
+234 s in all, most of it to build the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1015,44 +1022,47 @@ testbench there in about four minutes.
      - Simulated
      - Wall time
    * - ``test=workload``
-     - 24 us
-     - 3.2 s
-   * - ``test=one_row``
-     - 17 us
+     - 25 us
      - 2.4 s
+   * - ``test=one_row``
+     - 19 us
+     - 2.6 s
    * - ``test=max_frames``
-     - 17 us
-     - 2.3 s
+     - 22 us
+     - 2.9 s
    * - ``test=grants``
      - 31 us
-     - 4.4 s
+     - 3.7 s
    * - ``test=drain``
-     - 22 us
-     - 2.7 s
+     - 23 us
+     - 2.4 s
    * - ``test=core_reset``
-     - 20 us
-     - 2.2 s
+     - 21 us
+     - 2.7 s
    * - ``test=reg_reset``
-     - 11 us
-     - 1.3 s
+     - 12 us
+     - 1.4 s
    * - ``test=errors``
      - 21 us
-     - 2.4 s
+     - 3.3 s
    * - ``test=link``
      - 17 us
-     - 1.9 s
+     - 2.7 s
    * - ``test=limits``
-     - 49 us
-     - 4.4 s
+     - 47 us
+     - 6.5 s
    * - ``test=base_share``
-     - 20 us
-     - 2.2 s
-   * - all eleven
+     - 21 us
+     - 2.8 s
+   * - ``test=meets``
+     - 26 us
+     - 2.5 s
+   * - all twelve
      -
-     - 29.5 s
+     - 35.9 s
 
-The total is taken from the command's report (29.48 s) and not from the
-rounded rows, which add up to 29.4 s.
+The total is the command's own figure (``rtl_simulation_s`` 35.939 in its
+report), against a limit of 40 s.
 
 The credit protocol and the linker pipeline are model-checked in Murphi, each
 at the smallest size at which requests collide. You can run both models with
