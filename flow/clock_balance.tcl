@@ -1,4 +1,4 @@
-# Clock arrival of the strip and the partitions
+# Partition clock feed
 
 # Return a clock pin's rising arrival at a corner, midway between early and late.
 proc clock_pin_arrival {pin corner} {
@@ -35,6 +35,31 @@ proc partition_offset {pin corner strip} {
     return [expr {[clock_pin_arrival $pin $corner] + [partition_latency $pin $corner] - $strip}]
 }
 
+# Return the strip's mean register arrival by corner.
+proc strip_means {} {
+    set strips {}
+    foreach corner [sta::corners] {
+        dict set strips [$corner name] [mean_clock_arrival clk [$corner name]]
+    }
+    return $strips
+}
+
+# Return the cost of a partition's offsets, given by corner: the larger of the slow
+# offset and two thirds of the fast one, since the fast corner allows half as much
+# again (Specification, clock distribution).
+proc offset_cost {offsets} {
+    set cost 0
+    dict for {corner offset} $offsets {
+        set weight [expr {$corner eq "fast" ? 2.0 / 3.0 : 1.0}]
+        set cost [expr {max($cost, abs($offset) * $weight)}]
+    }
+    return $cost
+}
+
+proc partition_cost {pin strips} {
+    return [offset_cost [dict map {corner strip} $strips { partition_offset $pin $corner $strip }]]
+}
+
 # Report, at each corner, the mean latency of the top's own registers against each
 # partition's registers.
 proc report_partition_balance {} {
@@ -48,160 +73,304 @@ proc report_partition_balance {} {
     }
 }
 
-# Return the buffers that drive a partition's clock pin alone, nearest the pin first.
-proc partition_clock_chain {pin} {
+# Return the output of a net's driver
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Return the feed buffers ahead of a partition's clock pin, the pin's own first
+proc feed_chain {pin} {
     set chain {}
     set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
-    while {[llength [$net getITerms]] == 2} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
+    while {[set driver [net_driver $net]] ne "" && [string match partition_clock* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     return $chain
 }
 
-# Take out the buffer nearest a partition's clock pin, an inserted one, or with
-# bypass set, one of the tree's that drives the pin alone. Return whether there was one.
-proc remove_partition_buffer {pin {bypass 0}} {
-    set buffer [lindex [partition_clock_chain $pin] 0]
-    if {$buffer eq "" || (!$bypass && ![string match partition_clock* [$buffer getName]])} {
-        return 0
+# Mark a chain's nets as clock nets, so that they are estimated and routed as the tree's
+proc mark_chain {chain} {
+    foreach buffer $chain {
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
     }
-    set input [[$buffer findITerm A] getNet]
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    set output [$iterm getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    $iterm connect $input
-    return 1
 }
 
-# Return the delay of the tree's buffer nearest a partition's clock pin at each corner,
-# from its input to the pin
-proc partition_buffer_delays {pin strips} {
-    set buffer [lindex [partition_clock_chain $pin] 0]
-    set delays {}
-    if {$buffer ne ""} {
-        set input [get_pins [$buffer getName]/A]
-        dict for {corner strip} $strips {
-            dict set delays $corner [expr {[clock_pin_arrival $pin $corner] - [clock_pin_arrival $input $corner]}]
+# Return the input that the tap drives: the chain's last buffer, or the pin itself
+proc chain_input {pin chain} {
+    if {[llength $chain]} {
+        return [[lindex $chain end] findITerm A]
+    }
+    return [[ord::get_db_block] findITerm [get_full_name $pin]]
+}
+
+# Return the net that feeds a chain
+proc chain_tap {pin chain} {
+    return [[chain_input $pin $chain] getNet]
+}
+
+# Take out the tree's buffers left driving nothing after a feed moved to another tap
+proc prune_branch {net} {
+    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set buffer [[net_driver $net] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            return
+        }
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Return the tree's nets that can feed a partition pin: those of the core clock's
+# buffers within reach of the pin, with the arrival at each buffer's output by corner
+proc feed_taps {pin reach} {
+    set block [ord::get_db_block]
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+    set taps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock* $name]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match *reg_clk* [$net getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $pin_x) > $reach * [$block getDbUnitsPerMicron]} {
+            continue
+        }
+        set arrivals {}
+        foreach corner [sta::corners] {
+            dict set arrivals [$corner name] [clock_pin_arrival [get_pins $name/Y] [$corner name]]
+        }
+        lappend taps [list $net $arrivals [$inst getLocation]]
+    }
+    return $taps
+}
+
+# Connect a chain to a net of the tree, and place its buffers along the way from the
+# net's driver to the pin, each at the given fraction of the way, the pin's own first.
+# They stand two rows below the partition, where the strip's top rows run.
+proc connect_tap {pin chain net origin fractions} {
+    set input [chain_input $pin $chain]
+    $input disconnect
+    $input connect $net
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign $origin origin_x origin_y
+    foreach buffer $chain fraction $fractions {
+        set master [$buffer getMaster]
+        set x [expr {round($origin_x + $fraction * ($pin_x - $origin_x) - [$master getWidth] / 2)}]
+        set y [expr {[[[$iterm getInst] getBBox] yMin] - [$master getHeight] * 2}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Size a chain's buffers one at a time, twice over, each to the master of the given list
+# that lowers its partition's cost most. Return the lowest cost, with the masters in
+# chain order.
+proc best_masters {pin chain strips masters} {
+    set cost [partition_cost $pin $strips]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach buffer $chain {
+            set best [[$buffer getMaster] getName]
+            foreach master $masters {
+                replace_cell [$buffer getName] $master
+                set trial [partition_cost $pin $strips]
+                if {$trial < $cost} {
+                    set cost $trial
+                    set best $master
+                }
+            }
+            replace_cell [$buffer getName] $best
         }
     }
-    return $delays
+    return [list $cost [lmap buffer $chain { [$buffer getMaster] getName }]]
 }
 
-# Return the larger of a partition's offsets at the corners, each against the strip's mean
-# register at that corner, given as a dictionary of corner and mean
-proc partition_cost {pin strips} {
-    set cost 0
-    dict for {corner strip} $strips {
-        set cost [expr {max($cost, abs([partition_offset $pin $corner $strip]))}]
+# Give a partition's feed the given number of buffers
+proc set_stages {pin stages} {
+    set chain [feed_chain $pin]
+    while {[llength $chain] < $stages} {
+        if {[llength $chain]} {
+            set first [lindex $chain end]
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [$first getName]/A] \
+                -buffer_name partition_clock_tap -net_name partition_clock_tap
+        } else {
+            set first [[[ord::get_db_block] findITerm [get_full_name $pin]] getInst]
+            insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -buffer_name partition_clock \
+                -net_name partition_clock
+        }
+        set chain [feed_chain $pin]
+        lassign [$first getLocation] x y
+        [lindex $chain end] setLocation $x $y
+        [lindex $chain end] setPlacementStatus PLACED
+        mark_chain $chain
     }
-    return $cost
+    while {[llength $chain] > $stages} {
+        set first [lindex $chain end]
+        set tap [[$first findITerm A] getNet]
+        set output [[$first findITerm Y] getNet]
+        set next [chain_input $pin [lrange $chain 0 end-1]]
+        $next disconnect
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        $next connect $tap
+        set chain [feed_chain $pin]
+    }
+    return $chain
 }
 
-# Bring each partition's registers to the strip's mean register at every corner.
-# The tree builder places a partition's clock pin against its latest register, so a
-# partition clocked early at the slow corner gets buffers ahead of its pin, and one late
-# loses them. Then the buffers that drive the pin alone are resized, one at a time,
-# while that lowers the larger of the slow and the fast offset. Wire delay does not scale between
-# the corners as cell delay does, so a partition with a longer wire to its pin is later
-# at the fast corner than at the slow one, and ends between the two. Return the
-# instances that changed.
-proc balance_partitions {tolerance estimate} {
-    set strips {}
-    foreach corner [sta::corners] {
-        dict set strips [$corner name] [mean_clock_arrival clk [$corner name]]
+# Move each feed to the net of the tree, the number of buffers and their sizes that
+# bring its partition nearest the strip's mean register at both corners. The buffers
+# stand along the way from the net's driver to the pin so that no stretch of wire is
+# longer than the given span, since the estimate before routing reads a long wire
+# short, and so that the feed's delay lies in cells, which scale between the corners
+# as the strip's tree does, rather than in wire, which does not. For each number of
+# buffers, the four nets are tried whose drivers' outputs arrive nearest 5 ps plus
+# 25 ps a buffer ahead of the pin. A pin beside a net that arrives in time takes it
+# with no buffer.
+proc choose_taps {reach span masters} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+        set strips [strip_means]
+        set target [expr {[dict get $strips slow] - [partition_latency $pin slow]}]
+        lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+        set chain [feed_chain $pin]
+        set present [chain_tap $pin $chain]
+        set origin [[[net_driver $present] getInst] getLocation]
+        set best [list [partition_cost $pin $strips] $present $origin [llength $chain] \
+            [lrepeat [llength $chain] 1.0] [lmap buffer $chain { [$buffer getMaster] getName }]]
+        set taps [feed_taps $pin $reach]
+        foreach {stages fractions} {0 {} 1 {1.0} 1 {0.5} 2 {1.0 0.5} 3 {1.0 0.67 0.33} 4 {1.0 0.75 0.5 0.25}} {
+            set chain [set_stages $pin $stages]
+            set longest [tcl::mathfunc::max {*}[lmap high [concat 1.0 $fractions] low [concat $fractions 0.0] {
+                expr {$high - $low}
+            }]]
+            set ranked {}
+            foreach tap $taps {
+                lassign $tap net arrivals origin
+                lassign $origin x y
+                set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+                set early [expr {$target - [dict get $arrivals slow]}]
+                if {$early > -5 && $length * $longest <= $span} {
+                    lappend ranked [list [expr {abs($early - 5 - 25 * $stages)}] $tap]
+                }
+            }
+            foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+                lassign [lindex $entry 1] net arrivals origin
+                connect_tap $pin $chain $net $origin $fractions
+                estimate_parasitics -placement
+                lassign [best_masters $pin $chain $strips $masters] cost choice
+                if {$cost < [lindex $best 0] - 0.3} {
+                    set best [list $cost $net $origin $stages $fractions $choice]
+                }
+            }
+        }
+        lassign $best cost net origin stages fractions choice
+        set chain [set_stages $pin $stages]
+        connect_tap $pin $chain $net $origin $fractions
+        foreach buffer $chain master $choice {
+            replace_cell [$buffer getName] $master
+        }
+        if {$net ne $present} {
+            prune_branch $present
+        }
+        estimate_parasitics -placement
+        set offsets [dict map {corner strip} $strips { format %.1f [partition_offset $pin $corner $strip] }]
+        puts "balance: [get_full_name $pin] fed from [$net getName] by $choice at\
+            [lmap fraction $fractions { format %.2f $fraction }] of the way, registers after the strip's by $offsets ps"
     }
-    set first [lindex [dict keys $strips] 0]
+}
+
+# Resize each feed's buffers while that lowers its partition's cost
+proc size_feeds {masters} {
+    set strips [strip_means]
     set changed {}
     foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
-        set name [get_full_name $pin]
-
-        # Add buffers while the partition is early by more than half of the smallest one
-        set added 0
-        while {$added < 8 && [partition_offset $pin $first [dict get $strips $first]] < -8} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name partition_clock -net_name partition_clock
-            if {$estimate} {
-                estimate_parasitics -placement
-            }
-            incr added
-        }
-
-        # Take out a buffer ahead of the pin while the partition is late by more than a
-        # third of one, which the routed clock wires can make it, and which resizing the
-        # remaining buffers then closes from the other side
-        set removed 0
-        while {$removed < 2 && [partition_offset $pin $first [dict get $strips $first]] > 8 && [remove_partition_buffer $pin]} {
-            if {$estimate} {
-                estimate_parasitics -placement
-            }
-            incr removed
-        }
-
-        # Bypass the tree's buffer that drives a late pin alone, where the offsets less
-        # that buffer's delay cost less. The delays are taken before the edit, since the
-        # routed parasitics know nothing of the new connection.
-        set bypassed 0
-        if {$removed == 0 && [partition_offset $pin $first [dict get $strips $first]] > 8} {
-            set delays [partition_buffer_delays $pin $strips]
-            if {[dict size $delays]} {
-                set cost [partition_cost $pin $strips]
-                set trial 0
-                dict for {corner strip} $strips {
-                    set trial [expr {max($trial, abs([partition_offset $pin $corner $strip] - [dict get $delays $corner]))}]
-                }
-                if {$trial < $cost - 2 && [remove_partition_buffer $pin 1]} {
-                    if {$estimate} {
-                        estimate_parasitics -placement
-                    }
-                    set bypassed 1
-                    lappend changed $name
-                    puts [format "balance: %s bypassed its leaf buffer, cost %.1f ps expected %.1f ps" $name $cost $trial]
-                }
+        set chain [feed_chain $pin]
+        set originals [lmap buffer $chain { [$buffer getMaster] getName }]
+        lassign [best_masters $pin $chain $strips $masters] cost choice
+        foreach buffer $chain master $choice original $originals {
+            if {$master ne $original} {
+                lappend changed [$buffer getName]
             }
         }
-
-        # Resize the pin's own buffers while the cost falls
-        set cost [partition_cost $pin $strips]
-        set improved 1
-        while {$cost > $tolerance && $improved} {
-            set improved 0
-            foreach inst [partition_clock_chain $pin] {
-                set original [[$inst getMaster] getName]
-                set best $original
-                foreach master $::balance_masters {
-                    replace_cell [$inst getName] $master
-                    set trial [partition_cost $pin $strips]
-                    if {$trial < $cost - 0.5} {
-                        set cost $trial
-                        set best $master
-                        set improved 1
-                    }
-                }
-                replace_cell [$inst getName] $best
-                if {$best ne $original} {
-                    lappend changed [$inst getName]
-                }
-            }
-        }
-        set offsets [lmap {corner strip} $strips { format "%s %.1f ps" $corner [partition_offset $pin $corner $strip] }]
-        puts "balance: $name $added buffers added, $removed taken out, registers after the strip's by [join $offsets {, }]"
+        set offsets [dict map {corner strip} $strips { format %.1f [partition_offset $pin $corner $strip] }]
+        puts "balance: [get_full_name $pin] feed $choice, registers after the strip's by $offsets ps"
     }
-    return [lsort -unique $changed]
+    return $changed
 }
 
-# Buffers for the partitions' clock pins, all of the tree's threshold voltage, so that
-# a partition balanced at the slow corner stays balanced at the fast one
+# Give each partition's clock pin a feed of its own from the tap of the tree that
+# balances the partition against the strip: up to four buffers of chosen sizes, the
+# last right below the pin, so that the pin's slew stays within the view's latency
+# table and the routed pin wire adds nothing that the estimate missed.
+proc feed_partitions {reach span} {
+    set block [ord::get_db_block]
+    foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+        if {[llength [feed_chain $pin]]} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -buffer_name partition_clock -net_name partition_clock
+        set buffer [lindex [feed_chain $pin] 0]
+        set partition [[$block findITerm [get_full_name $pin]] getInst]
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+        set y [expr {[[$partition getBBox] yMin] - [[$buffer getMaster] getHeight] * 2}]
+        $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        mark_chain [list $buffer]
+    }
+    estimate_parasitics -placement
+    choose_taps $reach $span $::feed_masters
+}
+
+# Trim the threshold voltage of each feed buffer, which keeps its footprint and pins
+# and so needs no new routing, on the routed layout's extraction
+proc trim_feeds {} {
+    set strips [strip_means]
+    set changed {}
+    foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+        set cost [partition_cost $pin $strips]
+        foreach buffer [feed_chain $pin] {
+            set original [[$buffer getMaster] getName]
+            set best $original
+            foreach flavor {L R SL} {
+                set master [regsub {_ASAP7_75t_(L|R|SL)$} $original _ASAP7_75t_$flavor]
+                replace_cell [$buffer getName] $master
+                set trial [partition_cost $pin $strips]
+                if {$trial < $cost - 0.3} {
+                    set cost $trial
+                    set best $master
+                }
+            }
+            replace_cell [$buffer getName] $best
+            if {$best ne $original} {
+                lappend changed [$buffer getName]
+            }
+        }
+        set offsets [dict map {corner strip} $strips { format %.1f [partition_offset $pin $corner $strip] }]
+        puts "trim: [get_full_name $pin] feed [lmap buffer [feed_chain $pin] { [$buffer getMaster] getName }],\
+            registers after the strip's by $offsets ps"
+    }
+    return $changed
+}
+
+# Feed buffers, all of the tree's threshold voltage until the final trim: a short list
+# to choose chains from, and every size for the resizing after routing
+set ::feed_masters {}
+foreach size {x4 x6f x8 x12f} {
+    lappend ::feed_masters BUF${size}_ASAP7_75t_L
+}
 set ::balance_masters {}
 foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
     lappend ::balance_masters BUF${size}_ASAP7_75t_L

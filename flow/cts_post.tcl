@@ -8,12 +8,13 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Balance each partition's registers against the strip's, then read the constraints
-# again, since the port budgets count from the register nearest the mean, and the
-# parasitics after them, since a load set after the parasitics is timed wrongly.
+# Feed each partition's clock pin from the tree so that its registers sit at the strip's
+# mean, then read the constraints again, since the port budgets count from the register
+# nearest the mean, and the parasitics after them, since a load set after the
+# parasitics is timed wrongly.
 source [file join [file dirname [info script]] clock_balance.tcl]
 if {[info exists ::env(PARTITION_LATENCY)]} {
-    balance_partitions $::env(BALANCE_TOLERANCE) 1
+    feed_partitions $::env(FEED_REACH) $::env(FEED_SPAN)
     read_sdc $::env(TREE_SDC_FILE)
     estimate_parasitics -placement
     report_partition_balance

@@ -4,6 +4,15 @@
 # the platform's clock estimate, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5
 
+# Route the tree's trunk nets, those that reach no register, on the top layers, whose
+# lower resistance keeps a long trunk's delay in its buffers
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set signal [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    set_routing_layers -signal $signal -clock $::env(CLOCK_TRUNK_LAYERS)
+}
+
 # Buffer the outputs that scan stitching tied straight to a flop, which got no port buffer
 set buffered 0
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -8,16 +8,20 @@ set block [ord::get_db_block]
 # Time the routed layout from extraction, each corner reading the same rules.
 # Extraction refuses a layout with shorts, which is then timed on its global routes.
 define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-    puts "eco: no extraction ($message), timing on the global routes"
-    estimate_parasitics -global_routing
-} else {
+proc extract_routed {} {
+    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+        puts "eco: no extraction ($message), timing on the global routes"
+        estimate_parasitics -global_routing
+        return 0
+    }
     set spef $::env(RESULTS_DIR)/5_4_eco.spef
     write_spef $spef
     foreach corner [sta::corners] {
         read_spef -corner [$corner name] $spef
     }
+    return 1
 }
+set extracted [extract_routed]
 
 # Note each net's pins, their cells and places, to find the nets that the edits touch
 proc net_pins {net} {
@@ -35,19 +39,19 @@ foreach net [$block getNets] {
     }
 }
 
-# Balance the partitions' registers against the strip's again on the routed clock tree
+# Size the partitions' feed buffers again on the routed clock tree
 set balanced {}
 if {[info exists ::env(PARTITION_LATENCY)]} {
     source [file join [file dirname [info script]] clock_balance.tcl]
-    set balanced [balance_partitions $::env(BALANCE_TOLERANCE) 0]
+    set balanced [size_feeds $::balance_masters]
     puts "eco: [llength $balanced] partition clock buffers changed"
 
     # Count the port budgets from the balanced tree, then read the parasitics again,
     # since a load set after them is timed wrongly
     read_sdc $::env(TREE_SDC_FILE)
-    if {[info exists spef]} {
+    if {$extracted} {
         foreach corner [sta::corners] {
-            read_spef -corner [$corner name] $spef
+            read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
         }
     }
     report_partition_balance
@@ -82,61 +86,72 @@ set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLAC
 if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && !$limit_misses
     && ![llength $balanced] && ![llength $violated]} {
     puts "eco: nothing to mend, the routed layout stands"
-    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-    exit
-}
-
-# Mend slew, load, setup and hold in the free room of the rows
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
-# Destroy the wires of every net whose pins changed or moved, and route those nets again
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $violated} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr touched
-    }
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-
-# Route the nets that still have violations again, with their wires destroyed
-for {set round 1} {$round <= 3} {incr round} {
-    set violated [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-    if {![llength $violated]} {
-        break
-    }
-    puts "eco: round $round, [llength $violated] nets with router violations"
+} else {
+    # Mend slew, load, setup and hold in the free room of the rows
+    remove_fillers
     global_route -start_incremental
-    foreach name $violated {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design_helper
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+
+    # Destroy the wires of every net whose pins changed or moved, and route those nets again
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $violated} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
         }
     }
+    puts "eco: $touched nets touched"
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+    # Route the nets that still have violations again, with their wires destroyed
+    for {set round 1} {$round <= 3} {incr round} {
+        set violated [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+        if {![llength $violated]} {
+            break
+        }
+        puts "eco: round $round, [llength $violated] nets with router violations"
+        global_route -start_incremental
+        foreach name $violated {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    }
+
+    # Fill the rows again and extract the mended layout
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    set extracted [extract_routed]
 }
 
-# Fill the rows again and save
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-estimate_parasitics -global_routing
+# Trim the feed buffers on the routed layout's extraction, since the estimate before
+# routing lands a few ps off
+if {[info exists ::env(PARTITION_LATENCY)]} {
+    read_sdc $::env(TREE_SDC_FILE)
+    if {$extracted} {
+        foreach corner [sta::corners] {
+            read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
+        }
+    }
+    puts "eco: [llength [trim_feeds]] feed buffers trimmed"
+    report_partition_balance
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

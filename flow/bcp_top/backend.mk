@@ -22,9 +22,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/bcp_group_fast.l
 export PARTITION_CLOCK_PINS = u_group*/clk
 export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /dev/null)
 
-# Partitions' registers within 3 ps of the strip's mean register at both corners, where
-# resizing the buffers ahead of their pins allows
-export BALANCE_TOLERANCE = 3
+# Clock trunks on M6 and M7
+export CLOCK_TRUNK_LAYERS = M6-M7
+
+# Each partition's clock pin fed from a tree buffer within 250 um along the strip, by
+# buffers no more than 70 um apart
+export FEED_REACH = 250
+export FEED_SPAN = 70
 
 # Repair after the tree and at global route. The paths from the MAC ports into the
 # partitions are the top's worst, and the partition's setup at its pins moves by
