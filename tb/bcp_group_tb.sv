@@ -435,8 +435,8 @@ module bcp_group_tb;
   //
   // The partition also takes the login reservation of a port whose request
   // fell in the cycle of its bring-up, and returns it in the next cycle with
-  // the link still down. That claim blocks R_RDYs like a bring-up, and it is
-  // tried as a case too and counted.
+  // the link still down and the credit count at zero. That claim blocks R_RDYs
+  // like a bring-up, and it is tried as a case too and counted.
   function automatic void check_credit_cycle();
     bit bring_up[GROUP_PORTS];
     bit any_bring_up;
@@ -569,7 +569,6 @@ module bcp_group_tb;
         reserved[port] = active_login[port] * cpc;
       end else if (claims[chosen / 2] == port) begin
         reserved[port] = pending_login[port] * cpc;
-        credit[port] = pending_login[port];
         abandoned_claims++;
       end else if (returning == port) begin
         reserved[port] = 0;
@@ -1589,6 +1588,7 @@ module bcp_group_tb;
 
   // links taken down and up with frames stored, and bring-ups abandoned
   task automatic test_link();
+    int claims;
     all_links_up();
     ready_percent = 80;
     request_percent = 0;
@@ -1627,6 +1627,24 @@ module bcp_group_tb;
       read_register(port, REG_CREDITS);
     end
     drain("link");
+
+    // Abandon bring-ups of port 1 after one to six cycles of request, one of
+    // which falls in the cycle of the bring-up decision, and read the credit
+    // count each time with the link down.
+    link_down(1);
+    cycles(4);
+    claims = abandoned_claims;
+    for (int length = 1; length <= 6; length++) begin
+      link_want[1] = 1;
+      cycles(length);
+      link_want[1] = 0;
+      cycles(4);
+      read_register(1, REG_CREDITS);
+    end
+    note($sformatf("link: %0d bring-ups of port 1 abandoned in the cycle of their decision", abandoned_claims - claims));
+    if (abandoned_claims == claims)
+      miss("link", "no bring-up of port 1 abandoned in the cycle of its decision");
+    link_up(1);
     read_port_status();
   endtask
 
