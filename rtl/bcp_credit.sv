@@ -241,8 +241,10 @@ module bcp_credit
         link_state[port] <= link_state_next[port];
 
         // credit count
+        // A bring-up whose request falls in its decision cycle leaves the count
+        // at zero. The request is kept off the bring-up decision for timing.
         if (bring_up[port]) begin
-          credit_count[port] <= login_credits[port];
+          credit_count[port] <= mac_link_req[port] ? login_credits[port] : '0;
         end else if ((link_state[port] == LINK_UP) && !mac_link_req[port]) begin
           credit_count[port] <= '0;
         end else begin
