@@ -1583,6 +1583,28 @@ module bcp_group_tb;
     write_register(2, REG_BASE_SHARE, 60);
     link_up(2);
     drain("base share");
+
+    // A larger base share must wait also when it is written as the port
+    // becomes free to leave link down. Port 2's request falls for one cycle,
+    // and the write lands with the rising request, in the cycle in which the
+    // reservation is returned, or in the cycle after it.
+    for (int offset = 0; offset < 2; offset++) begin
+      int base;
+      base = CELLS - commitments(2) - grant[2] + 1;
+      note($sformatf("base share: port 2 asks for %0d cells, one over the room, %0d cycles after its request rises", base, offset));
+      link_want[2] = 0;
+      cycles(1);
+      link_want[2] = 1;
+      cycles(offset);
+      write_register(2, REG_BASE_SHARE, base);
+      cycles(200);
+      if (mac_link_ready[2] !== 1'b0)
+        miss("link", $sformatf("port 2 came up with a base share of %0d written %0d cycles after its request rose, one cell over the pool",
+                               base, offset));
+      read_register(2, REG_CREDITS);
+      write_register(2, REG_BASE_SHARE, 60);
+      link_up(2);
+    end
     read_port_status();
   endtask
 
