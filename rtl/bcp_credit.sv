@@ -136,7 +136,7 @@ module bcp_credit
           end
         end
         LINK_APPLY: begin
-          link_state_next[port] = mac_link_req[port] ? LINK_SETTLE : LINK_DOWN;
+          link_state_next[port] = (mac_link_req[port] && base_fits[port]) ? LINK_SETTLE : LINK_DOWN;
         end
         LINK_SETTLE: begin
           link_state_next[port] = mac_link_req[port] ? LINK_CHECK : LINK_DOWN;
@@ -158,7 +158,7 @@ module bcp_credit
         end
       endcase
       link_up_next[port] = link_state_next[port] == LINK_UP;
-      apply_config[port] = link_state[port] == LINK_APPLY;
+      apply_config[port] = (link_state[port] == LINK_APPLY) && base_fits[port];
     end
   end
 

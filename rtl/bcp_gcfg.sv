@@ -192,7 +192,9 @@ module bcp_gcfg
         end
       end
 
-      // a larger base share is applied only when the group still fits the pool with it
+      // A larger base share is applied only when the group still fits the pool
+      // with it. The flag is a cycle late, so it is cleared in the cycle after a
+      // BASE_SHARE write, and the bring-up checks it again when it applies.
       for (int port = 0; port < GROUP_PORTS; port++) begin
         logic [COUNT_BITS+1:0] wanted;
         logic [COUNT_BITS+3:0] total;
@@ -206,7 +208,8 @@ module bcp_gcfg
             total = total + (COUNT_BITS+4)'(commitment[other]);
           end
         end
-        base_fits[port] <= (pending_base[port] <= base_share[port]) || (total <= (COUNT_BITS+4)'(CELLS));
+        base_fits[port] <= !write_base[port]
+                           && ((pending_base[port] <= base_share[port]) || (total <= (COUNT_BITS+4)'(CELLS)));
       end
     end
   end
