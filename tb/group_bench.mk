@@ -45,7 +45,9 @@ GROUP_BENCH_CASES = \
 	group_discard_stored:discards:release \
 	group_store_bit:workload:frames \
 	group_counts_swapped:discards:registers \
-	group_link_with_frames:link:link
+	group_link_with_frames:link:link \
+	group_abandoned_credit:link:registers \
+	group_base_fit_lag:base_share:link
 
 # Apply each patch to a copy of the sources, and pass only when the bench
 # fails with the expected check.
