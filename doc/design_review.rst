@@ -7,7 +7,8 @@ R1 to R12, and R13 to R18 are the decisions that amended the plan afterwards.
 The protocol models found R19 to R22. The testbench runs and mutants found R23
 to R26 after the RTL was frozen, and the layouts and netlists at the first
 whole sign-off gave R27 to R31. A new testbench run and the rebuilt
-top before release gave R32 and R33. Each fix is given in the Design specification
+top before release gave R32 and R33. The partition testbench gave R34 and R35
+after release 1.0. Each fix is given in the Design specification
 or the Interface specification.
 
 .. list-table::
@@ -305,3 +306,27 @@ or the Interface specification.
      - The clock balance bypasses such a buffer where the offsets less its
        delay cost less.
      - the clock-tree check of the release run
+   * - R34
+     - A port's request falls in the cycle in which its bring-up is decided.
+       The link stays down and the reservation is returned in the next cycle,
+       but the credit count keeps the login credits, so ``CREDITS`` reads 3
+       with the link down, against the rule that link down clears the count.
+     - medium
+     - The count is loaded at bring-up only while the request is still high
+       (``bcp_credit``). The reservation of that cycle is kept, which keeps
+       the request off the R_RDY decision.
+     - ``bcp_group_tb`` ``test=link``, which failed on the RTL before the fix
+       in its ``registers`` check, and the planted fault
+       ``group_abandoned_credit``
+   * - R35
+     - The base-fit flag is a register and lags a ``BASE_SHARE`` write by a
+       cycle. A port waiting in link down for its reservation to return, or
+       leaving link down in the cycle of the write, applies a base share one
+       cell over the pool (69 cells) and comes up.
+     - high
+     - The flag is cleared in the cycle after a ``BASE_SHARE`` write, and a
+       bring-up applies the settings only with the flag set, going back to
+       link down otherwise (``bcp_gcfg``, ``bcp_credit``).
+     - ``bcp_group_tb`` ``test=base_share``, which failed on the RTL before
+       the fix in its ``link`` check, and the planted fault
+       ``group_base_fit_lag``

@@ -203,7 +203,16 @@ Three more conditions hold ``mac_link_ready`` low. It does not rise in the first
 130 cycles after the core reset, while the free lists are written. It stays low
 while the login credits exceed ``DESC_DEPTH``. A pending base share is applied
 only when, with the new value, the sum over the group's four ports of the larger
-of base share plus grant and held cells is at most 256.
+of base share plus grant and held cells is at most 256. This also holds for a
+``BASE_SHARE`` write in the cycle in which the port becomes free to come up or
+in the cycle after, which can delay the bring-up by a few cycles.
+
+If ``mac_link_req`` falls in the cycle in which the bring-up is decided, the
+link stays down and the credit count stays zero. The login reservation is still
+taken in that cycle and returned in the next, so ``stat_held`` (and ``CELLS``)
+can show it for one cycle and the group sends no R_RDY in the cycle of the
+decision. This is kept because it only delays other ports by a cycle, and it
+keeps ``mac_link_req`` off the R_RDY decision.
 
 When the link goes down, the MAC ends any frame in progress (with
 ``mac_rx_err``) and then drops ``mac_link_req``. The block drops
@@ -540,10 +549,15 @@ as follows.
    * - Link down clears the credit count and returns its reservation, and
        stored frames are read out normally (`Link bring-up`_).
      - ``test=link``, through ``CELLS`` and ``CREDITS`` of local port 3 of
-       every group and the stored frames of port 1
+       every group and the stored frames of port 1. ``bcp_group_tb``
+       ``test=link`` for a bring-up abandoned in its decision cycle, through
+       ``registers`` on port 1's ``CREDITS`` read after requests of one to six
+       cycles
    * - A larger base share waits for room in a lent pool, and writing the old
        value back ends the wait (`Grants`_).
-     - ``test=base_share``
+     - ``test=base_share``. ``bcp_group_tb`` ``test=base_share`` through
+       ``link``, also with the write in the cycle in which port 2 becomes free
+       to leave link down and in the cycle in which it leaves
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
      - ``bcp_group_tb`` for the partition's part, that a cut takes effect in
@@ -639,11 +653,9 @@ register port, the bus stages, the ledger and the RTT timers. Because it acts
 as the top, its grant writes need not be the ones that the ledger would make,
 and ``test=pool`` lends more than the pool holds so that the free cells, and
 not the shares, limit the R_RDYs. It cannot see cell numbers, banks or the
-link RAM either. The partition also takes the login reservation of a port whose
-request falls in the cycle in which its bring-up is decided, and returns it in
-the next cycle with the link still down, and the port's credit count then
-stays at its login credits until the next bring-up. The testbench accepts that
-case and counts it. It also expects no R_RDY in a cycle in which a port of the
+link RAM either. It accepts the login reservation that a bring-up abandoned in
+its decision cycle takes for one cycle (see `Link bring-up`_), counts these
+cases, and expects the port's credit count to stay zero. It also expects no R_RDY in a cycle in which a port of the
 group is brought up, which the credit rules above do not state.
 
 Partition ports

@@ -968,10 +968,13 @@ passes only when the testbench fails with the check that the fault is aimed at.
        registers
    * - ``test=base_share``
      - a larger base share one cell over the pool and then exactly fitting,
-       with a cut port counted at its held cells, and the old value written back
+       with a cut port counted at its held cells, the old value written back,
+       and a base share over the pool written as the port becomes free to leave
+       link down
    * - ``test=link``
-     - links taken down with frames stored, requests that wait and bring-ups
-       abandoned at each step
+     - links taken down with frames stored, requests that wait, bring-ups
+       abandoned at each step, and ``CREDITS`` read after bring-ups abandoned
+       in their decision cycle
    * - ``test=depth``
      - 24 login credits of one-cell frames, none read, so that the descriptor
        depth limits the R_RDYs
