@@ -70,7 +70,9 @@ module bcp_credit
   logic [GROUP_PORTS-1:0]                        done_here;
   logic [FRAME_CELL_BITS-1:0]                    end_return;
   logic [COUNT_BITS-1:0]                         returned_cells;
+  logic [COUNT_BITS-1:0]                         returned_reservation;
   logic [COUNT_BITS-1:0]                         claimed_cells;
+  logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]        port_claim;
 
   // reservation of the login credits, for the bring-up check
   always_ff @(posedge clk) begin
@@ -195,22 +197,27 @@ module bcp_credit
     end
   end
 
-  // sum the pool changes of this cycle
+  // sum the pool changes of this cycle, with at most one reservation returned and one claim made
   always_comb begin
     returned_cells = COUNT_BITS'(release_valid);
     if (frame_end) begin
       returned_cells = returned_cells + COUNT_BITS'(end_return);
     end
+    returned_reservation = '0;
     claimed_cells = '0;
     for (int port = 0; port < GROUP_PORTS; port++) begin
+      port_claim[port] = '0;
       if (reserve_return[port]) begin
-        returned_cells = returned_cells + reserved_cells[port];
+        returned_reservation = reserved_cells[port];
       end
       if (bring_up[port]) begin
-        claimed_cells = COUNT_BITS'(login_cells[port]);
+        port_claim[port] = COUNT_BITS'(login_cells[port]);
       end
       if (rrdy_grant[port]) begin
-        claimed_cells = COUNT_BITS'(cells_per_credit[port]);
+        port_claim[port] = COUNT_BITS'(cells_per_credit[port]);
+      end
+      if (bring_up[port] || rrdy_grant[port]) begin
+        claimed_cells = port_claim[port];
       end
     end
   end
@@ -228,7 +235,7 @@ module bcp_credit
         held_cells[port] <= '0;
       end
     end else begin
-      available_cells <= available_cells + returned_cells - claimed_cells;
+      available_cells <= available_cells + returned_cells + returned_reservation - claimed_cells;
 
       for (int offset = 0; offset < GROUP_PORTS; offset++) begin
         if (rrdy_grant[offset]) begin
@@ -273,13 +280,7 @@ module bcp_credit
         if (reserve_return[port]) begin
           held = held - reserved_cells[port];
         end
-        if (bring_up[port]) begin
-          held = held + COUNT_BITS'(login_cells[port]);
-        end
-        if (rrdy_grant[port]) begin
-          held = held + COUNT_BITS'(cells_per_credit[port]);
-        end
-        held_cells[port] <= held;
+        held_cells[port] <= held + port_claim[port];
       end
     end
   end

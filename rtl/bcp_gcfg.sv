@@ -195,21 +195,22 @@ module bcp_gcfg
       // A larger base share is applied only when the group still fits the pool
       // with it. The flag is a cycle late, so it is cleared in the cycle after a
       // BASE_SHARE write, and the bring-up checks it again when it applies.
+      // The group fits both with the port's base share plus grant and with its held cells.
       for (int port = 0; port < GROUP_PORTS; port++) begin
-        logic [COUNT_BITS+1:0] wanted;
-        logic [COUNT_BITS+3:0] total;
-        wanted = (COUNT_BITS+2)'(pending_base[port]) + (COUNT_BITS+2)'(grant_cells[port]);
-        if ((COUNT_BITS+2)'(held_cells[port]) > wanted) begin
-          wanted = (COUNT_BITS+2)'(held_cells[port]);
-        end
-        total = (COUNT_BITS+4)'(wanted);
+        logic [COUNT_BITS+3:0] others;
+        logic [COUNT_BITS+3:0] with_share;
+        logic [COUNT_BITS+3:0] with_held;
+        others = '0;
         for (int other = 0; other < GROUP_PORTS; other++) begin
           if (other != port) begin
-            total = total + (COUNT_BITS+4)'(commitment[other]);
+            others = others + (COUNT_BITS+4)'(commitment[other]);
           end
         end
+        with_share = others + (COUNT_BITS+4)'(pending_base[port]) + (COUNT_BITS+4)'(grant_cells[port]);
+        with_held = others + (COUNT_BITS+4)'(held_cells[port]);
         base_fits[port] <= !write_base[port]
-                           && ((pending_base[port] <= base_share[port]) || (total <= (COUNT_BITS+4)'(CELLS)));
+                           && ((pending_base[port] <= base_share[port])
+                               || ((with_share <= (COUNT_BITS+4)'(CELLS)) && (with_held <= (COUNT_BITS+4)'(CELLS))));
       end
     end
   end
