@@ -40,20 +40,20 @@ set_load 10 $switch_outputs
 set_load 4 $top_outputs
 
 # MAC streams and R_RDY
-# The top's 470 ps budget plus about 30 ps of strip wire and buffers. Inputs get
-# 30 ps more each way, because the top's port buffer and the derates on its clock
-# tree leave no room for the top's input paths to partition pins otherwise.
+# The top's 470 ps plus what it spends before the pins in flat timing and a margin, as the
+# specification derives them. Inputs may arrive 30 ps before the mean register, which the
+# partition's own hold repair covers, so the top needs no hold delay of its own here.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 530 $mac_inputs
+set_input_delay {*}$outside -max 600 $mac_inputs
 set_input_delay {*}$outside -min -30 $mac_inputs
-set_output_delay {*}$outside -max 500 $mac_outputs
+set_output_delay {*}$outside -max 600 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Switch-core rows, requests and credits
-# The top's 590 ps budget plus the wire from the die edge to the pins.
-set_input_delay {*}$outside -max 630 $switch_inputs
+# The top's 590 ps plus its spend in flat timing and a margin, as for the MAC side.
+set_input_delay {*}$outside -max 690 $switch_inputs
 set_input_delay {*}$outside -min -30 $switch_inputs
-set_output_delay {*}$outside -max 600 $switch_outputs
+set_output_delay {*}$outside -max 820 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Configuration, grants, status, reset and scan from the top

@@ -810,9 +810,9 @@ Budgets
        worst paths run from the MAC ports into the partitions. The setup that
        the partition's view asks at those pins grew by up to 38 ps between
        the layouts of runs r09 and r11, and a 3 ps margin left 0.7 ps at
-       sign-off in run r11. The clock-tree limit also lets the registers of a
-       partition sit 10 ps from the strip's at SS, which flat timing sees and
-       the top's own timing does not.
+       sign-off in run r11 (see `Port spend`_). The clock-tree limit also
+       lets the registers of a partition sit 10 ps from the strip's at SS,
+       which flat timing sees and the top's own timing does not.
    * - MAC data input delay in the partition
      - two buffers behind each ``mac_rx_data`` port buffer
      - each input reaches about twelve registers and may arrive 30 ps before
@@ -828,16 +828,21 @@ Budgets
      - 470 ps outside, 671 ps inside
      - 1,176 - 470 - 35
    * - MAC and R_RDY ports, partition
-     - 500 ps outside, 641 ps inside
-     - the top's 470 plus about 30 ps of strip wire and buffers, with all MAC
-       outputs registered at the partition pin
+     - 600 ps outside, 541 ps inside, inputs from 30 ps before the clock
+     - the top's 470 plus its spend before the pins and a margin
+       (`Port spend`_), with all MAC outputs registered at the partition pin
    * - switch-core ports, top
      - 590 ps outside, 551 ps inside
      - 1,176 - 590 - 35
    * - switch-core ports, partition
-     - 600 ps outside, 541 ps inside
-     - the top's 590 plus about 10 ps of pin wire to the die edge, with all
-       outputs registered at the pin
+     - inputs 690 ps outside (451 ps inside) from 30 ps before the clock,
+       outputs 820 ps outside (321 ps inside)
+     - the top's 590 plus its spend before the pins and a margin
+       (`Port spend`_), with all outputs registered at the pin
+   * - strip ports, partition
+     - 470 ps outside, 671 ps inside
+     - registered in the bus stage of the group, which is meant to lie under
+       the partition (`Port spend`_)
    * - register port
      - 4.5 ns of 10 ns
      - requirement
@@ -862,6 +867,114 @@ Budgets
      - twice each estimate of the plan (26,000 and 16,000), to stop a runaway
        netlist. The utilization check
        holds the outline.
+
+Port spend
+----------
+
+A partition budget must hold what the top spends between its own budget and the
+partition pin. Otherwise each level can close to its own budgets while the two
+fail together in flat timing. You measure that spend with ``make port-spend``.
+It times every pin of the eight partitions flat, on the sign-off command's
+netlists and extraction, and times the partition alone with its own
+constraints. At each pin, the budget that the flat path asks of the partition
+is the partition's own budget plus its own slack less the flat slack. That
+budget holds the top's port buffer, hold cells and wire, and also the clock
+terms that the partition's own timing does not see. The registers of a
+partition are clocked through about 550 ps of the top's tree at SS against 235
+ps of their own, and an input budget counts from the late arrival at the mean
+register with no common path credited back. The check fails where a pin asks
+more than the partition's budget gives, at SS for setup and at FF for hold.
+
+The table gives the release layouts (``make port-spend`` on the layouts of run
+r11, commit ``6eb4260``). The spend runs between the top's port, or the strip
+register, and the first or last cell of the partition, so it includes the wire
+on both sides of the pin. The second figure asked is that of the earlier top of
+run r11 (commit ``8a49fe0``, 0.7 ps of setup at sign-off), which was built on
+the same partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top's budget
+     - Spend at SS, max and mean
+     - Largest part
+     - Asked of the partition
+     - Partition budget
+   * - MAC inputs
+     - 470 ps
+     - 85.3 ps, 41.0 ps
+     - port buffer 66.5 ps, hold cells 40.7 ps
+     - 589.3 ps, 589.3 ps
+     - 600 ps
+   * - MAC outputs
+     - 470 ps
+     - 80.0 ps, 61.2 ps
+     - port buffer 67.5 ps
+     - 578.8 ps, 586.3 ps
+     - 600 ps
+   * - switch-core inputs
+     - 590 ps
+     - 44.6 ps, 24.7 ps
+     - port buffer 34.1 ps, hold cells 34.1 ps
+     - 671.4 ps, 676.1 ps
+     - 690 ps
+   * - switch-core outputs
+     - 590 ps
+     - 210.2 ps, 82.0 ps
+     - hold cells 178.9 ps
+     - 802.3 ps, 790.0 ps
+     - 820 ps
+   * - ``cfg_*``, ``lend_*``
+     - strip register
+     - 512.2 ps, 110.1 ps
+     - other cells 466.2 ps
+     - 614.9 ps, 604.5 ps
+     - 470 ps
+   * - ``stat_*``
+     - strip register
+     - 669.5 ps, 105.4 ps
+     - other cells 592.5 ps
+     - 735.9 ps, 713.4 ps
+     - 470 ps
+
+Each MAC and switch-core budget is the larger figure asked plus at least 10 ps,
+rounded up to a multiple of 10 ps, which leaves 10.7 to 17.7 ps. The worst MAC
+input of a copy moved by up to 10.6 ps between the two tops (``u_group4``), and
+that is the spread of the top's spend between builds. On the r11 partition, its
+own timing with these budgets gives -36.3 ps of setup at ``mac_rx_valid[2]``
+and -10.4 ps at ``sw_req_port[0]``, against +33.7 and +49.6 ps with the budgets
+of 530 and 630 ps before. The partition must be closed again to them.
+
+The setup that the partition asks at its MAC inputs moves by tens of ps between
+builds because its repair works only to its own budget and leaves the rest as
+placement gives it. Within the r11 partition, the four ``mac_rx_valid`` inputs,
+which drive the same logic, ask 273.5 to 319.5 ps of setup at the smallest slew
+of the slow view. With budgets that hold the top's spend, the slack above the
+budget is no longer a margin of the top.
+
+Inputs may arrive 30 ps before the mean register, against which the partition
+repairs its own hold. Flat at FF no MAC input arrives earlier than 12.8 ps
+after it and no switch-core input earlier than 9.9 ps after it. The hold paths
+ask budgets of at most -20.8 ps (MAC) and -25.5 ps (switch core), so -30 ps
+holds, and a hold cell of the top on a partition input only costs setup. The
+top's hold cells on partition inputs are all on ``u_group0`` and ``u_group7``,
+the two partitions whose leaf buffer the clock balance bypassed on the routed
+tree, after the top's hold repair at global route. A timing session of the
+release top with the partition's fast view keeps 46.0 ps of hold at
+``u_group0/mac_rx_sof[0]``, with its cell of 18.1 ps at FF. In the earlier top
+of run r11, the port buffer (41.5 ps) and such a cell (39.4 ps) made the 83.2
+ps before ``u_group0/mac_rx_bytes[10]``.
+
+The strip ports miss their budget. The top's placement does not keep a bus
+stage under its partition: the registers of ``u_bus0`` lie between x = 107 and
+1,018 um, and those of ``u_bus7`` between 539 and 1,248 um, against 12 to 174
+um and 1,216 to 1,378 um for their partitions. The strip inputs of ``u_group0``
+and the strip outputs of ``u_group0``, ``u_group1``, ``u_group6`` and
+``u_group7`` therefore ask more than 470 ps. Flat timing still passes there (at
+least 143.9 ps of setup), but the budget is not kept. The budgets stay at 470
+ps, because the partition keeps only 45.1 ps of setup at its strip inputs, and
+the miss is listed in signoff/pending.
 
 Verification
 ------------

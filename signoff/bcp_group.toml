@@ -33,21 +33,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# MAC side: the top's 470 ps plus the strip's wire and buffers
+# MAC side: the top's 470 ps plus its spend before the pins
 [[timing.port]]
 name = "mac_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# switch-core side: the top's 590 ps plus the pin wire
+# switch-core side: the top's 590 ps plus its spend before the pins
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.820]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
