@@ -319,4 +319,110 @@ module bcp_linker
     .write_data    (write_data[1])
   );
 
+`ifndef SYNTHESIS
+  // Checks of the free lists, run in simulation only. The cell vector and the link
+  // model are shadow state for the assertions and are not built.
+  logic [CELLS-1:0]            cell_used;
+  logic [CELL_BITS:0]          free_cells;
+  logic [ENTRY_BITS-1:0]       link_model [2][LIST_CELLS];
+  logic [1:0][ENTRY_BITS-1:0]  link_expected;
+  logic [1:0]                  window_fault;
+
+  // track the cells in use, a release before the allocation of the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_used <= '0;
+    end else begin
+      if (release_valid) begin
+        cell_used[release_cell] <= 1'b0;
+      end
+      if (alloc_take) begin
+        cell_used[alloc_cell] <= 1'b1;
+      end
+    end
+  end
+
+  // count the free cells, a prefetch in flight included
+  always_comb begin
+    free_cells = '0;
+    for (int list = 0; list < 2; list++) begin
+      free_cells = free_cells + (CELL_BITS+1)'(ram_count[list]) + (CELL_BITS+1)'(prefetch_landing[list]);
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        free_cells = free_cells + (CELL_BITS+1)'(window_valid[list][slot]);
+      end
+    end
+  end
+
+  // find a window cell in use, a cell held twice, or a landing cell of either kind
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      window_fault[list] = prefetch_landing[list] && ((read_result[list][0] != 1'(list))
+                                                      || cell_used[read_result[list][CELL_BITS-1:0]]);
+      for (int slot = 0; slot < WINDOW; slot++) begin
+        if (window_valid[list][slot]) begin
+          window_fault[list] |= cell_used[{window_index[list][slot], 1'(list)}];
+          window_fault[list] |= prefetch_landing[list] && (read_result[list][CELL_BITS-1:1] == window_index[list][slot]);
+          for (int other = slot + 1; other < WINDOW; other++) begin
+            window_fault[list] |= window_valid[list][other] && (window_index[list][other] == window_index[list][slot]);
+          end
+        end
+      end
+    end
+  end
+
+  // model each link RAM with its queued write, and keep what each read should return
+  always_ff @(posedge clk) begin
+    for (int ram = 0; ram < 2; ram++) begin
+      if (write_enable[ram]) begin
+        link_model[ram][write_address[ram]] <= write_data[ram][ENTRY_BITS-1:0];
+      end
+      if (write_enable[ram] && (write_address[ram] == read_address[ram])) begin
+        link_expected[ram] <= write_data[ram][ENTRY_BITS-1:0];
+      end else begin
+        link_expected[ram] <= link_model[ram][read_address[ram]];
+      end
+    end
+  end
+
+  release_to_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    alloc_take && release_valid |-> (alloc_cell == release_cell) && (pop == '0) && (append == '0))
+    else $error("release_to_allocation: cell %0d released while cell %0d is allocated", release_cell, alloc_cell);
+
+  link_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    init_done |-> !(alloc_take && link_write && (append_ram != '0)) && (append_ram != 2'b11)
+                  && (write_enable != 2'b11))
+    else $error("link_write_once: more than one link-RAM write in a cycle");
+
+  cell_free_on_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    alloc_take && !release_valid |-> !cell_used[alloc_cell])
+    else $error("cell_free_on_allocation: cell %0d allocated while in use", alloc_cell);
+
+  cell_used_on_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    release_valid |-> cell_used[release_cell])
+    else $error("cell_used_on_release: cell %0d released while free", release_cell);
+
+  for (genvar list = 0; list < 2; list++) begin : g_list_check
+    list_cells_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !window_fault[list])
+      else $error("list_cells_free: list %0d holds a cell in use, a cell twice or a cell of the other parity", list);
+  end
+
+  cells_add_up: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    free_cells + (CELL_BITS+1)'($countones(cell_used)) == (CELL_BITS+1)'(CELLS))
+    else $error("cells_add_up: %0d free and %0d used cells", free_cells, $countones(cell_used));
+
+  other_list_on_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    init_done && !window_valid[turn][0] && window_valid[!turn][0] && !release_valid
+    |-> alloc_ready && (alloc_cell == {window_index[!turn][0], !turn}))
+    else $error("other_list_on_empty: list %0d is empty and list %0d does not give cell %0d", turn, !turn,
+                {window_index[!turn][0], !turn});
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_read_check
+    link_read_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      prefetch_landing[ram] || (chain_landing && (chain_ram == 1'(ram)))
+      |-> read_result[ram] == link_expected[ram])
+      else $error("link_read_current: link RAM %0d returned %h for %h", ram, read_result[ram], link_expected[ram]);
+  end
+`endif
+
 endmodule
