@@ -357,6 +357,9 @@ include tb/group_bench.mk
 # Testbench runs at many seeds, outside CI
 include tb/seeds.mk
 
+# Each assertion on its planted fault
+include tests/assertions.mk
+
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)
 
