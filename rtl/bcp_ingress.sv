@@ -276,7 +276,8 @@ module bcp_ingress
   // check the start bank of a new cell, in simulation only
   start_bank_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     alloc_take && reader_busy |-> write_bank != reader_bank)
-    else $error("start_bank_free: row 0 of cell %0d on bank %0d, which the reader uses", write_cell, write_bank);
+    else $error("start_bank_free: row 0 of cell %0d on bank %0d, which the reader uses", $sampled(write_cell),
+                $sampled(write_bank));
 `endif
 
 endmodule

@@ -92,7 +92,7 @@ module bcp_store
   // check the banks, in simulation only
   bank_one_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_valid && read_valid && (write_bank == read_bank)))
-    else $error("bank_one_user: reader and writer on bank %0d", read_bank);
+    else $error("bank_one_user: reader and writer on bank %0d", $sampled(read_bank));
 `endif
 
 endmodule
