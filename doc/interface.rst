@@ -408,12 +408,16 @@ RAM or count in one cycle. You can check each from the ports, except the link
 RAM, which is seen only through the cells that frames use.
 
 The last column names the run (``test=NAME``) of the top testbench
-``bcp_top_tb`` that compares the outcome, or its check that runs in every cycle
+``bcp_top_tb`` that compares the outcome, its check that runs in every cycle
 of every run (``link_cycle``, ``rrdy_cycle``, ``check_link_after_reset``,
-``check_quiet_outputs`` and the check of the register port). An entry that
-begins with ``bcp_group_tb`` names a check or run of the partition testbench.
-Neither testbench has SystemVerilog assertions. A case that traffic only passes
-through is not counted as checked.
+``check_quiet_outputs`` and the check of the register port), or an assertion in
+the partition RTL. An entry that begins with ``bcp_group_tb`` names a check or
+run of the partition testbench. Both testbenches read only the ports of the
+level they test. The assertions see the cells, lists, banks and link RAMs
+inside each partition, and they are checked in every cycle of every testbench
+run on the RTL, the sign-off command's runs included (Design specification,
+section Verification). A case that traffic only passes through is not counted
+as checked by a run.
 
 .. list-table::
    :header-rows: 1
@@ -424,14 +428,18 @@ through is not counted as checked.
    * - a cell allocation and a cell release
      - the released cell goes to the allocation, whatever its parity, and the
        pool gains a free cell for the R_RDY rule in that cycle
-     - not checked
+     - ``release_to_allocation`` for the cell. ``pool_within_free`` checks that
+       the pool never counts more cells than are free, not that it gains the
+       cell in that cycle
    * - a release and an R_RDY decision
      - the released cell counts as free in the cycle of its release
-     - not checked
+     - ``pool_within_free``, for a pool count above the free cells, not for a
+       release counted late
    * - an allocation with no cell on the list whose turn it is
      - the other parity's list gives the cell, one per cycle even with the
        first list empty
-     - not checked
+     - ``other_list_on_empty``, although no run allocates while the list
+       whose turn it is is empty
    * - a frame start and an R_RDY of the same port
      - the frame start sees the credit count before the R_RDY, and a frame that
        starts at count zero is therefore discarded
@@ -441,14 +449,16 @@ through is not counted as checked.
    * - reader and writer on one bank
      - the reader reads, and the writer writes a row of another bank; a row 0
        takes a start bank the reader does not use
-     - not checked
+     - ``bank_one_user`` and ``start_bank_free``
    * - a link write and a release on one link RAM
      - the release goes to the allocation that made the link write, which keeps
        the link-RAM writes to one per cycle
-     - not checked
+     - ``release_to_allocation`` and ``link_write_once``
    * - a prefetch of a link entry whose write is queued
      - the prefetch takes the queued data
-     - not checked
+     - ``link_read_current``, which compares every link-RAM read with a model
+       of the RAMs and their queued write, although no run prefetches an entry
+       whose write is queued
    * - ``lend_valid`` in cycle t and an R_RDY decision
      - the R_RDY rule uses the old grant in cycle t and the new one from cycle
        t+1. ``stat_lend_ack`` is high in cycle t+1, and ``stat_held`` in that

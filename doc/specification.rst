@@ -1099,10 +1099,10 @@ passes only when the testbench fails with the check that the fault is aimed at.
    * - ``test=random``
      - all of the above at random, with gaps in the MAC streams
 
-The top testbench cannot see cell numbers. An empty list of one parity and runs of
-releases of one parity are therefore driven only through the traffic that
-causes them (``test=drain``, ``test=one_row``), and their outcome is checked
-through the frames and the rates.
+The top testbench cannot see cell numbers. Runs of releases of one parity are
+therefore driven only through the traffic that causes them (``test=drain``,
+``test=one_row``), and the assertions of the partition (see `Assertions`_)
+check the lists in every cycle.
 
 The workload counts the words written and the rows read in each group over its
 window. The write rate counts 8 bytes for each word that the block takes,
@@ -1268,3 +1268,96 @@ above:
 
 Each fix can be switched off by a constant near the top of its model, so that
 you can see the counterexample again.
+
+Assertions
+~~~~~~~~~~
+
+The partition RTL contains concurrent assertions for the rules on cells, lists,
+banks and the link RAMs, which the testbench cannot see from the ports of
+``bcp_top``. Each module holds its assertions at its end, together with the
+shadow state that they need, inside ```ifndef SYNTHESIS``. Synthesis defines
+``SYNTHESIS`` and leaves them out, and ``make group-synth`` and
+``make top-synth`` write the same netlists with and without them. The sign-off
+command's design check accepts such a block because it holds assertions.
+
+Verilator enables assertions by default, also in the build of the sign-off
+command's bench check. The assertions therefore run in every cycle of every
+testbench run on the RTL of all eight partitions, and a failure prints the
+assertion's name and ends the run with an error, which fails it. They do not
+run where the partition's netlist stands in for its RTL, nor in the sign-off
+command's mutant runs, which read the RTL without assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Module
+     - Rule checked in each cycle
+   * - ``pool_within_free``
+     - ``bcp_group``
+     - the pool count of the R_RDY rule is not above the free cells
+   * - ``read_of_used``
+     - ``bcp_group``
+     - the reader reads only cells in use
+   * - ``bank_one_user``
+     - ``bcp_store``
+     - the reader and the writer are not on one bank
+   * - ``start_bank_free``
+     - ``bcp_ingress``
+     - a row that allocates a cell is not on the bank of a busy reader
+   * - ``release_to_allocation``
+     - ``bcp_linker``
+     - a release in the cycle of an allocation goes to it, and neither list
+       changes
+   * - ``link_write_once``
+     - ``bcp_linker``
+     - at most one link-RAM write is asked for, over both RAMs
+   * - ``cell_free_on_allocation``
+     - ``bcp_linker``
+     - an allocation takes a free cell
+   * - ``cell_used_on_release``
+     - ``bcp_linker``
+     - a release returns a cell in use
+   * - ``list_cells_free``
+     - ``bcp_linker``
+     - the registers of a list and a landing prefetch hold free cells of the
+       list's parity, each once
+   * - ``cells_add_up``
+     - ``bcp_linker``
+     - free and used cells add up to 256
+   * - ``other_list_on_empty``
+     - ``bcp_linker``
+     - with the list whose turn it is empty, the other list gives the cell
+   * - ``link_read_current``
+     - ``bcp_linker``
+     - each link-RAM read returns the entry as last written, a queued write
+       included
+
+The linker keeps a vector of the cells in use for these checks, set at an
+allocation and cleared at a release, and a model of both link RAMs that follows
+each write. A cell counts as free when it is in a register of a list, in the
+list's count of cells in the RAM, or in a prefetch in flight. A cell released
+in the cycle of an allocation stays in use. ``pool_within_free`` compares the
+credit unit's pool count with these free cells, and leaves out the cell
+released in that cycle on both sides. It catches a pool count that runs ahead
+of the free cells, but not a release that is counted a cycle late.
+
+None of the twelve runs allocates while the list whose turn it is is empty, and
+none chains a prefetch or prefetches an entry whose write is queued. A count
+added to the linker for the purpose, and not kept, found none of these cases in
+the runs at commit ``aa686cb``, and the sign-off command's coverage check lists
+the two branches of the linker that serve them as not reached.
+``other_list_on_empty`` and the queued-write part of ``link_read_current``
+therefore guard cases that no run reaches.
+
+``make assertion-cases`` plants one fault for each assertion in a copy of the
+RTL, runs ``test=one_row`` or ``test=workload`` on it in Verilator, and passes
+only if that assertion fires. It first runs both on the unmodified RTL, where no
+assertion may fire. Since no run reaches its case, the fault for
+``other_list_on_empty`` also makes list 1 refill only when its registers are
+empty. The fault for ``link_read_current`` forwards a staged write to a read of
+the other RAM, because no run reaches the forward itself.
+
+The assertions also run in the simulator, four-state. There the twelve runs pass
+on the RTL of commit ``aa686cb`` with no assertion firing, and each of the twelve
+planted faults fires its assertion.
