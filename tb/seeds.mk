@@ -5,7 +5,7 @@ SEED_JOBS ?= 2
 SEEDS_DIR = $(BUILD_DIR)/seeds
 
 # Each bench is named by its design file designs/NAME.json.
-SEED_BENCHES = bcp_top
+SEED_BENCHES = bcp_top bcp_group
 
 seed_sweep = python3 scripts/seeds.py $(addprefix --bench ,$(SEED_BENCHES)) --seeds $(1) --jobs $(SEED_JOBS) \
 	--models $(BENCH_MODELS)
