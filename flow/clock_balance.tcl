@@ -230,15 +230,30 @@ proc set_stages {pin stages} {
     return $chain
 }
 
+# Return the shapes of feed to try, each a number of buffers and the fraction of the way
+# from the tap to the pin at which each stands, the pin's own first: one buffer below the
+# pin, or two to ten buffers evenly spaced. Every feed ends in a buffer below
+# the pin, so that no pin hangs at the end of a leaf net's wire, whose routed delay the
+# estimate before routing misses, and a feed from a tap far along the strip runs in cells.
+proc feed_shapes {} {
+    set shapes {1 {1.0}}
+    foreach stages {2 3 4 5 6 8 10} {
+        lappend shapes $stages [lmap step [lsort -integer -decreasing [lmap i [lrepeat $stages 0] { incr k }]] {
+            expr {double($step) / $stages}
+        }]
+        unset k
+    }
+    return $shapes
+}
+
 # Move each feed to the net of the tree, the number of buffers and their sizes that
 # bring its partition nearest the strip's mean register at both corners. The buffers
 # stand along the way from the net's driver to the pin so that no stretch of wire is
 # longer than the given span, since the estimate before routing reads a long wire
 # short, and so that the feed's delay lies in cells, which scale between the corners
 # as the strip's tree does, rather than in wire, which does not. For each number of
-# buffers, the four nets are tried whose drivers' outputs arrive nearest 5 ps plus
-# 25 ps a buffer ahead of the pin. A pin beside a net that arrives in time takes it
-# with no buffer.
+# buffers, the six nets are tried whose drivers' outputs arrive nearest 5 ps plus
+# 25 ps a buffer ahead of the pin.
 proc choose_taps {reach span masters} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
@@ -251,7 +266,7 @@ proc choose_taps {reach span masters} {
         set best [list [partition_cost $pin $strips] $present $origin [llength $chain] \
             [lrepeat [llength $chain] 1.0] [lmap buffer $chain { [$buffer getMaster] getName }]]
         set taps [feed_taps $pin $reach]
-        foreach {stages fractions} {0 {} 1 {1.0} 1 {0.5} 2 {1.0 0.5} 3 {1.0 0.67 0.33} 4 {1.0 0.75 0.5 0.25}} {
+        foreach {stages fractions} [feed_shapes] {
             set chain [set_stages $pin $stages]
             set longest [tcl::mathfunc::max {*}[lmap high [concat 1.0 $fractions] low [concat $fractions 0.0] {
                 expr {$high - $low}
@@ -266,7 +281,7 @@ proc choose_taps {reach span masters} {
                     lappend ranked [list [expr {abs($early - 5 - 25 * $stages)}] $tap]
                 }
             }
-            foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+            foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
                 lassign [lindex $entry 1] net arrivals origin
                 connect_tap $pin $chain $net $origin $fractions
                 estimate_parasitics -placement
@@ -312,7 +327,7 @@ proc size_feeds {masters} {
 }
 
 # Give each partition's clock pin a feed of its own from the tap of the tree that
-# balances the partition against the strip: up to four buffers of chosen sizes, the
+# balances the partition against the strip: one to ten buffers of chosen sizes, the
 # last right below the pin, so that the pin's slew stays within the view's latency
 # table and the routed pin wire adds nothing that the estimate missed.
 proc feed_partitions {reach span} {

@@ -25,9 +25,9 @@ export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /
 # Clock trunks on M6 and M7
 export CLOCK_TRUNK_LAYERS = M6-M7
 
-# Each partition's clock pin fed from a tree buffer within 250 um along the strip, by
+# Each partition's clock pin fed from a tree buffer within 700 um along the strip, by
 # buffers no more than 70 um apart
-export FEED_REACH = 250
+export FEED_REACH = 700
 export FEED_SPAN = 70
 
 # Repair after the tree and at global route. The paths from the MAC ports into the
