@@ -732,20 +732,34 @@ the top places each clock pin against the latest one, about 50 ps after the
 mean. The hand-off also contains ``bcp_group.latency``, the mean
 register latency at each corner for each clock slew in the view's table.
 It is measured on the routed partition, in the same session as the view of that
-corner. The top then balances each partition in two steps, after the tree is
-built and again on the routed and extracted tree:
+corner. The top then gives each partition's clock pin a feed of its own:
 
-#. A partition that is early at the slow corner by more than 8 ps (about half
-   of the smallest buffer) gets a buffer ahead of its pin, and one that is late
-   by more than 8 ps loses a buffer that the balance added.
-#. A partition that is still late by more than 8 ps, with no added buffer to
-   take out, bypasses the tree's buffer that drives its pin alone, if its
-   offsets less that buffer's delay cost less. The routed layout of run r11
-   needed this for ``u_group0``, which sat 14.2 ps late at SS and 21.6 ps at FF
-   without it, and -1.6 and +12.5 ps with it, on the flow's extraction.
-#. The buffers that drive only the pin are resized within the threshold voltage
-   of the tree, and each step is kept if it lowers the larger of the slow and
-   fast offsets.
+#. After the tree is built, each pin gets a chain of one to ten buffers from a
+   net of the tree up to 700 um away along the strip. The buffers stand evenly
+   spaced on the way from the net's driver to the pin, no more than 70 um apart,
+   and the last stands below the pin, so that the pin's slew stays within the
+   view's latency table and no pin hangs at the end of a leaf wire. For each
+   number of buffers the nets whose arrival best fits it are tried, and the
+   buffers are sized one at a time. The feed kept is the one whose registers lie
+   nearest the aim at both corners.
+#. The tree's trunks and the feeds are routed on M6 and M7.
+#. On the routed and extracted layout, before the ECO, the feed buffers are
+   sized again within the tree's threshold voltage. After the ECO has rerouted
+   and the layout is extracted again, their threshold voltage is trimmed, which
+   keeps their footprint and needs no new routing.
+
+The aim is 6 ps after the strip's mean register at both corners on the flow's
+extraction. On the layout of commit ``1828642``, which aimed at 0 ps, the
+sign-off command's extraction put the strip's mean register 16.9 ps later at SS
+and 15.2 ps later at FF than the flow's extraction did, and the partitions'
+registers 2.1 to 10.7 ps less late than that. Feeds made mostly of cells move
+less than the strip's long trunk wires, and the longest feeds, at the ends of
+the strip, move most like the strip. The feeds of ``u_group0`` and ``u_group7``
+are the longest, about 380 um and 340 um, because no net of the tree within 250
+um of their pins arrives early enough for a feed with buffers. With taps only
+that near, the build of commit ``4674a8d`` hung both pins on leaf nets with no
+buffer, and on the routed extraction their registers sat 18.6 and 6.1 ps after
+the strip's at SS and 23.1 and 18.4 ps at FF.
 
 A partition with a long wire to its pin ends later at the fast corner than at
 the slow one, because wire delay does not scale between the corners as cell
@@ -755,10 +769,9 @@ over 20.6 ps at SS and 18.2 ps at FF, and the latest lies 10.4 ps and 9.9 ps
 after their mean (clock-tree check of run r09, on the sign-off command's
 extraction). The mean of a partition may therefore lie up to 19 ps from that of
 the strip at SS, and up to 20 ps at FF, before one of its port registers leaves
-that window. The project's clock-tree
-check holds 10 ps at SS and 15 ps at FF, inside those bounds, and the flow aims
-at 3 ps. Flat timing over both netlists, with the parasitics of each copy, must
-also pass by itself.
+that window. The project's clock-tree check holds 10 ps at SS and 15 ps at FF,
+inside those bounds. Flat timing over both netlists, with the parasitics of
+each copy, must also pass by itself.
 
 Scan
 ----

@@ -46,12 +46,17 @@ proc strip_means {} {
 
 # Return the cost of a partition's offsets, given by corner: the larger of the slow
 # offset and two thirds of the fast one, since the fast corner allows half as much
-# again (Specification, clock distribution).
+# again (Specification, clock distribution). Each offset counts from the aim that
+# FEED_AIM gives by corner, such as "slow 6 fast 6": the flow's extraction times the
+# strip's long trunk wires faster than the sign-off extraction does, and the feeds,
+# whose delay lies mostly in cells, by less, so the partitions are aimed that much
+# after the strip's mean on the flow's parasitics.
 proc offset_cost {offsets} {
     set cost 0
     dict for {corner offset} $offsets {
         set weight [expr {$corner eq "fast" ? 2.0 / 3.0 : 1.0}]
-        set cost [expr {max($cost, abs($offset) * $weight)}]
+        set aim [expr {[info exists ::env(FEED_AIM)] ? [dict get $::env(FEED_AIM) $corner] : 0.0}]
+        set cost [expr {max($cost, abs($offset - $aim) * $weight)}]
     }
     return $cost
 }

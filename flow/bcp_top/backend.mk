@@ -30,6 +30,13 @@ export CLOCK_TRUNK_LAYERS = M6-M7
 export FEED_REACH = 700
 export FEED_SPAN = 70
 
+# On the layout of commit 1828642 the sign-off extraction put the strip's mean register
+# 16.9 ps later at SS and 15.2 ps later at FF than the flow's extraction, and the
+# partitions' registers 2.1 to 10.7 ps and 2.6 to 10.4 ps less late than that, so that
+# u_group2, u_group3 and u_group5 sat 11.0 to 11.9 ps before the strip at SS. The
+# feeds aim 6 ps after the strip's mean at both corners on the flow's parasitics.
+export FEED_AIM = slow 6 fast 6
+
 # Repair after the tree and at global route. The paths from the MAC ports into the
 # partitions are the top's worst, and the partition's setup at its pins moves by
 # tens of ps between builds, so setup keeps 20 ps in hand.
