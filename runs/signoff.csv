@@ -14,16 +14,16 @@ bcp_group,wire_length_um,272649
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,5579.15
+bcp_top,cell_area_um2,5566.54
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.009195
+bcp_top,hold_slack_ns,0.009097
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,893.73
-bcp_top,setup_slack_ns,0.021764
+bcp_top,power_mw,911.543
+bcp_top,setup_slack_ns,0.062018
 bcp_top,synth_cells,25003
 bcp_top,timed_endpoints,48897
-bcp_top,wire_length_um,551481
+bcp_top,wire_length_um,551497
