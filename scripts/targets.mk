@@ -2,7 +2,9 @@
 
 TARGETS_DIR = $(BUILD_DIR)/targets
 TARGET_LEFS = $(SYNTH_LEFS) $(GROUP)/handoff/bcp_group.lef
-TARGET_BENCH ?= $(BUILD_DIR)/signoff/bcp_group/bench/run.test=one_row.log
+# The rates come from the top's testbench: the partition's sign-off runs its own testbench,
+# which prints none.
+TARGET_BENCH ?= $(BUILD_DIR)/signoff/bcp_top/bench/run.test=one_row.log
 TARGET_PATHS ?= $(BUILD_DIR)/signoff/bcp_group/timing/func/SS/setup.rpt
 
 # Target check of both levels' final layouts, placements, netlists and constraints: $(1) final DEF of the top
