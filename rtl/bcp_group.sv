@@ -350,14 +350,23 @@ module bcp_group
   end
 
 `ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (reset_stage !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks across the units, run in simulation only. A release in this cycle adds one
   // cell to both sides of the pool check, so it is left out of both.
-  pool_within_free: assert property (@(posedge clk) disable iff (reset_stage !== 1'b1)
+  pool_within_free: assert property (@(posedge clk) disable iff (!checks_on || reset_stage !== 1'b1)
     u_credit.available_cells <= u_linker.free_cells)
     else $error("pool_within_free: pool count %0d with %0d cells free", $sampled(u_credit.available_cells),
                 $sampled(u_linker.free_cells));
 
-  read_of_used: assert property (@(posedge clk) disable iff (reset_stage !== 1'b1)
+  read_of_used: assert property (@(posedge clk) disable iff (!checks_on || reset_stage !== 1'b1)
     read_valid |-> u_linker.cell_used[read_cell])
     else $error("read_of_used: row read from cell %0d, which is free", $sampled(read_cell));
 `endif

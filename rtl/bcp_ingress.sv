@@ -273,8 +273,17 @@ module bcp_ingress
   assign frame_end_port = push_port;
 
 `ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check the start bank of a new cell, in simulation only
-  start_bank_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  start_bank_free: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     alloc_take && reader_busy |-> write_bank != reader_bank)
     else $error("start_bank_free: row 0 of cell %0d on bank %0d, which the reader uses", $sampled(write_cell),
                 $sampled(write_bank));

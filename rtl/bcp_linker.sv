@@ -320,6 +320,15 @@ module bcp_linker
   );
 
 `ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks of the free lists, run in simulation only. The cell vector and the link
   // model are shadow state for the assertions and are not built.
   logic [CELLS-1:0]            cell_used;
@@ -384,42 +393,42 @@ module bcp_linker
     end
   end
 
-  release_to_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_to_allocation: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     alloc_take && release_valid |-> (alloc_cell == release_cell) && (pop == '0) && (append == '0))
     else $error("release_to_allocation: cell %0d released while cell %0d is allocated", $sampled(release_cell),
                 $sampled(alloc_cell));
 
-  link_write_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  link_write_once: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     init_done |-> !(alloc_take && link_write && (append_ram != '0)) && (append_ram != 2'b11)
                   && (write_enable != 2'b11))
     else $error("link_write_once: more than one link-RAM write in a cycle");
 
-  cell_free_on_allocation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  cell_free_on_allocation: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     alloc_take && !release_valid |-> !cell_used[alloc_cell])
     else $error("cell_free_on_allocation: cell %0d allocated while in use", $sampled(alloc_cell));
 
-  cell_used_on_release: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  cell_used_on_release: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     release_valid |-> cell_used[release_cell])
     else $error("cell_used_on_release: cell %0d released while free", $sampled(release_cell));
 
   for (genvar list = 0; list < 2; list++) begin : g_list_check
-    list_cells_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    list_cells_free: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       !window_fault[list])
       else $error("list_cells_free: list %0d holds a cell in use, a cell twice or a cell of the other parity", list);
   end
 
-  cells_add_up: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  cells_add_up: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     free_cells + (CELL_BITS+1)'($countones(cell_used)) == (CELL_BITS+1)'(CELLS))
     else $error("cells_add_up: %0d free and %0d used cells", $sampled(free_cells), $countones($sampled(cell_used)));
 
-  other_list_on_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  other_list_on_empty: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     init_done && !window_valid[turn][0] && window_valid[!turn][0] && !release_valid
     |-> alloc_ready && (alloc_cell == {window_index[!turn][0], !turn}))
     else $error("other_list_on_empty: list %0d is empty and list %0d does not give cell %0d", $sampled(turn),
                 !$sampled(turn), $sampled({window_index[!turn][0], !turn}));
 
   for (genvar ram = 0; ram < 2; ram++) begin : g_read_check
-    link_read_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    link_read_current: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       prefetch_landing[ram] || (chain_landing && (chain_ram == 1'(ram)))
       |-> read_result[ram] == link_expected[ram])
       else $error("link_read_current: link RAM %0d returned %h for %h", ram, $sampled(read_result[ram]),

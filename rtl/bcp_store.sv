@@ -89,8 +89,17 @@ module bcp_store
   end
 
 `ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check the banks, in simulation only
-  bank_one_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank_one_user: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(write_valid && read_valid && (write_bank == read_bank)))
     else $error("bank_one_user: reader and writer on bank %0d", $sampled(read_bank));
 `endif
