@@ -199,3 +199,29 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r13 <r13_release.rst>`_
+     - ``d3a190c``
+     - ``bcp_group``
+     - sign-off with the release bars, PASS
+     - +40.2
+     - 0
+     - +5.2
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r13 <r13_release.rst>`_
+     - ``d3a190c``
+     - ``bcp_top``
+     - sign-off with the release bars, all passed but drc, which had not reported
+     - +62.0
+     - 0
+     - +9.1
+     - 0 at detailed route
+     - not reported
+     - 317,751
+
+Run r12 built no layout and has no row above. Its records are `r12_equivalence
+<r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
+`r12_seeds <r12_seeds.rst>`_, on the testbench runs at seeds 1 to 24. The
+hand-off manifests of release 1.1 are ``r13_bcp_group.manifest`` and
+``r13_bcp_top.manifest``.
