@@ -8,7 +8,8 @@ The protocol models found R19 to R22. The testbench runs and mutants found R23
 to R26 after the RTL was frozen, and the layouts and netlists at the first
 whole sign-off gave R27 to R31. A new testbench run and the rebuilt
 top before release gave R32 and R33. The partition testbench gave R34 and R35
-after release 1.0. Each fix is given in the Design specification
+after release 1.0, the items closed for release 1.1 are R36 to R42, and the
+release run and the seeds of ``test=workload`` gave R43 and R44. Each fix is given in the Design specification
 or the Interface specification.
 
 .. list-table::
@@ -330,3 +331,110 @@ or the Interface specification.
      - ``bcp_group_tb`` ``test=base_share``, which failed on the RTL before
        the fix in its ``link`` check, and the planted fault
        ``group_base_fit_lag``
+   * - R36
+     - On the sign-off extraction of run r11 the registers of ``u_group4``,
+       ``u_group5`` and ``u_group7`` sat up to 13.4 ps after the strip's at SS
+       (limit 10 ps) and ``u_group7``'s 17.9 ps at FF (limit 15 ps). The
+       balance stepped in buffer-sized quanta, bypassed leaf buffers, was
+       judged before the ECO reroute, and left 59.6 ps of slew at a pin.
+     - medium
+     - Each partition pin has a feed of its own: one to ten buffers, evenly
+       spaced from a chosen tap of the tree up to 700 um away, the last below
+       the pin, sized on the estimate and again on the routed extraction, and
+       trimmed in threshold voltage after the ECO reroute on the final
+       extraction. The tree's trunks run on M6 and M7, and the feeds aim
+       6 ps after the strip's mean on the flow's extraction, which times the
+       strip's trunks faster than the sign-off extraction does. In run r13
+       all 40 items pass on the sign-off extraction: -9.1 to +2.5 ps at SS
+       and -7.6 to +11.3 ps at FF, with 8.1 to 13.0 ps of slew at the pins
+       at SS. Flat hold at FF is +6.2 ps (r11: +6.3 ps), on a path inside
+       ``u_group3``; across the partition boundary it is +9.9 ps (r11:
+       +13.7 ps).
+     - the clock-tree check of run r13
+   * - R37
+     - The top's global placement once did not repeat across sessions, and a
+       rebuild could be compared only by its figures.
+     - low
+     - Each hand-off manifest gives the hash of every view, the commit, the
+       thread count and the host's CPU, with the GDS hashed with its dates
+       zeroed, and each release's manifests are kept in runs/. The cause of
+       the earlier non-repeat is not found. No view of release 1.0 is
+       unchanged in release 1.1, so the comparison is between builds of 1.1.
+     - runs/r13_bcp_group.manifest, runs/r13_bcp_top.manifest
+   * - R38
+     - The partition's MAC input budget was 500 ps in the specification,
+       530 ps in its constraints and 500 ps in its sign-off configuration,
+       while the top spends up to 85 ps before the pins, so the two levels
+       could each close and fail together.
+     - medium
+     - The budgets are derived from the spend measured flat at each pin
+       (Design specification, Port spend): MAC ports 600 ps, switch-core
+       inputs 690 ps and outputs 820 ps, the same in all three places, and
+       the partition closes to them. The strip ports keep 470 ps and miss it,
+       because the top does not keep the bus stages under their partitions.
+       The partition closes with +40.2 ps of setup at SS (run r13). On the release layouts one MAC input asks 0.7 ps more
+       than its budget and three switch-core inputs 2.9 ps more hold
+       budget, since the new clock feed moves the end partitions' registers
+       within the clock-tree limits.
+     - ``make port-spend``; the strip ports are listed in signoff/pending
+   * - R39
+     - The rules of requests that meet on cells, lists, banks and the link
+       RAM, and the partition-port rules (``lend_valid``, the cut, the old
+       grant until ``stat_lend_ack``, the round-robin order, the settings
+       hold, the release of discarded cells) were checked by no test.
+     - medium
+     - Twelve assertions in the partition RTL, run in every testbench run,
+       and the partition testbench ``bcp_group_tb`` at the partition's ports,
+       which the partition's sign-off configuration runs. It found R34 and
+       R35.
+     - ``make assertion-cases``, ``make group-bench-cases``, the Checked by
+       column of the Interface specification
+   * - R40
+     - ``test=base_share`` failed at seed 6 (no request found the reader
+       idle), and only seed 1 ran in sign-off.
+     - low
+     - A fault of the testbench: each run now ends with a request made with
+       the reader idle. ``make seeds`` runs every run of both testbenches at
+       seeds 1 to 24. On the release RTL 569 of 576 runs pass; the seven
+       that fail are listed in run r13 (a write rate of 27.1994 GB/s at five
+       seeds of ``test=workload``, and a queued-frame count of seven against
+       the model's six at two seeds of ``test=link``).
+     - ``make seeds``, ``make seeds-case``
+   * - R41
+     - The README's targets table left out targets of the requirements and
+       gave the utilization only as met within 2 points.
+     - low
+     - ``make targets`` prints each target's figure, limit and state from the
+       final layouts and reports, and fails on a target missed or not shown.
+     - ``make targets``, ``make targets-case``
+   * - R42
+     - The sign-off RTL check left 14 of 26,866 points of the partition's
+       pool count, held counts and ``base_fits`` to random cycles, among them
+       the count that keeps credits off cells not yet free.
+     - low
+     - The credit unit selects the one reservation returned and the one
+       claim of each cycle instead of summing all four, and ``base_fits``
+       tests two sums against the pool instead of the larger of two, which
+       is the cleaner design. The check then proves all 8,318 registers'
+       next states with no point left to random cycles (run r13).
+     - run r12 (equivalence), the ``rtl`` check of run r13
+   * - R43
+     - The partition's assertions fired in the first cycle of every gate-level
+       run of the top, where registers start at random values and the
+       partitions had not yet seen a reset.
+     - low
+     - Each module holds its assertions until its first reset. The design is
+       unchanged, since the assertions are left out of synthesis.
+     - the ``gatesim`` check of the top in run r13, which failed 24 of 24
+       runs before the change
+   * - R44
+     - At five seeds of ``test=workload`` one port stalls for one cycle at full
+       load. The write arbiter's second class assumes that the reader steps
+       to the next bank, but at a cell or frame end it moves to the next start
+       bank, which in each case held every ready row of a full port.
+     - medium
+     - None in release 1.1. A packer that counts a full port as at risk unless
+       it has a ready row for a new cell or two ready rows on different banks
+       passes every seed of the top testbench's workload, and is not yet
+       synthesized, timed or run on the partition testbench.
+     - ``make seeds``, ``test=workload`` at seeds 9, 12, 13, 14 and 20

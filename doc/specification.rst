@@ -181,8 +181,17 @@ port, and neither the second class nor the bank preference existed.
 
 These results are those of seed 1. At seeds 9, 12, 13, 14 and 20 of 1 to 24,
 one port of one group stalls for one cycle in the window, so that group takes
-47,999 of 48,000 words (27.1994 GB/s) and the workload fails (run r12). The
-cause has not been traced.
+47,999 of 48,000 words (27.1994 GB/s) and the workload fails (runs r12 and
+r13). The cause is the second class of the write arbiter (see Frame store),
+which assumes that the reader steps to the next bank. At a cell end the reader
+moves to the start bank of the next cell, and at a frame end to that of the
+next frame. In each failing seed it moved onto the one bank that held every
+ready row of a full port, in the cycle in which that port completed a row, so
+the row could not leave and ``mac_rx_ready`` fell for one cycle. A packer
+whose second class counts a full port as at risk unless it has a ready row for
+a new cell, or two ready rows on different banks, passes every run of the top
+testbench at seeds 1 to 24 except the two of ``test=link`` listed in run r13.
+It is not part of release 1.1, which keeps the fault.
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -957,7 +966,16 @@ input of a copy moved by up to 10.6 ps between the two tops (``u_group4``), and
 that is the spread of the top's spend between builds. On the r11 partition, its
 own timing with these budgets gives -36.3 ps of setup at ``mac_rx_valid[2]``
 and -10.4 ps at ``sw_req_port[0]``, against +33.7 and +49.6 ps with the budgets
-of 530 and 630 ps before. The partition must be closed again to them.
+of 530 and 630 ps before. Closed again to them, the partition of release 1.1
+keeps +40.2 ps of setup at SS and +5.2 ps of hold at FF (run r13), and on the
+release layouts of both levels ``make port-spend`` gives the MAC
+outputs and the switch-core outputs within their budgets (593.2 and 782.1 ps
+asked at most). One MAC input asks 600.7 ps (``u_group0`` ``mac_rx_err[0]``),
+three switch-core inputs ask a hold budget of -32.9 ps (``u_group7``
+``sw_req_port[1]``), and the strip ports ask up to 590.2 and 733.1 ps. The MAC
+and switch-core misses come from the clock feed of release 1.1, which moves the
+registers of the end partitions within the clock-tree limits, while the
+budgets' margins were taken from the tops of run r11.
 
 The setup that the partition asks at its MAC inputs moves by tens of ps between
 builds because its repair works only to its own budget and leaves the rest as
@@ -1296,9 +1314,17 @@ command's design check accepts such a block because it holds assertions.
 Verilator enables assertions by default, also in the build of the sign-off
 command's bench check. The assertions therefore run in every cycle of every
 testbench run on the RTL of all eight partitions, and a failure prints the
-assertion's name and ends the run with an error, which fails it. They do not
-run where the partition's netlist stands in for its RTL, nor in the sign-off
-command's mutant runs, which read the RTL without assertions.
+assertion's name and ends the run with an error, which fails it. They also run
+in the top's gate-level runs, where the partitions stand as RTL beside the top's
+netlist. They do not run where the partition's netlist stands in for its RTL,
+nor in the sign-off command's mutant runs, which read the RTL without
+assertions.
+
+Each module holds its assertions until it has seen its first reset, because
+the state before that reset is arbitrary. The gate-level runs start every
+register at random values, and the top's reset pipeline reaches the partitions
+one cycle after the run starts. Without the hold, ``cell_used_on_release``
+failed all 24 of the top's gate-level runs in that first cycle (run r13).
 
 .. list-table::
    :header-rows: 1
