@@ -212,12 +212,12 @@ command. A dash means that the stage was not reached.
    * - `r13 <r13_release.rst>`_
      - ``d3a190c``
      - ``bcp_top``
-     - sign-off with the release bars, all passed but drc, which had not reported
+     - sign-off with the release bars, PASS
      - +62.0
      - 0
      - +9.1
      - 0 at detailed route
-     - not reported
+     - 0
      - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence

@@ -40,13 +40,15 @@ view kept its hash. Its steps gave::
     SIGNOFF PASS bcp_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff: signoff-group passed in 928 s
     signoff: signoff-top started
+    PASS  drc          3 of 3 items passed, 6626 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's sign-off had passed 26 checks, and was running ``drc`` on the 668
-windows of its layout, when this record was written. Its release verdict, and
-the ``final-checks`` step that follows it, are therefore not part of this
-record. The project's own checks were run on the same build by ``make -k
-final-checks`` in the same clone, beside the top's ``drc``, and are given
-below.
+The top's sign-off took 6,626 s, nearly all of it in ``drc`` on the 668
+windows of its layout. The ``final-checks`` step of the command had not ended
+when this record was written, so the project's own checks given below come
+from ``make -k final-checks`` on the same build in the same clone, run beside
+the top's ``drc``.
 
 Excerpts of the reports are in ``reports/r13_bcp_group.txt``,
 ``reports/r13_bcp_top.txt`` and ``reports/r13_own_checks.txt``, and the
@@ -100,23 +102,24 @@ figure within 2% of runs/signoff.csv::
     PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS bcp_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top passed every check that had finished, gate-level simulation included::
+The top gives SIGNOFF PASS with the release bars as well::
 
     PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  drc          3 of 3 items passed, 6626 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
             note: survivor 28 (all): rtl/bcp_gcfg.sv:213: bit 0 of 'others + (COUNT_BITS+4)'(held_cells[port])'
             inverted in 'with_held <= (COUNT_BITS+4)'(CELLS)', in the logic of u_group1.u_gcfg.base_fits
 
-The top's figures in the table below come from the ``--record`` runs on the
-development build, whose layout is the same. The release run's timing reports
-and power table are byte for byte those of the record runs, so its figures
-will be the same.
+The release run read every recorded figure of both levels back within 2%. Its
+timing reports and power table are byte for byte those of the ``--record``
+runs on the development build, whose layout is the same.
 
 The checks that passed are lock, size, structure, design, placement,
 crossings, equiv, parasitics, bench, electrical, slack, corners, coverage,
 grid, gatesim, rtl, macros, power, mutants, lvs, routing, ir, exceptions,
-clocks, constrained and sdc. The ``drc`` check and the ``levels``, ``goals``
-and ``record`` checks after it had not reported.
+clocks, constrained, sdc, drc, levels, goals and record.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +159,7 @@ and ``record`` checks after it had not reported.
      - 8,318 of 8,318, none left
    * - DRC markers at both levels
      - 0
-     - 0 at the partition; the top's still running
+     - 0
 
 Project checks
 --------------
