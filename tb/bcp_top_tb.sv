@@ -1917,6 +1917,93 @@ module bcp_top_tb;
     reg_check(ADDR_GROUP_LENDABLE, 1);
   endtask
 
+  // Drop the link requests of ports first to last, stride apart, for one cycle, and
+  // return the cycles from the request rising again to each link ready.
+  task automatic bounce_links(int first, int last, int stride, output longint latency[PORTS]);
+    longint raised;
+    @(negedge clk);
+    for (int port = first; port <= last; port += stride)
+      mac_link_req[port] <= 1'b0;
+    @(negedge clk);
+    for (int port = first; port <= last; port += stride)
+      mac_link_req[port] <= 1'b1;
+    raised = cycle;
+    for (int waited = 0; waited < 200; waited++) begin
+      bit all_up;
+      @(posedge clk);
+      all_up = 1;
+      for (int port = first; port <= last; port += stride)
+        all_up &= link_up_cycle[port] > raised;
+      if (all_up)
+        break;
+    end
+    for (int port = first; port <= last; port += stride) begin
+      latency[port] = link_up_cycle[port] - raised;
+      if (link_up_cycle[port] <= raised)
+        fail($sformatf("port %0d: link not up again 200 cycles after a one-cycle drop of its request", port));
+    end
+    cycles(1);
+  endtask
+
+  // Local port 0 of groups 1 to 7 comes up on a grant with 64 cells reserved for 16
+  // credits over a base share of 32. Its grant is then cut to zero, so the reservation
+  // stands 32 cells over its limit, and a base share of 64 waits for the next bring-up.
+  // With the other ports at 64 cells, that share fills the pool exactly, whether the
+  // port counts at its new limit or at the reservation it returns as its link drops.
+  // A share that fits must come up as soon as one that needs no room, so each
+  // bring-up after a one-cycle drop of the request must take the same time.
+  task automatic exact_fit();
+    longint plain[PORTS];
+    longint filled[PORTS];
+    note("base share that fills the pool exactly on local port 0 of groups 1 to 7");
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS) begin
+      link_request(port, port, 0);
+      wait_until_links(port, port, 0, 100);
+      configure_port(port, 484, 16, 32);
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 484);
+    end
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS)
+      link_request(port, port, 1);
+    fork
+      echo(GROUP_PORTS, 1000);
+      echo(2 * GROUP_PORTS, 1000);
+      echo(3 * GROUP_PORTS, 1000);
+      echo(4 * GROUP_PORTS, 1000);
+      echo(5 * GROUP_PORTS, 1000);
+      echo(6 * GROUP_PORTS, 1000);
+      echo(7 * GROUP_PORTS, 1000);
+    join
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS)
+      wait_grant(port);
+    wait_until_links(GROUP_PORTS, PORTS - 1, 1);
+
+    // the same drop with nothing pending
+    bounce_links(GROUP_PORTS, PORTS - 1, GROUP_PORTS, plain);
+
+    // grant cut with the reservation held, then the larger base share
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS)
+      reg_write_word(port_register(port, REG_GRANT_CFG), 484);
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS)
+      wait_grant(port);
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS) begin
+      reg_write_word(port_register(port, REG_BASE_SHARE), 64);
+      if (!model.base_fits(port))
+        fail($sformatf("port %0d: the model does not fit base share 64", port));
+    end
+    cycles(20);
+    bounce_links(GROUP_PORTS, PORTS - 1, GROUP_PORTS, filled);
+    for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS) begin
+      note($sformatf("port %0d up %0d cycles after its request with nothing pending, %0d with a base share that fills the pool",
+                     port, plain[port], filled[port]));
+      if (filled[port] != plain[port])
+        fail($sformatf("port %0d: a base share that fills the pool exactly took %0d cycles to come up, against %0d with nothing pending",
+                       port, filled[port], plain[port]));
+      reg_check(port_register(port, REG_CREDITS), 1);
+      reg_check(port_register(port, REG_BASE_SHARE), 1);
+    end
+    reg_check(ADDR_GROUP_LENDABLE + 1, 1);
+  endtask
+
   // Group 0 runs on data fields of 484 bytes (4 cells per credit) and base shares of 32, with
   // ports 1 and 2 borrowing the rest of the pool through grants of 64 cells.
   task automatic run_base_share();
@@ -1975,6 +2062,7 @@ module bcp_top_tb;
     enable_traffic(0, GROUP_PORTS - 1, 1);
     cycles(1500);
     drain_and_check();
+    exact_fit();
   endtask
 
   // Frame credits met by requests, an early bring-up and an R_RDY met by a frame start at credit count zero.
