@@ -567,15 +567,25 @@ as follows.
        value back ends the wait (`Grants`_).
      - ``test=base_share``. ``bcp_group_tb`` ``test=base_share`` through
        ``link``, also with the write in the cycle in which port 2 becomes free
-       to leave link down and in the cycle in which it leaves
+       to leave link down and in the cycle in which it leaves.
+       ``test=base_share`` also gives local port 0 of groups 1 to 7 a base
+       share that fills the pool exactly, with its grant cut and its
+       reservation over the new limit returned as its request drops for one
+       cycle. Its bring-up must then take as many cycles as a drop with nothing
+       pending.
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
      - ``bcp_group_tb`` for the partition's part, that a cut takes effect in
        the cycle after ``lend_valid`` and that ``stat_held`` at the
-       acknowledge counts every R_RDY under the old grant. The ledger's count
-       is not checked. ``test=meets`` writes a grant for port 2 while port 1,
-       its grant cut, still borrows, and compares only ``GROUP_LENDABLE``
-       with the reference model.
+       acknowledge counts every R_RDY under the old grant. ``test=meets``
+       writes a grant for port 2 while port 1, its grant cut, still borrows,
+       and compares ``GROUP_LENDABLE`` with the reference model. The ledger's
+       count during the cut cannot be checked at the top's ports. The ledger
+       holds the next evaluation of the group until the acknowledge, so the
+       count shows only in ``GROUP_LENDABLE`` between the grant write and its
+       acknowledge. Neither event reaches a port, and a register read cannot
+       be aimed at that window of a few tens of core cycles, because the
+       testbench does not know in which core cycle the read samples.
    * - Two ports of one group whose grants change in turn get them 74 cycles
        apart (`Grants`_).
      - ``test=limits``, from the cycles in which the links of group 0, each
@@ -587,8 +597,13 @@ as follows.
        acknowledge (`Registers`_).
      - ``bcp_group_tb`` ``hold`` checks the rule at the partition's
        ``cfg_`` port in every cycle, where the testbench itself drives the
-       port as the top must. The hold that the top makes is not checked,
-       only the ``CONFIG_PENDING`` value read later.
+       port as the top must. The hold that the top makes cannot be checked at
+       the top's ports. An access that follows the held write waits for it,
+       so ``CONFIG_PENDING`` reads 1 whether the write was held or not. A
+       write passed early would show only through a bring-up that applies it
+       while a grant sized for the old base share is still on its way, and the
+       testbench sees neither the grant write nor the cycle in which the
+       partition takes a register write.
    * - The reader releases a discarded frame's cells in cycles in which it
        sends no row, ahead of later frames of the same port (`Switch core`_).
      - ``bcp_group_tb`` ``release`` for the order in every run, with
