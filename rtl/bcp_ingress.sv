@@ -161,7 +161,7 @@ module bcp_ingress
 
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
   // port whose next word ends a row goes before the others, since it stalls otherwise,
-  // and then a full port that has no row to write if the reader steps to the next bank.
+  // and then a full port whose ready rows could all be blocked by one bank.
   // Among equals a row on the bank after the reader's goes first: the reader steps one
   // bank a cycle, and round-robin in step with it would leave that row blocked.
   always_comb begin

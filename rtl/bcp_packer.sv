@@ -137,6 +137,8 @@ module bcp_packer
   logic [1:0]                        passing;
   logic [1:0]                        eligible;
   logic [1:0]                        writable_next;
+  logic [1:0]                        slot_ready;
+  logic [1:0][1:0]                   slot_bank;
   logic                              oldest;
   logic                              candidate;
   logic [1:0]                        written;
@@ -247,7 +249,6 @@ module bcp_packer
       logic       younger;
       logic [1:0] bank;
       logic       bank_ok;
-      logic       bank_ok_next;
       logic       ready;
       logic       cell_ok;
       logic       order_ok;
@@ -257,13 +258,22 @@ module bcp_packer
       ends = slot_fields[slot].last && !passing[slot];
       bank = slot_start[slot] + slot_fields[slot].row;
       bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
-      bank_ok_next = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank + 2'd1);
       cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
       order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
       ready = slot_valid[slot] && cell_ok && order_ok && !(ends && end_blocked)
               && (!ends || slot_fields[slot].first || slot_head_known[slot]);
       eligible[slot] = ready && bank_ok;
-      writable_next[slot] = ready && bank_ok_next;
+      slot_ready[slot] = ready;
+      slot_bank[slot] = bank;
+    end
+
+    // At a cell or frame end the reader jumps to the next start bank, not to the
+    // bank after its own, so count a row as writable next cycle only when no one
+    // bank can block every ready row of the port.
+    for (int slot = 0; slot < 2; slot++) begin
+      writable_next[slot] = slot_ready[slot]
+                            && (slot_fields[slot].new_cell
+                                || (slot_ready[1-slot] && (slot_fields[1-slot].new_cell || (slot_bank[1-slot] != slot_bank[slot]))));
     end
     if (slot_valid == 2'b11) begin
       oldest = older;
