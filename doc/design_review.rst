@@ -433,8 +433,9 @@ or the Interface specification.
        to the next bank, but at a cell or frame end it moves to the next start
        bank, which in each case held every ready row of a full port.
      - medium
-     - None in release 1.1. A packer that counts a full port as at risk unless
-       it has a ready row for a new cell or two ready rows on different banks
-       passes every seed of the top testbench's workload, and is not yet
-       synthesized, timed or run on the partition testbench.
-     - ``make seeds``, ``test=workload`` at seeds 9, 12, 13, 14 and 20
+     - Fixed after release 1.1 (commit ``2b68e0f``). The second class counts a
+       full port as at risk unless it has a ready row for a new cell or two
+       ready rows on different banks, which no single bank can block. The
+       reader's next bank is no longer assumed.
+     - ``make seeds``, where ``test=workload`` failed at seeds 9, 12, 13, 14
+       and 20 before the fix and passes at all 24 seeds after it

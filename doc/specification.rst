@@ -137,8 +137,9 @@ The arbiter serves the ports in the following order, round-robin within each
 class:
 
 #. a full port whose next word ends a row, or whose packing row holds a row,
-#. a full port that would have no writable row if the reader stepped to the
-   next bank,
+#. a full port whose ready rows could all be blocked by one bank, which is a
+   full port with no ready row for a new cell and no two ready rows on
+   different banks,
 #. any other full port,
 #. any port with a writable row.
 
@@ -179,19 +180,23 @@ port, and neither the second class nor the bank preference existed.
      -
      - 12,000 of 12,000 (27.2000 GB/s)
 
-These results are those of seed 1. At seeds 9, 12, 13, 14 and 20 of 1 to 24,
-one port of one group stalls for one cycle in the window, so that group takes
-47,999 of 48,000 words (27.1994 GB/s) and the workload fails (runs r12 and
-r13). The cause is the second class of the write arbiter (see Frame store),
-which assumes that the reader steps to the next bank. At a cell end the reader
-moves to the start bank of the next cell, and at a frame end to that of the
-next frame. In each failing seed it moved onto the one bank that held every
-ready row of a full port, in the cycle in which that port completed a row, so
-the row could not leave and ``mac_rx_ready`` fell for one cycle. A packer
-whose second class counts a full port as at risk unless it has a ready row for
-a new cell, or two ready rows on different banks, passes every run of the top
-testbench at seeds 1 to 24 except the two of ``test=link`` listed in run r13.
-It is not part of release 1.1, which keeps the fault.
+These results are those of seed 1. The second class makes no assumption about
+the reader's next bank. A row for a new cell is never blocked, and the reader
+can block only one of two rows on different banks, so a full port outside the
+class has a writable row in the next cycle as long as its rows stay ready.
+
+Release 1.1 (run r13) has an earlier second class, a full port that would have
+no writable row if the reader stepped to the next bank. The reader does that
+only inside a cell. At a cell end it moves to the start bank of the next cell,
+and at a frame end to that of the next frame. At seeds 9, 12, 13, 14 and 20 of
+1 to 24 it moved onto the one bank that held every ready row of a full port, in
+the cycle in which that port completed a row. The row could not leave,
+``mac_rx_ready`` fell for one cycle, and the group took 47,999 of 48,000 words
+(27.1994 GB/s), so the workload failed (runs r12 and r13). With the present
+class ``test=workload`` passes at all 24 seeds with no stalled port-cycle.
+Note that the write rate equals the arrival rate at full load, so the arbiter
+must find a writable row at every deadline. The 24 seeds show that it does for
+their traffic, which is evidence but not proof for all traffic.
 
 Read pipeline
 ~~~~~~~~~~~~~
