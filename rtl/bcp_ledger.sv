@@ -395,4 +395,108 @@ module bcp_ledger
     end
   end
 
+`ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check of the count during a cut, run in simulation only. The grants are taken
+  // from the writes on the grant bus, and the count that each scanned port should
+  // take is carried alongside the three stages to count_cells.
+  logic [COUNT_BITS-1:0]      written_grant [PORTS];
+  logic [COUNT_BITS-1:0]      grant_before_cut [PORTS];
+  logic [PORTS-1:0]           cut_open;
+  logic                       write_here;
+  logic [COUNT_BITS-1:0]      sample_grant;
+  logic [COUNT_BITS-1:0]      sample_old_grant;
+  logic                       sample_cut;
+  logic [COUNT_BITS-1:0]      sample_borrowed;
+  logic [2:0]                 expect_cut;
+  logic [2:0]                 expect_acked;
+  logic [COUNT_BITS-1:0]      expect_old [3];
+  logic [COUNT_BITS-1:0]      expect_new [3];
+  logic [PORT_BITS-1:0]       expect_port [3];
+  logic                       count_matches;
+
+  // follow each grant write and keep the grant that a cut replaced until its acknowledge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_open <= '0;
+      for (int index = 0; index < PORTS; index++) begin
+        written_grant[index] <= '0;
+        grant_before_cut[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < PORTS; index++) begin
+        if (lend_ack[index / GROUP_PORTS]) begin
+          cut_open[index] <= 1'b0;
+        end
+      end
+      if (bus_lend_valid) begin
+        written_grant[{bus_lend_group, bus_lend_port}] <= bus_lend_cells;
+        if (bus_lend_cells < written_grant[{bus_lend_group, bus_lend_port}]) begin
+          cut_open[{bus_lend_group, bus_lend_port}] <= 1'b1;
+          grant_before_cut[{bus_lend_group, bus_lend_port}] <= written_grant[{bus_lend_group, bus_lend_port}];
+        end
+      end
+    end
+  end
+
+  // Judge the port that the bus stages answer for. A cut written in this cycle is
+  // already in the grant, so it counts as open. An answer that brings the acknowledge
+  // may count either grant, because its held cells are those of the acknowledge.
+  always_comb begin
+    write_here = bus_lend_valid && ({bus_lend_group, bus_lend_port} == answer_port);
+    sample_grant = write_here ? bus_lend_cells : written_grant[answer_port];
+    sample_cut = cut_open[answer_port] || (write_here && bus_lend_cells < written_grant[answer_port]);
+    sample_old_grant = cut_open[answer_port] ? grant_before_cut[answer_port] : written_grant[answer_port];
+    sample_borrowed = answer_held > answer_base ? answer_held - answer_base : '0;
+  end
+
+  // carry the expected counts to the count stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_cut <= '0;
+      expect_acked <= '0;
+      for (int stage = 0; stage < 3; stage++) begin
+        expect_old[stage] <= '0;
+        expect_new[stage] <= '0;
+        expect_port[stage] <= '0;
+      end
+    end else begin
+      expect_cut <= {expect_cut[1:0], sample_cut};
+      expect_acked <= {expect_acked[1:0], lend_ack[answer_port[PORT_BITS-1:2]]};
+      expect_old[0] <= sample_old_grant > sample_borrowed ? sample_old_grant : sample_borrowed;
+      expect_new[0] <= sample_grant > sample_borrowed ? sample_grant : sample_borrowed;
+      expect_port[0] <= answer_port;
+      for (int stage = 1; stage < 3; stage++) begin
+        expect_old[stage] <= expect_old[stage-1];
+        expect_new[stage] <= expect_new[stage-1];
+        expect_port[stage] <= expect_port[stage-1];
+      end
+    end
+  end
+
+  // take either grant at an acknowledge, the old one through the rest of a cut
+  always_comb begin
+    if (expect_cut[2] && expect_acked[2]) begin
+      count_matches = (count_cells == expect_old[2]) || (count_cells == expect_new[2]);
+    end else if (expect_cut[2]) begin
+      count_matches = count_cells == expect_old[2];
+    end else begin
+      count_matches = count_cells == expect_new[2];
+    end
+  end
+
+  cut_counts_old_grant: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    count_matches)
+    else $error("cut_counts_old_grant: port %0d counted at %0d cells for %0d", $sampled(expect_port[2]),
+                $sampled(count_cells), $sampled(expect_cut[2]) ? $sampled(expect_old[2]) : $sampled(expect_new[2]));
+`endif
+
 endmodule

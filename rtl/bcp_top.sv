@@ -1396,4 +1396,44 @@ module bcp_top
     .lendable                 (lendable)
   );
 
+`ifndef SYNTHESIS
+  // hold the checks until the first reset, since the state before it is arbitrary
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (core_rst_n !== 1'b1) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check of the settings hold, run in simulation only. A group's grant write is
+  // open from its cycle on the grant bus until its acknowledge is back at the west
+  // end. Both buses run through the same stages, so a write that enters after the
+  // acknowledge also reaches the partition after it.
+  logic [GROUPS-1:0] grant_open;
+  logic              settings_write;
+  logic              grant_write_here;
+
+  // open a group at its grant write, close it at the returned acknowledge
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      grant_open <= '0;
+    end else begin
+      grant_open <= grant_open & ~answer_lend_ack[GROUPS-1:0];
+      if (bus_lend_valid) begin
+        grant_open[bus_lend_group] <= 1'b1;
+      end
+    end
+  end
+
+  // PORT_CFG and BASE_SHARE are offsets 0 and 1
+  assign settings_write = bus_cfg_valid && bus_cfg_write && bus_cfg_addr[2:1] == 2'b00;
+  assign grant_write_here = bus_lend_valid && bus_lend_group == bus_cfg_group;
+
+  settings_held_for_grant: assert property (@(posedge clk) disable iff (!checks_on || core_rst_n !== 1'b1)
+    settings_write |-> !grant_open[bus_cfg_group] && !grant_write_here)
+    else $error("settings_held_for_grant: settings write to port %0d while a grant write of its group awaits its acknowledge",
+                $sampled({bus_cfg_group, bus_cfg_addr[4:3]}));
+`endif
+
 endmodule
