@@ -411,13 +411,13 @@ The last column names the run (``test=NAME``) of the top testbench
 ``bcp_top_tb`` that compares the outcome, its check that runs in every cycle
 of every run (``link_cycle``, ``rrdy_cycle``, ``check_link_after_reset``,
 ``check_quiet_outputs`` and the check of the register port), or an assertion in
-the partition RTL. An entry that begins with ``bcp_group_tb`` names a check or
-run of the partition testbench. Both testbenches read only the ports of the
-level they test. The assertions see the cells, lists, banks and link RAMs
-inside each partition, and they are checked in every cycle of every testbench
-run on the RTL, the sign-off command's runs included (Design specification,
-section Verification). A case that traffic only passes through is not counted
-as checked by a run.
+the RTL. An entry that begins with ``bcp_group_tb`` names a check or run of the
+partition testbench. Both testbenches read only the ports of the level they
+test. The assertions see the cells, lists, banks and link RAMs inside each
+partition, and the ledger and the buses of the top, and they are checked in
+every cycle of every testbench run on the RTL, the sign-off command's runs
+included (Design specification, section Verification). A case that traffic
+only passes through is not counted as checked by a run.
 
 .. list-table::
    :header-rows: 1
@@ -579,13 +579,11 @@ as follows.
        the cycle after ``lend_valid`` and that ``stat_held`` at the
        acknowledge counts every R_RDY under the old grant. ``test=meets``
        writes a grant for port 2 while port 1, its grant cut, still borrows,
-       and compares ``GROUP_LENDABLE`` with the reference model. The ledger's
-       count during the cut cannot be checked at the top's ports. The ledger
-       holds the next evaluation of the group until the acknowledge, so the
-       count shows only in ``GROUP_LENDABLE`` between the grant write and its
-       acknowledge. Neither event reaches a port, and a register read cannot
-       be aimed at that window of a few tens of core cycles, because the
-       testbench does not know in which core cycle the read samples.
+       and compares ``GROUP_LENDABLE`` with the reference model. The
+       ledger's count during the cut, which the top's ports do not show, is
+       checked by the assertion ``cut_counts_old_grant``, although no run at
+       seed 1 scans a cut port before its acknowledge (Design specification, section
+       Verification).
    * - Two ports of one group whose grants change in turn get them 74 cycles
        apart (`Grants`_).
      - ``test=limits``, from the cycles in which the links of group 0, each
@@ -597,13 +595,11 @@ as follows.
        acknowledge (`Registers`_).
      - ``bcp_group_tb`` ``hold`` checks the rule at the partition's
        ``cfg_`` port in every cycle, where the testbench itself drives the
-       port as the top must. The hold that the top makes cannot be checked at
-       the top's ports. An access that follows the held write waits for it,
-       so ``CONFIG_PENDING`` reads 1 whether the write was held or not. A
-       write passed early would show only through a bring-up that applies it
-       while a grant sized for the old base share is still on its way, and the
-       testbench sees neither the grant write nor the cycle in which the
-       partition takes a register write.
+       port as the top must. The hold that the top makes, which the top's
+       ports do not show, is checked by the assertion
+       ``settings_held_for_grant``, although no run at seed 1 writes a setting
+       while a grant write of its group is open (Design specification, section
+       Verification).
    * - The reader releases a discarded frame's cells in cycles in which it
        sends no row, ahead of later frames of the same port (`Switch core`_).
      - ``bcp_group_tb`` ``release`` for the order in every run, with

@@ -1309,8 +1309,9 @@ Assertions
 ~~~~~~~~~~
 
 The partition RTL contains concurrent assertions for the rules on cells, lists,
-banks and the link RAMs, which the testbench cannot see from the ports of
-``bcp_top``. Each module holds its assertions at its end, together with the
+banks and the link RAMs, and the top RTL contains two for the rules of the
+ledger and the register bus. The testbench cannot see any of these from the
+ports of ``bcp_top``. Each module holds its assertions at its end, together with the
 shadow state that they need, inside ```ifndef SYNTHESIS``. Synthesis defines
 ``SYNTHESIS`` and leaves them out, and ``make group-synth`` and
 ``make top-synth`` write the same netlists with and without them. The sign-off
@@ -1376,6 +1377,16 @@ failed all 24 of the top's gate-level runs in that first cycle (run r13).
      - ``bcp_linker``
      - each link-RAM read returns the entry as last written, a queued write
        included
+   * - ``cut_counts_old_grant``
+     - ``bcp_ledger``
+     - each port scanned is counted at the larger of its grant and its
+       borrowed cells, with a cut grant at its old value until the
+       acknowledge returns to the ledger
+   * - ``settings_held_for_grant``
+     - ``bcp_top``
+     - no ``PORT_CFG`` or ``BASE_SHARE`` write enters the register bus while
+       a grant write of its group awaits its returned acknowledge, or in the
+       cycle of that grant write
 
 The linker keeps a vector of the cells in use for these checks, set at an
 allocation and cleared at a release, and a model of both link RAMs that follows
@@ -1395,13 +1406,27 @@ the two branches of the linker that serve them as not reached.
 therefore guard cases that no run reaches.
 
 ``make assertion-cases`` plants one fault for each assertion in a copy of the
-RTL, runs ``test=one_row`` or ``test=workload`` on it in Verilator, and passes
-only if that assertion fires. It first runs both on the unmodified RTL, where no
-assertion may fire. Since no run reaches its case, the fault for
+RTL, runs ``test=one_row``, ``test=workload``, ``test=meets`` or
+``test=base_share`` on it in Verilator, and passes only if that assertion
+fires. It first runs each of these on the unmodified RTL, where no assertion may
+fire. Since no run reaches its case, the fault for
 ``other_list_on_empty`` also makes list 1 refill only when its registers are
 empty. The fault for ``link_read_current`` forwards a staged write to a read of
 the other RAM, because no run reaches the forward itself.
 
+The two assertions of the top follow the grant bus and the acknowledges that
+return to the ledger, and not the ledger's own state. An answer that arrives
+with the acknowledge may count either grant, because its held cells are those of
+the acknowledge. No run at seed 1 reaches either rule's case. The ledger writes
+a group's grant just after the scan has passed that group, and the acknowledge
+returns about 20 cycles later, before the scan comes round again, so a cut port
+is never counted during its cut. No run writes a setting while a grant write of
+its group is open either. The fault for ``cut_counts_old_grant`` therefore also
+holds each acknowledge back 64 cycles in the bus stages, and the fault for
+``settings_held_for_grant`` holds it back 512 cycles. With only that delay,
+neither assertion fires.
+
 The assertions also run in the simulator, four-state. There the twelve runs pass
 on the RTL of commit ``aa686cb`` with no assertion firing, and each of the twelve
-planted faults fires its assertion.
+planted faults fires its assertion. The two assertions of the top have not been
+run in the simulator.
