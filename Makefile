@@ -105,7 +105,7 @@ $(BUILD_DIR)/$(1)/floorplan.done: $(BUILD_DIR)/digest/$(1)-floorplan
 	sha256sum $(call results,$(1))/2_floorplan.odb > $$@
 
 # The checks of global placement read the constraints again, so a change to them reruns the stage.
-$(BUILD_DIR)/digest/$(1)-global: $(BUILD_DIR)/$(1)/floorplan.done flow/common.mk flow/$(1)/config.mk flow/scan_stitch.tcl \
+$(BUILD_DIR)/digest/$(1)-global: $(BUILD_DIR)/$(1)/floorplan.done $(GLOBAL_INPUTS_$(1)) flow/common.mk flow/$(1)/config.mk flow/scan_stitch.tcl \
 	constraints/$(1).sdc flow/check_place.tcl
 $(BUILD_DIR)/$(1)/global.done: $(BUILD_DIR)/digest/$(1)-global
 	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -164,6 +164,7 @@ $(TOP)/synth/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-synth | $(PLATFORM_READY)
 
 # Floorplan on the routed partition's abstract, global placement with scan stitching, resizing and detailed placement
 FLOORPLAN_INPUTS_bcp_top = flow/bcp_top/plan.tcl flow/bcp_top/pins.tcl flow/bcp_top/macros.tcl flow/bcp_top/pdn.tcl $(GROUP)/handoff.done
+GLOBAL_INPUTS_bcp_top = flow/bcp_top/bus_place.tcl
 $(eval $(call layout_stages,bcp_top))
 
 .PHONY: top-synth top-floorplan top-global top-place

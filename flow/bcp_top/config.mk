@@ -15,4 +15,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk 32 33 34 35 reg_clk 36
+
+# Each bus register at a partition pin moved under its pin before the chains are stitched
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/bcp_top/bus_place.tcl
 include $(PROJECT_DIR)/flow/bcp_top/backend.mk
