@@ -44,15 +44,17 @@ set_load 4 $top_outputs
 # specification derives them. Inputs may arrive 30 ps before the mean register, which the
 # partition's own hold repair covers, so the top needs no hold delay of its own here.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $mac_inputs
+set_input_delay {*}$outside -max 620 $mac_inputs
 set_input_delay {*}$outside -min -30 $mac_inputs
-set_output_delay {*}$outside -max 600 $mac_outputs
+set_output_delay {*}$outside -max 610 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Switch-core rows, requests and credits
-# The top's 590 ps plus its spend in flat timing and a margin, as for the MAC side.
+# The top's 590 ps plus its spend in flat timing and a margin, as for the MAC side. The
+# end partitions are clocked up to 11 ps after the strip at FF, so these inputs may arrive
+# 40 ps before their mean register.
 set_input_delay {*}$outside -max 690 $switch_inputs
-set_input_delay {*}$outside -min -30 $switch_inputs
+set_input_delay {*}$outside -min -40 $switch_inputs
 set_output_delay {*}$outside -max 820 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 

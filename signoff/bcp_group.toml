@@ -37,8 +37,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "mac_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.610]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
