@@ -14,10 +14,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # memories with the registers, and their 50 ps of hold then took buffers.
 CTS_MAX_SKEW = 45
 
-# Repair after the tree and at global route. Hold inside the partition reads a
-# few ps worse in the top's flat timing than alone, so hold is repaired to 5 ps.
-# The port paths take their wider margin from the partition's input delays.
-export HOLD_SLACK_MARGIN = 5
+# Repair after the tree and at global route. Hold inside the partition must keep
+# at least 6.3 ps in the top's flat timing, and repaired to 5 ps it kept 6.2 ps
+# there in run r13, so hold is repaired to 7 ps. The port paths take their wider
+# margin from the partition's input delays.
+export HOLD_SLACK_MARGIN = 7
 
 # Keep the repair's padding of narrow hold ends at global route. Without it the
 # memory inputs routed up to 2.7 ps short, and the routed ECO padded 1,137

@@ -39,9 +39,10 @@ export FEED_AIM = slow 6 fast 6
 
 # Repair after the tree and at global route. The paths from the MAC ports into the
 # partitions are the top's worst, and the partition's setup at its pins moves by
-# tens of ps between builds, so setup keeps 20 ps in hand.
+# tens of ps between builds, so setup keeps 20 ps in hand. Repaired to 5 ps of
+# hold, the scan outputs kept 0.2 ps on the sign-off extraction, so hold keeps 10.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Final report and stream, with the partition's layout as the cell of its instances
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/bcp_top/final_pre.tcl
