@@ -388,11 +388,11 @@ proc trim_feeds {} {
 # Feed buffers, all of the tree's threshold voltage until the final trim: a short list
 # to choose chains from, and every size for the resizing after routing
 set ::feed_masters {}
-foreach size {x4 x6f x8 x12f} {
+foreach size {x4 x6f x8 x12f x16f x24} {
     lappend ::feed_masters BUF${size}_ASAP7_75t_L
 }
 set ::balance_masters {}
-foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
+foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
     lappend ::balance_masters BUF${size}_ASAP7_75t_L
 }
 
