@@ -9,8 +9,10 @@ to R26 after the RTL was frozen, and the layouts and netlists at the first
 whole sign-off gave R27 to R31. A new testbench run and the rebuilt
 top before release gave R32 and R33. The partition testbench gave R34 and R35
 after release 1.0, the items closed for release 1.1 are R36 to R42, and the
-release run and the seeds of ``test=workload`` gave R43 and R44. Each fix is given in the Design specification
-or the Interface specification.
+release run and the seeds of ``test=workload`` gave R43 and R44. The port
+spend, flat timing, clock-tree check and mutants of release 1.1 gave R45 to
+R49, closed for release 1.2. Each fix is given in the Design specification or
+the Interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +372,11 @@ or the Interface specification.
      - The budgets are derived from the spend measured flat at each pin
        (Design specification, Port spend): MAC ports 600 ps, switch-core
        inputs 690 ps and outputs 820 ps, the same in all three places, and
-       the partition closes to them. The strip ports keep 470 ps and miss it,
-       because the top does not keep the bus stages under their partitions.
-       The partition closes with +40.2 ps of setup at SS (run r13). On the release layouts one MAC input asks 0.7 ps more
-       than its budget and three switch-core inputs 2.9 ps more hold
-       budget, since the new clock feed moves the end partitions' registers
-       within the clock-tree limits.
-     - ``make port-spend``; the strip ports are listed in signoff/pending
+       the partition closes to them. The partition closes with +40.2 ps of
+       setup at SS (run r13). On the layouts of run r13 the strip ports, one
+       MAC input and three switch-core hold budgets still missed, which R45
+       and R46 close.
+     - ``make port-spend``
    * - R39
      - The rules of requests that meet on cells, lists, banks and the link
        RAM, and the partition-port rules (``lend_valid``, the cut, the old
@@ -433,9 +433,62 @@ or the Interface specification.
        to the next bank, but at a cell or frame end it moves to the next start
        bank, which in each case held every ready row of a full port.
      - medium
-     - Fixed after release 1.1 (commit ``2b68e0f``). The second class counts a
+     - Fixed after release 1.1 (commit ``ab3eb6b``). The second class counts a
        full port as at risk unless it has a ready row for a new cell or two
        ready rows on different banks, which no single bank can block. The
        reader's next bank is no longer assumed.
      - ``make seeds``, where ``test=workload`` failed at seeds 9, 12, 13, 14
        and 20 before the fix and passes at all 24 seeds after it
+   * - R45
+     - The strip ports asked up to 590.2 ps (``cfg_`` inputs) and 733.1 ps
+       (``stat_`` outputs) of their 470 ps partition budget (run r13), since
+       global placement left each bus register anywhere along its wire.
+     - medium
+     - After global placement the top moves each bus register that drives or
+       samples a partition pin under that pin, with the cells between them,
+       before the chains are stitched. The strip ports then ask at most 198.8
+       and 207.1 ps (run r14).
+     - ``make port-spend``
+   * - R46
+     - One MAC input asked 600.7 ps against 600 ps and three switch-core
+       inputs a hold budget of -32.9 ps against -30 ps (run r13), since the
+       clock feed of release 1.1 moves the end partitions within the
+       clock-tree limits.
+     - low
+     - The budgets are derived again from the spend of run r13 by a stated
+       rule (Design specification, Port spend): MAC inputs 620 ps, MAC
+       outputs 610 ps, switch-core inputs from 40 ps before the clock. Every
+       interface keeps its budget in run r14.
+     - ``make port-spend``
+   * - R47
+     - Flat hold at FF fell from +6.3 ps (run r11) to +6.2 ps (run r13) inside
+       a partition repaired to 5 ps, and a development build of run r14 kept
+       0.2 ps at a scan output of the top repaired to 5 ps.
+     - low
+     - The partition's hold is repaired to 7 ps and the top's to 10 ps. Flat
+       hold at FF is +6.8 ps in run r14.
+     - ``make flat-timing``
+   * - R48
+     - On that development build the feeds of ``u_group0`` and ``u_group7``
+       came 19.7 and 15.3 ps after the strip's mean at FF against 15 ps,
+       since its strip registers were clocked 20 ps earlier than in run r13.
+     - low
+     - The feeds may choose buffers up to x24. The clock-tree check passes all
+       40 items in run r14, whose strip registers are clocked at about the
+       time of run r13, so the build does not show how much the larger sizes
+       gave.
+     - ``make clock-tree``
+   * - R49
+     - The top's surviving mutant of run r13 (bit 0 of the held-cell sum in
+       ``base_fits`` of ``u_group1``) was killed by no run, and two rules of
+       requests that meet (the ledger's count during a cut, the top's hold of
+       a settings write) were checked only at the partition's ports.
+     - low
+     - ``test=base_share`` brings a port up on a base share that fills the
+       pool exactly, which the mutant delays by one cycle. Two RTL assertions,
+       ``cut_counts_old_grant`` in the ledger and ``settings_held_for_grant``
+       at the top, check the two rules in every testbench run, each seen to
+       fire on a planted fault. No run at seed 1 reaches either case, so each
+       fault patch also delays the acknowledge. The partition's survivor, the
+       packer's ``row_urgent`` term, is still killed by no run.
+     - ``make assertion-cases``; mutants of the top in run r14

@@ -511,6 +511,13 @@ each group under its partition, and the register port and the multiply-divide
 unit at its west end. The outline is derived under `Budgets`_, and its aspect
 ratio is 6.0:1.
 
+Global placement leaves a register that sits between a distant source and a
+partition pin anywhere along that wire, since the wire is equally long wherever
+the register stands. The partition's budget counts only the wire after the
+register, so after global placement each bus-stage register that drives or
+samples a partition pin is moved under that pin, together with the buffers and
+inverters between them. The scan chains are then stitched on the new locations.
+
 MAC pins are placed on the south edge under their partition in port order,
 switch-core pins on the north edge above their partition, and the register
 port on the west edge. ``clk`` enters at the middle of the south edge. Top
@@ -831,9 +838,12 @@ Budgets
      - 10 ps of the clock, plus a tenth of the 50 ps hold of the typical-only
        view
    * - repair margins
-     - partition 5 ps hold, top 20 ps setup and 5 ps hold
-     - the partition reads a few ps worse flat inside the top than alone, and
-       its ports take their margin from their input delays. At the top, the
+     - partition 7 ps hold, top 20 ps setup and 10 ps hold
+     - flat hold inside a partition must keep 6.3 ps, and repaired to 5 ps the
+       partition kept 6.2 ps there (run r13). Its ports take their margin
+       from their input delays. The top's scan outputs kept 0.2 ps of hold on
+       the sign-off extraction when repaired to 5 ps (development build of
+       run r14). At the top, the
        worst paths run from the MAC ports into the partitions. The setup that
        the partition's view asks at those pins grew by up to 38 ps between
        the layouts of runs r09 and r11, and a 3 ps margin left 0.7 ps at
@@ -855,21 +865,22 @@ Budgets
      - 470 ps outside, 671 ps inside
      - 1,176 - 470 - 35
    * - MAC and R_RDY ports, partition
-     - 600 ps outside, 541 ps inside, inputs from 30 ps before the clock
+     - inputs 620 ps outside (521 ps inside) from 30 ps before the clock,
+       outputs 610 ps outside (531 ps inside)
      - the top's 470 plus its spend before the pins and a margin
        (`Port spend`_), with all MAC outputs registered at the partition pin
    * - switch-core ports, top
      - 590 ps outside, 551 ps inside
      - 1,176 - 590 - 35
    * - switch-core ports, partition
-     - inputs 690 ps outside (451 ps inside) from 30 ps before the clock,
+     - inputs 690 ps outside (451 ps inside) from 40 ps before the clock,
        outputs 820 ps outside (321 ps inside)
      - the top's 590 plus its spend before the pins and a margin
        (`Port spend`_), with all outputs registered at the pin
    * - strip ports, partition
      - 470 ps outside, 671 ps inside
-     - registered in the bus stage of the group, which is meant to lie under
-       the partition (`Port spend`_)
+     - registered in the bus stage of the group, under the partition
+       (`Port spend`_)
    * - register port
      - 4.5 ns of 10 ns
      - requirement
@@ -912,12 +923,10 @@ ps of their own, and an input budget counts from the late arrival at the mean
 register with no common path credited back. The check fails where a pin asks
 more than the partition's budget gives, at SS for setup and at FF for hold.
 
-The table gives the release layouts (``make port-spend`` on the layouts of run
-r11, commit ``6eb4260``). The spend runs between the top's port, or the strip
-register, and the first or last cell of the partition, so it includes the wire
-on both sides of the pin. The second figure asked is that of the earlier top of
-run r11 (commit ``8a49fe0``, 0.7 ps of setup at sign-off), which was built on
-the same partition.
+The budgets are derived from the spend on the layouts of release 1.1
+(``make port-spend`` on the layouts of run r13, commit ``8ab55c3``). The spend
+runs between the top's port, or the strip register, and the first or last cell
+of the partition, so it includes the wire on both sides of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -930,87 +939,66 @@ the same partition.
      - Partition budget
    * - MAC inputs
      - 470 ps
-     - 85.3 ps, 41.0 ps
-     - port buffer 66.5 ps, hold cells 40.7 ps
-     - 589.3 ps, 589.3 ps
-     - 600 ps
+     - 110.2 ps, 41.1 ps
+     - port buffer 60.5 ps, hold cells 45.1 ps
+     - 600.7 ps, -24.2 ps at FF
+     - 620 ps, -30 ps
    * - MAC outputs
      - 470 ps
-     - 80.0 ps, 61.2 ps
-     - port buffer 67.5 ps
-     - 578.8 ps, 586.3 ps
-     - 600 ps
+     - 86.9 ps, 60.9 ps
+     - port buffer 69.6 ps
+     - 593.2 ps
+     - 610 ps
    * - switch-core inputs
      - 590 ps
-     - 44.6 ps, 24.7 ps
-     - port buffer 34.1 ps, hold cells 34.1 ps
-     - 671.4 ps, 676.1 ps
-     - 690 ps
+     - 43.0 ps, 23.6 ps
+     - port buffer 42.4 ps
+     - 666.9 ps, -32.9 ps at FF
+     - 690 ps, -40 ps
    * - switch-core outputs
      - 590 ps
-     - 210.2 ps, 82.0 ps
-     - hold cells 178.9 ps
-     - 802.3 ps, 790.0 ps
+     - 173.4 ps, 71.4 ps
+     - hold cells 139.1 ps
+     - 782.1 ps
      - 820 ps
    * - ``cfg_*``, ``lend_*``
      - strip register
-     - 512.2 ps, 110.1 ps
-     - other cells 466.2 ps
-     - 614.9 ps, 604.5 ps
+     - 473.0 ps, 112.9 ps
+     - other cells 422.4 ps
+     - 590.2 ps
      - 470 ps
    * - ``stat_*``
      - strip register
-     - 669.5 ps, 105.4 ps
-     - other cells 592.5 ps
-     - 735.9 ps, 713.4 ps
+     - 666.9 ps, 98.8 ps
+     - other cells 604.1 ps
+     - 733.1 ps
      - 470 ps
 
-Each MAC and switch-core budget is the larger figure asked plus at least 10 ps,
-rounded up to a multiple of 10 ps, which leaves 10.7 to 17.7 ps. The worst MAC
-input of a copy moved by up to 10.6 ps between the two tops (``u_group4``), and
-that is the spread of the top's spend between builds. On the r11 partition, its
-own timing with these budgets gives -36.3 ps of setup at ``mac_rx_valid[2]``
-and -10.4 ps at ``sw_req_port[0]``, against +33.7 and +49.6 ps with the budgets
-of 530 and 630 ps before. Closed again to them, the partition of release 1.1
-keeps +40.2 ps of setup at SS and +5.2 ps of hold at FF (run r13), and on the
-release layouts of both levels ``make port-spend`` gives the MAC
-outputs and the switch-core outputs within their budgets (593.2 and 782.1 ps
-asked at most). One MAC input asks 600.7 ps (``u_group0`` ``mac_rx_err[0]``),
-three switch-core inputs ask a hold budget of -32.9 ps (``u_group7``
-``sw_req_port[1]``), and the strip ports ask up to 590.2 and 733.1 ps. The MAC
-and switch-core misses come from the clock feed of release 1.1, which moves the
-registers of the end partitions within the clock-tree limits, while the
-budgets' margins were taken from the tops of run r11.
+Each MAC and switch-core setup budget is the largest figure asked plus at
+least 10 ps, rounded up to a multiple of 10 ps. Each hold budget is the
+earliest arrival asked less at least 5 ps, rounded down to a multiple of 10
+ps. The worst MAC input of a copy moved by up to 10.6 ps between the two tops
+of run r11, which is the spread of the top's spend between builds. The clock
+feed of release 1.1 moves the registers of the end partitions within the
+clock-tree limits, which the budgets of release 1.1 had not allowed for: in
+run r13 one MAC input asked 600.7 ps against 600 ps (``u_group0``
+``mac_rx_err[0]``) and three switch-core inputs a hold budget of -32.9 ps
+against -30 ps (``u_group7`` ``sw_req_port[1]``). The setup that the partition
+asks at its MAC inputs moves by tens of ps between builds, because its repair
+works only to its own budget and leaves the rest as placement gives it.
 
-The setup that the partition asks at its MAC inputs moves by tens of ps between
-builds because its repair works only to its own budget and leaves the rest as
-placement gives it. Within the r11 partition, the four ``mac_rx_valid`` inputs,
-which drive the same logic, ask 273.5 to 319.5 ps of setup at the smallest slew
-of the slow view. With budgets that hold the top's spend, the slack above the
-budget is no longer a margin of the top.
+The strip ports asked more than 470 ps in run r13 because the bus registers
+stood far from their partitions. The registers of ``u_bus0`` lay between x =
+107 and 1,018 um, and those of ``u_bus7`` between 539 and 1,248 um, against 12
+to 174 um and 1,216 to 1,378 um for their partitions. The strip budget stays at
+470 ps, since the partition keeps only about 45 ps of setup at its strip inputs,
+and the top now places each bus register that meets a partition pin under that
+pin (Floorplan, Top).
 
-Inputs may arrive 30 ps before the mean register, against which the partition
-repairs its own hold. Flat at FF no MAC input arrives earlier than 12.8 ps
-after it and no switch-core input earlier than 9.9 ps after it. The hold paths
-ask budgets of at most -20.8 ps (MAC) and -25.5 ps (switch core), so -30 ps
-holds, and a hold cell of the top on a partition input only costs setup. The
-top's hold cells on partition inputs are all on ``u_group0`` and ``u_group7``,
-the two partitions whose leaf buffer the clock balance bypassed on the routed
-tree, after the top's hold repair at global route. A timing session of the
-release top with the partition's fast view keeps 46.0 ps of hold at
-``u_group0/mac_rx_sof[0]``, with its cell of 18.1 ps at FF. In the earlier top
-of run r11, the port buffer (41.5 ps) and such a cell (39.4 ps) made the 83.2
-ps before ``u_group0/mac_rx_bytes[10]``.
-
-The strip ports miss their budget. The top's placement does not keep a bus
-stage under its partition: the registers of ``u_bus0`` lie between x = 107 and
-1,018 um, and those of ``u_bus7`` between 539 and 1,248 um, against 12 to 174
-um and 1,216 to 1,378 um for their partitions. The strip inputs of ``u_group0``
-and the strip outputs of ``u_group0``, ``u_group1``, ``u_group6`` and
-``u_group7`` therefore ask more than 470 ps. Flat timing still passes there (at
-least 143.9 ps of setup), but the budget is not kept. The budgets stay at 470
-ps, because the partition keeps only 45.1 ps of setup at its strip inputs, and
-the miss is listed in signoff/pending.
+On the layouts of run r14 every interface keeps its budget. The MAC inputs ask
+at most 594.5 ps and the MAC outputs 589.1 ps, the switch-core inputs 676.1 ps
+and a hold budget of -26.8 ps, the switch-core outputs 805.5 ps, and the strip
+ports 198.8 ps (``cfg_`` inputs) and 207.1 ps (``stat_`` outputs).
 
 Verification
 ------------

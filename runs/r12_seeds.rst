@@ -74,8 +74,9 @@ block held ``mac_rx_ready`` low, so the group fell one word short of the 27.2
 GB/s that the workload requires. This is a shortfall of the RTL's write path at
 the traffic of those seeds, and its cause has not been traced.
 The cause was later found in the write arbiter (Design review, R44). After the
-fix, ``make seeds SEED_JOBS=6`` on commit ``2b68e0f`` passes ``test=workload`` at
-all 24 seeds with no stalled port-cycle.
+fix, ``make seeds SEED_JOBS=6`` with the RTL of commit ``ab3eb6b`` passes
+``test=workload`` at all 24 seeds with no stalled port-cycle (574 of 576 runs
+pass, the two of ``test=link`` below still fail).
 
 ``test=link`` fails at seeds 21 and 24 on the ``CREDITS`` register of port 1,
 read after the port went down with frames held::
