@@ -219,9 +219,30 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r14 <r14_candidate.rst>`_
+     - ``2604db1``
+     - ``bcp_group``
+     - sign-off, recording the figures, PASS
+     - +29.8
+     - 0
+     - +10.3
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r14 <r14_candidate.rst>`_
+     - ``2604db1``
+     - ``bcp_top``
+     - sign-off, recording the figures, PASS
+     - +69.6
+     - 0
+     - +10.8
+     - 0 at detailed route
+     - 0
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
 `r12_seeds <r12_seeds.rst>`_, on the testbench runs at seeds 1 to 24. The
 hand-off manifests of release 1.1 are ``r13_bcp_group.manifest`` and
-``r13_bcp_top.manifest``.
+``r13_bcp_top.manifest``, and those of run r14 ``r14_bcp_group.manifest`` and
+``r14_bcp_top.manifest``.
