@@ -11,7 +11,7 @@ top before release gave R32 and R33. The partition testbench gave R34 and R35
 after release 1.0, the items closed for release 1.1 are R36 to R42, and the
 release run and the seeds of ``test=workload`` gave R43 and R44. The port
 spend, flat timing, clock-tree check and mutants of release 1.1 gave R45 to
-R49, closed for release 1.2. Each fix is given in the Design specification or
+R49, and run r14 gave R50. Each fix is given in the Design specification or
 the Interface specification.
 
 .. list-table::
@@ -446,8 +446,9 @@ the Interface specification.
      - medium
      - After global placement the top moves each bus register that drives or
        samples a partition pin under that pin, with the cells between them,
-       before the chains are stitched. The strip ports then ask at most 198.8
-       and 207.1 ps (run r14).
+       before the chains are stitched. The strip ports then ask at most 242.7
+       ps (``cfg_`` and ``lend_`` inputs) and 141.2 ps (``stat_`` outputs) in
+       run r14.
      - ``make port-spend``
    * - R46
      - One MAC input asked 600.7 ps against 600 ps and three switch-core
@@ -466,17 +467,18 @@ the Interface specification.
        0.2 ps at a scan output of the top repaired to 5 ps.
      - low
      - The partition's hold is repaired to 7 ps and the top's to 10 ps. Flat
-       hold at FF is +6.8 ps in run r14.
+       hold at FF was +6.8 ps in the second development build of run r14 and
+       +4.9 ps in run r14 itself, at a scan output (R50).
      - ``make flat-timing``
    * - R48
      - On that development build the feeds of ``u_group0`` and ``u_group7``
        came 19.7 and 15.3 ps after the strip's mean at FF against 15 ps,
        since its strip registers were clocked 20 ps earlier than in run r13.
      - low
-     - The feeds may choose buffers up to x24. The clock-tree check passes all
-       40 items in run r14, whose strip registers are clocked at about the
-       time of run r13, so the build does not show how much the larger sizes
-       gave.
+     - The feeds may choose buffers up to x24. The clock-tree check passed
+       all 40 items in the second development build, whose strip registers
+       were clocked at about the time of run r13, so that build does not show
+       how much the larger sizes gave. Run r14 misses again (R50).
      - ``make clock-tree``
    * - R49
      - The top's surviving mutant of run r13 (bit 0 of the held-cell sum in
@@ -492,3 +494,21 @@ the Interface specification.
        fault patch also delays the acknowledge. The partition's survivor, the
        packer's ``row_urgent`` term, is still killed by no run.
      - ``make assertion-cases``; mutants of the top in run r14
+   * - R50
+     - In run r14 the tree builder gave the strip 7 to 14 levels of clock
+       buffers, against 9 to 19 in the development builds, and the strip's
+       mean register came about 50 ps earlier at SS (508.9 ps at the end of
+       the flow, against 538.3 to 559.7 ps). The feeds of the end
+       partitions could not come that early: on the sign-off extraction
+       ``u_group7`` is 17.2 ps after the top's mean at SS (limit 10 ps) and
+       ``u_group0`` and ``u_group7`` are 15.2 and 18.7 ps after it at FF
+       (limit 15 ps). Flat hold at FF is then +4.9 ps, at a scan output timed
+       against the mean of both levels.
+     - medium
+     - Open. The feed chooser balances each partition against a strip whose
+       latency it takes as given, and the end feeds reach that latency only
+       when the strip is slow. A delay at the root of the strip's tree, with
+       the long feeds taken from the net above it, would let the strip be
+       aimed later than the end feeds' least delay.
+     - ``make clock-tree``, listed in signoff/pending
+

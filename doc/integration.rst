@@ -26,17 +26,21 @@ Clocks and resets
    * - ``reg_rst_n``
      - active low, synchronized to ``reg_clk``
 
-The registers of the block are clocked at a mean latency of 573 ps at SS and
-356 ps at FF after ``clk`` at its pin (run r13, on the sign-off extraction),
-and the port budgets count from that mean. Your clock tree must balance the
-``clk`` pin of the block against the registers of the MACs and the switch core
-with these figures.
+The registers of the block are clocked at a mean latency of 527 ps at SS and
+340 ps at FF after ``clk`` at its pin (run r14, on the sign-off extraction;
+573 ps and 356 ps in release 1.1, run r13), and the port budgets count from
+that mean. Your clock tree must balance the ``clk`` pin of the block against
+the registers of the MACs and the switch core with these figures, which move
+with each build of the top.
 
-In run r13 the registers of the eight partitions are clocked within -9.1 and +2.5 ps
-of the strip's at SS and within -7.6 and +11.3 ps at FF, inside the 10 ps and 15 ps of
-the project's clock-tree check. The hand-off of the partition gives its mean
-latency by corner and clock slew in ``bcp_group.latency`` (247 ps at SS, 187 ps
-at TT and 153 ps at FF for a 10 ps slew).
+In run r14 the registers of ``u_group1`` to ``u_group6`` are clocked within
+-5.6 and +1.1 ps of the strip's at SS and within -10.5 and +5.0 ps at FF,
+``u_group0`` 6.6 and 15.2 ps after it and ``u_group7`` 17.2 and 18.7 ps after
+it, against the 10 ps and 15 ps of the project's clock-tree check (see Open
+items). The hand-off of
+the partition gives its mean latency by corner and clock slew in
+``bcp_group.latency`` (236 ps at SS, 180 ps at TT and 148 ps at FF for a 10 ps
+slew).
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -113,16 +117,17 @@ Power
 
 The block takes VDD and VSS on M9 only, from bumps on a 50 um grid in both
 axes. Each bump is a 16 um pad on the M9 straps. The block draws about 0.9 W in
-the workload (911.5 mW at the typical corner in run r13). Its static IR drop
-from the bumps to the cells is at most 3%, with 2.5% for the top (1.54% on VDD and 1.45% on VSS in
-run r13) and 0.5% for the partition (0.41% in run r13). Your grid must
+the workload (910.8 mW at the typical corner in run r14). Its static IR drop
+from the bumps to the cells is at most 3%, with 2.5% for the top (1.54% on
+VDD and 1.45% on VSS in run r14) and 0.5% for the partition (0.45% in run
+r14). Your grid must
 hold the bumps at the supply. M8 and M9 over the block carry power only.
 
 The sign-off drop analysis draws the current of each partition on its axis and
 does not represent the frame-store band, whose supply pins carry about 8.1 mA
 each against 4.6 mA on average (run r06). The project's check ``make ir-band``
-gives each pin the current of what it feeds and reads 0.70% on VDD and 0.64% on VSS for the top in
-run r13, without the drop below M6 in the strip. You should
+gives each pin the current of what it feeds and reads 0.70% on VDD and 0.64%
+on VSS for the top in run r14, without the drop below M6 in the strip. You should
 check the drop of the band in the analysis of the chip.
 
 Scan
@@ -136,9 +141,12 @@ specification (Ports of ``bcp_top``). Shift runs on both clocks with
 Open items
 ----------
 
-- The strip ports of the partitions (``cfg_``, ``lend_`` and ``stat_``) ask
-  more than their 470 ps budget of the partition, up to 590.2 ps at the ``cfg_`` inputs and 733.1 ps at the ``stat_`` outputs (run
-  r13), because the top does not keep each bus stage under its partition.
-  Flat timing over both levels passes (+61.2 ps setup at SS and +6.2 ps hold at FF, +9.9 ps of hold across the partition boundary).
+- In run r14 the end partitions are clocked later than the project's
+  clock-tree check allows (``u_group7`` 17.2 ps after the top's mean
+  register at SS, ``u_group0`` and ``u_group7`` 15.2 and 18.7 ps at FF), because
+  the strip's tree came out about 50 ps faster than in earlier builds. Flat
+  timing over both levels passes (+64.5 ps setup at SS and +4.9 ps hold at
+  FF, +10.5 ps of hold across the partition boundary). Release 1.1 (run r13)
+  does not have this miss.
 - The drop of the frame-store band inside a partition is not represented by
   the sign-off analysis (see Power).

@@ -794,6 +794,13 @@ that window. The project's clock-tree check holds 10 ps at SS and 15 ps at FF,
 inside those bounds. Flat timing over both netlists, with the parasitics of
 each copy, must also pass by itself.
 
+The feeds balance each partition against a strip whose latency the tree
+builder sets, and the feeds of the end partitions reach it only while the
+strip is slow enough. In run r14 the builder gave the strip 7 to 14 levels of
+buffers instead of 9 to 19, its mean register came about 50 ps earlier at SS
+than in the development builds, and ``u_group0`` and ``u_group7`` missed the
+limits (Design review, R50).
+
 Scan
 ----
 
@@ -842,8 +849,8 @@ Budgets
      - flat hold inside a partition must keep 6.3 ps, and repaired to 5 ps the
        partition kept 6.2 ps there (run r13). Its ports take their margin
        from their input delays. The top's scan outputs kept 0.2 ps of hold on
-       the sign-off extraction when repaired to 5 ps (development build of
-       run r14). At the top, the
+       the sign-off extraction when repaired to 5 ps (first development build
+       of run r14). At the top, the
        worst paths run from the MAC ports into the partitions. The setup that
        the partition's view asks at those pins grew by up to 38 ps between
        the layouts of runs r09 and r11, and a 3 ps margin left 0.7 ps at
@@ -996,9 +1003,10 @@ and the top now places each bus register that meets a partition pin under that
 pin (Floorplan, Top).
 
 On the layouts of run r14 every interface keeps its budget. The MAC inputs ask
-at most 594.5 ps and the MAC outputs 589.1 ps, the switch-core inputs 676.1 ps
-and a hold budget of -26.8 ps, the switch-core outputs 805.5 ps, and the strip
-ports 198.8 ps (``cfg_`` inputs) and 207.1 ps (``stat_`` outputs).
+at most 577.9 ps and the MAC outputs 582.7 ps, the switch-core inputs 656.5 ps
+and a hold budget of -30.6 ps, the switch-core outputs 691.0 ps, and the strip
+ports 242.7 ps (``cfg_`` and ``lend_`` inputs) and 141.2 ps (``stat_``
+outputs).
 
 Verification
 ------------
