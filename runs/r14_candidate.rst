@@ -129,8 +129,8 @@ Sign-off
 
 Both levels give SIGNOFF PASS. Every check that gives a figure recorded it in
 runs/signoff.csv, and the ``record`` check, which compares the figures with
-that file, did not apply. Neither level was judged with the release bars in
-this run.
+that file, did not apply. Neither level was judged with the release bars
+within the command.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,17 @@ partition pins shorter. The partition's survivor is the one of run r13, the
 packer's ``row_urgent`` term (``bcp_packer.sv:286``). The top's testbench took
 57 s in all, against the 40 s beyond which the command warns that gate-level
 runs and mutants slow down.
+
+After the command, in the same clone pulled to commit ``df883b5`` (the
+recorded figures) with its build kept, the partition was judged with the
+release bars (``signoff run signoff/bcp_group.toml --release -j 12`` with an
+``--out`` of its own)::
+
+    PASS  gatesim      24 of 24 items passed, 655 s
+    PASS  drc          3 of 3 items passed, 864 s
+    PASS  mutants      2 of 2 items passed, 877 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS bcp_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Project checks
 --------------
@@ -272,6 +283,11 @@ stands in.
 Fresh clones
 ------------
 
+A fresh clone of commit ``da65475``, whose inputs are those of the second
+development build, repeated that build's partition views bit for bit (netlist,
+LEF, Liberty, SPEF and latency table compared by hash). It was stopped in the
+top's clock-tree step when the port-buffer change came in.
+
 ``make ci`` (through ``.ci/run``) passed all 11 steps in a fresh clone of
 commit ``2604db1`` with an empty home folder, in about 1,600 s beside the
 top's sign-off.
@@ -279,9 +295,8 @@ top's sign-off.
 Not run
 -------
 
-- The release bars: the partition was judged with ``--release`` after the
-  command, on the same build (below, if it ended before this record). The
-  top was not, since its ``drc`` alone takes about 95 minutes.
+- The release bars on the top, since its ``drc`` alone takes about 95
+  minutes and the clock-tree check had already failed.
 - The mutant and bench checks of each level ran at seed 1 only, as sign-off
   requires.
 - The four-state simulation of the testbenches with the new assertions.
