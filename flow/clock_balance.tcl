@@ -331,6 +331,39 @@ proc size_feeds {masters} {
     return $changed
 }
 
+# Delay the strip's tree behind its root by a ladder of the given buffers, until the
+# strip's mean register at the slow corner comes no earlier than the given aim. The
+# tree builder gives the strip a varying number of levels from build to build, and with
+# the strip's mean early the feeds of the end partitions, at most 700 um from their
+# taps, cannot come early enough. The root's net and the ladder's nets stay taps for
+# the feeds, a rung of about one buffer's delay apart, so that a long feed can start
+# ahead of the strip's tree.
+proc delay_strip {aim master limit} {
+    set block [ord::get_db_block]
+    set port [[$block findBTerm $::env(STRIP_CLOCK)] getNet]
+    set root [[lindex [$port getITerms] 0] getInst]
+    set net [[$root findITerm Y] getNet]
+    set load [lindex [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    lassign [$root getLocation] x y
+    set strip [mean_clock_arrival $::env(STRIP_CLOCK) slow]
+    set rungs 0
+    while {$strip < $aim && $rungs < $limit} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $master -buffer_name strip_delay \
+            -net_name strip_delay
+        $net setSigType CLOCK
+        set net [$load getNet]
+        $net setSigType CLOCK
+        set buffer [[net_driver $net] getInst]
+        incr rungs
+        $buffer setLocation [expr {$x + $rungs * [[$buffer getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set strip [mean_clock_arrival $::env(STRIP_CLOCK) slow]
+    }
+    puts [format "balance: %d buffers behind the root %s, strip registers at %.1f ps at the slow corner, aim %.1f ps" \
+        $rungs [$root getName] $strip $aim]
+}
+
 # Give each partition's clock pin a feed of its own from the tap of the tree that
 # balances the partition against the strip: one to ten buffers of chosen sizes, the
 # last right below the pin, so that the pin's slew stays within the view's latency

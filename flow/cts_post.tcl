@@ -8,12 +8,16 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Feed each partition's clock pin from the tree so that its registers sit at the strip's
-# mean, then read the constraints again, since the port budgets count from the register
+# Delay the strip's tree behind its root where the strip comes early, then feed each
+# partition's clock pin from the tree so that its registers sit at the strip's mean.
+# Then read the constraints again, since the port budgets count from the register
 # nearest the mean, and the parasitics after them, since a load set after the
 # parasitics is timed wrongly.
 source [file join [file dirname [info script]] clock_balance.tcl]
 if {[info exists ::env(PARTITION_LATENCY)]} {
+    if {[info exists ::env(STRIP_AIM)]} {
+        delay_strip $::env(STRIP_AIM) $::env(STRIP_DELAY_CELL) 8
+    }
     feed_partitions $::env(FEED_REACH) $::env(FEED_SPAN)
     read_sdc $::env(TREE_SDC_FILE)
     estimate_parasitics -placement

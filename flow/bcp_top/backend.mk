@@ -25,6 +25,14 @@ export PARTITION_LATENCY = $(shell cat $(PARTITION_VIEWS)/bcp_group.latency 2> /
 # Clock trunks on M6 and M7
 export CLOCK_TRUNK_LAYERS = M6-M7
 
+# The strip's tree delayed behind its root until the strip's mean register at SS comes
+# no earlier than 580 ps on the flow's estimate after the tree. The feeds balanced in
+# the builds whose tree put the strip at 572 to 582 ps (runs r13 and the two
+# development builds of run r14), and not in run r14's, at 532 ps.
+export STRIP_CLOCK = clk
+export STRIP_AIM = 580
+export STRIP_DELAY_CELL = BUFx12f_ASAP7_75t_L
+
 # Each partition's clock pin fed from a tree buffer within 700 um along the strip, by
 # buffers no more than 70 um apart
 export FEED_REACH = 700
