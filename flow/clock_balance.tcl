@@ -141,7 +141,8 @@ proc feed_taps {pin reach} {
     set taps {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock* $name]} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match partition_clock* $name]
+            || [string match strip_delay* $name] || $name in $::strip_root} {
             continue
         }
         set net [[$inst findITerm Y] getNet]
@@ -335,9 +336,9 @@ proc size_feeds {masters} {
 # strip's mean register at the slow corner comes no earlier than the given aim. The
 # tree builder gives the strip a varying number of levels from build to build, and with
 # the strip's mean early the feeds of the end partitions, at most 700 um from their
-# taps, cannot come early enough. The root's net and the ladder's nets stay taps for
-# the feeds, a rung of about one buffer's delay apart, so that a long feed can start
-# ahead of the strip's tree.
+# taps, cannot come early enough. A second ladder of as many buffers from the root
+# gives the feeds taps a rung of about one buffer's delay apart, so that a long feed
+# can start ahead of the strip's tree, and the feeds never load the strip's ladder.
 proc delay_strip {aim master limit} {
     set block [ord::get_db_block]
     set port [[$block findBTerm $::env(STRIP_CLOCK)] getNet]
@@ -362,6 +363,36 @@ proc delay_strip {aim master limit} {
     }
     puts [format "balance: %d buffers behind the root %s, strip registers at %.1f ps at the slow corner, aim %.1f ps" \
         $rungs [$root getName] $strip $aim]
+
+    # Build the feeds' ladder from the root's net, which is then no tap either
+    set tap [[$root findITerm Y] getNet]
+    set cell [[ord::get_db] findMaster $master]
+    for {set rung 1} {$rung <= $rungs} {incr rung} {
+        set buffer [odb::dbInst_create $block $cell feed_ladder_$rung]
+        set output [odb::dbNet_create $block feed_ladder_$rung]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x - $rung * [$cell getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set tap $output
+    }
+    if {$rungs} {
+        set ::strip_root [list [$root getName]]
+    }
+    estimate_parasitics -placement
+}
+
+# Take out the buffers of the feeds' ladder that feed nothing
+proc prune_ladder {} {
+    set block [ord::get_db_block]
+    for {set rung 8} {$rung > 0} {incr rung -1} {
+        set net [$block findNet feed_ladder_$rung]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+            prune_branch $net
+            return
+        }
+    }
 }
 
 # Give each partition's clock pin a feed of its own from the tap of the tree that
@@ -385,6 +416,13 @@ proc feed_partitions {reach span} {
     }
     estimate_parasitics -placement
     choose_taps $reach $span $::feed_masters
+    prune_ladder
+    estimate_parasitics -placement
+
+    # Size every feed again against the strip with all feeds in place, since a feed
+    # chosen later may load the net of one chosen earlier
+    size_feeds $::feed_masters
+    estimate_parasitics -placement
 }
 
 # Trim the threshold voltage of each feed buffer, which keeps its footprint and pins
@@ -417,6 +455,9 @@ proc trim_feeds {} {
     }
     return $changed
 }
+
+# The root buffer of the strip's tree, once a ladder delays the strip behind it
+set ::strip_root {}
 
 # Feed buffers, all of the tree's threshold voltage until the final trim: a short list
 # to choose chains from, and every size for the resizing after routing
