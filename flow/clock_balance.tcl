@@ -369,7 +369,7 @@ proc delay_strip {aim master limit} {
     set cell [[ord::get_db] findMaster $master]
     for {set rung 1} {$rung <= $rungs} {incr rung} {
         set buffer [odb::dbInst_create $block $cell feed_ladder_$rung]
-        set output [odb::dbNet_create $block feed_ladder_$rung]
+        set output [odb::dbNet_create $block feed_tap_$rung]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $tap
         [$buffer findITerm Y] connect $output
@@ -387,7 +387,7 @@ proc delay_strip {aim master limit} {
 proc prune_ladder {} {
     set block [ord::get_db_block]
     for {set rung 8} {$rung > 0} {incr rung -1} {
-        set net [$block findNet feed_ladder_$rung]
+        set net [$block findNet feed_tap_$rung]
         if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
             prune_branch $net
             return
