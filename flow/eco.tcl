@@ -5,23 +5,69 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Time the routed layout from extraction, each corner reading the same rules.
-# Extraction refuses a layout with shorts, which is then timed on its global routes.
+# Extract the layout as the sign-off command does, with OpenROAD's extraction of the
+# layout's DEF under the same rules and via resistances, and time it from that. On
+# the third development build of run r15 the layout tool's own extraction gave the
+# strip's trunk nets 3 to 10% less capacitance than OpenROAD's, and put the strip's
+# mean register 15.9 ps earlier at SS, while the feeds, mostly cells, moved less.
+proc extract_open {} {
+    set def $::env(RESULTS_DIR)/5_4_eco.def
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    set script $::env(RESULTS_DIR)/5_4_eco_extraction.tcl
+    write_def $def
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            lappend cuts [$layer getName] [$layer getResistance]
+        }
+    }
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [lsort -unique $::env(ADDITIONAL_LEFS)]]
+    set out [open $script w]
+    puts $out [list foreach lef $lefs {read_lef $lef}]
+    puts $out [list read_def $def]
+    puts $out [list dict for {layer ohms} $cuts {[[ord::get_db_tech] findLayer $layer] setResistance $ohms}]
+    puts $out [list define_process_corner -ext_model_index 0 X]
+    puts $out [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $out [list write_spef $spef]
+    close $out
+    exec openroad -no_splash -no_init -threads 4 -exit $script > $::env(LOG_DIR)/5_4_eco_extraction.log
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
+# Time the routed layout from extraction, each corner reading the same rules: at a
+# level that sets ECO_EXTRACTION=open from OpenROAD's as above, else from the layout
+# tool's own. A layout that cannot be extracted is timed on its global routes.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
-    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    set open [expr {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) eq "open"}]
+    if {$open} {
+        set failed [catch {extract_open} message]
+    } else {
+        set failed [catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]
+    }
+    if {$failed} {
         puts "eco: no extraction ($message), timing on the global routes"
         estimate_parasitics -global_routing
         return 0
     }
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    write_spef $spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
+    if {!$open} {
+        set spef $::env(RESULTS_DIR)/5_4_eco.spef
+        write_spef $spef
+        foreach corner [sta::corners] {
+            read_spef -corner [$corner name] $spef
+        }
     }
     return 1
 }
 set extracted [extract_routed]
+
+# On the sign-off command's extraction, aim the partitions' registers at the strip's
+# mean register itself (the tree and its feeds were aimed 6 ps late on the estimate)
+if {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) eq "open"} {
+    set ::env(FEED_AIM) {slow 0 fast 0}
+}
 
 # Note each net's pins, their cells and places, to find the nets that the edits touch
 proc net_pins {net} {
@@ -140,8 +186,7 @@ if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $h
     set extracted [extract_routed]
 }
 
-# Trim the feed buffers on the routed layout's extraction, since the estimate before
-# routing lands a few ps off
+# Trim the feed buffers on the mended layout's extraction
 if {[info exists ::env(PARTITION_LATENCY)]} {
     read_sdc $::env(TREE_SDC_FILE)
     if {$extracted} {

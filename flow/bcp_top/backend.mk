@@ -45,6 +45,13 @@ export FEED_SPAN = 70
 # feeds aim 6 ps after the strip's mean at both corners on the flow's parasitics.
 export FEED_AIM = slow 6 fast 6
 
+# The ECO times the routed top on OpenROAD's extraction of its DEF, as the sign-off
+# command does, and aims the feeds at the strip's mean itself. The layout tool's own
+# extraction read the strip's trunk nets lighter and its mean register 15.9 ps
+# earlier at SS (third development build of run r15), which the aim above covered
+# only on average. The partition keeps the layout tool's extraction.
+export ECO_EXTRACTION = open
+
 # Repair after the tree and at global route. The paths from the MAC ports into the
 # partitions are the top's worst, and the partition's setup at its pins moves by
 # tens of ps between builds, so setup keeps 20 ps in hand. Repaired to 5 ps of
