@@ -103,12 +103,6 @@ if {[info exists ::env(PARTITION_LATENCY)]} {
     report_partition_balance
 }
 
-# Count the misses that an ECO can mend
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
 # Note the nets that the router left with violations, to route them again
 proc violation_nets {report} {
     set nets {}
@@ -126,76 +120,105 @@ proc violation_nets {report} {
 set violated [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 puts "eco: [llength $violated] nets with router violations"
 
-# Mend to the repair margins, since sign-off's extraction reads a few ps worse than the flow's
+# Mend to the repair margins, since sign-off's extraction reads a few ps worse than the
+# flow's, then trim the feed buffers on the mended layout's extraction. At the top a
+# second pass mends what the trim, or the register nearest the mean on the mended tree,
+# from which the port budgets count, left short.
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && !$limit_misses
-    && ![llength $balanced] && ![llength $violated]} {
-    puts "eco: nothing to mend, the routed layout stands"
-} else {
-    # Mend slew, load, setup and hold in the free room of the rows
-    remove_fillers
-    global_route -start_incremental
-    set_dont_use $::env(DONT_USE_CELLS)
-    repair_design_helper
-    repair_timing_helper
-    detailed_placement
-    check_placement -verbose
-
-    # Destroy the wires of every net whose pins changed or moved, and route those nets again
-    set touched 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $violated} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr touched
-        }
-    }
-    puts "eco: $touched nets touched"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-
-    # Route the nets that still have violations again, with their wires destroyed
-    for {set round 1} {$round <= 3} {incr round} {
-        set violated [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-        if {![llength $violated]} {
+set passes [expr {[info exists ::env(PARTITION_LATENCY)] ? 2 : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    # Count the misses that an ECO can mend
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: pass %d, worst setup %.1f ps, worst hold %.1f ps, %d slew or load misses" \
+        $pass [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $limit_misses]
+    set routed 0
+    if {[sta::time_sta_ui $setup] >= $setup_margin && [sta::time_sta_ui $hold] >= $hold_margin && !$limit_misses
+        && ![llength $balanced] && ![llength $violated]} {
+        puts "eco: nothing to mend, the routed layout stands"
+        if {$pass > 1} {
             break
         }
-        puts "eco: round $round, [llength $violated] nets with router violations"
+    } else {
+        # Mend slew, load, setup and hold in the free room of the rows
+        remove_fillers
         global_route -start_incremental
-        foreach name $violated {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+        set_dont_use $::env(DONT_USE_CELLS)
+        repair_design_helper
+        repair_timing_helper
+        detailed_placement
+        check_placement -verbose
+
+        # Destroy the wires of every net whose pins changed or moved, and route those nets again
+        set touched 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} {
+                continue
+            }
+            set name [$net getName]
+            if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] || $name in $violated} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                incr touched
             }
         }
+        puts "eco: $touched nets touched"
         global_route -end_incremental
         detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+        # Route the nets that still have violations again, with their wires destroyed
+        for {set round 1} {$round <= 3} {incr round} {
+            set violated [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+            if {![llength $violated]} {
+                break
+            }
+            puts "eco: round $round, [llength $violated] nets with router violations"
+            global_route -start_incremental
+            foreach name $violated {
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            global_route -end_incremental
+            detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+        }
+
+        # Fill the rows again and extract the mended layout
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        check_placement
+        set extracted [extract_routed]
+        set routed 1
     }
 
-    # Fill the rows again and extract the mended layout
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    set extracted [extract_routed]
-}
+    # Trim the feed buffers on the mended layout's extraction, in the first pass only
+    if {[info exists ::env(PARTITION_LATENCY)]} {
+        read_sdc $::env(TREE_SDC_FILE)
+        if {$extracted} {
+            foreach corner [sta::corners] {
+                read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
+            }
+        }
+        if {$pass == 1} {
+            puts "eco: [llength [trim_feeds]] feed buffers trimmed"
+        }
+        report_partition_balance
+    }
 
-# Trim the feed buffers on the mended layout's extraction
-if {[info exists ::env(PARTITION_LATENCY)]} {
-    read_sdc $::env(TREE_SDC_FILE)
-    if {$extracted} {
-        foreach corner [sta::corners] {
-            read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_4_eco.spef
+    # Note the nets as they now stand, and those that the router left with violations
+    set balanced {}
+    set before {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set before [$net getName] [net_pins $net]
         }
     }
-    puts "eco: [llength [trim_feeds]] feed buffers trimmed"
-    report_partition_balance
+    set violated [expr {$routed ? [violation_nets $::env(REPORTS_DIR)/5_4_eco_drc.rpt] : {}}]
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
