@@ -239,10 +239,42 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r15 <r15_clock_ladder.rst>`_
+     - ``8cbc22c``
+     - ``bcp_group``
+     - sign-off, recording the figures, PASS (the layout of run r14)
+     - +29.8
+     - 0
+     - +10.3
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r15 <r15_clock_ladder.rst>`_, build 3
+     - ``7163382``
+     - ``bcp_top``
+     - sign-off, recording the figures, FAIL on ``levels`` alone
+     - +60.1
+     - 0
+     - +6.0
+     - 0 at detailed route
+     - 0
+     - 317,751
+   * - `r15 <r15_clock_ladder.rst>`_, build 6
+     - ``42d9daf``
+     - ``bcp_top``
+     - hand-off, own checks on the sign-off extraction (clock tree, flat
+       timing, port spend)
+     - +62.0 (flat)
+     - not read
+     - +10.3 (flat)
+     - not read
+     - not run
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
 `r12_seeds <r12_seeds.rst>`_, on the testbench runs at seeds 1 to 24. The
 hand-off manifests of release 1.1 are ``r13_bcp_group.manifest`` and
 ``r13_bcp_top.manifest``, and those of run r14 ``r14_bcp_group.manifest`` and
-``r14_bcp_top.manifest``.
+``r14_bcp_top.manifest``. Run r15 keeps the top's manifest of its sixth build,
+``r15_build6_bcp_top.manifest``; its partition views equal those of run r14.
