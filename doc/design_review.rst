@@ -1,18 +1,18 @@
 Design review
 =============
 
-The plan of the buffer-credit pool was checked against the requirements
-before any design work, by working concrete cases through it. That check found
-R1 to R12, and R13 to R18 are the decisions that amended the plan afterwards.
-The protocol models found R19 to R22. The testbench runs and mutants found R23
-to R26 after the RTL was frozen, and the layouts and netlists at the first
-whole sign-off gave R27 to R31. A new testbench run and the rebuilt
-top before release gave R32 and R33. The partition testbench gave R34 and R35
-after release 1.0, the items closed for release 1.1 are R36 to R42, and the
-release run and the seeds of ``test=workload`` gave R43 and R44. The port
-spend, flat timing, clock-tree check and mutants of release 1.1 gave R45 to
-R49, and run r14 gave R50. Each fix is given in the Design specification or
-the Interface specification.
+The plan of the buffer-credit pool was checked against the requirements before
+any design work, by working concrete cases through it. That check found R1 to
+R12, and R13 to R18 are the decisions that amended the plan afterwards. The
+protocol models found R19 to R22. The testbench runs and mutants found R23 to
+R26 after the RTL was frozen, and the layouts and netlists at the first whole
+sign-off gave R27 to R31. A new testbench run and the rebuilt top before
+release gave R32 and R33. The partition testbench gave R34 and R35 after
+release 1.0, the items closed for release 1.1 are R36 to R42, and the release
+run and the seeds of ``test=workload`` gave R43 and R44. The port spend, flat
+timing, clock-tree check and mutants of release 1.1 gave R45 to R49, run r14
+gave R50, and the builds of run r15 gave R51 to R54. Each fix is given in the
+Design specification or the Interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -505,10 +505,72 @@ the Interface specification.
        (limit 15 ps). Flat hold at FF is then +4.9 ps, at a scan output timed
        against the mean of both levels.
      - medium
-     - Open. The feed chooser balances each partition against a strip whose
-       latency it takes as given, and the end feeds reach that latency only
-       when the strip is slow. A delay at the root of the strip's tree, with
-       the long feeds taken from the net above it, would let the strip be
-       aimed later than the end feeds' least delay.
-     - ``make clock-tree``, listed in signoff/pending
+     - A ladder of buffers behind the root delays the strip's tree until its
+       mean register at SS comes no earlier than 580 ps after the tree, and a
+       second ladder from the root gives the feeds taps one buffer apart. On
+       the same placement as run r14 the ladder took four buffers (529.8 to
+       592.7 ps), both end feeds start from the feeds' ladder, and the top's
+       items of the clock-tree check pass: -7.1 to +6.4 ps at SS and -7.7 to
+       +12.3 ps at FF, flat hold +8.4 ps (third build of run r15).
+       Every build of run r15 ran on that one placement; the build that
+       repaired no hold at global route missed at ``u_group4`` (R54).
+     - ``make clock-tree``, ``make flat-timing``
+   * - R51
+     - In the first build with the ladder the end feeds tapped the strip's
+       own ladder. On the flow's estimate each feed's load then delayed the
+       strip (592.7 ps before the feeds, 620.9 ps after; 589.4 ps on the
+       routed layout), the feeds chosen later were aimed at that strip, and
+       the port budgets read after the tree counted from it.
+     - low
+     - The feeds tap a ladder of their own and never the root's net, unused
+       rungs are taken out, and every feed is sized again once all are in
+       place: the strip read 599.1 ps after the feeds.
+     - balance lines of the clock-tree step
+   * - R52
+     - The feeds' ladder named each net like the buffer that drives it. A
+       Verilog netlist allows no such pair, and the sign-off extraction left
+       net ``feed_ladder_1`` without parasitics.
+     - low
+     - The ladder's nets are ``feed_tap_N``.
+     - ``parasitics`` of the sign-off command
+   * - R53
+     - With the ladder the feeds part from the strip's tree at its root, so a
+       path from a partition's register to a top output shares only the root
+       buffer with the register that the port budgets count from, and the 5%
+       derates act on about 380 ps of clock on each side at FF. The top then
+       needs hold cells on the partitions' MAC and switch-core outputs, and
+       these outputs ask more than the partition's budgets: 647.3 ps against
+       610 ps and 829.8 ps against 820 ps (sixth build of run r15). Global route's parasitics also read the strip's tree about 55 ps
+       late (634.0 ps at SS, against 578.1 ps routed), and its hold repair took
+       5,013 buffers (825 before the ladder).
+     - medium
+     - Open. Run r15 repaired setup alone at global route and left hold to
+       the ECO: the outputs asked 627.7 ps and 751.9 ps, but ``u_group4`` then
+       sat 12.8 ps before the strip at SS and flat hold fell to +1.9 ps, so the
+       change was taken back. Timed on the sign-off extraction, the ECO alone
+       still found hold misses of up to 28.3 ps on r15's layout, so the
+       outputs need hold cells, and the budget rule of the Design
+       specification (Port spend) does not allow for them. A partition
+       that holds its outputs past its own clock edge, where its setup slack
+       is large (251 ps at the MAC outputs, 106 ps at the switch-core
+       outputs), or output budgets derived again from the spend with the
+       ladder, are the next steps.
+     - ``make port-spend``, listed in signoff/pending
+   * - R54
+     - The sign-off command extracts with OpenROAD, and the layout tool's own
+       extraction of the same layout, with the same rules and via
+       resistances, gives the strip's trunk nets 3 to 10% less capacitance: the
+       strip's mean register read 578.4 ps at SS against 594.3 ps on the
+       sign-off extraction (third build of run r15). The feeds,
+       mostly cells, moved less, and the fixed 6 ps aim covered that only on
+       average: in run r15 ``u_group4`` ended 12.8 ps before the strip at SS.
+     - medium
+     - The top's ECO writes its DEF, extracts it with OpenROAD as the sign-off
+       command does, times, sizes, mends and trims the feeds on that
+       extraction, aims them at the strip's mean itself, and mends a second
+       time after the trim. On r15's layout that brought every partition within
+       -0.7 and +6.5 ps at SS and -7.0 and +12.8 ps at FF; on the sixth build
+       of run r15 the clock-tree check passes all 40 items and flat hold is
+       +10.3 ps.
+     - ``make clock-tree``
 

@@ -26,18 +26,19 @@ Clocks and resets
    * - ``reg_rst_n``
      - active low, synchronized to ``reg_clk``
 
-The registers of the block are clocked at a mean latency of 527 ps at SS and
-340 ps at FF after ``clk`` at its pin (run r14, on the sign-off extraction;
-573 ps and 356 ps in release 1.1, run r13), and the port budgets count from
-that mean. Your clock tree must balance the ``clk`` pin of the block against
-the registers of the MACs and the switch core with these figures, which move
-with each build of the top.
+The registers of the block are clocked at a mean latency of 594 ps at SS and
+379 ps at FF after ``clk`` at its pin (sixth build of run r15, on the sign-off
+extraction; 527 ps and 340 ps in run r14, 573 ps and 356 ps in
+release 1.1, run r13), and the port budgets count from that mean. Your clock
+tree must balance the ``clk`` pin of the block against the registers of the
+MACs and the switch core with these figures. A ladder of buffers behind the
+block's root buffer keeps the mean at SS no earlier than 580 ps on the flow's
+estimate after the tree, so that the feeds of the end partitions can reach it;
+the figure still moves with each build of the top.
 
-In run r14 the registers of ``u_group1`` to ``u_group6`` are clocked within
--5.6 and +1.1 ps of the strip's at SS and within -10.5 and +5.0 ps at FF,
-``u_group0`` 6.6 and 15.2 ps after it and ``u_group7`` 17.2 and 18.7 ps after
-it, against the 10 ps and 15 ps of the project's clock-tree check (see Open
-items). The hand-off of
+In that build the registers of every partition are clocked within -1.1 and
++6.1 ps of the strip's at SS and within -4.3 and +12.1 ps at FF, against the
+10 ps and 15 ps of the project's clock-tree check. The hand-off of
 the partition gives its mean latency by corner and clock slew in
 ``bcp_group.latency`` (236 ps at SS, 180 ps at TT and 148 ps at FF for a 10 ps
 slew).
@@ -141,12 +142,14 @@ specification (Ports of ``bcp_top``). Shift runs on both clocks with
 Open items
 ----------
 
-- In run r14 the end partitions are clocked later than the project's
-  clock-tree check allows (``u_group7`` 17.2 ps after the top's mean
-  register at SS, ``u_group0`` and ``u_group7`` 15.2 and 18.7 ps at FF), because
-  the strip's tree came out about 50 ps faster than in earlier builds. Flat
-  timing over both levels passes (+64.5 ps setup at SS and +4.9 ps hold at
-  FF, +10.5 ps of hold across the partition boundary). Release 1.1 (run r13)
-  does not have this miss.
+- The flow now delays the strip's clock tree behind a ladder of buffers. On
+  the sixth build of run r15 every partition is clocked within the project's
+  clock-tree limits, but the top pads the partitions' MAC and switch-core
+  outputs for hold beyond the partition's budgets (647.3 ps asked against
+  610 ps, 829.8 ps against 820 ps). Flat timing over both levels passes
+  (+62.0 ps setup at SS, +10.3 ps hold at FF). No build of this flow has been
+  signed off as a whole. Release 1.1 (run
+  r13) has neither miss; run r14, before the ladder, missed the clock-tree
+  limits at the end partitions.
 - The drop of the frame-store band inside a partition is not represented by
   the sign-off analysis (see Power).

@@ -753,34 +753,63 @@ the top places each clock pin against the latest one, about 50 ps after the
 mean. The hand-off also contains ``bcp_group.latency``, the mean
 register latency at each corner for each clock slew in the view's table.
 It is measured on the routed partition, in the same session as the view of that
-corner. The top then gives each partition's clock pin a feed of its own:
+corner. The top then delays its strip and gives each partition's clock pin a
+feed of its own:
 
-#. After the tree is built, each pin gets a chain of one to ten buffers from a
-   net of the tree up to 700 um away along the strip. The buffers stand evenly
-   spaced on the way from the net's driver to the pin, no more than 70 um apart,
-   and the last stands below the pin, so that the pin's slew stays within the
-   view's latency table and no pin hangs at the end of a leaf wire. For each
-   number of buffers the nets whose arrival best fits it are tried, and the
-   buffers are sized one at a time. The feed kept is the one whose registers lie
-   nearest the aim at both corners.
+#. After the tree is built, a ladder of BUFx12f buffers behind the root buffer
+   delays the strip's whole tree, one buffer at a time, until the strip's mean
+   register at SS comes no earlier than 580 ps on the flow's estimate. A
+   second ladder of as many buffers from the root's net gives the feeds their
+   taps, about one buffer's delay apart (15.7 ps at SS in run r15). No feed taps the
+   strip's ladder or the root's net, so that a feed's load never moves the
+   strip, and rungs that feed nothing are taken out.
+#. Each pin then gets a chain of one to ten buffers from a net of the tree or
+   of the feeds' ladder up to 700 um away along the strip. The buffers stand
+   evenly spaced on the way from the net's driver to the pin, no more than 70
+   um apart, and the last stands below the pin, so that the pin's slew stays
+   within the view's latency table and no pin hangs at the end of a leaf
+   wire. For each number of buffers the nets whose arrival best fits it are
+   tried, and the buffers are sized one at a time. The feed kept is the one
+   whose registers lie nearest the aim at both corners. Once every feed is in
+   place, each is sized again, since a feed chosen later may load the net of
+   one chosen earlier.
 #. The tree's trunks and the feeds are routed on M6 and M7.
-#. On the routed and extracted layout, before the ECO, the feed buffers are
-   sized again within the tree's threshold voltage. After the ECO has rerouted
-   and the layout is extracted again, their threshold voltage is trimmed, which
-   keeps their footprint and needs no new routing.
+#. The ECO times the routed top on OpenROAD's extraction of its DEF, with the
+   extraction rules and via resistances that the sign-off command uses, since
+   the sign-off command extracts with OpenROAD. On that extraction the feed
+   buffers are sized again within the tree's threshold voltage, the ECO mends
+   and reroutes, and after the layout is extracted again their threshold
+   voltage is trimmed, which keeps their footprint and needs no new routing. A
+   second pass then mends what the trim, or the register nearest the mean on
+   the mended tree, left short.
 
-The aim is 6 ps after the strip's mean register at both corners on the flow's
-extraction. On the layout of commit ``1828642``, which aimed at 0 ps, the
-sign-off command's extraction put the strip's mean register 16.9 ps later at SS
-and 15.2 ps later at FF than the flow's extraction did, and the partitions'
-registers 2.1 to 10.7 ps less late than that. Feeds made mostly of cells move
-less than the strip's long trunk wires, and the longest feeds, at the ends of
-the strip, move most like the strip. The feeds of ``u_group0`` and ``u_group7``
-are the longest, about 380 um and 340 um, because no net of the tree within 250
-um of their pins arrives early enough for a feed with buffers. With taps only
-that near, the build of commit ``4674a8d`` hung both pins on leaf nets with no
-buffer, and on the routed extraction their registers sat 18.6 and 6.1 ps after
-the strip's at SS and 23.1 and 18.4 ps at FF.
+Until the ECO the aim is 6 ps after the strip's mean register at both corners,
+on the estimate before routing; in the ECO it is the strip's mean itself. On
+the layout of commit ``1828642``, which aimed at 0 ps throughout, the sign-off
+command's extraction put the strip's mean register 16.9 ps later at SS and 15.2
+ps later at FF than the flow's extraction did, and the partitions' registers
+2.1 to 10.7 ps less late than that. The layout tool's own extraction of the
+same layout, with the same rules and via resistances, gives the strip's trunk
+nets 3 to 10% less capacitance than OpenROAD's (third build of run r15: the
+strip's mean register at 578.4 ps against 594.3 ps at SS), and feeds made
+mostly of cells move less than the strip's long trunk wires. The fixed aim
+covered that only on average: in run r15 ``u_group4`` ended 12.8 ps before the
+strip at SS on the sign-off extraction while the flow's put it 6.2 ps after.
+
+The strip is delayed because the tree builder sets its latency, and the feeds
+of the end partitions, about 640 um from the root, reach it only while the
+strip is slow enough. Without the ladder, the tree of run r14 gave the strip 7
+to 14 levels of buffers instead of 9 to 19, and its mean register came at
+531.6 ps at SS after the tree, against 572.2 ps in run r13 and 582.4 ps in a
+development build. The feeds of ``u_group0`` and ``u_group7`` could then hang
+only on leaf nets, and on the sign-off extraction ``u_group7`` came 17.2 ps
+after the strip at SS and ``u_group0`` and ``u_group7`` 15.2 and 18.7 ps after
+it at FF (Design review, R50). The aim of 580 ps lies at the latency of the
+builds whose feeds balanced. On the placement of run r14 the ladder then takes
+four buffers, both end feeds start from the feeds' ladder, and with the ECO on
+the sign-off extraction the partitions' registers lie within -1.1 and +6.1 ps of
+the strip's at SS and within -4.3 and +12.1 ps at FF on that extraction (sixth
+build of run r15).
 
 A partition with a long wire to its pin ends later at the fast corner than at
 the slow one, because wire delay does not scale between the corners as cell
@@ -793,13 +822,6 @@ the strip at SS, and up to 20 ps at FF, before one of its port registers leaves
 that window. The project's clock-tree check holds 10 ps at SS and 15 ps at FF,
 inside those bounds. Flat timing over both netlists, with the parasitics of
 each copy, must also pass by itself.
-
-The feeds balance each partition against a strip whose latency the tree
-builder sets, and the feeds of the end partitions reach it only while the
-strip is slow enough. In run r14 the builder gave the strip 7 to 14 levels of
-buffers instead of 9 to 19, its mean register came about 50 ps earlier at SS
-than in the development builds, and ``u_group0`` and ``u_group7`` missed the
-limits (Design review, R50).
 
 Scan
 ----
@@ -1007,6 +1029,22 @@ at most 577.9 ps and the MAC outputs 582.7 ps, the switch-core inputs 656.5 ps
 and a hold budget of -30.6 ps, the switch-core outputs 691.0 ps, and the strip
 ports 242.7 ps (``cfg_`` and ``lend_`` inputs) and 141.2 ps (``stat_``
 outputs).
+
+With the strip's clock ladder (see `Clocking`_) the MAC outputs and
+the switch-core outputs no longer keep their budgets: on the sixth build of
+run r15 they ask 647.3 ps against 610 ps and 829.8 ps against 820 ps, the
+difference being hold cells, up to 90.1 ps and 180.6 ps on a path. Global
+route's parasitics read the strip's tree about 55 ps later than the routed
+layout does (634.0 ps at SS against 578.1 ps), so there the partitions look
+early against the strip and their outputs short of hold, and the hold repair at
+global route took 5,013 buffers (825 before the ladder). Left to the ECO alone
+(run r15), the outputs asked 627.7 ps and 751.9 ps, but flat hold fell to +1.9
+ps at an output of ``u_group4``. The hold cells are not only the estimate's:
+the feeds part from the strip's tree at its root, so a partition's output path
+shares only the root buffer with the register that the budgets count from, and
+timed on the sign-off extraction the ECO still found misses of up to 28.3 ps.
+The budget rule above, derived before the ladder, does not allow for them. This
+stays open (Design review, R53).
 
 Verification
 ------------
