@@ -43,10 +43,12 @@ set_load 4 $top_outputs
 # The top's 470 ps plus what it spends before the pins in flat timing and a margin, as the
 # specification derives them. Inputs may arrive 30 ps before the mean register, which the
 # partition's own hold repair covers, so the top needs no hold delay of its own here.
+# The outputs leave room for the top's hold cells behind them, since the partitions'
+# clock feeds share only the root of the tree with the top's mean register.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 620 $mac_inputs
 set_input_delay {*}$outside -min -30 $mac_inputs
-set_output_delay {*}$outside -max 610 $mac_outputs
+set_output_delay {*}$outside -max 680 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Switch-core rows, requests and credits
@@ -55,7 +57,7 @@ set_output_delay {*}$outside -min 0 $mac_outputs
 # 40 ps before their mean register.
 set_input_delay {*}$outside -max 690 $switch_inputs
 set_input_delay {*}$outside -min -40 $switch_inputs
-set_output_delay {*}$outside -max 820 $switch_outputs
+set_output_delay {*}$outside -max 860 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Configuration, grants, status, reset and scan from the top

@@ -895,7 +895,7 @@ Budgets
      - 1,176 - 470 - 35
    * - MAC and R_RDY ports, partition
      - inputs 620 ps outside (521 ps inside) from 30 ps before the clock,
-       outputs 610 ps outside (531 ps inside)
+       outputs 680 ps outside (461 ps inside)
      - the top's 470 plus its spend before the pins and a margin
        (`Port spend`_), with all MAC outputs registered at the partition pin
    * - switch-core ports, top
@@ -903,7 +903,7 @@ Budgets
      - 1,176 - 590 - 35
    * - switch-core ports, partition
      - inputs 690 ps outside (451 ps inside) from 40 ps before the clock,
-       outputs 820 ps outside (321 ps inside)
+       outputs 860 ps outside (281 ps inside)
      - the top's 590 plus its spend before the pins and a margin
        (`Port spend`_), with all outputs registered at the pin
    * - strip ports, partition

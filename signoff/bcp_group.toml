@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name = "mac_*"
 modes = ["func"]
 input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -47,7 +47,7 @@ load_ff = 4.0
 name = "sw_*"
 modes = ["func"]
 input_ns = [0.0, 0.690]
-output_ns = [0.0, 0.820]
+output_ns = [0.0, 0.860]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
