@@ -1,29 +1,29 @@
 name,figure,value
-bcp_group,cell_area_um2,5104.49
+bcp_group,cell_area_um2,5211.8
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.010305
+bcp_group,hold_slack_ns,0.009812
 bcp_group,period_ns,1.176
-bcp_group,power_mw,112.23
-bcp_group,setup_slack_ns,0.029754
-bcp_group,synth_cells,23083
+bcp_group,power_mw,112.576
+bcp_group,setup_slack_ns,0.027172
+bcp_group,synth_cells,23460
 bcp_group,timed_endpoints,45279
-bcp_group,wire_length_um,266598
+bcp_group,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,5614.41
+bcp_top,cell_area_um2,6139.36
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.010825
+bcp_top,hold_slack_ns,0.012221
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,910.748
-bcp_top,setup_slack_ns,0.069557
+bcp_top,power_mw,914.733
+bcp_top,setup_slack_ns,0.058266
 bcp_top,synth_cells,25003
 bcp_top,timed_endpoints,48897
-bcp_top,wire_length_um,584301
+bcp_top,wire_length_um,603639
