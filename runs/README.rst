@@ -270,6 +270,46 @@ command. A dash means that the stage was not reached.
      - not read
      - not run
      - 317,751
+   * - `r16 <r17_release.rst>`_
+     - ``45b1a1c``
+     - ``bcp_group``
+     - sign-off, recording the figures, PASS
+     - +27.2
+     - 0
+     - +9.8
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r16 <r17_release.rst>`_
+     - ``45b1a1c``
+     - ``bcp_top``
+     - sign-off, recording the figures, PASS
+     - +58.3
+     - 0
+     - +12.2
+     - 0 at detailed route
+     - 0
+     - 317,751
+   * - `r17 <r17_release.rst>`_
+     - ``f146693``
+     - ``bcp_group``
+     - sign-off with the release bars, PASS
+     - +27.2
+     - 0
+     - +9.8
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r17 <r17_release.rst>`_
+     - ``f146693``
+     - ``bcp_top``
+     - sign-off with the release bars, PASS
+     - +58.3
+     - 0
+     - +12.2
+     - 0 at detailed route
+     - 0
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -278,3 +318,7 @@ hand-off manifests of release 1.1 are ``r13_bcp_group.manifest`` and
 ``r13_bcp_top.manifest``, and those of run r14 ``r14_bcp_group.manifest`` and
 ``r14_bcp_top.manifest``. Run r15 keeps the top's manifest of its sixth build,
 ``r15_build6_bcp_top.manifest``; its partition views equal those of run r14.
+The manifests of release 1.2 are ``r16_bcp_group.manifest`` and
+``r16_bcp_top.manifest`` (run r16, commit ``45b1a1c``), and
+``r17_bcp_group.manifest`` and ``r17_bcp_top.manifest`` (run r17, commit
+``f146693``, another host), which give the same hash for every view.
