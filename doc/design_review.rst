@@ -544,18 +544,16 @@ Design specification or the Interface specification.
        late (634.0 ps at SS, against 578.1 ps routed), and its hold repair took
        5,013 buffers (825 before the ladder).
      - medium
-     - Open. Run r15 repaired setup alone at global route and left hold to
+     - Run r15 first repaired setup alone at global route and left hold to
        the ECO: the outputs asked 627.7 ps and 751.9 ps, but ``u_group4`` then
        sat 12.8 ps before the strip at SS and flat hold fell to +1.9 ps, so the
        change was taken back. Timed on the sign-off extraction, the ECO alone
-       still found hold misses of up to 28.3 ps on r15's layout, so the
-       outputs need hold cells, and the budget rule of the Design
-       specification (Port spend) does not allow for them. A partition
-       that holds its outputs past its own clock edge, where its setup slack
-       is large (251 ps at the MAC outputs, 106 ps at the switch-core
-       outputs), or output budgets derived again from the spend with the
-       ladder, are the next steps.
-     - ``make port-spend``, listed in signoff/pending
+       still found hold misses of up to 28.3 ps, so the outputs need hold
+       cells. The output budgets were derived again from the builds with the
+       ladder (Design specification, Port spend): 680 ps for the MAC outputs
+       and 860 ps for the switch-core outputs. In run r16 they ask 605.3 ps
+       and 836.3 ps, and every interface keeps its budget.
+     - ``make port-spend``
    * - R54
      - The sign-off command extracts with OpenROAD, and the layout tool's own
        extraction of the same layout, with the same rules and via

@@ -26,10 +26,9 @@ Clocks and resets
    * - ``reg_rst_n``
      - active low, synchronized to ``reg_clk``
 
-The registers of the block are clocked at a mean latency of 594 ps at SS and
-379 ps at FF after ``clk`` at its pin (sixth build of run r15, on the sign-off
-extraction; 527 ps and 340 ps in run r14, 573 ps and 356 ps in
-release 1.1, run r13), and the port budgets count from that mean. Your clock
+The registers of the block are clocked at a mean latency of 613 ps at SS and
+379 ps at FF after ``clk`` at its pin (release 1.2, run r16, on the sign-off
+extraction; 573 ps and 356 ps in release 1.1, run r13), and the port budgets count from that mean. Your clock
 tree must balance the ``clk`` pin of the block against the registers of the
 MACs and the switch core with these figures. A ladder of buffers behind the
 block's root buffer keeps the mean at SS no earlier than 580 ps on the flow's
@@ -118,17 +117,17 @@ Power
 
 The block takes VDD and VSS on M9 only, from bumps on a 50 um grid in both
 axes. Each bump is a 16 um pad on the M9 straps. The block draws about 0.9 W in
-the workload (910.8 mW at the typical corner in run r14). Its static IR drop
-from the bumps to the cells is at most 3%, with 2.5% for the top (1.54% on
-VDD and 1.45% on VSS in run r14) and 0.5% for the partition (0.45% in run
-r14). Your grid must
+the workload (914.7 mW at the typical corner in run r16). Its static IR drop
+from the bumps to the cells is at most 3%, with 2.5% for the top (1.55% on
+VDD and 1.45% on VSS in run r16) and 0.5% for the partition (0.49% in run
+r16). Your grid must
 hold the bumps at the supply. M8 and M9 over the block carry power only.
 
 The sign-off drop analysis draws the current of each partition on its axis and
 does not represent the frame-store band, whose supply pins carry about 8.1 mA
 each against 4.6 mA on average (run r06). The project's check ``make ir-band``
 gives each pin the current of what it feeds and reads 0.70% on VDD and 0.64%
-on VSS for the top in run r14, without the drop below M6 in the strip. You should
+on VSS for the top in run r16, without the drop below M6 in the strip. You should
 check the drop of the band in the analysis of the chip.
 
 Scan
@@ -142,14 +141,5 @@ specification (Ports of ``bcp_top``). Shift runs on both clocks with
 Open items
 ----------
 
-- The flow now delays the strip's clock tree behind a ladder of buffers. On
-  the sixth build of run r15 every partition is clocked within the project's
-  clock-tree limits, but the top pads the partitions' MAC and switch-core
-  outputs for hold beyond the partition's budgets (647.3 ps asked against
-  610 ps, 829.8 ps against 820 ps). Flat timing over both levels passes
-  (+62.0 ps setup at SS, +10.3 ps hold at FF). No build of this flow has been
-  signed off as a whole. Release 1.1 (run
-  r13) has neither miss; run r14, before the ladder, missed the clock-tree
-  limits at the end partitions.
 - The drop of the frame-store band inside a partition is not represented by
   the sign-off analysis (see Power).
