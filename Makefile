@@ -294,6 +294,7 @@ ci: NUM_CORES = $(CI_CORES)
 ci:
 	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
 	$(call ci_pair,ci-function-top,ci-function-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
+	$(call ci_pair,ci-eco-top,ci-eco-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
 	$(call ci_step,ci-place)
 	$(call ci_step,top-synth)
 	$(call ci_step,group-equiv,ci-place)
@@ -351,6 +352,9 @@ include scripts/port_spend.mk
 
 # Protocol models, outside CI
 include model/model.mk
+
+# Release 1.3: the patched sources
+include eco/eco.mk
 
 # Partition testbench and its planted faults
 include tb/group_bench.mk

@@ -1,0 +1,62 @@
+# Release 1.3: the frozen sources with the patches of eco/series
+
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(shell sed -e 's/\#.*//' eco/series)
+FROZEN_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
+
+# Copy the frozen sources and apply each patch in turn, failing on any patch that
+# does not apply exactly
+$(BUILD_DIR)/digest/eco-src: $(FROZEN_SOURCES) eco/series $(addprefix eco/,$(ECO_PATCHES))
+$(ECO_SRC)/.done: $(BUILD_DIR)/digest/eco-src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-src: applying $$patch"; \
+		patch -s -p1 -F 0 -d $(ECO_SRC) < eco/$$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.done
+
+# Rebuilt release 1.2: each hand-off view must equal the release run's by hash. The GDS
+# holds the time it was written, so it is compared with its dates zeroed.
+RELEASE_RUN = r17
+RELEASE_MANIFESTS ?= runs
+RELEASE_COMPARE = $(BUILD_DIR)/eco/release_compare
+release_hashes = grep -E '^[0-9a-f]{64}  ' $(1) | grep -v "  $(2).gds$$" | sort -k 2
+
+.PHONY: release-check
+release-check: handoff
+	@mkdir -p $(RELEASE_COMPARE)
+	@failed=0; for level in bcp_group bcp_top; do \
+		$(call release_hashes,$(RELEASE_MANIFESTS)/$(RELEASE_RUN)_$$level.manifest,$$level) > $(RELEASE_COMPARE)/$$level.expected; \
+		$(call release_hashes,$(HANDOFF_DIR)/$$level.manifest,$$level) > $(RELEASE_COMPARE)/$$level.built; \
+		views=$$(wc -l < $(RELEASE_COMPARE)/$$level.expected); \
+		if [ $$views -lt 9 ]; then echo "release-check: $$level: only $$views views in the release manifest"; failed=1; \
+		elif diff $(RELEASE_COMPARE)/$$level.expected $(RELEASE_COMPARE)/$$level.built; then \
+			echo "release-check: $$level: $$views views equal to run $(RELEASE_RUN)"; \
+		else echo "release-check: $$level differs from run $(RELEASE_RUN)"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# The comparison must fail on a manifest with one view's hash changed
+RELEASE_CASE = $(BUILD_DIR)/eco/release_case
+.PHONY: release-check-case
+release-check-case: handoff
+	@rm -rf $(RELEASE_CASE); mkdir -p $(RELEASE_CASE)
+	cp runs/$(RELEASE_RUN)_bcp_group.manifest runs/$(RELEASE_RUN)_bcp_top.manifest $(RELEASE_CASE)/
+	sed -i -E '/  bcp_group.lef$$/s/^[0-9a-f]{8}/00000000/' $(RELEASE_CASE)/$(RELEASE_RUN)_bcp_group.manifest
+	if $(MAKE) --no-print-directory release-check RELEASE_MANIFESTS=$(RELEASE_CASE) > $(RELEASE_CASE).txt 2>&1; then \
+		echo "release-check-case: the comparison passed a changed hash"; exit 1; fi
+	grep -q '^release-check: bcp_group differs' $(RELEASE_CASE).txt
+	@echo "release-check-case: the comparison failed on the changed hash"
+
+# Function checks of the ECO configurations, in CI
+ECO_CI_CHECKS = lock,design,bench
+.PHONY: ci-eco-group ci-eco-top
+ci-eco-group: eco-src
+	$(call signoff_run,bcp_group_eco,--only $(ECO_CI_CHECKS),ci_group_eco)
+ci-eco-top: eco-src
+	$(call signoff_run,bcp_top_eco,--only $(ECO_CI_CHECKS),ci_top_eco)

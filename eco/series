@@ -1,0 +1,1 @@
+# Patches of release 1.3, applied in this order to a copy of the frozen RTL, testbenches and model
