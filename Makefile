@@ -364,6 +364,7 @@ include tb/seeds.mk
 
 # Each assertion on its planted fault
 include tests/assertions.mk
+include tests/assertion_reach.mk
 
 clean:
 	rm -rf $(GROUP) $(TOP) $(BUILD_DIR)/digest $(PLATFORM_DIR)
