@@ -68,7 +68,8 @@
       "+test=link",
       "+test=limits",
       "+test=base_share",
-      "+test=meets"
+      "+test=meets",
+      "+test=assertions_reached"
     ]
   },
   "spec": "doc/interface.rst",
