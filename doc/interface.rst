@@ -160,7 +160,8 @@ Each port keeps these counts.
    * - borrowed cells
      - held cells above the base share, else zero
    * - queued frames
-     - frames stored and not yet fully read or released
+     - frames stored and not yet fully read or released, and discarded frames
+       whose cells are not yet released
 
 ``cells_per_credit`` is ceil((receive data field size + 28) / 128), the cells
 of the largest legal frame (17 for 2,112 bytes). A frame start turns the
@@ -168,6 +169,15 @@ reservation of one credit into a reservation for the frame. When the frame ends
 it keeps the cells it used, and the rest of the reservation is returned. A cell
 read out or released leaves the held count in the cycle in which its release is
 committed to the free list.
+
+An errored or cut frame keeps its descriptor and the cells it used until the
+reader releases them, which happens only after the frames ahead of it on the
+port have been read (see `Switch core`_). Until its last cell is released it
+counts as a queued frame, and its cells count as held cells. The R_RDY rule
+needs this, because the descriptor of such a frame takes an entry of the
+port's descriptor queue, and an R_RDY that left it out could let the far end
+overflow the queue. A frame started with no credit has no descriptor and no
+cells, and is not counted.
 
 An R_RDY is sent for a port in a cycle only if all of the following hold:
 
@@ -346,8 +356,8 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
    * - 0x100 + 8p + 6
      - ``CREDITS``
      - RO
-     - 4:0 credit count, 12:8 queued frames, bit 16 link ready, bit 17
-       configuration pending
+     - 4:0 credit count, 12:8 queued frames plus one while a frame is in
+       progress, bit 16 link ready, bit 17 configuration pending
    * - 0x100 + 8p + 7
      - ``COUNTS``
      - RO
