@@ -60,3 +60,22 @@ ci-eco-group: eco-src
 	$(call signoff_run,bcp_group_eco,--only $(ECO_CI_CHECKS),ci_group_eco)
 ci-eco-top: eco-src
 	$(call signoff_run,bcp_top_eco,--only $(ECO_CI_CHECKS),ci_top_eco)
+
+# The runs that release 1.3 adds, and test=link at seed 1 and the seeds that failed at
+# release 1.2. Each runs with the patched testbenches and model, once on the frozen RTL
+# and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
+ECO_RUNS = assertions_reached link
+ECO_SEEDS = 1,21,24
+eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
+
+.PHONY: eco-tests-frozen eco-tests
+eco-tests-frozen: eco-src
+	@mkdir -p $(ECO_DIR)
+	-$(eco_sweep) --bench bcp_group_eco --bench bcp_top_eco $(addprefix --run ,$(ECO_RUNS)) \
+		--replace build/eco/src/rtl rtl --work $(ECO_DIR)/tests_frozen | tee $(ECO_DIR)/tests_frozen.txt
+	-$(eco_sweep) --bench bcp_top --run link --work $(ECO_DIR)/tests_release | tee $(ECO_DIR)/tests_release.txt
+	@grep -q '^seeds: [0-9]* passed' $(ECO_DIR)/tests_frozen.txt && grep -q '^seeds: [0-9]* passed' $(ECO_DIR)/tests_release.txt
+eco-tests: eco-src
+	@mkdir -p $(ECO_DIR)
+	$(eco_sweep) --bench bcp_group_eco --bench bcp_top_eco $(addprefix --run ,$(ECO_RUNS)) --work $(ECO_DIR)/tests \
+		| tee $(ECO_DIR)/tests.txt
