@@ -50,7 +50,8 @@
       "+test=depth",
       "+test=rows",
       "+test=reset",
-      "+test=random"
+      "+test=random",
+      "+test=core_reset_settings"
     ]
   },
   "spec": "doc/interface.rst",

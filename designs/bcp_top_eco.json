@@ -69,7 +69,8 @@
       "+test=limits",
       "+test=base_share",
       "+test=meets",
-      "+test=assertions_reached"
+      "+test=assertions_reached",
+      "+test=core_reset_settings"
     ]
   },
   "spec": "doc/interface.rst",

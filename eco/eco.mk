@@ -64,7 +64,7 @@ ci-eco-top: eco-src
 # The runs that release 1.3 adds, and test=link at seed 1 and the seeds that failed at
 # release 1.2. Each runs with the patched testbenches and model, once on the frozen RTL
 # and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
-ECO_RUNS = assertions_reached link
+ECO_RUNS = assertions_reached link core_reset_settings
 ECO_SEEDS = 1,21,24
 eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
 
@@ -79,3 +79,10 @@ eco-tests: eco-src
 	@mkdir -p $(ECO_DIR)
 	$(eco_sweep) --bench bcp_group_eco --bench bcp_top_eco $(addprefix --run ,$(ECO_RUNS)) --work $(ECO_DIR)/tests \
 		| tee $(ECO_DIR)/tests.txt
+
+# Start of each level's ECO: a copy of its routed release layout, taken before the ECO works on it
+.PHONY: eco-start
+eco-start: $(ECO_DIR)/bcp_group/start.def $(ECO_DIR)/bcp_top/start.def
+$(ECO_DIR)/%/start.def: $(BUILD_DIR)/%/final.done
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/$*/6_final.def $@
