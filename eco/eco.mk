@@ -86,3 +86,21 @@ eco-start: $(ECO_DIR)/bcp_group/start.def $(ECO_DIR)/bcp_top/start.def
 $(ECO_DIR)/%/start.def: $(BUILD_DIR)/%/final.done
 	mkdir -p $(@D)
 	cp $(BUILD_DIR)/$*/6_final.def $@
+
+# Planted faults of the runs that release 1.3 adds, outside CI: the core reset's
+# settings at both levels, the reach of the two top assertions, and a block that
+# stops counting a waiting discarded frame, which test=link must fail at seed 21
+# with the count of release 1.2's model reversed
+QUEUED_CASE = $(ECO_DIR)/cases/queued_discard_uncounted
+.PHONY: eco-cases eco-case-queued
+eco-case-queued: eco-src
+	rm -rf $(QUEUED_CASE); mkdir -p $(QUEUED_CASE)
+	cp -r rtl $(QUEUED_CASE)/rtl
+	patch -s -p1 -d $(QUEUED_CASE) < tests/cases/queued_discard_uncounted.patch
+	if python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds 21 --bench bcp_top_eco --run link \
+		--replace build/eco/src/rtl $(QUEUED_CASE)/rtl --work $(QUEUED_CASE)/runs | tee $(QUEUED_CASE).txt; then \
+		echo "eco-case-queued: test=link passed a block that does not count a waiting discarded frame"; exit 1; fi
+	grep -q '^FAIL .*reads 0x00000600, expected 0x00000700' $(QUEUED_CASE).txt
+	@echo "eco-case-queued: test=link failed on the planted fault"
+eco-cases: eco-case-queued assertion-reach-control assertion-reach-faults
+	bash eco/tests/core_reset_settings_cases.sh $(ECO_DIR)/cases/core_reset_settings
