@@ -70,7 +70,8 @@
       "+test=base_share",
       "+test=meets",
       "+test=assertions_reached",
-      "+test=core_reset_settings"
+      "+test=core_reset_settings",
+      "+test=ledger_hold"
     ]
   },
   "spec": "doc/interface.rst",

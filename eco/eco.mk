@@ -16,7 +16,7 @@ $(ECO_SRC)/.done: $(BUILD_DIR)/digest/eco-src
 		echo "eco-src: applying $$patch"; \
 		patch -s -p1 -F 0 -d $(ECO_SRC) < eco/$$patch || exit 1; \
 	done
-	touch $@
+	cd $(ECO_SRC) && find rtl tb model -type f | sort | xargs sha256sum > .done
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.done
@@ -64,7 +64,7 @@ ci-eco-top: eco-src
 # The runs that release 1.3 adds, and test=link at seed 1 and the seeds that failed at
 # release 1.2. Each runs with the patched testbenches and model, once on the frozen RTL
 # and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
-ECO_RUNS = assertions_reached link core_reset_settings
+ECO_RUNS = assertions_reached link core_reset_settings ledger_hold
 ECO_SEEDS = 1,21,24
 eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
 
@@ -104,3 +104,13 @@ eco-case-queued: eco-src
 	@echo "eco-case-queued: test=link failed on the planted fault"
 eco-cases: eco-case-queued assertion-reach-control assertion-reach-faults
 	bash eco/tests/core_reset_settings_cases.sh $(ECO_DIR)/cases/core_reset_settings
+
+# Synthesis of the patched RTL at each level that a fix changes
+ECO_TOP_RTL = $(call json_files,designs/bcp_top_eco.json)
+$(BUILD_DIR)/digest/bcp_top-eco-synth: $(ECO_SRC)/.done constraints/bcp_top.sdc tools/synth.tcl $(BUILD_DIR)/digest/platform
+$(BUILD_DIR)/digest/bcp_top-eco-synth: private SETTINGS = $(DONT_USE_CELLS) $(SYNTH_VTS)
+$(ECO_DIR)/bcp_top/synth/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-eco-synth | $(PLATFORM_READY)
+	$(call synthesize,bcp_top,$(ECO_TOP_RTL),bcp_group)
+
+.PHONY: eco-top-synth
+eco-top-synth: $(ECO_DIR)/bcp_top/synth/bcp_top.v

@@ -2,3 +2,5 @@
 tests/assertions_reached.patch
 tests/queued_frames.patch
 tests/core_reset_settings.patch
+tests/ledger_hold.patch
+fixes/ledger_hold.patch
