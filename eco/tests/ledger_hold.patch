@@ -1,7 +1,7 @@
 --- a/tb/bcp_top_tb.sv
 +++ b/tb/bcp_top_tb.sv
-@@ -2180,6 +2180,276 @@
-     drain_and_check();
+@@ -2398,6 +2398,276 @@
+       reg_check(port_register(first + local_port, REG_GRANT_CFG));
    endtask
  
 +  // Local port 3 of each group runs on four cells per credit and a login of one credit. With
@@ -277,9 +277,9 @@
    // Main
  
    task automatic finish_run();
-@@ -2307,6 +2577,7 @@
-       "limits": run_limits();
+@@ -2527,6 +2797,7 @@
        "base_share": run_base_share();
+       "assertions_reached": run_assertions_reached();
        "meets": run_meets();
 +      "ledger_hold": run_ledger_hold();
        default: fail($sformatf("unknown run %s", test_name));
