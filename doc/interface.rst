@@ -366,9 +366,10 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
 ``PORT_CFG`` and ``BASE_SHARE`` take effect at the next link bring-up of the
 port, which keeps each reservation returned at the size at which it was taken.
 Until then they read back the written value, and ``CONFIG_PENDING`` is set.
-Because the top passes such a write to the partition only while no grant write
-of the group awaits its acknowledge, ``CONFIG_PENDING`` can rise a few cycles
-after ``reg_ack``. ``GRANT_CFG`` takes effect at the next evaluation of the
+Because the top passes such a write to the partition only while its group has
+no grant request, no grant evaluation and no grant write awaiting its
+acknowledge, ``CONFIG_PENDING`` can rise up to about 80 cycles after
+``reg_ack`` (75 cycles in ``test=ledger_hold``). ``GRANT_CFG`` takes effect at the next evaluation of the
 port.
 
 Register access
@@ -601,15 +602,17 @@ as follows.
    * - ``mac_echo_tx`` restarts an echo in flight, and ``mac_echo_rx`` with no
        echo in flight is ignored (`Grants`_).
      - ``test=grants``, through ``RTT`` and ``GRANT``
-   * - A settings write waits while a grant write of the group awaits its
-       acknowledge (`Registers`_).
+   * - A settings write waits while the group has a grant request, a grant
+       evaluation or a grant write awaiting its acknowledge (`Registers`_).
      - ``bcp_group_tb`` ``hold`` checks the rule at the partition's
        ``cfg_`` port in every cycle, where the testbench itself drives the
-       port as the top must. The hold that the top makes, which the top's
-       ports do not show, is checked by the assertion
-       ``settings_held_for_grant``, although no run at seed 1 writes a setting
-       while a grant write of its group is open (Design specification, section
-       Verification).
+       port as the top must. At the top, ``test=ledger_hold`` writes a base
+       share at each step of an evaluation of its group and checks the grant
+       and the group's commitments after the bring-up that applies it. The
+       hold behind an open grant write, which the top's ports do not show, is
+       checked by the assertion ``settings_held_for_grant``, whose case
+       ``test=assertions_reached`` reaches 15 times at seed 1 (Design
+       specification, section Verification).
    * - The reader releases a discarded frame's cells in cycles in which it
        sends no row, ahead of later frames of the same port (`Switch core`_).
      - ``bcp_group_tb`` ``release`` for the order in every run, with

@@ -297,9 +297,16 @@ it was taken. A base share that grows is applied only when the commitments of
 the group still fit the pool. For this check, each of the four ports counts as
 the larger of its base share plus grant and its held cells, with the new base
 share, and the sum must not exceed the pool. A ``PORT_CFG`` or ``BASE_SHARE``
-write that you issue is forwarded to the partition only while no grant write of
-that group awaits its acknowledge. A grant sized for the old base share cannot
-then arrive after the new base share is applied.
+write that you issue is forwarded to the partition only while the group has no
+grant request from the multiply-divide unit, no evaluation in the ledger and no
+grant write awaiting its acknowledge. The request waits at least eight cycles
+before the ledger takes it, so a write forwarded just before the request is
+applied before the ledger's sum reads the group's base shares. Two cases are
+not covered by this hold. The multiply-divide unit reads the base share of
+local port 0 while the previous group is evaluated, so a write there can still
+give that port a grant sized for the old base share, although within the pool.
+A base share written earlier and applied by a link request that the MAC raises
+during an evaluation can also meet a grant sized for the old base share.
 
 Top ``bcp_top``
 ---------------

@@ -71,5 +71,5 @@ load_ff = 4.0
 
 # The ECO of release 1.3 starts from the routed layout of release 1.2, which make rebuilds
 [frozen]
-start = "build/bcp_group/6_final.def"
+start = "build/eco/bcp_group/start.def"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

@@ -72,5 +72,5 @@ reason = "the core side holds the read data while the acknowledge is high, and t
 
 # The ECO of release 1.3 starts from the routed layout of release 1.2, which make rebuilds
 [frozen]
-start = "build/bcp_top/6_final.def"
+start = "build/eco/bcp_top/start.def"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
