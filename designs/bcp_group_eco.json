@@ -51,7 +51,9 @@
       "+test=rows",
       "+test=reset",
       "+test=random",
-      "+test=core_reset_settings"
+      "+test=core_reset_settings",
+      "+test=arbiter_blocked",
+      "+test=urgent_row"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,7 +64,7 @@ ci-eco-top: eco-src
 # The runs that release 1.3 adds, and test=link at seed 1 and the seeds that failed at
 # release 1.2. Each runs with the patched testbenches and model, once on the frozen RTL
 # and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
-ECO_RUNS = assertions_reached link core_reset_settings ledger_hold
+ECO_RUNS = assertions_reached link core_reset_settings ledger_hold arbiter_blocked urgent_row
 ECO_SEEDS = 1,21,24
 eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
 
@@ -114,3 +114,26 @@ $(ECO_DIR)/bcp_top/synth/bcp_top.v: $(BUILD_DIR)/digest/bcp_top-eco-synth | $(PL
 
 .PHONY: eco-top-synth
 eco-top-synth: $(ECO_DIR)/bcp_top/synth/bcp_top.v
+
+# Functional ECO of the top on its routed release layout, in a flow variant of its own
+# that starts from the release's final database and ends in the flow's final stages
+ECO_TOP_RESULTS = $(BUILD_DIR)/bcp_top/results/asap7/bcp_top/eco
+orfs_eco = $(call orfs_back,$(1)) FLOW_VARIANT=eco
+$(BUILD_DIR)/digest/bcp_top-eco-layout: $(BUILD_DIR)/bcp_top/final.done $(ECO_DIR)/bcp_top/synth/bcp_top.v flow/eco_functional.tcl \
+	flow/bcp_top/eco_ledger_hold.tcl flow/bcp_top/backend.mk $(BACKEND_SETTINGS) $(FINAL_INPUTS_bcp_top)
+$(ECO_DIR)/bcp_top/final.done: $(BUILD_DIR)/digest/bcp_top-eco-layout $(ECO_DIR)/bcp_top/start.def
+	rm -rf $(ECO_TOP_RESULTS) $(BUILD_DIR)/bcp_top/logs/asap7/bcp_top/eco $(BUILD_DIR)/bcp_top/reports/asap7/bcp_top/eco
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(call results,bcp_top)/6_final.odb $(ECO_TOP_RESULTS)/6_0_start.odb
+	cp $(call results,bcp_top)/6_final.sdc $(ECO_TOP_RESULTS)/6_0_start.sdc
+	cp $(call results,bcp_top)/1_2_yosys.v $(call results,bcp_top)/1_2_yosys.sdc $(ECO_TOP_RESULTS)/
+	$(call timed,bcp_top,functional eco,$(call orfs_eco,bcp_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_EDITS=$(PROJECT_DIR)/flow/bcp_top/eco_ledger_hold.tcl)
+	cp $(ECO_TOP_RESULTS)/6_0_start.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	$(call orfs_eco,bcp_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_eco,bcp_top) do-gds
+	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_DIR)/bcp_top/6_final.def
+	sha256sum $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.gds > $@
+
+.PHONY: eco-top-layout
+eco-top-layout: $(ECO_DIR)/bcp_top/final.done

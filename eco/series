@@ -3,4 +3,6 @@ tests/assertions_reached.patch
 tests/queued_frames.patch
 tests/core_reset_settings.patch
 tests/ledger_hold.patch
+tests/write_arbiter.patch
+tests/row_urgent.patch
 fixes/ledger_hold.patch

@@ -1,6 +1,6 @@
 --- a/tb/bcp_group_tb.sv
 +++ b/tb/bcp_group_tb.sv
-@@ -1737,6 +1737,39 @@
+@@ -1835,6 +1835,39 @@
      read_port_status();
    endtask
  
@@ -40,11 +40,11 @@
    // everything at random
    task automatic test_random();
      all_links_up();
-@@ -1850,6 +1883,7 @@
-       "depth": test_depth();
-       "rows": test_rows();
-       "reset": test_reset();
-+      "urgent_row": test_urgent_row();
+@@ -2021,6 +2054,7 @@
+       "core_reset_settings": test_core_reset_settings();
        "random": test_random();
+       "arbiter_blocked": test_arbiter_blocked();
++      "urgent_row": test_urgent_row();
        default: miss("run", $sformatf("unknown test %s", test_name));
      endcase
+     cycles(10);

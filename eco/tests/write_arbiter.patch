@@ -1,6 +1,6 @@
 --- a/tb/bcp_group_tb.sv
 +++ b/tb/bcp_group_tb.sv
-@@ -1773,6 +1773,75 @@
+@@ -1871,6 +1871,75 @@
      read_port_status();
    endtask
  
@@ -76,9 +76,9 @@
    // ---------------------------------------------------------------------------
    // Run
  
-@@ -1851,6 +1920,7 @@
-       "rows": test_rows();
+@@ -1951,6 +2020,7 @@
        "reset": test_reset();
+       "core_reset_settings": test_core_reset_settings();
        "random": test_random();
 +      "arbiter_blocked": test_arbiter_blocked();
        default: miss("run", $sformatf("unknown test %s", test_name));
