@@ -11,7 +11,10 @@ release gave R32 and R33. The partition testbench gave R34 and R35 after
 release 1.0, the items closed for release 1.1 are R36 to R42, and the release
 run and the seeds of ``test=workload`` gave R43 and R44. The port spend, flat
 timing, clock-tree check and mutants of release 1.1 gave R45 to R49, run r14
-gave R50, and the builds of run r15 gave R51 to R54. Each fix is given in the
+gave R50, and the builds of run r15 gave R51 to R54. The tests of release 1.3 on the
+frozen release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
+had no part in it and worked cases through the patch and the changed
+specifications, gave R59 to R61. Each fix is given in the
 Design specification or the Interface specification.
 
 .. list-table::
@@ -571,4 +574,81 @@ Design specification or the Interface specification.
        of run r15 the clock-tree check passes all 40 items and flat hold is
        +10.3 ps.
      - ``make clock-tree``
-
+   * - R55
+     - A ``BASE_SHARE`` write that reaches the partition while the ledger
+       evaluates a port of its group passes the register port, which held such
+       a write only from DECIDE to the acknowledge. The grant is then sized
+       with the old base share: in ``test=ledger_hold`` on the frozen RTL, 51 of
+       56 placements fail, the first with a grant of 56 cells on a base share
+       of 12 where 48 is expected, and the group committing 260 cells of 256
+       (run r18).
+     - high
+     - Fixed by the ECO of release 1.3 (``eco/fixes/ledger_hold.patch``). The
+       ledger marks a group busy from its grant request until the acknowledge
+       of its grant write, and the request waits at least eight cycles before
+       the ledger takes it. At the top this adds 11 cells before the register
+       port's ``group_busy`` register.
+     - ``test=ledger_hold``, which passes on the patched RTL
+   * - R56
+     - ``test=link`` fails at seeds 21 and 24: ``CREDITS`` of port 1 reads seven
+       queued frames where the testbench expects six, because an errored frame
+       waits for release behind frames held by the switch core.
+     - low
+     - The RTL is right. A waiting discarded frame takes a descriptor entry,
+       so the R_RDY rule must count it. The Interface specification now counts
+       it as a queued frame until its cells are released, and the reference
+       model does so.
+     - ``test=link`` at seeds 21 and 24, and ``make eco-case-queued``
+   * - R57
+     - The write arbiter's second class assumes that a ready row stays ready,
+       which ``end_blocked`` or ``alloc_ready`` can change. At full load
+       ``alloc_ready`` never falls, since each credit reserves a whole frame,
+       and ``end_blocked`` rises only while a cut frame is closed, whose port
+       then holds ``mac_rx_ready`` low, so the group cannot keep 27.2 GB/s.
+     - low
+     - None needed on the evidence: in ``test=arbiter_blocked`` a counted
+       frame end was blocked 42 times and no port but the closing one
+       stalled. The run is weak, since it still passes with the second class
+       removed.
+     - ``test=arbiter_blocked``, open as a weak test
+   * - R58
+     - The first class counts a full port as urgent only at word index 3. A
+       full port whose row ends at a frame end before word index 3 is not
+       urgent, and in runs with frames that end in a partial row, ports
+       stalled (9 stalled port-cycles in one run outside the committed runs).
+     - medium
+     - Open. The full load of the specification is frames of whole rows, at
+       which no run stalls. No committed run covers partial rows at full
+       load.
+     - none
+   * - R59
+     - A larger base share that a link bring-up applies while the ledger
+       evaluates a port of the same group is not seen by the evaluation. With
+       base shares 32, 32, 32 and 32, port 1 brought up on 96 twelve cycles
+       after the ledger took port 0's request for 172 cells, and the grant of
+       121 cells took the group to 313 cells of 256.
+     - high
+     - Open. The hold of register writes cannot reach it, since no write is
+       involved. The suggested fix holds the application in the partition
+       while its group is busy, which needs a new partition port and a change
+       at both levels. The Interface specification states the exception, and
+       the free cells still bound every R_RDY.
+     - none
+   * - R60
+     - The Interface specification said that ``CONFIG_PENDING`` can rise up
+       to about 80 cycles after ``reg_ack``. It is set before ``reg_ack``, and
+       the hold delays ``reg_ack`` itself, by up to about 305 core cycles when
+       the four ports of the group change their grants in turn (219 cycles
+       measured in one access).
+     - medium
+     - The Interface specification gives the wait before ``reg_ack``.
+     - none beyond the measured access
+   * - R61
+     - The multiply-divide unit reads the base share of local port 0 of a
+       group while the previous group's last port is evaluated, before the
+       group is busy. A write there gives port 0 a grant sized for the old
+       base share, 4 cells too large in one run, within the pool.
+     - low
+     - Open. The suggested fix takes the ledger's base from its own scan of
+       the port. The Design specification states the case.
+     - none

@@ -264,7 +264,11 @@ measurement, the multiply-divide unit computes
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
 one port at a time. Per group, the ledger lends at most 256 less the active base
-shares. Each port counts as the larger of its grant and its borrowed cells, and
+shares, with one exception: a larger base share that a link bring-up applies
+while the ledger evaluates a port of the same group is not seen by that
+evaluation, so the grant it writes can take the group's base shares and grants
+above 256 until the port is evaluated again. The free cells of the group still
+bound every R_RDY, so no cell is given twice. Each port counts as the larger of its grant and its borrowed cells, and
 a port whose grant was cut counts as its old grant until the partition
 acknowledges the cut. A request that does not fit is clipped to the whole
 credits that the remaining cells allow, that is to max(0, floor((base share +
@@ -366,10 +370,12 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
 ``PORT_CFG`` and ``BASE_SHARE`` take effect at the next link bring-up of the
 port, which keeps each reservation returned at the size at which it was taken.
 Until then they read back the written value, and ``CONFIG_PENDING`` is set.
-Because the top passes such a write to the partition only while its group has
-no grant request, no grant evaluation and no grant write awaiting its
-acknowledge, ``CONFIG_PENDING`` can rise up to about 80 cycles after
-``reg_ack`` (75 cycles in ``test=ledger_hold``). ``GRANT_CFG`` takes effect at the next evaluation of the
+The top passes such a write to the partition only while its group has no grant
+request, no grant evaluation and no grant write awaiting its acknowledge, and
+answers the access only then. A ``PORT_CFG`` or ``BASE_SHARE`` write can
+therefore wait up to about 310 core cycles before ``reg_ack``, when all four
+ports of its group change their grants in turn. ``CONFIG_PENDING`` is set
+before ``reg_ack``. ``GRANT_CFG`` takes effect at the next evaluation of the
 port.
 
 Register access

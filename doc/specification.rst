@@ -306,7 +306,10 @@ not covered by this hold. The multiply-divide unit reads the base share of
 local port 0 while the previous group is evaluated, so a write there can still
 give that port a grant sized for the old base share, although within the pool.
 A base share written earlier and applied by a link request that the MAC raises
-during an evaluation can also meet a grant sized for the old base share.
+during an evaluation can also meet a grant sized for the old base share, and
+then the group's base shares and grants can exceed the pool until the port is
+evaluated again (Design review, R59). A held write waits up to about 310 core
+cycles for its acknowledge, against about 24 before the fix.
 
 Top ``bcp_top``
 ---------------

@@ -2,9 +2,9 @@ include = ["signoff/bcp_top_eco.limits.toml", "signoff/bcp_top.bumps.toml"]
 design = "designs/bcp_top_eco.json"
 
 [files]
-synth = "build/bcp_top/synth/bcp_top.v"
-def = "build/bcp_top/6_final.def"
-gds = "build/bcp_top/results/asap7/bcp_top/base/6_final.gds"
+synth = "build/eco/bcp_top/synth/bcp_top.v"
+def = "build/eco/bcp_top/6_final.def"
+gds = "build/bcp_top/results/asap7/bcp_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -73,4 +73,22 @@ reason = "the core side holds the read data while the acknowledge is high, and t
 # The ECO of release 1.3 starts from the routed layout of release 1.2, which make rebuilds
 [frozen]
 start = "build/eco/bcp_top/start.def"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the fix adds logic to the register port's hold of settings writes, so the netlist changes while every start cell, the clock tree, the ports and the outline stay"
+
+# ECO goals from the fix's size (Design specification, Release 1.3)
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
