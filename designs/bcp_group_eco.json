@@ -50,10 +50,7 @@
       "+test=depth",
       "+test=rows",
       "+test=reset",
-      "+test=random",
-      "+test=core_reset_settings",
-      "+test=arbiter_blocked",
-      "+test=urgent_row"
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -68,10 +68,7 @@
       "+test=link",
       "+test=limits",
       "+test=base_share",
-      "+test=meets",
-      "+test=assertions_reached",
-      "+test=core_reset_settings",
-      "+test=ledger_hold"
+      "+test=meets"
     ]
   },
   "spec": "doc/interface.rst",

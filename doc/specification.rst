@@ -1464,16 +1464,69 @@ the other RAM, because no run reaches the forward itself.
 The two assertions of the top follow the grant bus and the acknowledges that
 return to the ledger, and not the ledger's own state. An answer that arrives
 with the acknowledge may count either grant, because its held cells are those of
-the acknowledge. No run at seed 1 reaches either rule's case. The ledger writes
-a group's grant just after the scan has passed that group, and the acknowledge
-returns about 20 cycles later, before the scan comes round again, so a cut port
-is never counted during its cut. No run writes a setting while a grant write of
-its group is open either. The fault for ``cut_counts_old_grant`` therefore also
-holds each acknowledge back 64 cycles in the bus stages, and the fault for
-``settings_held_for_grant`` holds it back 512 cycles. With only that delay,
-neither assertion fires.
+the acknowledge. The ledger restarts its scan at the evaluated group, so a cut
+port is counted before its acknowledge only at local port 3, in the cycle of its
+grant write. ``test=assertions_reached`` (release 1.3) cuts port 11 every other
+round and writes ``PORT_CFG`` and ``BASE_SHARE`` between the grant changes of
+group 2. At seed 1 it counts the cut port during its cut 4 times and holds 15
+settings writes behind an open grant write, with the RTL of release 1.2 and the
+normal acknowledge. ``make assertion-reach`` counts both cases through a bind
+file that only it compiles, and fails on ``test=meets``, which reaches neither.
+The older faults of ``make assertion-cases`` still hold each acknowledge back
+(64 cycles for ``cut_counts_old_grant`` and 512 for
+``settings_held_for_grant``), while ``make assertion-reach-faults`` plants each
+fault with the acknowledge at its normal time.
 
 The assertions also run in the simulator, four-state. There the twelve runs pass
 on the RTL of commit ``aa686cb`` with no assertion firing, and each of the twelve
 planted faults fires its assertion. The two assertions of the top have not been
 run in the simulator.
+
+Release 1.3
+-----------
+
+Release 1.3 changes release 1.2 by an ECO. The RTL, the testbenches and the
+reference model of release 1.2 stay frozen, and make rebuilds its layouts from
+them. Each change is a patch in eco/, applied in the order of eco/series to a
+copy of the frozen files (``make eco-src``). The runs that the patches add are
+``test=assertions_reached``, ``test=core_reset_settings``, ``test=ledger_hold``,
+``test=arbiter_blocked`` and ``test=urgent_row``, and the model counts a
+waiting discarded frame as queued. Only ``test=ledger_hold`` fails on the frozen
+RTL, so only the top changes (Design review, R55).
+
+The fix widens the hold of settings writes in the ledger. At the gates the
+register port's ``group_busy`` register takes the reset mask of the accessed
+group's ``lend_busy``, and the fix ORs two terms into the selected
+``lend_busy``: a grant request of the accessed group, and any ledger state but
+IDLE while the ledger works on that group. The old term, DECIDE or COMMIT, lies
+inside the second. The ECO script flow/bcp_top/eco_ledger_hold.tcl builds this
+from the complement outputs of the registers ``u_regs.access_addr[7:5]``,
+``u_ledger.port[4:2]``, ``u_ledger.state``, ``u_muldiv.request_port[4:2]`` and
+``u_muldiv.request_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Function
+   * - 6 XNOR2
+     - the accessed group equal to the ledger's and to the request's, bit by bit
+   * - NAND3
+     - ledger not idle
+   * - INV
+     - request valid
+   * - 2 AND4
+     - the two terms
+   * - OR3
+     - the terms ORed into the selected ``lend_busy``, ahead of the reset mask
+
+The ECO's goals follow from this size: 11 cells added, none removed or moved,
+and 25 nets touched, 11 new ones and 14 that gain a pin (the 13 register
+outputs and the old select). The goal on rerouted nets allows the router as
+many neighbours again, 50 in all. flow/eco_functional.tcl loads the routed
+release database, takes the fill out, locks every start cell, makes the edits,
+places each new cell between its drivers and loads and legalizes the new cells
+alone, routes the touched nets incrementally, fills the rows again and times
+the layout on its extraction. It mends nothing when timing is met. The flow's
+final stages then write the final database, DEF and GDS in the flow variant
+``eco``. The partition is unchanged and keeps its release 1.2 views.

@@ -73,3 +73,10 @@ load_ff = 4.0
 [frozen]
 start = "build/eco/bcp_group/start.def"
 keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# The runs of release 1.3. The bench check takes at most 12 runs of the design's
+# bench, so they stand here, for coverage and mutants, and make eco-tests judges them.
+[[extra_bench]]
+top = "bcp_group_tb"
+files = ["build/eco/src/model/bcp_ref_pkg.sv", "build/eco/src/tb/bcp_group_tb.sv"]
+plusargs = ["+test=core_reset_settings", "+test=arbiter_blocked", "+test=urgent_row"]

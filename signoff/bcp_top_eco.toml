@@ -92,3 +92,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 50
+
+# The runs of release 1.3. The bench check takes at most 12 runs of the design's
+# bench, so they stand here, for coverage and mutants, and make eco-tests judges them.
+[[extra_bench]]
+top = "bcp_top_tb"
+files = ["build/eco/src/model/bcp_ref_pkg.sv", "build/eco/src/tb/bcp_top_tb.sv"]
+plusargs = ["+test=assertions_reached", "+test=core_reset_settings", "+test=ledger_hold"]
