@@ -66,7 +66,6 @@ ci-eco-top: eco-src
 # and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
 ECO_RUNS = assertions_reached link core_reset_settings ledger_hold arbiter_blocked urgent_row
 ECO_SEEDS = 1,21,24
-SEED_JOBS_ECO ?= 4
 eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
 
 .PHONY: eco-tests-frozen eco-tests
