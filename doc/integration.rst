@@ -77,6 +77,28 @@ Settings
 Your software must keep the base shares of each group within 256 cells in
 total. Otherwise no port of that group can be sure of its base share.
 
+From release 1.3 on, a ``PORT_CFG`` or ``BASE_SHARE`` write waits while its group
+has a grant request or evaluation in progress, so its ``reg_ack`` can come up to
+about 310 core cycles (about 37 cycles of ``reg_clk``) after the request, against
+about 24 core cycles before. Your driver must not time out earlier. A larger
+base share that a link bring-up applies during an evaluation can still let the
+group's base shares and grants exceed 256 cells until the next evaluation of
+that port (Design review, R59). To avoid it, raise a base share while the
+port's link is up, before the bring-up that applies it.
+
+Release 1.3
+-----------
+
+Release 1.3 changes only the top, by an ECO of 11 cells at the register port
+(Design specification, Release 1.3). The partition's views are those of
+release 1.2. The top's abstract and mode constraints keep their release 1.2
+hashes. Its GDS, netlist, extraction and timing views change, and are listed
+with their hashes in runs/r18_bcp_top.manifest. The added cells lie between
+registers of the core clock inside the top, on no path from or to a port, so
+the port timing of the views is not expected to change. The top's worst setup
+and hold slack moved by less than 0.1 ps in the sign-off command's timing (run
+r18); the port spend and flat timing have not been run on the ECO layout.
+
 Switch core
 -----------
 

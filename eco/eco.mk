@@ -64,28 +64,27 @@ ci-eco-top: eco-src
 # The runs that release 1.3 adds, and test=link at seed 1 and the seeds that failed at
 # release 1.2. Each runs with the patched testbenches and model, once on the frozen RTL
 # and once on the patched RTL, and the release testbench runs test=link on the frozen RTL.
-ECO_RUNS = assertions_reached link core_reset_settings ledger_hold arbiter_blocked urgent_row
+ECO_GROUP_RUNS = link core_reset_settings arbiter_blocked urgent_row
+ECO_TOP_RUNS = link assertions_reached core_reset_settings ledger_hold
 ECO_SEEDS = 1,21,24
 eco_sweep = python3 scripts/seeds.py --models $(BENCH_MODELS) --jobs $(SEED_JOBS) --seeds $(ECO_SEEDS)
+
+# Both levels' runs: $(1) RTL replacement options, $(2) folder, $(3) - to go on after a failed run
+define eco_runs
+	$(3)$(eco_sweep) --bench bcp_group_eco $(addprefix --run ,$(ECO_GROUP_RUNS)) $(1) --work $(2)/group | tee $(2)_group.txt
+	$(3)$(eco_sweep) --bench bcp_top_eco $(addprefix --run ,$(ECO_TOP_RUNS)) $(1) --work $(2)/top | tee $(2)_top.txt
+endef
 
 .PHONY: eco-tests-frozen eco-tests
 eco-tests-frozen: eco-src
 	@mkdir -p $(ECO_DIR)
-	-$(eco_sweep) --bench bcp_group_eco --bench bcp_top_eco $(addprefix --run ,$(ECO_RUNS)) \
-		--replace build/eco/src/rtl rtl --work $(ECO_DIR)/tests_frozen | tee $(ECO_DIR)/tests_frozen.txt
+	$(call eco_runs,--replace build/eco/src/rtl rtl,$(ECO_DIR)/tests_frozen,-)
 	-$(eco_sweep) --bench bcp_top --run link --work $(ECO_DIR)/tests_release | tee $(ECO_DIR)/tests_release.txt
-	@grep -q '^seeds: [0-9]* passed' $(ECO_DIR)/tests_frozen.txt && grep -q '^seeds: [0-9]* passed' $(ECO_DIR)/tests_release.txt
+	@for result in tests_frozen_group tests_frozen_top tests_release; do \
+		grep -q '^seeds: [0-9]* passed' $(ECO_DIR)/$$result.txt || { echo "eco-tests-frozen: $$result did not run"; exit 1; }; done
 eco-tests: eco-src
 	@mkdir -p $(ECO_DIR)
-	$(eco_sweep) --bench bcp_group_eco --bench bcp_top_eco $(addprefix --run ,$(ECO_RUNS)) --work $(ECO_DIR)/tests \
-		| tee $(ECO_DIR)/tests.txt
-
-# Start of each level's ECO: a copy of its routed release layout, taken before the ECO works on it
-.PHONY: eco-start
-eco-start: $(ECO_DIR)/bcp_group/start.def $(ECO_DIR)/bcp_top/start.def
-$(ECO_DIR)/%/start.def: $(BUILD_DIR)/%/final.done
-	mkdir -p $(@D)
-	cp $(BUILD_DIR)/$*/6_final.def $@
+	$(call eco_runs,,$(ECO_DIR)/tests)
 
 # Planted faults of the runs that release 1.3 adds, outside CI: the core reset's
 # settings at both levels, the reach of the two top assertions, and a block that
@@ -119,6 +118,7 @@ eco-top-synth: $(ECO_DIR)/bcp_top/synth/bcp_top.v
 # that starts from the release's final database and ends in the flow's final stages
 ECO_TOP_RESULTS = $(BUILD_DIR)/bcp_top/results/asap7/bcp_top/eco
 orfs_eco = $(call orfs_back,$(1)) FLOW_VARIANT=eco
+orfs_eco_views = $(call orfs,$(1)) FLOW_VARIANT=eco
 $(BUILD_DIR)/digest/bcp_top-eco-layout: $(BUILD_DIR)/bcp_top/final.done $(ECO_DIR)/bcp_top/synth/bcp_top.v flow/eco_functional.tcl \
 	flow/bcp_top/eco_ledger_hold.tcl flow/bcp_top/backend.mk $(BACKEND_SETTINGS) $(FINAL_INPUTS_bcp_top)
 $(ECO_DIR)/bcp_top/final.done: $(BUILD_DIR)/digest/bcp_top-eco-layout $(ECO_DIR)/bcp_top/start.def
@@ -137,3 +137,30 @@ $(ECO_DIR)/bcp_top/final.done: $(BUILD_DIR)/digest/bcp_top-eco-layout $(ECO_DIR)
 
 .PHONY: eco-top-layout
 eco-top-layout: $(ECO_DIR)/bcp_top/final.done
+
+# Hand-off views of release 1.3: the partition's of release 1.2, and the top's from
+# its ECO layout, one timing view a corner, each in a session of its own
+ECO_HANDOFF = $(ECO_DIR)/handoff
+.PHONY: eco-handoff
+eco-handoff: $(ECO_DIR)/bcp_top/final.done handoff
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	cd $(HANDOFF_DIR) && cp bcp_group.gds bcp_group.lef bcp_group_*.lib bcp_group.v bcp_group.spef bcp_group.latency \
+		bcp_group_func.sdc bcp_group_shift.sdc $(ECO_HANDOFF)/
+	grep -v '^set_driving_cell' constraints/bcp_top.sdc > $(ECO_TOP_RESULTS)/view.sdc
+	$(foreach view,WC:slow TC:typical BC:fast,$(call orfs_eco_views,bcp_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_views.tcl \
+		RUN_LOG_NAME_STEM=handoff_$(lastword $(subst :, ,$(view))) CORNER=$(firstword $(subst :, ,$(view))) \
+		VIEW_NAME=$(lastword $(subst :, ,$(view))) VIEW_DIR=$(ECO_HANDOFF) VIEW_SDC=$(ECO_TOP_RESULTS)/view.sdc > /dev/null;)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_HANDOFF)/bcp_top.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_HANDOFF)/bcp_top.v
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_HANDOFF)/bcp_top.spef
+	$(foreach mode,func shift,$(call orfs_eco_views,bcp_top) run RUN_SCRIPT=$(PROJECT_DIR)/flow/handoff_modes.tcl RUN_LOG_NAME_STEM=handoff_$(mode) \
+		MODE_NAME=$(mode) MODE_SDC=$(PROJECT_DIR)/constraints/bcp_top$(if $(filter shift,$(mode)),_shift).sdc \
+		MODE_OUT=$(ECO_HANDOFF)/bcp_top_$(mode).sdc > /dev/null;)
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF) eco-manifests
+
+.PHONY: eco-manifests
+eco-manifests:
+	$(call handoff_manifest,bcp_group)
+	$(call handoff_manifest,bcp_top)
+	@cat $(HANDOFF_DIR)/bcp_group.manifest $(HANDOFF_DIR)/bcp_top.manifest

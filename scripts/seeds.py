@@ -95,7 +95,7 @@ def main():
     parser.add_argument("--replace", nargs=2, action="append", default=[], metavar=("FOLDER", "WITH"),
                         help="take the files of FOLDER from WITH, for a planted fault")
     parser.add_argument("--run", action="append", default=[], metavar="TEST",
-                        help="only the runs with +test=TEST, each of which must be listed")
+                        help="run +test=TEST in place of the bench's list, whether the list has it or not")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
     arguments = parser.parse_args()
@@ -105,13 +105,6 @@ def main():
         seeds = list(range(int(first), int(last) + 1))
     else:
         seeds = [int(seed) for seed in arguments.seeds.split(",")]
-
-    # keep only the runs asked for, and fail on one that no bench lists
-    for test in arguments.run:
-        if not any(f"+test={test}" in plusargs.split() for name in arguments.bench
-                   for plusargs in json.load(open(os.path.join("designs", name + ".json")))["bench"]["plusargs"]):
-            print(f"seeds: no bench lists test={test}", flush=True)
-            return 1
 
     # build every bench first, so that a broken build stops the sweep early
     binaries = {}
@@ -134,9 +127,8 @@ def main():
             design = designs[name]
             period_ns = design["clocks"][0]["period_ns"]
             folder = os.path.join(arguments.work, name)
-            for plusargs in design["bench"]["plusargs"]:
-                if arguments.run and not any(f"+test={test}" in plusargs.split() for test in arguments.run):
-                    continue
+            runs = [f"+test={test}" for test in arguments.run] if arguments.run else design["bench"]["plusargs"]
+            for plusargs in runs:
                 for seed in seeds:
                     future = pool.submit(run_one, binaries[name], folder, plusargs, seed, period_ns, arguments.timeout)
                     jobs.append((name, future))
