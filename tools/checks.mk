@@ -47,12 +47,14 @@ scan-shift: $(CELL_MODELS) $(GROUP_NETLIST) $(TOP_NETLIST)
 		--models $(CELL_MODELS) --bench tests/scan_shift_tb.sv --work $(CHECKS_DIR)/scan
 
 # No unknown control output after reset, on the RTL and the synthesized netlist of each level
+RESET_TOP_RTL ?= $(TOP_RTL)
+RESET_TOP_SYNTH ?= $(TOP)/synth/bcp_top.v
 reset-check: $(CELL_MODELS)
 	python3 scripts/reset_check.py --bench tests/reset_check_tb.sv --work $(CHECKS_DIR)/reset \
 		--run bcp_group/rtl bcp_group $(GROUP_RTL) sim/*.v \
 		--run bcp_group/netlist bcp_group rtl/bcp_pkg.sv $(GROUP)/synth/bcp_group.v $(CELL_MODELS) \
-		--run bcp_top/rtl bcp_top $(TOP_RTL) sim/*.v \
-		--run bcp_top/netlist bcp_top rtl/bcp_pkg.sv $(TOP)/synth/bcp_top.v $(GROUP)/synth/bcp_group.v $(CELL_MODELS)
+		--run bcp_top/rtl bcp_top $(RESET_TOP_RTL) sim/*.v \
+		--run bcp_top/netlist bcp_top rtl/bcp_pkg.sv $(RESET_TOP_SYNTH) $(GROUP)/synth/bcp_group.v $(CELL_MODELS)
 
 # Setup at the slow corner and hold at the fast one, flat over both levels.
 # CORNER in a parasitics path stands for the corner of the session.
@@ -88,11 +90,13 @@ clock-tree:
 	$(call clock_tree,$(CLOCK_GROUP_SDC),$(CLOCK_LEVELS))
 
 # Static drop of the top's grid from M6 to the bumps, each partition pin drawing the current of what it feeds
-IR_BAND = python3 scripts/ir_band.py --top-def $(TOP)/6_final.def --partition-lef $(GROUP)/handoff/bcp_group.lef \
+IR_TOP_DEF ?= $(TOP)/6_final.def
+IR_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/bcp_top
+IR_BAND = python3 scripts/ir_band.py --top-def $(IR_TOP_DEF) --partition-lef $(GROUP)/handoff/bcp_group.lef \
 	--partition-def $(GROUP)/6_final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cell-lefs $(PLATFORM_DIR)/lef/*.lef \
 	--rc $(PLATFORM_DIR)/setRC.tcl flow/bcp_top/pdn.tcl --bumps signoff/bcp_top.bumps.toml \
-	--partition-power $(BUILD_DIR)/signoff/bcp_group/power/instances.tsv --top-power $(BUILD_DIR)/signoff/bcp_top/power/instances.tsv \
-	--partition-ir $(BUILD_DIR)/signoff/bcp_group/ir --top-ir $(BUILD_DIR)/signoff/bcp_top/ir \
+	--partition-power $(BUILD_DIR)/signoff/bcp_group/power/instances.tsv --top-power $(IR_TOP_SIGNOFF)/power/instances.tsv \
+	--partition-ir $(BUILD_DIR)/signoff/bcp_group/ir --top-ir $(IR_TOP_SIGNOFF)/ir \
 	--partition-limits signoff/bcp_group.limits.toml --top-limits signoff/bcp_top.limits.toml
 ir-band:
 	$(IR_BAND)
