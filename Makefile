@@ -308,7 +308,8 @@ ci:
 	$(step_summary)
 
 # ---------------------------------------------------------------------------
-# Sign-off: every level from its RTL to GDS, the sign-off command on each, and the project's own checks
+# Sign-off: release 1.2 rebuilt and compared with its release run, the ECO of release 1.3,
+# the sign-off command on every configuration of the shipped design, and the project's own checks
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
 
@@ -338,9 +339,13 @@ signoff: STEP_NAME = signoff
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p "$$(readlink -m $(SIGNOFF_DIR))" $(BUILD_DIR)/signoff; touch $(SIGNOFF_DIR)/steps
 	$(call ci_step,handoff)
+	$(call ci_step,release-check,handoff)
+	$(call ci_step,eco-handoff,handoff)
 	$(call ci_step,signoff-group,handoff)
-	$(call ci_step,signoff-top,handoff)
-	$(call ci_step,final-checks,handoff)
+	$(call ci_step,signoff-group-eco,eco-handoff)
+	$(call ci_step,signoff-top-eco,eco-handoff)
+	$(call ci_step,eco-tests)
+	$(call ci_step,final-checks-eco,eco-handoff)
 	$(step_summary)
 
 # Clock tree, routing, final layout and hand-off views of both levels

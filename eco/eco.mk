@@ -164,3 +164,28 @@ eco-manifests:
 	$(call handoff_manifest,bcp_group)
 	$(call handoff_manifest,bcp_top)
 	@cat $(HANDOFF_DIR)/bcp_group.manifest $(HANDOFF_DIR)/bcp_top.manifest
+
+# The own checks on the final layouts of release 1.3: the partition's of release 1.2,
+# and the top's after its ECO, with the ECO configuration's netlist and extraction
+ECO_SIGNOFF_TOP = $(SIGNOFF_OUT)/bcp_top_eco
+FINAL_CHECKS_ECO = $(FINAL_CHECKS) TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb TOP_CLOCK_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
+	TOP_SPEF=$(ECO_HANDOFF)/bcp_top.spef FLAT_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v \
+	FLAT_TOP_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef TOP_CLOCK_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef \
+	RESET_TOP_RTL="$(ECO_TOP_RTL)" RESET_TOP_SYNTH=$(ECO_DIR)/bcp_top/synth/bcp_top.v \
+	IR_TOP_DEF=$(ECO_DIR)/bcp_top/6_final.def IR_TOP_SIGNOFF=$(ECO_SIGNOFF_TOP) \
+	PORT_SPEND_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v PORT_SPEND_TOP_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef
+.PHONY: final-checks-eco
+final-checks-eco: eco-handoff
+	$(MAKE) -k --no-print-directory $(FINAL_CHECKS_ECO) checks check-cases port-spend port-spend-case release-check-case
+
+# Sign-off of one ECO configuration, passing only on SIGNOFF PASS: $(1) level
+define signoff_eco
+	signoff run signoff/$(1)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)_eco \
+		| tee $(BUILD_DIR)/signoff/$(1)_eco.txt
+	@tail -n 1 $(BUILD_DIR)/signoff/$(1)_eco.txt | grep -q '^SIGNOFF PASS'
+endef
+.PHONY: signoff-group-eco signoff-top-eco
+signoff-group-eco: eco-handoff eco-start
+	$(call signoff_eco,bcp_group)
+signoff-top-eco: eco-handoff eco-start
+	$(call signoff_eco,bcp_top)

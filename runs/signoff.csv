@@ -11,6 +11,18 @@ bcp_group,setup_slack_ns,0.027172
 bcp_group,synth_cells,23460
 bcp_group,timed_endpoints,45279
 bcp_group,wire_length_um,281444
+bcp_group_eco,cell_area_um2,5211.8
+bcp_group_eco,core_area_um2,29432.9
+bcp_group_eco,die_area_um2,30180.6
+bcp_group_eco,excepted_endpoints,0
+bcp_group_eco,exceptions,1
+bcp_group_eco,hold_slack_ns,0.009812
+bcp_group_eco,period_ns,1.176
+bcp_group_eco,power_mw,112.576
+bcp_group_eco,setup_slack_ns,0.027172
+bcp_group_eco,synth_cells,23460
+bcp_group_eco,timed_endpoints,45279
+bcp_group_eco,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
