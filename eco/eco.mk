@@ -168,7 +168,11 @@ eco-manifests:
 # The own checks on the final layouts of release 1.3: the partition's of release 1.2,
 # and the top's after its ECO, with the ECO configuration's netlist and extraction
 ECO_SIGNOFF_TOP = $(SIGNOFF_OUT)/bcp_top_eco
-FINAL_CHECKS_ECO = $(FINAL_CHECKS) TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb TOP_CLOCK_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
+ECO_SIGNOFF_GROUP = $(SIGNOFF_OUT)/bcp_group_eco
+FINAL_CHECKS_ECO = $(FINAL_CHECKS) FLAT_GROUP_NETLIST=$(ECO_SIGNOFF_GROUP)/layout/final.v \
+	FLAT_GROUP_SPEF=$(ECO_SIGNOFF_GROUP)/parasitics/CORNER.spef GROUP_CLOCK_SPEF=$(ECO_SIGNOFF_GROUP)/parasitics/CORNER.spef \
+	PORT_SPEND_GROUP_NETLIST=$(ECO_SIGNOFF_GROUP)/layout/final.v PORT_SPEND_GROUP_SPEF=$(ECO_SIGNOFF_GROUP)/parasitics/CORNER.spef \
+	TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb TOP_CLOCK_ODB=$(ECO_TOP_RESULTS)/6_final.odb \
 	TOP_SPEF=$(ECO_HANDOFF)/bcp_top.spef FLAT_TOP_NETLIST=$(ECO_SIGNOFF_TOP)/layout/final.v \
 	FLAT_TOP_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef TOP_CLOCK_SPEF=$(ECO_SIGNOFF_TOP)/parasitics/CORNER.spef \
 	RESET_TOP_RTL="$(ECO_TOP_RTL)" RESET_TOP_SYNTH=$(ECO_DIR)/bcp_top/synth/bcp_top.v \

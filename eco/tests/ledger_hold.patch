@@ -35,6 +35,7 @@
 +  real hold_choice_ns[HOLD_TRIALS][HOLD_CHOICES];
 +  int hold_chosen[HOLD_TRIALS];
 +  int hold_owner[int];
++  bit hold_seen[int];
 +
 +  // Local port 3 of a group is evaluated last in the group, so that its grant writes never hold
 +  // the next evaluation, and the ledger takes the requests of all ports at a fixed pace.
@@ -58,13 +59,13 @@
 +  endfunction
 +
 +  // give a trial the step of another, or of one that no trial holds yet
-+  function automatic bit hold_assign(int trial, ref bit seen[int]);
++  function automatic bit hold_assign(int trial);
 +    int step;
 +    for (int choice = 0; choice < hold_choices[trial]; choice++) begin
 +      step = hold_choice_step[trial][choice];
-+      if (!seen.exists(step)) begin
-+        seen[step] = 1;
-+        if (!hold_owner.exists(step) || hold_assign(hold_owner[step], seen)) begin
++      if (!hold_seen.exists(step)) begin
++        hold_seen[step] = 1;
++        if (!hold_owner.exists(step) || hold_assign(hold_owner[step])) begin
 +          hold_owner[step] = trial;
 +          hold_chosen[trial] = choice;
 +          return 1;
@@ -84,7 +85,6 @@
 +    longint meet;
 +    int trial;
 +    int matched;
-+    bit seen[int];
 +    @(negedge reg_clk);
 +    edge_ns = $realtime;
 +    hold_owner.delete();
@@ -108,8 +108,8 @@
 +            hold_choices[trial]++;
 +          end
 +        end
-+        seen.delete();
-+        if (hold_assign(trial, seen))
++        hold_seen.delete();
++        if (hold_assign(trial))
 +          matched++;
 +      end
 +    end
