@@ -1,6 +1,6 @@
 --- a/tb/bcp_top_tb.sv
 +++ b/tb/bcp_top_tb.sv
-@@ -2398,6 +2398,276 @@
+@@ -2398,6 +2398,302 @@
        reg_check(port_register(first + local_port, REG_GRANT_CFG));
    endtask
  
@@ -35,7 +35,6 @@
 +  real hold_choice_ns[HOLD_TRIALS][HOLD_CHOICES];
 +  int hold_chosen[HOLD_TRIALS];
 +  int hold_owner[int];
-+  bit hold_seen[int];
 +
 +  // Local port 3 of a group is evaluated last in the group, so that its grant writes never hold
 +  // the next evaluation, and the ledger takes the requests of all ports at a fixed pace.
@@ -58,21 +57,49 @@
 +    return rise_ps / period_ps + 4;
 +  endfunction
 +
-+  // give a trial the step of another, or of one that no trial holds yet
++  // Give a trial a step that no trial holds, moving other trials along a path of steps
++  // found breadth first. Verilator cannot compile the recursive form of this search.
 +  function automatic bit hold_assign(int trial);
++    int queue[$];
++    int came_from[int];
++    int came_choice[int];
++    int reached_by[int];
++    int current;
 +    int step;
-+    for (int choice = 0; choice < hold_choices[trial]; choice++) begin
-+      step = hold_choice_step[trial][choice];
-+      if (!hold_seen.exists(step)) begin
-+        hold_seen[step] = 1;
-+        if (!hold_owner.exists(step) || hold_assign(hold_owner[step])) begin
-+          hold_owner[step] = trial;
-+          hold_chosen[trial] = choice;
-+          return 1;
++    int free_step;
++    queue.push_back(trial);
++    reached_by[trial] = -1;
++    free_step = -1;
++    while (queue.size() > 0 && free_step < 0) begin
++      current = queue.pop_front();
++      for (int choice = 0; choice < hold_choices[current] && free_step < 0; choice++) begin
++        step = hold_choice_step[current][choice];
++        if (!came_from.exists(step)) begin
++          came_from[step] = current;
++          came_choice[step] = choice;
++          if (!hold_owner.exists(step)) begin
++            free_step = step;
++          end else if (!reached_by.exists(hold_owner[step])) begin
++            reached_by[hold_owner[step]] = step;
++            queue.push_back(hold_owner[step]);
++          end
 +        end
 +      end
 +    end
-+    return 0;
++    if (free_step < 0)
++      return 0;
++
++    // hand each step on the path to the trial that reached it
++    step = free_step;
++    forever begin
++      current = came_from[step];
++      hold_owner[step] = current;
++      hold_chosen[current] = came_choice[step];
++      if (reached_by[current] < 0)
++        break;
++      step = reached_by[current];
++    end
++    return 1;
 +  endfunction
 +
 +  // List the reg_clk edges on which each trial's write meets a wanted step, and match trials to
@@ -108,7 +135,6 @@
 +            hold_choices[trial]++;
 +          end
 +        end
-+        hold_seen.delete();
 +        if (hold_assign(trial))
 +          matched++;
 +      end
@@ -277,7 +303,7 @@
    // Main
  
    task automatic finish_run();
-@@ -2527,6 +2797,7 @@
+@@ -2527,6 +2823,7 @@
        "base_share": run_base_share();
        "assertions_reached": run_assertions_reached();
        "meets": run_meets();
