@@ -1,6 +1,6 @@
 --- a/tb/bcp_top_tb.sv
 +++ b/tb/bcp_top_tb.sv
-@@ -2398,6 +2398,302 @@
+@@ -2398,6 +2398,305 @@
        reg_check(port_register(first + local_port, REG_GRANT_CFG));
    endtask
  
@@ -67,17 +67,20 @@
 +    int current;
 +    int step;
 +    int free_step;
++    bit found;
 +    queue.push_back(trial);
-+    reached_by[trial] = -1;
-+    free_step = -1;
-+    while (queue.size() > 0 && free_step < 0) begin
++    reached_by[trial] = 0;
++    found = 0;
++    free_step = 0;
++    while (queue.size() > 0 && !found) begin
 +      current = queue.pop_front();
-+      for (int choice = 0; choice < hold_choices[current] && free_step < 0; choice++) begin
++      for (int choice = 0; choice < hold_choices[current] && !found; choice++) begin
 +        step = hold_choice_step[current][choice];
 +        if (!came_from.exists(step)) begin
 +          came_from[step] = current;
 +          came_choice[step] = choice;
 +          if (!hold_owner.exists(step)) begin
++            found = 1;
 +            free_step = step;
 +          end else if (!reached_by.exists(hold_owner[step])) begin
 +            reached_by[hold_owner[step]] = step;
@@ -86,7 +89,7 @@
 +        end
 +      end
 +    end
-+    if (free_step < 0)
++    if (!found)
 +      return 0;
 +
 +    // hand each step on the path to the trial that reached it
@@ -95,7 +98,7 @@
 +      current = came_from[step];
 +      hold_owner[step] = current;
 +      hold_chosen[current] = came_choice[step];
-+      if (reached_by[current] < 0)
++      if (current == trial)
 +        break;
 +      step = reached_by[current];
 +    end
@@ -303,7 +306,7 @@
    // Main
  
    task automatic finish_run();
-@@ -2527,6 +2823,7 @@
+@@ -2527,6 +2826,7 @@
        "base_share": run_base_share();
        "assertions_reached": run_assertions_reached();
        "meets": run_meets();
