@@ -310,6 +310,28 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0
      - 317,751
+   * - `r18 <r18_eco.rst>`_
+     - ``4f85018`` and eco/
+     - ``bcp_group``
+     - release 1.2 rebuilt, ECO configuration signed off: OPEN on the
+       ``frozen`` tool row, every other check passed
+     - +27.2
+     - 0
+     - +9.8
+     - 0 at detailed route
+     - 0
+     - 29,433
+   * - `r18 <r18_eco.rst>`_
+     - ``4f85018`` and eco/
+     - ``bcp_top``
+     - functional ECO of 11 cells on the routed release layout, sign-off
+       without the release bars (see the record)
+     - +58.2
+     - 0
+     - +12.2
+     - 0 at the ECO's detailed route
+     - see the record
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -322,3 +344,6 @@ The manifests of release 1.2 are ``r16_bcp_group.manifest`` and
 ``r16_bcp_top.manifest`` (run r16, commit ``45b1a1c``), and
 ``r17_bcp_group.manifest`` and ``r17_bcp_top.manifest`` (run r17, commit
 ``f146693``, another host), which give the same hash for every view.
+The manifests of run r18 are ``r18_bcp_group.manifest``, whose views equal
+release 1.2's, and ``r18_bcp_top.manifest``, the top after the ECO of release
+1.3.

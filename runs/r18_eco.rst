@@ -48,12 +48,22 @@ release testbench on the same RTL.
      - passes
 
 The ledger hold run writes the base share of local port 3 of each group at
-one of 56 steps of the evaluation that grows its grant, and then brings the
-link up on it. On the frozen RTL the register port held such a write only from
-DECIDE to the acknowledge, and 51 of the 56 placements fail::
+one of 56 steps of the evaluation that grows its grant (steps -40, -20 and 0
+to 53, each met once, with 56 of 56 trials planned), and then brings the link
+up on it. On the frozen RTL the register port held such a write only from
+DECIDE to the acknowledge. The run stops at its limit of 20 errors, the first
+of them::
 
-    ERROR ledger_hold cycle 5352: port 3: GRANT reads 56 cells requesting 56 on base share 12 after a write at step 24, expected 48 requesting 48
-    ERROR ledger_hold cycle 5352: group 0: commitments of 260 cells exceed the pool after a write at step 24
+    ERROR ledger_hold cycle 5343: port 3: GRANT reads 56 cells requesting 56 on base share 12 after a write at step 33, expected 48 requesting 48
+    ERROR ledger_hold cycle 5343: group 0: commitments of 260 cells exceed the pool after a write at step 33
+    ERROR ledger_hold cycle 5649: port 7: GRANT reads 56 cells requesting 56 on base share 12 after a write at step 4, expected 48 requesting 48
+
+With the error limit raised in a debug build, an earlier form of the run judged
+every placement, and the writes at steps -40 to 50 failed while those at 51 to
+53 passed, since from step 51 the write is either held or reaches the partition
+after the grant. That form planned its trials with a recursive function, which
+the sign-off command's Verilator build could not compile. The committed form
+plans them by a breadth-first search, so the order of the writes differs.
 
 The release testbench fails ``test=link`` at seeds 21 and 24 as before::
 
