@@ -294,6 +294,7 @@ ci: NUM_CORES = $(CI_CORES)
 ci:
 	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
 	$(call ci_pair,ci-function-top,ci-function-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
+	$(call ci_step,eco-src)
 	$(call ci_pair,ci-eco-top,ci-eco-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
 	$(call ci_step,eco-tests)
 	$(call ci_step,ci-place)

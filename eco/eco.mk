@@ -14,7 +14,7 @@ $(ECO_SRC)/.done: $(BUILD_DIR)/digest/eco-src
 	cp -r rtl tb model $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco-src: applying $$patch"; \
-		patch -s -p1 -F 0 -d $(ECO_SRC) < eco/$$patch || exit 1; \
+		patch -s -p1 -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/$$patch || exit 1; \
 	done
 	cd $(ECO_SRC) && find rtl tb model -type f | sort | xargs sha256sum > .done
 
