@@ -141,10 +141,27 @@ The partition is unchanged and keeps its release 1.2 views. The top's LEF and
 mode constraints keep their hashes, and its GDS, netlist, extraction and
 timing views change (manifest r18_bcp_top.manifest).
 
+Sign-off of the ECO configurations
+----------------------------------
+
+``bcp_group_eco`` ran whole with ``--record`` on the release 1.2 layout
+(runs/reports/r18_bcp_group_eco.txt): SIGNOFF OPEN, 28 checks passed, and the
+only miss is the ``frozen`` check, which stops with "frozen.start is the final
+layout itself" because the partition is unchanged (a ``tool:`` row). Its
+mutants check caught 30 of 30 and 20 of 20, the ``row_urgent`` mutant by
+``test=urgent_row``.
+
+``bcp_top_eco`` ran every check but ``drc`` with ``--record``
+(runs/reports/r18_bcp_top_eco.txt), and ``drc`` in a run of its own
+beside it. The record lists each check that had ended when this record was
+written.
+
 Not run
 -------
 
-No whole ``make signoff`` of release 1.3 has run, and the ECO configurations
-have not run with the release bars. The partition's ECO configuration fails its
-``frozen`` check, which refuses a final layout equal to its start, and a
-``tool:`` row lists it.
+No whole ``make signoff`` of release 1.3 has run, and neither ECO configuration
+has run with the release bars. ``make eco-cases`` has not run as one target,
+and ``make ir-band`` has not run on the ECO layout. The runs of release 1.3
+stand as an extra bench of each ECO configuration, because the sign-off
+command's bench check takes at most 12 runs, so they count for coverage and
+mutants but not at a release, where ``make eco-tests`` judges them.
