@@ -152,9 +152,13 @@ mutants check caught 30 of 30 and 20 of 20, the ``row_urgent`` mutant by
 ``test=urgent_row``.
 
 ``bcp_top_eco`` ran every check but ``drc`` with ``--record``
-(runs/reports/r18_bcp_top_eco.txt), and ``drc`` in a run of its own
-beside it. The record lists each check that had ended when this record was
-written.
+(runs/reports/r18_bcp_top_eco.txt): 28 checks passed, among them frozen
+(11 cells added, none removed or moved, 27 nets rerouted), equiv, rtl, slack
+(+58.2 ps setup, +12.2 ps hold), mutants (30 of 30 and 20 of 20), coverage,
+gatesim, lvs, routing, ir and the goals. ``levels`` is open, because the
+partition's ECO configuration ended OPEN. ``drc`` ran in a run of its own beside
+it and had not ended when this record was written, so the DRC of the ECO
+layout is not known. The ECO's router reported no violation.
 
 Not run
 -------

@@ -39,3 +39,19 @@ bcp_top,setup_slack_ns,0.058266
 bcp_top,synth_cells,25003
 bcp_top,timed_endpoints,48897
 bcp_top,wire_length_um,603639
+bcp_top_eco,bench_read_gbps,27.2
+bcp_top_eco,bench_read_latency_cycles,4
+bcp_top_eco,bench_write_gbps,27.2
+bcp_top_eco,cell_area_um2,6140.91
+bcp_top_eco,core_area_um2,317751
+bcp_top_eco,die_area_um2,321257
+bcp_top_eco,excepted_endpoints,494
+bcp_top_eco,exceptions,5
+bcp_top_eco,hold_slack_ns,0.012221
+bcp_top_eco,max_delays_ns,1.176
+bcp_top_eco,period_ns,1.176
+bcp_top_eco,power_mw,914.733
+bcp_top_eco,setup_slack_ns,0.058213
+bcp_top_eco,synth_cells,24861
+bcp_top_eco,timed_endpoints,48897
+bcp_top_eco,wire_length_um,604041
