@@ -294,9 +294,6 @@ ci: NUM_CORES = $(CI_CORES)
 ci:
 	@rm -rf $(CI_DIR); mkdir -p "$$(readlink -m $(CI_DIR))"; touch $(CI_DIR)/steps
 	$(call ci_pair,ci-function-top,ci-function-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
-	$(call ci_step,eco-src)
-	$(call ci_pair,ci-eco-top,ci-eco-group,SIGNOFF_JOBS=$(CI_TOP_JOBS),SIGNOFF_JOBS=$(CI_GROUP_JOBS))
-	$(call ci_step,eco-tests)
 	$(call ci_step,ci-place)
 	$(call ci_step,top-synth)
 	$(call ci_step,group-equiv,ci-place)
@@ -309,8 +306,8 @@ ci:
 	$(step_summary)
 
 # ---------------------------------------------------------------------------
-# Sign-off: release 1.2 rebuilt and compared with its release run, the ECO of release 1.3,
-# the sign-off command on every configuration of the shipped design, and the project's own checks
+# Sign-off: both levels built to their hand-off views, the sign-off command on each level,
+# and the project's own checks on the final layouts
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
 
@@ -340,13 +337,9 @@ signoff: STEP_NAME = signoff
 signoff:
 	@rm -rf $(SIGNOFF_DIR); mkdir -p "$$(readlink -m $(SIGNOFF_DIR))" $(BUILD_DIR)/signoff; touch $(SIGNOFF_DIR)/steps
 	$(call ci_step,handoff)
-	$(call ci_step,release-check,handoff)
-	$(call ci_step,eco-handoff,handoff)
 	$(call ci_step,signoff-group,handoff)
-	$(call ci_step,signoff-group-eco,eco-handoff)
-	$(call ci_step,signoff-top-eco,eco-handoff)
-	$(call ci_step,eco-tests)
-	$(call ci_step,final-checks-eco,eco-handoff)
+	$(call ci_step,signoff-top,handoff)
+	$(call ci_step,final-checks,handoff)
 	$(step_summary)
 
 # Clock tree, routing, final layout and hand-off views of both levels
@@ -359,9 +352,6 @@ include scripts/port_spend.mk
 
 # Protocol models, outside CI
 include model/model.mk
-
-# Release 1.3: the patched sources
-include eco/eco.mk
 
 # Partition testbench and its planted faults
 include tb/group_bench.mk

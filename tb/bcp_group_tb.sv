@@ -160,6 +160,7 @@ module bcp_group_tb;
   // Test intent, set by the test process on rising edges
 
   bit reset_hold;
+  bit reset_end_access;
   bcp_frame send_queue[GROUP_PORTS][$];
   bit link_want[GROUP_PORTS];
   int gap_percent[GROUP_PORTS];
@@ -1088,6 +1089,12 @@ module bcp_group_tb;
     end
     if (in_reset || reset_hold) begin
       idle_inputs();
+      // With reset_end_access, the queued accesses start in the first cycle in which the
+      // partition is out of the reset that it registers once.
+      if (reset_end_access && !reset_hold && rst_history == 2'b01) begin
+        drive_partition_ports();
+        reset_end_access = 0;
+      end
     end else begin
       drive_mac();
       drive_switch_core();
@@ -1737,6 +1744,130 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // Settings of every port written, used and left pending, a core reset in mid-traffic, a
+  // PORT_CFG write in the first cycle in which the partition is out of its reset, every
+  // register read back in the cycles after it, and the links brought up and run on the
+  // settings in effect after the reset (Interface specification, Resets, Registers and
+  // Link bring-up).
+  task automatic test_core_reset_settings();
+    int fields[GROUP_PORTS] = '{500, 1200, 200, 1800};
+    int logins[GROUP_PORTS] = '{5, 2, 8, 4};
+    int bases[GROUP_PORTS] = '{40, 30, 20, 90};
+    int grants[GROUP_PORTS] = '{20, 15, 10, 25};
+    access_t access;
+    int limited;
+
+    // every setting away from its reset value and different on every port
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      write_register(port, REG_PORT_CFG, (logins[port] << 16) | fields[port]);
+      write_register(port, REG_BASE_SHARE, bases[port]);
+      lend(port, grants[port]);
+    end
+    wait_lends();
+    all_links_up();
+    ready_percent = 50;
+    request_percent = 40;
+    for (int frame = 0; frame < 12; frame++)
+      for (int port = 0; port < GROUP_PORTS; port++)
+        send(port, frame_bytes(port, 30, 2100));
+    cycles(600);
+
+    // new settings on ports 0 and 2 in mid-traffic, pending at the reset
+    write_register(0, REG_PORT_CFG, (6 << 16) | 300);
+    write_register(0, REG_BASE_SHARE, 35);
+    write_register(2, REG_PORT_CFG, (3 << 16) | 900);
+    write_register(2, REG_BASE_SHARE, 50);
+    read_register(0, REG_CREDITS);
+    read_register(2, REG_CREDITS);
+    cycles(100);
+
+    // The core reset in mid-traffic, with the MACs dropping their link requests as they
+    // reinitialize their links. A PORT_CFG write of port 1 starts in the first cycle out
+    // of reset, and a read of every register of every port follows in each cycle after it.
+    note("core reset in mid-traffic, then a PORT_CFG write in the first cycle out of reset and every register read");
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      send_queue[port].delete();
+      link_want[port] = 0;
+    end
+    reset_hold = 1;
+    cycles(3);
+    access.write = 1;
+    access.port = 1;
+    access.offset = REG_PORT_CFG;
+    access.data = (7 << 16) | 700;
+    access_queue.push_back(access);
+    for (int port = 0; port < GROUP_PORTS; port++)
+      for (int offset = 0; offset < 8; offset++) begin
+        access.write = 0;
+        access.port = port;
+        access.offset = offset;
+        access.data = 0;
+        access_queue.push_back(access);
+      end
+    reset_end_access = 1;
+    reset_hold = 0;
+    while (access_queue.size() > 0 && cycle < watchdog_cycles)
+      cycles(1);
+    cycles(2);
+    if (reset_end_access)
+      miss("registers", "no access started in the first cycle out of reset");
+
+    // The links come up on the settings in effect after the reset, with no grant.
+    note("links brought up on the settings in effect after the core reset");
+    all_links_up();
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      read_register(port, REG_CREDITS);
+      read_register(port, REG_CELLS);
+    end
+
+    // Slow reads let the held cells reach base share plus grant, where R_RDYs stop.
+    limited = cut_decisions;
+    ready_percent = 30;
+    request_percent = 20;
+    for (int frame = 0; frame < 12; frame++)
+      for (int port = 0; port < GROUP_PORTS; port++)
+        send(port, frame_bytes(port, 30, 2100));
+    wait_sent();
+    note($sformatf("core reset settings: %0d decisions after the reset with a port at its limit", cut_decisions - limited));
+    if (cut_decisions == limited)
+      miss("rrdy", "no R_RDY decision after the reset met a port at its limit");
+    drain("core reset settings");
+    read_port_status();
+  endtask
+
+  // Three extra rows at full load on ports whose word phases differ. The extra
+  // rows stay in the staged rows, so a full port at the last word of a row
+  // often meets another full port, and it must be written first.
+  task automatic test_urgent_row();
+    int rows[GROUP_PORTS] = '{7, 16, 6, 8};
+    for (int port = 0; port < GROUP_PORTS; port++)
+      write_register(port, REG_PORT_CFG, (12 << 16) | 484);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 100;
+
+    // shift the word phase of each port with a first frame of five to eight words
+    for (int port = 0; port < GROUP_PORTS; port++)
+      send(port, ROW_BYTES + 8 * ((3 * port + 3) % 4) + 8);
+
+    // add one row on ports 0, 1 and 2 with a frame of one word and one of three
+    for (int round = 0; round < 200; round++)
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (round % 8 == 7 && round / 8 == port && port < 3) begin
+          send(port, 8);
+          send(port, 24);
+        end
+        send(port, rows[port] * ROW_BYTES);
+      end
+    full_rate = 1;
+    cycles(3000);
+    full_rate = 0;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      send_queue[port].delete();
+    drain("urgent row");
+    read_port_status();
+  endtask
+
   // everything at random
   task automatic test_random();
     all_links_up();
@@ -1773,6 +1904,75 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // Frames cut at one credit on port 0, and frames of whole rows at full load
+  // on ports 1 to 3. Each cut frame is closed once its rows are written, and in
+  // the cycle of the close no frame end of another port can be written.
+  task automatic test_arbiter_blocked();
+    int rows[GROUP_PORTS] = '{0, 13, 4, 4};
+    int frames;
+    int closes;
+    int lost;
+    longint words;
+    longint start;
+    longint span;
+    bit closing;
+    frames = 300;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      write_register(port, REG_PORT_CFG, (12 << 16) | 484);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 100;
+
+    // keep every far end busy before the window opens
+    for (int frame = 0; frame < frames; frame++)
+      send(0, cells_per_credit(484) * CELL_BYTES + 32);
+    for (int port = 1; port < GROUP_PORTS; port++)
+      repeat (2)
+        send(port, rows[port] * ROW_BYTES);
+    cycles(8);
+
+    // Judge each cycle: port 0 may hold mac_rx_ready low only between the last
+    // word of a cut frame and the next word, the others never.
+    closes = 0;
+    lost = 0;
+    words = 0;
+    closing = 0;
+    start = cycle;
+    while (send_queue[0].size() > 0) begin
+      for (int port = 1; port < GROUP_PORTS; port++)
+        if (send_queue[port].size() < 2)
+          send(port, rows[port] * ROW_BYTES);
+      cycles(1);
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (!prev_valid[port])
+          miss("rate", $sformatf("port %0d offered no word at full load", port));
+        else if (!prev_ready[port] && !(port == 0 && closing))
+          miss("rate", $sformatf("port %0d stalled at full load", port));
+        if (prev_valid[port] && prev_ready[port])
+          words++;
+      end
+      if (prev_valid[0] && !prev_ready[0])
+        lost++;
+      if (prev_valid[0] && prev_ready[0]) begin
+        closing = prev_eof[0];
+        closes += int'(prev_eof[0]);
+      end
+    end
+    span = cycle - start;
+
+    // every word time lost is one in which port 0 waits for a close
+    note($sformatf("arbiter_blocked: %0d of %0d words in %0d cycles (%.4f GB/s), %0d cut frames closed, %0d word times lost to closes",
+                   words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), closes, lost));
+    if (words + lost != GROUP_PORTS * span)
+      miss("rate", $sformatf("%0d words and %0d closing cycles in %0d port-cycles", words, lost, GROUP_PORTS * span));
+    if (closes < frames - 2)
+      miss("rate", $sformatf("only %0d cut frames closed in the window", closes));
+    for (int port = 1; port < GROUP_PORTS; port++)
+      send_queue[port].delete();
+    drain("arbiter blocked");
+    read_port_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -1805,6 +2005,7 @@ module bcp_group_tb;
     misses = 0;
     finished = 0;
     reset_hold = 1;
+    reset_end_access = 0;
     rst_history = 2'b00;
     live_since = 0;
     request_percent = 0;
@@ -1850,7 +2051,10 @@ module bcp_group_tb;
       "depth": test_depth();
       "rows": test_rows();
       "reset": test_reset();
+      "core_reset_settings": test_core_reset_settings();
       "random": test_random();
+      "arbiter_blocked": test_arbiter_blocked();
+      "urgent_row": test_urgent_row();
       default: miss("run", $sformatf("unknown test %s", test_name));
     endcase
     cycles(10);

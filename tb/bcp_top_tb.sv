@@ -1540,6 +1540,164 @@ module bcp_top_tb;
     drain_and_check();
   endtask
 
+  // Settings of a port before the core reset of test=core_reset_settings: every field
+  // away from its reset value and different on every port. Each port's login credits fit
+  // its base share, local port 3 takes a base share above the reset value, and the base
+  // shares of group g leave 76 - 5g cells to lend.
+  function automatic void settings_before_reset(int port, output int field, output int login, output int base,
+                                                output int average);
+    int group;
+    group = port / GROUP_PORTS;
+    case (port % GROUP_PORTS)
+      0: begin field = 400 + 40 * group; login = 4; base = 30 + group; end
+      1: begin field = 1000 + 50 * group; login = 2; base = 40 + 2 * group; end
+      2: begin field = 100 + 20 * group; login = 6 + group % 3; base = 20 + group; end
+      default: begin field = 1500 + 60 * group; login = 5; base = 90 + group; end
+    endcase
+    average = 500 + 100 * (port % GROUP_PORTS) + 10 * group;
+  endfunction
+
+  // Echo every port from first to last, stride apart, at once, each with its own round trip
+  // of at least two cycles, timed as echo() times one.
+  task automatic echo_ports(int first, int last, int stride, int rtt[PORTS]);
+    int longest;
+    longest = 0;
+    @(negedge clk);
+    for (int port = first; port <= last; port += stride) begin
+      mac_echo_tx[port] <= 1'b1;
+      if (rtt[port] > longest)
+        longest = rtt[port];
+    end
+    @(negedge clk);
+    for (int port = first; port <= last; port += stride)
+      mac_echo_tx[port] <= 1'b0;
+    for (int step = 2; step <= longest + 1; step++) begin
+      @(negedge clk);
+      for (int port = first; port <= last; port += stride)
+        mac_echo_rx[port] <= (step == rtt[port]);
+    end
+    for (int port = first; port <= last; port += stride)
+      model.measure_rtt(port, rtt[port]);
+  endtask
+
+  // Port settings written, used and left pending, a core reset alone in mid-traffic, a
+  // PORT_CFG write in the first reg_clk cycle after it, every setting read back at its reset
+  // value, and the links brought up and run on the settings in effect after the reset
+  // (Interface specification, Resets, Registers and Link bring-up).
+  task automatic run_core_reset_settings();
+    int field;
+    int login;
+    int base;
+    int average;
+    int rtt[PORTS];
+    int credits;
+    bit [31:0] data;
+    bit done;
+    int first_port;
+    bit [31:0] first_value;
+    note("core_reset_settings: port settings across a core reset alone in mid-traffic");
+
+    // Every setting of every port away from its reset value, with automatic grants on
+    // local port 3, each echo half a credit short of the credits that cover its base
+    // share and six cells, so that no grant is clipped.
+    note("settings of every port written and applied at bring-up, grants on local port 3");
+    for (int port = 0; port < PORTS; port++) begin
+      settings_before_reset(port, field, login, base, average);
+      configure_port(port, field, login, base);
+      reg_write_word(port_register(port, REG_GRANT_CFG), ((port % GROUP_PORTS == 3) << 16) | average);
+      credits = (base + 6 + cells_per_credit(field) - 1) / cells_per_credit(field);
+      rtt[port] = ((2 * credits - 1) * average) / 16;
+    end
+    bring_up_all();
+    echo_ports(3, PORTS - 1, GROUP_PORTS, rtt);
+    for (int port = 3; port < PORTS; port += GROUP_PORTS)
+      wait_grant(port);
+
+    // traffic on the settings and grants in effect, then new settings left pending on local port 0
+    note("traffic on every port, and new settings written on local port 0 in mid-traffic");
+    set_traffic(0, PORTS - 1, 36, 2140, 0, 30, 20, 10);
+    for (int group = 0; group < GROUPS; group++)
+      sw_ready_percent[group] = 80;
+    enable_traffic(0, PORTS - 1, 1);
+    cycles(800);
+    for (int port = 0; port < PORTS; port += GROUP_PORTS) begin
+      reg_write_word(port_register(port, REG_PORT_CFG), ((8 + port % 5) << 16) | (700 + 13 * port));
+      reg_write_word(port_register(port, REG_BASE_SHARE), 25 + port);
+    end
+    cycles(200);
+
+    // The core reset alone in mid-traffic, its end placed so that the first reg_clk edge
+    // after it samples a PORT_CFG write.
+    first_port = 6;
+    first_value = (2 << 16) | 1000;
+    note($sformatf("core reset in mid-traffic, then a PORT_CFG write of port %0d in the first register cycle after it",
+                   first_port));
+    @(negedge clk);
+    rst_n <= 1'b0;
+    mac_link_req <= '0;
+    mac_echo_tx <= '0;
+    mac_echo_rx <= '0;
+    enable_traffic(0, PORTS - 1, 0);
+    cycles(20);
+    @(negedge reg_clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    reg_access(1, port_register(first_port, REG_PORT_CFG), first_value, data, done, 1);
+    if (!done)
+      fail("PORT_CFG write in the first register cycle after the core reset did not complete");
+    else
+      model.write(port_register(first_port, REG_PORT_CFG), first_value);
+    reg_write_word(port_register(first_port, REG_BASE_SHARE), 40);
+
+    // Every setting reads its reset value, the two written after the reset aside, with
+    // CONFIG_PENDING clear where settings were pending, and each group lending 256 cells
+    // less four base shares of 64.
+    note("every setting of every port read back after the core reset");
+    reg_check(ADDR_STATUS);
+    for (int port = 0; port < PORTS; port++)
+      for (int offset = REG_PORT_CFG; offset <= REG_GRANT_CFG; offset++)
+        reg_check(port_register(port, offset), 1);
+    for (int port = 0; port < PORTS; port += GROUP_PORTS)
+      reg_check(port_register(port, REG_CREDITS), 1);
+    for (int group = 0; group < GROUPS; group++)
+      reg_check(ADDR_GROUP_LENDABLE + group, 1);
+    reg_write_word(ADDR_STATUS, 1);
+
+    // The links come up on the reset settings and the settings written after the reset,
+    // which reserve login credits times cells per credit, and group 1 then has 24 cells
+    // to lend.
+    note("links brought up on the settings in effect after the core reset");
+    bring_up_all();
+    cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      reg_check(port_register(port, REG_CELLS), 1);
+    reg_check(ADDR_GROUP_LENDABLE + first_port / GROUP_PORTS, 1);
+
+    // With the automatic grants off after the reset, an echo gives port 7 no grant,
+    // although its group has room for one. GRANT is read after the traffic below, once
+    // the evaluations have passed port 7.
+    note("an echo on port 7 with its automatic grant off and room in its group");
+    echo(first_port + 1, 1100);
+
+    // Local ports 0, 1 and 3 keep their frames until the base share stops their R_RDYs,
+    // and each port must then hold the credits that the reset settings owe it.
+    note("frames held on local ports 0, 1 and 3 until their base shares stop the R_RDYs");
+    set_traffic(0, PORTS - 1, 36, 2140, 0);
+    for (int port = 0; port < PORTS; port++)
+      sw_hold[port] = port % GROUP_PORTS != 2;
+    enable_traffic(0, PORTS - 1, 1);
+    cycles(1500);
+    enable_traffic(0, PORTS - 1, 0);
+    for (int port = 0; port < PORTS; port++)
+      while (mac_frame[port] != null)
+        @(posedge clk);
+    cycles(300);
+    check_credits_owed();
+    reg_check(port_register(first_port + 1, REG_GRANT), 1);
+    drain();
+    check_credits_owed();
+  endtask
+
   task automatic run_reg_reset();
     bit [31:0] data;
     bit done;
@@ -2180,6 +2338,365 @@ module bcp_top_tb;
     drain_and_check();
   endtask
 
+  // Group 2 runs on data fields of 484 bytes (4 cells per credit), base shares of 16 and
+  // automatic grants. Its average frame size is flipped between 484 and 968 bytes once per
+  // round of evaluations, so that every evaluation of its ports writes a grant that grows
+  // or shrinks. Settings writes to the group fill the time between, and some of them meet
+  // a grant write of the group that still awaits its acknowledge. The scan answers for
+  // local port 3 in the cycle of its grant write, so each cut of that port is counted
+  // while it is open.
+  localparam int REACH_GROUP = 2;
+  localparam int REACH_RTT = 900;
+  localparam int REACH_ROUNDS = 8;
+  localparam int REACH_ROUND_WRITES = 26;
+
+  task automatic run_assertions_reached();
+    int first;
+    int port;
+    int average;
+    note("assertions_reached: settings writes and grant cuts while grant writes of their group are open");
+    first = GROUP_PORTS * REACH_GROUP;
+
+    // grants on every port of the group
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      configure_port(first + local_port, 484, 3, 16);
+      reg_write_word(port_register(first + local_port, REG_GRANT_CFG), (1 << 16) | 484);
+    end
+    link_request(first, first + GROUP_PORTS - 1, 1);
+    wait_until_links(first, first + GROUP_PORTS - 1, 1);
+    fork
+      echo(first, REACH_RTT);
+      echo(first + 1, REACH_RTT);
+      echo(first + 2, REACH_RTT);
+      echo(first + 3, REACH_RTT);
+    join
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      wait_grant(first + local_port);
+
+    // Flip the average frame size of each port once per round, then write the settings
+    // as they stand, which changes nothing until the next bring-up.
+    for (int round = 0; round < REACH_ROUNDS; round++) begin
+      average = (round % 2 == 0) ? 968 : 484;
+      note($sformatf("round %0d: average frame size %0d bytes on group %0d", round, average, REACH_GROUP));
+      for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+        reg_write_word(port_register(first + local_port, REG_GRANT_CFG), (1 << 16) | average);
+      for (int write = 0; write < REACH_ROUND_WRITES; write++) begin
+        port = first + write % GROUP_PORTS;
+        if (write % 2 == 0)
+          reg_write_word(port_register(port, REG_BASE_SHARE), model.ports[port].base_share);
+        else
+          reg_write_word(port_register(port, REG_PORT_CFG),
+                         (model.ports[port].login_credits << 16) | model.ports[port].data_field_bytes);
+      end
+    end
+
+    // grants and settings as the model has them
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      wait_grant(first + local_port);
+    check_group_quiet(REACH_GROUP);
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++)
+      reg_check(port_register(first + local_port, REG_GRANT_CFG));
+  endtask
+
+  // Local port 3 of each group runs on four cells per credit and a login of one credit. With
+  // the other three ports on their reset base shares, it may hold 64 cells of the pool. It
+  // waits with its link request high on a base share of 200, which never fits. In every other
+  // round its RTT asks for 15 credits, and a write raises its base share by 8 cells at one step
+  // of the evaluation that grows its grant. In the round between, a request of one credit
+  // takes the grant back, which leaves room for the new base share. Steps count core cycles
+  // from the one in which the ledger takes the request of the port.
+  localparam int HOLD_PACE = 54;
+  localparam int HOLD_FIRST_ACCEPT = 30;
+  localparam int HOLD_STEPS = 54;
+  localparam int HOLD_EARLY_STEP = -40;
+  localparam int HOLD_LATE_START = -60;
+  localparam int HOLD_PAIRS = 7;
+  localparam int HOLD_TRIALS = HOLD_PAIRS * GROUPS;
+  localparam int HOLD_CHOICES = 16;
+  localparam int HOLD_FIRST_SHARE = 4;
+  localparam int HOLD_SHARE_STEP = 8;
+  localparam int HOLD_WAITING_SHARE = 200;
+  localparam int HOLD_FIELD_BYTES = 484;
+  localparam int HOLD_FRAME_BYTES = 64;
+  localparam int HOLD_LONG_RTT = 116;
+  localparam int HOLD_SHORT_RTT = 4;
+
+  int hold_hits[int];
+  int hold_share[GROUPS];
+  int hold_step[GROUPS];
+  int hold_choices[HOLD_TRIALS];
+  int hold_choice_step[HOLD_TRIALS][HOLD_CHOICES];
+  real hold_choice_ns[HOLD_TRIALS][HOLD_CHOICES];
+  int hold_chosen[HOLD_TRIALS];
+  int hold_owner[int];
+
+  // Local port 3 of a group is evaluated last in the group, so that its grant writes never hold
+  // the next evaluation, and the ledger takes the requests of all ports at a fixed pace.
+  function automatic longint hold_accept(int round, int port);
+    return last_rst_low + HOLD_FIRST_ACCEPT + longint'(HOLD_PACE) * (PORTS * round + port);
+  endfunction
+
+  // The register port starts an access at the rising reg_clk edge after the request, sees it
+  // two core cycles later through its synchronizer, and decodes it two cycles after that,
+  // against the busy flag that it registered from the ledger in the cycle before. This gives
+  // the core cycle whose ledger state a write raised at a falling reg_clk edge meets, or -1
+  // when the rising edge falls on a core clock edge.
+  function automatic longint hold_meet_cycle(real raised_ns);
+    longint period_ps;
+    longint rise_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    rise_ps = longint'((raised_ns + REG_PERIOD_NS / 2.0) * 1000.0) - period_ps / 2;
+    if (rise_ps % period_ps == 0)
+      return -1;
+    return rise_ps / period_ps + 4;
+  endfunction
+
+  // Give a trial a step that no trial holds, moving other trials along a path of steps
+  // found breadth first. Verilator cannot compile the recursive form of this search.
+  function automatic bit hold_assign(int trial);
+    int queue[$];
+    int came_from[int];
+    int came_choice[int];
+    int reached_by[int];
+    int current;
+    int step;
+    int free_step;
+    bit found;
+    queue.push_back(trial);
+    reached_by[trial] = 0;
+    found = 0;
+    free_step = 0;
+    while (queue.size() > 0 && !found) begin
+      current = queue.pop_front();
+      for (int choice = 0; choice < hold_choices[current] && !found; choice++) begin
+        step = hold_choice_step[current][choice];
+        if (!came_from.exists(step)) begin
+          came_from[step] = current;
+          came_choice[step] = choice;
+          if (!hold_owner.exists(step)) begin
+            found = 1;
+            free_step = step;
+          end else if (!reached_by.exists(hold_owner[step])) begin
+            reached_by[hold_owner[step]] = step;
+            queue.push_back(hold_owner[step]);
+          end
+        end
+      end
+    end
+    if (!found)
+      return 0;
+
+    // hand each step on the path to the trial that reached it
+    step = free_step;
+    forever begin
+      current = came_from[step];
+      hold_owner[step] = current;
+      hold_chosen[current] = came_choice[step];
+      if (current == trial)
+        break;
+      step = reached_by[current];
+    end
+    return 1;
+  endfunction
+
+  // List the reg_clk edges on which each trial's write meets a wanted step, and match trials to
+  // steps so that every step is met once.
+  task automatic hold_plan(int first_round);
+    real edge_ns;
+    real start_ns;
+    longint accept;
+    longint start;
+    longint meet;
+    int trial;
+    int matched;
+    @(negedge reg_clk);
+    edge_ns = $realtime;
+    hold_owner.delete();
+    matched = 0;
+    for (int pair = 0; pair < HOLD_PAIRS; pair++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        trial = GROUPS * pair + group;
+        accept = hold_accept(first_round + 2 * pair, GROUP_PORTS * group + 3);
+
+        // The first group's write follows the last group's link work of the round before.
+        start = accept + ((group == 0) ? HOLD_LATE_START / 2 : HOLD_LATE_START);
+        start_ns = (real'(start) + 0.5) * period_ns;
+        edge_ns += $ceil((start_ns - edge_ns) / REG_PERIOD_NS) * REG_PERIOD_NS;
+        hold_choices[trial] = 0;
+        hold_chosen[trial] = -1;
+        for (int index = 0; index < HOLD_CHOICES; index++) begin
+          meet = hold_meet_cycle(edge_ns + index * REG_PERIOD_NS);
+          if (meet >= 0 && hold_hits.exists(int'(meet - accept))) begin
+            hold_choice_step[trial][hold_choices[trial]] = int'(meet - accept);
+            hold_choice_ns[trial][hold_choices[trial]] = edge_ns + index * REG_PERIOD_NS;
+            hold_choices[trial]++;
+          end
+        end
+        if (hold_assign(trial))
+          matched++;
+      end
+    end
+    note($sformatf("%0d of %0d trials planned on steps of their own", matched, HOLD_TRIALS));
+  endtask
+
+  task automatic hold_until(longint at);
+    while (cycle < at && !finished)
+      @(posedge clk);
+  endtask
+
+  // Raise the base share write on the planned reg_clk edge, or on the next one if that has passed.
+  task automatic hold_trial_write(int trial, int port, int share, longint accept, output int step);
+    real raise_ns;
+    bit [31:0] unused;
+    bit done;
+    if (hold_chosen[trial] < 0 && hold_choices[trial] > 0)
+      hold_chosen[trial] = 0;
+    raise_ns = 0.0;
+    if (hold_chosen[trial] >= 0)
+      raise_ns = hold_choice_ns[trial][hold_chosen[trial]];
+    else
+      hold_until(accept + HOLD_LATE_START);
+    do
+      @(negedge reg_clk);
+    while ($realtime < raise_ns - 0.001);
+    step = int'(hold_meet_cycle($realtime) - accept);
+    if ($realtime > raise_ns + 0.001)
+      note($sformatf("port %0d: planned write edge missed, the write meets step %0d", port, step));
+    if (hold_hits.exists(step))
+      hold_hits[step]++;
+
+    // Apply the write in the model first, since the link can come up before the acknowledge.
+    model.ports[port].write_base_share(share);
+    reg_access(1, port_register(port, REG_BASE_SHARE), share, unused, done, 1);
+  endtask
+
+  // Read the grant of a port after the evaluation that sized it for the long RTT, and judge it
+  // against the base share in effect, and the group's commitments against the pool.
+  task automatic hold_check_grant(int port, int step);
+    bit [31:0] word;
+    bit done;
+    int group;
+    int credits;
+    int request;
+    int available;
+    int grant;
+    int committed;
+    int total;
+    bcp_port_model port_model;
+    reg_access(0, port_register(port, REG_GRANT), 0, word, done);
+    if (!done)
+      return;
+    group = port / GROUP_PORTS;
+    port_model = model.ports[port];
+    credits = grant_credits(HOLD_LONG_RTT, port_model.average_bytes);
+    request = grant_request(credits, port_model.cpc(), port_model.active_base_share);
+    available = model.lendable(group) - model.lent(group, port);
+    grant = grant_clip(request, port_model.active_base_share, port_model.cpc(), (available > 0) ? available : 0);
+    note($sformatf("port %0d write at step %0d, link %s on base share %0d, grant %0d requesting %0d", port, step,
+                   port_model.link_ready ? "up" : "down", port_model.active_base_share, word[8:0], word[24:16]));
+    if (word[8:0] != grant || word[24:16] != request)
+      fail($sformatf("port %0d: GRANT reads %0d cells requesting %0d on base share %0d after a write at step %0d, expected %0d requesting %0d",
+                     port, word[8:0], word[24:16], port_model.active_base_share, step, grant, request));
+    total = 0;
+    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
+      port_model = model.ports[GROUP_PORTS * group + local_port];
+      committed = port_model.active_base_share;
+      committed += (GROUP_PORTS * group + local_port == port) ? int'(word[8:0]) : port_model.grant;
+      total += (port_model.held_floor() > committed) ? port_model.held_floor() : committed;
+    end
+    if (total > CELLS)
+      fail($sformatf("group %0d: commitments of %0d cells exceed the pool after a write at step %0d", group, total,
+                     step));
+  endtask
+
+  // take the link down and leave the port waiting on a base share that does not fit
+  task automatic hold_wait_on_share(int port);
+    @(negedge clk);
+    mac_link_req[port] <= 1'b0;
+    wait_until_links(port, port, 0, 20);
+    reg_write_word(port_register(port, REG_BASE_SHARE), HOLD_WAITING_SHARE);
+    @(negedge clk);
+    mac_link_req[port] <= 1'b1;
+  endtask
+
+  task automatic hold_echo(int port, int rtt);
+    fork
+      echo(port, rtt);
+    join_none
+  endtask
+
+  task automatic run_ledger_hold();
+    int round;
+    int port;
+    int unmet;
+    longint accept;
+    note("ledger_hold: base share writes met by each step of a grant evaluation of their group");
+    for (int index = 0; index < HOLD_STEPS; index++)
+      hold_hits[index] = 0;
+    hold_hits[HOLD_EARLY_STEP] = 0;
+    hold_hits[HOLD_EARLY_STEP / 2] = 0;
+
+    // local port 3 up on a base share of 4
+    for (int group = 0; group < GROUPS; group++) begin
+      port = GROUP_PORTS * group + 3;
+      configure_port(port, HOLD_FIELD_BYTES, 1, HOLD_FIRST_SHARE);
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | HOLD_FRAME_BYTES);
+      hold_share[group] = HOLD_FIRST_SHARE;
+    end
+    for (int group = 0; group < GROUPS; group++)
+      link_request(GROUP_PORTS * group + 3, GROUP_PORTS * group + 3, 1);
+    for (int group = 0; group < GROUPS; group++)
+      wait_until_links(GROUP_PORTS * group + 3, GROUP_PORTS * group + 3, 1, 500);
+    round = int'((cycle - last_rst_low - HOLD_FIRST_ACCEPT) / (HOLD_PACE * PORTS));
+    hold_plan(round + 1);
+
+    for (int pair = 0; pair <= HOLD_PAIRS && !finished; pair++) begin
+
+      // Take the grant back in this round, which brings the link up on the new base share.
+      for (int group = 0; group < GROUPS; group++) begin
+        port = GROUP_PORTS * group + 3;
+        accept = hold_accept(round, port);
+        if (pair > 0) begin
+          hold_until(accept - 3 * HOLD_PACE);
+          hold_check_grant(port, hold_step[group]);
+        end
+        hold_until(accept + HOLD_PACE + 60);
+        if (pair > 0) begin
+          hold_share[group] += HOLD_SHARE_STEP;
+          if (!model.ports[port].link_ready)
+            fail($sformatf("port %0d: link not up on base share %0d with its grant taken back", port,
+                           hold_share[group]));
+        end
+        if (pair < HOLD_PAIRS) begin
+          hold_wait_on_share(port);
+          hold_echo(port, HOLD_LONG_RTT);
+        end
+      end
+      if (pair == HOLD_PAIRS)
+        break;
+      round++;
+
+      // write at one step of the evaluation that grows the grant
+      for (int group = 0; group < GROUPS; group++) begin
+        port = GROUP_PORTS * group + 3;
+        accept = hold_accept(round, port);
+        hold_trial_write(GROUPS * pair + group, port, hold_share[group] + HOLD_SHARE_STEP, accept, hold_step[group]);
+        hold_echo(port, HOLD_SHORT_RTT);
+      end
+      round++;
+    end
+
+    unmet = 0;
+    foreach (hold_hits[index]) begin
+      if (hold_hits[index] == 0) begin
+        unmet++;
+        fail($sformatf("no write met step %0d of the evaluation", index));
+      end
+    end
+    note($sformatf("writes met %0d steps of the evaluation, from %0d to %0d", hold_hits.num() - unmet,
+                   HOLD_EARLY_STEP, HOLD_STEPS - 1));
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -2301,12 +2818,15 @@ module bcp_top_tb;
       "grants": run_grants();
       "drain": run_drain();
       "core_reset": run_core_reset();
+      "core_reset_settings": run_core_reset_settings();
       "reg_reset": run_reg_reset();
       "errors": run_errors();
       "link": run_link();
       "limits": run_limits();
       "base_share": run_base_share();
+      "assertions_reached": run_assertions_reached();
       "meets": run_meets();
+      "ledger_hold": run_ledger_hold();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!finished)
