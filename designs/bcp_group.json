@@ -47,9 +47,9 @@
       "+test=settings",
       "+test=base_share",
       "+test=link",
-      "+test=depth",
-      "+test=rows",
-      "+test=reset",
+      "+test=depth,arbiter_blocked",
+      "+test=rows,urgent_row",
+      "+test=reset,core_reset_settings",
       "+test=random"
     ]
   },

@@ -62,13 +62,13 @@
       "+test=max_frames",
       "+test=grants",
       "+test=drain",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_settings",
       "+test=reg_reset",
       "+test=errors",
       "+test=link",
       "+test=limits",
       "+test=base_share",
-      "+test=meets"
+      "+test=meets,assertions_reached,ledger_hold"
     ]
   },
   "spec": "doc/interface.rst",

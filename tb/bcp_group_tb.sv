@@ -1976,6 +1976,36 @@ module bcp_group_tb;
   // ---------------------------------------------------------------------------
   // Run
 
+  // A run may chain several tests, as +test=first,second
+  string run_tests[$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_tests.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // Traffic settings as at the start of a run
+  function automatic void default_knobs();
+    reset_end_access = 0;
+    request_percent = 0;
+    request_dropped_ports = 0;
+    ready_percent = 100;
+    full_rate = 0;
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      link_want[port] = 0;
+      gap_percent[port] = 0;
+      stall_word[port] = -1;
+      stall_cycles[port] = 0;
+      seq[port] = 0;
+    end
+  endfunction
+
   task automatic finish_run();
     finished = 1;
     note($sformatf("%0d frames sent, %0d rows checked, %0d R_RDYs, %0d decisions checked, %0d reads checked, %0d discarded cells released, %0d row-0 times checked, %0d reservations of abandoned bring-ups",
@@ -2000,25 +2030,14 @@ module bcp_group_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = seed * 32'h9e37_79b9 + 1;
-    watchdog_cycles = 150000;
     cycle = 0;
     misses = 0;
     finished = 0;
+    watchdog_cycles = 150000;
     reset_hold = 1;
-    reset_end_access = 0;
     rst_history = 2'b00;
     live_since = 0;
-    request_percent = 0;
-    request_dropped_ports = 0;
-    ready_percent = 100;
-    full_rate = 0;
-    for (int port = 0; port < GROUP_PORTS; port++) begin
-      link_want[port] = 0;
-      gap_percent[port] = 0;
-      stall_word[port] = -1;
-      stall_cycles[port] = 0;
-      seq[port] = 0;
-    end
+    default_knobs();
     scan_en = 1'b0;
     scan_in = '0;
     rst_n = 1'b0;
@@ -2039,24 +2058,35 @@ module bcp_group_tb;
     reset_hold = 0;
     cycles(3);
 
-    case (test_name)
-      "workload": test_workload();
-      "one_row": test_one_row();
-      "pool": test_pool();
-      "grants": test_grants();
-      "discards": test_discards();
-      "settings": test_settings();
-      "base_share": test_base_share();
-      "link": test_link();
-      "depth": test_depth();
-      "rows": test_rows();
-      "reset": test_reset();
-      "core_reset_settings": test_core_reset_settings();
-      "random": test_random();
-      "arbiter_blocked": test_arbiter_blocked();
-      "urgent_row": test_urgent_row();
-      default: miss("run", $sformatf("unknown test %s", test_name));
-    endcase
+    split_tests();
+    foreach (run_tests[index]) begin
+      // each further test starts from a core reset of its own
+      if (index > 0) begin
+        note($sformatf("next test %s", run_tests[index]));
+        default_knobs();
+        idle_inputs();
+        core_reset(8);
+      end
+      watchdog_cycles = cycle + 150000;
+      case (run_tests[index])
+        "workload": test_workload();
+        "one_row": test_one_row();
+        "pool": test_pool();
+        "grants": test_grants();
+        "discards": test_discards();
+        "settings": test_settings();
+        "base_share": test_base_share();
+        "link": test_link();
+        "depth": test_depth();
+        "rows": test_rows();
+        "reset": test_reset();
+        "core_reset_settings": test_core_reset_settings();
+        "random": test_random();
+        "arbiter_blocked": test_arbiter_blocked();
+        "urgent_row": test_urgent_row();
+        default: miss("run", $sformatf("unknown test %s", run_tests[index]));
+      endcase
+    end
     cycles(10);
     finish_run();
   end

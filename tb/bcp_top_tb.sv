@@ -2697,53 +2697,22 @@ module bcp_top_tb;
                    HOLD_EARLY_STEP, HOLD_STEPS - 1));
   endtask
 
-  // Main
+  // A run may chain several tests, as +test=first,second
+  string run_tests[$];
 
-  task automatic finish_run();
-    if (finished)
-      return;
-    finished = 1;
-    if (latency_samples == 0)
-      fail("no request was issued with the reader idle");
-    $display("FIGURE read_latency_cycles %0d", worst_latency);
-    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
-                   frames_good, frames_discarded, rows_checked, rrdy_seen));
-    if (errors > 0) begin
-      $display("BENCH FAIL");
-      $error("%0d errors in run %s", errors, test_name);
-    end else begin
-      $display("BENCH PASS");
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_tests.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
     end
-    $finish;
-  endtask
+  endfunction
 
-  initial begin
-    cycle = 0;
-    errors = 0;
-    finished = 0;
-    frames_sent = 0;
-    frames_good = 0;
-    frames_discarded = 0;
-    rows_checked = 0;
-    rrdy_seen = 0;
-    collisions = 0;
-    request_meets = 0;
-    first_link_up = -1;
-    worst_latency = 0;
-    latency_samples = 0;
-    window_open = 0;
-    window_start = 0;
-    window_cycles = 1;
-    stall_cycles = 0;
-    starved_cycles = 0;
-    rst_low_run = 0;
-    last_deep_reset = -100;
-    last_rst_low = -100;
-    reset_acted = 0;
-    reg_reset_acted = 0;
-    reg_rst_seen = 0;
-    reg_ack_seen = 0;
-    reg_req_seen = 0;
+  // Inputs, traffic settings and the model as at power-up
+  task automatic default_inputs();
     rst_n = 0;
     reg_rst_n = 0;
     scan_en = 0;
@@ -2798,6 +2767,55 @@ module bcp_top_tb;
       rows_read[group] = 0;
     end
     model = new();
+  endtask
+
+  // Main
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (latency_samples == 0)
+      fail("no request was issued with the reader idle");
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
+                   frames_good, frames_discarded, rows_checked, rrdy_seen));
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    finished = 0;
+    frames_sent = 0;
+    frames_good = 0;
+    frames_discarded = 0;
+    rows_checked = 0;
+    rrdy_seen = 0;
+    collisions = 0;
+    request_meets = 0;
+    first_link_up = -1;
+    worst_latency = 0;
+    latency_samples = 0;
+    window_open = 0;
+    window_start = 0;
+    window_cycles = 1;
+    stall_cycles = 0;
+    starved_cycles = 0;
+    rst_low_run = 0;
+    last_deep_reset = -100;
+    last_rst_low = -100;
+    reset_acted = 0;
+    reg_reset_acted = 0;
+    reg_rst_seen = 0;
+    reg_ack_seen = 0;
+    reg_req_seen = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2808,27 +2826,37 @@ module bcp_top_tb;
     random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
-    watchdog_cycles = 60000;
 
-    power_up();
-    case (test_name)
-      "workload": run_workload();
-      "one_row": run_one_row();
-      "max_frames": run_max_frames();
-      "grants": run_grants();
-      "drain": run_drain();
-      "core_reset": run_core_reset();
-      "core_reset_settings": run_core_reset_settings();
-      "reg_reset": run_reg_reset();
-      "errors": run_errors();
-      "link": run_link();
-      "limits": run_limits();
-      "base_share": run_base_share();
-      "assertions_reached": run_assertions_reached();
-      "meets": run_meets();
-      "ledger_hold": run_ledger_hold();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    watchdog_cycles = 60000;
+    split_tests();
+    default_inputs();
+    foreach (run_tests[index]) begin
+      // each further test starts from a power-up of its own
+      if (index > 0) begin
+        note($sformatf("next test %s", run_tests[index]));
+        default_inputs();
+      end
+      watchdog_cycles = cycle + 60000;
+      power_up();
+      case (run_tests[index])
+        "workload": run_workload();
+        "one_row": run_one_row();
+        "max_frames": run_max_frames();
+        "grants": run_grants();
+        "drain": run_drain();
+        "core_reset": run_core_reset();
+        "core_reset_settings": run_core_reset_settings();
+        "reg_reset": run_reg_reset();
+        "errors": run_errors();
+        "link": run_link();
+        "limits": run_limits();
+        "base_share": run_base_share();
+        "assertions_reached": run_assertions_reached();
+        "meets": run_meets();
+        "ledger_hold": run_ledger_hold();
+        default: fail($sformatf("unknown run %s", run_tests[index]));
+      endcase
+    end
     if (!finished)
       idle_latency();
     finish_run();

@@ -1,7 +1,7 @@
 # Partition testbench
 
 GROUP_BENCH_DIR = $(BUILD_DIR)/group_bench
-GROUP_BENCH_TESTS = workload one_row pool grants discards settings base_share link depth rows reset random
+GROUP_BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("designs/bcp_group.json"))["bench"]["plusargs"]))')
 GROUP_BENCH_SEED ?= 1
 GROUP_BENCH_FILES = $(BENCH_MODELS) $(GROUP_RTL) model/bcp_ref_pkg.sv tb/bcp_group_tb.sv
 
