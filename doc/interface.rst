@@ -247,7 +247,9 @@ their requests. With the reader idle, row 0 is valid four cycles after the
 cycle in which the request was accepted (a request accepted in cycle 0 gives
 ``sw_row_valid`` in cycle 4). The bound is five cycles. Each following row is
 valid one cycle after the previous one was taken, and a queued request
-follows the previous frame without a gap. The cells of a discarded frame are
+follows the previous frame without a gap. A row that waits for
+``sw_row_ready`` stops only the reads, and the receive streams, frame credits
+and R_RDYs of the group go on meanwhile. The cells of a discarded frame are
 released by the reader in cycles in which it sends no row, ahead of later frames
 of the same port.
 
@@ -619,6 +621,12 @@ as follows.
        checked by the assertion ``settings_held_for_grant``, whose case
        ``test=assertions_reached`` reaches 15 times at seed 1 (Design
        specification, section Verification).
+   * - A row that waits for ``sw_row_ready`` stops only the reads
+       (`Switch core`_).
+     - ``bcp_group_tb`` ``test=row_held``, which holds row 0 of local port 0
+       while ports 1 to 3 start frames of 512 bytes at full rate, through
+       ``rate`` and the frame credits of the three frames before the row is
+       taken
    * - The reader releases a discarded frame's cells in cycles in which it
        sends no row, ahead of later frames of the same port (`Switch core`_).
      - ``bcp_group_tb`` ``release`` for the order in every run, with

@@ -60,7 +60,8 @@ module bcp_egress
 
   localparam int ROW_INDEX_BITS = FRAME_CELL_BITS + 2;
   localparam int QUEUE_DEPTH = 2;
-  localparam int OUTPUT_SLOTS = 3;
+  localparam int OUTPUT_SLOTS = 4;
+  localparam int SKID_SLOTS = OUTPUT_SLOTS - 1;
 
   typedef enum logic [1:0] {
     READER_IDLE,
@@ -110,7 +111,7 @@ module bcp_egress
   logic                                        last_row;
   logic                                        cell_end;
   logic                                        take;
-  logic                                        credit_ok;
+  logic                                        room;
   logic                                        issue;
   logic                                        consume;
 
@@ -125,18 +126,18 @@ module bcp_egress
   logic                                        stage3_eof;
   logic [4:0]                                  stage3_bytes;
   logic [1:0]                                  stage3_port;
-  logic [1:0]                                  occupancy;
-  logic [1:0]                                  skid_valid;
-  logic [1:0][ROW_BITS-1:0]                    skid_data;
-  logic [1:0]                                  skid_sof;
-  logic [1:0]                                  skid_eof;
-  logic [1:0][4:0]                             skid_bytes;
-  logic [1:0][1:0]                             skid_port;
-  logic                                        skid_read;
-  logic                                        skid_next_write;
+  logic [2:0]                                  occupancy;
+  logic [SKID_SLOTS-1:0]                       skid_valid;
+  logic [SKID_SLOTS-1:0][ROW_BITS-1:0]         skid_data;
+  logic [SKID_SLOTS-1:0]                       skid_sof;
+  logic [SKID_SLOTS-1:0]                       skid_eof;
+  logic [SKID_SLOTS-1:0][4:0]                  skid_bytes;
+  logic [SKID_SLOTS-1:0][1:0]                  skid_port;
+  logic [1:0]                                  skid_read;
+  logic [1:0]                                  skid_next_write;
   logic                                        skid_write;
-  logic [1:0]                                  skid_clock;
-  logic [1:0]                                  skid_load;
+  logic [SKID_SLOTS-1:0]                       skid_clock;
+  logic [SKID_SLOTS-1:0]                       skid_load;
   logic                                        output_free;
   logic                                        output_from_skid;
   logic                                        output_load;
@@ -241,7 +242,6 @@ module bcp_egress
     end
     reading = start_read || (mode == READER_READ);
     reader_bank = now_start + now_row;
-    reader_busy = reading;
   end
 
   // follow the chain, the link entry landing in this cycle counts
@@ -258,13 +258,16 @@ module bcp_egress
     chain_cell = current_cell;
   end
 
-  // issue a row when the output buffer has room for it
+  // Issue a row when the output buffer had room at the start of the cycle. The
+  // fourth slot keeps one row per cycle without the take of this cycle, so the
+  // bank is claimed only by a read and never through sw_row_ready.
   always_comb begin
     last_row = now_rows_left == ROW_INDEX_BITS'(1);
     cell_end = (now_row == 2'd3) || last_row;
     take = sw_row_valid && sw_row_ready;
-    credit_ok = (occupancy != 2'(OUTPUT_SLOTS)) || take;
-    issue = reading && credit_ok && !((now_row == 2'd3) && !last_row && !next_available);
+    room = occupancy != 3'(OUTPUT_SLOTS);
+    issue = reading && room && !((now_row == 2'd3) && !last_row && !next_available);
+    reader_busy = issue;
     read_valid = issue;
     read_cell = now_cell;
     consume = (issue && (now_row == 2'd3) && !last_row)
@@ -429,12 +432,12 @@ module bcp_egress
     end
   end
 
-  // count rows issued and not yet taken, at most three
+  // count rows issued and not yet taken, at most four
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 2'(issue) - 2'(take);
+      occupancy <= occupancy + 3'(issue) - 3'(take);
     end
   end
 
@@ -451,7 +454,7 @@ module bcp_egress
   end
 
   // skid entries, one gated group each
-  for (genvar slot = 0; slot < 2; slot++) begin : g_skid
+  for (genvar slot = 0; slot < SKID_SLOTS; slot++) begin : g_skid
     bcp_clock_gate u_skid_gate (
       .clk         (clk),
       .enable      (skid_load[slot]),
@@ -480,22 +483,23 @@ module bcp_egress
     assign skid_port[slot] = port_register;
   end
 
+  // skid entries leave in the order they were written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= '0;
-      skid_read <= 1'b0;
-      skid_next_write <= 1'b0;
+      skid_read <= '0;
+      skid_next_write <= '0;
     end else begin
       if (skid_write) begin
-        skid_next_write <= !skid_next_write;
+        skid_next_write <= (skid_next_write == 2'(SKID_SLOTS - 1)) ? '0 : skid_next_write + 1'b1;
       end
-      for (int slot = 0; slot < 2; slot++) begin
+      for (int slot = 0; slot < SKID_SLOTS; slot++) begin
         logic leaving;
-        leaving = output_free && output_from_skid && (skid_read == 1'(slot));
+        leaving = output_free && output_from_skid && (skid_read == 2'(slot));
         skid_valid[slot] <= (skid_valid[slot] && !leaving) || skid_load[slot];
       end
       if (output_free && output_from_skid) begin
-        skid_read <= !skid_read;
+        skid_read <= (skid_read == 2'(SKID_SLOTS - 1)) ? '0 : skid_read + 1'b1;
       end
     end
   end

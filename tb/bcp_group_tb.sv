@@ -1973,6 +1973,50 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // A row of port 0 held at the switch-core port while ports 1 to 3 start
+  // frames of 512 bytes at full rate with credit in hand. The streams go on
+  // into their cells, and the frames end and are credited while the row
+  // still waits (Interface specification, Receive stream and Switch core).
+  task automatic test_row_held();
+    longint start;
+    bit credited;
+    all_links_up();
+    ready_percent = 0;
+    request_percent = 100;
+
+    // request port 0's frame and hold its row 0
+    send(0, pick(100, 1000));
+    while (!(sw_row_valid === 1'b1))
+      cycles(1);
+    cycles(pick(20, 40));
+
+    // start the three frames and judge every cycle until they are credited
+    note("row_held: row 0 of port 0 waits, ports 1 to 3 start frames of 512 bytes");
+    for (int port = 1; port < GROUP_PORTS; port++)
+      send(port, 512);
+    full_rate = 1;
+    start = cycle;
+    credited = 0;
+    while (!credited && cycle - start < 400) begin
+      cycles(1);
+      credited = all_sent();
+      for (int port = 1; port < GROUP_PORTS; port++)
+        if (good_ended[port].size() > 0)
+          credited = 0;
+    end
+    full_rate = 0;
+    if (!credited)
+      miss("rate", $sformatf("frames of ports 1 to 3 not all credited %0d cycles after they started, with a row held",
+                             cycle - start));
+    else
+      note($sformatf("row_held: frames of ports 1 to 3 credited %0d cycles after they started", cycle - start));
+    if (sw_row_valid !== 1'b1 || requests.size() == 0 || requests[0].rows_out != 0)
+      miss("frames", "row 0 of port 0 no longer waits at the end of the stall");
+    ready_percent = 100;
+    drain("row held");
+    read_port_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2055,6 +2099,7 @@ module bcp_group_tb;
       "random": test_random();
       "arbiter_blocked": test_arbiter_blocked();
       "urgent_row": test_urgent_row();
+      "row_held": test_row_held();
       default: miss("run", $sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
