@@ -260,13 +260,14 @@ module bcp_egress
 
   // Issue a row when the output buffer had room at the start of the cycle. The
   // fourth slot keeps one row per cycle without the take of this cycle, so the
-  // bank is claimed only by a read and never through sw_row_ready.
+  // bank is claimed only by a read and never through sw_row_ready. The wait for
+  // the next cell is taken from the registers, since a frame start is at row 0.
   always_comb begin
     last_row = now_rows_left == ROW_INDEX_BITS'(1);
     cell_end = (now_row == 2'd3) || last_row;
     take = sw_row_valid && sw_row_ready;
     room = occupancy != 3'(OUTPUT_SLOTS);
-    issue = reading && room && !((now_row == 2'd3) && !last_row && !next_available);
+    issue = reading && room && !((mode == READER_READ) && (row == 2'd3) && (rows_left != ROW_INDEX_BITS'(1)) && !next_available);
     reader_busy = issue;
     read_valid = issue;
     read_cell = now_cell;
