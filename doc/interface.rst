@@ -171,13 +171,13 @@ read out or released leaves the held count in the cycle in which its release is
 committed to the free list.
 
 An errored or cut frame keeps its descriptor and the cells it used until the
-reader releases them, which happens only after the frames ahead of it on the
-port have been read (see `Switch core`_). Until its last cell is released it
-counts as a queued frame, and its cells count as held cells. The R_RDY rule
-needs this, because the descriptor of such a frame takes an entry of the
-port's descriptor queue, and an R_RDY that left it out could let the far end
-overflow the queue. A frame started with no credit has no descriptor and no
-cells, and is not counted.
+reader releases them, which can happen once every good frame ahead of it on the
+port but the next one to be read has been requested (see `Switch core`_). Until
+its last cell is released it counts as a queued frame, and its cells count as
+held cells. The R_RDY rule needs this, because the descriptor of such a frame
+takes an entry of the port's descriptor queue, and an R_RDY that left it out
+could let the far end overflow the queue. A frame started with no credit has no
+descriptor and no cells, and is not counted.
 
 An R_RDY is sent for a port in a cycle only if all of the following hold:
 
@@ -249,9 +249,32 @@ cycle in which the request was accepted (a request accepted in cycle 0 gives
 valid one cycle after the previous one was taken, and a queued request
 follows the previous frame without a gap. A row that waits for
 ``sw_row_ready`` stops only the reads, and the receive streams, frame credits
-and R_RDYs of the group go on meanwhile. The cells of a discarded frame are
-released by the reader in cycles in which it sends no row, ahead of later frames
-of the same port.
+and R_RDYs of the group go on meanwhile.
+
+The reader releases the cells of discarded frames alongside the reads, and a
+read does not wait for a release. It releases a discarded cell in any cycle in
+which it releases no cell of a frame that it reads, which it does in the cycle
+after the last row of each cell. It takes the next good frame of each port off
+the descriptor queue ahead of its request, and a discarded frame as soon as it
+reaches the head of the queue. A discarded frame is therefore released once at
+most one good frame ahead of it on its port, the next one to be read, is not yet
+requested, and its cells can be released after those of later frames of the
+port. The discarded frames of a port are released in the order in which they
+ended, and each counts as a queued frame until its last cell is released (see
+`Credit rules`_). Only two cases can still hold a read:
+
+- The reader holds five discarded frames at a time. While more wait for
+  release, a request whose frame lies behind one of them on its port can wait
+  until the reader has taken it.
+- A request that follows two frames of its port read back to back can wait one
+  cycle for each discarded frame between its frame and the frame before it,
+  when the two frames together have fewer rows than those discarded frames
+  plus two.
+
+A discarded cell waits for its release only in cycles in which the reader
+releases a cell of its own, and the reader's own link-RAM reads come once a
+cell. Releases are therefore held up only while the reader reads frames of one
+row back to back at one row per cycle, and they finish under any other load.
 
 Grants
 ------
@@ -627,12 +650,20 @@ as follows.
        while ports 1 to 3 start frames of 512 bytes at full rate, through
        ``rate`` and the frame credits of the three frames before the row is
        taken
-   * - The reader releases a discarded frame's cells in cycles in which it
-       sends no row, ahead of later frames of the same port (`Switch core`_).
-     - ``bcp_group_tb`` ``release`` for the order in every run, with
-       discarded frames in ``test=discards``, ``test=rows``, ``test=depth``
-       and ``test=random``. That the releases cost no row is checked only
-       through the row times of the ``frames`` check.
+   * - A read does not wait for the release of a discarded frame, which is
+       released once at most one good frame ahead of it on its port is not
+       yet requested, and the discarded frames of a port are released in
+       order (`Switch core`_).
+     - ``bcp_group_tb`` ``release`` for the order in every run and
+       ``frames`` for the row times of every request, with discarded frames
+       in ``test=discards``, ``test=rows``, ``test=depth`` and
+       ``test=random``. ``test=discard_reads`` ends discarded frames of 1 to
+       15 cells on local port 1, or just ahead of the requested frame on
+       port 2, while a frame of 2,176 bytes is read, and requests the frame
+       with the reader idle and queued, with the row times compared exactly.
+       It also releases discarded frames while a backlog of two ports is read
+       at full rate. The top testbench times every request made while no
+       frame of its group is outstanding, through its read latency figure
 
 The top testbench reads only the ports of ``bcp_top``, as the sign-off command
 requires of the top's bench. It cannot see cell numbers, banks or the link RAM,
@@ -675,13 +706,17 @@ the held cells. Its checks run in every cycle of every run:
      - no ``PORT_CFG`` or ``BASE_SHARE`` write at the ``cfg_`` port while a
        grant write awaits its acknowledge
    * - ``release``
-     - each release goes to the oldest frame of its port that holds cells,
-       which must be discarded or requested, and a frame's first row leaves
-       only after the discarded frames ahead of it are released
+     - each release goes to the oldest requested frame of its port that holds
+       cells or to the oldest of its discarded frames that may be released,
+       and each cell of a frame being read is released before its last row is
+       valid. Since the ports do not show which of the two took a release, the
+       bench keeps bounds on the cells that went to requested frames, and the
+       ``rrdy`` and ``registers`` checks accept any queued count within them
    * - ``frames``
-     - frame credits, rows, their order per port and their times (row 0 four
-       cycles after a request with the reader idle, each following row in the
-       cycle after a take, a queued frame without a gap)
+     - frame credits, rows, their order per port and their times for every
+       request (row 0 four cycles after a request with the reader idle, each
+       following row in the cycle after a take, a queued frame without a gap,
+       later only in the two cases of `Switch core`_)
    * - ``link``
      - the conditions of each bring-up, the settings applied at it, and
        ``mac_rx_ready`` and ``mac_rrdy`` low with the link down

@@ -169,7 +169,7 @@ package bcp_ref_pkg;
     bcp_frame stored[$];
     bcp_frame credited[$];
 
-    // discarded frames whose descriptor and cells wait behind a frame not yet requested
+    // discarded frames whose descriptor and cells wait behind two frames not yet requested
     bcp_frame waiting[$];
 
     // round-trip time and grant
@@ -267,15 +267,23 @@ package bcp_ref_pkg;
         stored.push_back(frame);
       else
         discards++;
-      if (!frame.good() && !frame.no_credit && stored.size() + credited.size() > 0)
+      if (!frame.good() && !frame.no_credit && stored.size() + credited.size() > 1)
         waiting.push_back(frame);
     endfunction
 
-    // The reader may release a discarded frame once the frames ahead of it are requested.
+    // The reader takes the next frame of a port off its descriptor queue before its request, so
+    // it may release a discarded frame once one frame ahead of it at most is not yet requested.
     function void drop_released();
-      int oldest;
-      oldest = (credited.size() > 0) ? credited[0].seq : (stored.size() > 0) ? stored[0].seq : -1;
-      while (waiting.size() > 0 && (oldest < 0 || waiting[0].seq < oldest))
+      int second;
+      if (credited.size() > 1)
+        second = credited[1].seq;
+      else if (credited.size() == 1 && stored.size() > 0)
+        second = stored[0].seq;
+      else if (credited.size() == 0 && stored.size() > 1)
+        second = stored[1].seq;
+      else
+        second = -1;
+      while (waiting.size() > 0 && (second < 0 || waiting[0].seq < second))
         void'(waiting.pop_front());
     endfunction
 

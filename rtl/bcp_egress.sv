@@ -62,11 +62,11 @@ module bcp_egress
   localparam int QUEUE_DEPTH = 2;
   localparam int OUTPUT_SLOTS = 4;
   localparam int SKID_SLOTS = OUTPUT_SLOTS - 1;
+  localparam int WAIT_DEPTH = 4;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     READER_IDLE,
-    READER_READ,
-    READER_DISCARD
+    READER_READ
   } reader_mode_t;
 
   // request queue
@@ -91,11 +91,30 @@ module bcp_egress
   logic [CELL_BITS-1:0]                        next_cell;
   logic [1:0]                                  next_start;
 
+  // next frame of each port, taken off its descriptor queue ahead of its request
+  logic [GROUP_PORTS-1:0]                      staged_valid;
+  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       staged_cell;
+  logic [GROUP_PORTS-1:0][1:0]                 staged_start;
+  logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] staged_bytes;
+
+  // discarded frames waiting for release, and the one being released
+  logic [WAIT_DEPTH-1:0][CELL_BITS-1:0]        wait_cell;
+  logic [WAIT_DEPTH-1:0][FRAME_CELL_BITS-1:0]  wait_cells;
+  logic [WAIT_DEPTH-1:0][1:0]                  wait_port;
+  logic [2:0]                                  wait_count;
+  logic [1:0]                                  wait_read;
+  logic [1:0]                                  wait_write;
+  logic                                        walk_valid;
+  logic [1:0]                                  walk_port;
+  logic [CELL_BITS-1:0]                        walk_cell;
+  logic [FRAME_CELL_BITS-1:0]                  walk_left;
+  logic                                        walk_next_valid;
+  logic [CELL_BITS-1:0]                        walk_next_cell;
+  logic                                        chain_to_walk;
+
   // view of the row to issue
   logic [1:0]                                  queue_head;
   logic                                        start_read;
-  logic                                        start_discard;
-  logic [1:0]                                  discard_port;
   logic                                        reading;
   logic [1:0]                                  now_port;
   logic [CELL_BITS-1:0]                        now_cell;
@@ -114,6 +133,23 @@ module bcp_egress
   logic                                        room;
   logic                                        issue;
   logic                                        consume;
+
+  // descriptors taken, chain reads and releases
+  logic [GROUP_PORTS-1:0]                      stage_taken;
+  logic [GROUP_PORTS-1:0]                      stage_load;
+  logic [GROUP_PORTS-1:0]                      discard_head;
+  logic                                        take_discard;
+  logic [1:0]                                  take_port;
+  logic                                        reader_chain;
+  logic                                        reader_landing;
+  logic                                        walk_chain;
+  logic                                        walk_landing;
+  logic                                        walk_next_available;
+  logic                                        reader_release;
+  logic                                        walk_release;
+  logic                                        walk_step;
+  logic                                        walk_done;
+  logic                                        walk_load;
 
   // read pipeline and output buffer
   logic                                        stage2_valid;
@@ -198,37 +234,48 @@ module bcp_egress
     end
   end
 
-  // start the next frame, releasing discarded frames of that port first
+  // start the next frame from the staged descriptor of its port
   always_comb begin
-    logic queue_waiting;
     queue_head = queue_port[0];
-    queue_waiting = (mode == READER_IDLE) && (queue_count != '0) && head_valid[queue_head];
-    start_read = queue_waiting && !head_discard[queue_head];
-    start_discard = 1'b0;
-    discard_port = queue_head;
-    if (queue_waiting && head_discard[queue_head]) begin
-      start_discard = 1'b1;
-    end else if ((mode == READER_IDLE) && (queue_count == '0)) begin
+    start_read = (mode == READER_IDLE) && (queue_count != '0) && staged_valid[queue_head];
+    dequeue = start_read;
+  end
+
+  // Stage the next good descriptor of each port, and take a discarded one off
+  // its queue as soon as it reaches the head, first for the port of the next
+  // request and then for the port being read. The descriptors behind a staged
+  // frame are then off the queue by the time it starts, so a read does not
+  // wait for a discarded frame ahead of it.
+  always_comb begin
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      stage_taken[port] = start_read && (queue_head == 2'(port));
+      stage_load[port] = head_valid[port] && !head_discard[port] && (!staged_valid[port] || stage_taken[port]);
+      discard_head[port] = head_valid[port] && head_discard[port];
+    end
+    take_port = queue_head;
+    if (!((queue_count != '0) && discard_head[queue_head])) begin
       for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-        if (head_valid[port] && head_discard[port]) begin
-          start_discard = 1'b1;
-          discard_port = 2'(port);
+        if (discard_head[port]) begin
+          take_port = 2'(port);
         end
       end
+      if ((mode == READER_READ) && discard_head[frame_port]) begin
+        take_port = frame_port;
+      end
     end
-    dequeue = start_read;
+    take_discard = (discard_head != '0) && (wait_count != 3'(WAIT_DEPTH));
   end
 
   // row to issue, from the queue head at a frame start
   always_comb begin
     if (start_read) begin
       now_port = queue_head;
-      now_cell = head_cell[queue_head];
-      now_start = head_start[queue_head];
+      now_cell = staged_cell[queue_head];
+      now_start = staged_start[queue_head];
       now_row = '0;
-      now_rows_left = ROW_INDEX_BITS'((head_bytes[queue_head] + FRAME_BYTE_BITS'(ROW_BYTES - 1)) >> 5);
-      now_cells_left = FRAME_CELL_BITS'((head_bytes[queue_head] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
-      now_last_bytes = head_bytes[queue_head][4:0];
+      now_rows_left = ROW_INDEX_BITS'((staged_bytes[queue_head] + FRAME_BYTE_BITS'(ROW_BYTES - 1)) >> 5);
+      now_cells_left = FRAME_CELL_BITS'((staged_bytes[queue_head] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
+      now_last_bytes = staged_bytes[queue_head][4:0];
       now_first = 1'b1;
     end else begin
       now_port = frame_port;
@@ -244,9 +291,13 @@ module bcp_egress
     reader_bank = now_start + now_row;
   end
 
-  // follow the chain, the link entry landing in this cycle counts
+  // Follow both chains through one read port, the reader's first. A link entry
+  // landing in this cycle counts.
   always_comb begin
-    next_available = next_valid || chain_valid;
+    reader_landing = chain_valid && !chain_to_walk;
+    walk_landing = chain_valid && chain_to_walk;
+    next_available = next_valid || reader_landing;
+    walk_next_available = walk_next_valid || walk_landing;
     if (next_valid) begin
       next_cell_now = next_cell;
       next_start_now = next_start;
@@ -254,8 +305,10 @@ module bcp_egress
       next_cell_now = chain_next;
       next_start_now = chain_start;
     end
-    chain_request = ((mode == READER_READ) || (mode == READER_DISCARD)) && (cells_left != FRAME_CELL_BITS'(1)) && !next_valid && !chain_valid;
-    chain_cell = current_cell;
+    reader_chain = (mode == READER_READ) && (cells_left != FRAME_CELL_BITS'(1)) && !next_valid && !reader_landing;
+    walk_chain = walk_valid && (walk_left != FRAME_CELL_BITS'(1)) && !walk_next_valid && !walk_landing;
+    chain_request = reader_chain || walk_chain;
+    chain_cell = reader_chain ? current_cell : walk_cell;
   end
 
   // Issue a row when the output buffer had room at the start of the cycle. The
@@ -271,17 +324,45 @@ module bcp_egress
     reader_busy = issue;
     read_valid = issue;
     read_cell = now_cell;
-    consume = (issue && (now_row == 2'd3) && !last_row)
-              || ((mode == READER_DISCARD) && (cells_left != FRAME_CELL_BITS'(1)) && next_available);
+    consume = issue && (now_row == 2'd3) && !last_row;
   end
 
-  // pop the descriptor at a frame start
+  // Release a cell after its last row is read, and a discarded cell in any
+  // other cycle once the link entry after it is known.
   always_comb begin
-    desc_pop = '0;
-    if (start_read) begin
-      desc_pop[queue_head] = 1'b1;
-    end else if (start_discard) begin
-      desc_pop[discard_port] = 1'b1;
+    reader_release = issue && cell_end;
+    walk_release = walk_valid && ((walk_left == FRAME_CELL_BITS'(1)) || walk_next_available) && !reader_release;
+    walk_step = walk_release && (walk_left != FRAME_CELL_BITS'(1));
+    walk_done = walk_release && (walk_left == FRAME_CELL_BITS'(1));
+    walk_load = (wait_count != '0) && (!walk_valid || walk_done);
+  end
+
+  // pop each descriptor staged or taken for release
+  always_comb begin
+    desc_pop = stage_load;
+    if (take_discard) begin
+      desc_pop[take_port] = 1'b1;
+    end
+  end
+
+  // staged descriptors, reset because they address the store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= '0;
+      staged_cell <= '0;
+      staged_start <= '0;
+      staged_bytes <= '0;
+    end else begin
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (stage_load[port]) begin
+          staged_valid[port] <= 1'b1;
+          staged_cell[port] <= head_cell[port];
+          staged_start[port] <= head_start[port];
+          staged_bytes[port] <= head_bytes[port];
+        end else if (stage_taken[port]) begin
+          staged_valid[port] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -291,13 +372,7 @@ module bcp_egress
       mode <= READER_IDLE;
       next_valid <= 1'b0;
     end else begin
-      if (start_discard) begin
-        mode <= READER_DISCARD;
-      end else if (mode == READER_DISCARD) begin
-        if (cells_left == FRAME_CELL_BITS'(1)) begin
-          mode <= READER_IDLE;
-        end
-      end else if (issue && last_row) begin
+      if (issue && last_row) begin
         mode <= READER_IDLE;
       end else if (reading) begin
         mode <= READER_READ;
@@ -305,7 +380,7 @@ module bcp_egress
 
       if (consume) begin
         next_valid <= 1'b0;
-      end else if (chain_valid) begin
+      end else if (reader_landing) begin
         next_valid <= 1'b1;
       end
     end
@@ -325,21 +400,12 @@ module bcp_egress
       last_bytes <= '0;
       first <= 1'b0;
     end else begin
-      if (chain_valid && !consume) begin
+      if (reader_landing && !consume) begin
         next_cell <= chain_next;
         next_start <= chain_start;
       end
 
-      if (start_discard) begin
-        frame_port <= discard_port;
-        current_cell <= head_cell[discard_port];
-        cells_left <= FRAME_CELL_BITS'((head_bytes[discard_port] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
-      end else if (mode == READER_DISCARD) begin
-        if (consume) begin
-          current_cell <= next_cell_now;
-          cells_left <= cells_left - 1'b1;
-        end
-      end else if (reading) begin
+      if (reading) begin
         frame_port <= now_port;
         last_bytes <= now_last_bytes;
         if (issue) begin
@@ -368,19 +434,84 @@ module bcp_egress
     end
   end
 
-  // release each current_cell after its last row, and each discarded current_cell
+  // waiting discarded frames, one taken and one loaded per cycle at most
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= '0;
+      wait_read <= '0;
+      wait_write <= '0;
+    end else begin
+      wait_count <= wait_count + 3'(take_discard) - 3'(walk_load);
+      if (take_discard) begin
+        wait_write <= wait_write + 1'b1;
+      end
+      if (walk_load) begin
+        wait_read <= wait_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_discard) begin
+      wait_cell[wait_write] <= head_cell[take_port];
+      wait_cells[wait_write] <= FRAME_CELL_BITS'((head_bytes[take_port] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
+      wait_port[wait_write] <= take_port;
+    end
+  end
+
+  // walk the chain of the discarded frame being released
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= 1'b0;
+      walk_next_valid <= 1'b0;
+      chain_to_walk <= 1'b0;
+    end else begin
+      if (walk_load) begin
+        walk_valid <= 1'b1;
+      end else if (walk_done) begin
+        walk_valid <= 1'b0;
+      end
+
+      if (walk_load || walk_step) begin
+        walk_next_valid <= 1'b0;
+      end else if (walk_landing) begin
+        walk_next_valid <= 1'b1;
+      end
+
+      chain_to_walk <= !reader_chain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_port <= '0;
+      walk_cell <= '0;
+      walk_left <= '0;
+      walk_next_cell <= '0;
+    end else begin
+      if (walk_load) begin
+        walk_port <= wait_port[wait_read];
+        walk_cell <= wait_cell[wait_read];
+        walk_left <= wait_cells[wait_read];
+      end else if (walk_step) begin
+        walk_cell <= walk_next_valid ? walk_next_cell : chain_next;
+        walk_left <= walk_left - 1'b1;
+      end
+
+      if (walk_landing && !walk_step) begin
+        walk_next_cell <= chain_next;
+      end
+    end
+  end
+
+  // one release per cycle, the reader's first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      if (mode == READER_DISCARD) begin
-        release_valid <= (cells_left == FRAME_CELL_BITS'(1)) || next_available;
-        frame_done <= cells_left == FRAME_CELL_BITS'(1);
-      end else begin
-        release_valid <= issue && cell_end;
-        frame_done <= issue && last_row;
-      end
+      release_valid <= reader_release || walk_release;
+      frame_done <= (issue && last_row) || walk_done;
     end
   end
 
@@ -390,13 +521,15 @@ module bcp_egress
       release_port <= '0;
       frame_done_port <= '0;
     end else begin
-      if (mode == READER_DISCARD) begin
-        release_cell <= current_cell;
-      end else begin
+      if (reader_release) begin
         release_cell <= now_cell;
+        release_port <= now_port;
+        frame_done_port <= now_port;
+      end else begin
+        release_cell <= walk_cell;
+        release_port <= walk_port;
+        frame_done_port <= walk_port;
       end
-      release_port <= now_port;
-      frame_done_port <= now_port;
     end
   end
 

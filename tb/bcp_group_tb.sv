@@ -10,6 +10,7 @@ module bcp_group_tb;
   localparam int INIT_CYCLES = 128;
   localparam int LINK_TIMEOUT = 3000;
   localparam int DRAIN_TIMEOUT = 20000;
+  localparam int RELEASE_HOLD = 5;
 
   // run settings
   string test_name;
@@ -116,13 +117,13 @@ module bcp_group_tb;
   class group_frame;
     bcp_frame frame;
     int cells;
-    int left;
     int end_return;
     bit discard;
     bit ended;
     bit requested;
     longint accepted;
-    bit delayable;
+    int allowance;
+    bit unbounded;
     int rows_out;
   endclass
 
@@ -149,6 +150,7 @@ module bcp_group_tb;
   int rrdy_seen;
   int decisions_checked;
   int release_decisions;
+  int unsure_decisions;
   int cut_decisions;
   int lend_decisions;
   int reads_checked;
@@ -169,6 +171,9 @@ module bcp_group_tb;
   bit full_rate;
   int request_percent;
   bit request_dropped_ports;
+  int request_next;
+  int request_after_eof;
+  bit exact_timing;
   int ready_percent;
   access_t access_queue[$];
   lend_t lend_queue[$];
@@ -195,6 +200,12 @@ module bcp_group_tb;
   int queued[GROUP_PORTS];
   int rrdy_pointer;
 
+  // releases of each port's frames still held, and the bounds on how many of
+  // them went to its requested frames rather than to its discarded ones
+  int port_released[GROUP_PORTS];
+  int read_low[GROUP_PORTS];
+  int read_high[GROUP_PORTS];
+
   // frames
   group_frame held_frames[GROUP_PORTS][$];
   int end_returns[GROUP_PORTS][$];
@@ -220,6 +231,8 @@ module bcp_group_tb;
   bit grant_unacked;
   bit [31:0] read_value[$];
   bit [31:0] read_mask[$];
+  int read_queued_low[$];
+  int read_queued_high[$];
   string read_name[$];
 
   // inputs and outputs of the cycle before
@@ -318,6 +331,9 @@ module bcp_group_tb;
       credit[port] = 0;
       reserved[port] = 0;
       queued[port] = 0;
+      port_released[port] = 0;
+      read_low[port] = 0;
+      read_high[port] = 0;
       held_frames[port].delete();
       end_returns[port].delete();
       good_ended[port].delete();
@@ -336,6 +352,8 @@ module bcp_group_tb;
     grant_unacked = 0;
     read_value.delete();
     read_mask.delete();
+    read_queued_low.delete();
+    read_queued_high.delete();
     read_name.delete();
     last_count_event = cycle;
     last_eof_take = -100;
@@ -367,7 +385,7 @@ module bcp_group_tb;
   // ---------------------------------------------------------------------------
   // R_RDY rules, from the counts of the cycle before
 
-  function automatic bit qualifies(int port, bit released, output string view);
+  function automatic bit qualifies(int port, bit released, int frames, output string view);
     int held;
     int base;
     int cpc;
@@ -383,21 +401,21 @@ module bcp_group_tb;
     if (released)
       release_text = " and one released";
     view = $sformatf("link %0d, credits %0d of %0d, held %0d, base share %0d plus grant %0d, %0d cells per credit, %0d queued, %0d free%s",
-                     prev_link[port], credit[port], active_login[port], held, base, grant[port], cpc, queued[port],
+                     prev_link[port], credit[port], active_login[port], held, base, grant[port], cpc, frames,
                      free_cells, release_text);
     return prev_link[port] && credit[port] < active_login[port] && held + cpc <= base + grant[port]
-           && queued[port] + credit[port] < DESC_DEPTH && free_cells + int'(released) >= cpc;
+           && frames + credit[port] < DESC_DEPTH && free_cells + int'(released) >= cpc;
   endfunction
 
-  // the port granted in turn, or -1
-  function automatic int rrdy_turn(bit released, bit bring_up);
+  // the port granted in turn, or -1, with each port's queued frames as given
+  function automatic int rrdy_turn(bit released, bit bring_up, int frames[GROUP_PORTS]);
     string view;
     if (bring_up)
       return -1;
     for (int offset = 0; offset < GROUP_PORTS; offset++) begin
       int port;
       port = (rrdy_pointer + offset) % GROUP_PORTS;
-      if (qualifies(port, released, view))
+      if (qualifies(port, released, frames[port], view))
         return port;
     end
     return -1;
@@ -450,6 +468,18 @@ module bcp_group_tb;
     bit releases[][GROUP_PORTS];
     bit ends[][GROUP_PORTS];
     int chosen;
+    int fewest[GROUP_PORTS];
+    int most[GROUP_PORTS];
+    int unsure[$];
+    int choices;
+
+    // ports whose queued frames depend on which stream released their cells
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      queued_range(port, fewest[port], most[port]);
+      if (fewest[port] != most[port])
+        unsure.push_back(port);
+    end
+    choices = 1 << unsure.size();
 
     any_bring_up = 0;
     for (int port = 0; port < GROUP_PORTS; port++) begin
@@ -471,7 +501,7 @@ module bcp_group_tb;
       if (!prev_link[port] && reserved[port] != 0)
         returning = port;
 
-    cases = 2 * claims.size();
+    cases = 2 * claims.size() * choices;
     turn = new[cases];
     fits = new[cases];
     pins_fit = new[cases];
@@ -481,9 +511,14 @@ module bcp_group_tb;
       int released_count;
       bit released;
       int claim;
+      int frames[GROUP_PORTS];
       released = index % 2;
-      claim = claims[index / 2];
-      turn[index] = rrdy_turn(released, any_bring_up || claim >= 0);
+      claim = claims[(index / 2) % claims.size()];
+      frames = most;
+      foreach (unsure[bit_index])
+        if ((index / (2 * claims.size())) & (1 << bit_index))
+          frames[unsure[bit_index]] = fewest[unsure[bit_index]];
+      turn[index] = rrdy_turn(released, any_bring_up || claim >= 0, frames);
       pins_fit[index] = 1;
       for (int port = 0; port < GROUP_PORTS; port++)
         if (mac_rrdy[port] !== ((turn[index] == port) && mac_link_ready[port]))
@@ -525,8 +560,10 @@ module bcp_group_tb;
       any_fit = 0;
       for (int port = 0; port < GROUP_PORTS; port++) begin
         string view;
-        void'(qualifies(port, 0, view));
+        void'(qualifies(port, 0, most[port], view));
         views = {views, $sformatf("; port %0d: %s, held now %0d", port, view, held_of(stat_held, port))};
+        if (fewest[port] != most[port])
+          views = {views, $sformatf(" (%0d to %0d queued)", fewest[port], most[port])};
       end
       // With the held cells explained, the decision is at fault.
       for (int index = 0; index < cases; index++)
@@ -547,6 +584,8 @@ module bcp_group_tb;
     end else if (turn[chosen] != turn[chosen ^ 1] && chosen % 2 == 1) begin
       release_decisions++;
     end
+    if (chosen >= 2 * claims.size())
+      unsure_decisions++;
 
     // at most one R_RDY per cycle
     if ($countones(mac_rrdy) > 1)
@@ -583,24 +622,188 @@ module bcp_group_tb;
     end
   endfunction
 
-  // One cell of a port released: it belongs to the oldest frame of the port
-  // that still holds cells, which must be discarded or requested.
+  // A port's cells are released by two streams: the requested frames, in the
+  // order of their requests, and the discarded frames, in the order in which
+  // they ended, once at most one good frame ahead of them is not yet requested.
+  // The ports show only that one cell of the port came free, so the bench keeps
+  // bounds on the cells that went to the requested frames.
+  function automatic void stream_cells(int port, output int read_cells, output int discard_cells);
+    int unasked;
+    read_cells = 0;
+    discard_cells = 0;
+    unasked = 0;
+    foreach (held_frames[port][index]) begin
+      group_frame entry;
+      entry = held_frames[port][index];
+      if (entry.discard && entry.ended && unasked <= 1)
+        discard_cells += entry.cells;
+      else if (entry.discard)
+        unasked = 2;
+      else if (entry.requested)
+        read_cells += entry.cells;
+      else
+        unasked++;
+    end
+  endfunction
+
+  // frames of a port that the releases complete, for one split between the streams
+  function automatic int frames_done(int port, int read_count, int discard_count);
+    int done;
+    int read_left;
+    int discard_left;
+    done = 0;
+    read_left = read_count;
+    discard_left = discard_count;
+    foreach (held_frames[port][index]) begin
+      group_frame entry;
+      entry = held_frames[port][index];
+      if (entry.discard) begin
+        done += int'(discard_left >= entry.cells);
+        discard_left = (discard_left >= entry.cells) ? discard_left - entry.cells : 0;
+      end else if (entry.requested) begin
+        done += int'(read_left >= entry.cells);
+        read_left = (read_left >= entry.cells) ? read_left - entry.cells : 0;
+      end
+    end
+    return done;
+  endfunction
+
+  // the fewest and the most queued frames of a port over every split
+  function automatic void queued_range(int port, output int fewest, output int most);
+    fewest = queued[port];
+    most = 0;
+    for (int read_count = read_low[port]; read_count <= read_high[port]; read_count++) begin
+      int left;
+      left = queued[port] - frames_done(port, read_count, port_released[port] - read_count);
+      fewest = (left < fewest) ? left : fewest;
+      most = (left > most) ? left : most;
+    end
+  endfunction
+
+  // Narrow the bounds to what the streams can hold, and retire the frames that
+  // every split completes.
+  function automatic void settle_releases(int port);
+    int read_cells;
+    int discard_cells;
+    int read_left;
+    int discard_left;
+    group_frame kept[$];
+    stream_cells(port, read_cells, discard_cells);
+    if (read_high[port] > read_cells)
+      read_high[port] = read_cells;
+    if (read_high[port] > port_released[port])
+      read_high[port] = port_released[port];
+    if (read_low[port] < port_released[port] - discard_cells)
+      read_low[port] = port_released[port] - discard_cells;
+    if (read_low[port] > read_high[port]) begin
+      miss("release", $sformatf("port %0d: %0d cells released, %0d to %0d of them to requested frames, which hold %0d and the discarded frames %0d",
+                                port, port_released[port], read_low[port], read_high[port], read_cells, discard_cells));
+      read_low[port] = read_high[port];
+    end
+    read_left = read_low[port];
+    discard_left = port_released[port] - read_high[port];
+    foreach (held_frames[port][index]) begin
+      group_frame entry;
+      bit done;
+      entry = held_frames[port][index];
+      done = 0;
+      if (entry.discard && discard_left >= entry.cells) begin
+        discard_left -= entry.cells;
+        discards_released += entry.cells;
+        done = 1;
+      end else if (!entry.discard && entry.requested && read_left >= entry.cells) begin
+        read_left -= entry.cells;
+        read_low[port] -= entry.cells;
+        read_high[port] -= entry.cells;
+        done = 1;
+      end else if (entry.discard) begin
+        discard_left = 0;
+      end else begin
+        read_left = 0;
+      end
+      if (done) begin
+        port_released[port] -= entry.cells;
+        queued[port]--;
+      end else begin
+        kept.push_back(entry);
+      end
+    end
+    held_frames[port] = kept;
+  endfunction
+
+  // One cell of a port released, by either stream.
   function automatic void take_release(int port);
-    group_frame entry;
-    if (held_frames[port].size() == 0) begin
-      miss("release", $sformatf("port %0d: a cell released with no frame holding cells", port));
+    int read_cells;
+    int discard_cells;
+    bit by_read;
+    bit by_discard;
+    int low;
+    int high;
+    stream_cells(port, read_cells, discard_cells);
+    port_released[port]++;
+    by_read = read_low[port] + 1 <= read_cells;
+    by_discard = read_high[port] >= port_released[port] - discard_cells;
+    if (!by_read && !by_discard) begin
+      miss("release", $sformatf("port %0d: a cell released with no requested or releasable discarded frame holding cells", port));
+      port_released[port]--;
       return;
     end
-    entry = held_frames[port][0];
-    if (!entry.discard && !entry.requested)
-      miss("release", $sformatf("port %0d: a cell of %s released before its request", port, entry.frame.describe()));
-    if (entry.discard)
-      discards_released++;
-    entry.left--;
-    if (entry.left == 0) begin
-      void'(held_frames[port].pop_front());
-      queued[port]--;
+    low = read_cells;
+    high = 0;
+    if (by_read) begin
+      low = read_low[port] + 1;
+      high = (read_high[port] + 1 < read_cells) ? read_high[port] + 1 : read_cells;
     end
+    if (by_discard) begin
+      int first;
+      first = (port_released[port] - discard_cells > read_low[port]) ? port_released[port] - discard_cells : read_low[port];
+      low = (first < low) ? first : low;
+      high = (read_high[port] > high) ? read_high[port] : high;
+    end
+    read_low[port] = low;
+    read_high[port] = high;
+    settle_releases(port);
+  endfunction
+
+  // A cell of a frame being read is released before its last row is valid.
+  function automatic void row_released(group_frame entry, int row);
+    int port;
+    int earlier;
+    bit found;
+    port = entry.frame.port;
+    earlier = 0;
+    found = 0;
+    foreach (held_frames[port][index]) begin
+      if (held_frames[port][index] == entry)
+        found = 1;
+      else if (!found && !held_frames[port][index].discard && held_frames[port][index].requested)
+        earlier += held_frames[port][index].cells;
+    end
+    if (found && read_low[port] < earlier + row / ROWS_PER_CELL + 1) begin
+      read_low[port] = earlier + row / ROWS_PER_CELL + 1;
+      settle_releases(port);
+    end
+  endfunction
+
+  // discarded frames of the group that may still wait for their release
+  function automatic int discards_waiting();
+    int count;
+    count = 0;
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      int unasked;
+      unasked = 0;
+      foreach (held_frames[port][index]) begin
+        group_frame entry;
+        entry = held_frames[port][index];
+        if (entry.discard && entry.ended && unasked <= 1)
+          count++;
+        else if (entry.discard)
+          unasked = 2;
+        else if (!entry.requested)
+          unasked++;
+      end
+    end
+    return count;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -638,7 +841,6 @@ module bcp_group_tb;
           entry.frame = frame;
           frame.cut = frame.cells() > cpc;
           entry.cells = frame.cut ? cpc : frame.cells();
-          entry.left = entry.cells;
           entry.end_return = cpc - entry.cells;
           entry.discard = frame.err || frame.cut;
           held_frames[port].push_back(entry);
@@ -735,13 +937,14 @@ module bcp_group_tb;
         entry.requested = 1;
         entry.accepted = cycle - 1;
         entry.rows_out = 0;
-        // Discarded frames waiting anywhere may hold the reader, so the
-        // request is then not timed.
-        entry.delayable = 0;
-        for (int other = 0; other < GROUP_PORTS; other++)
-          for (int index = 0; index < held_frames[other].size(); index++)
-            if (held_frames[other][index].discard)
-              entry.delayable = 1;
+        entry.unbounded = 0;
+        // each discarded descriptor still ahead of the frame on its port may cost a cycle
+        entry.allowance = 0;
+        foreach (held_frames[port][index]) begin
+          if (held_frames[port][index] == entry)
+            break;
+          entry.allowance = held_frames[port][index].discard ? entry.allowance + 1 : 0;
+        end
         requests.push_back(entry);
       end
     end
@@ -789,16 +992,6 @@ module bcp_group_tb;
             || prev_row_port !== 2'(frame.port) || prev_row_bytes !== 5'(bytes))
           miss("frames", $sformatf("%s row %0d with sof %b eof %b port %0d bytes %0d", frame.describe(), row,
                                    prev_row_sof, prev_row_eof, prev_row_port, prev_row_bytes));
-        if (row == 0) begin
-          // discarded frames of the port ahead of this one are released first
-          for (int index = 0; index < held_frames[frame.port].size(); index++) begin
-            if (held_frames[frame.port][index].frame.seq > frame.seq)
-              break;
-            if (held_frames[frame.port][index].discard)
-              miss("release", $sformatf("%s leaves before the discarded %s ahead of it is released", frame.describe(),
-                                        held_frames[frame.port][index].frame.describe()));
-          end
-        end
         rows_checked++;
         entry.rows_out++;
         if (entry.rows_out == frame.rows()) begin
@@ -814,16 +1007,34 @@ module bcp_group_tb;
             || sw_row_eof !== prev_row_eof || sw_row_bytes !== prev_row_bytes || sw_row_port !== prev_row_port))
       miss("frames", "row changed or withdrawn before it was taken");
 
+    // a cell of the frame being read is free by the time its last row is valid
+    if (requests.size() > 0 && sw_row_valid === 1'b1) begin
+      group_frame entry;
+      entry = requests[0];
+      if (entry.rows_out < entry.frame.rows()
+          && (entry.rows_out % ROWS_PER_CELL == ROWS_PER_CELL - 1 || entry.rows_out == entry.frame.rows() - 1))
+        row_released(entry, entry.rows_out);
+    end
+
+    // A request need not wait for its row 0 while more discarded frames wait
+    // for release than the reader holds.
+    if (discards_waiting() > RELEASE_HOLD)
+      foreach (requests[index])
+        if (requests[index].rows_out == 0)
+          requests[index].unbounded = 1;
+
     // row timing: the next row one cycle after a take, row 0 four cycles
-    // after its request with the reader idle, and a queued request without a gap
-    if (requests.size() > 0 && !requests[0].delayable) begin
+    // after its request with the reader idle, and a queued request without a
+    // gap, later only by the discarded descriptors ahead of it
+    if (requests.size() > 0 && !(requests[0].rows_out == 0 && requests[0].unbounded && !exact_timing)) begin
       group_frame entry;
       longint due;
       entry = requests[0];
       if (entry.rows_out > 0)
         due = (prev_row_valid && prev_row_ready) ? cycle : -1;
       else
-        due = (entry.accepted + READ_LATENCY > last_eof_take + 1) ? entry.accepted + READ_LATENCY : last_eof_take + 1;
+        due = ((entry.accepted + READ_LATENCY > last_eof_take + 1) ? entry.accepted + READ_LATENCY : last_eof_take + 1)
+              + (exact_timing ? 0 : entry.allowance);
       if (entry.rows_out == 0 && sw_row_valid === 1'b1 && cycle < entry.accepted + READ_LATENCY)
         miss("frames", $sformatf("%s row 0 valid %0d cycles after its request", entry.frame.describe(),
                                  cycle - entry.accepted));
@@ -845,8 +1056,12 @@ module bcp_group_tb;
     bit [31:0] mask;
     int held;
     int base;
+    int fewest;
+    int most;
     value = 0;
     mask = '1;
+    fewest = -1;
+    most = -1;
     held = held_of(stat_held, port);
     base = held_of(stat_base, port);
     case (offset)
@@ -855,10 +1070,16 @@ module bcp_group_tb;
       REG_GRANT: value = grant[port];
       REG_CELLS: value = ((held > base ? held - base : 0) << 16) | held;
       REG_CREDITS: begin
-        value = (pending_flag[port] << 17) | (mac_link_ready[port] << 16) | (queued[port] << 8) | credit[port];
+        queued_range(port, fewest, most);
+        value = (pending_flag[port] << 17) | (mac_link_ready[port] << 16) | (most << 8) | credit[port];
         // the pending flag clears somewhere in a bring-up, even an abandoned one
         if (pending_unsure[port])
           mask[17] = 0;
+        // a queued count that depends on the stream of a release is checked against its range
+        if (fewest != most)
+          mask[12:8] = '0;
+        else
+          fewest = -1;
       end
       REG_COUNTS: begin
         value = ((discards[port] & 'hffff) << 16) | (dropped[port] & 'hffff);
@@ -869,6 +1090,8 @@ module bcp_group_tb;
     endcase
     read_value.push_back(value);
     read_mask.push_back(mask);
+    read_queued_low.push_back(fewest);
+    read_queued_high.push_back(most);
     read_name.push_back($sformatf("port %0d register %0d", port, offset));
   endfunction
 
@@ -888,13 +1111,20 @@ module bcp_group_tb;
       end else begin
         bit [31:0] value;
         bit [31:0] mask;
+        int fewest;
+        int most;
         string name;
         value = read_value.pop_front();
         mask = read_mask.pop_front();
+        fewest = read_queued_low.pop_front();
+        most = read_queued_high.pop_front();
         name = read_name.pop_front();
         reads_checked++;
         if ((stat_rdata & mask) !== (value & mask))
           miss("registers", $sformatf("%s reads %h, expected %h under mask %h", name, stat_rdata, value, mask));
+        if (fewest >= 0 && (int'(stat_rdata[12:8]) < fewest || int'(stat_rdata[12:8]) > most))
+          miss("registers", $sformatf("%s reads %0d queued frames, expected %0d to %0d", name, stat_rdata[12:8], fewest,
+                                      most));
       end
     end else if (stat_rvalid !== 1'b0) begin
       miss("registers", "stat_rvalid unknown");
@@ -949,12 +1179,23 @@ module bcp_group_tb;
     if (!hold) begin
       int candidates[$];
       sw_req_valid = 1'b0;
-      for (int port = 0; port < GROUP_PORTS; port++)
-        if (unrequested[port].size() > 0 || request_dropped_ports)
-          candidates.push_back(port);
-      if (candidates.size() > 0 && chance(request_percent)) begin
+      // a request of the test, in the next cycle or in the cycle after a last row is taken
+      if (request_after_eof >= 0 && prev_row_valid && prev_row_ready && prev_row_eof) begin
+        request_next = request_after_eof;
+        request_after_eof = -1;
+      end
+      if (request_next >= 0) begin
         sw_req_valid = 1'b1;
-        sw_req_port = 2'(candidates[pick(0, candidates.size() - 1)]);
+        sw_req_port = 2'(request_next);
+        request_next = -1;
+      end else begin
+        for (int port = 0; port < GROUP_PORTS; port++)
+          if (unrequested[port].size() > 0 || request_dropped_ports)
+            candidates.push_back(port);
+        if (candidates.size() > 0 && chance(request_percent)) begin
+          sw_req_valid = 1'b1;
+          sw_req_port = 2'(candidates[pick(0, candidates.size() - 1)]);
+        end
       end
     end
     sw_row_ready = chance(ready_percent);
@@ -2017,14 +2258,94 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // Discarded frames of 1 to 15 cells end while a frame of 2,176 bytes of port 0
+  // is read, on port 1 or just ahead of a frame of 32 bytes of port 2. That frame
+  // is requested in the cycle after the long frame's last row is taken, or while
+  // the long frame is read, and its row 0 must be valid four cycles after the
+  // request or right after the long frame (Interface specification, Switch
+  // core). Then discarded frames end on ports 1 and 2 while a backlog of ports 0
+  // and 3 is read at full rate, and each must be released before the backlog is.
+  task automatic test_discard_reads();
+    int checked;
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 0;
+    exact_timing = 1;
+    checked = latency_checks;
+    for (int cells = 1; cells <= 15; cells++)
+      for (int place = 0; place < 2; place++)
+        for (int queued_request = 0; queued_request < 2; queued_request++) begin
+          int port;
+          int bytes;
+          longint start;
+          port = (place == 0) ? 1 : 2;
+          bytes = (cells - 1) * CELL_BYTES + pick(1, CELL_BYTES);
+          send(0, 2176);
+          while (unrequested[0].size() == 0)
+            cycles(1);
+
+          // the errored frame ends some 20 cycles into the long frame's read
+          send(port, bytes, 1);
+          send(2, 32);
+          while (mac_frame[port] == null || mac_word[port] < frame_words(bytes) - 20)
+            cycles(1);
+          request_next = 0;
+          cycles(2);
+          if (queued_request) begin
+            while (unrequested[2].size() == 0 || requests.size() == 0 || requests[0].rows_out < 40)
+              cycles(1);
+            request_next = 2;
+          end else begin
+            request_after_eof = 2;
+          end
+
+          // everything read and released before the next case
+          start = cycle;
+          while (!all_drained() && cycle - start < 2000)
+            cycles(1);
+          if (!all_drained())
+            miss("frames", $sformatf("discard_reads: %0d cells on port %0d, frames not all read and released", cells, port));
+        end
+    note($sformatf("discard_reads: %0d row-0 times checked with discarded frames of 1 to 15 cells waiting",
+                   latency_checks - checked));
+    if (latency_checks - checked < 2 * 2 * 15)
+      miss("frames", $sformatf("only %0d row-0 times checked", latency_checks - checked));
+
+    // a backlog of ports 0 and 3, read at full rate while discarded frames end on ports 1 and 2
+    for (int frame = 0; frame < 3; frame++) begin
+      send(0, 2176);
+      send(3, 2176);
+    end
+    while (unrequested[0].size() < 3 || unrequested[3].size() < 3)
+      cycles(1);
+    request_percent = 100;
+    cycles(4);
+    for (int frame = 0; frame < 3; frame++) begin
+      send(1, frame_bytes(1, 20, 4 * CELL_BYTES), 1);
+      send(2, frame_bytes(2, 20, 4 * CELL_BYTES), 1);
+    end
+    while ((send_queue[1].size() + send_queue[2].size() > 0 || mac_frame[1] != null || mac_frame[2] != null
+            || held_frames[1].size() + held_frames[2].size() > 0) && requests.size() > 0)
+      cycles(1);
+    if (held_frames[1].size() + held_frames[2].size() > 0 || requests.size() == 0)
+      miss("release", $sformatf("discard_reads: %0d discarded frames of ports 1 and 2 not released while the backlog was read",
+                                held_frames[1].size() + held_frames[2].size()));
+    else
+      note($sformatf("discard_reads: the discarded frames released with %0d frames of the backlog still requested",
+                     requests.size()));
+    exact_timing = 0;
+    drain("discard reads");
+    read_port_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
   task automatic finish_run();
     finished = 1;
-    note($sformatf("%0d frames sent, %0d rows checked, %0d R_RDYs, %0d decisions checked, %0d reads checked, %0d discarded cells released, %0d row-0 times checked, %0d reservations of abandoned bring-ups",
+    note($sformatf("%0d frames sent, %0d rows checked, %0d R_RDYs, %0d decisions checked, %0d reads checked, %0d discarded cells released, %0d row-0 times checked, %0d reservations of abandoned bring-ups, %0d decisions on a queued count left open by a release",
                    frames_sent, rows_checked, rrdy_seen, decisions_checked, reads_checked, discards_released,
-                   latency_checks, abandoned_claims));
+                   latency_checks, abandoned_claims, unsure_decisions));
     if (misses > 0) begin
       $display("BENCH FAIL");
       $error("%0d misses in run %s, the first at %s", misses, test_name, first_miss);
@@ -2054,6 +2375,9 @@ module bcp_group_tb;
     live_since = 0;
     request_percent = 0;
     request_dropped_ports = 0;
+    request_next = -1;
+    request_after_eof = -1;
+    exact_timing = 0;
     ready_percent = 100;
     full_rate = 0;
     for (int port = 0; port < GROUP_PORTS; port++) begin
@@ -2100,6 +2424,7 @@ module bcp_group_tb;
       "arbiter_blocked": test_arbiter_blocked();
       "urgent_row": test_urgent_row();
       "row_held": test_row_held();
+      "discard_reads": test_discard_reads();
       default: miss("run", $sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
