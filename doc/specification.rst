@@ -1068,7 +1068,8 @@ independently of the RTL. It drives all 32 ports and reads only the ports of
 netlist in place of each ``bcp_group``. The partition's own sign-off runs the
 partition testbench described below. The saturating runs print the
 write and read rates of the lowest group over the steady state, and each run
-prints the worst read latency of a request issued while the reader was idle.
+prints the worst read latency of a request made while no frame of its group
+was requested and not yet sent.
 
 .. list-table::
    :header-rows: 1
@@ -1123,12 +1124,14 @@ prints the worst read latency of a request issued while the reader was idle.
 
 Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. You can run
 every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
-run r12 gives the seeds that fail. The testbench cannot see when the reader has
-released a discarded frame, so it counts the reader busy from such a release
-until 300 cycles pass with no frame outstanding. Traffic alone may then issue
-no request that finds the reader idle, as in ``test=base_share`` at seed 6.
-Each run therefore ends with one request made with the reader idle, for a
-frame of the first port that has a link and credit.
+run r12 gives the seeds that fail. The read latency counts from the cycle in
+which a request is accepted to the first cycle with ``sw_row_valid``, and the
+testbench measures every request made while no frame of its group is requested
+and not yet sent, whatever discarded frames wait for release. It expects four
+cycles, or up to one more for each discarded frame that lies right ahead of the
+requested frame on its port (Interface specification, Switch core). Traffic
+alone need not make such a request, so each run ends with one, for a frame of
+the first port that has a link and credit.
 
 The partition testbench ``bcp_group_tb`` is also written from the Interface
 specification. It drives one ``bcp_group`` at its own ports, acts as the top on

@@ -147,9 +147,9 @@ module bcp_top_tb;
   bit sw_last_valid[GROUPS];
   logic [ROW_BITS+9:0] sw_last_row[GROUPS];
   longint sw_latency_start[GROUPS];
-  int discard_seq[PORTS][$];
-  bit sw_release_due[GROUPS];
-  int sw_empty_run[GROUPS];
+  int sw_latency_allowance[GROUPS];
+  int discards_since_good[PORTS];
+  int discards_ahead[PORTS][int];
 
   // throughput window
   bit window_open;
@@ -305,9 +305,12 @@ module bcp_top_tb;
         model.ports[port].end_frame(frame);
         if (frame.good()) begin
           frames_good++;
+          discards_ahead[port][frame.seq] = discards_since_good[port];
+          discards_since_good[port] = 0;
         end else begin
           frames_discarded++;
-          discard_seq[port].push_back(frame.seq);
+          if (!frame.no_credit)
+            discards_since_good[port]++;
         end
         if (port == trace_port)
           note($sformatf("%s ended, %s", frame.describe(),
@@ -453,38 +456,6 @@ module bcp_top_tb;
     return rows;
   endfunction
 
-  // A discarded frame is released by the reader once the frames ahead of it on its port have been read.
-  function automatic void track_releases(int group);
-    int port;
-    int ahead;
-    bcp_port_model port_model;
-    for (int local_port = 0; local_port < GROUP_PORTS; local_port++) begin
-      port = GROUP_PORTS * group + local_port;
-      port_model = model.ports[port];
-      while (discard_seq[port].size() > 0) begin
-        ahead = 0;
-        foreach (port_model.stored[i])
-          ahead += (port_model.stored[i].seq < discard_seq[port][0]);
-        foreach (port_model.credited[i])
-          ahead += (port_model.credited[i].seq < discard_seq[port][0]);
-        for (int i = 0; i < sw_outstanding[group].size(); i++)
-          ahead += (sw_outstanding[group][i].port == port && sw_outstanding[group][i].seq < discard_seq[port][0]);
-        if (ahead > 0)
-          break;
-        void'(discard_seq[port].pop_front());
-        sw_release_due[group] = 1;
-        sw_empty_run[group] = 0;
-      end
-    end
-    if (sw_outstanding[group].size() == 0) begin
-      sw_empty_run[group]++;
-      if (sw_empty_run[group] >= 300)
-        sw_release_due[group] = 0;
-    end else begin
-      sw_empty_run[group] = 0;
-    end
-  endfunction
-
   function automatic void switch_cycle(int group);
     int port;
     int local_port;
@@ -511,9 +482,8 @@ module bcp_top_tb;
         note($sformatf("frame credit, %0d bytes", sw_cred_bytes[FRAME_BYTE_BITS*group +: FRAME_BYTE_BITS]));
     end
 
-    // row leaving, and payload held while stalled
-    track_releases(group);
-    idle = (sw_outstanding[group].size() == 0) && !sw_release_due[group];
+    // row leaving, and payload held while stalled; a request is timed when no frame of its group is outstanding
+    idle = sw_outstanding[group].size() == 0;
     row_now = {sw_row_sof[group], sw_row_eof[group], sw_row_bytes[5*group +: 5], sw_row_port[2*group +: 2],
                sw_row_data[ROW_BITS*group +: ROW_BITS]};
     if (sw_last_valid[group] && !sw_last_ready[group]
@@ -525,8 +495,12 @@ module bcp_top_tb;
       latency_samples++;
       if (latency > worst_latency)
         worst_latency = latency;
-      if (latency != 4)
-        fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4", group, latency));
+      if (latency < 4 || latency > 4 + sw_latency_allowance[group])
+        fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4%s", group, latency,
+                       (sw_latency_allowance[group] > 0)
+                         ? $sformatf(" to %0d with %0d discarded frames ahead on its port", 4 + sw_latency_allowance[group],
+                                     sw_latency_allowance[group])
+                         : ""));
       sw_latency_start[group] = -1;
     end
     if (sw_row_valid[group] === 1'b1 && sw_row_ready[group])
@@ -544,8 +518,13 @@ module bcp_top_tb;
         note(frame != null ? $sformatf("request for %s", frame.describe()) : "request dropped, no frame");
       if (frame != null) begin
         sw_outstanding[group].push_back(frame);
-        if (idle)
+        // each discarded descriptor right ahead of the frame on its port may cost a cycle
+        if (idle) begin
           sw_latency_start[group] = cycle;
+          sw_latency_allowance[group] = discards_ahead[port].exists(frame.seq) ? discards_ahead[port][frame.seq] : 0;
+        end
+        if (discards_ahead[port].exists(frame.seq))
+          discards_ahead[port].delete(frame.seq);
         if (local_port == credit_port)
           request_meets++;
       end
@@ -666,7 +645,8 @@ module bcp_top_tb;
       mac_collide[port] = 0;
       idle_port(port);
       link_req_seen[port] = 0;
-      discard_seq[port].delete();
+      discards_since_good[port] = 0;
+      discards_ahead[port].delete();
     end
     for (int group = 0; group < GROUPS; group++) begin
       sw_pending[group].delete();
@@ -675,7 +655,7 @@ module bcp_top_tb;
       sw_outstanding[group].delete();
       sw_row_index[group] = 0;
       sw_latency_start[group] = -1;
-      sw_release_due[group] = 0;
+      sw_latency_allowance[group] = 0;
       sw_req_valid[group] <= 1'b0;
       sw_last_valid[group] = 0;
     end
@@ -1115,7 +1095,7 @@ module bcp_top_tb;
       fail($sformatf("group %0d reads %.4f GB/s, below 27.2", read_group, read_gbps));
   endfunction
 
-  // Issue one request with the reader idle, for a port that holds a stored frame.
+  // Issue one request while no frame of the group is outstanding, for a port that holds a stored frame.
   task automatic idle_request(int port);
     int group;
     int waited;
@@ -1130,13 +1110,16 @@ module bcp_top_tb;
     mac_enable[port] = 0;
     while (mac_frame[port] != null)
       @(posedge clk);
-    cycles(320);
+    waited = 0;
+    while ((model.ports[port].credited.size() == 0 || sw_outstanding[group].size() > 0) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
     sw_hold[port] = 0;
     cycles(200);
   endtask
 
-  // Traffic alone need not issue a request that finds the reader idle. After a discarded
-  // frame the reader counts as busy until 300 cycles pass with no frame outstanding.
+  // Traffic alone need not issue a request while no frame of its group is outstanding.
   task automatic idle_latency();
     int port;
     port = -1;
@@ -2706,8 +2689,8 @@ module bcp_top_tb;
     if (latency_samples == 0)
       fail("no request was issued with the reader idle");
     $display("FIGURE read_latency_cycles %0d", worst_latency);
-    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs", frames_sent,
-                   frames_good, frames_discarded, rows_checked, rrdy_seen));
+    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs, %0d requests timed",
+                   frames_sent, frames_good, frames_discarded, rows_checked, rrdy_seen, latency_samples));
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors in run %s", errors, test_name);
@@ -2780,6 +2763,7 @@ module bcp_top_tb;
       mac_seq[port] = 0;
       sw_hold[port] = 0;
       link_req_seen[port] = 0;
+      discards_since_good[port] = 0;
     end
     foreach (port_stalls[port])
       port_stalls[port] = 0;
@@ -2792,8 +2776,7 @@ module bcp_top_tb;
       sw_last_valid[group] = 0;
       sw_last_row[group] = '0;
       sw_latency_start[group] = -1;
-      sw_release_due[group] = 0;
-      sw_empty_run[group] = 0;
+      sw_latency_allowance[group] = 0;
       words_written[group] = 0;
       rows_read[group] = 0;
     end
