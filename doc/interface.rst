@@ -252,16 +252,16 @@ follows the previous frame without a gap. A row that waits for
 and R_RDYs of the group go on meanwhile.
 
 The reader releases the cells of discarded frames alongside the reads, and a
-read does not wait for a release. It releases a discarded cell in any cycle in
-which it releases no cell of a frame that it reads, which it does in the cycle
-after the last row of each cell. It takes the next good frame of each port off
-the descriptor queue ahead of its request, and a discarded frame as soon as it
-reaches the head of the queue. A discarded frame is therefore released once at
-most one good frame ahead of it on its port, the next one to be read, is not yet
-requested, and its cells can be released after those of later frames of the
-port. The discarded frames of a port are released in the order in which they
-ended, and each counts as a queued frame until its last cell is released (see
-`Credit rules`_). Only two cases can still hold a read:
+read does not wait for a release. It releases each cell of a frame that it
+reads before the last row of the cell is valid, and a discarded cell in any
+cycle in which it releases no cell of its own. It takes the next good frame of
+each port off the descriptor queue ahead of its request, and a discarded frame
+as soon as it reaches the head of the queue. A discarded frame is therefore
+released once at most one good frame ahead of it on its port, the next one to
+be read, is not yet requested, and its cells can be released after those of
+later frames of the port. The discarded frames of a port are released in the
+order in which they ended, and each counts as a queued frame until its last
+cell is released (see `Credit rules`_). Only two cases can still hold a read:
 
 - The reader holds five discarded frames at a time. While more wait for
   release, a request whose frame lies behind one of them on its port can wait
