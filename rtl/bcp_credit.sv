@@ -14,6 +14,7 @@ module bcp_credit
   input  logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin,
   output logic [GROUP_PORTS-1:0]                      apply_config,
   input  logic [GROUP_PORTS-1:0]                      base_fits,
+  input  logic [GROUP_PORTS-1:0]                      config_pending,
   input  logic                                        init_done,
 
   // link handshake and R_RDY
@@ -98,7 +99,7 @@ module bcp_credit
   // bring up one port per cycle, lowest first
   always_comb begin
     for (int port = 0; port < GROUP_PORTS; port++) begin
-      bring_up_ok[port] = (link_state[port] == LINK_CHECK)
+      bring_up_ok[port] = (link_state[port] == LINK_CHECK) && !config_pending[port]
                           && (login_cells[port] <= share_limit[port])
                           && (login_cells[port] <= (COUNT_BITS+1)'(available_cells))
                           && (login_credits[port] <= CREDIT_BITS'(DESC_DEPTH));
@@ -143,11 +144,15 @@ module bcp_credit
         LINK_SETTLE: begin
           link_state_next[port] = mac_link_req[port] ? LINK_CHECK : LINK_DOWN;
         end
+        // Return through LINK_APPLY when settings were written after they were
+        // applied, so that a refused or waiting port comes up on the new ones.
         LINK_CHECK: begin
           if (!mac_link_req[port]) begin
             link_state_next[port] = LINK_DOWN;
           end else if (bring_up[port]) begin
             link_state_next[port] = LINK_UP;
+          end else if (config_pending[port]) begin
+            link_state_next[port] = LINK_DOWN;
           end
         end
         LINK_UP: begin

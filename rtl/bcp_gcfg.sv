@@ -31,6 +31,7 @@ module bcp_gcfg
   output logic [GROUP_PORTS-1:0][COUNT_BITS:0]        share_limit,
   output logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin,
   output logic [GROUP_PORTS-1:0]                      base_fits,
+  output logic [GROUP_PORTS-1:0]                      config_pending,
 
   // status sources
   input  logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     credit_count,
@@ -56,7 +57,6 @@ module bcp_gcfg
   logic [GROUP_PORTS-1:0][LENGTH_BITS-1:0]      pending_field_size;
   logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]      pending_login;
   logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]       pending_base;
-  logic [GROUP_PORTS-1:0]                       config_pending;
   logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]       grant_cells;
   logic [GROUP_PORTS-1:0][15:0]                 dropped_count;
   logic [GROUP_PORTS-1:0][15:0]                 discarded_count;

@@ -78,6 +78,7 @@ module bcp_group
   logic [GROUP_PORTS-1:0][COUNT_BITS:0]        share_limit;
   logic [GROUP_PORTS-1:0][COUNT_BITS+1:0]      share_margin;
   logic [GROUP_PORTS-1:0]                      apply_config;
+  logic [GROUP_PORTS-1:0]                      config_pending;
 
   // credit state
   logic [GROUP_PORTS-1:0]                      link_up_next;
@@ -167,6 +168,7 @@ module bcp_group
     .share_limit      (share_limit),
     .share_margin     (share_margin),
     .base_fits        (base_fits),
+    .config_pending   (config_pending),
     .credit_count     (credit_count),
     .queued_frames    (queued_frames),
     .held_cells       (held_cells),
@@ -185,6 +187,7 @@ module bcp_group
     .share_margin     (share_margin),
     .apply_config     (apply_config),
     .base_fits        (base_fits),
+    .config_pending   (config_pending),
     .init_done        (init_done),
     .mac_link_req     (mac_link_req),
     .mac_link_ready   (mac_link_ready),

@@ -9,6 +9,7 @@ module bcp_group_tb;
   localparam int READ_LATENCY = 4;
   localparam int INIT_CYCLES = 128;
   localparam int LINK_TIMEOUT = 3000;
+  localparam int RETRY_CYCLES = 12;
   localparam int DRAIN_TIMEOUT = 20000;
 
   // run settings
@@ -1973,6 +1974,88 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // Wait a few cycles for a port to come up on settings written while its request stays high.
+  task automatic expect_retry(int port, string what);
+    longint start;
+    start = cycle;
+    while (mac_link_ready[port] !== 1'b1 && cycle - start < RETRY_CYCLES)
+      cycles(1);
+    if (mac_link_ready[port] !== 1'b1)
+      miss("link", $sformatf("port %0d: link not up %0d cycles after %s (%0d login credits of %0d cells, base share %0d written and %0d in effect, %0d cells per credit in effect)",
+                             port, RETRY_CYCLES, what, pending_login[port], cells_per_credit(pending_field[port]),
+                             pending_base[port], held_of(stat_base, port), cpc_of(stat_cells_per_credit, port)));
+    else
+      note($sformatf("bring-up retry: port %0d up %0d cycles after %s", port, cycle - start, what));
+  endtask
+
+  // Ports refused at bring-up for settings that cannot fit, and a port that waits there for
+  // free cells, come up on PORT_CFG and BASE_SHARE writes made while their requests stay
+  // high (Interface specification, Link bring-up and Registers).
+  task automatic test_bring_up_retry();
+    int free_cells;
+    request_percent = 0;
+
+    // refuse port 1 for more login credits than DESC_DEPTH and port 2 for more cells than its base share
+    note("bring-up retry: ports 1 and 2 refused for their settings");
+    write_register(1, REG_BASE_SHARE, 40);
+    write_register(1, REG_PORT_CFG, (25 << 16) | 100);
+    write_register(2, REG_BASE_SHARE, 40);
+    write_register(2, REG_PORT_CFG, (5 << 16) | 2112);
+    link_want[1] = 1;
+    link_want[2] = 1;
+    cycles(400);
+    for (int port = 1; port <= 2; port++)
+      if (mac_link_ready[port] !== 1'b0)
+        miss("link", $sformatf("port %0d came up with %0d login credits of %0d cells", port, pending_login[port],
+                               cells_per_credit(pending_field[port])));
+    write_register(1, REG_PORT_CFG, (24 << 16) | 100);
+    expect_retry(1, "a PORT_CFG write of 24 login credits");
+    write_register(2, REG_PORT_CFG, (2 << 16) | 2112);
+    expect_retry(2, "a PORT_CFG write of 2 login credits");
+
+    // refuse port 0 for 68 cells in a base share of 64 until its base share grows
+    note("bring-up retry: port 0 refused for its base share");
+    write_register(0, REG_PORT_CFG, (4 << 16) | 2112);
+    link_want[0] = 1;
+    cycles(300);
+    if (mac_link_ready[0] !== 1'b0)
+      miss("link", "port 0 came up with 68 login cells in a base share of 64");
+    write_register(0, REG_BASE_SHARE, 70);
+    expect_retry(0, "a BASE_SHARE write of 70");
+
+    // Fill port 0's base share and grant with frames of a whole credit that are not
+    // read, which leaves 28 free cells, fewer than the 51 that port 3 asks for.
+    note("bring-up retry: port 3 waits for free cells");
+    lend(0, 100);
+    wait_lends();
+    for (int frame = 0; frame < 6; frame++)
+      send(0, CELL_BYTES * cells_per_credit(pending_field[0]));
+    wait_sent();
+    cycles(100);
+    free_cells = CELLS;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      free_cells -= held_of(stat_held, port);
+    note($sformatf("bring-up retry: %0d cells free", free_cells));
+    link_want[3] = 1;
+    cycles(200);
+    if (mac_link_ready[3] !== 1'b0)
+      miss("link", $sformatf("port 3 came up with %0d login cells and %0d cells free", 3 * cells_per_credit(pending_field[3]),
+                             free_cells));
+
+    // apply a smaller base share while port 3 waits, then bring it up on fewer login credits
+    write_register(3, REG_BASE_SHARE, 40);
+    cycles(RETRY_CYCLES);
+    if (mac_link_ready[3] !== 1'b0)
+      miss("link", "port 3 came up with 51 login cells in a base share of 40");
+    if (held_of(stat_base, 3) != 40)
+      miss("link", $sformatf("port 3: base share %0d in effect %0d cycles after a BASE_SHARE write of 40 while it waits",
+                             held_of(stat_base, 3), RETRY_CYCLES));
+    write_register(3, REG_PORT_CFG, (1 << 16) | 2112);
+    expect_retry(3, "a PORT_CFG write of 1 login credit");
+    drain("bring-up retry");
+    read_port_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2055,6 +2138,7 @@ module bcp_group_tb;
       "random": test_random();
       "arbiter_blocked": test_arbiter_blocked();
       "urgent_row": test_urgent_row();
+      "bring_up_retry": test_bring_up_retry();
       default: miss("run", $sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
