@@ -209,6 +209,13 @@ the base share plus grant and the free cells of the pool. The credit count is
 then set to the login credits, with their reservation, and the MAC completes the
 login advertising that many credits.
 
+A ``PORT_CFG`` or ``BASE_SHARE`` write made while the port waits with
+``mac_link_req`` high is applied to that bring-up. A port refused for settings
+that cannot fit, or waiting for free cells, therefore comes up a few cycles
+after you write settings that fit, without a new request. A write that reaches
+the partition in the cycle in which the bring-up is decided stays pending for
+the next bring-up, with ``CONFIG_PENDING`` set.
+
 Three more conditions hold ``mac_link_ready`` low. It does not rise in the first
 130 cycles after the core reset, while the free lists are written. It stays low
 while the login credits exceed ``DESC_DEPTH``. A pending base share is applied
@@ -590,6 +597,12 @@ as follows.
        reservation over the new limit returned as its request drops for one
        cycle. Its bring-up must then take as many cycles as a drop with nothing
        pending.
+   * - A ``PORT_CFG`` or ``BASE_SHARE`` write made while a port waits with its
+       request high is applied to that bring-up (`Link bring-up`_).
+     - ``bcp_group_tb`` ``test=bring_up_retry``, through ``link`` and
+       ``stat_base``, for ports refused for login credits above
+       ``DESC_DEPTH`` and above their base share, and for a port that waits
+       for free cells.
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
      - ``bcp_group_tb`` for the partition's part, that a cut takes effect in
