@@ -92,6 +92,8 @@ module bcp_regs
   logic [REG_DATA_BITS-1:0]  access_wdata;
   logic                      aborted;
   logic [SETTLE_BITS-1:0]    core_settle;
+  logic                      settled;
+  logic [1:0]                reset_age;
   logic                      core_ready;
   logic [REG_DATA_BITS-1:0]  local_word;
   logic                      core_reset_flag;
@@ -149,7 +151,7 @@ module bcp_regs
             port_state <= PORT_RELEASE;
           end else if (!ready_sync) begin
             // A core reset cut the access: acknowledge it as lost, reading zero,
-            // and withdraw the request before the core side can take it again.
+            // and withdraw the request, which the core side holds back until it falls.
             request <= 1'b0;
             ack_flag <= 1'b1;
             reg_rdata <= '0;
@@ -183,9 +185,11 @@ module bcp_regs
 
   // clock crossings
 
+  // The request synchronizer runs through a core reset, so that the core side sees
+  // in its reset a request raised just before it.
   bcp_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_sync)
   );
@@ -366,18 +370,38 @@ module bcp_regs
     end
   end
 
-  // Hold core_ready low for 63 core cycles (74 ns) after a core reset. The register
-  // side sees it low within four reg_clk cycles and withdraws a request that the reset
-  // cut, so the core side never runs that access a second time.
+  // take no request for 64 core cycles after a core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_settle <= '0;
-      core_ready <= 1'b0;
+      settled <= 1'b0;
     end else begin
       if (core_settle != '1) begin
         core_settle <= core_settle + 1'b1;
       end
-      core_ready <= core_settle == '1;
+      settled <= core_settle == '1;
+    end
+  end
+
+  // count the first three cycles of a core reset
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_age <= '0;
+    end else if (reset_age != 2'd3) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
+  // Drop core_ready when the request is up in the first three cycles of a core reset,
+  // which the request synchronizer needs to show one raised just before it, and hold it
+  // low until the request falls. The register side then acknowledges the access as lost
+  // within four reg_clk cycles, and the core side never runs it. A request raised later
+  // in the reset or after it leaves core_ready high, and waits for the core side.
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      core_ready <= 1'b1;
+    end else if (!rst_n && reset_age != 2'd3) begin
+      core_ready <= 1'b0;
     end
   end
 
@@ -401,7 +425,7 @@ module bcp_regs
 
         // take the held fields once the request is seen
         CORE_IDLE: begin
-          if (request_sync && core_ready) begin
+          if (request_sync && settled && core_ready) begin
             access_write <= held_write;
             access_addr <= held_addr;
             access_wdata <= held_wdata;

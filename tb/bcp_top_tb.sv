@@ -2697,6 +2697,105 @@ module bcp_top_tb;
                    HOLD_EARLY_STEP, HOLD_STEPS - 1));
   endtask
 
+  // Reset lengths and phases of test=short_core_reset
+  localparam int SHORT_RESET_LONGEST = 12;
+  localparam int SHORT_RESET_PHASES = 9;
+
+  // A core reset of a given length, its fall a given number of core cycles after a rising
+  // edge of reg_clk, then an access whose request rises with rst_n, so that the first
+  // reg_clk edge after the reset takes it at every phase. Gives the reg_clk cycles from
+  // that edge to the one that raises reg_ack.
+  task automatic first_access_after_reset(int length, int phase, bit write, int address, bit [31:0] value,
+                                          output bit [31:0] read_data, output bit done, output int waited);
+    real start_ns;
+    @(posedge reg_clk);
+    repeat (phase) @(negedge clk);
+    core_reset_pulse(length);
+    fork
+      reg_access(write, address, value, read_data, done, 1);
+      begin
+        @(posedge reg_clk);
+        start_ns = $realtime;
+      end
+    join
+    waited = done ? int'($floor((reg_ack_ns - start_ns) / REG_PERIOD_NS)) : -1;
+  endtask
+
+  // Core resets of 1 to 12 core cycles at nine phases against reg_clk, each followed by an
+  // access in the first reg_clk cycle after it, which must wait and be performed once. A
+  // write of SCRATCH reads back, and a read of STATUS at every third phase finds
+  // CORE_RESET set (Interface specification, Resets).
+  task automatic run_short_core_reset();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit done;
+    int waited;
+    int fastest;
+    int slowest;
+    int worst;
+    note("short_core_reset: an access in the first register cycle after core resets of 1 to 12 cycles");
+    worst = 0;
+
+    // write SCRATCH first, then read it back
+    for (int length = 1; length <= SHORT_RESET_LONGEST && !finished; length++) begin
+      fastest = REG_TIMEOUT;
+      slowest = 0;
+      for (int phase = 0; phase < SHORT_RESET_PHASES && !finished; phase++) begin
+        value = 32'h0000_1001 | (length << 16) | (phase << 24);
+        first_access_after_reset(length, phase, 1, ADDR_SCRATCH, value, data, done, waited);
+        if (!done) begin
+          fail($sformatf("core reset of %0d cycles at phase %0d: SCRATCH write in the first register cycle after it did not end",
+                         length, phase));
+          continue;
+        end
+        model.write(ADDR_SCRATCH, value);
+        fastest = (waited < fastest) ? waited : fastest;
+        slowest = (waited > slowest) ? waited : slowest;
+        reg_access(0, ADDR_SCRATCH, 0, data, done);
+        if (done && data !== value)
+          fail($sformatf("core reset of %0d cycles at phase %0d: SCRATCH reads 0x%08h after a write of 0x%08h acknowledged in %0d register cycles",
+                         length, phase, data, value, waited));
+      end
+      note($sformatf("core reset of %0d cycles: first write acknowledged in %0d to %0d register cycles", length,
+                     fastest, slowest));
+      worst = (slowest > worst) ? slowest : worst;
+    end
+
+    // read STATUS first, with CORE_RESET cleared before the reset
+    for (int length = 1; length <= SHORT_RESET_LONGEST && !finished; length++) begin
+      for (int phase = 0; phase < SHORT_RESET_PHASES && !finished; phase += 3) begin
+        reg_write_word(ADDR_STATUS, 1);
+        first_access_after_reset(length, phase, 0, ADDR_STATUS, 0, data, done, waited);
+        if (!done)
+          fail($sformatf("core reset of %0d cycles at phase %0d: STATUS read in the first register cycle after it did not end",
+                         length, phase));
+        else if (data !== 32'd1)
+          fail($sformatf("core reset of %0d cycles at phase %0d: STATUS reads 0x%08h as the first access, acknowledged in %0d register cycles",
+                         length, phase, data, waited));
+        worst = (waited > worst) ? waited : worst;
+      end
+    end
+    note($sformatf("short_core_reset: the first access after a core reset took at most %0d register cycles", worst));
+
+    // start a write 20 core cycles into a core reset of 40, which waits for it
+    value = 32'h0000_1001 | (SHORT_RESET_LONGEST << 16) | (SHORT_RESET_PHASES << 24);
+    fork
+      core_reset_pulse(40);
+      begin
+        repeat (20) @(posedge clk);
+        reg_access(1, ADDR_SCRATCH, value, data, done);
+      end
+    join
+    if (!done)
+      fail("SCRATCH write started in a core reset did not end");
+    else
+      model.write(ADDR_SCRATCH, value);
+    reg_check(ADDR_SCRATCH);
+    reg_write_word(ADDR_STATUS, 1);
+    reg_check(ADDR_STATUS);
+    bring_up_all();
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -2827,6 +2926,7 @@ module bcp_top_tb;
       "assertions_reached": run_assertions_reached();
       "meets": run_meets();
       "ledger_hold": run_ledger_hold();
+      "short_core_reset": run_short_core_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     if (!finished)
