@@ -409,15 +409,19 @@ reset is registered once at the top, once in the bus stage of each group under
 its partition and once at the partition input, the partition leaves reset three
 cycles after ``rst_n`` rises.
 
-A core reset ends a register access in flight. The register side acknowledges
-it within five ``reg_clk`` cycles of the start of the reset, and the core side
-does not perform it after the reset. A write may have been performed before the
-reset, which then clears what it wrote, and a read that the reset cut returns
-zero. ``CORE_RESET`` reads 1 after the reset whatever the cut access was, even a
-write of 1 to ``STATUS``. When you find ``CORE_RESET`` set, you must take all
-settings and the access that was in flight as lost, and write them again. The
-core side takes no request for 64 core cycles after its reset ends. An access
-started during that time waits and is then performed once.
+A core reset ends a register access whose request is up as the reset starts.
+The register side acknowledges it within five ``reg_clk`` cycles of the start
+of the reset, and the core side does not perform it after the reset. A write
+may have been performed before the reset, which then clears what it wrote, and
+a read that the reset cut returns zero. ``CORE_RESET`` reads 1 after the reset
+whatever the cut access was, even a write of 1 to ``STATUS``. When you find
+``CORE_RESET`` set, you must take all settings and the access that was in
+flight as lost, and write them again. The core side takes no request for 64
+core cycles after its reset ends. An access started later in the reset or
+during those 64 cycles waits and is then performed once, whatever the length of
+the reset. The core side sees the request through a two-stage synchronizer, so
+an access started within about two core cycles of the start of the reset can
+fall on either side of this rule.
 
 A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
@@ -532,7 +536,8 @@ only passes through is not counted as checked by a run.
    * - an access in the first cycle after either reset
      - completes normally, after a core reset once the 64 core cycles in which
        the core side takes no request have passed
-     - ``test=core_reset``, ``test=reg_reset``
+     - ``test=core_reset``, ``test=reg_reset``, and ``test=short_core_reset``
+       after core resets of 1 to 12 cycles at nine phases against ``reg_clk``
    * - a ``PORT_CFG`` or ``BASE_SHARE`` write in mid-traffic
      - reads back at once, ``CONFIG_PENDING`` is set, and the new values take
        effect at the next link bring-up
