@@ -209,6 +209,13 @@ the base share plus grant and the free cells of the pool. The credit count is
 then set to the login credits, with their reservation, and the MAC completes the
 login advertising that many credits.
 
+A ``PORT_CFG`` or ``BASE_SHARE`` write made while the port waits with
+``mac_link_req`` high is applied to that bring-up. A port refused for settings
+that cannot fit, or waiting for free cells, therefore comes up a few cycles
+after you write settings that fit, without a new request. A write that reaches
+the partition in the cycle in which the bring-up is decided stays pending for
+the next bring-up, with ``CONFIG_PENDING`` set.
+
 Three more conditions hold ``mac_link_ready`` low. It does not rise in the first
 130 cycles after the core reset, while the free lists are written. It stays low
 while the login credits exceed ``DESC_DEPTH``. A pending base share is applied
@@ -427,15 +434,19 @@ reset is registered once at the top, once in the bus stage of each group under
 its partition and once at the partition input, the partition leaves reset three
 cycles after ``rst_n`` rises.
 
-A core reset ends a register access in flight. The register side acknowledges
-it within five ``reg_clk`` cycles of the start of the reset, and the core side
-does not perform it after the reset. A write may have been performed before the
-reset, which then clears what it wrote, and a read that the reset cut returns
-zero. ``CORE_RESET`` reads 1 after the reset whatever the cut access was, even a
-write of 1 to ``STATUS``. When you find ``CORE_RESET`` set, you must take all
-settings and the access that was in flight as lost, and write them again. The
-core side takes no request for 64 core cycles after its reset ends. An access
-started during that time waits and is then performed once.
+A core reset ends a register access whose request is up as the reset starts.
+The register side acknowledges it within five ``reg_clk`` cycles of the start
+of the reset, and the core side does not perform it after the reset. A write
+may have been performed before the reset, which then clears what it wrote, and
+a read that the reset cut returns zero. ``CORE_RESET`` reads 1 after the reset
+whatever the cut access was, even a write of 1 to ``STATUS``. When you find
+``CORE_RESET`` set, you must take all settings and the access that was in
+flight as lost, and write them again. The core side takes no request for 64
+core cycles after its reset ends. An access started later in the reset or
+during those 64 cycles waits and is then performed once, whatever the length of
+the reset. The core side sees the request through a two-stage synchronizer, so
+an access started within about two core cycles of the start of the reset can
+fall on either side of this rule.
 
 A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
@@ -550,7 +561,8 @@ only passes through is not counted as checked by a run.
    * - an access in the first cycle after either reset
      - completes normally, after a core reset once the 64 core cycles in which
        the core side takes no request have passed
-     - ``test=core_reset``, ``test=reg_reset``
+     - ``test=core_reset``, ``test=reg_reset``, and ``test=short_core_reset``
+       after core resets of 1 to 12 cycles at nine phases against ``reg_clk``
    * - a ``PORT_CFG`` or ``BASE_SHARE`` write in mid-traffic
      - reads back at once, ``CONFIG_PENDING`` is set, and the new values take
        effect at the next link bring-up
@@ -615,6 +627,12 @@ as follows.
        reservation over the new limit returned as its request drops for one
        cycle. Its bring-up must then take as many cycles as a drop with nothing
        pending.
+   * - A ``PORT_CFG`` or ``BASE_SHARE`` write made while a port waits with its
+       request high is applied to that bring-up (`Link bring-up`_).
+     - ``bcp_group_tb`` ``test=bring_up_retry``, through ``link`` and
+       ``stat_base``, for ports refused for login credits above
+       ``DESC_DEPTH`` and above their base share, and for a port that waits
+       for free cells.
    * - A cut grant counts as the old grant until the partition acknowledges
        the cut (`Grants`_).
      - ``bcp_group_tb`` for the partition's part, that a cut takes effect in
