@@ -43,12 +43,12 @@
       "+test=one_row",
       "+test=pool",
       "+test=grants",
-      "+test=discards",
+      "+test=discards,discard_reads",
       "+test=settings",
       "+test=base_share",
-      "+test=link",
+      "+test=link,bring_up_retry",
       "+test=depth,arbiter_blocked",
-      "+test=rows,urgent_row",
+      "+test=rows,urgent_row,row_held",
       "+test=reset,core_reset_settings",
       "+test=random"
     ]

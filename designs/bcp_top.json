@@ -62,7 +62,7 @@
       "+test=max_frames",
       "+test=grants",
       "+test=drain",
-      "+test=core_reset,core_reset_settings",
+      "+test=core_reset,core_reset_settings,short_core_reset",
       "+test=reg_reset",
       "+test=errors",
       "+test=link",

@@ -2294,6 +2294,9 @@ module bcp_group_tb;
     write_register(3, REG_PORT_CFG, (1 << 16) | 2112);
     expect_retry(3, "a PORT_CFG write of 1 login credit");
     drain("bring-up retry");
+    read_port_status();
+  endtask
+
   // A row of port 0 held at the switch-core port while ports 1 to 3 start
   // frames of 512 bytes at full rate with credit in hand. The streams go on
   // into their cells, and the frames end and are credited while the row
