@@ -2936,6 +2936,7 @@ module bcp_top_tb;
         "assertions_reached": run_assertions_reached();
         "meets": run_meets();
         "ledger_hold": run_ledger_hold();
+        "short_core_reset": run_short_core_reset();
         default: fail($sformatf("unknown run %s", run_tests[index]));
       endcase
     end
