@@ -11,10 +11,12 @@ release gave R32 and R33. The partition testbench gave R34 and R35 after
 release 1.0, the items closed for release 1.1 are R36 to R42, and the release
 run and the seeds of ``test=workload`` gave R43 and R44. The port spend, flat
 timing, clock-tree check and mutants of release 1.1 gave R45 to R49, run r14
-gave R50, and the builds of run r15 gave R51 to R54. The tests of release 1.3 on the
-frozen release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
+gave R50, and the builds of run r15 gave R51 to R54. The tests of the ledger's
+hold on release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
 had no part in it and worked cases through the patch and the changed
-specifications, gave R59 to R61. Each fix is given in the
+specifications, gave R59 to R61. Cases worked at the ports of ``bcp_top`` on
+input that the Interface specification allows gave R62 to R66, and a reading
+of the checks against the figures that the documents give gave R67 to R69. Each fix is given in the
 Design specification or the Interface specification.
 
 .. list-table::
@@ -583,12 +585,10 @@ Design specification or the Interface specification.
        of 12 where 48 is expected, and the group committing 260 cells of 256
        (run r18).
      - high
-     - Fixed by the ECO of release 1.3 (``eco/fixes/ledger_hold.patch``). The
-       ledger marks a group busy from its grant request until the acknowledge
-       of its grant write, and the request waits at least eight cycles before
-       the ledger takes it. At the top this adds 11 cells before the register
-       port's ``group_busy`` register.
-     - ``test=ledger_hold``, which passes on the patched RTL
+     - The ledger marks a group busy from its grant request until the
+       acknowledge of its grant write, and the request waits at least eight
+       cycles before the ledger takes it.
+     - ``test=ledger_hold``
    * - R56
      - ``test=link`` fails at seeds 21 and 24: ``CREDITS`` of port 1 reads seven
        queued frames where the testbench expects six, because an errored frame
@@ -598,7 +598,7 @@ Design specification or the Interface specification.
        so the R_RDY rule must count it. The Interface specification now counts
        it as a queued frame until its cells are released, and the reference
        model does so.
-     - ``test=link`` at seeds 21 and 24, and ``make eco-case-queued``
+     - ``test=link`` at seeds 21 and 24
    * - R57
      - The write arbiter's second class assumes that a ready row stays ready,
        which ``end_blocked`` or ``alloc_ready`` can change. At full load
@@ -652,3 +652,50 @@ Design specification or the Interface specification.
      - Open. The suggested fix takes the ledger's base from its own scan of
        the port. The Design specification states the case.
      - none
+   * - R62
+     - The switch core holds ``sw_row_ready`` low with row 0 of local port 0
+       valid, and ports 1 to 3 start 512-byte frames at one word per cycle.
+       The reader keeps its bank claimed while it waits, a new cell starts two
+       banks after the reader, so row 2 of each new cell finds its bank taken,
+       and ``mac_rx_ready`` of ports 1 to 3 falls within one cell and stays low
+       for as long as the row waits.
+     - high
+     - The reader claims its bank only in a cycle in which it reads a row. Its
+       output buffer has four slots, and it reads when the buffer had room at
+       the start of the cycle, so no read decision depends on
+       ``sw_row_ready``.
+     - ``bcp_group_tb`` ``test=row_held``
+   * - R63
+     - A port refused at bring-up for settings that cannot fit, or waiting for
+       free cells, stays in the check while ``mac_link_req`` is high and tests
+       only the settings applied before. A later ``PORT_CFG`` or
+       ``BASE_SHARE`` write is never applied, and the link stays down.
+     - high
+     - A port in the check with settings pending goes back through the
+       application, which applies them and checks a larger base share as
+       before. The port comes up five cycles after the write.
+     - ``bcp_group_tb`` ``test=bring_up_retry``
+   * - R64
+     - A core reset shorter than the register port's synchronizer leaves the
+       synchronized ready high, so the first access after it starts, is then
+       taken for one that the reset cut, and is acknowledged with nothing
+       done. ``SCRATCH`` reads 0 after the write, and ``STATUS`` reads 0 as the
+       first access.
+     - high
+     - The core side decides which accesses a reset cut: only one already
+       requested in the first cycles of the reset is acknowledged as lost.
+       The request crosses through a synchronizer that the core reset does
+       not clear, and every other access waits out the 64 cycles and is
+       performed.
+     - ``bcp_top_tb`` ``test=short_core_reset``
+   * - R65
+     - An idle reader with no request walks a discarded frame's chain at
+       about two cycles a cell, and a request accepted meanwhile waits for the
+       last cell: row 0 came 46 cycles after an idle request in random
+       traffic, and a queued request behind a discarded frame of its own port
+       left a gap of about twice the cells.
+     - high
+     - Discarded frames are released alongside the reads. The reader takes
+       the chain-read port and the cell release first, and the walk uses the
+       cycles that the reader leaves (Interface specification, Switch core).
+     - ``bcp_group_tb`` ``test=discard_reads``

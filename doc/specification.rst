@@ -1064,7 +1064,10 @@ Verification
 
 The testbench ``bcp_top_tb`` is written from the Interface specification,
 independently of the RTL. It drives all 32 ports and reads only the ports of
-``bcp_top``. The top's sign-off runs the same runs with the partition's
+``bcp_top``. The sign-off command takes at most twelve runs a level, so a run
+may name several tests, as ``+test=core_reset,core_reset_settings``. Each
+further test starts from a power-up of its own at the top and from a core
+reset at the partition, and the run keeps its counts and figures. The top's sign-off runs the same runs with the partition's
 netlist in place of each ``bcp_group``. The partition's own sign-off runs the
 partition testbench described below. The saturating runs print the
 write and read rates of the lowest group over the steady state, and each run
@@ -1093,10 +1096,14 @@ was requested and not yet sent.
    * - ``test=drain``
      - the pool of each group drained to zero and refilled, local ports 1 and
        3 congested while 0 and 2 drain
-   * - ``test=core_reset``
+   * - ``test=core_reset,core_reset_settings,short_core_reset``
      - a core reset alone in mid-traffic with a register read in flight, a
        clear of ``STATUS`` cut by a core reset 0 to 16 core cycles after its
        request and a cut ``SCRATCH`` write, each followed by an access in the
+       first ``reg_clk`` cycle after the reset. Then port settings written, a
+       core reset alone in mid-traffic, and the settings read and used after
+       it, and core resets of 1 to 12 cycles at nine phases against ``reg_clk``, each
+       with a ``SCRATCH`` write, a read back and a ``STATUS`` read in the
        first ``reg_clk`` cycle after the reset
    * - ``test=reg_reset``
      - a register reset alone in mid-traffic, and an access in the first cycle
@@ -1116,11 +1123,15 @@ was requested and not yet sent.
    * - ``test=base_share``
      - a larger base share held until a grant is turned off, and base shares
        that never fit until the old value is written back
-   * - ``test=meets``
+   * - ``test=meets,assertions_reached,ledger_hold``
      - every link request held high through a core reset, a request in every
        cycle for one port of groups 0 and 1, a grant written while a port
        whose grant was cut still borrows, and a frame started at credit count
-       zero in the cycle in which the port's R_RDY is at the pin
+       zero in the cycle in which the port's R_RDY is at the pin. Then the cases of
+       both top assertions (see `Assertions`_), and a ``BASE_SHARE`` write that
+       meets each step of a grant evaluation of its group, with a bring-up that
+       applies it, checking that no grant sized for the old base share is
+       applied and that the group never commits more than its pool
 
 Each run uses seed 1 unless ``+seed=N`` is given, as in sign-off. You can run
 every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
@@ -1157,10 +1168,13 @@ passes only when the testbench fails with the check that the fault is aimed at.
        R_RDYs and releases meet R_RDY decisions
    * - ``test=grants``
      - grant writes in mid-traffic that grow, cut and zero the grants
-   * - ``test=discards``
+   * - ``test=discards,discard_reads``
      - errored, cut and uncredited frames, frames of exactly one credit, an
        oversize frame that stops at the edge of its credit, and cut frames
-       ending among short frames of the other ports
+       ending among short frames of the other ports. Then errored frames of 1 to
+       15 cells ending on local port 1, or on port 2 just ahead of a 32-byte
+       frame, while a 2,176-byte frame is read, with the short frame
+       requested idle or queued, and row times compared exactly
    * - ``test=settings``
      - ``PORT_CFG`` and ``BASE_SHARE`` written behind grant writes and applied
        at bring-up, login credits past ``DESC_DEPTH``, writes to read-only
@@ -1170,18 +1184,28 @@ passes only when the testbench fails with the check that the fault is aimed at.
        with a cut port counted at its held cells, the old value written back,
        and a base share over the pool written as the port becomes free to leave
        link down
-   * - ``test=link``
+   * - ``test=link,bring_up_retry``
      - links taken down with frames stored, requests that wait, bring-ups
        abandoned at each step, and ``CREDITS`` read after bring-ups abandoned
-       in their decision cycle
-   * - ``test=depth``
+       in their decision cycle. Then ports refused for their settings, and a port
+       waiting for free cells, each brought up by a ``PORT_CFG`` or
+       ``BASE_SHARE`` write while its request stays high
+   * - ``test=depth,arbiter_blocked``
      - 24 login credits of one-cell frames, none read, so that the descriptor
-       depth limits the R_RDYs
-   * - ``test=rows``
+       depth limits the R_RDYs. Then frames cut at one credit on port 0 among
+       frames of whole rows at full load on ports 1 to 3, so that the close of
+       each cut frame blocks the frame ends of the other ports for a cycle
+   * - ``test=rows,urgent_row,row_held``
      - rows held back by the switch core, a full request queue and requests
-       for ports with no frame
-   * - ``test=reset``
-     - core resets of 1, 2, 5 and 17 cycles in mid-traffic
+       for ports with no frame. Then three extra rows at full load on ports
+       whose word phases differ, so that a full port at the last word of a row
+       meets another full port and must be written first, and row 0 of local port 0 held at the switch-core port while
+       ports 1 to 3 start 512-byte frames at full rate, which must go on into
+       their cells and be credited while the row waits
+   * - ``test=reset,core_reset_settings``
+     - core resets of 1, 2, 5 and 17 cycles in mid-traffic. Then port
+       settings written, a core reset in mid-traffic, and the settings read and used
+       after it, with an access in the first cycle after the reset
    * - ``test=random``
      - all of the above at random, with gaps in the MAC streams
 
@@ -1469,7 +1493,7 @@ return to the ledger, and not the ledger's own state. An answer that arrives
 with the acknowledge may count either grant, because its held cells are those of
 the acknowledge. The ledger restarts its scan at the evaluated group, so a cut
 port is counted before its acknowledge only at local port 3, in the cycle of its
-grant write. ``test=assertions_reached`` (release 1.3) cuts port 11 every other
+grant write. ``test=assertions_reached`` cuts port 11 every other
 round and writes ``PORT_CFG`` and ``BASE_SHARE`` between the grant changes of
 group 2. At seed 1 it counts the cut port during its cut 4 times and holds 15
 settings writes behind an open grant write, with the RTL of release 1.2 and the
@@ -1484,52 +1508,3 @@ The assertions also run in the simulator, four-state. There the twelve runs pass
 on the RTL of commit ``aa686cb`` with no assertion firing, and each of the twelve
 planted faults fires its assertion. The two assertions of the top have not been
 run in the simulator.
-
-Release 1.3
------------
-
-Release 1.3 changes release 1.2 by an ECO. The RTL, the testbenches and the
-reference model of release 1.2 stay frozen, and make rebuilds its layouts from
-them. Each change is a patch in eco/, applied in the order of eco/series to a
-copy of the frozen files (``make eco-src``). The runs that the patches add are
-``test=assertions_reached``, ``test=core_reset_settings``, ``test=ledger_hold``,
-``test=arbiter_blocked`` and ``test=urgent_row``, and the model counts a
-waiting discarded frame as queued. Only ``test=ledger_hold`` fails on the frozen
-RTL, so only the top changes (Design review, R55).
-
-The fix widens the hold of settings writes in the ledger. At the gates the
-register port's ``group_busy`` register takes the reset mask of the accessed
-group's ``lend_busy``, and the fix ORs two terms into the selected
-``lend_busy``: a grant request of the accessed group, and any ledger state but
-IDLE while the ledger works on that group. The old term, DECIDE or COMMIT, lies
-inside the second. The ECO script flow/bcp_top/eco_ledger_hold.tcl builds this
-from the complement outputs of the registers ``u_regs.access_addr[7:5]``,
-``u_ledger.port[4:2]``, ``u_ledger.state``, ``u_muldiv.request_port[4:2]`` and
-``u_muldiv.request_valid``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cells
-     - Function
-   * - 6 XNOR2
-     - the accessed group equal to the ledger's and to the request's, bit by bit
-   * - NAND3
-     - ledger not idle
-   * - INV
-     - request valid
-   * - 2 AND4
-     - the two terms
-   * - OR3
-     - the terms ORed into the selected ``lend_busy``, ahead of the reset mask
-
-The ECO's goals follow from this size: 11 cells added, none removed or moved,
-and 25 nets touched, 11 new ones and 14 that gain a pin (the 13 register
-outputs and the old select). The goal on rerouted nets allows the router as
-many neighbours again, 50 in all. flow/eco_functional.tcl loads the routed
-release database, takes the fill out, locks every start cell, makes the edits,
-places each new cell between its drivers and loads and legalizes the new cells
-alone, routes the touched nets incrementally, fills the rows again and times
-the layout on its extraction. It mends nothing when timing is met. The flow's
-final stages then write the final database, DEF and GDS in the flow variant
-``eco``. The partition is unchanged and keeps its release 1.2 views.
