@@ -307,7 +307,7 @@ ci:
 
 # ---------------------------------------------------------------------------
 # Sign-off: both levels built to their hand-off views, the sign-off command on each level,
-# and the project's own checks on the final layouts
+# the flow's DRC deck on each whole GDS, and the project's own checks on the final layouts
 
 SIGNOFF_DIR = $(BUILD_DIR)/signoff_steps
 
@@ -339,6 +339,7 @@ signoff:
 	$(call ci_step,handoff)
 	$(call ci_step,signoff-group,handoff)
 	$(call ci_step,signoff-top,handoff)
+	$(call ci_step,drc-die,signoff-group signoff-top)
 	$(call ci_step,final-checks,handoff)
 	$(step_summary)
 
@@ -349,6 +350,7 @@ include flow/backend.mk
 include tools/checks.mk
 include scripts/targets.mk
 include scripts/port_spend.mk
+include scripts/drc_die.mk
 
 # Protocol models, outside CI
 include model/model.mk
