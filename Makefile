@@ -339,8 +339,8 @@ signoff:
 	$(call ci_step,handoff)
 	$(call ci_step,signoff-group,handoff)
 	$(call ci_step,signoff-top,handoff)
-	$(call ci_step,drc-die,signoff-group signoff-top)
 	$(call ci_step,final-checks,handoff)
+	$(call ci_step,drc-die,signoff-group signoff-top)
 	$(step_summary)
 
 # Clock tree, routing, final layout and hand-off views of both levels

@@ -17,14 +17,20 @@ $(DRC_DIE_DIR)/wires.lydrc: $(DRC_DECK)
 		| sed -e 's/^deep\r*$$//' -e 's/^tiles(1000.um)/tiles(40.um)/' -e 's/^threads(8)/threads($(DRC_DIE_THREADS))/' > $@
 	grep -q '^tiles(40.um)' $@ && ! grep -q '^deep' $@ && grep -q '"V0.W.1"' $@ && ! grep -q '"GATE.S.1"' $@
 
-# Deck run and comparison with the sign-off sample of one level: $(1) level
+# Deck run of one level, redone when the GDS or the deck changes, and its comparison with
+# the sign-off sample: $(1) level
 define drc_die_level
-.PHONY: drc-die-$(1)
-drc-die-$(1): $(DRC_DIE_DIR)/wires.lydrc
+$(BUILD_DIR)/digest/drc-die-$(1): $$(DRC_DIE_GDS_$(1)) $(DRC_DIE_DIR)/wires.lydrc
+$(DRC_DIE_DIR)/$(1).lyrdb: $(BUILD_DIR)/digest/drc-die-$(1)
 	@echo "drc-die: $(1): the deck's rules from V0 up on $$(DRC_DIE_GDS_$(1))"
+	@rm -f $$@
 	@start=$$$$(date +%s); klayout -b -r $(DRC_DIE_DIR)/wires.lydrc -rd in_gds=$$(abspath $$(DRC_DIE_GDS_$(1))) \
-		-rd report_file=$(DRC_DIE_DIR)/$(1).lyrdb > $(DRC_DIE_DIR)/$(1).log 2>&1 || { tail -20 $(DRC_DIE_DIR)/$(1).log; exit 1; }; \
+		-rd report_file=$$@.new > $(DRC_DIE_DIR)/$(1).log 2>&1 || { tail -20 $(DRC_DIE_DIR)/$(1).log; exit 1; }; \
 	echo "drc-die: $(1): the deck took $$$$(( $$$$(date +%s) - start )) s"
+	mv $$@.new $$@
+
+.PHONY: drc-die-$(1)
+drc-die-$(1): $(DRC_DIE_DIR)/$(1).lyrdb
 	python3 scripts/drc_die.py --level $(1) --report $(DRC_DIE_DIR)/$(1).lyrdb \
 		--sample $(DRC_DIE_SAMPLE)/$(1)/drc/violations.txt --sample-summary $(DRC_DIE_SUMMARY)/$(1).txt \
 		| tee $(DRC_DIE_DIR)/$(1).txt
