@@ -1759,8 +1759,10 @@ module bcp_group_tb;
       miss("link", "port 2 up with 25 login credits");
     read_register(2, REG_CREDITS);
 
-    // A setting written during a bring-up waits for the next one, so the
-    // request falls before the write.
+    // Drop the request before the write, so that the port comes up on the new
+    // setting in a bring-up of its own. A port that waits with its request high
+    // takes it as well (test=bring_up_retry), unless the write arrives in the
+    // cycle that decides the bring-up, and then it waits for the next one.
     link_want[2] = 0;
     cycles(4);
     write_register(2, REG_PORT_CFG, (24 << 16) | 100);
