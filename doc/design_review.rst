@@ -195,7 +195,11 @@ Design specification or the Interface specification.
      - The core side holds a ready flag low until 64 cycles after its reset,
        and the register side acknowledges a request still waiting when the
        flag falls as lost, with zero read data, and withdraws it. The access
-       is not run after the reset.
+       is not run after the reset. That flag also cut the first access after
+       a core reset shorter than its synchronizer, so the core side now lowers
+       it only for a request that it sees in the first three cycles of its
+       reset, until the request falls. A later request waits for the 64
+       cycles.
      - ``test=core_reset``, which fails on the frozen RTL for cuts 0 to 7 core
        cycles after the request
    * - R24
