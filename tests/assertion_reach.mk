@@ -2,13 +2,13 @@
 
 # The top bench reads only the top's ports, so counters bound into the ledger and the
 # register port show that test=assertions_reached at seed 1 meets the cases of
-# settings_held_for_grant and cut_counts_old_grant. The run is added to the bench by
-# the patch under eco/tests. Each patch under tests/cases/assertion_reach plants one
+# settings_held_for_grant and cut_counts_old_grant. The bench runs as it stands in tb/,
+# which carries the run. Each patch under tests/cases/assertion_reach plants one
 # fault, with the acknowledge at its normal time, and is named after the assertion
 # that must catch it.
 ASSERTION_REACH_DIR = $(BUILD_DIR)/assertion_reach
 ASSERTION_REACH_CASES = $(sort $(basename $(notdir $(wildcard tests/cases/assertion_reach/*.patch))))
-assertion_reach = python3 tests/assertion_reach.py --jobs $(NUM_CORES)
+assertion_reach = python3 tests/assertion_reach.py --jobs $(NUM_CORES) --bench-patch none
 
 .PHONY: assertion-reach assertion-reach-control assertion-reach-faults $(addprefix assertion-reach-fault-,$(ASSERTION_REACH_CASES))
 assertion-reach:
