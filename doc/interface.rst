@@ -641,9 +641,10 @@ as follows.
        writes a grant for port 2 while port 1, its grant cut, still borrows,
        and compares ``GROUP_LENDABLE`` with the reference model. The
        ledger's count during the cut, which the top's ports do not show, is
-       checked by the assertion ``cut_counts_old_grant``, although no run at
-       seed 1 scans a cut port before its acknowledge (Design specification, section
-       Verification).
+       checked by the assertion ``cut_counts_old_grant``, whose case
+       ``test=assertions_reached`` reaches 4 times at seed 1, each before the
+       acknowledge with the old and new grant apart (Design specification,
+       section Verification).
    * - Two ports of one group whose grants change in turn get them 74 cycles
        apart (`Grants`_).
      - ``test=limits``, from the cycles in which the links of group 0, each
@@ -660,7 +661,7 @@ as follows.
        and the group's commitments after the bring-up that applies it. The
        hold behind an open grant write, which the top's ports do not show, is
        checked by the assertion ``settings_held_for_grant``, whose case
-       ``test=assertions_reached`` reaches 15 times at seed 1 (Design
+       ``test=assertions_reached`` reaches 8 times at seed 1 (Design
        specification, section Verification).
    * - A row that waits for ``sw_row_ready`` stops only the reads
        (`Switch core`_).
