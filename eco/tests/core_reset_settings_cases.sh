@@ -2,10 +2,10 @@
 # Planted faults of test=core_reset_settings, outside CI.
 #
 # For each case below, copies rtl/ tb/ model/ sim/ of this checkout into WORK/NAME, applies
-# eco/tests/core_reset_settings.patch (the run at both benches) and tests/cases/NAME.patch
-# (the fault), builds the bench of the level in Verilator as make does, runs
-# +test=core_reset_settings at seed 1, and passes the case only when the run fails with the
-# message expected of the check aimed at the fault. Each top build takes some minutes.
+# tests/cases/NAME.patch (the fault), builds the bench of the level in Verilator as make does,
+# runs +test=core_reset_settings at seed 1, and passes the case only when the run fails with
+# the message expected of the check aimed at the fault. Both benches carry the run, which
+# eco/tests/core_reset_settings.patch once added. Each top build takes some minutes.
 #
 #   bash eco/tests/core_reset_settings_cases.sh [WORK] [NAME ...]
 
@@ -48,8 +48,7 @@ for entry in "${cases[@]}"; do
   dir=$work/$name.$level
   rm -rf "$dir"; mkdir -p "$dir"
   cp -r "$root"/{rtl,tb,model,sim} "$dir"/
-  if ! patch -s -p1 -d "$dir" < "$root/eco/tests/core_reset_settings.patch" \
-     || ! patch -s -p1 -d "$dir" < "$root/tests/cases/$name.patch"; then
+  if ! patch -s -p1 -d "$dir" < "$root/tests/cases/$name.patch"; then
     echo "core_reset_settings_cases: $name does not apply"; failed=$((failed + 1)); continue
   fi
   if [ "$level" = group ]; then
