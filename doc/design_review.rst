@@ -602,7 +602,8 @@ Design specification or the Interface specification.
        so the R_RDY rule must count it. The Interface specification now counts
        it as a queued frame until its cells are released, and the reference
        model does so.
-     - ``test=link`` at seeds 21 and 24
+     - ``test=link`` at seeds 21 and 24, and ``tests/cases/queued_discard_uncounted.patch``
+       (run by hand)
    * - R57
      - The write arbiter's second class assumes that a ready row stays ready,
        which ``end_blocked`` or ``alloc_ready`` can change. At full load

@@ -55,8 +55,9 @@ frame-store band.
 Read latency
 ------------
 
-In all runs, the testbench measures the frame-store read of each request
-issued while the reader is idle, from the request accepted at the partition
+In all runs, the top testbench measures the frame-store read of every request
+made while no frame of its group is requested and not yet sent, whatever
+discarded frames wait for release, from the request accepted at the partition
 pins to row 0 at the partition output.
 
 .. list-table::
@@ -69,7 +70,7 @@ pins to row 0 at the partition output.
    * - read latency, worst idle request
      - 5 cycles
      - 4 cycles
-     - bench, twelve runs, sign-off run r11 (eleven runs in r09)
+     - bench, twelve runs, sign-off run r19
    * - write and read rate, lowest group
      - 27.2 GB/s each
      - 27.2000 GB/s each, no stalled port-cycle

@@ -1495,9 +1495,8 @@ the acknowledge. The ledger restarts its scan at the evaluated group, so a cut
 port is counted before its acknowledge only at local port 3, in the cycle of its
 grant write. ``test=assertions_reached`` cuts port 11 every other
 round and writes ``PORT_CFG`` and ``BASE_SHARE`` between the grant changes of
-group 2. At seed 1 it counts the cut port during its cut 4 times and holds 15
-settings writes behind an open grant write, with the RTL of release 1.2 and the
-normal acknowledge. ``make assertion-reach`` counts both cases through a bind
+group 2. At seed 1 it counts the cut port during its cut 4 times and holds 8
+settings writes behind an open grant write, with the normal acknowledge. ``make assertion-reach`` counts both cases through a bind
 file that only it compiles, and fails on ``test=meets``, which reaches neither.
 The older faults of ``make assertion-cases`` still hold each acknowledge back
 (64 cycles for ``cut_counts_old_grant`` and 512 for

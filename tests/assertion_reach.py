@@ -29,7 +29,7 @@ def parse_arguments():
                                      "settings_held_for_grant and cut_counts_old_grant, run it, and fail when "
                                      "either case is not reached.")
     parser.add_argument("--work", required=True, help="build folder")
-    parser.add_argument("--bench-patch", default="eco/tests/assertions_reached.patch",
+    parser.add_argument("--bench-patch", default="none",
                         help="patch to the top bench, or none")
     parser.add_argument("--test", default="assertions_reached", help="testbench run")
     parser.add_argument("--seed", type=int, default=1)
