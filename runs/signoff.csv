@@ -1,16 +1,16 @@
 name,figure,value
-bcp_group,cell_area_um2,5211.8
+bcp_group,cell_area_um2,5418.26
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.009812
+bcp_group,hold_slack_ns,0.010939
 bcp_group,period_ns,1.176
-bcp_group,power_mw,112.576
-bcp_group,setup_slack_ns,0.027172
-bcp_group,synth_cells,23460
-bcp_group,timed_endpoints,45279
-bcp_group,wire_length_um,281444
+bcp_group,power_mw,112.712
+bcp_group,setup_slack_ns,0.018743
+bcp_group,synth_cells,24249
+bcp_group,timed_endpoints,47547
+bcp_group,wire_length_um,279763
 bcp_group_eco,cell_area_um2,5211.8
 bcp_group_eco,core_area_um2,29432.9
 bcp_group_eco,die_area_um2,30180.6
@@ -26,19 +26,19 @@ bcp_group_eco,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,6139.36
+bcp_top,cell_area_um2,6032.46
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.012221
+bcp_top,hold_slack_ns,0.01223
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,914.733
-bcp_top,setup_slack_ns,0.058266
-bcp_top,synth_cells,25003
-bcp_top,timed_endpoints,48897
-bcp_top,wire_length_um,603639
+bcp_top,power_mw,915.885
+bcp_top,setup_slack_ns,0.051133
+bcp_top,synth_cells,24896
+bcp_top,timed_endpoints,48912
+bcp_top,wire_length_um,591126
 bcp_top_eco,bench_read_gbps,27.2
 bcp_top_eco,bench_read_latency_cycles,4
 bcp_top_eco,bench_write_gbps,27.2
