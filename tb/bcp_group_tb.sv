@@ -2423,6 +2423,55 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
+  // Frames of one to four whole rows, one cell per credit, on all four ports at
+  // full load. A port often holds the last row of a frame with a one-row frame
+  // behind it, so several full ports can each have one writable row, and each
+  // must still be written before its next row completes.
+  task automatic test_short_frames();
+    int window;
+    int stalls;
+    longint words;
+    longint start;
+    longint span;
+    window = 100000;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      write_register(port, REG_PORT_CFG, (24 << 16) | 100);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 100;
+
+    // keep two frames queued on every port through the window
+    for (int port = 0; port < GROUP_PORTS; port++)
+      repeat (2)
+        send(port, pick(1, 4) * ROW_BYTES);
+    stalls = 0;
+    words = 0;
+    start = cycle;
+    while (cycle - start < window) begin
+      for (int port = 0; port < GROUP_PORTS; port++)
+        if (send_queue[port].size() < 2)
+          send(port, pick(1, 4) * ROW_BYTES);
+      cycles(1);
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (!prev_valid[port]) begin
+          miss("rate", $sformatf("port %0d offered no word at full load", port));
+        end else if (!prev_ready[port]) begin
+          stalls++;
+          miss("rate", $sformatf("port %0d stalled at full load with %0d credits in hand", port, far_credit[port]));
+        end else begin
+          words++;
+        end
+      end
+    end
+    span = cycle - start;
+    note($sformatf("short_frames: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
+                   words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
+    for (int port = 0; port < GROUP_PORTS; port++)
+      send_queue[port].delete();
+    drain("short frames");
+    read_port_status();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -2540,6 +2589,7 @@ module bcp_group_tb;
         "row_held": test_row_held();
         "discard_reads": test_discard_reads();
         "bring_up_retry": test_bring_up_retry();
+        "short_frames": test_short_frames();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
     end
