@@ -15,8 +15,7 @@ gave R50, and the builds of run r15 gave R51 to R54. The tests of the ledger's
 hold on release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
 had no part in it and worked cases through the patch and the changed
 specifications, gave R59 to R61. Cases worked at the ports of ``bcp_top`` on
-input that the Interface specification allows gave R62 to R66, and a reading
-of the checks against the figures that the documents give gave R67 to R69. Each fix is given in the
+input that the Interface specification allows gave R62 to R66. Each fix is given in the
 Design specification or the Interface specification.
 
 .. list-table::
@@ -704,3 +703,22 @@ Design specification or the Interface specification.
        the chain-read port and the cell release first, and the walk uses the
        cycles that the reader leaves (Interface specification, Switch core).
      - ``bcp_group_tb`` ``test=discard_reads``
+   * - R66
+     - All four ports send frames of one to four whole rows at one word per
+       cycle with one cell per credit. A port often holds the last row of a
+       frame with a one-row frame behind it, which may not pass that row, so
+       several full ports each have one writable row, and the reader's bank
+       can block it. The arbiter takes one of them, and another stalls for a
+       cycle: 4 stalled port-cycles in 100,000 cycles at seed 1, and some at
+       every seed from 1 to 24.
+     - medium
+     - Open. At full load rows arrive at one per cycle, so a cycle in which
+       every staged row waits for the reader's bank is never made up, and the
+       reader can hold one bank for several cycles while it reads one-row
+       cells. A trial that orders cornered ports by deadline and counts a held
+       one-row frame as cornering roughly halved the stalls (248 against 472
+       port-cycles in 48 runs of 200,000 cycles) and still failed at 22 of 24
+       seeds. A stronger order gave 4 but broke ``test=urgent_row``. Neither
+       is in the release.
+     - ``bcp_group_tb`` ``test=short_frames``, failing, outside the sign-off
+       bench
