@@ -77,27 +77,29 @@ Settings
 Your software must keep the base shares of each group within 256 cells in
 total. Otherwise no port of that group can be sure of its base share.
 
-From release 1.3 on, a ``PORT_CFG`` or ``BASE_SHARE`` write waits while its group
-has a grant request or evaluation in progress, so its ``reg_ack`` can come up to
-about 310 core cycles (about 37 cycles of ``reg_clk``) after the request, against
-about 24 core cycles before. Your driver must not time out earlier. A larger
+A ``PORT_CFG`` or ``BASE_SHARE`` write waits while its group has a grant
+request or evaluation in progress, so its ``reg_ack`` can come up to about 310
+core cycles (about 37 cycles of ``reg_clk``) after the request. The first access
+after a core reset waits out the reset's 64 core cycles and takes up to 11
+cycles of ``reg_clk``. Your driver must not time out earlier. A port refused at
+bring-up, or waiting there for free cells, takes a later ``PORT_CFG`` or
+``BASE_SHARE`` write while its request stays high, so your MAC need not drop
+and raise ``mac_link_req`` after new settings. A larger
 base share that a link bring-up applies during an evaluation can still let the
 group's base shares and grants exceed 256 cells until the next evaluation of
 that port (Design review, R59). To avoid it, raise a base share while the
 port's link is up, before the bring-up that applies it.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 changes only the top, by an ECO of 11 cells at the register port
-(Design specification, Release 1.3). The partition's views are those of
-release 1.2. The top's abstract and mode constraints keep their release 1.2
-hashes. Its GDS, netlist, extraction and timing views change, and are listed
-with their hashes in runs/r18_bcp_top.manifest. The added cells lie between
-registers of the core clock inside the top, on no path from or to a port, so
-the port timing of the views is not expected to change. The top's worst setup
-and hold slack moved by less than 0.1 ps in the sign-off command's timing (run
-r18); the port spend and flat timing have not been run on the ECO layout.
+Release 1.4 lays out both levels anew, and every view changes. The manifests
+runs/r19_bcp_group.manifest and runs/r19_bcp_top.manifest give each view's
+hash. The partition's mean register latency at SS is 226.5 ps on the
+sign-off extraction (run r19), and every partition is clocked within 10 ps of
+the strip at SS and 15 ps at FF. In flat timing the top spends up to 709.8 ps
+before the MAC output ``mac_rrdy[3]`` of ``u_group5``, beyond the partition's
+680 ps budget, while flat setup keeps +43.4 ps (run r19).
 
 Switch core
 -----------

@@ -332,6 +332,26 @@ command. A dash means that the stage was not reached.
      - 0 at the ECO's detailed route
      - see the record
      - 317,751
+   * - `r19 <r19_release.rst>`_
+     - ``e9b686e``
+     - ``bcp_group``
+     - sign-off with the release bars
+     - +18.7
+     - 0
+     - +10.9
+     - 0 at detailed route
+     - 0 in the sample; whole GDS from V0 up, stock rules only
+     - 29,433
+   * - `r19 <r19_release.rst>`_
+     - ``e9b686e``
+     - ``bcp_top``
+     - sign-off with the release bars
+     - +51.1
+     - 0
+     - +12.2
+     - 0 at detailed route
+     - 0 in the sample; whole GDS not checked
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -347,3 +367,5 @@ The manifests of release 1.2 are ``r16_bcp_group.manifest`` and
 The manifests of run r18 are ``r18_bcp_group.manifest``, whose views equal
 release 1.2's, and ``r18_bcp_top.manifest``, the top after the ECO of release
 1.3.
+The manifests of release 1.4 are ``r19_bcp_group.manifest`` and
+``r19_bcp_top.manifest`` (run r19, commit ``e9b686e``).
