@@ -288,24 +288,32 @@ Grants
 
 The top measures the round-trip time of each port in core cycles.
 ``mac_echo_tx`` starts (or restarts) the timer of the port, and ``mac_echo_rx``
-stops it and keeps the count. A reply with no echo in flight is ignored. The
-timer saturates at 2^24-1. For each port with automatic grants on and a valid
-measurement, the multiply-divide unit computes
+stops it and keeps the count. A reply with no echo in flight is ignored. When
+both come in one cycle, the reply ends the echo in flight and keeps its count,
+and the new echo starts. The timer saturates at 2^24-1. For each port with
+automatic grants on and a valid measurement, the multiply-divide unit computes
 
-- credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)),
+- credits = min(``DESC_DEPTH``, ceil(RTT x 8 / average frame bytes)), or
+  ``DESC_DEPTH`` for an average of 0,
 - request = max(0, credits x ``cells_per_credit`` - base share),
 
-one port at a time. Per group, the ledger lends at most 256 less the active base
-shares, with one exception: a larger base share that a link bring-up applies
-while the ledger evaluates a port of the same group is not seen by that
-evaluation, so the grant it writes can take the group's base shares and grants
-above 256 until the port is evaluated again. The free cells of the group still
-bound every R_RDY, so no cell is given twice. Each port counts as the larger of its grant and its borrowed cells, and
-a port whose grant was cut counts as its old grant until the partition
-acknowledges the cut. A request that does not fit is clipped to the whole
-credits that the remaining cells allow, that is to max(0, floor((base share +
-available) / ``cells_per_credit``) x ``cells_per_credit`` - base share). Ports
-with automatic grants off get a grant of zero.
+one port at a time. The credits cover the frames sent in one round trip at one
+word per cycle, and leave out the frame in reception that the Design
+specification counts (section Reach). A link whose round trip is a few frame
+times can therefore get one credit less than it needs for full rate.
+
+Per group, the ledger lends at most 256 less the active base shares, with one
+exception: a larger base share that a link bring-up applies while the ledger
+evaluates a port of the same group is not seen by that evaluation, so the grant
+it writes can take the group's base shares and grants above 256 until the port
+is evaluated again. The free cells of the group still bound every R_RDY, so no
+cell is given twice. Each port counts as the larger of its grant and its
+borrowed cells, and a port whose grant was cut counts as its old grant until the
+partition acknowledges the cut. A request that does not fit is clipped to the
+whole credits that the remaining cells allow, that is to max(0, floor((base
+share + available) / ``cells_per_credit``) x ``cells_per_credit`` - base share).
+Ports with automatic grants off or without a valid measurement get a grant of
+zero.
 
 The ports are evaluated in turn from 0 to 31, those with automatic grants off
 included. An evaluation that changes a grant holds the next one of the same
@@ -364,11 +372,14 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
    * - 0x010 + g
      - ``GROUP_LENDABLE``
      - RO
-     - 8:0 cells group g can still lend
+     - 8:0 cells group g can still lend, taken from the ledger's scan of the
+       group. A base share applied at a link bring-up shows within 90 core
+       cycles
    * - 0x100 + 8p + 0
      - ``PORT_CFG``
      - RW
-     - 11:0 receive data field size in bytes (2112), 20:16 login credits (3)
+     - 11:0 receive data field size in bytes (2112), a value above 2112
+       counting as 2112, 20:16 login credits (3)
    * - 0x100 + 8p + 1
      - ``BASE_SHARE``
      - RW
@@ -384,7 +395,8 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
    * - 0x100 + 8p + 4
      - ``GRANT``
      - RO
-     - 8:0 grant in effect, 24:16 requested cells
+     - 8:0 grant in effect, 24:16 requested cells (0 with automatic grants off
+       or without a valid measurement)
    * - 0x100 + 8p + 5
      - ``CELLS``
      - RO
@@ -402,6 +414,11 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
 ``PORT_CFG`` and ``BASE_SHARE`` take effect at the next link bring-up of the
 port, which keeps each reservation returned at the size at which it was taken.
 Until then they read back the written value, and ``CONFIG_PENDING`` is set.
+The bring-up applies them and clears ``CONFIG_PENDING`` before it checks the
+login credits (see `Link bring-up`_). The flag is therefore clear for a port
+that is then refused or kept waiting, although its link stays down. A larger
+base share that does not fit the group is not applied, and both settings stay
+pending.
 The top passes such a write to the partition only while its group has no grant
 request, no grant evaluation and no grant write awaiting its acknowledge, and
 answers the access only then. A ``PORT_CFG`` or ``BASE_SHARE`` write can
@@ -432,7 +449,11 @@ front of a port is in reset, ``mac_rx_ready``, ``mac_link_ready``, ``mac_rrdy``,
 ``sw_req_ready``, ``sw_row_valid`` and ``sw_cred_valid`` are low. Because the
 reset is registered once at the top, once in the bus stage of each group under
 its partition and once at the partition input, the partition leaves reset three
-cycles after ``rst_n`` rises.
+cycles after ``rst_n`` rises. The outputs enter reset through the first two of
+these registers and their own output register, and can stay active for up to
+three cycles after ``rst_n`` falls. Hold ``rst_n`` low for at least three
+cycles, so that the outputs are low when the MACs and the switch core leave the
+reset.
 
 A core reset ends a register access whose request is up as the reset starts.
 The register side acknowledges it within five ``reg_clk`` cycles of the start
@@ -451,7 +472,10 @@ fall on either side of this rule.
 A register reset alone returns the register side of the handshake to idle, and
 the core side drops its acknowledge when it sees the request low. ``reg_ack`` is
 low while ``reg_rst_n`` is low. An access started in the first ``reg_clk`` cycle
-after either reset ends completes normally.
+after either reset ends completes normally. If a register reset cuts a
+``PORT_CFG`` or ``BASE_SHARE`` write that the core side holds for a grant write
+of its group (see `Registers`_), the core side still performs that write, and
+the next access waits until it has, up to about 310 core cycles.
 
 Requests that meet
 ------------------
@@ -582,9 +606,10 @@ as follows.
    * - Rule
      - Checked by
    * - Every ready, valid and R_RDY output is low while the core reset holds a
-       port, up to three cycles after ``rst_n`` rises (`Resets`_).
-     - ``check_quiet_outputs``, at power-up in every run and at each reset of
-       ``test=core_reset``
+       port, from three cycles after ``rst_n`` falls to three cycles after it
+       rises (`Resets`_).
+     - ``check_quiet_outputs``, from the fourth cycle of the reset, at power-up
+       in every run and at each reset of ``test=core_reset``
    * - A core reset alone in mid-traffic clears every queue, counter and
        setting and sets ``CORE_RESET`` (`Resets`_).
      - ``test=core_reset``, through ``STATUS``, port 5's ``CREDITS``, group
