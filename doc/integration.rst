@@ -22,25 +22,37 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``
      - active low, already synchronized to ``clk`` by the reset controller of
-       the chip, and shared with the MACs and the switch core
+       the chip, low for at least three cycles, and shared with the MACs and
+       the switch core
    * - ``reg_rst_n``
      - active low, synchronized to ``reg_clk``
 
-The registers of the block are clocked at a mean latency of 613 ps at SS and
-379 ps at FF after ``clk`` at its pin (release 1.2, run r16, on the sign-off
-extraction; 573 ps and 356 ps in release 1.1, run r13), and the port budgets count from that mean. Your clock
-tree must balance the ``clk`` pin of the block against the registers of the
-MACs and the switch core with these figures. A ladder of buffers behind the
-block's root buffer keeps the mean at SS no earlier than 580 ps on the flow's
-estimate after the tree, so that the feeds of the end partitions can reach it;
-the figure still moves with each build of the top.
+The port budgets count from the mean clock latency of the block's registers
+after ``clk`` at its pin, and your clock tree must balance the ``clk`` pin of
+the block against the registers of the MACs and the switch core with that mean.
+A ladder of buffers behind the block's root buffer keeps the mean at SS no
+earlier than 580 ps on the flow's estimate after the tree, so that the feeds of
+the end partitions can reach it, and the mean moves with each build of the top.
+The hand-off of the partition gives its mean register latency by corner and
+clock slew in ``bcp_group.latency``. The table gives the clock figures of
+release 1.4, the release handed off.
 
-In that build the registers of every partition are clocked within -1.1 and
-+6.1 ps of the strip's at SS and within -4.3 and +12.1 ps at FF, against the
-10 ps and 15 ps of the project's clock-tree check. The hand-off of
-the partition gives its mean latency by corner and clock slew in
-``bcp_group.latency`` (236 ps at SS, 180 ps at TT and 148 ps at FF for a 10 ps
-slew).
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+   * - mean register latency of the block after the ``clk`` pin, on the
+       sign-off extraction
+     - not given for release 1.4. Release 1.2 had 613 ps at SS and 379 ps at
+       FF (run r16)
+   * - registers of each partition against those of the strip, on the
+       sign-off extraction
+     - within 10 ps at SS and 15 ps at FF, the limits of the project's
+       clock-tree check (run r19)
+   * - partition's mean register latency for a 10 ps clock slew, in
+       ``bcp_group.latency``
+     - 230.5 ps at SS, 175.9 ps at TT and 145.1 ps at FF (run r19)
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -95,11 +107,10 @@ Release 1.4
 
 Release 1.4 lays out both levels anew, and every view changes. The manifests
 runs/r19_bcp_group.manifest and runs/r19_bcp_top.manifest give each view's
-hash. The partition's mean register latency at SS is 226.5 ps on the
-sign-off extraction (run r19), and every partition is clocked within 10 ps of
-the strip at SS and 15 ps at FF. In flat timing the top spends up to 709.8 ps
-before the MAC output ``mac_rrdy[3]`` of ``u_group5``, beyond the partition's
-680 ps budget, while flat setup keeps +43.4 ps (run r19).
+hash, and `Clocks and resets`_ gives the clock figures. In flat timing the top
+spends up to 709.8 ps before the MAC output ``mac_rrdy[3]`` of ``u_group5``,
+beyond the partition's 680 ps budget, while flat setup keeps +43.4 ps (run
+r19).
 
 Switch core
 -----------
@@ -111,7 +122,9 @@ counted, and costs nothing more.
 Drivers and loads
 -----------------
 
-Timing is closed against these assumptions at the block pins.
+Timing is closed against these assumptions at the block pins, in functional
+mode and in scan shift. Outside delays are on ``clk`` unless the table names
+``reg_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +142,25 @@ Timing is closed against these assumptions at the block pins.
      - BUFx2 (LVT)
      - 10 fF
    * - ``reg_*``
-     - 4.5 ns on ``reg_clk``
+     - 4.5 ns on ``reg_clk``, 0 ps minimum
      - BUFx2 (LVT)
      - 5 fF
+   * - ``rst_n``
+     - 470 ps, 0 ps minimum
+     - BUFx2 (LVT)
+     -
+   * - ``scan_en``
+     - 100 ps, 0 ps minimum
+     - BUFx2 (LVT)
+     -
+   * - ``scan_in``, ``scan_out`` of chains 0 to 35
+     - 470 ps, 0 ps minimum
+     - BUFx2 (LVT)
+     - 4 fF
+   * - ``scan_in``, ``scan_out`` of chain 36
+     - 4.5 ns on ``reg_clk``, 0 ps minimum
+     - BUFx2 (LVT)
+     - 4 fF
 
 The MACs must be placed next to the south edge under their ports and the
 switch core beyond the north edge, as the outside delays assume.
