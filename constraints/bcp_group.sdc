@@ -48,7 +48,7 @@ set_load 4 $top_outputs
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 620 $mac_inputs
 set_input_delay {*}$outside -min -30 $mac_inputs
-set_output_delay {*}$outside -max 680 $mac_outputs
+set_output_delay {*}$outside -max 760 $mac_outputs
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 # Switch-core rows, requests and credits

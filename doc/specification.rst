@@ -906,7 +906,7 @@ Budgets
      - 1,176 - 470 - 35
    * - MAC and R_RDY ports, partition
      - inputs 620 ps outside (521 ps inside) from 30 ps before the clock,
-       outputs 680 ps outside (461 ps inside)
+       outputs 760 ps outside (381 ps inside)
      - the top's 470 plus its spend before the pins and a margin
        (`Port spend`_), with all MAC outputs registered at the partition pin
    * - switch-core ports, top
@@ -988,7 +988,7 @@ of the partition, so it includes the wire on both sides of the pin.
      - 86.9 ps, 60.9 ps
      - port buffer 69.6 ps
      - 593.2 ps
-     - 680 ps (below)
+     - 760 ps (below)
    * - switch-core inputs
      - 590 ps
      - 43.0 ps, 23.6 ps
@@ -1058,6 +1058,16 @@ at most 581.0 ps and a hold budget of -16.2 ps, the MAC outputs 605.3 ps, the
 switch-core inputs 660.3 ps and a hold budget of -22.4 ps, the switch-core
 outputs 836.3 ps, and the strip ports 213.6 ps (``cfg_`` and ``lend_``
 inputs) and 282.6 ps (``stat_`` outputs).
+
+On the layouts of run r19 the top put four hold cells (139.5 to 158.6 ps at SS)
+behind a MAC output of ``u_group0``, ``u_group5`` and ``u_group6``, and those
+outputs asked up to 709.8 ps against 680 ps. The hold cells follow the clock
+terms at FF, which differ from build to build, so the MAC-output budget is
+derived from the parts of the spend instead: the top's 470 ps, at most 87 ps of
+port buffer and wire (86.9 ps in run r13, 84.7 ps in run r19 where no hold cell stood), and room for
+five hold cells of about 40 ps each at SS, 760 ps in all. The partition kept
+167.2 ps of setup at these pins against the 680 ps budget (run r19), so it
+still closes with about 87 ps.
 
 Verification
 ------------

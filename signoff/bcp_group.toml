@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name = "mac_*"
 modes = ["func"]
 input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.760]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
