@@ -373,8 +373,9 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
      - ``GROUP_LENDABLE``
      - RO
      - 8:0 cells group g can still lend, taken from the ledger's scan of the
-       group. A base share applied at a link bring-up shows within 90 core
-       cycles
+       group. A base share that a link bring-up applies is counted within 88
+       core cycles of the cycle that applies it, however the grants change.
+       A read takes the count 8 to 9 core cycles after ``reg_req`` rises
    * - 0x100 + 8p + 0
      - ``PORT_CFG``
      - RW
