@@ -116,6 +116,10 @@ module bcp_group
   logic [1:0]                                  write_bank;
   logic [CELL_BITS-1:0]                        write_cell;
   logic [ROW_BITS-1:0]                         write_row;
+  logic                                        park_write;
+  logic [1:0]                                  park_bank;
+  logic [CELL_BITS-1:0]                        park_cell;
+  logic [ROW_BITS-1:0]                         park_row;
   logic [1:0]                                  reader_bank;
   logic                                        reader_busy;
   logic                                        read_valid;
@@ -239,6 +243,10 @@ module bcp_group
     .write_bank       (write_bank),
     .write_cell       (write_cell),
     .write_row        (write_row),
+    .park_write       (park_write),
+    .park_bank        (park_bank),
+    .park_cell        (park_cell),
+    .park_row         (park_row),
     .push_valid       (push_valid),
     .push_port        (push_port),
     .push_cell        (push_cell),
@@ -295,6 +303,10 @@ module bcp_group
     .write_bank       (write_bank),
     .write_cell       (write_cell),
     .write_row        (write_row),
+    .park_write       (park_write),
+    .park_bank        (park_bank),
+    .park_cell        (park_cell),
+    .park_row         (park_row),
     .read_valid       (read_valid),
     .read_bank        (reader_bank),
     .read_cell        (read_cell),
