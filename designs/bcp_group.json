@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_row",
+      "+test=one_row,short_frames,two_row_frames",
       "+test=pool",
       "+test=grants",
       "+test=discards,discard_reads",

@@ -2423,34 +2423,44 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
-  // Frames of one to four whole rows, one cell per credit, on all four ports at
-  // full load. A port often holds the last row of a frame with a one-row frame
-  // behind it, so several full ports can each have one writable row, and each
-  // must still be written before its next row completes.
-  task automatic test_short_frames();
-    int window;
+  // Rows of a frame at full load, moved by a cell off one cell less than a credit
+  // for the reason given at frame_bytes
+  function automatic int load_rows(int cpc, int low, int high);
+    int rows;
+    rows = pick(low, high);
+    if (frame_cells(rows * ROW_BYTES) == cpc - 1)
+      rows = (rows > ROWS_PER_CELL) ? rows - ROWS_PER_CELL : rows + ROWS_PER_CELL;
+    return rows;
+  endfunction
+
+  // Frames of whole rows on all four ports at full load, with as many credits of
+  // a field size as the base share takes, at most 24, and the switch core reading
+  // at full rate. The write rate then equals the arrival rate, so a cycle in which
+  // no staged row can be written stalls a port later unless it is made up.
+  task automatic full_load_rows(string name, int field, int low, int high, int window);
+    int cpc;
     int stalls;
     longint words;
     longint start;
     longint span;
-    window = 100000;
     for (int port = 0; port < GROUP_PORTS; port++)
-      write_register(port, REG_PORT_CFG, (24 << 16) | 100);
+      write_register(port, REG_PORT_CFG, (fit_login(pending_base[port], field, 24) << 16) | field);
     all_links_up();
     ready_percent = 100;
     request_percent = 100;
 
     // keep two frames queued on every port through the window
+    cpc = cells_per_credit(field);
     for (int port = 0; port < GROUP_PORTS; port++)
       repeat (2)
-        send(port, pick(1, 4) * ROW_BYTES);
+        send(port, load_rows(cpc, low, high) * ROW_BYTES);
     stalls = 0;
     words = 0;
     start = cycle;
     while (cycle - start < window) begin
       for (int port = 0; port < GROUP_PORTS; port++)
         if (send_queue[port].size() < 2)
-          send(port, pick(1, 4) * ROW_BYTES);
+          send(port, load_rows(cpc, low, high) * ROW_BYTES);
       cycles(1);
       for (int port = 0; port < GROUP_PORTS; port++) begin
         if (!prev_valid[port]) begin
@@ -2464,12 +2474,27 @@ module bcp_group_tb;
       end
     end
     span = cycle - start;
-    note($sformatf("short_frames: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
-                   words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
+    note($sformatf("%s: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
+                   name, words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
     for (int port = 0; port < GROUP_PORTS; port++)
       send_queue[port].delete();
-    drain("short frames");
+    drain(name);
     read_port_status();
+  endtask
+
+  // Frames of one to four whole rows, one cell per credit. A port often holds
+  // the last row of a frame with a one-row frame behind it, and the four ports
+  // complete their rows in the same cycles, so the few staged rows can all lie
+  // on the reader's bank.
+  task automatic test_short_frames();
+    full_load_rows("short_frames", 100, 1, 4, 100000);
+  endtask
+
+  // Frames of one or two whole rows at three cells per credit, the 21 credits
+  // that a base share of 64 cells takes. One-row frames read back to back hold
+  // the reader on one bank for as long as their cells started on it.
+  task automatic test_two_row_frames();
+    full_load_rows("two_row_frames", 356, 1, 2, 50000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2590,6 +2615,7 @@ module bcp_group_tb;
         "discard_reads": test_discard_reads();
         "bring_up_retry": test_bring_up_retry();
         "short_frames": test_short_frames();
+        "two_row_frames": test_two_row_frames();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
     end
