@@ -712,13 +712,17 @@ Design specification or the Interface specification.
        cycle: 4 stalled port-cycles in 100,000 cycles at seed 1, and some at
        every seed from 1 to 24.
      - medium
-     - Open. At full load rows arrive at one per cycle, so a cycle in which
-       every staged row waits for the reader's bank is never made up, and the
-       reader can hold one bank for several cycles while it reads one-row
-       cells. A trial that orders cornered ports by deadline and counts a held
-       one-row frame as cornering roughly halved the stalls (248 against 472
-       port-cycles in 48 runs of 200,000 cycles) and still failed at 22 of 24
-       seeds. A stronger order gave 4 but broke ``test=urgent_row``. Neither
-       is in the release.
-     - ``bcp_group_tb`` ``test=short_frames``, failing, outside the sign-off
-       bench
+     - At full load rows arrive at exactly one per cycle, so a cycle in which
+       every staged row waited for the reader's bank was never made up. In the
+       stalls measured, every staged row lay on the reader's bank, with two to
+       four rows staged and the four ports completing rows in the same cycles.
+       Priority orders only halved the stalls. The store now takes a second
+       write per cycle: a port whose ready rows all wait for the reader's bank
+       parks its oldest one in a group register, which is written on a third
+       bank once the reader leaves it. New cells start on the banks off the
+       reader's in turn, since one-row frames read back to back otherwise hold
+       the reader on one bank. No stalled port-cycle remains at seeds 1 to 24
+       (Design specification, Frame store).
+     - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``
+       (frames of one or two rows at three cells per credit), both failing at
+       seeds 1 to 24 before the fix, in the run ``test=one_row,short_frames,two_row_frames``
