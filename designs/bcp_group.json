@@ -43,7 +43,7 @@
       "+test=one_row",
       "+test=pool",
       "+test=grants",
-      "+test=discards,discard_reads,discard_idle,discard_queued",
+      "+test=discards,discard_reads,discard_idle,discard_queued,discard_release",
       "+test=settings",
       "+test=base_share",
       "+test=link,bring_up_retry",

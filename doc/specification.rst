@@ -80,7 +80,8 @@ Partition ``bcp_group``
      - 6,500
    * - descriptor queues
      - ``u_desc``
-     - one FIFO of ``DESC_DEPTH`` frames per port, about 36 bits per entry
+     - two FIFOs of ``DESC_DEPTH`` frames per port, one of good frames (22
+       bits per entry) and one of discarded frames (13 bits per entry)
      - 8,000
    * - frame store
      - ``u_store``
@@ -98,7 +99,8 @@ Partition ``bcp_group``
      - 2,000
    * - egress reader
      - ``u_egress``
-     - request queue of two, chain walk, releases, row output register
+     - request queue of two, a staged frame per port, two discarded frames
+       taken for release, chain walk, releases, row output register
      - 3,000
    * - group configuration
      - ``u_gcfg``
@@ -1138,9 +1140,8 @@ every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
 run r12 gives the seeds that fail. The read latency counts from the cycle in
 which a request is accepted to the first cycle with ``sw_row_valid``, and the
 testbench measures every request made while no frame of its group is requested
-and not yet sent, whatever discarded frames wait for release. It expects four
-cycles, or up to one more for each discarded frame that lies right ahead of the
-requested frame on its port (Interface specification, Switch core). Traffic
+and not yet sent, whatever discarded frames wait for release, and it expects
+four cycles for each (Interface specification, Switch core). Traffic
 alone need not make such a request, so each run ends with one, for a frame of
 the first port that has a link and credit.
 
@@ -1168,13 +1169,18 @@ passes only when the testbench fails with the check that the fault is aimed at.
        R_RDYs and releases meet R_RDY decisions
    * - ``test=grants``
      - grant writes in mid-traffic that grow, cut and zero the grants
-   * - ``test=discards,discard_reads``
+   * - ``test=discards,discard_reads,discard_idle,discard_queued,discard_release``
      - errored, cut and uncredited frames, frames of exactly one credit, an
        oversize frame that stops at the edge of its credit, and cut frames
        ending among short frames of the other ports. Then errored frames of 1 to
        15 cells ending on local port 1, or on port 2 just ahead of a 32-byte
        frame, while a 2,176-byte frame is read, with the short frame
-       requested idle or queued, and row times compared exactly
+       requested idle or queued. Then an idle request behind a discarded frame
+       of its own port with six discarded frames of other ports waiting, three
+       requests of one port in consecutive cycles with discarded frames
+       between the second and third frame, and the release times of
+       discarded frames of 1 to 17 cells, idle and after a backlog of one-row
+       frames read back to back
    * - ``test=settings``
      - ``PORT_CFG`` and ``BASE_SHARE`` written behind grant writes and applied
        at bring-up, login credits past ``DESC_DEPTH``, writes to read-only
@@ -1206,8 +1212,11 @@ passes only when the testbench fails with the check that the fault is aimed at.
      - core resets of 1, 2, 5 and 17 cycles in mid-traffic. Then port
        settings written, a core reset in mid-traffic, and the settings read and used
        after it, with an access in the first cycle after the reset
-   * - ``test=random``
-     - all of the above at random, with gaps in the MAC streams
+   * - ``test=random,discard_random``
+     - all of the above at random, with gaps in the MAC streams. Then short
+       frames with errors and cuts on three ports and long errored frames on
+       the fourth, each round stored and then requested back to back, often
+       for one port in a row
 
 The top testbench cannot see cell numbers. Runs of releases of one parity are
 therefore driven only through the traffic that causes them (``test=drain``,

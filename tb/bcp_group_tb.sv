@@ -11,6 +11,7 @@ module bcp_group_tb;
   localparam int LINK_TIMEOUT = 3000;
   localparam int RETRY_CYCLES = 12;
   localparam int DRAIN_TIMEOUT = 20000;
+  localparam int RELEASE_BASE = 6;
 
   // run settings
   string test_name;
@@ -120,6 +121,8 @@ module bcp_group_tb;
     int end_return;
     bit discard;
     bit ended;
+    longint ended_at;
+    longint freed_at;
     bit requested;
     longint accepted;
     longint row0;
@@ -155,6 +158,7 @@ module bcp_group_tb;
   int lend_decisions;
   int reads_checked;
   int discards_released;
+  int longest_release;
   int latency_checks;
   int discard_latency_checks;
   int abandoned_claims;
@@ -628,25 +632,19 @@ module bcp_group_tb;
 
   // A port's cells are released by two streams: the requested frames, in the
   // order of their requests, and the discarded frames, in the order in which
-  // they ended, once at most one good frame ahead of them is not yet requested.
-  // The ports show only that one cell of the port came free, so the bench keeps
-  // bounds on the cells that went to the requested frames.
+  // they ended, from their end on. The ports show only that one cell of the
+  // port came free, so the bench keeps bounds on the cells that went to the
+  // requested frames.
   function automatic void stream_cells(int port, output int read_cells, output int discard_cells);
-    int unasked;
     read_cells = 0;
     discard_cells = 0;
-    unasked = 0;
     foreach (held_frames[port][index]) begin
       group_frame entry;
       entry = held_frames[port][index];
-      if (entry.discard && entry.ended && unasked <= 1)
+      if (entry.discard && entry.ended)
         discard_cells += entry.cells;
-      else if (entry.discard)
-        unasked = 2;
-      else if (entry.requested)
+      else if (!entry.discard && entry.requested)
         read_cells += entry.cells;
-      else
-        unasked++;
     end
   endfunction
 
@@ -714,6 +712,9 @@ module bcp_group_tb;
       if (entry.discard && discard_left >= entry.cells) begin
         discard_left -= entry.cells;
         discards_released += entry.cells;
+        entry.freed_at = cycle;
+        if (cycle - entry.ended_at > longest_release)
+          longest_release = int'(cycle - entry.ended_at);
         done = 1;
       end else if (!entry.discard && entry.requested && read_left >= entry.cells) begin
         read_left -= entry.cells;
@@ -847,6 +848,7 @@ module bcp_group_tb;
           count_discard(port);
         if (mac_entry[port] != null) begin
           mac_entry[port].ended = 1;
+          mac_entry[port].ended_at = cycle - 1;
           if (mac_entry[port].end_return != 0)
             end_returns[port].push_back(mac_entry[port].end_return);
           if (!mac_entry[port].discard) begin
@@ -2540,6 +2542,7 @@ module bcp_group_tb;
     all_links_up();
     checked = latency_checks;
     behind = discard_latency_checks;
+    longest_release = 0;
     for (int round = 0; round < 100; round++) begin
       ready_percent = chance(70) ? 100 : pick(40, 100);
       repeat_percent = pick(30, 95);
@@ -2561,12 +2564,84 @@ module bcp_group_tb;
     end
     repeat_percent = 0;
     drain("discard_random");
-    note($sformatf("discard_random: %0d row-0 times checked, %0d of them behind discarded frames of their port",
-                   latency_checks - checked, discard_latency_checks - behind));
+    note($sformatf("discard_random: %0d row-0 times checked, %0d of them behind discarded frames of their port, discarded frames released at most %0d cycles after their last word",
+                   latency_checks - checked, discard_latency_checks - behind, longest_release));
     if (discard_latency_checks - behind < 200)
       miss("frames", $sformatf("discard_random: only %0d row-0 times checked behind discarded frames of their port",
                                discard_latency_checks - behind));
     read_port_status();
+  endtask
+
+  // cycles from the last word of a discarded frame to the release of its last cell, at most
+  function automatic int release_cycles(int cells);
+    return 2 * cells + RELEASE_BASE;
+  endfunction
+
+  // Wait until the last discarded frame of a port has ended and is released.
+  task automatic wait_discard(int port, output group_frame entry);
+    longint start;
+    while (held_frames[port].size() == 0 || !held_frames[port][held_frames[port].size() - 1].ended)
+      cycles(1);
+    entry = held_frames[port][held_frames[port].size() - 1];
+    start = cycle;
+    while (held_frames[port].size() > 0 && cycle - start < 500)
+      cycles(1);
+    if (held_frames[port].size() > 0)
+      miss("release", $sformatf("%s not released 500 cycles after its end", entry.frame.describe()));
+  endtask
+
+  // Discarded frames of 1 to 17 cells end on port 1 with nothing else stored,
+  // and each must be released within release_cycles of its last word. Then a
+  // discarded frame of 17 cells ends on port 1 as a backlog of one-row frames
+  // of ports 0, 2 and 3 is read back to back, which leaves the reader no cycle
+  // for its release, and it must be released within release_cycles of the
+  // last row of the backlog.
+  task automatic test_discard_release();
+    group_frame entry;
+    longint backlog_end;
+    int held;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      if (port != 1)
+        write_register(port, REG_PORT_CFG, (12 << 16) | 100);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 0;
+    for (int cells = 1; cells <= 17; cells++) begin
+      send(1, (cells - 1) * CELL_BYTES + pick(1, CELL_BYTES), 1);
+      wait_discard(1, entry);
+      note($sformatf("discard_release: errored frame of %0d cells released %0d cycles after its last word", cells,
+                     entry.freed_at - entry.ended_at));
+      if (entry.freed_at - entry.ended_at > release_cycles(cells))
+        miss("release", $sformatf("discard_release: errored frame of %0d cells released %0d cycles after its last word, expected at most %0d",
+                                  cells, entry.freed_at - entry.ended_at, release_cycles(cells)));
+      cycles(pick(1, 20));
+    end
+
+    // store the backlog, and request it as the long frame ends
+    for (int port = 0; port < GROUP_PORTS; port++)
+      if (port != 1)
+        repeat (12)
+          send(port, pick(1, ROW_BYTES));
+    while (unrequested[0].size() + unrequested[2].size() + unrequested[3].size() < 36)
+      cycles(1);
+    send(1, 2176, 1);
+    while (mac_frame[1] == null || mac_word[1] < frame_words(2176) - 4)
+      cycles(1);
+    request_percent = 100;
+    while (requests.size() > 0 || unrequested[0].size() + unrequested[2].size() + unrequested[3].size() > 0)
+      cycles(1);
+    backlog_end = last_eof_take;
+    request_percent = 0;
+    held = held_of(stat_held, 1) - credit[1] * cpc_of(stat_cells_per_credit, 1);
+    note($sformatf("discard_release: backlog of 36 one-row frames read, %0d of the 17 discarded cells of port 1 still held",
+                   held));
+    wait_discard(1, entry);
+    note($sformatf("discard_release: errored frame of 17 cells released %0d cycles after the last row of the backlog",
+                   entry.freed_at - backlog_end));
+    if (entry.freed_at - backlog_end > release_cycles(17))
+      miss("release", $sformatf("discard_release: errored frame of 17 cells released %0d cycles after the backlog, expected at most %0d",
+                                entry.freed_at - backlog_end, release_cycles(17)));
+    drain("discard_release");
   endtask
 
   // Frames of one to four whole rows, one cell per credit, on all four ports at
@@ -2740,6 +2815,7 @@ module bcp_group_tb;
         "discard_idle": test_discard_idle();
         "discard_queued": test_discard_queued();
         "discard_random": test_discard_random();
+        "discard_release": test_discard_release();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
     end
