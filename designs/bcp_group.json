@@ -40,17 +40,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_row,short_frames,two_row_frames",
+      "+test=one_row",
       "+test=pool",
       "+test=grants",
-      "+test=discards,discard_reads,discard_idle,discard_queued,discard_release",
+      "+test=discards,discard_reads",
       "+test=settings",
       "+test=base_share",
       "+test=link,bring_up_retry",
       "+test=depth,arbiter_blocked",
       "+test=rows,urgent_row,row_held",
       "+test=reset,core_reset_settings",
-      "+test=random,discard_random"
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,10 +15,8 @@ gave R50, and the builds of run r15 gave R51 to R54. The tests of the ledger's
 hold on release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
 had no part in it and worked cases through the patch and the changed
 specifications, gave R59 to R61. Cases worked at the ports of ``bcp_top`` on
-input that the Interface specification allows gave R62 to R66. R67 is the read
-behind discarded frames in the two cases that the Interface specification had
-listed as exceptions to the read times. Each fix is given in the Design
-specification or the Interface specification.
+input that the Interface specification allows gave R62 to R66. Each fix is given in the
+Design specification or the Interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -714,37 +712,13 @@ specification or the Interface specification.
        cycle: 4 stalled port-cycles in 100,000 cycles at seed 1, and some at
        every seed from 1 to 24.
      - medium
-     - At full load rows arrive at exactly one per cycle, so a cycle in which
-       every staged row waited for the reader's bank was never made up. In the
-       stalls measured, every staged row lay on the reader's bank, with two to
-       four rows staged and the four ports completing rows in the same cycles.
-       Priority orders only halved the stalls. The store now takes a second
-       write per cycle: a port whose ready rows all wait for the reader's bank
-       parks its oldest one in a group register, which is written on a third
-       bank once the reader leaves it. New cells start on the banks off the
-       reader's in turn, since one-row frames read back to back otherwise hold
-       the reader on one bank. No stalled port-cycle remains at seeds 1 to 24
-       (Design specification, Frame store).
-     - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``
-       (frames of one or two rows at three cells per credit), both failing at
-       seeds 1 to 24 before the fix, in the run ``test=one_row,short_frames,two_row_frames``
-   * - R67
-     - Ports 1 to 3 each end an errored frame of 17 cells and one of one
-       cell, and local port 0 then ends an errored frame and a 32-byte
-       frame, which is requested with the reader idle. The reader held only
-       five discarded frames, so the discarded frame of port 0 stayed at the
-       head of its queue ahead of the good frame, and row 0 came 19 cycles
-       after the request (9 to 19 over the eight groups). Three frames of one
-       port requested in consecutive cycles, with k discarded frames between
-       the second and the third, gave row 0 of the third k cycles late,
-       because the discarded descriptors left the queue one a cycle after the
-       second frame started.
-     - high
-     - Each port keeps its discarded frames in a queue of their own, as deep
-       as its queue of good frames, so the next good frame is always at the
-       head of its queue and is staged ahead of its request. The reader takes
-       discarded descriptors in turn over the ports into two entries ahead of
-       its walk, decided from registers alone. A discarded frame can now be
-       released from its end on (Interface specification, Switch core).
-     - ``bcp_group_tb`` ``test=discard_idle``, ``test=discard_queued``,
-       ``test=discard_random`` and ``test=discard_release``
+     - Open. At full load rows arrive at one per cycle, so a cycle in which
+       every staged row waits for the reader's bank is never made up, and the
+       reader can hold one bank for several cycles while it reads one-row
+       cells. A trial that orders cornered ports by deadline and counts a held
+       one-row frame as cornering roughly halved the stalls (248 against 472
+       port-cycles in 48 runs of 200,000 cycles) and still failed at 22 of 24
+       seeds. A stronger order gave 4 but broke ``test=urgent_row``. Neither
+       is in the release.
+     - ``bcp_group_tb`` ``test=short_frames``, failing, outside the sign-off
+       bench

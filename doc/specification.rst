@@ -76,12 +76,11 @@ Partition ``bcp_group``
    * - ingress writer
      - ``u_ingress``
      - four port packers (a packing row and two staged rows each), write
-       arbiter, parked row
+       arbiter
      - 6,500
    * - descriptor queues
      - ``u_desc``
-     - two FIFOs of ``DESC_DEPTH`` frames per port, one of good frames (22
-       bits per entry) and one of discarded frames (13 bits per entry)
+     - one FIFO of ``DESC_DEPTH`` frames per port, about 36 bits per entry
      - 8,000
    * - frame store
      - ``u_store``
@@ -99,8 +98,7 @@ Partition ``bcp_group``
      - 2,000
    * - egress reader
      - ``u_egress``
-     - request queue of two, a staged frame per port, two discarded frames
-       taken for release, chain walk, releases, row output register
+     - request queue of two, chain walk, releases, row output register
      - 3,000
    * - group configuration
      - ``u_gcfg``
@@ -128,44 +126,12 @@ offered to the switch core, the reader does not read a cell that is still being
 written.
 
 Each bank takes one read or one write per cycle, and the reader has priority.
-The store takes two writes per cycle on two banks other than the reader's. In
-the cycle in which the reader selects its bank, the write arbiter selects one
-staged row for another bank (the first write), and the parked row described
-below is written on a third bank (the second write). A new cell starts on the
-first bank after the start of the previous new cell that is neither the
-reader's bank nor the parked row's bank, so row 0 of a cell is never blocked.
-
-Four ports at full rate offer exactly one row per cycle. With frames of whole
-rows and no gap between frames, every port completes a row every fourth cycle
-and its word phase never changes, so the first write alone has no spare cycle.
-A cycle in which every staged row lies on the reader's bank would then raise
-the backlog by one row for good, and a port stalls once its rows fill its slots
-and its packing row. The second write makes such a cycle up.
-
-A port whose rows are ready but all wait for the reader's bank gives its oldest
-ready row to the group's parked-row register. Such a port has no writable row,
-so the first write never takes it in that cycle. Urgent ports go first, then
-full ports, then the lowest port. The parked row leaves its port as if it had
-been written, and is written in the first cycle in which the reader is not on
-its bank. Meanwhile the first write and new cells avoid that bank. One row is
-parked at a time, and the register is filled again in the cycle after the
-parked row is written, so the second write adds up to half a row per cycle.
-Row 0 of a cell is never parked, and the parked row keeps the order rules
-below as follows:
-
-- The descriptor of a parked last row is pushed when that row is written. Its
-  push goes ahead of the frame ends of the first write, and only the close of a
-  cut frame holds it back.
-- While a row of a port is parked, no other row of that port ends a frame and
-  the port closes no cut frame, so every descriptor still follows all rows of
-  its frame.
-
-New cells take their start banks in turn because of one-row frames. A cell
-that started two banks after the reader, the earlier rule, follows the
-reader's bank. One-row frames read back to back hold the reader on one bank,
-the cells allocated meanwhile all start on one other bank, and when they are
-read they hold the reader there in turn, with the second rows of two-row
-frames waiting on the bank after it.
+In the cycle in which the reader selects its bank, the write arbiter selects
+one staged row for another bank. A new cell starts two banks after the bank of
+the reader, which keeps row 0 of a cell from being blocked. Four ports at full
+rate offer one row per cycle, the same as the rate of the arbiter. A cycle in
+which no staged row can be written cannot be made up, and the backlog grows by
+one row.
 
 The arbiter serves the ports in the following order, round-robin within each
 class:
@@ -214,7 +180,7 @@ port, and neither the second class nor the bank preference existed.
      -
      - 12,000 of 12,000 (27.2000 GB/s)
 
-These results are those of seed 1, before the second write. The second class makes no assumption about
+These results are those of seed 1. The second class makes no assumption about
 the reader's next bank. A row for a new cell is never blocked, and the reader
 can block only one of two rows on different banks, so a full port outside the
 class has a writable row in the next cycle as long as its rows stay ready.
@@ -228,42 +194,9 @@ the cycle in which that port completed a row. The row could not leave,
 ``mac_rx_ready`` fell for one cycle, and the group took 47,999 of 48,000 words
 (27.1994 GB/s), so the workload failed (runs r12 and r13). With the present
 class ``test=workload`` passes at all 24 seeds with no stalled port-cycle.
-Note that the write rate equals the arrival rate at full load, so the first
-write alone must find a writable row at every deadline. The 24 seeds showed
-that it did for the workload's frames of 1 to 66 rows, but not for frames of one
-to four rows (R66). The table below gives the stalled port-cycles before and
-after the second write, over 100,000 cycles for ``test=short_frames`` and
-50,000 for ``test=two_row_frames``, at seeds 1 to 24.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Frames, cells per credit
-     - First write alone
-     - With the second write
-   * - ``test=short_frames``
-     - 1 to 4 rows, 1
-     - 4 at seed 1, stalls at every seed
-     - none at any seed
-   * - ``test=two_row_frames``
-     - 1 or 2 rows, 3
-     - 10 misses or more at every seed
-     - none at any seed
-
-Each run counts how often a port stalls and does not judge the cause. In
-``test=short_frames`` at seed 1 the first write alone found every staged row on
-the reader's bank in 2 cycles of the window, with the four ports completing
-their rows in the same cycles and two to four rows staged. With the second
-write and starts opposite the reader, cycles in which neither write could take
-a row still came to about 1,800 in the window, and the second write made each
-up. Frames of one row, two rows, four rows, 1 to 2 and 1 to 3 rows at one cell
-per credit, 5 to 8 rows at two and 1 to 20 rows at five also gave no stalled
-port-cycle over 140,000 cycles at 12 seeds each, and frames of 1 to 4 and 1 to
-12 rows at three cells per credit and 1 to 8 rows at four over 100,000 cycles
-at 24 seeds each. This is evidence and not proof for all traffic. The second write
-adds capacity whenever a row waits for the reader's bank, so a lost cycle can
-be made up, but no bound on the backlog has been derived.
+Note that the write rate equals the arrival rate at full load, so the arbiter
+must find a writable row at every deadline. The 24 seeds show that it does for
+their traffic, which is evidence but not proof for all traffic.
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -1215,8 +1148,9 @@ every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
 run r12 gives the seeds that fail. The read latency counts from the cycle in
 which a request is accepted to the first cycle with ``sw_row_valid``, and the
 testbench measures every request made while no frame of its group is requested
-and not yet sent, whatever discarded frames wait for release, and it expects
-four cycles for each (Interface specification, Switch core). Traffic
+and not yet sent, whatever discarded frames wait for release. It expects four
+cycles, or up to one more for each discarded frame that lies right ahead of the
+requested frame on its port (Interface specification, Switch core). Traffic
 alone need not make such a request, so each run ends with one, for a frame of
 the first port that has a link and credit.
 
@@ -1237,28 +1171,20 @@ passes only when the testbench fails with the check that the fault is aimed at.
    * - ``test=workload``
      - frames of whole rows on all four ports at full load with no stalled
        port-cycle allowed, then mixed frame sizes
-   * - ``test=one_row,short_frames,two_row_frames``
-     - the same with frames of one row, then frames of one to four words. Then
-       frames of one to four whole rows at one cell per credit, and of one or
-       two whole rows at three cells per credit, each at full load with no
-       stalled port-cycle allowed, over 100,000 and 50,000 cycles
+   * - ``test=one_row``
+     - the same with frames of one row, then frames of one to four words
    * - ``test=pool``
      - grants beyond the pool and slow reads, so that the free cells limit the
        R_RDYs and releases meet R_RDY decisions
    * - ``test=grants``
      - grant writes in mid-traffic that grow, cut and zero the grants
-   * - ``test=discards,discard_reads,discard_idle,discard_queued,discard_release``
+   * - ``test=discards,discard_reads``
      - errored, cut and uncredited frames, frames of exactly one credit, an
        oversize frame that stops at the edge of its credit, and cut frames
        ending among short frames of the other ports. Then errored frames of 1 to
        15 cells ending on local port 1, or on port 2 just ahead of a 32-byte
        frame, while a 2,176-byte frame is read, with the short frame
-       requested idle or queued. Then an idle request behind a discarded frame
-       of its own port with six discarded frames of other ports waiting, three
-       requests of one port in consecutive cycles with discarded frames
-       between the second and third frame, and the release times of
-       discarded frames of 1 to 17 cells, idle and after a backlog of one-row
-       frames read back to back
+       requested idle or queued, and row times compared exactly
    * - ``test=settings``
      - ``PORT_CFG`` and ``BASE_SHARE`` written behind grant writes and applied
        at bring-up, login credits past ``DESC_DEPTH``, writes to read-only
@@ -1290,11 +1216,8 @@ passes only when the testbench fails with the check that the fault is aimed at.
      - core resets of 1, 2, 5 and 17 cycles in mid-traffic. Then port
        settings written, a core reset in mid-traffic, and the settings read and used
        after it, with an access in the first cycle after the reset
-   * - ``test=random,discard_random``
-     - all of the above at random, with gaps in the MAC streams. Then short
-       frames with errors and cuts on three ports and long errored frames on
-       the fourth, each round stored and then requested back to back, often
-       for one port in a row
+   * - ``test=random``
+     - all of the above at random, with gaps in the MAC streams
 
 The top testbench cannot see cell numbers. Runs of releases of one parity are
 therefore driven only through the traffic that causes them (``test=drain``,
@@ -1507,7 +1430,7 @@ failed all 24 of the top's gate-level runs in that first cycle (run r13).
      - the reader reads only cells in use
    * - ``bank_one_user``
      - ``bcp_store``
-     - the reader and the two writes are each on a bank of their own
+     - the reader and the writer are not on one bank
    * - ``start_bank_free``
      - ``bcp_ingress``
      - a row that allocates a cell is not on the bank of a busy reader

@@ -15,20 +15,14 @@ module bcp_desc
   input  logic [1:0]                                  push_start,
   input  logic [FRAME_BYTE_BITS-1:0]                  push_bytes,
   input  logic                                        push_discard,
-  input  logic [FRAME_CELL_BITS-1:0]                  push_cells,
 
-  // registered head of each queue of good frames
+  // registered head of each queue
   output logic [GROUP_PORTS-1:0]                      head_valid,
   output logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       head_cell,
   output logic [GROUP_PORTS-1:0][1:0]                 head_start,
   output logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] head_bytes,
+  output logic [GROUP_PORTS-1:0]                      head_discard,
   input  logic [GROUP_PORTS-1:0]                      pop,
-
-  // registered head of each queue of discarded frames
-  output logic [GROUP_PORTS-1:0]                      discard_valid,
-  output logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       discard_cell,
-  output logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0] discard_cells,
-  input  logic [GROUP_PORTS-1:0]                      discard_pop,
 
   // frame credits to the switch core
   output logic                                        sw_cred_valid,
@@ -37,33 +31,11 @@ module bcp_desc
 );
 
   localparam int POINTER_BITS = $clog2(DESC_DEPTH);
-  localparam int ENTRY_BITS = CELL_BITS + 2 + FRAME_BYTE_BITS;
-  localparam int DISCARD_BITS = CELL_BITS + FRAME_CELL_BITS;
+  localparam int ENTRY_BITS = CELL_BITS + 2 + FRAME_BYTE_BITS + 1;
 
-  logic [ENTRY_BITS-1:0]   push_entry;
-  logic                    discard_push;
-  logic [1:0]              discard_port;
-  logic [DISCARD_BITS-1:0] discard_entry;
+  logic [ENTRY_BITS-1:0] push_entry;
 
-  assign push_entry = {push_bytes, push_start, push_cell};
-
-  // Push a discarded frame a cycle late from registers of its own, which keep
-  // the entries' fanout off the push registers that the credit counts share.
-  // The entry keeps only the first cell and the cell count for the release.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      discard_push <= 1'b0;
-    end else begin
-      discard_push <= push_valid && push_discard;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push_valid && push_discard) begin
-      discard_port <= push_port;
-      discard_entry <= {push_cells, push_cell};
-    end
-  end
+  assign push_entry = {push_discard, push_bytes, push_start, push_cell};
 
   for (genvar port = 0; port < GROUP_PORTS; port++) begin : g_queue
 
@@ -78,7 +50,7 @@ module bcp_desc
     logic [ENTRY_BITS-1:0]                 head_entry;
     logic [ENTRY_BITS-1:0]                 head_next;
 
-    assign push_here = push_valid && !push_discard && (push_port == 2'(port));
+    assign push_here = push_valid && (push_port == 2'(port));
 
     // store entries, each behind its own clock gate
     for (genvar slot = 0; slot < DESC_DEPTH; slot++) begin : g_entry
@@ -154,99 +126,7 @@ module bcp_desc
     assign head_cell[port] = head_entry[CELL_BITS-1:0];
     assign head_start[port] = head_entry[CELL_BITS +: 2];
     assign head_bytes[port] = head_entry[CELL_BITS+2 +: FRAME_BYTE_BITS];
-
-  end
-
-  // Discarded frames wait in queues of their own, as deep as the good ones,
-  // so that no good frame waits behind one and a port never fills its queue.
-  for (genvar port = 0; port < GROUP_PORTS; port++) begin : g_discard
-
-    logic [DESC_DEPTH-1:0][DISCARD_BITS-1:0] entry;
-    logic [DESC_DEPTH-1:0]                   entry_clock;
-    logic [POINTER_BITS-1:0]                 write_pointer;
-    logic [POINTER_BITS-1:0]                 second_pointer;
-    logic [POINTER_BITS:0]                   count;
-    logic                                    push_here;
-    logic                                    head_load;
-    logic [DISCARD_BITS-1:0]                 second_entry;
-    logic [DISCARD_BITS-1:0]                 head_entry;
-    logic [DISCARD_BITS-1:0]                 head_next;
-
-    assign push_here = discard_push && (discard_port == 2'(port));
-
-    // store entries, each behind its own clock gate
-    for (genvar slot = 0; slot < DESC_DEPTH; slot++) begin : g_entry
-      bcp_clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (push_here && (write_pointer == POINTER_BITS'(slot))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clock[slot])
-      );
-
-      logic [DISCARD_BITS-1:0] entry_register;
-
-      always_ff @(posedge entry_clock[slot]) begin
-        entry_register <= discard_entry;
-      end
-
-      assign entry[slot] = entry_register;
-    end
-
-    // select the entry behind the head
-    always_comb begin
-      second_entry = '0;
-      for (int slot = 0; slot < DESC_DEPTH; slot++) begin
-        if (second_pointer == POINTER_BITS'(slot)) begin
-          second_entry = entry[slot];
-        end
-      end
-    end
-
-    // refill the head register on a pop, or on a push into an empty queue
-    always_comb begin
-      head_load = 1'b0;
-      head_next = second_entry;
-      if (discard_pop[port]) begin
-        head_load = 1'b1;
-        if (count == (POINTER_BITS+1)'(1)) begin
-          head_next = discard_entry;
-        end
-      end else if (count == '0) begin
-        head_load = push_here;
-        head_next = discard_entry;
-      end
-    end
-
-    // head register, reset because it addresses the link RAMs
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        head_entry <= '0;
-      end else if (head_load) begin
-        head_entry <= head_next;
-      end
-    end
-
-    // advance pointers and count
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer <= '0;
-        second_pointer <= POINTER_BITS'(1);
-        count <= '0;
-        discard_valid[port] <= 1'b0;
-      end else begin
-        if (push_here) begin
-          write_pointer <= (write_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-        end
-        if (discard_pop[port]) begin
-          second_pointer <= (second_pointer == POINTER_BITS'(DESC_DEPTH - 1)) ? '0 : second_pointer + 1'b1;
-        end
-        count <= count + (POINTER_BITS+1)'(push_here) - (POINTER_BITS+1)'(discard_pop[port]);
-        discard_valid[port] <= (count + (POINTER_BITS+1)'(push_here) - (POINTER_BITS+1)'(discard_pop[port])) != '0;
-      end
-    end
-
-    assign discard_cell[port] = head_entry[CELL_BITS-1:0];
-    assign discard_cells[port] = head_entry[CELL_BITS +: FRAME_CELL_BITS];
+    assign head_discard[port] = head_entry[ENTRY_BITS-1];
 
   end
 

@@ -116,10 +116,6 @@ module bcp_group
   logic [1:0]                                  write_bank;
   logic [CELL_BITS-1:0]                        write_cell;
   logic [ROW_BITS-1:0]                         write_row;
-  logic                                        park_write;
-  logic [1:0]                                  park_bank;
-  logic [CELL_BITS-1:0]                        park_cell;
-  logic [ROW_BITS-1:0]                         park_row;
   logic [1:0]                                  reader_bank;
   logic                                        reader_busy;
   logic                                        read_valid;
@@ -137,11 +133,8 @@ module bcp_group
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       head_cell;
   logic [GROUP_PORTS-1:0][1:0]                 head_start;
   logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] head_bytes;
+  logic [GROUP_PORTS-1:0]                      head_discard;
   logic [GROUP_PORTS-1:0]                      desc_pop;
-  logic [GROUP_PORTS-1:0]                      discard_valid;
-  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       discard_cell;
-  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0] discard_cells;
-  logic [GROUP_PORTS-1:0]                      discard_pop;
   logic [GROUP_PORTS-1:0]                      request_dropped;
 
   // register the reset; pin registers also clear while the input is low
@@ -246,10 +239,6 @@ module bcp_group
     .write_bank       (write_bank),
     .write_cell       (write_cell),
     .write_row        (write_row),
-    .park_write       (park_write),
-    .park_bank        (park_bank),
-    .park_cell        (park_cell),
-    .park_row         (park_row),
     .push_valid       (push_valid),
     .push_port        (push_port),
     .push_cell        (push_cell),
@@ -288,16 +277,12 @@ module bcp_group
     .push_start       (push_start),
     .push_bytes       (push_bytes),
     .push_discard     (push_discard),
-    .push_cells       (frame_end_cells),
     .head_valid       (head_valid),
     .head_cell        (head_cell),
     .head_start       (head_start),
     .head_bytes       (head_bytes),
+    .head_discard     (head_discard),
     .pop              (desc_pop),
-    .discard_valid    (discard_valid),
-    .discard_cell     (discard_cell),
-    .discard_cells    (discard_cells),
-    .discard_pop      (discard_pop),
     .sw_cred_valid    (sw_cred_valid),
     .sw_cred_port     (sw_cred_port),
     .sw_cred_bytes    (sw_cred_bytes)
@@ -310,10 +295,6 @@ module bcp_group
     .write_bank       (write_bank),
     .write_cell       (write_cell),
     .write_row        (write_row),
-    .park_write       (park_write),
-    .park_bank        (park_bank),
-    .park_cell        (park_cell),
-    .park_row         (park_row),
     .read_valid       (read_valid),
     .read_bank        (reader_bank),
     .read_cell        (read_cell),
@@ -339,11 +320,8 @@ module bcp_group
     .head_cell        (head_cell),
     .head_start       (head_start),
     .head_bytes       (head_bytes),
+    .head_discard     (head_discard),
     .desc_pop         (desc_pop),
-    .discard_valid    (discard_valid),
-    .discard_cell     (discard_cell),
-    .discard_cells    (discard_cells),
-    .discard_pop      (discard_pop),
     .push_valid       (push_valid),
     .push_port        (push_port),
     .push_discard     (push_discard),

@@ -45,12 +45,6 @@ module bcp_ingress
   output logic [CELL_BITS-1:0]                        write_cell,
   output logic [ROW_BITS-1:0]                         write_row,
 
-  // second store write, of the parked row
-  output logic                                        park_write,
-  output logic [1:0]                                  park_bank,
-  output logic [CELL_BITS-1:0]                        park_cell,
-  output logic [ROW_BITS-1:0]                         park_row,
-
   // descriptor push
   output logic                                        push_valid,
   output logic [1:0]                                  push_port,
@@ -65,7 +59,6 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        row_full;
   logic [GROUP_PORTS-1:0]                        row_urgent;
   logic [GROUP_PORTS-1:0]                        row_cornered;
-  logic [GROUP_PORTS-1:0]                        row_parkable;
   logic [GROUP_PORTS-1:0]                        row_grant;
   logic [GROUP_PORTS-1:0][ROW_BITS-1:0]          row_data;
   logic [GROUP_PORTS-1:0]                        row_new_cell;
@@ -86,17 +79,13 @@ module bcp_ingress
 
   // arbitration
   logic [1:0]                                    alloc_start;
-  logic [1:0]                                    last_start;
   logic                                          end_blocked;
-  logic [GROUP_PORTS-1:0]                        close_request;
-  logic [GROUP_PORTS-1:0]                        port_end_blocked;
   logic [1:0]                                    end_port;
   logic [GROUP_PORTS-1:0]                        contenders;
   logic [GROUP_PORTS-1:0]                        soon;
   logic [1:0]                                    pick_pointer;
   logic                                          picked;
   logic [1:0]                                    picked_port;
-  logic [GROUP_PORTS-1:0]                        pick_grant;
   logic                                          end_valid;
   logic [1:0]                                    end_port_selected;
   logic [CELL_BITS-1:0]                          end_cell;
@@ -104,46 +93,9 @@ module bcp_ingress
   logic [FRAME_BYTE_BITS-1:0]                    end_bytes;
   logic                                          end_discard;
   logic [FRAME_CELL_BITS-1:0]                    end_cells;
-  logic                                          row_end;
 
-  // parked row, taken from a port whose rows all wait for a bank
-  logic                                          park_valid;
-  logic [1:0]                                    park_port;
-  logic                                          park_last;
-  logic                                          park_discard;
-  logic [FRAME_BYTE_BITS-1:0]                    park_bytes;
-  logic [FRAME_CELL_BITS-1:0]                    park_cells;
-  logic [CELL_BITS-1:0]                          park_head_cell;
-  logic [1:0]                                    park_head_start;
-  logic                                          park_free;
-  logic [GROUP_PORTS-1:0]                        park_candidates;
-  logic [GROUP_PORTS-1:0]                        park_grant;
-  logic [1:0]                                    park_pick;
-  logic                                          park_take;
-  logic                                          park_end;
-  logic                                          park_clock;
-
-  // Start each new cell on the first bank after the last start that neither the
-  // reader nor the parked row takes. Cells that started opposite a reader held on
-  // one bank by one-row frames would all start on one bank and hold it again.
-  always_comb begin
-    alloc_start = last_start + 2'd3;
-    for (int step = 2; step >= 1; step--) begin
-      logic [1:0] bank;
-      bank = last_start + 2'(step);
-      if ((bank != reader_bank) && !(park_valid && (bank == park_bank))) begin
-        alloc_start = bank;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_start <= '0;
-    end else if (alloc_take) begin
-      last_start <= alloc_start;
-    end
-  end
+  // start a new cell opposite the reader's bank
+  assign alloc_start = reader_bank + 2'd2;
 
   // four port packers
   for (genvar port = 0; port < GROUP_PORTS; port++) begin : g_port
@@ -169,14 +121,11 @@ module bcp_ingress
       .alloc_ready      (alloc_ready),
       .alloc_cell       (alloc_cell),
       .alloc_start      (alloc_start),
-      .end_blocked      (port_end_blocked[port]),
-      .park_valid       (park_valid),
-      .park_bank        (park_bank),
+      .end_blocked      (end_blocked),
       .row_want         (row_want[port]),
       .row_full         (row_full[port]),
       .row_urgent       (row_urgent[port]),
       .row_cornered     (row_cornered[port]),
-      .row_parkable     (row_parkable[port]),
       .row_grant        (row_grant[port]),
       .row_data         (row_data[port]),
       .row_new_cell     (row_new_cell[port]),
@@ -197,26 +146,17 @@ module bcp_ingress
     );
   end
 
-  // Close one cut frame per cycle, lowest port first, with no row end in that cycle.
-  // A port whose row is parked neither closes nor ends a frame until that row is
-  // written, so its descriptors still follow every row of their frames.
+  // close one cut frame per cycle, lowest port first, with no row end in that cycle
   always_comb begin
-    close_request = end_request;
-    if (park_valid) begin
-      close_request[park_port] = 1'b0;
-    end
-    end_blocked = close_request != '0;
+    end_blocked = end_request != '0;
     end_port = '0;
     for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-      if (close_request[port]) begin
+      if (end_request[port]) begin
         end_port = 2'(port);
       end
     end
     end_grant = '0;
     end_grant[end_port] = end_blocked;
-    for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-      port_end_blocked[port] = end_blocked || (park_free && park_last) || (park_valid && (park_port == 2'(port)));
-    end
   end
 
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
@@ -249,85 +189,8 @@ module bcp_ingress
         picked_port = port;
       end
     end
-    pick_grant = '0;
-    pick_grant[picked_port] = picked;
-  end
-
-  // Park a row of a port that has no writable row, urgent and full ports first. The
-  // parked row leaves the port as if written, and the second write stores it in a
-  // later cycle on a bank that neither the reader nor the first write uses.
-  always_comb begin
-    park_candidates = park_valid ? '0 : row_parkable;
-    if ((park_candidates & row_urgent) != '0) begin
-      park_candidates = park_candidates & row_urgent;
-    end else if ((park_candidates & row_full) != '0) begin
-      park_candidates = park_candidates & row_full;
-    end
-    park_pick = '0;
-    for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-      if (park_candidates[port]) begin
-        park_pick = 2'(port);
-      end
-    end
-    park_take = park_candidates != '0;
-    park_grant = '0;
-    park_grant[park_pick] = park_take;
-    row_grant = pick_grant | park_grant;
-  end
-
-  // Write the parked row as soon as the reader leaves its bank. Its frame end goes
-  // ahead of the ends of the first write, which can then still take any other row,
-  // and only the close of a cut frame holds it back.
-  always_comb begin
-    row_end = picked && row_last[picked_port];
-    park_free = park_valid && (!reader_busy || (park_bank != reader_bank));
-    park_write = park_free && !(park_last && end_blocked);
-    park_end = park_write && park_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_valid <= 1'b0;
-    end else begin
-      park_valid <= park_take || (park_valid && !park_write);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_port <= '0;
-      park_bank <= '0;
-      park_cell <= '0;
-      park_last <= 1'b0;
-      park_discard <= 1'b0;
-      park_bytes <= '0;
-      park_cells <= '0;
-      park_head_cell <= '0;
-      park_head_start <= '0;
-    end else if (park_take) begin
-      park_port <= park_pick;
-      park_bank <= row_bank[park_pick];
-      park_cell <= row_cell[park_pick];
-      park_last <= row_last[park_pick];
-      park_discard <= row_discard[park_pick];
-      park_bytes <= row_bytes[park_pick];
-      park_cells <= row_cells[park_pick];
-      park_head_cell <= row_head_cell[park_pick];
-      park_head_start <= row_head_start[park_pick];
-    end
-  end
-
-  // Hold the parked data behind a gate. It is loaded only with no row parked, so
-  // it stays in place through the cycle in which the store writes it.
-  bcp_clock_gate u_park_gate (
-    .clk         (clk),
-    .enable      (park_take),
-    .test_enable (scan_en),
-    .gated_clk   (park_clock)
-  );
-
-  always_ff @(posedge park_clock) begin
-    park_row <= row_data[park_pick];
+    row_grant = '0;
+    row_grant[picked_port] = picked;
   end
 
   always_ff @(posedge clk) begin
@@ -364,7 +227,7 @@ module bcp_ingress
       end_discard = 1'b1;
       end_cells = cells_per_credit[end_port];
     end else begin
-      end_valid = row_end || park_end;
+      end_valid = picked && row_last[picked_port];
       end_port_selected = picked_port;
       if (row_first[picked_port]) begin
         end_cell = alloc_cell;
@@ -376,14 +239,6 @@ module bcp_ingress
       end_bytes = row_bytes[picked_port];
       end_discard = row_discard[picked_port];
       end_cells = row_cells[picked_port];
-      if (park_end) begin
-        end_port_selected = park_port;
-        end_cell = park_head_cell;
-        end_start = park_head_start;
-        end_bytes = park_bytes;
-        end_discard = park_discard;
-        end_cells = park_cells;
-      end
     end
   end
 

@@ -31,13 +31,10 @@ module bcp_packer
   input  logic [CELL_BITS-1:0]       alloc_cell,
   input  logic [1:0]                 alloc_start,
   input  logic                       end_blocked,
-  input  logic                       park_valid,
-  input  logic [1:0]                 park_bank,
   output logic                       row_want,
   output logic                       row_full,
   output logic                       row_urgent,
   output logic                       row_cornered,
-  output logic                       row_parkable,
   input  logic                       row_grant,
 
   // candidate row
@@ -252,7 +249,6 @@ module bcp_packer
       logic       younger;
       logic [1:0] bank;
       logic       bank_ok;
-      logic       park_ok;
       logic       ready;
       logic       cell_ok;
       logic       order_ok;
@@ -266,8 +262,7 @@ module bcp_packer
       order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
       ready = slot_valid[slot] && cell_ok && order_ok && !(ends && end_blocked)
               && (!ends || slot_fields[slot].first || slot_head_known[slot]);
-      park_ok = slot_fields[slot].new_cell || !park_valid || (bank != park_bank);
-      eligible[slot] = ready && bank_ok && park_ok;
+      eligible[slot] = ready && bank_ok;
       slot_ready[slot] = ready;
       slot_bank[slot] = bank;
     end
@@ -285,15 +280,11 @@ module bcp_packer
     end else begin
       oldest = !slot_valid[0];
     end
-    candidate = (eligible[oldest] || !eligible[!oldest]) ? oldest : !oldest;
+    candidate = eligible[oldest] ? oldest : !oldest;
     row_want = eligible != '0;
     row_full = slot_valid == 2'b11;
     row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
     row_cornered = row_full && (writable_next == '0);
-
-    // A ready row with no writable row beside it waits only for a bank, so the
-    // arbiter may park it for the second write.
-    row_parkable = !row_want && slot_ready[candidate] && !slot_fields[candidate].new_cell;
   end
 
   always_comb begin

@@ -12,12 +12,6 @@ module bcp_store
   input  logic [CELL_BITS-1:0] write_cell,
   input  logic [ROW_BITS-1:0]  write_row,
 
-  // second row write, of the parked row held at its register until written
-  input  logic                 park_write,
-  input  logic [1:0]           park_bank,
-  input  logic [CELL_BITS-1:0] park_cell,
-  input  logic [ROW_BITS-1:0]  park_row,
-
   // row read, one cycle after the reader's issue
   input  logic                 read_valid,
   input  logic [1:0]           read_bank,
@@ -32,7 +26,6 @@ module bcp_store
     // address, enable and data registers, one copy per slice for fan-out
     logic [BANKS-1:0][CELL_BITS-1:0] bank_address;
     logic [BANKS-1:0]      write_select;
-    logic [BANKS-1:0]      park_select;
     logic [WORD_BITS-1:0]  write_word;
     logic [BANKS-1:0]      read_select;
     logic [BANKS-1:0]      output_select;
@@ -42,12 +35,10 @@ module bcp_store
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_select <= '0;
-        park_select <= '0;
         read_select <= '0;
         output_select <= '0;
       end else begin
-        write_select <= (write_valid ? BANKS'(1 << write_bank) : '0) | (park_write ? BANKS'(1 << park_bank) : '0);
-        park_select <= park_write ? BANKS'(1 << park_bank) : '0;
+        write_select <= write_valid ? BANKS'(1 << write_bank) : '0;
         read_select <= read_valid ? BANKS'(1 << read_bank) : '0;
         output_select <= read_select;
       end
@@ -61,8 +52,6 @@ module bcp_store
         for (int bank = 0; bank < BANKS; bank++) begin
           if (write_valid && (write_bank == 2'(bank))) begin
             bank_address[bank] <= write_cell;
-          end else if (park_write && (park_bank == 2'(bank))) begin
-            bank_address[bank] <= park_cell;
           end else begin
             bank_address[bank] <= read_cell;
           end
@@ -80,7 +69,7 @@ module bcp_store
         .enable     (read_select[bank] || write_select[bank]),
         .write      (write_select[bank]),
         .address    (bank_address[bank]),
-        .write_data (park_select[bank] ? park_row[slice*WORD_BITS +: WORD_BITS] : write_word),
+        .write_data (write_word),
         .read_data  (bank_word[bank])
       );
     end
@@ -111,9 +100,8 @@ module bcp_store
 
   // check the banks, in simulation only
   bank_one_user: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
-    !(write_valid && read_valid && (write_bank == read_bank)) && !(park_write && read_valid && (park_bank == read_bank))
-    && !(park_write && write_valid && (park_bank == write_bank)))
-    else $error("bank_one_user: two users of bank %0d", $sampled(park_write && (park_bank != read_bank) ? park_bank : read_bank));
+    !(write_valid && read_valid && (write_bank == read_bank)))
+    else $error("bank_one_user: reader and writer on bank %0d", $sampled(read_bank));
 `endif
 
 endmodule
