@@ -11,7 +11,6 @@ module bcp_group_tb;
   localparam int LINK_TIMEOUT = 3000;
   localparam int RETRY_CYCLES = 12;
   localparam int DRAIN_TIMEOUT = 20000;
-  localparam int RELEASE_HOLD = 5;
 
   // run settings
   string test_name;
@@ -123,8 +122,8 @@ module bcp_group_tb;
     bit ended;
     bit requested;
     longint accepted;
-    int allowance;
-    bit unbounded;
+    longint row0;
+    int discards_before;
     int rows_out;
   endclass
 
@@ -157,6 +156,7 @@ module bcp_group_tb;
   int reads_checked;
   int discards_released;
   int latency_checks;
+  int discard_latency_checks;
   int abandoned_claims;
 
   // ---------------------------------------------------------------------------
@@ -171,10 +171,11 @@ module bcp_group_tb;
   int stall_cycles[GROUP_PORTS];
   bit full_rate;
   int request_percent;
+  int repeat_percent;
+  int last_request;
   bit request_dropped_ports;
   int request_next;
   int request_after_eof;
-  bit exact_timing;
   int ready_percent;
   access_t access_queue[$];
   lend_t lend_queue[$];
@@ -214,6 +215,7 @@ module bcp_group_tb;
   group_frame unrequested[GROUP_PORTS][$];
   group_frame requests[$];
   int discards[GROUP_PORTS];
+  int discards_since_good[GROUP_PORTS];
   int dropped[GROUP_PORTS];
   longint last_count_event;
   longint last_eof_take;
@@ -340,6 +342,7 @@ module bcp_group_tb;
       good_ended[port].delete();
       unrequested[port].delete();
       discards[port] = 0;
+      discards_since_good[port] = 0;
       dropped[port] = 0;
       far_credit[port] = 0;
       mac_frame[port] = null;
@@ -786,27 +789,6 @@ module bcp_group_tb;
     end
   endfunction
 
-  // discarded frames of the group that may still wait for their release
-  function automatic int discards_waiting();
-    int count;
-    count = 0;
-    for (int port = 0; port < GROUP_PORTS; port++) begin
-      int unasked;
-      unasked = 0;
-      foreach (held_frames[port][index]) begin
-        group_frame entry;
-        entry = held_frames[port][index];
-        if (entry.discard && entry.ended && unasked <= 1)
-          count++;
-        else if (entry.discard)
-          unasked = 2;
-        else if (!entry.requested)
-          unasked++;
-      end
-    end
-    return count;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // MAC side: words taken in the cycle before
 
@@ -867,8 +849,13 @@ module bcp_group_tb;
           mac_entry[port].ended = 1;
           if (mac_entry[port].end_return != 0)
             end_returns[port].push_back(mac_entry[port].end_return);
-          if (!mac_entry[port].discard)
+          if (!mac_entry[port].discard) begin
             good_ended[port].push_back(mac_entry[port]);
+            mac_entry[port].discards_before = discards_since_good[port];
+            discards_since_good[port] = 0;
+          end else begin
+            discards_since_good[port]++;
+          end
         end
         mac_frame[port] = null;
         mac_entry[port] = null;
@@ -938,14 +925,7 @@ module bcp_group_tb;
         entry.requested = 1;
         entry.accepted = cycle - 1;
         entry.rows_out = 0;
-        entry.unbounded = 0;
-        // each discarded descriptor still ahead of the frame on its port may cost a cycle
-        entry.allowance = 0;
-        foreach (held_frames[port][index]) begin
-          if (held_frames[port][index] == entry)
-            break;
-          entry.allowance = held_frames[port][index].discard ? entry.allowance + 1 : 0;
-        end
+        entry.row0 = -1;
         requests.push_back(entry);
       end
     end
@@ -1017,33 +997,30 @@ module bcp_group_tb;
         row_released(entry, entry.rows_out);
     end
 
-    // A request need not wait for its row 0 while more discarded frames wait
-    // for release than the reader holds.
-    if (discards_waiting() > RELEASE_HOLD)
-      foreach (requests[index])
-        if (requests[index].rows_out == 0)
-          requests[index].unbounded = 1;
-
     // row timing: the next row one cycle after a take, row 0 four cycles
     // after its request with the reader idle, and a queued request without a
-    // gap, later only by the discarded descriptors ahead of it
-    if (requests.size() > 0 && !(requests[0].rows_out == 0 && requests[0].unbounded && !exact_timing)) begin
+    // gap, whatever discarded frames lie ahead of it
+    if (requests.size() > 0) begin
       group_frame entry;
       longint due;
       entry = requests[0];
+      if (entry.rows_out == 0 && entry.row0 < 0 && sw_row_valid === 1'b1)
+        entry.row0 = cycle;
       if (entry.rows_out > 0)
         due = (prev_row_valid && prev_row_ready) ? cycle : -1;
       else
-        due = ((entry.accepted + READ_LATENCY > last_eof_take + 1) ? entry.accepted + READ_LATENCY : last_eof_take + 1)
-              + (exact_timing ? 0 : entry.allowance);
+        due = (entry.accepted + READ_LATENCY > last_eof_take + 1) ? entry.accepted + READ_LATENCY : last_eof_take + 1;
       if (entry.rows_out == 0 && sw_row_valid === 1'b1 && cycle < entry.accepted + READ_LATENCY)
         miss("frames", $sformatf("%s row 0 valid %0d cycles after its request", entry.frame.describe(),
                                  cycle - entry.accepted));
       if (due == cycle && sw_row_valid !== 1'b1)
         miss("frames", $sformatf("%s row %0d not valid in time (request in cycle %0d)", entry.frame.describe(),
                                  entry.rows_out, entry.accepted));
-      if (due == cycle && entry.rows_out == 0)
+      if (due == cycle && entry.rows_out == 0) begin
         latency_checks++;
+        if (entry.discards_before > 0)
+          discard_latency_checks++;
+      end
     end
     if (requests.size() == 0 && sw_row_valid === 1'b1)
       miss("frames", "row valid with no frame requested");
@@ -1196,8 +1173,14 @@ module bcp_group_tb;
         if (candidates.size() > 0 && chance(request_percent)) begin
           sw_req_valid = 1'b1;
           sw_req_port = 2'(candidates[pick(0, candidates.size() - 1)]);
+          // ask again for the port of the last request, at a set chance
+          if (repeat_percent > 0 && last_request >= 0 && unrequested[last_request].size() > 0)
+            if (chance(repeat_percent))
+              sw_req_port = 2'(last_request);
         end
       end
+      if (sw_req_valid)
+        last_request = sw_req_port;
     end
     sw_row_ready = chance(ready_percent);
   endfunction
@@ -2355,7 +2338,6 @@ module bcp_group_tb;
     all_links_up();
     ready_percent = 100;
     request_percent = 0;
-    exact_timing = 1;
     checked = latency_checks;
     for (int cells = 1; cells <= 15; cells++)
       for (int place = 0; place < 2; place++)
@@ -2418,39 +2400,213 @@ module bcp_group_tb;
     else
       note($sformatf("discard_reads: the discarded frames released with %0d frames of the backlog still requested",
                      requests.size()));
-    exact_timing = 0;
     drain("discard reads");
     read_port_status();
   endtask
 
-  // Frames of one to four whole rows, one cell per credit, on all four ports at
-  // full load. A port often holds the last row of a frame with a one-row frame
-  // behind it, so several full ports can each have one writable row, and each
-  // must still be written before its next row completes.
-  task automatic test_short_frames();
-    int window;
+  // Wait for row 0 of a requested frame, at most a number of cycles.
+  task automatic wait_row0(group_frame entry, int limit);
+    longint start;
+    start = cycle;
+    while ((!entry.requested || entry.row0 < 0) && cycle - start < limit)
+      cycles(1);
+  endtask
+
+  // Compare the cycle of a frame's row 0 with the cycle of a request.
+  function automatic void expect_row0(string what, group_frame entry, longint request, int latency);
+    if (entry.row0 < 0)
+      miss("frames", $sformatf("%s: %s row 0 never valid (request in cycle %0d)", what, entry.frame.describe(), request));
+    else if (entry.row0 - request != latency)
+      miss("frames", $sformatf("%s: %s row 0 valid in cycle %0d, %0d cycles after the request, expected %0d", what,
+                               entry.frame.describe(), entry.row0, entry.row0 - request, latency));
+    else
+      note($sformatf("%s: %s row 0 valid in cycle %0d, %0d cycles after the request", what, entry.frame.describe(),
+                     entry.row0, latency));
+  endfunction
+
+  // Wait until every frame is read and released, with no requests of the bench.
+  task automatic settle(string what);
+    longint start;
+    start = cycle;
+    while (!all_drained() && cycle - start < 3000)
+      cycles(1);
+    if (!all_drained())
+      miss("frames", $sformatf("%s: frames not all read and released", what));
+    cycles(4);
+  endtask
+
+  // Ports 1 to 3 each end an errored frame of 2,100 bytes (17 cells) and then
+  // one of 100 bytes, so six discarded frames wait. Port 0 then ends an errored
+  // frame of 100 bytes and a frame of 32 bytes, which is requested in the cycle
+  // after its frame credit with no frame of the group requested. Its row 0 must
+  // be valid four cycles after the request while the long frames are released.
+  // The first round is that case, and the others vary the long frames, the
+  // discarded frames ahead on port 0 and the time of the request.
+  task automatic test_discard_idle();
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 0;
+    for (int round = 0; round < 8; round++) begin
+      int long_bytes;
+      int ahead;
+      int delay;
+      longint start;
+      group_frame entry;
+      long_bytes = (round == 0) ? 2100 : frame_bytes(1, 20, 2176);
+      ahead = (round == 0) ? 1 : pick(1, 2);
+      delay = (round == 0) ? 0 : pick(0, 12);
+
+      // the long frames start together, port 0 one word after the short ones
+      for (int port = 1; port < GROUP_PORTS; port++) begin
+        send(port, long_bytes, 1);
+        send(port, 100, 1);
+      end
+      stall_word[0] = 0;
+      stall_cycles[0] = frame_words(long_bytes) + 1;
+      repeat (ahead)
+        send(0, 100, 1);
+      send(0, 32);
+      start = cycle;
+      while (unrequested[0].size() == 0 && cycle - start < 1000)
+        cycles(1);
+      stall_word[0] = -1;
+      note($sformatf("discard_idle: round %0d, %0d bytes on ports 1 to 3, %0d discarded frames ahead on port 0, frame credit %0d cycles after the long frames started",
+                     round, long_bytes, ahead, cycle - start));
+      entry = unrequested[0][0];
+      cycles(delay);
+      if (requests.size() != 0)
+        miss("frames", "discard_idle: a frame is still requested before the timed request");
+      request_next = 0;
+      wait_row0(entry, 200);
+      expect_row0("discard_idle", entry, entry.accepted, READ_LATENCY);
+      settle("discard_idle");
+    end
+  endtask
+
+  // Port 2, with one cell per credit, ends two frames of 32 bytes, k errored
+  // frames of 32 bytes and a third frame of 32 bytes, and the switch core
+  // requests all three good frames in consecutive cycles, the first with the
+  // reader idle. Their rows 0 must be valid 4, 5 and 6 cycles after the first
+  // request, whatever k.
+  task automatic test_discard_queued();
+    write_register(2, REG_PORT_CFG, (12 << 16) | 100);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 0;
+    for (int errored = 1; errored <= 6; errored++) begin
+      group_frame entries[3];
+      longint start;
+      longint request;
+      send(2, 32);
+      send(2, 32);
+      repeat (errored)
+        send(2, 32, 1);
+      send(2, 32);
+      start = cycle;
+      while (unrequested[2].size() < 3 && cycle - start < 1000)
+        cycles(1);
+      note($sformatf("discard_queued: %0d errored frames between the second and third frame", errored));
+      for (int index = 0; index < 3; index++)
+        entries[index] = unrequested[2][index];
+      for (int index = 0; index < 3; index++) begin
+        request_next = 2;
+        cycles(1);
+      end
+      wait_row0(entries[2], 100);
+      request = entries[0].accepted;
+      for (int index = 0; index < 3; index++) begin
+        if (entries[index].accepted != request + index)
+          miss("frames", $sformatf("discard_queued: request %0d accepted in cycle %0d, %0d after the first", index,
+                                   entries[index].accepted, entries[index].accepted - request));
+        expect_row0("discard_queued", entries[index], request, READ_LATENCY + index);
+      end
+      settle("discard_queued");
+    end
+  endtask
+
+  // Short frames with errors and cuts on ports 0 to 2, and long errored frames
+  // among short good ones on port 3. Each round stores frames with few
+  // requests and then requests them back to back, often for one port in a row,
+  // and every row 0 is timed exactly by the frames check.
+  task automatic test_discard_random();
+    int fields[3] = '{100, 356, 484};
+    int checked;
+    int behind;
+    for (int port = 0; port < 3; port++) begin
+      int field;
+      field = fields[pick(0, 2)];
+      write_register(port, REG_PORT_CFG, (fit_login(pending_base[port], field, 12) << 16) | field);
+    end
+    all_links_up();
+    checked = latency_checks;
+    behind = discard_latency_checks;
+    for (int round = 0; round < 100; round++) begin
+      ready_percent = chance(70) ? 100 : pick(40, 100);
+      repeat_percent = pick(30, 95);
+      request_percent = chance(50) ? 0 : pick(10, 60);
+      for (int port = 0; port < 3; port++) begin
+        int cpc;
+        cpc = cells_per_credit(pending_field[port]);
+        gap_percent[port] = chance(50) ? 0 : pick(0, 30);
+        repeat (pick(3, 9))
+          send(port, frame_bytes(port, 1, chance(70) ? 64 : CELL_BYTES * cpc + 40), chance(40));
+      end
+      repeat (pick(0, 2))
+        send(3, frame_bytes(3, 20, 2176), 1);
+      repeat (pick(1, 2))
+        send(3, pick(1, 96), chance(20));
+      cycles(pick(20, 150));
+      request_percent = 100;
+      cycles(pick(20, 100));
+    end
+    repeat_percent = 0;
+    drain("discard_random");
+    note($sformatf("discard_random: %0d row-0 times checked, %0d of them behind discarded frames of their port",
+                   latency_checks - checked, discard_latency_checks - behind));
+    if (discard_latency_checks - behind < 200)
+      miss("frames", $sformatf("discard_random: only %0d row-0 times checked behind discarded frames of their port",
+                               discard_latency_checks - behind));
+    read_port_status();
+  endtask
+
+  // Rows of a frame at full load, moved by a cell off one cell less than a credit
+  // for the reason given at frame_bytes
+  function automatic int load_rows(int cpc, int low, int high);
+    int rows;
+    rows = pick(low, high);
+    if (frame_cells(rows * ROW_BYTES) == cpc - 1)
+      rows = (rows > ROWS_PER_CELL) ? rows - ROWS_PER_CELL : rows + ROWS_PER_CELL;
+    return rows;
+  endfunction
+
+  // Frames of whole rows on all four ports at full load, with as many credits of
+  // a field size as the base share takes, at most 24, and the switch core reading
+  // at full rate. The write rate then equals the arrival rate, so a cycle in which
+  // no staged row can be written stalls a port later unless it is made up.
+  task automatic full_load_rows(string name, int field, int low, int high, int window);
+    int cpc;
     int stalls;
     longint words;
     longint start;
     longint span;
-    window = 100000;
     for (int port = 0; port < GROUP_PORTS; port++)
-      write_register(port, REG_PORT_CFG, (24 << 16) | 100);
+      write_register(port, REG_PORT_CFG, (fit_login(pending_base[port], field, 24) << 16) | field);
     all_links_up();
     ready_percent = 100;
     request_percent = 100;
 
     // keep two frames queued on every port through the window
+    cpc = cells_per_credit(field);
     for (int port = 0; port < GROUP_PORTS; port++)
       repeat (2)
-        send(port, pick(1, 4) * ROW_BYTES);
+        send(port, load_rows(cpc, low, high) * ROW_BYTES);
     stalls = 0;
     words = 0;
     start = cycle;
     while (cycle - start < window) begin
       for (int port = 0; port < GROUP_PORTS; port++)
         if (send_queue[port].size() < 2)
-          send(port, pick(1, 4) * ROW_BYTES);
+          send(port, load_rows(cpc, low, high) * ROW_BYTES);
       cycles(1);
       for (int port = 0; port < GROUP_PORTS; port++) begin
         if (!prev_valid[port]) begin
@@ -2464,12 +2620,27 @@ module bcp_group_tb;
       end
     end
     span = cycle - start;
-    note($sformatf("short_frames: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
-                   words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
+    note($sformatf("%s: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
+                   name, words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
     for (int port = 0; port < GROUP_PORTS; port++)
       send_queue[port].delete();
-    drain("short frames");
+    drain(name);
     read_port_status();
+  endtask
+
+  // Frames of one to four whole rows, one cell per credit. A port often holds
+  // the last row of a frame with a one-row frame behind it, and the four ports
+  // complete their rows in the same cycles, so the few staged rows can all lie
+  // on the reader's bank.
+  task automatic test_short_frames();
+    full_load_rows("short_frames", 100, 1, 4, 100000);
+  endtask
+
+  // Frames of one or two whole rows at three cells per credit, the 21 credits
+  // that a base share of 64 cells takes. One-row frames read back to back hold
+  // the reader on one bank for as long as their cells started on it.
+  task automatic test_two_row_frames();
+    full_load_rows("two_row_frames", 356, 1, 2, 50000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2493,10 +2664,11 @@ module bcp_group_tb;
   function automatic void default_knobs();
     reset_end_access = 0;
     request_percent = 0;
+    repeat_percent = 0;
+    last_request = -1;
     request_dropped_ports = 0;
     request_next = -1;
     request_after_eof = -1;
-    exact_timing = 0;
     ready_percent = 100;
     full_rate = 0;
     for (int port = 0; port < GROUP_PORTS; port++) begin
@@ -2590,6 +2762,10 @@ module bcp_group_tb;
         "discard_reads": test_discard_reads();
         "bring_up_retry": test_bring_up_retry();
         "short_frames": test_short_frames();
+        "discard_idle": test_discard_idle();
+        "discard_queued": test_discard_queued();
+        "discard_random": test_discard_random();
+        "two_row_frames": test_two_row_frames();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
     end

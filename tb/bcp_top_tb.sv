@@ -147,9 +147,6 @@ module bcp_top_tb;
   bit sw_last_valid[GROUPS];
   logic [ROW_BITS+9:0] sw_last_row[GROUPS];
   longint sw_latency_start[GROUPS];
-  int sw_latency_allowance[GROUPS];
-  int discards_since_good[PORTS];
-  int discards_ahead[PORTS][int];
 
   // throughput window
   bit window_open;
@@ -303,15 +300,10 @@ module bcp_top_tb;
       mac_word[port]++;
       if (mac_word[port] == frame.words()) begin
         model.ports[port].end_frame(frame);
-        if (frame.good()) begin
+        if (frame.good())
           frames_good++;
-          discards_ahead[port][frame.seq] = discards_since_good[port];
-          discards_since_good[port] = 0;
-        end else begin
+        else
           frames_discarded++;
-          if (!frame.no_credit)
-            discards_since_good[port]++;
-        end
         if (port == trace_port)
           note($sformatf("%s ended, %s", frame.describe(),
                          frame.good() ? "good" : frame.no_credit ? "no credit" : frame.cut ? "cut" : "errored"));
@@ -495,12 +487,8 @@ module bcp_top_tb;
       latency_samples++;
       if (latency > worst_latency)
         worst_latency = latency;
-      if (latency < 4 || latency > 4 + sw_latency_allowance[group])
-        fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4%s", group, latency,
-                       (sw_latency_allowance[group] > 0)
-                         ? $sformatf(" to %0d with %0d discarded frames ahead on its port", 4 + sw_latency_allowance[group],
-                                     sw_latency_allowance[group])
-                         : ""));
+      if (latency != 4)
+        fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4", group, latency));
       sw_latency_start[group] = -1;
     end
     if (sw_row_valid[group] === 1'b1 && sw_row_ready[group])
@@ -518,13 +506,8 @@ module bcp_top_tb;
         note(frame != null ? $sformatf("request for %s", frame.describe()) : "request dropped, no frame");
       if (frame != null) begin
         sw_outstanding[group].push_back(frame);
-        // each discarded descriptor right ahead of the frame on its port may cost a cycle
-        if (idle) begin
+        if (idle)
           sw_latency_start[group] = cycle;
-          sw_latency_allowance[group] = discards_ahead[port].exists(frame.seq) ? discards_ahead[port][frame.seq] : 0;
-        end
-        if (discards_ahead[port].exists(frame.seq))
-          discards_ahead[port].delete(frame.seq);
         if (local_port == credit_port)
           request_meets++;
       end
@@ -645,8 +628,6 @@ module bcp_top_tb;
       mac_collide[port] = 0;
       idle_port(port);
       link_req_seen[port] = 0;
-      discards_since_good[port] = 0;
-      discards_ahead[port].delete();
     end
     for (int group = 0; group < GROUPS; group++) begin
       sw_pending[group].delete();
@@ -655,7 +636,6 @@ module bcp_top_tb;
       sw_outstanding[group].delete();
       sw_row_index[group] = 0;
       sw_latency_start[group] = -1;
-      sw_latency_allowance[group] = 0;
       sw_req_valid[group] <= 1'b0;
       sw_last_valid[group] = 0;
     end
@@ -2831,7 +2811,6 @@ module bcp_top_tb;
       mac_seq[port] = 0;
       sw_hold[port] = 0;
       link_req_seen[port] = 0;
-      discards_since_good[port] = 0;
     end
     foreach (port_stalls[port])
       port_stalls[port] = 0;
@@ -2844,7 +2823,6 @@ module bcp_top_tb;
       sw_last_valid[group] = 0;
       sw_last_row[group] = '0;
       sw_latency_start[group] = -1;
-      sw_latency_allowance[group] = 0;
       words_written[group] = 0;
       rows_read[group] = 0;
     end
