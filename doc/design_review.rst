@@ -15,7 +15,7 @@ gave R50, and the builds of run r15 gave R51 to R54. The tests of the ledger's
 hold on release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
 had no part in it and worked cases through the patch and the changed
 specifications, gave R59 to R61. Cases worked at the ports of ``bcp_top`` on
-input that the Interface specification allows gave R62 to R66. Each fix is given in the
+input that the Interface specification allows gave R62 to R67. Each fix is given in the
 Design specification or the Interface specification.
 
 .. list-table::
@@ -719,6 +719,31 @@ Design specification or the Interface specification.
        one-row frame as cornering roughly halved the stalls (248 against 472
        port-cycles in 48 runs of 200,000 cycles) and still failed at 22 of 24
        seeds. A stronger order gave 4 but broke ``test=urgent_row``. Neither
-       is in the release.
-     - ``bcp_group_tb`` ``test=short_frames``, failing, outside the sign-off
-       bench
+       is in the release. A second store write ends the stalls at seeds 1 to
+       24: a port whose ready rows all wait for the reader's bank parks its
+       oldest one in a group register, which is written on a third bank once
+       the reader leaves it (commit ``7ef2f67``). With about 2,300 more cells
+       it is not in the RTL, because together with the fix of R67 it fills
+       61.5% of the placed partition's core (see R67).
+     - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``
+       (frames of one or two rows at three cells per credit), failing, outside
+       the sign-off bench
+   * - R67
+     - Ports 1 to 3 each end an errored frame of 17 cells and one of one
+       cell, and local port 0 then ends an errored frame and a 32-byte frame,
+       which is requested with the reader idle. The reader holds five
+       discarded frames, so the discarded frame of port 0 stays at the head
+       of its queue ahead of the good frame, and row 0 comes 19 cycles after
+       the request. Three frames of one port requested in consecutive cycles,
+       with k discarded frames between the second and the third, give row 0
+       of the third k cycles late.
+     - high
+     - Open. Each port keeping its discarded frames in a queue of their own,
+       as deep as its queue of good frames, ends both cases at seeds 1 to 24
+       (commit ``e76b3c1``). With the fix of R66 the partition takes about
+       4,500 more cells at synthesis and fills 61.5% of its core when placed,
+       against 56% +- 3 in the floorplan check, within an outline already at
+       its 30,200 um2 ceiling, so neither fix is in the RTL. A fix with fewer
+       registers, or a larger outline, is needed.
+     - ``bcp_group_tb`` ``test=discard_idle``, ``test=discard_queued`` and
+       ``test=discard_random``, failing, outside the sign-off bench

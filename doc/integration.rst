@@ -44,12 +44,12 @@ release 1.4, the release handed off.
      - Release 1.4
    * - mean register latency of the block after the ``clk`` pin, on the
        sign-off extraction
-     - not given for release 1.4. Release 1.2 had 613 ps at SS and 379 ps at
-       FF (run r16)
+     - 596.5 ps at SS and 384.0 ps at FF (run r20, on the layouts of release
+       1.4)
    * - registers of each partition against those of the strip, on the
        sign-off extraction
-     - within 10 ps at SS and 15 ps at FF, the limits of the project's
-       clock-tree check (run r19)
+     - -0.9 to +3.6 ps at SS and -9.4 to +3.0 ps at FF, against the 10 ps
+       and 15 ps of the project's clock-tree check (run r20)
    * - partition's mean register latency for a 10 ps clock slew, in
        ``bcp_group.latency``
      - 230.5 ps at SS, 175.9 ps at TT and 145.1 ps at FF (run r19)
@@ -108,9 +108,10 @@ Release 1.4
 Release 1.4 lays out both levels anew, and every view changes. The manifests
 runs/r19_bcp_group.manifest and runs/r19_bcp_top.manifest give each view's
 hash, and `Clocks and resets`_ gives the clock figures. In flat timing the top
-spends up to 709.8 ps before the MAC output ``mac_rrdy[3]`` of ``u_group5``,
-beyond the partition's 680 ps budget, while flat setup keeps +43.4 ps (run
-r19).
+spends up to 709.8 ps before the MAC output ``mac_rrdy[3]`` of ``u_group5``
+(run r19). The partition's MAC-output budget is 760 ps, and the partition of
+release 1.4 is signed off against it (run r20). The partition's SDC in the
+hand-off views of release 1.4 (``bcp_group_func.sdc``) still gives 680 ps.
 
 Switch core
 -----------

@@ -1069,6 +1069,12 @@ five hold cells of about 40 ps each at SS, 760 ps in all. The partition kept
 167.2 ps of setup at these pins against the 680 ps budget (run r19), so it
 still closes with about 87 ps.
 
+On the layouts of release 1.4 with this budget every interface keeps its
+budget (run r20). The MAC inputs ask at most 579.7 ps and a hold budget of
+-21.7 ps, the MAC outputs 709.8 ps, the switch-core inputs 667.1 ps and a hold
+budget of -26.6 ps, the switch-core outputs 850.3 ps, and the strip ports
+264.9 ps (``cfg_`` and ``lend_`` inputs) and 264.8 ps (``stat_`` outputs).
+
 Verification
 ------------
 

@@ -352,6 +352,28 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0 in the sample; whole GDS not checked
      - 317,751
+   * - `r20 <r20_budget.rst>`_
+     - ``baa9a96``
+     - ``bcp_group``
+     - sign-off with the release bars of release 1.4's layout against the
+       760 ps MAC-output budget
+     - +18.7
+     - 0
+     - +10.9
+     - 0 at detailed route (run r19)
+     - 0 in the sample
+     - 29,433
+   * - `r20 <r20_budget.rst>`_
+     - ``eb8e360``
+     - ``bcp_group``
+     - layout with the mends of R66 and R67, sign-off stopped after slack
+       (see the record)
+     - +16.8
+     - 0
+     - +5.5
+     - 0 at detailed route
+     - not run
+     - 29,433
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -369,3 +391,5 @@ release 1.2's, and ``r18_bcp_top.manifest``, the top after the ECO of release
 1.3.
 The manifests of release 1.4 are ``r19_bcp_group.manifest`` and
 ``r19_bcp_top.manifest`` (run r19, commit ``e9b686e``).
+Run r20 rebuilt the layouts of release 1.4, whose views equal those of the
+r19 manifests, and wrote no manifest of its own.
