@@ -43,14 +43,14 @@
       "+test=one_row",
       "+test=pool",
       "+test=grants",
-      "+test=discards,discard_reads",
+      "+test=discards,discard_reads,discard_idle,discard_queued,discard_release",
       "+test=settings",
       "+test=base_share",
       "+test=link,bring_up_retry",
       "+test=depth,arbiter_blocked",
       "+test=rows,urgent_row,row_held",
       "+test=reset,core_reset_settings",
-      "+test=random"
+      "+test=random,discard_random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -169,9 +169,6 @@ package bcp_ref_pkg;
     bcp_frame stored[$];
     bcp_frame credited[$];
 
-    // discarded frames whose descriptor and cells wait behind two frames not yet requested
-    bcp_frame waiting[$];
-
     // round-trip time and grant
     bit rtt_valid;
     int rtt;
@@ -201,7 +198,6 @@ package bcp_ref_pkg;
       dropped_requests = 0;
       stored.delete();
       credited.delete();
-      waiting.delete();
       rtt_valid = 0;
       rtt = 0;
       request = 0;
@@ -267,27 +263,10 @@ package bcp_ref_pkg;
         stored.push_back(frame);
       else
         discards++;
-      if (!frame.good() && !frame.no_credit && stored.size() + credited.size() > 1)
-        waiting.push_back(frame);
     endfunction
 
-    // The reader takes the next frame of a port off its descriptor queue before its request, so
-    // it may release a discarded frame once one frame ahead of it at most is not yet requested.
-    function void drop_released();
-      int second;
-      if (credited.size() > 1)
-        second = credited[1].seq;
-      else if (credited.size() == 1 && stored.size() > 0)
-        second = stored[0].seq;
-      else if (credited.size() == 0 && stored.size() > 1)
-        second = stored[1].seq;
-      else
-        second = -1;
-      while (waiting.size() > 0 && (second < 0 || waiting[0].seq < second))
-        void'(waiting.pop_front());
-    endfunction
-
-    // The block may release a cell before its row leaves, so only frames not yet requested count here.
+    // The block may release a cell before its row leaves, and a discarded frame from its end on, so
+    // only good frames not yet requested count here.
     function int held_floor();
       int cells;
       cells = cpc() * (far_credit + in_progress);
@@ -295,14 +274,12 @@ package bcp_ref_pkg;
         cells += stored[i].cells();
       foreach (credited[i])
         cells += credited[i].cells();
-      foreach (waiting[i])
-        cells += (waiting[i].cells() > cpc()) ? cpc() : waiting[i].cells();
       return cells;
     endfunction
 
     // A frame in progress keeps the descriptor slot of the credit it was sent on, so R_RDY checks add it.
     function int queued_floor();
-      return stored.size() + credited.size() + waiting.size();
+      return stored.size() + credited.size();
     endfunction
 
     function int waiting_rows();
@@ -355,7 +332,6 @@ package bcp_ref_pkg;
         return null;
       end
       frame = credited.pop_front();
-      drop_released();
       return frame;
     endfunction
 

@@ -38,6 +38,9 @@ module bcp_credit
   input  logic                                        frame_done,
   input  logic [1:0]                                  frame_done_port,
 
+  // descriptor entries held behind an older frame of the port
+  input  logic [GROUP_PORTS-1:0][$clog2(DESC_DEPTH)-1:0] held_entries,
+
   // counts
   output logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     credit_count,
   output logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     queued_frames,
@@ -183,7 +186,8 @@ module bcp_credit
       qualify[port] = link_staying[port]
                       && (credit_count[port] < login_credits[port])
                       && ($signed({2'b00, held_cells[port]}) <= $signed(share_margin[port]))
-                      && ((CREDIT_BITS+1)'(queued_frames[port]) + (CREDIT_BITS+1)'(credit_count[port]) < (CREDIT_BITS+1)'(DESC_DEPTH))
+                      && ((CREDIT_BITS+2)'(queued_frames[port]) + (CREDIT_BITS+2)'(held_entries[port])
+                          + (CREDIT_BITS+2)'(credit_count[port]) < (CREDIT_BITS+2)'(DESC_DEPTH))
                       && pool_ok
                       && (bring_up == '0);
     end

@@ -22,13 +22,16 @@ module bcp_egress
   output logic [4:0]                                  sw_row_bytes,
   output logic [1:0]                                  sw_row_port,
 
-  // descriptor heads
+  // descriptor heads of good and discarded frames
   input  logic [GROUP_PORTS-1:0]                      head_valid,
   input  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       head_cell,
   input  logic [GROUP_PORTS-1:0][1:0]                 head_start,
   input  logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] head_bytes,
-  input  logic [GROUP_PORTS-1:0]                      head_discard,
   output logic [GROUP_PORTS-1:0]                      desc_pop,
+  input  logic [GROUP_PORTS-1:0]                      discard_valid,
+  input  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       discard_cell,
+  input  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0] discard_cells,
+  output logic [GROUP_PORTS-1:0]                      discard_pop,
 
   // frames stored, for the request check
   input  logic                                        push_valid,
@@ -62,7 +65,7 @@ module bcp_egress
   localparam int QUEUE_DEPTH = 2;
   localparam int OUTPUT_SLOTS = 4;
   localparam int SKID_SLOTS = OUTPUT_SLOTS - 1;
-  localparam int WAIT_DEPTH = 4;
+  localparam int WAIT_DEPTH = 2;
 
   typedef enum logic {
     READER_IDLE,
@@ -97,13 +100,13 @@ module bcp_egress
   logic [GROUP_PORTS-1:0][1:0]                 staged_start;
   logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] staged_bytes;
 
-  // discarded frames waiting for release, and the one being released
+  // discarded frames taken for release, and the one being released
   logic [WAIT_DEPTH-1:0][CELL_BITS-1:0]        wait_cell;
   logic [WAIT_DEPTH-1:0][FRAME_CELL_BITS-1:0]  wait_cells;
   logic [WAIT_DEPTH-1:0][1:0]                  wait_port;
-  logic [2:0]                                  wait_count;
-  logic [1:0]                                  wait_read;
-  logic [1:0]                                  wait_write;
+  logic [1:0]                                  wait_count;
+  logic                                        wait_read;
+  logic                                        wait_write;
   logic                                        walk_valid;
   logic [1:0]                                  walk_port;
   logic [CELL_BITS-1:0]                        walk_cell;
@@ -137,9 +140,9 @@ module bcp_egress
   // descriptors taken, chain reads and releases
   logic [GROUP_PORTS-1:0]                      stage_taken;
   logic [GROUP_PORTS-1:0]                      stage_load;
-  logic [GROUP_PORTS-1:0]                      discard_head;
   logic                                        take_discard;
   logic [1:0]                                  take_port;
+  logic [1:0]                                  take_pointer;
   logic                                        reader_chain;
   logic                                        reader_landing;
   logic                                        walk_chain;
@@ -241,29 +244,36 @@ module bcp_egress
     dequeue = start_read;
   end
 
-  // Stage the next good descriptor of each port, and take a discarded one off
-  // its queue as soon as it reaches the head, first for the port of the next
-  // request and then for the port being read. The descriptors behind a staged
-  // frame are then off the queue by the time it starts, so a read does not
-  // wait for a discarded frame ahead of it.
+  // stage the next good descriptor of each port
   always_comb begin
     for (int port = 0; port < GROUP_PORTS; port++) begin
       stage_taken[port] = start_read && (queue_head == 2'(port));
-      stage_load[port] = head_valid[port] && !head_discard[port] && (!staged_valid[port] || stage_taken[port]);
-      discard_head[port] = head_valid[port] && head_discard[port];
+      stage_load[port] = head_valid[port] && (!staged_valid[port] || stage_taken[port]);
     end
-    take_port = queue_head;
-    if (!((queue_count != '0) && discard_head[queue_head])) begin
-      for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-        if (discard_head[port]) begin
-          take_port = 2'(port);
-        end
-      end
-      if ((mode == READER_READ) && discard_head[frame_port]) begin
-        take_port = frame_port;
+  end
+
+  // Take discarded descriptors in turn over the ports, from registers alone,
+  // so that the walk's end does not reach the descriptor queues.
+  always_comb begin
+    take_port = take_pointer;
+    for (int offset = GROUP_PORTS - 1; offset >= 0; offset--) begin
+      logic [1:0] port;
+      port = take_pointer + 2'(offset);
+      if (discard_valid[port]) begin
+        take_port = port;
       end
     end
-    take_discard = (discard_head != '0) && (wait_count != 3'(WAIT_DEPTH));
+    take_discard = (discard_valid != '0) && (wait_count != 2'(WAIT_DEPTH));
+    discard_pop = '0;
+    discard_pop[take_port] = take_discard;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_pointer <= '0;
+    end else if (take_discard) begin
+      take_pointer <= take_port + 2'd1;
+    end
   end
 
   // row to issue, from the queue head at a frame start
@@ -337,13 +347,7 @@ module bcp_egress
     walk_load = (wait_count != '0) && (!walk_valid || walk_done);
   end
 
-  // pop each descriptor staged or taken for release
-  always_comb begin
-    desc_pop = stage_load;
-    if (take_discard) begin
-      desc_pop[take_port] = 1'b1;
-    end
-  end
+  assign desc_pop = stage_load;
 
   // staged descriptors, reset because they address the store
   always_ff @(posedge clk) begin
@@ -441,7 +445,7 @@ module bcp_egress
       wait_read <= '0;
       wait_write <= '0;
     end else begin
-      wait_count <= wait_count + 3'(take_discard) - 3'(walk_load);
+      wait_count <= wait_count + 2'(take_discard) - 2'(walk_load);
       if (take_discard) begin
         wait_write <= wait_write + 1'b1;
       end
@@ -453,8 +457,8 @@ module bcp_egress
 
   always_ff @(posedge clk) begin
     if (take_discard) begin
-      wait_cell[wait_write] <= head_cell[take_port];
-      wait_cells[wait_write] <= FRAME_CELL_BITS'((head_bytes[take_port] + FRAME_BYTE_BITS'(CELL_BYTES - 1)) >> 7);
+      wait_cell[wait_write] <= discard_cell[take_port];
+      wait_cells[wait_write] <= discard_cells[take_port];
       wait_port[wait_write] <= take_port;
     end
   end

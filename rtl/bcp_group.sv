@@ -85,6 +85,7 @@ module bcp_group
   logic [GROUP_PORTS-1:0]                      credit_available;
   logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     credit_count;
   logic [GROUP_PORTS-1:0][CREDIT_BITS-1:0]     queued_frames;
+  logic [GROUP_PORTS-1:0][$clog2(DESC_DEPTH)-1:0] held_entries;
   logic [GROUP_PORTS-1:0][COUNT_BITS-1:0]      held_cells;
   logic [GROUP_PORTS-1:0]                      frame_start;
   logic [GROUP_PORTS-1:0]                      frame_discarded;
@@ -133,8 +134,11 @@ module bcp_group
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       head_cell;
   logic [GROUP_PORTS-1:0][1:0]                 head_start;
   logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0] head_bytes;
-  logic [GROUP_PORTS-1:0]                      head_discard;
   logic [GROUP_PORTS-1:0]                      desc_pop;
+  logic [GROUP_PORTS-1:0]                      discard_valid;
+  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]       discard_cell;
+  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0] discard_cells;
+  logic [GROUP_PORTS-1:0]                      discard_pop;
   logic [GROUP_PORTS-1:0]                      request_dropped;
 
   // register the reset; pin registers also clear while the input is low
@@ -202,6 +206,7 @@ module bcp_group
     .release_port     (release_port),
     .frame_done       (frame_done),
     .frame_done_port  (frame_done_port),
+    .held_entries     (held_entries),
     .credit_count     (credit_count),
     .queued_frames    (queued_frames),
     .held_cells       (held_cells)
@@ -281,8 +286,12 @@ module bcp_group
     .head_cell        (head_cell),
     .head_start       (head_start),
     .head_bytes       (head_bytes),
-    .head_discard     (head_discard),
     .pop              (desc_pop),
+    .discard_valid    (discard_valid),
+    .discard_cell     (discard_cell),
+    .discard_cells    (discard_cells),
+    .discard_pop      (discard_pop),
+    .held_entries     (held_entries),
     .sw_cred_valid    (sw_cred_valid),
     .sw_cred_port     (sw_cred_port),
     .sw_cred_bytes    (sw_cred_bytes)
@@ -320,8 +329,11 @@ module bcp_group
     .head_cell        (head_cell),
     .head_start       (head_start),
     .head_bytes       (head_bytes),
-    .head_discard     (head_discard),
     .desc_pop         (desc_pop),
+    .discard_valid    (discard_valid),
+    .discard_cell     (discard_cell),
+    .discard_cells    (discard_cells),
+    .discard_pop      (discard_pop),
     .push_valid       (push_valid),
     .push_port        (push_port),
     .push_discard     (push_discard),

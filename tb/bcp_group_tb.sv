@@ -11,6 +11,7 @@ module bcp_group_tb;
   localparam int LINK_TIMEOUT = 3000;
   localparam int RETRY_CYCLES = 12;
   localparam int DRAIN_TIMEOUT = 20000;
+  localparam int RELEASE_BASE = 6;
 
   // run settings
   string test_name;
@@ -120,11 +121,15 @@ module bcp_group_tb;
     int end_return;
     bit discard;
     bit ended;
+    longint ended_at;
+    longint freed_at;
     bit requested;
     longint accepted;
     longint row0;
     int discards_before;
     int rows_out;
+    int goods_before;
+    int discarded_before;
   endclass
 
   // one register access or grant write of the top
@@ -155,6 +160,8 @@ module bcp_group_tb;
   int lend_decisions;
   int reads_checked;
   int discards_released;
+  int entry_decisions;
+  int longest_release;
   int latency_checks;
   int discard_latency_checks;
   int abandoned_claims;
@@ -249,6 +256,9 @@ module bcp_group_tb;
   logic [GROUP_PORTS-1:0] prev2_req;
   logic [GROUP_PORTS-1:0] prev_rrdy;
   logic [GROUP_PORTS*COUNT_BITS-1:0] prev_held;
+  int ended_good[GROUP_PORTS];
+  int ended_discarded[GROUP_PORTS];
+  int entry_bound[GROUP_PORTS];
   logic [GROUP_PORTS*COUNT_BITS-1:0] prev_base;
   logic [GROUP_PORTS*FRAME_CELL_BITS-1:0] prev_cpc;
   logic prev_lend_valid;
@@ -334,6 +344,9 @@ module bcp_group_tb;
       credit[port] = 0;
       reserved[port] = 0;
       queued[port] = 0;
+      ended_good[port] = 0;
+      ended_discarded[port] = 0;
+      entry_bound[port] = 0;
       port_released[port] = 0;
       read_low[port] = 0;
       read_high[port] = 0;
@@ -452,6 +465,38 @@ module bcp_group_tb;
     return 0;
   endfunction
 
+  // The descriptor queue of a port takes each kind of frame past the other, and
+  // an entry taken past an older one stays held until the queue's tail reaches
+  // it, at one entry a cycle. Only frames of the other kind can pass a frame, so
+  // bound the held entries by the frames of the other kind that ended after a
+  // frame that may still be queued: a discarded frame until it is released, and
+  // a good frame while the good frame before it has not started its read or for
+  // four cycles after its end.
+  function automatic int held_entry_bound(int port);
+    bit before_waits;
+    int bound;
+    before_waits = 0;
+    bound = 0;
+    foreach (held_frames[port][index]) begin
+      group_frame entry;
+      int passing;
+      entry = held_frames[port][index];
+      if (!entry.ended)
+        break;
+      if (entry.discard)
+        passing = ended_good[port] - entry.goods_before;
+      else if (before_waits || cycle - entry.ended_at <= 4)
+        passing = ended_discarded[port] - entry.discarded_before;
+      else
+        passing = 0;
+      if (passing > bound)
+        bound = passing;
+      if (!entry.discard)
+        before_waits = !entry.requested || entry.row0 < 0;
+    end
+    return bound;
+  endfunction
+
   // Judge the R_RDY decision and the held cells of the cycle before. A release
   // in that cycle is seen only here, in the fall of the held cells, and it
   // counts as a free cell for the decision, so each case is tried.
@@ -477,9 +522,20 @@ module bcp_group_tb;
     int unsure[$];
     int choices;
 
-    // ports whose queued frames depend on which stream released their cells
+    // Ports whose queued frames depend on which stream released their cells.
+    // A port's descriptor entries held behind an older frame count as queued
+    // frames too, and the ports do not show them, so the bench bounds them and
+    // accepts either decision within the bound.
     for (int port = 0; port < GROUP_PORTS; port++) begin
+      int bound;
       queued_range(port, fewest[port], most[port]);
+      bound = held_entry_bound(port);
+      if (entry_bound[port] > bound)
+        bound = entry_bound[port];
+      entry_bound[port] = (held_entry_bound(port) > bound - 1) ? held_entry_bound(port) : bound - 1;
+      if (bound > 0)
+        entry_decisions++;
+      most[port] += bound;
       if (fewest[port] != most[port])
         unsure.push_back(port);
     end
@@ -628,25 +684,19 @@ module bcp_group_tb;
 
   // A port's cells are released by two streams: the requested frames, in the
   // order of their requests, and the discarded frames, in the order in which
-  // they ended, once at most one good frame ahead of them is not yet requested.
-  // The ports show only that one cell of the port came free, so the bench keeps
-  // bounds on the cells that went to the requested frames.
+  // they ended, from their end on. The ports show only that one cell of the
+  // port came free, so the bench keeps bounds on the cells that went to the
+  // requested frames.
   function automatic void stream_cells(int port, output int read_cells, output int discard_cells);
-    int unasked;
     read_cells = 0;
     discard_cells = 0;
-    unasked = 0;
     foreach (held_frames[port][index]) begin
       group_frame entry;
       entry = held_frames[port][index];
-      if (entry.discard && entry.ended && unasked <= 1)
+      if (entry.discard && entry.ended)
         discard_cells += entry.cells;
-      else if (entry.discard)
-        unasked = 2;
-      else if (entry.requested)
+      else if (!entry.discard && entry.requested)
         read_cells += entry.cells;
-      else
-        unasked++;
     end
   endfunction
 
@@ -714,6 +764,9 @@ module bcp_group_tb;
       if (entry.discard && discard_left >= entry.cells) begin
         discard_left -= entry.cells;
         discards_released += entry.cells;
+        entry.freed_at = cycle;
+        if (cycle - entry.ended_at > longest_release)
+          longest_release = int'(cycle - entry.ended_at);
         done = 1;
       end else if (!entry.discard && entry.requested && read_left >= entry.cells) begin
         read_left -= entry.cells;
@@ -847,6 +900,13 @@ module bcp_group_tb;
           count_discard(port);
         if (mac_entry[port] != null) begin
           mac_entry[port].ended = 1;
+          mac_entry[port].ended_at = cycle - 1;
+          mac_entry[port].goods_before = ended_good[port];
+          mac_entry[port].discarded_before = ended_discarded[port];
+          if (mac_entry[port].discard)
+            ended_discarded[port]++;
+          else
+            ended_good[port]++;
           if (mac_entry[port].end_return != 0)
             end_returns[port].push_back(mac_entry[port].end_return);
           if (!mac_entry[port].discard) begin
@@ -2540,6 +2600,7 @@ module bcp_group_tb;
     all_links_up();
     checked = latency_checks;
     behind = discard_latency_checks;
+    longest_release = 0;
     for (int round = 0; round < 100; round++) begin
       ready_percent = chance(70) ? 100 : pick(40, 100);
       repeat_percent = pick(30, 95);
@@ -2561,12 +2622,84 @@ module bcp_group_tb;
     end
     repeat_percent = 0;
     drain("discard_random");
-    note($sformatf("discard_random: %0d row-0 times checked, %0d of them behind discarded frames of their port",
-                   latency_checks - checked, discard_latency_checks - behind));
+    note($sformatf("discard_random: %0d row-0 times checked, %0d of them behind discarded frames of their port, discarded frames released at most %0d cycles after their last word",
+                   latency_checks - checked, discard_latency_checks - behind, longest_release));
     if (discard_latency_checks - behind < 200)
       miss("frames", $sformatf("discard_random: only %0d row-0 times checked behind discarded frames of their port",
                                discard_latency_checks - behind));
     read_port_status();
+  endtask
+
+  // cycles from the last word of a discarded frame to the release of its last cell, at most
+  function automatic int release_cycles(int cells);
+    return 2 * cells + RELEASE_BASE;
+  endfunction
+
+  // Wait until the last discarded frame of a port has ended and is released.
+  task automatic wait_discard(int port, output group_frame entry);
+    longint start;
+    while (held_frames[port].size() == 0 || !held_frames[port][held_frames[port].size() - 1].ended)
+      cycles(1);
+    entry = held_frames[port][held_frames[port].size() - 1];
+    start = cycle;
+    while (held_frames[port].size() > 0 && cycle - start < 500)
+      cycles(1);
+    if (held_frames[port].size() > 0)
+      miss("release", $sformatf("%s not released 500 cycles after its end", entry.frame.describe()));
+  endtask
+
+  // Discarded frames of 1 to 17 cells end on port 1 with nothing else stored,
+  // and each must be released within release_cycles of its last word. Then a
+  // discarded frame of 17 cells ends on port 1 as a backlog of one-row frames
+  // of ports 0, 2 and 3 is read back to back, which leaves the reader no cycle
+  // for its release, and it must be released within release_cycles of the
+  // last row of the backlog.
+  task automatic test_discard_release();
+    group_frame entry;
+    longint backlog_end;
+    int held;
+    for (int port = 0; port < GROUP_PORTS; port++)
+      if (port != 1)
+        write_register(port, REG_PORT_CFG, (12 << 16) | 100);
+    all_links_up();
+    ready_percent = 100;
+    request_percent = 0;
+    for (int cells = 1; cells <= 17; cells++) begin
+      send(1, (cells - 1) * CELL_BYTES + pick(1, CELL_BYTES), 1);
+      wait_discard(1, entry);
+      note($sformatf("discard_release: errored frame of %0d cells released %0d cycles after its last word", cells,
+                     entry.freed_at - entry.ended_at));
+      if (entry.freed_at - entry.ended_at > release_cycles(cells))
+        miss("release", $sformatf("discard_release: errored frame of %0d cells released %0d cycles after its last word, expected at most %0d",
+                                  cells, entry.freed_at - entry.ended_at, release_cycles(cells)));
+      cycles(pick(1, 20));
+    end
+
+    // store the backlog, and request it as the long frame ends
+    for (int port = 0; port < GROUP_PORTS; port++)
+      if (port != 1)
+        repeat (12)
+          send(port, pick(1, ROW_BYTES));
+    while (unrequested[0].size() + unrequested[2].size() + unrequested[3].size() < 36)
+      cycles(1);
+    send(1, 2176, 1);
+    while (mac_frame[1] == null || mac_word[1] < frame_words(2176) - 4)
+      cycles(1);
+    request_percent = 100;
+    while (requests.size() > 0 || unrequested[0].size() + unrequested[2].size() + unrequested[3].size() > 0)
+      cycles(1);
+    backlog_end = last_eof_take;
+    request_percent = 0;
+    held = held_of(stat_held, 1) - credit[1] * cpc_of(stat_cells_per_credit, 1);
+    note($sformatf("discard_release: backlog of 36 one-row frames read, %0d of the 17 discarded cells of port 1 still held",
+                   held));
+    wait_discard(1, entry);
+    note($sformatf("discard_release: errored frame of 17 cells released %0d cycles after the last row of the backlog",
+                   entry.freed_at - backlog_end));
+    if (entry.freed_at - backlog_end > release_cycles(17))
+      miss("release", $sformatf("discard_release: errored frame of 17 cells released %0d cycles after the backlog, expected at most %0d",
+                                entry.freed_at - backlog_end, release_cycles(17)));
+    drain("discard_release");
   endtask
 
   // Rows of a frame at full load, moved by a cell off one cell less than a credit
@@ -2682,9 +2815,9 @@ module bcp_group_tb;
 
   task automatic finish_run();
     finished = 1;
-    note($sformatf("%0d frames sent, %0d rows checked, %0d R_RDYs, %0d decisions checked, %0d reads checked, %0d discarded cells released, %0d row-0 times checked, %0d reservations of abandoned bring-ups, %0d decisions on a queued count left open by a release",
+    note($sformatf("%0d frames sent, %0d rows checked, %0d R_RDYs, %0d decisions checked, %0d reads checked, %0d discarded cells released, %0d row-0 times checked, %0d reservations of abandoned bring-ups, %0d decisions on a queued count left open by a release, %0d port decisions open to entries held behind older frames",
                    frames_sent, rows_checked, rrdy_seen, decisions_checked, reads_checked, discards_released,
-                   latency_checks, abandoned_claims, unsure_decisions));
+                   latency_checks, abandoned_claims, unsure_decisions, entry_decisions));
     if (misses > 0) begin
       $display("BENCH FAIL");
       $error("%0d misses in run %s, the first at %s", misses, test_name, first_miss);
@@ -2766,6 +2899,7 @@ module bcp_group_tb;
         "discard_queued": test_discard_queued();
         "discard_random": test_discard_random();
         "two_row_frames": test_two_row_frames();
+        "discard_release": test_discard_release();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
     end
