@@ -722,9 +722,11 @@ Design specification or the Interface specification.
        is in the release. A second store write ends the stalls at seeds 1 to
        24: a port whose ready rows all wait for the reader's bank parks its
        oldest one in a group register, which is written on a third bank once
-       the reader leaves it (commit ``7ef2f67``). With about 2,300 more cells
-       it is not in the RTL, because together with the fix of R67 it fills
-       61.5% of the placed partition's core (see R67).
+       the reader leaves it (commit ``7ef2f67``). It adds about 1,900 cells
+       and 354 um2 at synthesis. The partition already places at 58.7% of
+       its core with the fix of R67, against 56% +- 3 in the floorplan check,
+       within an outline at its 30,200 um2 ceiling, so it is not in the RTL.
+       A fix with far fewer registers, or a larger outline, is needed.
      - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``
        (frames of one or two rows at three cells per credit), failing, outside
        the sign-off bench
@@ -738,12 +740,13 @@ Design specification or the Interface specification.
        with k discarded frames between the second and the third, give row 0
        of the third k cycles late.
      - high
-     - Open. Each port keeping its discarded frames in a queue of their own,
-       as deep as its queue of good frames, ends both cases at seeds 1 to 24
-       (commit ``e76b3c1``). With the fix of R66 the partition takes about
-       4,500 more cells at synthesis and fills 61.5% of its core when placed,
-       against 56% +- 3 in the floorplan check, within an outline already at
-       its 30,200 um2 ceiling, so neither fix is in the RTL. A fix with fewer
-       registers, or a larger outline, is needed.
-     - ``bcp_group_tb`` ``test=discard_idle``, ``test=discard_queued`` and
-       ``test=discard_random``, failing, outside the sign-off bench
+     - Each port keeps good and discarded frames in one ring of
+       ``DESC_DEPTH`` entries with a head register for each kind, refilled
+       by a search from the ring's tail, so neither kind waits for the
+       other. Entries taken past an older one stay held until the tail
+       passes them and count in the R_RDY rule (Interface specification,
+       Credit rules). A queue of discarded frames of its own per port would
+       take about 1,250 registers more than the ring's 177.
+     - ``bcp_group_tb`` ``test=discard_idle``, ``test=discard_queued``,
+       ``test=discard_release`` and ``test=discard_random``; assertions
+       ``ring_push_free`` and ``ring_counts``

@@ -171,21 +171,29 @@ read out or released leaves the held count in the cycle in which its release is
 committed to the free list.
 
 An errored or cut frame keeps its descriptor and the cells it used until the
-reader releases them, which can happen once every good frame ahead of it on the
-port but the next one to be read has been requested (see `Switch core`_). Until
-its last cell is released it counts as a queued frame, and its cells count as
-held cells. The R_RDY rule needs this, because the descriptor of such a frame
-takes an entry of the port's descriptor queue, and an R_RDY that left it out
-could let the far end overflow the queue. A frame started with no credit has no
-descriptor and no cells, and is not counted.
+reader releases them, which can happen from the end of the frame on (see
+`Switch core`_). Until its last cell is released it counts as a queued frame,
+and its cells count as held cells. The R_RDY rule needs this, because the
+descriptor of such a frame takes an entry of the port's descriptor queue, and
+an R_RDY that left it out could let the far end overflow the queue. A frame
+started with no credit has no descriptor and no cells, and is not counted.
+
+The descriptor queue of a port is a ring of ``DESC_DEPTH`` entries, written in
+the order in which frames end and reused in that order. Good frames leave it in
+order for their reads, and discarded frames leave it in order for their
+release, each kind past the other. An entry that has left stays in use while
+an older entry of the port is still in the queue, and these held entries count
+in the R_RDY rule as well. They occur only with discarded frames: a good frame
+taken for its read past an older discarded one that waits for release, or a
+discarded frame taken past an older good one that waits for its request.
 
 An R_RDY is sent for a port in a cycle only if all of the following hold:
 
 - ``mac_link_ready`` is high for the port,
 - credit count is below the login credits,
 - held cells + ``cells_per_credit`` <= base share + grant,
-- queued frames, plus one while a frame is in progress, + credit count <
-  ``DESC_DEPTH``,
+- queued frames, plus one while a frame is in progress, + held entries +
+  credit count < ``DESC_DEPTH``,
 - the free cells of the group, less the cells reserved for the outstanding
   credits and frames in progress of all its ports, number at least
   ``cells_per_credit``.
@@ -258,30 +266,31 @@ follows the previous frame without a gap. A row that waits for
 ``sw_row_ready`` stops only the reads, and the receive streams, frame credits
 and R_RDYs of the group go on meanwhile.
 
-The reader releases the cells of discarded frames alongside the reads, and a
-read does not wait for a release. It releases each cell of a frame that it
-reads before the last row of the cell is valid, and a discarded cell in any
-cycle in which it releases no cell of its own. It takes the next good frame of
-each port off the descriptor queue ahead of its request, and a discarded frame
-as soon as it reaches the head of the queue. A discarded frame is therefore
-released once at most one good frame ahead of it on its port, the next one to
-be read, is not yet requested, and its cells can be released after those of
-later frames of the port. The discarded frames of a port are released in the
-order in which they ended, and each counts as a queued frame until its last
-cell is released (see `Credit rules`_). Only two cases can still hold a read:
+These read times hold whatever discarded frames wait for release, however
+many and whatever their size. The reader takes the next good frame of each
+port off its descriptor queue ahead of its request, past any discarded frames
+(see `Credit rules`_), so no discarded frame stands between a request and its
+frame.
 
-- The reader holds five discarded frames at a time. While more wait for
-  release, a request whose frame lies behind one of them on its port can wait
-  until the reader has taken it.
-- A request that follows two frames of its port read back to back can wait one
-  cycle for each discarded frame between its frame and the frame before it,
-  when the two frames together have fewer rows than those discarded frames
-  plus two.
+The reader releases the cells of discarded frames alongside the reads. It
+releases each cell of a frame that it reads before the last row of the cell is
+valid, and a discarded cell in any cycle in which it releases no cell of its
+own, once it has read the link entry after that cell in a cycle in which it
+reads none for itself. It releases one discarded frame at a time, taking them
+in turn over the ports and, on each port, in the order in which they ended. A
+discarded frame can be released from its end on, whatever good frames of its
+port are ahead of it, and it counts as a queued frame until its last cell is
+released (see `Credit rules`_).
 
-A discarded cell waits for its release only in cycles in which the reader
-releases a cell of its own, and the reader's own link-RAM reads come once a
-cell. Releases are therefore held up only while the reader reads frames of one
-row back to back at one row per cycle, and they finish under any other load.
+With no other frame stored or in progress in the group, the held cells of the
+port lose the last cell of a discarded frame of n cells 2n + 6 cycles after
+the cycle of its last word, so a discarded frame is released at two cycles a
+cell. The reader releases a cell of its own once a cell, and it does so in
+every cycle only while it reads frames of one row back to back at one row per
+cycle. Only then do releases stop altogether, and they go on at two cycles a
+cell from the end of such a run. Note that the writer stores at most one row
+per cycle, so such a run lasts only while the four ports of the group send
+good frames of one row at that rate, or while a backlog of them is read.
 
 Grants
 ------
@@ -695,20 +704,31 @@ as follows.
        while ports 1 to 3 start frames of 512 bytes at full rate, through
        ``rate`` and the frame credits of the three frames before the row is
        taken
-   * - A read does not wait for the release of a discarded frame, which is
-       released once at most one good frame ahead of it on its port is not
-       yet requested, and the discarded frames of a port are released in
-       order (`Switch core`_).
+   * - No read waits for a discarded frame, a discarded frame can be
+       released from its end on, and the discarded frames of a port are
+       released in order (`Switch core`_).
      - ``bcp_group_tb`` ``release`` for the order in every run and
-       ``frames`` for the row times of every request, with discarded frames
-       in ``test=discards``, ``test=rows``, ``test=depth`` and
+       ``frames`` for the exact row times of every request, with discarded
+       frames in ``test=discards``, ``test=rows``, ``test=depth`` and
        ``test=random``. ``test=discard_reads`` ends discarded frames of 1 to
        15 cells on local port 1, or just ahead of the requested frame on
        port 2, while a frame of 2,176 bytes is read, and requests the frame
-       with the reader idle and queued, with the row times compared exactly.
-       It also releases discarded frames while a backlog of two ports is read
-       at full rate. The top testbench times every request made while no
-       frame of its group is outstanding, through its read latency figure
+       with the reader idle and queued. It also releases discarded frames
+       while a backlog of two ports is read at full rate.
+       ``test=discard_idle`` requests a frame of local port 0 idle behind a
+       discarded frame of its own port while six discarded frames of ports 1
+       to 3 wait, and ``test=discard_queued`` requests three frames of one
+       port in consecutive cycles with one to six discarded frames between
+       the second and the third. ``test=discard_random`` requests short
+       frames among errored and cut ones, mostly back to back. The top
+       testbench times every request made while no frame of its group is
+       outstanding, through its read latency figure
+   * - A discarded frame of n cells is released 2n + 6 cycles after its last
+       word with nothing else stored, and at two cycles a cell after a run
+       of one-row frames read back to back (`Switch core`_).
+     - ``bcp_group_tb`` ``test=discard_release``, through the fall of the
+       held cells, for frames of 1 to 17 cells and for a frame of 17 cells
+       that ends as a backlog of 36 one-row frames is read back to back
 
 The top testbench reads only the ports of ``bcp_top``, as the sign-off command
 requires of the top's bench. It cannot see cell numbers, banks or the link RAM,
@@ -739,7 +759,12 @@ the held cells. Its checks run in every cycle of every run:
      - the R_RDY decision of each port, from the credit count, held cells,
        ``cells_per_credit``, queued frames, the grant in effect and the free
        cells with a release of the same cycle counted, at most one R_RDY per
-       cycle, and round-robin order from the port after the last one granted
+       cycle, and round-robin order from the port after the last one granted.
+       The held entries of the descriptor queues (`Credit rules`_) are not
+       seen at the ports, so the bench bounds them by the frames of the other
+       kind that ended after a frame that may still be queued, and accepts
+       either decision within that bound. Their exact count is left to the
+       queues' own assertions
    * - ``held``
      - each change of ``stat_held``, which must be explained by the R_RDYs,
        releases, frame ends, bring-ups and returned reservations of the cycle
@@ -760,8 +785,7 @@ the held cells. Its checks run in every cycle of every run:
    * - ``frames``
      - frame credits, rows, their order per port and their times for every
        request (row 0 four cycles after a request with the reader idle, each
-       following row in the cycle after a take, a queued frame without a gap,
-       later only in the two cases of `Switch core`_)
+       following row in the cycle after a take, a queued frame without a gap)
    * - ``link``
      - the conditions of each bring-up, the settings applied at it, and
        ``mac_rx_ready`` and ``mac_rrdy`` low with the link down

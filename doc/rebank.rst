@@ -58,7 +58,8 @@ Read latency
 In all runs, the top testbench measures the frame-store read of every request
 made while no frame of its group is requested and not yet sent, whatever
 discarded frames wait for release, from the request accepted at the partition
-pins to row 0 at the partition output.
+pins to row 0 at the partition output, and fails any read that takes other
+than four cycles.
 
 .. list-table::
    :header-rows: 1

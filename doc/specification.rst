@@ -80,7 +80,9 @@ Partition ``bcp_group``
      - 6,500
    * - descriptor queues
      - ``u_desc``
-     - one FIFO of ``DESC_DEPTH`` frames per port, about 36 bits per entry
+     - a ring of ``DESC_DEPTH`` frames per port (23 bits per entry), with a
+       head register for the next good frame and one for the next discarded
+       frame
      - 8,000
    * - frame store
      - ``u_store``
@@ -98,7 +100,8 @@ Partition ``bcp_group``
      - 2,000
    * - egress reader
      - ``u_egress``
-     - request queue of two, chain walk, releases, row output register
+     - request queue of two, a staged frame per port, two discarded frames
+       taken for release, chain walk, releases, row output register
      - 3,000
    * - group configuration
      - ``u_gcfg``
@@ -224,6 +227,29 @@ spare cycle is kept for one extra register on the address fan-out or the mux,
 should placed timing need it. The link entry of the next cell is read while the
 current cell is read out.
 
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+Each port keeps its frame descriptors in a ring of ``DESC_DEPTH`` entries
+(cell, start bank, bytes and a discard bit, 23 bits), written in the order in
+which frames end. A discarded frame keeps its cell count in place of its
+bytes. Two head registers hold the oldest good frame, which the reader stages
+ahead of its request, and the oldest discarded frame, which the reader takes for
+release. Each head is refilled from the ring in the cycle in which it is taken,
+by a search in ring order from the tail, so a good frame behind any number of
+discarded ones reaches its head at once, and the other way round. The two
+searches share one read of the ring, the good head first, and a discarded head
+that loses it waits a cycle.
+
+The tail marks the oldest entry in use and passes one free entry per cycle.
+An entry taken past an older one therefore stays held until the tail reaches
+it, and a port's held entries count in its R_RDY rule (Interface
+specification, Credit rules), so a push always finds its entry free. Without
+discarded frames both kinds leave in ring order and no entry is held. The
+ring's assertions check that a push finds its entry free and that the span
+from the tail to the write pointer equals the frames waiting, the two heads and
+the held entries.
+
 Linker and free lists
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -289,7 +315,9 @@ advertises more login credits. The counters of all four ports are updated in
 one cycle from frame starts, EOFs, releases, R_RDYs and grant changes. The
 R_RDY rule counts the frame in progress as a queued frame, because that frame
 needs a descriptor at its EOF. Otherwise an R_RDY sent during a frame would let
-the far end run the descriptor queue past ``DESC_DEPTH``.
+the far end run the descriptor queue past ``DESC_DEPTH``. For the same reason
+it counts the entries that the descriptor ring holds behind an older frame
+(see Descriptor queues).
 
 A receive data field size or base share that you write takes effect at the next
 link bring-up of the port. A reservation is then returned at the size at which
@@ -1154,9 +1182,8 @@ every run at seeds 1 to 24 with ``make seeds``, which is not part of CI, and
 run r12 gives the seeds that fail. The read latency counts from the cycle in
 which a request is accepted to the first cycle with ``sw_row_valid``, and the
 testbench measures every request made while no frame of its group is requested
-and not yet sent, whatever discarded frames wait for release. It expects four
-cycles, or up to one more for each discarded frame that lies right ahead of the
-requested frame on its port (Interface specification, Switch core). Traffic
+and not yet sent, whatever discarded frames wait for release, and it expects
+four cycles for each (Interface specification, Switch core). Traffic
 alone need not make such a request, so each run ends with one, for a frame of
 the first port that has a link and credit.
 
@@ -1184,13 +1211,18 @@ passes only when the testbench fails with the check that the fault is aimed at.
        R_RDYs and releases meet R_RDY decisions
    * - ``test=grants``
      - grant writes in mid-traffic that grow, cut and zero the grants
-   * - ``test=discards,discard_reads``
+   * - ``test=discards,discard_reads,discard_idle,discard_queued,discard_release``
      - errored, cut and uncredited frames, frames of exactly one credit, an
        oversize frame that stops at the edge of its credit, and cut frames
        ending among short frames of the other ports. Then errored frames of 1 to
        15 cells ending on local port 1, or on port 2 just ahead of a 32-byte
        frame, while a 2,176-byte frame is read, with the short frame
-       requested idle or queued, and row times compared exactly
+       requested idle or queued. Then an idle request behind a discarded frame
+       of its own port with six discarded frames of other ports waiting, three
+       requests of one port in consecutive cycles with discarded frames
+       between the second and third frame, and the release times of
+       discarded frames of 1 to 17 cells, idle and after a backlog of one-row
+       frames read back to back
    * - ``test=settings``
      - ``PORT_CFG`` and ``BASE_SHARE`` written behind grant writes and applied
        at bring-up, login credits past ``DESC_DEPTH``, writes to read-only
@@ -1222,8 +1254,11 @@ passes only when the testbench fails with the check that the fault is aimed at.
      - core resets of 1, 2, 5 and 17 cycles in mid-traffic. Then port
        settings written, a core reset in mid-traffic, and the settings read and used
        after it, with an access in the first cycle after the reset
-   * - ``test=random``
-     - all of the above at random, with gaps in the MAC streams
+   * - ``test=random,discard_random``
+     - all of the above at random, with gaps in the MAC streams. Then short
+       frames with errors and cuts on three ports and long errored frames on
+       the fourth, each round stored and then requested back to back, often
+       for one port in a row
 
 The top testbench cannot see cell numbers. Runs of releases of one parity are
 therefore driven only through the traffic that causes them (``test=drain``,
