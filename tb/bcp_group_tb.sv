@@ -2500,43 +2500,58 @@ module bcp_group_tb;
   // frame of 100 bytes and a frame of 32 bytes, which is requested in the cycle
   // after its frame credit with no frame of the group requested. Its row 0 must
   // be valid four cycles after the request while the long frames are released.
-  // The first round is that case, and the others vary the long frames, the
-  // discarded frames ahead on port 0 and the time of the request.
+  // The first round is that case, and the others take each port in turn as the
+  // timed one, move its queue on by a few frames, and vary the long frames, the
+  // discarded frames ahead of the timed frame and the time of the request. With
+  // two or three ahead, the later ones wait in the descriptor ring at its tail.
   task automatic test_discard_idle();
     all_links_up();
     ready_percent = 100;
     request_percent = 0;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 96; round++) begin
+      int timed;
       int long_bytes;
       int ahead;
       int delay;
       longint start;
       group_frame entry;
+      timed = round % GROUP_PORTS;
       long_bytes = (round == 0) ? 2100 : frame_bytes(1, 20, 2176);
-      ahead = (round == 0) ? 1 : pick(1, 2);
+      ahead = (round == 0) ? 1 : pick(1, 3);
       delay = (round == 0) ? 0 : pick(0, 12);
 
-      // the long frames start together, port 0 one word after the short ones
-      for (int port = 1; port < GROUP_PORTS; port++) begin
-        send(port, long_bytes, 1);
-        send(port, 100, 1);
+      // move the timed port's queue on by up to three frames
+      if (round > 0) begin
+        request_percent = 100;
+        repeat (pick(0, 3))
+          send(timed, 32);
+        settle("discard_idle");
+        request_percent = 0;
       end
-      stall_word[0] = 0;
-      stall_cycles[0] = frame_words(long_bytes) + 1;
+
+      // the long frames start together, the timed port one word after the short ones
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        if (port != timed) begin
+          send(port, long_bytes, 1);
+          send(port, 100, 1);
+        end
+      end
+      stall_word[timed] = 0;
+      stall_cycles[timed] = frame_words(long_bytes) + 1;
       repeat (ahead)
-        send(0, 100, 1);
-      send(0, 32);
+        send(timed, 100, 1);
+      send(timed, 32);
       start = cycle;
-      while (unrequested[0].size() == 0 && cycle - start < 1000)
+      while (unrequested[timed].size() == 0 && cycle - start < 1000)
         cycles(1);
-      stall_word[0] = -1;
-      note($sformatf("discard_idle: round %0d, %0d bytes on ports 1 to 3, %0d discarded frames ahead on port 0, frame credit %0d cycles after the long frames started",
-                     round, long_bytes, ahead, cycle - start));
-      entry = unrequested[0][0];
+      stall_word[timed] = -1;
+      note($sformatf("discard_idle: round %0d, %0d bytes on the other ports, %0d discarded frames ahead on port %0d, frame credit %0d cycles after the long frames started",
+                     round, long_bytes, ahead, timed, cycle - start));
+      entry = unrequested[timed][0];
       cycles(delay);
       if (requests.size() != 0)
         miss("frames", "discard_idle: a frame is still requested before the timed request");
-      request_next = 0;
+      request_next = timed;
       wait_row0(entry, 200);
       expect_row0("discard_idle", entry, entry.accepted, READ_LATENCY);
       settle("discard_idle");
