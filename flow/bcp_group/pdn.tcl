@@ -6,11 +6,14 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Build rails on M1 and M2, straps on M5 and M6; the M6 straps are the supply pins
+# Build rails on M1 and M2, straps on M5 and M6; the M6 straps are the supply pins.
+# The M5 straps stand at half the M6 pitch: with 5.4 um, a cell midway between two
+# straps sat at the end of 2.7 um of rail, and a clock leaf buffer at the top
+# centre of the partition dropped 0.51% on VDD, against 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
