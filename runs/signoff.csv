@@ -1,16 +1,16 @@
 name,figure,value
-bcp_group,cell_area_um2,5418.26
+bcp_group,cell_area_um2,5653.77
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.010939
+bcp_group,hold_slack_ns,0.005369
 bcp_group,period_ns,1.176
-bcp_group,power_mw,112.712
-bcp_group,setup_slack_ns,0.018743
-bcp_group,synth_cells,24249
-bcp_group,timed_endpoints,47547
-bcp_group,wire_length_um,279763
+bcp_group,power_mw,112.871
+bcp_group,setup_slack_ns,0.021794
+bcp_group,synth_cells,26271
+bcp_group,timed_endpoints,48432
+bcp_group,wire_length_um,285033
 bcp_group_eco,cell_area_um2,5211.8
 bcp_group_eco,core_area_um2,29432.9
 bcp_group_eco,die_area_um2,30180.6
