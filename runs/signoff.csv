@@ -26,19 +26,19 @@ bcp_group_eco,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,6032.46
+bcp_top,cell_area_um2,5674.89
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.01223
+bcp_top,hold_slack_ns,0.01179
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,915.885
-bcp_top,setup_slack_ns,0.051133
+bcp_top,power_mw,916.164
+bcp_top,setup_slack_ns,0.051675
 bcp_top,synth_cells,24896
 bcp_top,timed_endpoints,48912
-bcp_top,wire_length_um,591126
+bcp_top,wire_length_um,587755
 bcp_top_eco,bench_read_gbps,27.2
 bcp_top_eco,bench_read_latency_cycles,4
 bcp_top_eco,bench_write_gbps,27.2
