@@ -723,8 +723,8 @@ Design specification or the Interface specification.
        24: a port whose ready rows all wait for the reader's bank parks its
        oldest one in a group register, which is written on a third bank once
        the reader leaves it (commit ``7ef2f67``). It adds about 1,900 cells
-       and 354 um2 at synthesis. The partition already places at 58.7% of
-       its core with the fix of R67, against 56% +- 3 in the floorplan check,
+       and 354 um2 at synthesis. The partition already places at 58.6% of
+       its core with the fix of R67 (run r21), against 56% +- 3 in the floorplan check,
        within an outline at its 30,200 um2 ceiling, so it is not in the RTL.
        A fix with far fewer registers, or a larger outline, is needed.
      - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``

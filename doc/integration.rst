@@ -35,24 +35,23 @@ earlier than 580 ps on the flow's estimate after the tree, so that the feeds of
 the end partitions can reach it, and the mean moves with each build of the top.
 The hand-off of the partition gives its mean register latency by corner and
 clock slew in ``bcp_group.latency``. The table gives the clock figures of
-release 1.4, the release handed off.
+the layouts of run r21, for release 1.5.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.4
+     - Run r21
    * - mean register latency of the block after the ``clk`` pin, on the
        sign-off extraction
-     - 596.5 ps at SS and 384.0 ps at FF (run r20, on the layouts of release
-       1.4)
+     - 592.5 ps at SS and 369.4 ps at FF (run r21)
    * - registers of each partition against those of the strip, on the
        sign-off extraction
-     - -0.9 to +3.6 ps at SS and -9.4 to +3.0 ps at FF, against the 10 ps
-       and 15 ps of the project's clock-tree check (run r20)
+     - -3.6 to +0.7 ps at SS and -2.3 to +1.1 ps at FF, against the 10 ps
+       and 15 ps of the project's clock-tree check (run r21)
    * - partition's mean register latency for a 10 ps clock slew, in
        ``bcp_group.latency``
-     - 230.5 ps at SS, 175.9 ps at TT and 145.1 ps at FF (run r19)
+     - 223.2 ps at SS, 167.7 ps at TT and 136.5 ps at FF (run r21)
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -102,16 +101,19 @@ group's base shares and grants exceed 256 cells until the next evaluation of
 that port (Design review, R59). To avoid it, raise a base share while the
 port's link is up, before the bring-up that applies it.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 lays out both levels anew, and every view changes. The manifests
-runs/r19_bcp_group.manifest and runs/r19_bcp_top.manifest give each view's
-hash, and `Clocks and resets`_ gives the clock figures. In flat timing the top
-spends up to 709.8 ps before the MAC output ``mac_rrdy[3]`` of ``u_group5``
-(run r19). The partition's MAC-output budget is 760 ps, and the partition of
-release 1.4 is signed off against it (run r20). The partition's SDC in the
-hand-off views of release 1.4 (``bcp_group_func.sdc``) still gives 680 ps.
+Release 1.5 lays out both levels anew, and every view changes. Run r21 built
+it, and its top had not been signed off with the release bars when these notes
+were written. The manifests
+runs/r21_bcp_group.manifest and runs/r21_bcp_top.manifest give each view's
+hash, and `Clocks and resets`_ gives the clock figures. The partition's
+MAC-output budget in its hand-off SDC (``bcp_group_func.sdc``) is 760 ps, and
+in flat timing the top spends up to 693.4 ps before the MAC output
+``mac_rrdy[3]`` of ``u_group0`` (run r21). A port's R_RDYs now also wait for
+descriptor entries held behind an older frame of the port, which happens only
+with discarded frames (Interface specification, Credit rules).
 
 Switch core
 -----------

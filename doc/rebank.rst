@@ -71,7 +71,13 @@ than four cycles.
    * - read latency, worst idle request
      - 5 cycles
      - 4 cycles
-     - bench, twelve runs, sign-off run r19
+     - bench, twelve runs, sign-off run r21
+   * - read latency behind discarded frames of the port
+     - 5 cycles, and no gap after a queued frame
+     - 4 cycles idle, no gap queued
+     - partition bench, ``test=discard_idle`` (96 idle requests behind one to
+       three discarded frames, six more waiting on the other ports) and
+       ``test=discard_queued``, sign-off run r21
    * - write and read rate, lowest group
      - 27.2 GB/s each
      - 27.2000 GB/s each, no stalled port-cycle

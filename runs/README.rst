@@ -374,6 +374,37 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - not run
      - 29,433
+   * - `r21 <r21_ring.rst>`_
+     - ``42e6c1d``
+     - ``bcp_group``
+     - first layout of the descriptor ring, sign-off record stopped on the
+       drop (0.512% VDD against 0.5%)
+     - -
+     - -
+     - -
+     - -
+     - not run
+     - 29,433
+   * - `r21 <r21_ring.rst>`_
+     - ``c546598``
+     - ``bcp_group``
+     - sign-off with the release bars, M5 straps at 2.7 um
+     - +21.8
+     - 0
+     - +5.4
+     - 0 at detailed route
+     - not run at the partition
+     - 29,433
+   * - `r21 <r21_ring.rst>`_
+     - ``c546598``
+     - ``bcp_top``
+     - sign-off record, every check but drc and those of the release alone
+     - +51.7
+     - 0
+     - +11.8
+     - 0 at detailed route
+     - not run in the record
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -392,4 +423,5 @@ release 1.2's, and ``r18_bcp_top.manifest``, the top after the ECO of release
 The manifests of release 1.4 are ``r19_bcp_group.manifest`` and
 ``r19_bcp_top.manifest`` (run r19, commit ``e9b686e``).
 Run r20 rebuilt the layouts of release 1.4, whose views equal those of the
-r19 manifests, and wrote no manifest of its own.
+r19 manifests, and wrote no manifest of its own. The manifests of run r21 are
+``r21_bcp_group.manifest`` and ``r21_bcp_top.manifest`` (commit ``c546598``).
