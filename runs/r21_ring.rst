@@ -1,5 +1,5 @@
-Run r21: the descriptor ring, release 1.5
-==========================================
+Run r21: the descriptor ring, laid out for release 1.5
+=======================================================
 
 A good frame reached the reader only once the reader had taken every
 discarded descriptor ahead of it on its port, one a cycle, with at most four
