@@ -85,12 +85,17 @@ The runs
   ``u_group0`` ``mac_rrdy[3]``, against 760 ps), and both equivalence proofs
   EQUIVALENT (2,288 and 2,284 compare points).
 
-Not yet run at this commit: the drop check with the partition currents in
-place (``make ir-band``, which reads the top's sign-off reports), the own
-checks' bad inputs (``check-cases``), ``make targets``, and the end of the
-top's sign-off run with the release bars (every check but ``drc`` and ``ir``
-had passed, among them ``mutants``, which left the two survivors that the
-README lists). The whole-die DRC (``make drc-die``) was not run.
+- ``make ir-band`` with the top's reports of its release run: 0.71% VDD and
+  0.64% VSS against 2.5%, and ``check-cases``: every check failed on its bad
+  input. The sign-off command's own top drop read 1.55% and 1.45%, as in
+  earlier runs (the ``tool:`` row).
+- ``make targets``: 38 met, 18 without a limit, and 1 failed, the partition's
+  utilization at the final layout (57.8% against 56%).
+
+Not ended at this commit: the top's sign-off run with the release bars, in
+which every check but ``drc`` had passed (its sample had 523 of 668 windows
+done), among them ``mutants``, which left the two survivors that the README
+lists. The whole-die DRC (``make drc-die``) was not run.
 
 Excerpts of the reports are in ``reports/r21_bcp_group.txt`` and
-``reports/r21_own_checks.txt``.
+``reports/r21_own_checks.txt`` and ``reports/r21_targets.txt``.
