@@ -35,7 +35,7 @@ earlier than 580 ps on the flow's estimate after the tree, so that the feeds of
 the end partitions can reach it, and the mean moves with each build of the top.
 The hand-off of the partition gives its mean register latency by corner and
 clock slew in ``bcp_group.latency``. The table gives the clock figures of
-the layouts of run r21, for release 1.5.
+release 1.5 (run r21), the release handed off.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,7 @@ Release 1.5
 -----------
 
 Release 1.5 lays out both levels anew, and every view changes. Run r21 built
-it, and its top had not been signed off with the release bars when these notes
-were written. The manifests
+it, and both levels gave SIGNOFF PASS with the release bars. The manifests
 runs/r21_bcp_group.manifest and runs/r21_bcp_top.manifest give each view's
 hash, and `Clocks and resets`_ gives the clock figures. The partition's
 MAC-output budget in its hand-off SDC (``bcp_group_func.sdc``) is 760 ps, and

@@ -393,17 +393,17 @@ command. A dash means that the stage was not reached.
      - 0
      - +5.4
      - 0 at detailed route
-     - not run at the partition
+     - 0 judged in the top's sample
      - 29,433
    * - `r21 <r21_ring.rst>`_
      - ``c546598``
      - ``bcp_top``
-     - sign-off record, every check but drc and those of the release alone
+     - sign-off with the release bars
      - +51.7
      - 0
      - +11.8
      - 0 at detailed route
-     - not run in the record
+     - 0 judged in the sample
      - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence

@@ -1,5 +1,5 @@
-Run r21: the descriptor ring, laid out for release 1.5
-=======================================================
+Run r21: the descriptor ring, release 1.5
+==========================================
 
 A good frame reached the reader only once the reader had taken every
 discarded descriptor ahead of it on its port, one a cycle, with at most four
@@ -92,10 +92,13 @@ The runs
 - ``make targets``: 38 met, 18 without a limit, and 1 failed, the partition's
   utilization at the final layout (57.8% against 56%).
 
-Not ended at this commit: the top's sign-off run with the release bars, in
-which every check but ``drc`` had passed (its sample had 523 of 668 windows
-done), among them ``mutants``, which left the two survivors that the README
-lists. The whole-die DRC (``make drc-die``) was not run.
+- ``signoff run signoff/bcp_top.toml --release`` at commit ``1ad027b``:
+  SIGNOFF PASS, 30 checks passed, levels, goals 4 of 4, record 18 of 18, 0
+  judged DRC markers in the sample of 668 windows. Its mutants check left two
+  survivors in control logic, which the README lists.
+
+The whole-die DRC (``make drc-die``) was not run.
 
 Excerpts of the reports are in ``reports/r21_bcp_group.txt`` and
-``reports/r21_own_checks.txt`` and ``reports/r21_targets.txt``.
+``reports/r21_bcp_top.txt``, ``reports/r21_own_checks.txt`` and
+``reports/r21_targets.txt``.
