@@ -64,6 +64,7 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        row_new_cell;
   logic [GROUP_PORTS-1:0]                        row_first;
   logic [GROUP_PORTS-1:0]                        row_last;
+  logic [GROUP_PORTS-1:0]                        row_defer;
   logic [GROUP_PORTS-1:0][1:0]                   row_bank;
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         row_cell;
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         row_head_cell;
@@ -79,10 +80,14 @@ module bcp_ingress
 
   // arbitration
   logic [1:0]                                    alloc_start;
+  logic [1:0]                                    last_start;
   logic                                          end_blocked;
+  logic [GROUP_PORTS-1:0]                        close_request;
   logic [1:0]                                    end_port;
   logic [GROUP_PORTS-1:0]                        contenders;
   logic [GROUP_PORTS-1:0]                        soon;
+  logic [GROUP_PORTS-1:0]                        settled;
+  logic [GROUP_PORTS-1:0]                        crowded;
   logic [1:0]                                    pick_pointer;
   logic                                          picked;
   logic [1:0]                                    picked_port;
@@ -93,9 +98,46 @@ module bcp_ingress
   logic [FRAME_BYTE_BITS-1:0]                    end_bytes;
   logic                                          end_discard;
   logic [FRAME_CELL_BITS-1:0]                    end_cells;
+  logic                                          row_end;
+  logic [CELL_BITS-1:0]                          row_end_cell;
+  logic [1:0]                                    row_end_start;
 
-  // start a new cell opposite the reader's bank
-  assign alloc_start = reader_bank + 2'd2;
+  // frame ends held until the older end of their port is pushed
+  logic [GROUP_PORTS-1:0]                        defer_valid;
+  logic [GROUP_PORTS-1:0]                        defer_wait;
+  logic [GROUP_PORTS-1:0]                        defer_ready;
+  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         defer_cell;
+  logic [GROUP_PORTS-1:0][1:0]                   defer_start;
+  logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0]   defer_bytes;
+  logic [GROUP_PORTS-1:0]                        defer_discard;
+  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0]   defer_cells;
+  logic                                          defer_take;
+  logic                                          defer_push;
+  logic                                          defer_chain;
+  logic [1:0]                                    defer_port;
+
+  // Start a new cell on the first bank after the last start that the reader does
+  // not take. Starting opposite the reader put every cell allocated while the
+  // reader sat on one bank on one start bank, and one-row cells read back to back
+  // then held the reader there again.
+  always_comb begin
+    alloc_start = last_start + 2'd3;
+    for (int step = 2; step >= 1; step--) begin
+      logic [1:0] bank;
+      bank = last_start + 2'(step);
+      if (bank != reader_bank) begin
+        alloc_start = bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_start <= '0;
+    end else if (alloc_take) begin
+      last_start <= alloc_start;
+    end
+  end
 
   // four port packers
   for (genvar port = 0; port < GROUP_PORTS; port++) begin : g_port
@@ -122,6 +164,7 @@ module bcp_ingress
       .alloc_cell       (alloc_cell),
       .alloc_start      (alloc_start),
       .end_blocked      (end_blocked),
+      .defer_free       (!defer_valid[port]),
       .row_want         (row_want[port]),
       .row_full         (row_full[port]),
       .row_urgent       (row_urgent[port]),
@@ -131,6 +174,7 @@ module bcp_ingress
       .row_new_cell     (row_new_cell[port]),
       .row_first        (row_first[port]),
       .row_last         (row_last[port]),
+      .row_defer        (row_defer[port]),
       .row_bank         (row_bank[port]),
       .row_cell         (row_cell[port]),
       .row_head_cell    (row_head_cell[port]),
@@ -146,12 +190,14 @@ module bcp_ingress
     );
   end
 
-  // close one cut frame per cycle, lowest port first, with no row end in that cycle
+  // Close one cut frame per cycle, lowest port first, with no row end in that cycle.
+  // A port with a held frame end closes nothing until that end is pushed.
   always_comb begin
-    end_blocked = end_request != '0;
+    close_request = end_request & ~defer_valid;
+    end_blocked = close_request != '0;
     end_port = '0;
     for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
-      if (end_request[port]) begin
+      if (close_request[port]) begin
         end_port = 2'(port);
       end
     end
@@ -162,8 +208,11 @@ module bcp_ingress
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
   // port whose next word ends a row goes before the others, since it stalls otherwise,
   // and then a full port whose ready rows could all be blocked by one bank.
-  // Among equals a row on the bank after the reader's goes first: the reader steps one
-  // bank a cycle, and round-robin in step with it would leave that row blocked.
+  // Among equals a row that shares its bank with another port's row goes first, then a
+  // row on the bank after the reader's, then any row of a cell already allocated. Rows
+  // on one bank need as many cycles without the reader there, the reader steps one
+  // bank a cycle inside a cell, and a row for a new cell can go to any bank, so it is
+  // kept for a cycle in which every other row is blocked.
   always_comb begin
     if ((row_want & row_urgent) != '0) begin
       contenders = row_want & row_urgent;
@@ -175,10 +224,23 @@ module bcp_ingress
       contenders = row_want;
     end
     for (int port = 0; port < GROUP_PORTS; port++) begin
-      soon[port] = contenders[port] && !row_new_cell[port] && (row_bank[port] == reader_bank + 2'd1);
+      settled[port] = contenders[port] && !row_new_cell[port];
+      soon[port] = settled[port] && (row_bank[port] == reader_bank + 2'd1);
     end
-    if (soon != '0) begin
+    for (int port = 0; port < GROUP_PORTS; port++) begin
+      crowded[port] = 1'b0;
+      for (int other = 0; other < GROUP_PORTS; other++) begin
+        if (other != port && settled[port] && settled[other] && (row_bank[port] == row_bank[other])) begin
+          crowded[port] = 1'b1;
+        end
+      end
+    end
+    if (crowded != '0) begin
+      contenders = crowded;
+    end else if (soon != '0) begin
       contenders = soon;
+    end else if (settled != '0) begin
+      contenders = settled;
     end
     picked = contenders != '0;
     picked_port = pick_pointer;
@@ -218,7 +280,37 @@ module bcp_ingress
     link_cell = last_cell[picked_port];
     link_start = alloc_start;
 
-    if (end_blocked) begin
+    // Push a held end in a cycle without a close or a row end, or in place of a
+    // later end of its own port, which is then held in its stead.
+    defer_take = picked && row_defer[picked_port];
+    row_end = picked && row_last[picked_port] && !row_defer[picked_port];
+    defer_ready = defer_valid & ~defer_wait;
+    defer_port = picked_port;
+    if (!row_end) begin
+      for (int port = GROUP_PORTS - 1; port >= 0; port--) begin
+        if (defer_ready[port]) begin
+          defer_port = 2'(port);
+        end
+      end
+    end
+    defer_push = defer_ready[defer_port] && !end_blocked;
+    defer_chain = defer_push && row_end;
+    if (row_first[picked_port]) begin
+      row_end_cell = alloc_cell;
+      row_end_start = alloc_start;
+    end else begin
+      row_end_cell = row_head_cell[picked_port];
+      row_end_start = row_head_start[picked_port];
+    end
+    if (defer_push) begin
+      end_valid = 1'b1;
+      end_port_selected = defer_port;
+      end_cell = defer_cell[defer_port];
+      end_start = defer_start[defer_port];
+      end_bytes = defer_bytes[defer_port];
+      end_discard = defer_discard[defer_port];
+      end_cells = defer_cells[defer_port];
+    end else if (end_blocked) begin
       end_valid = 1'b1;
       end_port_selected = end_port;
       end_cell = end_head_cell[end_port];
@@ -227,18 +319,49 @@ module bcp_ingress
       end_discard = 1'b1;
       end_cells = cells_per_credit[end_port];
     end else begin
-      end_valid = picked && row_last[picked_port];
+      end_valid = row_end;
       end_port_selected = picked_port;
-      if (row_first[picked_port]) begin
-        end_cell = alloc_cell;
-        end_start = alloc_start;
-      end else begin
-        end_cell = row_head_cell[picked_port];
-        end_start = row_head_start[picked_port];
-      end
+      end_cell = row_end_cell;
+      end_start = row_end_start;
       end_bytes = row_bytes[picked_port];
       end_discard = row_discard[picked_port];
       end_cells = row_cells[picked_port];
+    end
+  end
+
+  // A held end waits for the older end of its port, which is the next row end
+  // picked there, since no other end of the port may pass that row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_valid <= '0;
+      defer_wait <= '0;
+    end else begin
+      if (defer_push) begin
+        defer_valid[defer_port] <= 1'b0;
+      end
+      if (picked && row_last[picked_port]) begin
+        defer_wait[picked_port] <= 1'b0;
+      end
+      if (defer_take || defer_chain) begin
+        defer_valid[picked_port] <= 1'b1;
+        defer_wait[picked_port] <= defer_take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defer_cell <= '0;
+      defer_start <= '0;
+      defer_bytes <= '0;
+      defer_discard <= '0;
+      defer_cells <= '0;
+    end else if (defer_take || defer_chain) begin
+      defer_cell[picked_port] <= row_end_cell;
+      defer_start[picked_port] <= row_end_start;
+      defer_bytes[picked_port] <= row_bytes[picked_port];
+      defer_discard[picked_port] <= row_discard[picked_port];
+      defer_cells[picked_port] <= row_cells[picked_port];
     end
   end
 

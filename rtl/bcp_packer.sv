@@ -31,6 +31,7 @@ module bcp_packer
   input  logic [CELL_BITS-1:0]       alloc_cell,
   input  logic [1:0]                 alloc_start,
   input  logic                       end_blocked,
+  input  logic                       defer_free,
   output logic                       row_want,
   output logic                       row_full,
   output logic                       row_urgent,
@@ -42,6 +43,7 @@ module bcp_packer
   output logic                       row_new_cell,
   output logic                       row_first,
   output logic                       row_last,
+  output logic                       row_defer,
   output logic [1:0]                 row_bank,
   output logic [CELL_BITS-1:0]       row_cell,
   output logic [CELL_BITS-1:0]       row_head_cell,
@@ -135,6 +137,7 @@ module bcp_packer
 
   // arbitration
   logic [1:0]                        passing;
+  logic [1:0]                        crossing;
   logic [1:0]                        eligible;
   logic [1:0]                        writable_next;
   logic [1:0]                        slot_ready;
@@ -244,6 +247,9 @@ module bcp_packer
   // Pick the oldest writable row. A frame's last row may pass the older row of its
   // frame, which then carries the frame's end, so the descriptor still follows every
   // row of the frame and a port with two staged rows always has a writable row.
+  // A frame's last row may also pass the last row of the frame before, when that row
+  // has its cell and the arbiter can hold the younger end until the older one is
+  // pushed. The port then counts as cornered as before, to keep its turn.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic       younger;
@@ -255,15 +261,17 @@ module bcp_packer
       logic       ends;
       younger = slot_valid[1-slot] && (older == 1'(1 - slot));
       passing[slot] = younger && slot_fields[slot].last && !slot_fields[1-slot].last;
+      crossing[slot] = younger && slot_fields[slot].last && slot_fields[1-slot].last
+                       && !slot_fields[1-slot].new_cell && slot_known[1-slot] && defer_free;
       ends = slot_fields[slot].last && !passing[slot];
       bank = slot_start[slot] + slot_fields[slot].row;
       bank_ok = slot_fields[slot].new_cell || !reader_busy || (bank != reader_bank);
       cell_ok = slot_fields[slot].new_cell ? alloc_ready : slot_known[slot];
-      order_ok = !younger || passing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
+      order_ok = !younger || passing[slot] || crossing[slot] || (!slot_fields[slot].last && !(slot_fields[slot].new_cell && slot_fields[1-slot].new_cell));
       ready = slot_valid[slot] && cell_ok && order_ok && !(ends && end_blocked)
               && (!ends || slot_fields[slot].first || slot_head_known[slot]);
       eligible[slot] = ready && bank_ok;
-      slot_ready[slot] = ready;
+      slot_ready[slot] = ready && !crossing[slot];
       slot_bank[slot] = bank;
     end
 
@@ -298,6 +306,7 @@ module bcp_packer
     row_new_cell = slot_fields[candidate].new_cell;
     row_first = slot_fields[candidate].first;
     row_last = slot_fields[candidate].last && !passing[candidate];
+    row_defer = crossing[candidate];
     row_bank = slot_start[candidate] + slot_fields[candidate].row;
     row_cell = slot_cell[candidate];
     row_head_cell = slot_head_cell[candidate];
