@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_row",
+      "+test=one_row,two_row_frames",
       "+test=pool",
       "+test=grants",
       "+test=discards,discard_reads,discard_idle,discard_queued,discard_release",
