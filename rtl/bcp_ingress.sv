@@ -59,6 +59,7 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        row_full;
   logic [GROUP_PORTS-1:0]                        row_urgent;
   logic [GROUP_PORTS-1:0]                        row_cornered;
+  logic [GROUP_PORTS-1:0]                        row_pinned;
   logic [GROUP_PORTS-1:0]                        row_grant;
   logic [GROUP_PORTS-1:0][ROW_BITS-1:0]          row_data;
   logic [GROUP_PORTS-1:0]                        row_new_cell;
@@ -88,6 +89,9 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        soon;
   logic [GROUP_PORTS-1:0]                        settled;
   logic [GROUP_PORTS-1:0]                        crowded;
+  logic [GROUP_PORTS-1:0]                        pinned;
+  logic                                          cornered_class;
+  logic [GROUP_PORTS-1:0]                        pinned_soon;
   logic [1:0]                                    pick_pointer;
   logic                                          picked;
   logic [1:0]                                    picked_port;
@@ -169,6 +173,7 @@ module bcp_ingress
       .row_full         (row_full[port]),
       .row_urgent       (row_urgent[port]),
       .row_cornered     (row_cornered[port]),
+      .row_pinned       (row_pinned[port]),
       .row_grant        (row_grant[port]),
       .row_data         (row_data[port]),
       .row_new_cell     (row_new_cell[port]),
@@ -207,12 +212,14 @@ module bcp_ingress
 
   // Pick a row, ports with two staged rows first, round-robin among equals. A full
   // port whose next word ends a row goes before the others, since it stalls otherwise,
-  // and then a full port whose ready rows could all be blocked by one bank.
-  // Among equals a row that shares its bank with another port's row goes first, then a
-  // row on the bank after the reader's, then any row of a cell already allocated. Rows
-  // on one bank need as many cycles without the reader there, the reader steps one
-  // bank a cycle inside a cell, and a row for a new cell can go to any bank, so it is
-  // kept for a cycle in which every other row is blocked.
+  // and then a full port whose ready rows could all be blocked by one bank. Within these
+  // two classes a port whose rows all wait on one bank of an allocated cell goes first,
+  // that on the bank after the reader's first of all, since the reader can stay on one
+  // bank for several cycles. Then among equals a row that shares its bank with another
+  // port's row goes first, then a row on the bank after the reader's, then any row of a
+  // cell already allocated. Rows on one bank need as many cycles without the reader
+  // there, the reader steps one bank a cycle inside a cell, and a row for a new cell can
+  // go to any bank, so it is kept for a cycle in which every other row is blocked.
   always_comb begin
     if ((row_want & row_urgent) != '0) begin
       contenders = row_want & row_urgent;
@@ -223,9 +230,12 @@ module bcp_ingress
     end else begin
       contenders = row_want;
     end
+    cornered_class = ((row_want & row_urgent) != '0) || ((row_want & row_cornered) != '0);
     for (int port = 0; port < GROUP_PORTS; port++) begin
       settled[port] = contenders[port] && !row_new_cell[port];
       soon[port] = settled[port] && (row_bank[port] == reader_bank + 2'd1);
+      pinned[port] = cornered_class && settled[port] && row_pinned[port];
+      pinned_soon[port] = cornered_class && soon[port] && row_pinned[port];
     end
     for (int port = 0; port < GROUP_PORTS; port++) begin
       crowded[port] = 1'b0;
@@ -235,7 +245,11 @@ module bcp_ingress
         end
       end
     end
-    if (crowded != '0) begin
+    if (pinned_soon != '0) begin
+      contenders = pinned_soon;
+    end else if (pinned != '0) begin
+      contenders = pinned;
+    end else if (crowded != '0) begin
       contenders = crowded;
     end else if (soon != '0) begin
       contenders = soon;

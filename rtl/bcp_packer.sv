@@ -36,6 +36,7 @@ module bcp_packer
   output logic                       row_full,
   output logic                       row_urgent,
   output logic                       row_cornered,
+  output logic                       row_pinned,
   input  logic                       row_grant,
 
   // candidate row
@@ -141,6 +142,7 @@ module bcp_packer
   logic [1:0]                        eligible;
   logic [1:0]                        writable_next;
   logic [1:0]                        slot_ready;
+  logic [1:0]                        movable;
   logic [1:0][1:0]                   slot_bank;
   logic                              oldest;
   logic                              candidate;
@@ -272,6 +274,7 @@ module bcp_packer
               && (!ends || slot_fields[slot].first || slot_head_known[slot]);
       eligible[slot] = ready && bank_ok;
       slot_ready[slot] = ready && !crossing[slot];
+      movable[slot] = ready;
       slot_bank[slot] = bank;
     end
 
@@ -293,6 +296,12 @@ module bcp_packer
     row_full = slot_valid == 2'b11;
     row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
     row_cornered = row_full && (writable_next == '0);
+
+    // every row that can move is on one bank of an allocated cell
+    row_pinned = (movable != '0)
+                 && (!movable[0] || !slot_fields[0].new_cell)
+                 && (!movable[1] || !slot_fields[1].new_cell)
+                 && ((movable != 2'b11) || (slot_bank[0] == slot_bank[1]));
   end
 
   always_comb begin

@@ -3,7 +3,7 @@
 package bcp_pkg;
 
   // sizing
-  parameter int DESC_DEPTH = 24;
+  parameter int DESC_DEPTH = 12;
   parameter int GROUPS = 8;
   parameter int GROUP_PORTS = 4;
   parameter int PORTS = GROUPS * GROUP_PORTS;

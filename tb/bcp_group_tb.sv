@@ -1794,12 +1794,12 @@ module bcp_group_tb;
 
     // login credits past the descriptor depth hold the link down
     write_register(2, REG_BASE_SHARE, 30);
-    write_register(2, REG_PORT_CFG, (25 << 16) | 100);
+    write_register(2, REG_PORT_CFG, ((DESC_DEPTH + 1) << 16) | 100);
     link_down(2);
     link_want[2] = 1;
     cycles(300);
     if (mac_link_ready[2] !== 1'b0)
-      miss("link", "port 2 up with 25 login credits");
+      miss("link", $sformatf("port 2 up with %0d login credits", DESC_DEPTH + 1));
     read_register(2, REG_CREDITS);
 
     // Drop the request before the write, so that the port comes up on the new
@@ -1808,7 +1808,7 @@ module bcp_group_tb;
     // cycle that decides the bring-up, and then it waits for the next one.
     link_want[2] = 0;
     cycles(4);
-    write_register(2, REG_PORT_CFG, (24 << 16) | 100);
+    write_register(2, REG_PORT_CFG, (DESC_DEPTH << 16) | 100);
     link_up(2);
 
     // writes to read-only registers change nothing
@@ -1964,10 +1964,10 @@ module bcp_group_tb;
     read_port_status();
   endtask
 
-  // the descriptor depth binds: 24 credits of one-cell frames, nothing read
+  // the descriptor depth binds: DESC_DEPTH credits of one-cell frames, nothing read
   task automatic test_depth();
     for (int port = 0; port < GROUP_PORTS; port++)
-      write_register(port, REG_PORT_CFG, (24 << 16) | 100);
+      write_register(port, REG_PORT_CFG, (DESC_DEPTH << 16) | 100);
     all_links_up();
     ready_percent = 100;
     request_percent = 0;
@@ -2284,7 +2284,7 @@ module bcp_group_tb;
     // refuse port 1 for more login credits than DESC_DEPTH and port 2 for more cells than its base share
     note("bring-up retry: ports 1 and 2 refused for their settings");
     write_register(1, REG_BASE_SHARE, 40);
-    write_register(1, REG_PORT_CFG, (25 << 16) | 100);
+    write_register(1, REG_PORT_CFG, ((DESC_DEPTH + 1) << 16) | 100);
     write_register(2, REG_BASE_SHARE, 40);
     write_register(2, REG_PORT_CFG, (5 << 16) | 2112);
     link_want[1] = 1;
@@ -2294,8 +2294,8 @@ module bcp_group_tb;
       if (mac_link_ready[port] !== 1'b0)
         miss("link", $sformatf("port %0d came up with %0d login credits of %0d cells", port, pending_login[port],
                                cells_per_credit(pending_field[port])));
-    write_register(1, REG_PORT_CFG, (24 << 16) | 100);
-    expect_retry(1, "a PORT_CFG write of 24 login credits");
+    write_register(1, REG_PORT_CFG, (DESC_DEPTH << 16) | 100);
+    expect_retry(1, $sformatf("a PORT_CFG write of %0d login credits", DESC_DEPTH));
     write_register(2, REG_PORT_CFG, (2 << 16) | 2112);
     expect_retry(2, "a PORT_CFG write of 2 login credits");
 
@@ -2738,7 +2738,7 @@ module bcp_group_tb;
     longint start;
     longint span;
     for (int port = 0; port < GROUP_PORTS; port++)
-      write_register(port, REG_PORT_CFG, (fit_login(pending_base[port], field, 24) << 16) | field);
+      write_register(port, REG_PORT_CFG, (fit_login(pending_base[port], field, DESC_DEPTH) << 16) | field);
     all_links_up();
     ready_percent = 100;
     request_percent = 100;
