@@ -1,16 +1,16 @@
 name,figure,value
-bcp_group,cell_area_um2,5653.77
+bcp_group,cell_area_um2,5180.7
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.005369
+bcp_group,hold_slack_ns,0.010395
 bcp_group,period_ns,1.176
-bcp_group,power_mw,112.871
-bcp_group,setup_slack_ns,0.021794
-bcp_group,synth_cells,26271
-bcp_group,timed_endpoints,48432
-bcp_group,wire_length_um,285033
+bcp_group,power_mw,113.083
+bcp_group,setup_slack_ns,0.024533
+bcp_group,synth_cells,24363
+bcp_group,timed_endpoints,43018
+bcp_group,wire_length_um,280896
 bcp_group_eco,cell_area_um2,5211.8
 bcp_group_eco,core_area_um2,29432.9
 bcp_group_eco,die_area_um2,30180.6
@@ -26,19 +26,19 @@ bcp_group_eco,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,5674.89
+bcp_top,cell_area_um2,6024.22
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.01179
+bcp_top,hold_slack_ns,0.012254
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
 bcp_top,power_mw,916.164
-bcp_top,setup_slack_ns,0.051675
-bcp_top,synth_cells,24896
-bcp_top,timed_endpoints,48912
-bcp_top,wire_length_um,587755
+bcp_top,setup_slack_ns,0.059445
+bcp_top,synth_cells,24835
+bcp_top,timed_endpoints,48862
+bcp_top,wire_length_um,586810
 bcp_top_eco,bench_read_gbps,27.2
 bcp_top_eco,bench_read_latency_cycles,4
 bcp_top_eco,bench_write_gbps,27.2
