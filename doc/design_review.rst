@@ -712,24 +712,25 @@ Design specification or the Interface specification.
        cycle: 4 stalled port-cycles in 100,000 cycles at seed 1, and some at
        every seed from 1 to 24.
      - medium
-     - Open. At full load rows arrive at one per cycle, so a cycle in which
-       every staged row waits for the reader's bank is never made up, and the
-       reader can hold one bank for several cycles while it reads one-row
-       cells. A trial that orders cornered ports by deadline and counts a held
-       one-row frame as cornering roughly halved the stalls (248 against 472
-       port-cycles in 48 runs of 200,000 cycles) and still failed at 22 of 24
-       seeds. A stronger order gave 4 but broke ``test=urgent_row``. Neither
-       is in the release. A second store write ends the stalls at seeds 1 to
-       24: a port whose ready rows all wait for the reader's bank parks its
-       oldest one in a group register, which is written on a third bank once
-       the reader leaves it (commit ``7ef2f67``). It adds about 1,900 cells
-       and 354 um2 at synthesis. The partition already places at 58.6% of
-       its core with the fix of R67 (run r21), against 56% +- 3 in the floorplan check,
-       within an outline at its 30,200 um2 ceiling, so it is not in the RTL.
-       A fix with far fewer registers, or a larger outline, is needed.
-     - ``bcp_group_tb`` ``test=short_frames`` and ``test=two_row_frames``
-       (frames of one or two rows at three cells per credit), failing, outside
-       the sign-off bench
+     - Mostly fixed. At full load rows arrive at one per cycle, so a cycle in
+       which every staged row waits for the reader's bank is never made up.
+       A second store write that parks such a row ended the stalls at seeds 1
+       to 24 (commit ``7ef2f67``) but adds about 1,900 cells and 354 um2, more
+       than the partition's outline has room for at 56%. Four changes in the
+       write path replace it: a rotating start bank, so that cells allocated
+       while the reader sits on one bank no longer all start on one bank; an
+       order among equal ports that takes rows sharing a bank first and rows
+       for a new cell last; a frame end that may pass the older end of its
+       port, with its descriptor held in a register of the port; and, among
+       urgent or cornered ports, a port whose rows all wait on one bank first.
+       Over 240 seeds of ``test=short_frames`` (100,000 cycles each) 3 single
+       stalled port-cycles remain, at seeds 53, 132 and 216, against 130 at
+       seeds 1 to 24 before. Applied in every class, the last rule left none
+       in 120 seeds but stalled ``test=urgent_row`` at every seed.
+     - ``bcp_group_tb`` ``test=two_row_frames`` (frames of one or two rows at
+       three cells per credit) in the sign-off bench, and
+       ``test=short_frames``, passing at seed 1 and failing at 3 of 240
+       seeds, outside it
    * - R67
      - Ports 1 to 3 each end an errored frame of 17 cells and one of one
        cell, and local port 0 then ends an errored frame and a 32-byte frame,

@@ -4,7 +4,7 @@ Interface specification
 Metalwork-BCP receives frames from 32 Fibre Channel ports, stores them in eight
 shared cell pools of 256 cells, returns buffer-to-buffer credit to each far end
 as R_RDY requests, and hands stored frames to the switch core on request. Sizes
-come from ``bcp_pkg`` (``DESC_DEPTH`` = 24).
+come from ``bcp_pkg`` (``DESC_DEPTH`` = 12).
 
 The register port is synchronous to ``reg_clk``, and all other signals are
 synchronous to ``clk``. The handshakes are valid/ready handshakes, in which

@@ -45,7 +45,7 @@ Levels, clocks and modes
      - ``shift`` holds ``scan_en`` at 1 and runs all clocks at 10 ns
    * - descriptor depth
      - ``DESC_DEPTH``
-     - 24, accepted range 8 to 24
+     - 12, accepted range 8 to 24
 
 All registers reset synchronously, each from the reset of its clock domain. On
 its way to a port the core reset is registered three times: at the top, in the
@@ -111,9 +111,11 @@ Partition ``bcp_group``
 The estimates add up to 26,500 instances (about 26,000 in the plan).
 ``DESC_DEPTH`` is chosen within its accepted range after the first synthesis,
 as the depth that comes nearest to that count. The counts of the first
-synthesis at each depth are not recorded in a run. The depth is 24, which also
-gives the longest reach, and at that depth the partition synthesizes to 23,232
-cells (run r09).
+synthesis at each depth are not recorded in a run. The depth is 12. A depth of
+24 gives the longest reach, but with the repairs of releases 1.4 and 1.5 the
+partition then filled 57.8% of its outline at the final layout (run r21), against
+the required 56%, and a trial layout at 16 still filled 56.9%. At 12 the partition
+synthesizes to 24,381 cells and fills 56.3% (run r22).
 The row throughput does not depend on the depth, but the reach does (see
 `Reach`_).
 
@@ -130,8 +132,10 @@ written.
 
 Each bank takes one read or one write per cycle, and the reader has priority.
 In the cycle in which the reader selects its bank, the write arbiter selects
-one staged row for another bank. A new cell starts two banks after the bank of
-the reader, which keeps row 0 of a cell from being blocked. Four ports at full
+one staged row for another bank. A new cell starts on the first bank after the
+start bank of the last new cell that the reader does not use in that cycle, so
+row 0 of a cell is never blocked and consecutive new cells start on different
+banks. Four ports at full
 rate offer one row per cycle, the same as the rate of the arbiter. A cycle in
 which no staged row can be written cannot be made up, and the backlog grows by
 one row.
@@ -146,10 +150,22 @@ class:
 #. any other full port,
 #. any port with a writable row.
 
-Within each class, a row for the bank after the reader's bank goes first. The
+Within the first two classes, a port whose rows that can be written all lie on
+one bank of an allocated cell goes first, and first of all such a port whose
+rows lie on the bank after the reader's bank. The reader can stay on one bank
+for several cycles while it reads one-row cells, and such a port then has no
+row to write. Within each class, the candidates are then narrowed in this
+order, and round-robin picks among those left:
+
+#. a row whose bank the candidate of another port also uses,
+#. a row for the bank after the reader's bank,
+#. a row of a cell already allocated.
+
+Rows that share a bank need as many cycles without the reader on that bank. The
 reader steps one bank per cycle inside a cell, and plain round-robin over four
-ports can give a port its turn on the reader's bank in each pass. The older row
-of that port would then wait while younger rows pass it.
+ports can give a port its turn on the reader's bank in each pass, so the older
+row of that port would wait while younger rows pass it. A row for a new cell can
+go to any bank, so it is kept for a cycle in which the other rows are blocked.
 
 The rows of a port may be written out of order, within two limits. No row
 passes an older row that allocates a cell, because cells are linked in the
@@ -157,8 +173,42 @@ order in which they are allocated, and the end of a frame is written last. The
 last row of a frame may pass an older row of the same frame, and that older row
 then carries the end of the frame. The descriptor is pushed when that older row
 is written, and the frame is therefore offered only once all of its rows are
-stored. The last row of a frame does not pass the last row of an earlier frame,
-because the descriptors of a port are pushed in frame order.
+stored.
+
+The descriptors of a port are pushed in frame order. The last row of a frame
+may still pass the last row of the frame before it, when that older row is not
+row 0 of its cell, because a port often holds such a row with a one-row frame
+behind it. The arbiter then holds the descriptor of the younger frame in a
+register of the port and pushes it after the older row is written, in the first
+cycle in which neither a close nor another row end takes the push. If the next
+frame end of the same port comes first, the held descriptor is pushed in its
+cycle and the new one is held in its place. While a descriptor is held, the port
+closes no cut frame and no further last row of the port passes. A port whose
+only writable row is such a younger last row still counts as cornered, so that
+it keeps its place in the second class.
+
+The runs of frames of whole rows at full load gave the stalled port-cycles
+below, with every miss counted up to the bench's limit of 10 a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.5
+     - This RTL
+   * - ``test=short_frames``, 100,000 cycles
+     - 116 at seeds 1 to 24, at every seed
+     - none at seeds 1 to 24, 3 at seeds 1 to 240 (seeds 53, 132 and 216)
+   * - ``test=two_row_frames``, 50,000 cycles
+     - 240 at seeds 1 to 24, at every seed
+     - none at seeds 1 to 48
+
+Each run still loses a few write cycles early on, in which every ready row lies
+on the reader's bank, and the rows that these cycles leave behind stay staged.
+The rare stall that remains comes when a port with one staged row is passed over
+for several cycles and then holds two rows on a bank that the reader keeps for
+several cycles. Giving the one-bank rule to every class left no stall at seeds 1
+to 120 of ``test=short_frames``, but stalled ``test=urgent_row`` at every seed.
 
 A port goes on accepting words while both of its staged rows are full. A row
 that completes with no free staged row stays in the packing row, which then
@@ -454,6 +504,7 @@ figures:
      - Frame time (ns)
      - Credits from 205 cells
      - Reach at depth 8
+     - Reach at depth 12
      - Reach at depth 16
      - Reach at depth 24
    * - 256
@@ -461,6 +512,7 @@ figures:
      - 49.4
      - 68
      - 35 m
+     - 54 m
      - 74 m
      - 114 m
    * - 512
@@ -468,6 +520,7 @@ figures:
      - 89.4
      - 41
      - 63 m
+     - 98 m
      - 134 m
      - 206 m
    * - 1024
@@ -475,6 +528,7 @@ figures:
      - 169.4
      - 22
      - 119 m
+     - 186 m
      - 254 m
      - 356 m (22 credits)
    * - 2112
@@ -482,6 +536,7 @@ figures:
      - 339.4
      - 12
      - 238 m
+     - 373 m (12 credits)
      - 373 m (12 credits)
      - 373 m (12 credits)
 
@@ -1204,8 +1259,10 @@ passes only when the testbench fails with the check that the fault is aimed at.
    * - ``test=workload``
      - frames of whole rows on all four ports at full load with no stalled
        port-cycle allowed, then mixed frame sizes
-   * - ``test=one_row``
-     - the same with frames of one row, then frames of one to four words
+   * - ``test=one_row,two_row_frames``
+     - the same with frames of one row, then frames of one to four words. Then
+       frames of one or two whole rows at full load on all four ports, three
+       cells per credit, with no stalled port-cycle
    * - ``test=pool``
      - grants beyond the pool and slow reads, so that the free cells limit the
        R_RDYs and releases meet R_RDY decisions
@@ -1239,7 +1296,7 @@ passes only when the testbench fails with the check that the fault is aimed at.
        waiting for free cells, each brought up by a ``PORT_CFG`` or
        ``BASE_SHARE`` write while its request stays high
    * - ``test=depth,arbiter_blocked``
-     - 24 login credits of one-cell frames, none read, so that the descriptor
+     - ``DESC_DEPTH`` login credits of one-cell frames, none read, so that the descriptor
        depth limits the R_RDYs. Then frames cut at one credit on port 0 among
        frames of whole rows at full load on ports 1 to 3, so that the close of
        each cut frame blocks the frame ends of the other ports for a cycle
