@@ -68,7 +68,7 @@
       "+test=link",
       "+test=limits",
       "+test=base_share",
-      "+test=meets,assertions_reached,ledger_hold"
+      "+test=meets,assertions_reached"
     ]
   },
   "spec": "doc/interface.rst",

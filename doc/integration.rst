@@ -89,8 +89,8 @@ Your software must keep the base shares of each group within 256 cells in
 total. Otherwise no port of that group can be sure of its base share.
 
 A ``PORT_CFG`` or ``BASE_SHARE`` write waits while its group has a grant
-request or evaluation in progress, so its ``reg_ack`` can come up to about 310
-core cycles (about 37 cycles of ``reg_clk``) after the request. The first access
+request or evaluation in progress, so its ``reg_ack`` can come up to about 260
+core cycles (about 31 cycles of ``reg_clk``) after the request. The first access
 after a core reset waits out the reset's 64 core cycles and takes up to 11
 cycles of ``reg_clk``. Your driver must not time out earlier. A port refused at
 bring-up, or waiting there for free cells, takes a later ``PORT_CFG`` or

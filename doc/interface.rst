@@ -327,7 +327,7 @@ zero.
 The ports are evaluated in turn from 0 to 31, those with automatic grants off
 included. An evaluation that changes a grant holds the next one of the same
 group until the partition acknowledges the write. Two ports of one group whose
-grants change in turn therefore get them 74 cycles apart, and a link that waits
+grants change in turn therefore get them 62 cycles apart, and a link that waits
 for its grant comes up that much later than the link of the port before it.
 
 The ledger keeps no room for a larger base share that waits for the port's next
@@ -382,7 +382,7 @@ listed read as zero and ignore writes, and an unmapped address reads as zero.
      - ``GROUP_LENDABLE``
      - RO
      - 8:0 cells group g can still lend, taken from the ledger's scan of the
-       group. A base share that a link bring-up applies is counted within 88
+       group. A base share that a link bring-up applies is counted within 76
        core cycles of the cycle that applies it, however the grants change.
        A read takes the count 8 to 9 core cycles after ``reg_req`` rises
    * - 0x100 + 8p + 0
@@ -432,7 +432,7 @@ pending.
 The top passes such a write to the partition only while its group has no grant
 request, no grant evaluation and no grant write awaiting its acknowledge, and
 answers the access only then. A ``PORT_CFG`` or ``BASE_SHARE`` write can
-therefore wait up to about 310 core cycles before ``reg_ack``, when all four
+therefore wait up to about 260 core cycles before ``reg_ack``, when all four
 ports of its group change their grants in turn. ``CONFIG_PENDING`` is set
 before ``reg_ack``. ``GRANT_CFG`` takes effect at the next evaluation of the
 port.
@@ -485,7 +485,7 @@ low while ``reg_rst_n`` is low. An access started in the first ``reg_clk`` cycle
 after either reset ends completes normally. If a register reset cuts a
 ``PORT_CFG`` or ``BASE_SHARE`` write that the core side holds for a grant write
 of its group (see `Registers`_), the core side still performs that write, and
-the next access waits until it has, up to about 310 core cycles.
+the next access waits until it has, up to about 260 core cycles.
 
 Requests that meet
 ------------------
@@ -680,7 +680,7 @@ as follows.
        ``test=assertions_reached`` reaches 4 times at seed 1, each before the
        acknowledge with the old and new grant apart (Design specification,
        section Verification).
-   * - Two ports of one group whose grants change in turn get them 74 cycles
+   * - Two ports of one group whose grants change in turn get them 62 cycles
        apart (`Grants`_).
      - ``test=limits``, from the cycles in which the links of group 0, each
        waiting for its grant, come up after one echo on each port

@@ -386,7 +386,7 @@ give that port a grant sized for the old base share, although within the pool.
 A base share written earlier and applied by a link request that the MAC raises
 during an evaluation can also meet a grant sized for the old base share, and
 then the group's base shares and grants can exceed the pool until the port is
-evaluated again (Design review, R59). A held write waits up to about 310 core
+evaluated again (Design review, R59). A held write waits up to about 260 core
 cycles for its acknowledge, against about 24 before the fix.
 
 Top ``bcp_top``

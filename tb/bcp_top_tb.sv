@@ -166,7 +166,7 @@ module bcp_top_tb;
   bit link_req_seen[PORTS];
 
   localparam int LINK_UP_CYCLES = 130;
-  localparam int EVALUATION_CYCLES = 74;
+  localparam int EVALUATION_CYCLES = 50 + DESC_DEPTH;
 
   // directed cases
   bit mac_collide[PORTS];
@@ -1327,12 +1327,15 @@ module bcp_top_tb;
     check_group_quiet(0);
   endtask
 
+  // Eight frames of eight cells fill a base share of 64 within the descriptor depth
+  localparam int DRAIN_FIELD_BYTES = 8 * CELL_BYTES - FRAME_OVERHEAD_BYTES;
+
   task automatic run_drain();
     note("drain: every pool drained to zero and refilled, one side of each group congested");
     for (int port = 0; port < PORTS; port++)
-      configure_port(port, 484, 8, RESET_BASE_SHARE);
+      configure_port(port, DRAIN_FIELD_BYTES, 8, RESET_BASE_SHARE);
     bring_up_all();
-    set_traffic(0, PORTS - 1, 4 * CELL_BYTES, 4 * CELL_BYTES, 0);
+    set_traffic(0, PORTS - 1, 8 * CELL_BYTES, 8 * CELL_BYTES, 0);
     for (int port = 0; port < PORTS; port++)
       sw_hold[port] = 1;
     @(posedge clk);
@@ -1953,7 +1956,7 @@ module bcp_top_tb;
 
   task automatic run_link();
     note("link: link down and up with frames stored and new login credits");
-    configure_port(4, 64, 16, RESET_BASE_SHARE);
+    configure_port(4, 64, DESC_DEPTH, RESET_BASE_SHARE);
     bring_up_all();
     set_traffic(0, PORTS - 1, 36, 2140, 0, 20, 0, 10);
     set_traffic(4, 4, 1, 32, 0);
@@ -2066,9 +2069,9 @@ module bcp_top_tb;
     cycles(1);
   endtask
 
-  // Local port 0 of groups 1 to 7 comes up on a grant with 64 cells reserved for 16
-  // credits over a base share of 32. Its grant is then cut to zero, so the reservation
-  // stands 32 cells over its limit, and a base share of 64 waits for the next bring-up.
+  // Local port 0 of groups 1 to 7 comes up on a grant with 4 cells reserved for each of
+  // DESC_DEPTH credits over a base share of 32. Its grant is then cut to zero, so the
+  // reservation stands over its limit, and a base share of 64 waits for the next bring-up.
   // With the other ports at 64 cells, that share fills the pool exactly, whether the
   // port counts at its new limit or at the reservation it returns as its link drops.
   // A share that fits must come up as soon as one that needs no room, so each
@@ -2080,7 +2083,7 @@ module bcp_top_tb;
     for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS) begin
       link_request(port, port, 0);
       wait_until_links(port, port, 0, 100);
-      configure_port(port, 484, 16, 32);
+      configure_port(port, 484, DESC_DEPTH, 32);
       reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 484);
     end
     for (int port = GROUP_PORTS; port < PORTS; port += GROUP_PORTS)
@@ -2127,12 +2130,15 @@ module bcp_top_tb;
 
   // Group 0 runs on data fields of 484 bytes (4 cells per credit) and base shares of 32, with
   // ports 1 and 2 borrowing the rest of the pool through grants of 64 cells.
+  // Eight cells per credit, so that two grants of DESC_DEPTH credits lend the whole pool
+  localparam int SHARE_FIELD_BYTES = 8 * CELL_BYTES - FRAME_OVERHEAD_BYTES;
+
   task automatic run_base_share();
     note("base_share: larger base shares waiting for room in a fully lent pool");
     for (int port = 0; port < GROUP_PORTS; port++)
-      configure_port(port, 484, 3, 32);
+      configure_port(port, SHARE_FIELD_BYTES, 3, 32);
     for (int port = 1; port < 3; port++)
-      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | 484);
+      reg_write_word(port_register(port, REG_GRANT_CFG), (1 << 16) | SHARE_FIELD_BYTES);
     bring_up_all();
     echo(1, 1500);
     wait_grant(1);
@@ -2148,7 +2154,7 @@ module bcp_top_tb;
 
     // room made by turning off port 2's automatic grant
     note("port 2 grant turned off to make room");
-    reg_write_word(port_register(2, REG_GRANT_CFG), 484);
+    reg_write_word(port_register(2, REG_GRANT_CFG), SHARE_FIELD_BYTES);
     wait_grant(2);
     wait_until_links(0, 0, 1, 2000);
     reg_check(port_register(0, REG_CREDITS), 1);
@@ -2163,7 +2169,7 @@ module bcp_top_tb;
     end
     for (int port = 1; port < GROUP_PORTS; port++)
       expect_link_held(port, port == 1 ? 800 : 0, "past the pool");
-    reg_write_word(port_register(1, REG_GRANT_CFG), 484);
+    reg_write_word(port_register(1, REG_GRANT_CFG), SHARE_FIELD_BYTES);
     wait_grant(1);
     for (int port = 1; port < GROUP_PORTS; port++)
       expect_link_held(port, port == 1 ? 800 : 0, "past the pool with no grant");
@@ -2364,13 +2370,13 @@ module bcp_top_tb;
   // Local port 3 of each group runs on four cells per credit and a login of one credit. With
   // the other three ports on their reset base shares, it may hold 64 cells of the pool. It
   // waits with its link request high on a base share of 200, which never fits. In every other
-  // round its RTT asks for 15 credits, and a write raises its base share by 8 cells at one step
+  // round its RTT asks for 15 credits, capped at DESC_DEPTH, and a write raises its base share by 8 cells at one step
   // of the evaluation that grows its grant. In the round between, a request of one credit
   // takes the grant back, which leaves room for the new base share. Steps count core cycles
   // from the one in which the ledger takes the request of the port.
-  localparam int HOLD_PACE = 54;
+  localparam int HOLD_PACE = 30 + DESC_DEPTH;
   localparam int HOLD_FIRST_ACCEPT = 30;
-  localparam int HOLD_STEPS = 54;
+  localparam int HOLD_STEPS = 30 + DESC_DEPTH;
   localparam int HOLD_EARLY_STEP = -40;
   localparam int HOLD_LATE_START = -60;
   localparam int HOLD_PAIRS = 7;
