@@ -405,6 +405,26 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0 judged in the sample
      - 317,751
+   * - `r22 <r22_depth.rst>`_
+     - ``6c0f4b3``
+     - ``bcp_group``
+     - sign-off with the release bars, ``DESC_DEPTH`` 12
+     - +24.5
+     - 0
+     - +10.4
+     - 0 at detailed route
+     - 0 judged in the sample; whole GDS from V0 up, 0 rules failed
+     - 29,433
+   * - `r22 <r22_depth.rst>`_
+     - ``85c5743``
+     - ``bcp_top``
+     - sign-off record, stopped on the bench (5 of 16 runs failed)
+     - +59.4
+     - 0
+     - +12.3
+     - 0 at detailed route
+     - not run
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -425,3 +445,5 @@ The manifests of release 1.4 are ``r19_bcp_group.manifest`` and
 Run r20 rebuilt the layouts of release 1.4, whose views equal those of the
 r19 manifests, and wrote no manifest of its own. The manifests of run r21 are
 ``r21_bcp_group.manifest`` and ``r21_bcp_top.manifest`` (commit ``c546598``).
+The manifests of run r22 are ``r22_bcp_group.manifest`` and
+``r22_bcp_top.manifest`` (commit ``6c0f4b3``).
