@@ -68,7 +68,7 @@
       "+test=link",
       "+test=limits",
       "+test=base_share",
-      "+test=meets,assertions_reached"
+      "+test=meets,assertions_reached,ledger_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2367,25 +2367,35 @@ module bcp_top_tb;
       reg_check(port_register(first + local_port, REG_GRANT_CFG));
   endtask
 
-  // Local port 3 of each group runs on four cells per credit and a login of one credit. With
-  // the other three ports on their reset base shares, it may hold 64 cells of the pool. It
-  // waits with its link request high on a base share of 200, which never fits. In every other
-  // round its RTT asks for 15 credits, capped at DESC_DEPTH, and a write raises its base share by 8 cells at one step
-  // of the evaluation that grows its grant. In the round between, a request of one credit
-  // takes the grant back, which leaves room for the new base share. Steps count core cycles
-  // from the one in which the ledger takes the request of the port.
+  // Local port 3 of each group runs on a login of one credit. With the other three ports on
+  // their reset base shares, it may hold 64 cells of the pool. It waits with its link request
+  // high on a base share of 200, which never fits. In every other round its RTT asks for 15
+  // credits, capped at DESC_DEPTH, and a write raises its base share by 8 cells at one step
+  // of the evaluation that grows its grant. The cells per credit make that request at least
+  // 60 cells (four at a DESC_DEPTH of 15 or more, five at 12), so that the grant and the new
+  // base share never fit together. In the round between, a request of one credit takes the
+  // grant back, which leaves room for the new base share. Steps count core cycles
+  // from the one in which the ledger takes the request of the port. The register work of a
+  // round (a grant read, the link taken down, a base share write) takes longer than the
+  // evaluations of one group's four ports, so the even groups take part in the first half
+  // of the test and the odd groups in the second, each active port 8 evaluations after the
+  // one before it.
   localparam int HOLD_PACE = 30 + DESC_DEPTH;
   localparam int HOLD_FIRST_ACCEPT = 30;
   localparam int HOLD_STEPS = 30 + DESC_DEPTH;
   localparam int HOLD_EARLY_STEP = -40;
   localparam int HOLD_LATE_START = -60;
   localparam int HOLD_PAIRS = 7;
-  localparam int HOLD_TRIALS = HOLD_PAIRS * GROUPS;
+  localparam int HOLD_HALVES = 2;
+  localparam int HOLD_HALF_GROUPS = GROUPS / HOLD_HALVES;
+  localparam int HOLD_TRIALS = HOLD_HALVES * HOLD_PAIRS * HOLD_HALF_GROUPS;
   localparam int HOLD_CHOICES = 16;
-  localparam int HOLD_FIRST_SHARE = 4;
+  localparam int HOLD_CREDITS = (DESC_DEPTH < 15) ? DESC_DEPTH : 15;
+  localparam int HOLD_CELLS_PER_CREDIT = (60 + HOLD_CREDITS - 1) / HOLD_CREDITS;
+  localparam int HOLD_FIRST_SHARE = HOLD_CELLS_PER_CREDIT;
   localparam int HOLD_SHARE_STEP = 8;
   localparam int HOLD_WAITING_SHARE = 200;
-  localparam int HOLD_FIELD_BYTES = 484;
+  localparam int HOLD_FIELD_BYTES = HOLD_CELLS_PER_CREDIT * CELL_BYTES - FRAME_OVERHEAD_BYTES;
   localparam int HOLD_FRAME_BYTES = 64;
   localparam int HOLD_LONG_RTT = 116;
   localparam int HOLD_SHORT_RTT = 4;
@@ -2478,35 +2488,43 @@ module bcp_top_tb;
     longint meet;
     int trial;
     int matched;
+    int group;
     @(negedge reg_clk);
     edge_ns = $realtime;
     hold_owner.delete();
     matched = 0;
-    for (int pair = 0; pair < HOLD_PAIRS; pair++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        trial = GROUPS * pair + group;
-        accept = hold_accept(first_round + 2 * pair, GROUP_PORTS * group + 3);
-
-        // The first group's write follows the last group's link work of the round before.
-        start = accept + ((group == 0) ? HOLD_LATE_START / 2 : HOLD_LATE_START);
-        start_ns = (real'(start) + 0.5) * period_ns;
-        edge_ns += $ceil((start_ns - edge_ns) / REG_PERIOD_NS) * REG_PERIOD_NS;
-        hold_choices[trial] = 0;
-        hold_chosen[trial] = -1;
-        for (int index = 0; index < HOLD_CHOICES; index++) begin
-          meet = hold_meet_cycle(edge_ns + index * REG_PERIOD_NS);
-          if (meet >= 0 && hold_hits.exists(int'(meet - accept))) begin
-            hold_choice_step[trial][hold_choices[trial]] = int'(meet - accept);
-            hold_choice_ns[trial][hold_choices[trial]] = edge_ns + index * REG_PERIOD_NS;
-            hold_choices[trial]++;
+    for (int half = 0; half < HOLD_HALVES; half++) begin
+      for (int pair = 0; pair < HOLD_PAIRS; pair++) begin
+        for (int member = 0; member < HOLD_HALF_GROUPS; member++) begin
+          trial = HOLD_HALF_GROUPS * (HOLD_PAIRS * half + pair) + member;
+          group = HOLD_HALVES * member + half;
+          accept = hold_accept(hold_first_round(first_round, half) + 2 * pair, GROUP_PORTS * group + 3);
+          start = accept + HOLD_LATE_START;
+          start_ns = (real'(start) + 0.5) * period_ns;
+          edge_ns += $ceil((start_ns - edge_ns) / REG_PERIOD_NS) * REG_PERIOD_NS;
+          hold_choices[trial] = 0;
+          hold_chosen[trial] = -1;
+          for (int index = 0; index < HOLD_CHOICES; index++) begin
+            meet = hold_meet_cycle(edge_ns + index * REG_PERIOD_NS);
+            if (meet >= 0 && hold_hits.exists(int'(meet - accept))) begin
+              hold_choice_step[trial][hold_choices[trial]] = int'(meet - accept);
+              hold_choice_ns[trial][hold_choices[trial]] = edge_ns + index * REG_PERIOD_NS;
+              hold_choices[trial]++;
+            end
           end
+          if (hold_assign(trial))
+            matched++;
         end
-        if (hold_assign(trial))
-          matched++;
       end
     end
     note($sformatf("%0d of %0d trials planned on steps of their own", matched, HOLD_TRIALS));
   endtask
+
+  // The round of a half's first write: a half takes a round to set its ports waiting, two
+  // rounds for each pair, and a last round to take the grants back.
+  function automatic int hold_first_round(int first_round, int half);
+    return first_round + half * (2 * HOLD_PAIRS + 1);
+  endfunction
 
   task automatic hold_until(longint at);
     while (cycle < at && !finished)
@@ -2597,6 +2615,8 @@ module bcp_top_tb;
   task automatic run_ledger_hold();
     int round;
     int port;
+    int group;
+    int trial;
     int unmet;
     longint accept;
     note("ledger_hold: base share writes met by each step of a grant evaluation of their group");
@@ -2605,7 +2625,7 @@ module bcp_top_tb;
     hold_hits[HOLD_EARLY_STEP] = 0;
     hold_hits[HOLD_EARLY_STEP / 2] = 0;
 
-    // local port 3 up on a base share of 4
+    // local port 3 up on a base share of one credit
     for (int group = 0; group < GROUPS; group++) begin
       port = GROUP_PORTS * group + 3;
       configure_port(port, HOLD_FIELD_BYTES, 1, HOLD_FIRST_SHARE);
@@ -2619,40 +2639,45 @@ module bcp_top_tb;
     round = int'((cycle - last_rst_low - HOLD_FIRST_ACCEPT) / (HOLD_PACE * PORTS));
     hold_plan(round + 1);
 
-    for (int pair = 0; pair <= HOLD_PAIRS && !finished; pair++) begin
+    for (int half = 0; half < HOLD_HALVES && !finished; half++) begin
+      for (int pair = 0; pair <= HOLD_PAIRS && !finished; pair++) begin
 
-      // Take the grant back in this round, which brings the link up on the new base share.
-      for (int group = 0; group < GROUPS; group++) begin
-        port = GROUP_PORTS * group + 3;
-        accept = hold_accept(round, port);
-        if (pair > 0) begin
-          hold_until(accept - 3 * HOLD_PACE);
-          hold_check_grant(port, hold_step[group]);
+        // Take the grant back in this round, which brings the link up on the new base share.
+        for (int member = 0; member < HOLD_HALF_GROUPS; member++) begin
+          group = HOLD_HALVES * member + half;
+          port = GROUP_PORTS * group + 3;
+          accept = hold_accept(round, port);
+          if (pair > 0) begin
+            hold_until(accept - 3 * HOLD_PACE);
+            hold_check_grant(port, hold_step[group]);
+          end
+          hold_until(accept + HOLD_PACE + 60);
+          if (pair > 0) begin
+            hold_share[group] += HOLD_SHARE_STEP;
+            if (!model.ports[port].link_ready)
+              fail($sformatf("port %0d: link not up on base share %0d with its grant taken back", port,
+                             hold_share[group]));
+          end
+          if (pair < HOLD_PAIRS) begin
+            hold_wait_on_share(port);
+            hold_echo(port, HOLD_LONG_RTT);
+          end
         end
-        hold_until(accept + HOLD_PACE + 60);
-        if (pair > 0) begin
-          hold_share[group] += HOLD_SHARE_STEP;
-          if (!model.ports[port].link_ready)
-            fail($sformatf("port %0d: link not up on base share %0d with its grant taken back", port,
-                           hold_share[group]));
-        end
-        if (pair < HOLD_PAIRS) begin
-          hold_wait_on_share(port);
-          hold_echo(port, HOLD_LONG_RTT);
-        end
-      end
-      if (pair == HOLD_PAIRS)
-        break;
-      round++;
+        round++;
+        if (pair == HOLD_PAIRS)
+          break;
 
-      // write at one step of the evaluation that grows the grant
-      for (int group = 0; group < GROUPS; group++) begin
-        port = GROUP_PORTS * group + 3;
-        accept = hold_accept(round, port);
-        hold_trial_write(GROUPS * pair + group, port, hold_share[group] + HOLD_SHARE_STEP, accept, hold_step[group]);
-        hold_echo(port, HOLD_SHORT_RTT);
+        // write at one step of the evaluation that grows the grant
+        for (int member = 0; member < HOLD_HALF_GROUPS; member++) begin
+          group = HOLD_HALVES * member + half;
+          port = GROUP_PORTS * group + 3;
+          trial = HOLD_HALF_GROUPS * (HOLD_PAIRS * half + pair) + member;
+          accept = hold_accept(round, port);
+          hold_trial_write(trial, port, hold_share[group] + HOLD_SHARE_STEP, accept, hold_step[group]);
+          hold_echo(port, HOLD_SHORT_RTT);
+        end
+        round++;
       end
-      round++;
     end
 
     unmet = 0;
