@@ -34,7 +34,7 @@ bcp_top,exceptions,5
 bcp_top,hold_slack_ns,0.012254
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,916.164
+bcp_top,power_mw,919.143
 bcp_top,setup_slack_ns,0.059445
 bcp_top,synth_cells,24835
 bcp_top,timed_endpoints,48862
