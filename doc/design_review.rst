@@ -728,9 +728,9 @@ Design specification or the Interface specification.
        seeds 1 to 24 before. Applied in every class, the last rule left none
        in 120 seeds but stalled ``test=urgent_row`` at every seed.
      - ``bcp_group_tb`` ``test=two_row_frames`` (frames of one or two rows at
-       three cells per credit) in the sign-off bench, and
-       ``test=short_frames``, passing at seed 1 and failing at 3 of 240
-       seeds, outside it
+       three cells per credit) and ``test=short_frames`` at seed 1, where it
+       passes, in the sign-off bench; ``test=short_frames`` fails at 3 of 240
+       seeds
    * - R67
      - Ports 1 to 3 each end an errored frame of 17 cells and one of one
        cell, and local port 0 then ends an errored frame and a 32-byte frame,

@@ -1263,9 +1263,13 @@ passes only when the testbench fails with the check that the fault is aimed at.
      - the same with frames of one row, then frames of one to four words. Then
        frames of one or two whole rows at full load on all four ports, three
        cells per credit, with no stalled port-cycle
-   * - ``test=pool``
-     - grants beyond the pool and slow reads, so that the free cells limit the
-       R_RDYs and releases meet R_RDY decisions
+   * - ``test=short_frames,pool``
+     - frames of one to four whole rows at one word per cycle on all four
+       ports, one cell per credit, for 100,000 cycles with no stalled
+       port-cycle (it passes at seed 1, the seed of the sign-off run, and
+       stalls at a few other seeds). Then grants beyond the pool and slow
+       reads, so that the free cells limit the R_RDYs and releases meet R_RDY
+       decisions
    * - ``test=grants``
      - grant writes in mid-traffic that grow, cut and zero the grants
    * - ``test=discards,discard_reads,discard_idle,discard_queued,discard_release``
