@@ -71,7 +71,7 @@ than four cycles.
    * - read latency, worst idle request
      - 5 cycles
      - 4 cycles
-     - bench, twelve runs, sign-off run r21
+     - bench, twelve runs, sign-off runs r21 and r22
    * - read latency behind discarded frames of the port
      - 5 cycles, and no gap after a queued frame
      - 4 cycles idle, no gap queued
@@ -81,7 +81,7 @@ than four cycles.
    * - write and read rate, lowest group
      - 27.2 GB/s each
      - 27.2000 GB/s each, no stalled port-cycle
-     - bench, workload run, sign-off runs r09 and r11
+     - bench, workload run, sign-off runs r09, r11 and r22 (27.2 GB/s each)
 
 No netlist of either level contains a 256x128 instance. The shape is removed
 from the lists of the run-time copy of the platform, and the netlist check of CI

@@ -1158,6 +1158,14 @@ budget (run r20). The MAC inputs ask at most 579.7 ps and a hold budget of
 budget of -26.6 ps, the switch-core outputs 850.3 ps, and the strip ports
 264.9 ps (``cfg_`` and ``lend_`` inputs) and 264.8 ps (``stat_`` outputs).
 
+On the layouts of run r22 (``DESC_DEPTH`` 12) every interface keeps its
+budget. The MAC inputs ask at most 576.1 ps and a hold budget of -16.4 ps, the
+MAC outputs 591.5 ps, the switch-core inputs 657.1 ps and a hold budget of
+-23.9 ps, the switch-core outputs 858.7 ps against 860 ps (``u_group4``
+``sw_row_bytes[4]``), and the strip ports 232.1 ps (``cfg_`` and ``lend_``
+inputs) and 216.4 ps (``stat_`` outputs). The switch-core outputs keep only 1.3 ps
+of their budget, against 9.7 ps in run r20.
+
 Verification
 ------------
 

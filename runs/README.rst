@@ -406,9 +406,9 @@ command. A dash means that the stage was not reached.
      - 0 judged in the sample
      - 317,751
    * - `r22 <r22_depth.rst>`_
-     - ``6c0f4b3``
+     - ``292680d``
      - ``bcp_group``
-     - sign-off with the release bars, ``DESC_DEPTH`` 12
+     - sign-off with the release bars, ``DESC_DEPTH`` 12 (release 1.6)
      - +24.5
      - 0
      - +10.4
@@ -416,14 +416,15 @@ command. A dash means that the stage was not reached.
      - 0 judged in the sample; whole GDS from V0 up, 0 rules failed
      - 29,433
    * - `r22 <r22_depth.rst>`_
-     - ``85c5743``
+     - ``292680d``
      - ``bcp_top``
-     - sign-off record, stopped on the bench (5 of 16 runs failed)
+     - sign-off with the release bars (release 1.6); the first record run at
+       ``85c5743`` stopped on the bench
      - +59.4
      - 0
      - +12.3
      - 0 at detailed route
-     - not run
+     - 0 judged in the sample
      - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence

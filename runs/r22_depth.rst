@@ -1,5 +1,5 @@
 Run r22: descriptor depth 12 and the write arbiter's order
-=========================================================
+==========================================================
 
 Run r21's partition filled 57.8% of its outline at the final layout, against
 the required 56%, and its write arbiter still stalled single port-cycles with
@@ -100,10 +100,75 @@ written and was not recorded. Four of the five runs pass after the bench's
 fix at seed 1. ``test=ledger_hold`` still fails and left the sign-off bench
 (signoff/pending).
 
+Sign-off at 292680d
+-------------------
+
+The top bench's ``test=ledger_hold`` took a request of 12 credits of four
+cells at depth 12, so the grant and the new base share fitted together and
+the link came up at the write. It now takes five cells per credit at depth 12
+(four at 15 and more), and the even and odd groups take part in turn, since
+one port's grant read, link drop and base-share write outlast the four
+evaluations of a group at 42 cycles each. It passes at seeds 1 to 5, meeting
+all 44 steps (-40 to 41). With the register port's wait on ``group_busy``
+removed it stops on the ``settings_held_for_grant`` assertion, and with the
+assertions compiled out (``-DSYNTHESIS``) on its own check, at cycle 4,144::
+
+    ERROR ledger_hold cycle 4144: group 0: commitments of 260 cells exceed the pool after a write at step 4
+
+``signoff run --record --only bench,power`` on the top at ``40cb4a6``: bench
+16 of 16, power 919.14 mW (``runs/signoff.csv``).
+
+The partition's sign-off bench now begins ``+test=short_frames,pool`` with
+``test=short_frames`` at seed 1. Taking the frame-end crossing out of both
+slots of port 1's packer makes that run stall port 1 at cycle 57,221. The
+mutant that the draw keeps (survivor 23) takes it out of one slot only; each
+one-slot form passes at seed 1 and stalls port 1 at 2 and 4 of seeds 1 to 60
+(43 and 48; 33, 51 and 59), so survivor 23 stands.
+
+``make signoff-group SIGNOFF_FLAGS=--release`` at ``292680d`` in the same
+clone, 1,020 s at 12 jobs: SIGNOFF PASS, 29 checks, record 14 of 14, lines
+99.5%, branches 99.3%, mutants 29 of 30 and 20 of 20 in control logic.
+
+``make signoff-top SIGNOFF_FLAGS=--release`` at ``292680d`` in the same
+clone, 6,230 s at 12 jobs: SIGNOFF PASS, 30 checks, record 18 of 18, goals
+4 of 4, 0 judged DRC markers in the sample of 668 of 3,336 windows, lines
+97.4%, branches 95.7%, mutants 30 of 30 and 18 of 20 in control logic
+(reports/r22_bcp_top.txt)::
+
+    figures: bench_write_gbps=27.2 bench_read_gbps=27.2 bench_read_latency_cycles=4 synth_cells=24835
+             cell_area_um2=6024.2 power_mw=919.14 setup_slack_ns=0.059445 hold_slack_ns=0.012254
+    SIGNOFF PASS bcp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The two control survivors are those of run r21 (the discard head's bypass from
+the push in rtl/bcp_desc.sv, and the same-cycle restaging in rtl/bcp_egress.sv
+``stage_load``); no test was written for them. The sign-off command's top drop
+reads 1.55%, as in runs r16 to r21 (the ``tool:`` row top_ir_band).
+
+``make final-checks`` on these layouts, 480 s (reports/r22_own_checks.txt):
+
+- scan shift 133 of 133, reset 63 of 63;
+- flat timing 14 of 14: +33.0 ps setup at SS and +10.4 ps hold at FF, +61.0
+  and +15.5 ps on the paths that cross a partition boundary;
+- clock tree 40 of 40: the top's registers at a mean of 576.5 ps at SS and
+  364.0 ps at FF, each partition's registers within 2.8 ps (SS) and 9.1 ps (FF)
+  of it;
+- port spend 35 of 35: MAC inputs 576.1 ps against 620, MAC outputs 591.5
+  against 760, switch-core inputs 657.1 against 690, switch-core outputs
+  858.7 against 860 (``u_group4`` ``sw_row_bytes[4]``, 1.3 ps to spare),
+  strip ports 232.1 and 216.4 against 470;
+- ir-band 0.70% VDD and 0.64% VSS against 2.5%;
+- equivalence EQUIVALENT, 2,144 compare points at synthesis and 2,140 on the
+  final netlist;
+- check-cases: every check failed on its bad input.
+
+``make targets`` on these layouts: 39 met, 18 without a limit, 0 failed
+(reports/r22_targets.txt). The partition's cells and macros fill 56.3% of
+its outline at the final layout (55.0% placed), which the check rounds to the
+56% of the requirements.
+
 Not run
 -------
 
-The top was not signed off on these layouts: no record of its bench and
-power, no ``--release`` run, no ``make drc-die-bcp_top``, no ``make
-final-checks`` and no ``make targets``. Release 1.5 (run r21) is still the
-release handed off.
+``make drc-die-bcp_top`` was not run on these layouts: no whole-die run of
+the top's GDS has ended (signoff/pending, drc_die_top). ``make
+assertion-cases`` was not run again after the bench's fix.
