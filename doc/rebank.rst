@@ -80,7 +80,9 @@ than four cycles.
        ``test=discard_queued``, sign-off run r21
    * - write and read rate, lowest group
      - 27.2 GB/s each
-     - 27.2000 GB/s each, no stalled port-cycle
+     - 27.2000 GB/s each with the workload's frames, no stalled port-cycle;
+       frames of one to four whole rows at one word per cycle stall single
+       port-cycles at 3 of 240 seeds (``test=short_frames``, run r22)
      - bench, workload run, sign-off runs r09, r11 and r22 (27.2 GB/s each)
 
 No netlist of either level contains a 256x128 instance. The shape is removed
