@@ -170,5 +170,8 @@ Not run
 -------
 
 ``make drc-die-bcp_top`` was not run on these layouts: no whole-die run of
-the top's GDS has ended (signoff/pending, drc_die_top). ``make
-assertion-cases`` was not run again after the bench's fix.
+the top's GDS has ended (signoff/pending, drc_die_top).
+
+``make assertion-cases`` at ``c86c9dc``: the unmodified RTL passed every run
+named by a case with no assertion, and each of the 16 planted faults fired
+its assertion.
