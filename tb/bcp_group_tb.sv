@@ -892,8 +892,9 @@ module bcp_group_tb;
       end
 
       // a frame is cut by the word that would start the cell past its credit
-      if (mac_entry[port] != null && frame.cut && mac_word[port] == mac_entry[port].cells * CELL_BYTES / 8)
-        count_discard(port);
+      if (mac_entry[port] != null && frame.cut)
+        if (mac_word[port] == mac_entry[port].cells * CELL_BYTES / 8)
+          count_discard(port);
       mac_word[port]++;
       if (mac_word[port] == frame.words()) begin
         if (mac_credited[port] && frame.err && !frame.cut)
@@ -2379,7 +2380,7 @@ module bcp_group_tb;
                              cycle - start));
     else
       note($sformatf("row_held: frames of ports 1 to 3 credited %0d cycles after they started", cycle - start));
-    if (sw_row_valid !== 1'b1 || requests.size() == 0 || requests[0].rows_out != 0)
+    if (sw_row_valid !== 1'b1 || head_rows_out() != 0)
       miss("frames", "row 0 of port 0 no longer waits at the end of the stall");
     ready_percent = 100;
     drain("row held");
@@ -2419,7 +2420,7 @@ module bcp_group_tb;
           request_next = 0;
           cycles(2);
           if (queued_request) begin
-            while (unrequested[2].size() == 0 || requests.size() == 0 || requests[0].rows_out < 40)
+            while (unrequested[2].size() == 0 || head_rows_out() < 40)
               cycles(1);
             request_next = 2;
           end else begin
@@ -2650,10 +2651,25 @@ module bcp_group_tb;
     return 2 * cells + RELEASE_BASE;
   endfunction
 
+  // The simulator may evaluate both sides of || and && in a condition, so a
+  // handle taken from a queue is read only after its size has been tested.
+  function automatic bit last_held_ended(int port);
+    if (held_frames[port].size() == 0)
+      return 0;
+    return held_frames[port][held_frames[port].size() - 1].ended;
+  endfunction
+
+  // rows of the oldest requested frame sent so far, or -1 with no request
+  function automatic int head_rows_out();
+    if (requests.size() == 0)
+      return -1;
+    return requests[0].rows_out;
+  endfunction
+
   // Wait until the last discarded frame of a port has ended and is released.
   task automatic wait_discard(int port, output group_frame entry);
     longint start;
-    while (held_frames[port].size() == 0 || !held_frames[port][held_frames[port].size() - 1].ended)
+    while (!last_held_ended(port))
       cycles(1);
     entry = held_frames[port][held_frames[port].size() - 1];
     start = cycle;

@@ -502,8 +502,14 @@ module bcp_top_tb;
       local_port = sw_req_port[2*group +: 2];
       port = GROUP_PORTS * group + local_port;
       frame = model.ports[port].take_request();
-      if (port == trace_port)
-        note(frame != null ? $sformatf("request for %s", frame.describe()) : "request dropped, no frame");
+      // a handle is read only after it has been tested, since the simulator may
+      // evaluate both arms of ?: and both sides of && and ||
+      if (port == trace_port) begin
+        if (frame != null)
+          note($sformatf("request for %s", frame.describe()));
+        else
+          note("request dropped, no frame");
+      end
       if (frame != null) begin
         sw_outstanding[group].push_back(frame);
         if (idle)
