@@ -1,10 +1,5 @@
 include = "signoff/bcp_group.limits.toml"
 design = "designs/bcp_group.json"
-# Doubles every time-out of the command. The partition's coverage check failed
-# once on a clean CI host at commit 9ffae72, with no reason in the part of its
-# log that was kept; three clean runs of the same commit on the development host
-# passed it at 99.5% of lines, two of them with the locked limits compared.
-patience = 2
 
 [files]
 synth = "build/bcp_group/synth/bcp_group.v"
