@@ -279,9 +279,17 @@ define ci_pair
 	@( $(call ci_step_commands,$(1),,$(3)) ) & ( $(call ci_step_commands,$(2),,$(4)) ) & wait
 endef
 
-# Summary of a run of steps, ending in a pass and fail count
+# Summary of a run of steps, ending in a pass and fail count. The failed checks of each
+# failed step come again at the end, with the lines that give their reasons, since a long
+# log may be kept only in part.
 define step_summary
 	@awk '{ printf "  %-20s %-7s %5d s\n", $$1, $$2, $$3 }' $(STEP_DIR)/steps
+	@for step in $$(awk '$$2 == "failed" { print $$1 }' $(STEP_DIR)/steps); do \
+	  echo "$(STEP_NAME): why $$step failed:"; \
+	  if grep -Eq '^(FAIL|ERROR) ' $(STEP_DIR)/$$step.log 2>/dev/null; then \
+	    awk '/^(FAIL|ERROR) / { keep = 1; print; next } /^[^ ]/ { keep = 0 } keep' $(STEP_DIR)/$$step.log | cut -c1-600 | head -n 24; \
+	  else tail -n 12 $(STEP_DIR)/$$step.log 2>/dev/null | cut -c1-600; fi; \
+	done
 	@passed=$$(grep -c ' passed ' $(STEP_DIR)/steps); failed=$$(grep -c ' failed ' $(STEP_DIR)/steps); \
 	echo "$(STEP_NAME): $$passed passed, $$failed failed"; test $$failed -eq 0
 endef
