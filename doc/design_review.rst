@@ -726,7 +726,20 @@ Design specification or the Interface specification.
        Over 240 seeds of ``test=short_frames`` (100,000 cycles each) 3 single
        stalled port-cycles remain, at seeds 53, 132 and 216, against 130 at
        seeds 1 to 24 before. Applied in every class, the last rule left none
-       in 120 seeds but stalled ``test=urgent_row`` at every seed.
+       in 120 seeds but stalled ``test=urgent_row`` at every seed. The three
+       that remain have one pattern. A frame end of the port has passed the
+       older end and is held, and that older row stays writable for three to
+       five cycles while the arbiter serves urgent, full or equal ports. The
+       reader then reads its bank for three or four cycles running while the
+       port's other slot fills with a row that cannot pass it: a second
+       one-row frame, which finds the port's one held-end register taken
+       (seeds 53 and 216), or the last row of a two-row frame on the same bank
+       (seed 132). Serving a port with a held end first, as a class after the
+       cornered ports, stalled 16 of 120 seeds, and doing so only when its
+       row lies on the bank after the reader's stalled 43 of 240, so neither
+       is taken. The writer has no spare cycle at this load, and no order of
+       the staged rows tried so far avoids every such cycle; the parked row
+       and second write did, at an area that the outline does not have.
      - ``bcp_group_tb`` ``test=two_row_frames`` (frames of one or two rows at
        three cells per credit) and ``test=short_frames`` at seed 1, where it
        passes, in the sign-off bench; ``test=short_frames`` fails at 3 of 240
