@@ -147,6 +147,12 @@ module bcp_top_tb;
   bit sw_last_valid[GROUPS];
   logic [ROW_BITS+9:0] sw_last_row[GROUPS];
   longint sw_latency_start[GROUPS];
+  // every read timed: accept cycles of the outstanding frames, a take in the
+  // last cycle, and the cycle in which the last row of a frame was taken
+  longint sw_accepted[GROUPS][$];
+  bit sw_prev_take[GROUPS];
+  longint sw_last_eof_take[GROUPS];
+  int queued_timed;
 
   // throughput window
   bit window_open;
@@ -434,6 +440,8 @@ module bcp_top_tb;
       rows_read[group]++;
     if (row == frame.rows() - 1) begin
       void'(sw_outstanding[group].pop_front());
+      void'(sw_accepted[group].pop_front());
+      sw_last_eof_take[group] = cycle;
       sw_row_index[group] = 0;
     end else begin
       sw_row_index[group] = row + 1;
@@ -491,8 +499,30 @@ module bcp_top_tb;
         fail($sformatf("group %0d: row 0 valid %0d cycles after an idle request, expected 4", group, latency));
       sw_latency_start[group] = -1;
     end
+    // Every read is timed as the Interface specification gives it: each
+    // following row one cycle after the previous one was taken, and row 0
+    // four cycles after its request or one cycle after the previous frame's
+    // last row was taken, whichever is later.
+    if (sw_outstanding[group].size() > 0) begin
+      longint due;
+      if (sw_row_index[group] > 0)
+        due = sw_prev_take[group] ? cycle : -1;
+      else if (sw_accepted[group][0] + 4 > sw_last_eof_take[group] + 1)
+        due = sw_accepted[group][0] + 4;
+      else
+        due = sw_last_eof_take[group] + 1;
+      if (sw_row_index[group] == 0 && sw_row_valid[group] === 1'b1 && cycle < sw_accepted[group][0] + 4)
+        fail($sformatf("group %0d: row 0 of %s valid %0d cycles after its request", group,
+                       sw_outstanding[group][0].describe(), cycle - sw_accepted[group][0]));
+      if (due == cycle && sw_row_valid[group] !== 1'b1)
+        fail($sformatf("group %0d: row %0d of %s not valid in time (request in cycle %0d)", group,
+                       sw_row_index[group], sw_outstanding[group][0].describe(), sw_accepted[group][0]));
+      if (due == cycle && sw_row_index[group] == 0 && due == sw_last_eof_take[group] + 1)
+        queued_timed++;
+    end
     if (sw_row_valid[group] === 1'b1 && sw_row_ready[group])
       check_row(group);
+    sw_prev_take[group] = (sw_row_valid[group] === 1'b1) && sw_row_ready[group];
     sw_last_valid[group] = (sw_row_valid[group] === 1'b1);
     sw_last_ready[group] = sw_row_ready[group];
     sw_last_row[group] = row_now;
@@ -512,6 +542,7 @@ module bcp_top_tb;
       end
       if (frame != null) begin
         sw_outstanding[group].push_back(frame);
+        sw_accepted[group].push_back(cycle);
         if (idle)
           sw_latency_start[group] = cycle;
         if (local_port == credit_port)
@@ -640,6 +671,9 @@ module bcp_top_tb;
       sw_extra[group].delete();
       sw_flood[group] = -1;
       sw_outstanding[group].delete();
+      sw_accepted[group].delete();
+      sw_prev_take[group] = 0;
+      sw_last_eof_take[group] = -1;
       sw_row_index[group] = 0;
       sw_latency_start[group] = -1;
       sw_req_valid[group] <= 1'b0;
@@ -2860,6 +2894,9 @@ module bcp_top_tb;
       sw_last_valid[group] = 0;
       sw_last_row[group] = '0;
       sw_latency_start[group] = -1;
+      sw_accepted[group].delete();
+      sw_prev_take[group] = 0;
+      sw_last_eof_take[group] = -1;
       words_written[group] = 0;
       rows_read[group] = 0;
     end
@@ -2875,8 +2912,8 @@ module bcp_top_tb;
     if (latency_samples == 0)
       fail("no request was issued with the reader idle");
     $display("FIGURE read_latency_cycles %0d", worst_latency);
-    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs, %0d requests timed",
-                   frames_sent, frames_good, frames_discarded, rows_checked, rrdy_seen, latency_samples));
+    note($sformatf("%0d frames sent, %0d good, %0d discarded, %0d rows checked, %0d R_RDYs, %0d requests timed idle, %0d behind a frame",
+                   frames_sent, frames_good, frames_discarded, rows_checked, rrdy_seen, latency_samples, queued_timed));
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors in run %s", errors, test_name);
