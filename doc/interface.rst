@@ -721,8 +721,11 @@ as follows.
        port in consecutive cycles with one to six discarded frames between
        the second and the third. ``test=discard_random`` requests short
        frames among errored and cut ones, mostly back to back. The top
-       testbench times every request made while no frame of its group is
-       outstanding, through its read latency figure
+       testbench times every read in the same way: each following row one
+       cycle after a take, and row 0 four cycles after its request or one
+       cycle after the previous frame's last row was taken, whichever is
+       later; its read latency figure is that of requests made while no
+       frame of its group is outstanding
    * - A discarded frame of n cells is released 2n + 6 cycles after its last
        word with nothing else stored, and at two cycles a cell after a run
        of one-row frames read back to back (`Switch core`_).
