@@ -21,7 +21,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # Their 50 ps hold comes from the same typical view, so their clock pins get a tenth
-# of it, 5 ps, as hold uncertainty beyond the clock's.
+# of it, 5 ps, as hold uncertainty beyond the clock's. In OpenSTA a figure set on a pin
+# takes the place of the clock's there, and a pin with a hold figure alone is timed with
+# no setup uncertainty, so the pins carry the clock's 35 ps setup figure as well.
+set_clock_uncertainty -setup 35 [get_pins -of_objects [get_cells -filter {ref_name =~ fake*} *] -filter {name =~ *clk}]
 set_clock_uncertainty -hold 15 [get_pins -of_objects [get_cells -filter {ref_name =~ fake*} *] -filter {name =~ *clk}]
 
 # Port groups
