@@ -508,12 +508,16 @@ def uncertainty_targets(table, level, mode, sdc, limits):
             ok = ok and values[0] >= spec and values[0] >= bar
         table.judge(f"{kind} uncertainty, mode {mode}", level, ", ".join(figures),
                     f"{spec} ps (limits file {bar:g} ps)", ok)
-    pins = [v for k, target, v, _ in sdc["uncertainty"] if target == "memory clock pins" and k == "hold"]
     if level == "bcp_group":
-        if len(pins) != 1:
-            raise InputError(f"{len(pins)} hold uncertainties on the memories' clock pins in {sdc['files'][0]}")
-        table.judge(f"hold uncertainty at the memories' clock pins, mode {mode}", level, f"{pins[0]:g} ps",
-                    f"{MEMORY_HOLD_UNCERTAINTY_PS} ps", pins[0] >= MEMORY_HOLD_UNCERTAINTY_PS)
+        # A pin's uncertainty takes the place of the clock's at that pin, so the memories'
+        # clock pins need a setup and a hold figure of their own.
+        for kind, spec in (("setup", SETUP_UNCERTAINTY_PS), ("hold", MEMORY_HOLD_UNCERTAINTY_PS)):
+            pins = [v for k, target, v, _ in sdc["uncertainty"] if target == "memory clock pins" and k == kind]
+            if len(pins) > 1:
+                raise InputError(f"{len(pins)} {kind} uncertainties on the memories' clock pins in {sdc['files'][0]}")
+            figure = f"{pins[0]:g} ps" if pins else "none"
+            table.judge(f"{kind} uncertainty at the memories' clock pins, mode {mode}", level, figure,
+                        f"{spec} ps", bool(pins) and pins[0] >= spec)
 
 
 def vt_targets(table, level, masters, library):
