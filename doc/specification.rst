@@ -956,10 +956,11 @@ Budgets
    * - derates
      - 5% on cells and nets, 10% on macros
      - the macros have a typical view only
-   * - hold uncertainty at the memories' clock pins
-     - 15 ps
-     - 10 ps of the clock, plus a tenth of the 50 ps hold of the typical-only
-       view
+   * - uncertainty at the memories' clock pins
+     - 35 ps setup, 15 ps hold
+     - a figure set on a pin takes the place of the clock's there, so setup
+       keeps the clock's 35 ps; hold is 10 ps of the clock, plus a tenth of
+       the 50 ps hold of the typical-only view
    * - repair margins
      - partition 7 ps hold, top 20 ps setup and 10 ps hold
      - flat hold inside a partition must keep 6.3 ps, and repaired to 5 ps the
