@@ -426,6 +426,28 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0 judged in the sample
      - 317,751
+   * - `r23 <r23_uncertainty.rst>`_
+     - ``9a6d361``
+     - ``bcp_group``
+     - sign-off with the release bars, memory clock pins with a setup
+       figure (release 1.7); views of run r22 but the SDC
+     - +24.5
+     - 0
+     - +10.4
+     - 0 at detailed route
+     - 0 judged in the sample; whole GDS as run r22's (same bytes, dates
+       zeroed)
+     - 29,433
+   * - `r23 <r23_uncertainty.rst>`_
+     - ``9a6d361``
+     - ``bcp_top``
+     - sign-off with the release bars (release 1.7); views of run r22
+     - +59.4
+     - 0
+     - +12.3
+     - 0 at detailed route
+     - 0 judged in the sample
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -447,4 +469,6 @@ Run r20 rebuilt the layouts of release 1.4, whose views equal those of the
 r19 manifests, and wrote no manifest of its own. The manifests of run r21 are
 ``r21_bcp_group.manifest`` and ``r21_bcp_top.manifest`` (commit ``c546598``).
 The manifests of run r22 are ``r22_bcp_group.manifest`` and
-``r22_bcp_top.manifest`` (commit ``6c0f4b3``).
+``r22_bcp_top.manifest`` (commit ``6c0f4b3``), and those of run r23
+``r23_bcp_group.manifest`` and ``r23_bcp_top.manifest`` (commit
+``9a6d361``), which equal run r22's but for the partition's SDC of each mode.
