@@ -35,23 +35,23 @@ earlier than 580 ps on the flow's estimate after the tree, so that the feeds of
 the end partitions can reach it, and the mean moves with each build of the top.
 The hand-off of the partition gives its mean register latency by corner and
 clock slew in ``bcp_group.latency``. The table gives the clock figures of
-release 1.5 (run r21), the release handed off.
+release 1.7 (run r23), the release handed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r21
+     - Run r23
    * - mean register latency of the block after the ``clk`` pin, on the
        sign-off extraction
-     - 592.5 ps at SS and 369.4 ps at FF (run r21)
+     - 576.5 ps at SS and 364.0 ps at FF (run r23)
    * - registers of each partition against those of the strip, on the
        sign-off extraction
-     - -3.6 to +0.7 ps at SS and -2.3 to +1.1 ps at FF, against the 10 ps
-       and 15 ps of the project's clock-tree check (run r21)
+     - -2.8 to +1.2 ps at SS and -2.8 to +9.1 ps at FF, against the 10 ps
+       and 15 ps of the project's clock-tree check (run r23)
    * - partition's mean register latency for a 10 ps clock slew, in
        ``bcp_group.latency``
-     - 223.2 ps at SS, 167.7 ps at TT and 136.5 ps at FF (run r21)
+     - 247.2 ps at SS, 187.2 ps at TT and 153.3 ps at FF (run r23)
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -113,6 +113,18 @@ in flat timing the top spends up to 693.4 ps before the MAC output
 ``mac_rrdy[3]`` of ``u_group0`` (run r21). A port's R_RDYs now also wait for
 descriptor entries held behind an older frame of the port, which happens only
 with discarded frames (Interface specification, Credit rules).
+
+Release 1.7
+-----------
+
+Release 1.6 laid out both levels anew with ``DESC_DEPTH`` 12, so a port logs
+in with at most 12 credits (Interface specification), and every view changed
+(runs/r22_bcp_group.manifest and runs/r22_bcp_top.manifest). Release 1.7
+keeps every view of release 1.6 but the partition's hand-off SDC of each mode
+(``bcp_group_func.sdc`` and ``bcp_group_shift.sdc``), which sets 35 ps setup
+and 15 ps hold uncertainty on the memories' clock pins
+(runs/r23_bcp_group.manifest). In flat timing the top spends up to 591.5 ps
+before a partition's MAC output, against its 760 ps budget (run r23).
 
 Switch core
 -----------
