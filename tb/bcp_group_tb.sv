@@ -13,6 +13,15 @@ module bcp_group_tb;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam int RELEASE_BASE = 6;
 
+  // request orders of the switch core
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_LOWEST = 1;
+  localparam int ORDER_CREDITS = 2;
+  localparam int LOWEST_WINDOW = 30000;
+  localparam int CREDITS_WINDOW = 50000;
+  localparam int unsigned LOWEST_LOAD = 761;
+  localparam int unsigned CREDITS_LOAD = 0;
+
   // run settings
   string test_name;
   real period_ns;
@@ -183,6 +192,7 @@ module bcp_group_tb;
   bit request_dropped_ports;
   int request_next;
   int request_after_eof;
+  int request_order;
   int ready_percent;
   access_t access_queue[$];
   lend_t lend_queue[$];
@@ -220,6 +230,7 @@ module bcp_group_tb;
   int end_returns[GROUP_PORTS][$];
   group_frame good_ended[GROUP_PORTS][$];
   group_frame unrequested[GROUP_PORTS][$];
+  int credit_ports[$];
   group_frame requests[$];
   int discards[GROUP_PORTS];
   int discards_since_good[GROUP_PORTS];
@@ -364,6 +375,7 @@ module bcp_group_tb;
       mac_credited[port] = 0;
     end
     requests.delete();
+    credit_ports.delete();
     rrdy_pointer = 0;
     lend_waiting = 0;
     grant_unacked = 0;
@@ -983,6 +995,11 @@ module bcp_group_tb;
       end else begin
         group_frame entry;
         entry = unrequested[port].pop_front();
+        foreach (credit_ports[index])
+          if (credit_ports[index] == port) begin
+            credit_ports.delete(index);
+            break;
+          end
         entry.requested = 1;
         entry.accepted = cycle - 1;
         entry.rows_out = 0;
@@ -1003,6 +1020,7 @@ module bcp_group_tb;
         if (sw_cred_bytes != entry.frame.bytes)
           miss("frames", $sformatf("frame credit of %0d bytes for %s", sw_cred_bytes, entry.frame.describe()));
         unrequested[port].push_back(entry);
+        credit_ports.push_back(port);
       end
     end
 
@@ -1233,7 +1251,11 @@ module bcp_group_tb;
             candidates.push_back(port);
         if (candidates.size() > 0 && chance(request_percent)) begin
           sw_req_valid = 1'b1;
-          sw_req_port = 2'(candidates[pick(0, candidates.size() - 1)]);
+          case (request_order)
+            ORDER_LOWEST: sw_req_port = 2'(candidates[0]);
+            ORDER_CREDITS: sw_req_port = 2'(credit_ports[0]);
+            default: sw_req_port = 2'(candidates[pick(0, candidates.size() - 1)]);
+          endcase
           // ask again for the port of the last request, at a set chance
           if (repeat_percent > 0 && last_request >= 0 && unrequested[last_request].size() > 0)
             if (chance(repeat_percent))
@@ -2747,9 +2769,11 @@ module bcp_group_tb;
   // a field size as the base share takes, at most 24, and the switch core reading
   // at full rate. The write rate then equals the arrival rate, so a cycle in which
   // no staged row can be written stalls a port later unless it is made up.
-  task automatic full_load_rows(string name, int field, int low, int high, int window);
+  task automatic full_load_rows(string name, int field, int low, int high, int window,
+                                int order = ORDER_RANDOM, int most_offset = 0);
     int cpc;
     int stalls;
+    int credit_waits;
     longint words;
     longint start;
     longint span;
@@ -2758,13 +2782,26 @@ module bcp_group_tb;
     all_links_up();
     ready_percent = 100;
     request_percent = 100;
+    request_order = order;
 
     // keep two frames queued on every port through the window
     cpc = cells_per_credit(field);
     for (int port = 0; port < GROUP_PORTS; port++)
       repeat (2)
         send(port, load_rows(cpc, low, high) * ROW_BYTES);
+
+    // start the ports up to most_offset cycles apart, before the window opens
+    if (most_offset > 0) begin
+      for (int port = 0; port < GROUP_PORTS; port++) begin
+        stall_word[port] = 0;
+        stall_cycles[port] = pick(0, most_offset);
+      end
+      cycles(most_offset + 1);
+      for (int port = 0; port < GROUP_PORTS; port++)
+        stall_word[port] = -1;
+    end
     stalls = 0;
+    credit_waits = 0;
     words = 0;
     start = cycle;
     while (cycle - start < window) begin
@@ -2773,7 +2810,11 @@ module bcp_group_tb;
           send(port, load_rows(cpc, low, high) * ROW_BYTES);
       cycles(1);
       for (int port = 0; port < GROUP_PORTS; port++) begin
-        if (!prev_valid[port]) begin
+        // The lowest-port order can leave a port's frames unread until its
+        // credits run out, which is the switch core's choice and not a stall.
+        if (!prev_valid[port] && order == ORDER_LOWEST && far_credit[port] == 0) begin
+          credit_waits++;
+        end else if (!prev_valid[port]) begin
           miss("rate", $sformatf("port %0d offered no word at full load", port));
         end else if (!prev_ready[port]) begin
           stalls++;
@@ -2784,12 +2825,14 @@ module bcp_group_tb;
       end
     end
     span = cycle - start;
-    note($sformatf("%s: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles",
-                   name, words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls));
+    note($sformatf("%s: %0d of %0d words in %0d cycles (%.4f GB/s), %0d stalled port-cycles, %0d port-cycles without credit",
+                   name, words, GROUP_PORTS * span, span, real'(words) * 8.0 / (real'(span) * period_ns), stalls,
+                   credit_waits));
     for (int port = 0; port < GROUP_PORTS; port++)
       send_queue[port].delete();
     drain(name);
     read_port_status();
+    request_order = ORDER_RANDOM;
   endtask
 
   // Frames of one to four whole rows, one cell per credit. A port often holds
@@ -2798,6 +2841,21 @@ module bcp_group_tb;
   // on the reader's bank.
   task automatic test_short_frames();
     full_load_rows("short_frames", 100, 1, 4, 100000);
+  endtask
+
+  // The same load with the switch core asking for the lowest port with a frame
+  // credit, and then for the frames in the order of their credits. The ports
+  // start up to three cycles apart, so their rows complete in different cycles.
+  // Each draws its load from its own seed, one at which a port stalled when a
+  // held frame end left it a single writable row, and moves on with the bench seed.
+  task automatic test_short_frames_lowest();
+    random_state = (LOWEST_LOAD + seed - 1) * 32'h9e37_79b9 + 1;
+    full_load_rows("short_frames_lowest", 100, 1, 4, LOWEST_WINDOW, ORDER_LOWEST, 3);
+  endtask
+
+  task automatic test_short_frames_credits();
+    random_state = (CREDITS_LOAD + seed - 1) * 32'h9e37_79b9 + 1;
+    full_load_rows("short_frames_credits", 100, 1, 4, CREDITS_WINDOW, ORDER_CREDITS, 3);
   endtask
 
   // Frames of one or two whole rows at three cells per credit, the 21 credits
@@ -2833,6 +2891,7 @@ module bcp_group_tb;
     request_dropped_ports = 0;
     request_next = -1;
     request_after_eof = -1;
+    request_order = ORDER_RANDOM;
     ready_percent = 100;
     full_rate = 0;
     for (int port = 0; port < GROUP_PORTS; port++) begin
@@ -2930,6 +2989,8 @@ module bcp_group_tb;
         "discard_queued": test_discard_queued();
         "discard_random": test_discard_random();
         "two_row_frames": test_two_row_frames();
+        "short_frames_lowest": test_short_frames_lowest();
+        "short_frames_credits": test_short_frames_credits();
         "discard_release": test_discard_release();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase
