@@ -60,6 +60,9 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0]                        row_urgent;
   logic [GROUP_PORTS-1:0]                        row_cornered;
   logic [GROUP_PORTS-1:0]                        row_pinned;
+  logic [GROUP_PORTS-1:0]                        row_exposed;
+  logic [GROUP_PORTS-1:0]                        row_waiting;
+  logic [GROUP_PORTS-1:0][1:0]                   row_waiting_bank;
   logic [GROUP_PORTS-1:0]                        row_grant;
   logic [GROUP_PORTS-1:0][ROW_BITS-1:0]          row_data;
   logic [GROUP_PORTS-1:0]                        row_new_cell;
@@ -71,7 +74,6 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         row_head_cell;
   logic [GROUP_PORTS-1:0][1:0]                   row_head_start;
   logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0]   row_bytes;
-  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0]   row_cells;
   logic [GROUP_PORTS-1:0]                        row_discard;
   logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         last_cell;
   logic [GROUP_PORTS-1:0]                        end_request;
@@ -80,6 +82,7 @@ module bcp_ingress
   logic [GROUP_PORTS-1:0][1:0]                   end_head_start;
 
   // arbitration
+  logic [1:0]                                    turn_start;
   logic [1:0]                                    alloc_start;
   logic [1:0]                                    last_start;
   logic                                          end_blocked;
@@ -101,23 +104,25 @@ module bcp_ingress
   logic [1:0]                                    end_start;
   logic [FRAME_BYTE_BITS-1:0]                    end_bytes;
   logic                                          end_discard;
-  logic [FRAME_CELL_BITS-1:0]                    end_cells;
   logic                                          row_end;
   logic [CELL_BITS-1:0]                          row_end_cell;
   logic [1:0]                                    row_end_start;
 
-  // frame ends held until the older end of their port is pushed
+  // frame ends held until the older end of their port is pushed, two per port
   logic [GROUP_PORTS-1:0]                        defer_valid;
+  logic [GROUP_PORTS-1:0]                        defer_second;
   logic [GROUP_PORTS-1:0]                        defer_wait;
+  logic [GROUP_PORTS-1:0]                        defer_free;
   logic [GROUP_PORTS-1:0]                        defer_ready;
-  logic [GROUP_PORTS-1:0][CELL_BITS-1:0]         defer_cell;
-  logic [GROUP_PORTS-1:0][1:0]                   defer_start;
-  logic [GROUP_PORTS-1:0][FRAME_BYTE_BITS-1:0]   defer_bytes;
-  logic [GROUP_PORTS-1:0]                        defer_discard;
-  logic [GROUP_PORTS-1:0][FRAME_CELL_BITS-1:0]   defer_cells;
+  logic [GROUP_PORTS-1:0][1:0][CELL_BITS-1:0]    defer_cell;
+  logic [GROUP_PORTS-1:0][1:0][1:0]              defer_start;
+  logic [GROUP_PORTS-1:0][1:0][FRAME_BYTE_BITS-1:0] defer_bytes;
+  logic [GROUP_PORTS-1:0][1:0]                   defer_discard;
   logic                                          defer_take;
   logic                                          defer_push;
   logic                                          defer_chain;
+  logic                                          defer_shift;
+  logic                                          defer_later;
   logic [1:0]                                    defer_port;
 
   // Start a new cell on the first bank after the last start that the reader does
@@ -125,13 +130,23 @@ module bcp_ingress
   // reader sat on one bank on one start bank, and one-row cells read back to back
   // then held the reader there again.
   always_comb begin
-    alloc_start = last_start + 2'd3;
+    turn_start = last_start + 2'd3;
     for (int step = 2; step >= 1; step--) begin
       logic [1:0] bank;
       bank = last_start + 2'(step);
       if (bank != reader_bank) begin
-        alloc_start = bank;
+        turn_start = bank;
       end
+    end
+  end
+
+  // Start the new cell of a port with a row waiting on a bank on that bank, or
+  // on the next when the reader has it, so its own later rows fall on that bank
+  // last.
+  always_comb begin
+    alloc_start = turn_start;
+    if (row_waiting[picked_port]) begin
+      alloc_start = row_waiting_bank[picked_port] + 2'(row_waiting_bank[picked_port] == reader_bank);
     end
   end
 
@@ -168,12 +183,15 @@ module bcp_ingress
       .alloc_cell       (alloc_cell),
       .alloc_start      (alloc_start),
       .end_blocked      (end_blocked),
-      .defer_free       (!defer_valid[port]),
+      .defer_free       (defer_free[port]),
       .row_want         (row_want[port]),
       .row_full         (row_full[port]),
       .row_urgent       (row_urgent[port]),
       .row_cornered     (row_cornered[port]),
       .row_pinned       (row_pinned[port]),
+      .row_exposed      (row_exposed[port]),
+      .row_waiting      (row_waiting[port]),
+      .row_waiting_bank (row_waiting_bank[port]),
       .row_grant        (row_grant[port]),
       .row_data         (row_data[port]),
       .row_new_cell     (row_new_cell[port]),
@@ -185,7 +203,6 @@ module bcp_ingress
       .row_head_cell    (row_head_cell[port]),
       .row_head_start   (row_head_start[port]),
       .row_bytes        (row_bytes[port]),
-      .row_cells        (row_cells[port]),
       .row_discard      (row_discard[port]),
       .last_cell        (last_cell[port]),
       .end_request      (end_request[port]),
@@ -210,14 +227,16 @@ module bcp_ingress
     end_grant[end_port] = end_blocked;
   end
 
-  // Pick a row, ports with two staged rows first, round-robin among equals. A full
-  // port whose next word ends a row goes before the others, since it stalls otherwise,
-  // and then a full port whose ready rows could all be blocked by one bank. Within these
-  // two classes a port whose rows all wait on one bank of an allocated cell goes first,
-  // that on the bank after the reader's first of all, since the reader can stay on one
-  // bank for several cycles. Then among equals a row that shares its bank with another
-  // port's row goes first, then a row on the bank after the reader's, then any row of a
-  // cell already allocated. Rows on one bank need as many cycles without the reader
+  // Pick a row, ports with two staged rows first once a third row or a frame has
+  // begun, round-robin among equals. A full port whose next word ends a row goes before the others, since
+  // it stalls otherwise, and then a full port whose ready rows could all be blocked by
+  // one bank. Within these two classes a port whose rows all wait on one bank of an
+  // allocated cell goes first, that on the bank after the reader's first of all, since
+  // the reader can stay on one bank for several cycles. Among the other ports an
+  // exposed lone row goes first, since the next row of its port could not leave on
+  // another bank. Then among equals a row that shares its bank with another port's row
+  // goes first, then a row on the bank after the reader's, then any row of a cell
+  // already allocated. Rows on one bank need as many cycles without the reader
   // there, the reader steps one bank a cycle inside a cell, and a row for a new cell can
   // go to any bank, so it is kept for a cycle in which every other row is blocked.
   always_comb begin
@@ -231,6 +250,9 @@ module bcp_ingress
       contenders = row_want;
     end
     cornered_class = ((row_want & row_urgent) != '0) || ((row_want & row_cornered) != '0);
+    if ((contenders & row_exposed) != '0) begin
+      contenders = contenders & row_exposed;
+    end
     for (int port = 0; port < GROUP_PORTS; port++) begin
       settled[port] = contenders[port] && !row_new_cell[port];
       soon[port] = settled[port] && (row_bank[port] == reader_bank + 2'd1);
@@ -319,11 +341,10 @@ module bcp_ingress
     if (defer_push) begin
       end_valid = 1'b1;
       end_port_selected = defer_port;
-      end_cell = defer_cell[defer_port];
-      end_start = defer_start[defer_port];
-      end_bytes = defer_bytes[defer_port];
-      end_discard = defer_discard[defer_port];
-      end_cells = defer_cells[defer_port];
+      end_cell = defer_cell[defer_port][0];
+      end_start = defer_start[defer_port][0];
+      end_bytes = defer_bytes[defer_port][0];
+      end_discard = defer_discard[defer_port][0];
     end else if (end_blocked) begin
       end_valid = 1'b1;
       end_port_selected = end_port;
@@ -331,7 +352,6 @@ module bcp_ingress
       end_start = end_head_start[end_port];
       end_bytes = FRAME_BYTE_BITS'({cells_per_credit[end_port], 7'd0});
       end_discard = 1'b1;
-      end_cells = cells_per_credit[end_port];
     end else begin
       end_valid = row_end;
       end_port_selected = picked_port;
@@ -339,19 +359,28 @@ module bcp_ingress
       end_start = row_end_start;
       end_bytes = row_bytes[picked_port];
       end_discard = row_discard[picked_port];
-      end_cells = row_cells[picked_port];
     end
   end
 
   // A held end waits for the older end of its port, which is the next row end
-  // picked there, since no other end of the port may pass that row.
+  // picked there, since no other end of the port may pass that row. A second end
+  // may be held only behind the same older end, so one wait flag serves both, and
+  // an end chained in place of a pushed one joins the back.
+  always_comb begin
+    defer_free = ~defer_valid | (~defer_second & defer_wait);
+    defer_shift = defer_push && defer_second[defer_port];
+    defer_later = (defer_take && defer_valid[picked_port]) || (defer_chain && defer_second[picked_port]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       defer_valid <= '0;
+      defer_second <= '0;
       defer_wait <= '0;
     end else begin
       if (defer_push) begin
-        defer_valid[defer_port] <= 1'b0;
+        defer_valid[defer_port] <= defer_second[defer_port];
+        defer_second[defer_port] <= 1'b0;
       end
       if (picked && row_last[picked_port]) begin
         defer_wait[picked_port] <= 1'b0;
@@ -360,22 +389,32 @@ module bcp_ingress
         defer_valid[picked_port] <= 1'b1;
         defer_wait[picked_port] <= defer_take;
       end
+      if (defer_later) begin
+        defer_second[picked_port] <= 1'b1;
+      end
     end
   end
 
+  // store the held ends
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       defer_cell <= '0;
       defer_start <= '0;
       defer_bytes <= '0;
       defer_discard <= '0;
-      defer_cells <= '0;
-    end else if (defer_take || defer_chain) begin
-      defer_cell[picked_port] <= row_end_cell;
-      defer_start[picked_port] <= row_end_start;
-      defer_bytes[picked_port] <= row_bytes[picked_port];
-      defer_discard[picked_port] <= row_discard[picked_port];
-      defer_cells[picked_port] <= row_cells[picked_port];
+    end else begin
+      if (defer_shift) begin
+        defer_cell[defer_port][0] <= defer_cell[defer_port][1];
+        defer_start[defer_port][0] <= defer_start[defer_port][1];
+        defer_bytes[defer_port][0] <= defer_bytes[defer_port][1];
+        defer_discard[defer_port][0] <= defer_discard[defer_port][1];
+      end
+      if (defer_take || defer_chain) begin
+        defer_cell[picked_port][defer_later] <= row_end_cell;
+        defer_start[picked_port][defer_later] <= row_end_start;
+        defer_bytes[picked_port][defer_later] <= row_bytes[picked_port];
+        defer_discard[picked_port][defer_later] <= row_discard[picked_port];
+      end
     end
   end
 
@@ -395,19 +434,20 @@ module bcp_ingress
       push_start <= '0;
       push_bytes <= '0;
       push_discard <= 1'b0;
-      frame_end_cells <= '0;
     end else begin
       push_port <= end_port_selected;
       push_cell <= end_cell;
       push_start <= end_start;
       push_bytes <= end_bytes;
       push_discard <= end_discard;
-      frame_end_cells <= end_cells;
     end
   end
 
+  // Work out the cells of a finished frame from its bytes, which for a cut frame
+  // are those of its credit.
   assign frame_end = push_valid;
   assign frame_end_port = push_port;
+  assign frame_end_cells = push_bytes[FRAME_BYTE_BITS-1:7] + FRAME_CELL_BITS'(push_bytes[6:0] != '0);
 
 `ifndef SYNTHESIS
   // hold the checks until the first reset, since the state before it is arbitrary

@@ -37,6 +37,9 @@ module bcp_packer
   output logic                       row_urgent,
   output logic                       row_cornered,
   output logic                       row_pinned,
+  output logic                       row_exposed,
+  output logic                       row_waiting,
+  output logic [1:0]                 row_waiting_bank,
   input  logic                       row_grant,
 
   // candidate row
@@ -50,7 +53,6 @@ module bcp_packer
   output logic [CELL_BITS-1:0]       row_head_cell,
   output logic [1:0]                 row_head_start,
   output logic [FRAME_BYTE_BITS-1:0] row_bytes,
-  output logic [FRAME_CELL_BITS-1:0] row_cells,
   output logic                       row_discard,
   output logic [CELL_BITS-1:0]       last_cell,
 
@@ -72,7 +74,6 @@ module bcp_packer
     logic                       last;
     logic                       discard;
     logic [FRAME_BYTE_BITS-1:0] bytes;
-    logic [FRAME_CELL_BITS-1:0] cells;
   } row_fields_t;
 
   // frame state
@@ -145,6 +146,8 @@ module bcp_packer
   logic [1:0]                        movable;
   logic [1:0][1:0]                   slot_bank;
   logic                              oldest;
+  logic                              lone;
+  logic [1:0]                        packing_bank;
   logic                              candidate;
   logic [1:0]                        written;
   logic [1:0]                        valid_next;
@@ -205,7 +208,6 @@ module bcp_packer
     live_fields.last = mac_eof;
     live_fields.discard = mac_eof && mac_err;
     live_fields.bytes = bytes_next;
-    live_fields.cells = row_index[ROW_INDEX_BITS-1:2] + 1'b1;
     stage_fields = hold_valid ? hold_fields : live_fields;
   end
 
@@ -250,8 +252,8 @@ module bcp_packer
   // frame, which then carries the frame's end, so the descriptor still follows every
   // row of the frame and a port with two staged rows always has a writable row.
   // A frame's last row may also pass the last row of the frame before, when that row
-  // has its cell and the arbiter can hold the younger end until the older one is
-  // pushed. The port then counts as cornered as before, to keep its turn.
+  // has its cell and the arbiter has room to hold the younger end until the older one
+  // is pushed. The port then counts as cornered as before, to keep its turn.
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       logic       younger;
@@ -292,16 +294,37 @@ module bcp_packer
       oldest = !slot_valid[0];
     end
     candidate = eligible[oldest] ? oldest : !oldest;
+
+    // the other staged row waits on a bank of an allocated cell
+    row_waiting = slot_valid[!candidate] && !slot_fields[!candidate].new_cell;
+    row_waiting_bank = slot_bank[!candidate];
+
     row_want = eligible != '0;
-    row_full = slot_valid == 2'b11;
-    row_urgent = row_full && ((word_index == 2'd3) || hold_valid);
-    row_cornered = row_full && (writable_next == '0);
+    row_urgent = (slot_valid == 2'b11) && ((word_index == 2'd3) || hold_valid);
+    row_cornered = (slot_valid == 2'b11) && (writable_next == '0);
+
+    // Count a port with two staged rows as full only once its next row is under
+    // way or its next word starts a frame, so that within a frame a lone row on an
+    // allocated cell may go first in the cycle after the port stages its second row.
+    // A frame that ends on the first word of a row stalls its port for a cycle when
+    // it loses that cycle to such a row.
+    row_full = (slot_valid == 2'b11) && ((word_index != 2'd0) || hold_valid || !in_frame);
 
     // every row that can move is on one bank of an allocated cell
     row_pinned = (movable != '0)
                  && (!movable[0] || !slot_fields[0].new_cell)
                  && (!movable[1] || !slot_fields[1].new_cell)
                  && ((movable != 2'b11) || (slot_bank[0] == slot_bank[1]));
+
+    // A lone row of an allocated cell is exposed when the next row of the port
+    // could not leave on another bank: the row being packed falls on the same
+    // bank, or a held end of the port keeps the next frame end behind the row.
+    lone = slot_valid[0] ^ slot_valid[1];
+    packing_bank = current_start + row_index[1:0];
+    row_exposed = lone && !slot_fields[slot_valid[1]].new_cell
+                  && (!defer_free
+                      || (in_frame && !dropping && (row_index[1:0] != 2'd0)
+                          && (packing_bank == slot_bank[slot_valid[1]])));
   end
 
   always_comb begin
@@ -321,7 +344,6 @@ module bcp_packer
     row_head_cell = slot_head_cell[candidate];
     row_head_start = slot_head_start[candidate];
     row_bytes = slot_fields[candidate].bytes;
-    row_cells = slot_fields[candidate].cells;
     row_discard = slot_fields[candidate].discard;
     last_cell = current_cell;
   end
@@ -386,7 +408,6 @@ module bcp_packer
           slot_fields[slot].last <= 1'b1;
           slot_fields[slot].discard <= slot_fields[1-slot].discard;
           slot_fields[slot].bytes <= slot_fields[1-slot].bytes;
-          slot_fields[slot].cells <= slot_fields[1-slot].cells;
         end
       end
     end
