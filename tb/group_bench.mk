@@ -48,7 +48,8 @@ GROUP_BENCH_CASES = \
 	group_counts_swapped:discards:registers \
 	group_link_with_frames:link:link \
 	group_abandoned_credit:link:registers \
-	group_base_fit_lag:base_share:link
+	group_base_fit_lag:base_share:link \
+	group_arbiter_1_7:short_frames_lowest:rate
 
 # Apply each patch to a copy of the sources, and pass only when the bench
 # fails with the expected check.
