@@ -42,7 +42,7 @@ GROUP_BENCH_CASES = \
 	group_stale_held:workload:held \
 	group_cut_ignored:grants:rrdy \
 	group_settings_unheld:settings:hold \
-	group_discard_stored:discards:release \
+	group_discard_stored:discards:frames \
 	group_held_entries_stuck:discard_random:rrdy \
 	group_store_bit:workload:frames \
 	group_counts_swapped:discards:registers \
