@@ -41,7 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_row,two_row_frames",
-      "+test=short_frames_lowest,short_frames_credits,short_frames,pool",
+      "+test=short_frames_lowest,short_frames_credits,short_frames_errors,short_frames,pool",
       "+test=grants",
       "+test=discards,discard_reads,discard_idle,discard_queued,discard_release",
       "+test=settings",

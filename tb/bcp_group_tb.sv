@@ -21,6 +21,9 @@ module bcp_group_tb;
   localparam int CREDITS_WINDOW = 50000;
   localparam int unsigned LOWEST_LOAD = 761;
   localparam int unsigned CREDITS_LOAD = 0;
+  localparam int ERRORS_WINDOW = 30000;
+  localparam int unsigned ERRORS_LOAD = 0;
+  localparam int ERRORS_PERCENT = 20;
 
   // run settings
   string test_name;
@@ -2770,7 +2773,7 @@ module bcp_group_tb;
   // at full rate. The write rate then equals the arrival rate, so a cycle in which
   // no staged row can be written stalls a port later unless it is made up.
   task automatic full_load_rows(string name, int field, int low, int high, int window,
-                                int order = ORDER_RANDOM, int most_offset = 0);
+                                int order = ORDER_RANDOM, int most_offset = 0, int err_percent = 0);
     int cpc;
     int stalls;
     int credit_waits;
@@ -2788,7 +2791,7 @@ module bcp_group_tb;
     cpc = cells_per_credit(field);
     for (int port = 0; port < GROUP_PORTS; port++)
       repeat (2)
-        send(port, load_rows(cpc, low, high) * ROW_BYTES);
+        send(port, load_rows(cpc, low, high) * ROW_BYTES, err_percent > 0 && chance(err_percent));
 
     // start the ports up to most_offset cycles apart, before the window opens
     if (most_offset > 0) begin
@@ -2807,7 +2810,7 @@ module bcp_group_tb;
     while (cycle - start < window) begin
       for (int port = 0; port < GROUP_PORTS; port++)
         if (send_queue[port].size() < 2)
-          send(port, load_rows(cpc, low, high) * ROW_BYTES);
+          send(port, load_rows(cpc, low, high) * ROW_BYTES, err_percent > 0 && chance(err_percent));
       cycles(1);
       for (int port = 0; port < GROUP_PORTS; port++) begin
         // The lowest-port order can leave a port's frames unread until its
@@ -2856,6 +2859,13 @@ module bcp_group_tb;
   task automatic test_short_frames_credits();
     random_state = (CREDITS_LOAD + seed - 1) * 32'h9e37_79b9 + 1;
     full_load_rows("short_frames_credits", 100, 1, 4, CREDITS_WINDOW, ORDER_CREDITS, 3);
+  endtask
+
+  // The lowest-port load with one frame in ERRORS_PERCENT errored, so that
+  // discarded frames end behind an older row and have their ends held too.
+  task automatic test_short_frames_errors();
+    random_state = (ERRORS_LOAD + seed - 1) * 32'h9e37_79b9 + 1;
+    full_load_rows("short_frames_errors", 100, 1, 4, ERRORS_WINDOW, ORDER_LOWEST, 3, ERRORS_PERCENT);
   endtask
 
   // Frames of one or two whole rows at three cells per credit, the 21 credits
@@ -2991,6 +3001,7 @@ module bcp_group_tb;
         "two_row_frames": test_two_row_frames();
         "short_frames_lowest": test_short_frames_lowest();
         "short_frames_credits": test_short_frames_credits();
+        "short_frames_errors": test_short_frames_errors();
         "discard_release": test_discard_release();
         default: miss("run", $sformatf("unknown test %s", run_tests[index]));
       endcase

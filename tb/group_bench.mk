@@ -49,7 +49,8 @@ GROUP_BENCH_CASES = \
 	group_link_with_frames:link:link \
 	group_abandoned_credit:link:registers \
 	group_base_fit_lag:base_share:link \
-	group_arbiter_1_7:short_frames_lowest:rate
+	group_arbiter_1_7:short_frames_lowest:rate \
+	group_held_discard_lost:short_frames_errors:frames
 
 # Apply each patch to a copy of the sources, and pass only when the bench
 # fails with the expected check.
