@@ -1,16 +1,16 @@
 name,figure,value
-bcp_group,cell_area_um2,5180.7
+bcp_group,cell_area_um2,5082.56
 bcp_group,core_area_um2,29432.9
 bcp_group,die_area_um2,30180.6
 bcp_group,excepted_endpoints,0
 bcp_group,exceptions,1
-bcp_group,hold_slack_ns,0.010395
+bcp_group,hold_slack_ns,0.004969
 bcp_group,period_ns,1.176
-bcp_group,power_mw,113.083
-bcp_group,setup_slack_ns,0.024533
-bcp_group,synth_cells,24363
-bcp_group,timed_endpoints,43018
-bcp_group,wire_length_um,280896
+bcp_group,power_mw,112.749
+bcp_group,setup_slack_ns,0.032118
+bcp_group,synth_cells,24218
+bcp_group,timed_endpoints,43073
+bcp_group,wire_length_um,274238
 bcp_group_eco,cell_area_um2,5211.8
 bcp_group_eco,core_area_um2,29432.9
 bcp_group_eco,die_area_um2,30180.6
