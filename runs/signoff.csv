@@ -26,19 +26,19 @@ bcp_group_eco,wire_length_um,281444
 bcp_top,bench_read_gbps,27.2
 bcp_top,bench_read_latency_cycles,4
 bcp_top,bench_write_gbps,27.2
-bcp_top,cell_area_um2,6024.22
+bcp_top,cell_area_um2,5821.41
 bcp_top,core_area_um2,317751
 bcp_top,die_area_um2,321257
 bcp_top,excepted_endpoints,494
 bcp_top,exceptions,5
-bcp_top,hold_slack_ns,0.012254
+bcp_top,hold_slack_ns,0.01229
 bcp_top,max_delays_ns,1.176
 bcp_top,period_ns,1.176
-bcp_top,power_mw,919.143
-bcp_top,setup_slack_ns,0.059445
+bcp_top,power_mw,915.965
+bcp_top,setup_slack_ns,0.066604
 bcp_top,synth_cells,24835
 bcp_top,timed_endpoints,48862
-bcp_top,wire_length_um,586810
+bcp_top,wire_length_um,583224
 bcp_top_eco,bench_read_gbps,27.2
 bcp_top_eco,bench_read_latency_cycles,4
 bcp_top_eco,bench_write_gbps,27.2
