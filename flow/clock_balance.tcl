@@ -260,9 +260,9 @@ proc feed_shapes {} {
 # as the strip's tree does, rather than in wire, which does not. For each number of
 # buffers, the six nets are tried whose drivers' outputs arrive nearest 5 ps plus
 # 25 ps a buffer ahead of the pin.
-proc choose_taps {reach span masters} {
+proc choose_taps {reach span masters pins} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+    foreach pin $pins {
         set strips [strip_means]
         set target [expr {[dict get $strips slow] - [partition_latency $pin slow]}]
         lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
@@ -415,7 +415,7 @@ proc feed_partitions {reach span} {
         mark_chain [list $buffer]
     }
     estimate_parasitics -placement
-    choose_taps $reach $span $::feed_masters
+    choose_taps $reach $span $::feed_masters [get_pins $::env(PARTITION_CLOCK_PINS)]
     prune_ladder
     estimate_parasitics -placement
 
@@ -423,6 +423,24 @@ proc feed_partitions {reach span} {
     # chosen later may load the net of one chosen earlier
     size_feeds $::feed_masters
     estimate_parasitics -placement
+
+    # Choose the tap again for a feed that sizing leaves more than 10 ps from the
+    # strip, the clock-tree check's limit at the slow corner. A feed whose tap the
+    # later feeds made late cannot come early enough by sizing, before or after routing.
+    set strips [strip_means]
+    set astray {}
+    foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+        if {[partition_cost $pin $strips] > 10.0} {
+            lappend astray $pin
+        }
+    }
+    if {[llength $astray]} {
+        choose_taps $reach $span $::feed_masters $astray
+        prune_ladder
+        estimate_parasitics -placement
+        size_feeds $::feed_masters
+        estimate_parasitics -placement
+    }
 }
 
 # Trim the threshold voltage of each feed buffer, which keeps its footprint and pins
