@@ -424,13 +424,14 @@ proc feed_partitions {reach span} {
     size_feeds $::feed_masters
     estimate_parasitics -placement
 
-    # Choose the tap again for a feed that sizing leaves more than 10 ps from the
-    # strip, the clock-tree check's limit at the slow corner. A feed whose tap the
-    # later feeds made late cannot come early enough by sizing, before or after routing.
+    # Choose the tap again for a feed that sizing leaves more than 5 ps from the
+    # aim, half the clock-tree check's limit at the slow corner, since routing has
+    # moved a feed by up to 9 ps and sizing after routing brings one back by about 7.
+    # A feed whose tap the later feeds made late cannot come early enough by sizing.
     set strips [strip_means]
     set astray {}
     foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
-        if {[partition_cost $pin $strips] > 10.0} {
+        if {[partition_cost $pin $strips] > 5.0} {
             lappend astray $pin
         }
     }
