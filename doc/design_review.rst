@@ -15,7 +15,8 @@ gave R50, and the builds of run r15 gave R51 to R54. The tests of the ledger's
 hold on release 1.2 gave R55 to R58, and the review of its fix, by a reviewer who
 had no part in it and worked cases through the patch and the changed
 specifications, gave R59 to R61. Cases worked at the ports of ``bcp_top`` on
-input that the Interface specification allows gave R62 to R67. Each fix is given in the
+input that the Interface specification allows gave R62 to R67, and runs with
+the switch core reading the lowest port first gave R68. Each fix is given in the
 Design specification or the Interface specification.
 
 .. list-table::
@@ -712,38 +713,19 @@ Design specification or the Interface specification.
        cycle: 4 stalled port-cycles in 100,000 cycles at seed 1, and some at
        every seed from 1 to 24.
      - medium
-     - Mostly fixed. At full load rows arrive at one per cycle, so a cycle in
-       which every staged row waits for the reader's bank is never made up.
-       A second store write that parks such a row ended the stalls at seeds 1
-       to 24 (commit ``7ef2f67``) but adds about 1,900 cells and 354 um2, more
-       than the partition's outline has room for at 56%. Four changes in the
-       write path replace it: a rotating start bank, so that cells allocated
-       while the reader sits on one bank no longer all start on one bank; an
-       order among equal ports that takes rows sharing a bank first and rows
-       for a new cell last; a frame end that may pass the older end of its
-       port, with its descriptor held in a register of the port; and, among
-       urgent or cornered ports, a port whose rows all wait on one bank first.
-       Over 240 seeds of ``test=short_frames`` (100,000 cycles each) 3 single
-       stalled port-cycles remain, at seeds 53, 132 and 216, against 130 at
-       seeds 1 to 24 before. Applied in every class, the last rule left none
-       in 120 seeds but stalled ``test=urgent_row`` at every seed. The three
-       that remain have one pattern. A frame end of the port has passed the
-       older end and is held, and that older row stays writable for three to
-       five cycles while the arbiter serves urgent, full or equal ports. The
-       reader then reads its bank for three or four cycles running while the
-       port's other slot fills with a row that cannot pass it: a second
-       one-row frame, which finds the port's one held-end register taken
-       (seeds 53 and 216), or the last row of a two-row frame on the same bank
-       (seed 132). Serving a port with a held end first, as a class after the
-       cornered ports, stalled 16 of 120 seeds, and doing so only when its
-       row lies on the bank after the reader's stalled 43 of 240, so neither
-       is taken. The writer has no spare cycle at this load, and no order of
-       the staged rows tried so far avoids every such cycle; the parked row
-       and second write did, at an area that the outline does not have.
+     - Fixed, with R68. At full load rows arrive at one per cycle, so a cycle
+       in which every staged row waits for the reader's bank is never made
+       up. Four changes in the write path order the rows: a rotating start
+       bank, so that cells allocated while the reader sits on one bank no
+       longer all start on one bank; an order among equal ports that takes
+       rows sharing a bank first and rows for a new cell last; a frame end
+       that may pass the older end of its port, with its descriptor held in a
+       register of the port; and, among urgent or cornered ports, a port whose
+       rows all wait on one bank first. A second store write that parks such a
+       row also ends the stalls, but adds about 1,900 cells and 354 um2, more
+       than the partition's outline has room for at 56%.
      - ``bcp_group_tb`` ``test=two_row_frames`` (frames of one or two rows at
-       three cells per credit) and ``test=short_frames`` at seed 1, where it
-       passes, in the sign-off bench; ``test=short_frames`` fails at 3 of 240
-       seeds
+       three cells per credit) and ``test=short_frames``, in the sign-off bench
    * - R67
      - Ports 1 to 3 each end an errored frame of 17 cells and one of one
        cell, and local port 0 then ends an errored frame and a 32-byte frame,
@@ -764,3 +746,28 @@ Design specification or the Interface specification.
      - ``bcp_group_tb`` ``test=discard_idle``, ``test=discard_queued``,
        ``test=discard_release`` and ``test=discard_random``; assertions
        ``ring_push_free`` and ``ring_counts``
+   * - R68
+     - All four ports send frames of one to four whole rows at one word per
+       cycle with one cell per credit, and the switch core requests the lowest
+       port that has a frame credit. A port holds the last row of a frame on
+       the reader's bank with a one-row frame behind it, which passes and has
+       its end held. The older row then waits while full ports are served, a
+       second one-row frame finds the port's one held-end register taken, and
+       the reader stays on that bank for four cycles, so the port stalls for a
+       cycle. A younger frame whose later row falls on the older row's bank
+       does the same (3 of 240 seeds of ``test=short_frames``).
+     - medium
+     - Each port holds two frame ends behind its older end. A lone row of an
+       allocated cell whose port's next row could not leave on another bank
+       goes first among the ports that are not full. A full port counts as
+       full once its next row has begun or a frame starts, so such a row can
+       go ahead of a port that has just staged its second row. A new cell of
+       a port with a row waiting on a bank starts on that bank, or the next
+       when the reader has it. The cells of a finished frame come from its
+       bytes, so held ends and staged rows keep no cell count, and the
+       partition is 10.9 um2 smaller at synthesis. A frame of 4k + 1 words
+       can now stall its port for a cycle when it ends in the one cycle that
+       its full port waits in the last class.
+     - ``bcp_group_tb`` ``test=short_frames_lowest``, which stalls release
+       1.7 at cycle 24,603, ``test=short_frames_credits`` and
+       ``test=short_frames``, in the sign-off bench

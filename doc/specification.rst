@@ -134,8 +134,10 @@ Each bank takes one read or one write per cycle, and the reader has priority.
 In the cycle in which the reader selects its bank, the write arbiter selects
 one staged row for another bank. A new cell starts on the first bank after the
 start bank of the last new cell that the reader does not use in that cycle, so
-row 0 of a cell is never blocked and consecutive new cells start on different
-banks. Four ports at full
+row 0 of a cell is never blocked. When the port's other staged row waits on a
+bank of an allocated cell, the new cell starts on that bank instead, or on the
+next bank when the reader uses it, so that the later rows of the new cell reach
+the waiting row's bank last. Four ports at full
 rate offer one row per cycle, the same as the rate of the arbiter. A cycle in
 which no staged row can be written cannot be made up, and the backlog grows by
 one row.
@@ -147,14 +149,18 @@ class:
 #. a full port whose ready rows could all be blocked by one bank, which is a
    full port with no ready row for a new cell and no two ready rows on
    different banks,
-#. any other full port,
+#. any other full port whose next row has begun or whose next word starts a
+   frame,
 #. any port with a writable row.
 
 Within the first two classes, a port whose rows that can be written all lie on
 one bank of an allocated cell goes first, and first of all such a port whose
 rows lie on the bank after the reader's bank. The reader can stay on one bank
 for several cycles while it reads one-row cells, and such a port then has no
-row to write. Within each class, the candidates are then narrowed in this
+row to write. Within the last class, an exposed port goes first. It has one
+staged row, of an allocated cell, and its next row could not leave on another
+bank: the row being packed falls on the same bank, or both held descriptors of
+the port are taken. Within each class, the candidates are then narrowed in this
 order, and round-robin picks among those left:
 
 #. a row whose bank the candidate of another port also uses,
@@ -166,6 +172,11 @@ reader steps one bank per cycle inside a cell, and plain round-robin over four
 ports can give a port its turn on the reader's bank in each pass, so the older
 row of that port would wait while younger rows pass it. A row for a new cell can
 go to any bank, so it is kept for a cycle in which the other rows are blocked.
+A full port that has just staged its second row inside a frame waits in the
+last class for one cycle, because its next row ends no sooner than three cycles
+later, and a row that the reader may block later can go first in that cycle. A
+frame that ends on the first word of a row (4k + 1 words) therefore stalls its
+port for a cycle when it loses that cycle.
 
 The rows of a port may be written out of order, within two limits. No row
 passes an older row that allocates a cell, because cells are linked in the
@@ -178,37 +189,51 @@ stored.
 The descriptors of a port are pushed in frame order. The last row of a frame
 may still pass the last row of the frame before it, when that older row is not
 row 0 of its cell, because a port often holds such a row with a one-row frame
-behind it. The arbiter then holds the descriptor of the younger frame in a
-register of the port and pushes it after the older row is written, in the first
-cycle in which neither a close nor another row end takes the push. If the next
-frame end of the same port comes first, the held descriptor is pushed in its
-cycle and the new one is held in its place. While a descriptor is held, the port
-closes no cut frame and no further last row of the port passes. A port whose
+behind it. The arbiter then holds the descriptor of the younger frame in one of
+two registers of the port and pushes it after the older row is written, in the
+first cycle in which neither a close nor another row end takes the push. A
+second younger last row may pass the same older row and is held behind the
+first, so a port that receives two short frames while its older row waits keeps
+a writable row. If the next frame end of the same port comes first, the oldest
+held descriptor is pushed in its cycle and the new one joins the back. While a
+descriptor is held, the port closes no cut frame, and no last row passes once
+both registers are taken or the held descriptors no longer wait. A port whose
 only writable row is such a younger last row still counts as cornered, so that
-it keeps its place in the second class.
+it keeps its place in the second class. A held descriptor keeps the cell, start
+bank, bytes and discard bit of its frame, and the cells of each finished frame
+are worked out from its bytes.
 
-The runs of frames of whole rows at full load gave the stalled port-cycles
-below, with every miss counted up to the bench's limit of 10 a run.
+The runs of frames of whole rows at full load gave the runs with a stalled
+port-cycle below. The three loads of one to four rows differ in the switch
+core's order: at random over the ports with a frame credit
+(``test=short_frames``), the lowest port first (``test=short_frames_lowest``)
+and the order of the frame credits (``test=short_frames_credits``), the last
+two with the ports starting up to three cycles apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Release 1.5
+     - Release 1.7
      - This RTL
    * - ``test=short_frames``, 100,000 cycles
-     - 116 at seeds 1 to 24, at every seed
-     - none at seeds 1 to 24, 3 at seeds 1 to 240 (seeds 53, 132 and 216)
+     - 3 of seeds 1 to 480 (53, 132 and 216)
+     - 1 of seeds 1 to 1,440 (813)
+   * - ``test=short_frames_lowest``, 30,000 cycles
+     - 7 of 1,500 loads, the test's own among them
+     - none of 1,440 loads
+   * - ``test=short_frames_credits``, 50,000 cycles
+     - none of 720 loads
+     - none of 1,440 loads
    * - ``test=two_row_frames``, 50,000 cycles
-     - 240 at seeds 1 to 24, at every seed
+     - none at seeds 1 to 48
      - none at seeds 1 to 48
 
-Each run still loses a few write cycles early on, in which every ready row lies
-on the reader's bank, and the rows that these cycles leave behind stay staged.
-The rare stall that remains comes when a port with one staged row is passed over
-for several cycles and then holds two rows on a bank that the reader keeps for
-several cycles. Giving the one-bank rule to every class left no stall at seeds 1
-to 120 of ``test=short_frames``, but stalled ``test=urgent_row`` at every seed.
+Each run still loses a few write cycles, in which every ready row lies on the
+reader's bank, and the rows that these cycles leave behind stay staged. In the
+stall that remains, a port's older row waits 14 cycles behind full ports while
+two one-row frames pass it, and a third one-row frame finds both held
+descriptors taken while the reader keeps the older row's bank for four cycles.
 
 A port goes on accepting words while both of its staged rows are full. A row
 that completes with no free staged row stays in the packing row, which then
@@ -865,7 +890,10 @@ feed of its own:
    tried, and the buffers are sized one at a time. The feed kept is the one
    whose registers lie nearest the aim at both corners. Once every feed is in
    place, each is sized again, since a feed chosen later may load the net of
-   one chosen earlier.
+   one chosen earlier. A feed still more than 5 ps from the aim then gets its
+   net and chain chosen again with every other feed in place, since sizing
+   cannot bring a chain early once its net comes late, and all feeds are sized
+   once more.
 #. The tree's trunks and the feeds are routed on M6 and M7.
 #. The ECO times the routed top on OpenROAD's extraction of its DEF, with the
    extraction rules and via resistances that the sign-off command uses, since
