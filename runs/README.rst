@@ -448,6 +448,38 @@ command. A dash means that the stage was not reached.
      - 0 at detailed route
      - 0 judged in the sample
      - 317,751
+   * - `r24 <r24_write_path.rst>`_
+     - ``a9a1179``
+     - ``bcp_group``
+     - sign-off with the release bars, the mended write path (release 1.8)
+     - +32.1
+     - 0
+     - +5.0
+     - 0 at detailed route
+     - 0 judged in the sample; whole GDS from V0 up, 0 rules failed
+     - 29,433
+   * - `r24 <r24_write_path.rst>`_
+     - ``79f8894``
+     - ``bcp_top``
+     - first build: a record run without DRC and mutants; the project's
+       clock-tree check failed ``u_group1`` by 5.6 ps at SS and 0.5 ps at FF
+     - +66.6
+     - 0
+     - +12.3
+     - 0 at detailed route
+     - not run
+     - 317,751
+   * - `r24 <r24_write_path.rst>`_
+     - ``a9a1179``
+     - ``bcp_top``
+     - sign-off with the release bars, the feeds' second tap choice (release
+       1.8)
+     - +66.4
+     - 0
+     - +12.3
+     - 0 at detailed route
+     - 0 judged in the sample
+     - 317,751
 
 Run r12 built no layout and has no row above. Its records are `r12_equivalence
 <r12_equivalence.rst>`_, on the equivalence of the partition's pool counts, and
@@ -472,3 +504,5 @@ The manifests of run r22 are ``r22_bcp_group.manifest`` and
 ``r22_bcp_top.manifest`` (commit ``6c0f4b3``), and those of run r23
 ``r23_bcp_group.manifest`` and ``r23_bcp_top.manifest`` (commit
 ``9a6d361``), which equal run r22's but for the partition's SDC of each mode.
+The manifests of run r24 are ``r24_bcp_group.manifest`` and
+``r24_bcp_top.manifest`` (commit ``a9a1179``).
