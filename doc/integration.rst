@@ -35,23 +35,23 @@ earlier than 580 ps on the flow's estimate after the tree, so that the feeds of
 the end partitions can reach it, and the mean moves with each build of the top.
 The hand-off of the partition gives its mean register latency by corner and
 clock slew in ``bcp_group.latency``. The table gives the clock figures of
-release 1.7 (run r23), the release handed off.
+release 1.8 (run r24), the release handed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r23
+     - Run r24
    * - mean register latency of the block after the ``clk`` pin, on the
        sign-off extraction
-     - 576.5 ps at SS and 364.0 ps at FF (run r23)
+     - 584.0 ps at SS and 365.7 ps at FF (run r24)
    * - registers of each partition against those of the strip, on the
        sign-off extraction
-     - -2.8 to +1.2 ps at SS and -2.8 to +9.1 ps at FF, against the 10 ps
-       and 15 ps of the project's clock-tree check (run r23)
+     - -2.3 to +1.0 ps at SS and -1.1 to +7.7 ps at FF, against the 10 ps
+       and 15 ps of the project's clock-tree check (run r24)
    * - partition's mean register latency for a 10 ps clock slew, in
        ``bcp_group.latency``
-     - 247.2 ps at SS, 187.2 ps at TT and 153.3 ps at FF (run r23)
+     - 232.0 ps at SS, 175.7 ps at TT and 143.6 ps at FF (run r24)
 
 The MACs and the switch core must take the core reset together with the block.
 Because a core reset clears all queues, counts and settings in the block, the
@@ -113,6 +113,17 @@ in flat timing the top spends up to 693.4 ps before the MAC output
 ``mac_rrdy[3]`` of ``u_group0`` (run r21). A port's R_RDYs now also wait for
 descriptor entries held behind an older frame of the port, which happens only
 with discarded frames (Interface specification, Credit rules).
+
+Release 1.8
+-----------
+
+Release 1.8 lays out both levels anew with the partition's mended write path,
+and every view changes (runs/r24_bcp_group.manifest and
+runs/r24_bcp_top.manifest). The ports, their timing budgets and the
+constraints are those of release 1.7, and `Clocks and resets`_ gives the new
+clock figures. In flat timing the top spends up to 613.3 ps before a
+partition's MAC output, against its 760 ps budget, and 826.8 ps before a
+switch-core output, against 860 ps (run r24).
 
 Release 1.7
 -----------
